@@ -1,0 +1,667 @@
+Marcasite-SPU interface
+=======================
+
+This document gives what is seen at the ports and registers of the cluster
+(``marcasite_spu``) and of one query partition (``spu_partition``). A
+testbench or a reference model can be written from it alone. The
+architecture, the pipeline and the physical plan are in the specification.
+
+Throughout, a *beat* is one transfer on a valid/ready or credited port, an
+*attribute* is a 32-bit field of a tuple, and a *word* is a 64-bit bank
+word holding two attributes (the even one in bits 31:0, the odd one in bits
+63:32).
+
+Cluster ports
+-------------
+
+Every signal is sampled and driven on the rising edge of its clock. Every
+output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 12 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 4 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in function, 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 54
+     - both
+     - scan chains: bits 5:0 the top's own (0 to 4 on ``core_clk``, 5 on
+       ``ring_clk``), bit 6 + 6p + j chain j of ``u_partition_p``
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - request present
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ring
+     - request taken when both are high
+   * - ``ring_in_write``
+     - in
+     - 1
+     - ring
+     - 1 write, 0 read
+   * - ``ring_in_addr``
+     - in
+     - 16
+     - ring
+     - bits 15:12 target (0 to 7 partition, 8 cluster registers), bits
+       11:0 word address
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring
+     - write data
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - response present
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ring
+     - response taken when both are high
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring
+     - read data (0 for a write or an error)
+   * - ``ring_out_error``
+     - out
+     - 1
+     - ring
+     - the request was refused
+   * - ``host_rx_valid``
+     - in
+     - 2
+     - core
+     - half h of the beat is present
+   * - ``host_rx_tag``
+     - in
+     - 6
+     - core
+     - destination partition of half h in bits 3h+2:3h
+   * - ``host_rx_last``
+     - in
+     - 2
+     - core
+     - half h ends its partition's batch
+   * - ``host_rx_data``
+     - in
+     - 512
+     - core
+     - half h in bits 256h+255:256h, eight attributes each
+   * - ``host_rx_credit``
+     - out
+     - 1
+     - core
+     - one receive credit returned in this cycle
+   * - ``host_rx_link_up``
+     - out
+     - 1
+     - core
+     - the receive link accepts beats
+   * - ``host_tx_valid``
+     - out
+     - 2
+     - core
+     - half h of the beat is present
+   * - ``host_tx_tag``
+     - out
+     - 6
+     - core
+     - source partition of half h
+   * - ``host_tx_last``
+     - out
+     - 2
+     - core
+     - half h ends its partition's result
+   * - ``host_tx_count``
+     - out
+     - 8
+     - core
+     - valid attributes of half h (0 to 8) in bits 4h+3:4h
+   * - ``host_tx_data``
+     - out
+     - 512
+     - core
+     - half h in bits 256h+255:256h
+   * - ``host_tx_credit``
+     - in
+     - 1
+     - core
+     - one transmit credit granted by the host in this cycle
+   * - ``host_tx_link_up``
+     - out
+     - 1
+     - core
+     - the transmit link may send
+
+Partition ports
+---------------
+
+The partition has ``core_clk``, ``ring_clk``, ``core_rst_n``,
+``ring_rst_n``, ``test_mode``, ``scan_en`` as at the cluster, six scan
+chains (``scan_in[5:0]``, ``scan_out[5:0]``, chain 5 on ``ring_clk``), and
+the ports below. All of them sit on its spine edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 10 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``partition_id``
+     - in
+     - 3
+     - static
+     - position in the cluster, tied at the top
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - core
+     - ingress handshake, a beat moves when both are high
+   * - ``in_data``
+     - in
+     - 256
+     - core
+     - attribute j of the beat in bits 32j+31:32j
+   * - ``in_last``
+     - in
+     - 1
+     - core
+     - the beat ends the batch
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1
+     - core
+     - egress handshake
+   * - ``out_data``
+     - out
+     - 256
+     - core
+     - attribute j of the beat in bits 32j+31:32j, zero above
+       ``out_count``
+   * - ``out_count``
+     - out
+     - 4
+     - core
+     - valid attributes in the beat, 0 to 8
+   * - ``out_last``
+     - out
+     - 1
+     - core
+     - the beat ends the result
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     -
+     - ring
+     - cluster ring flit: ``valid``, ``response``, ``write``, ``error``
+       (1 bit each), ``target`` (4), ``addr`` (12), ``data`` (32)
+
+The ingress and egress ports follow the usual valid/ready rules: a beat
+moves in a cycle in which valid and ready are both high, valid never waits
+for ready, and a raised valid holds its beat until it moves. ``in_ready``,
+``out_valid`` and the egress data come straight from registers.
+
+Host links
+----------
+
+Link-up
+~~~~~~~
+
+``host_rx_link_up`` and ``host_tx_link_up`` are low while the core reset
+is asserted and rise together 16 core cycles after the cluster's own
+synchronized reset is released, by which time every partition is out of
+reset. They fall within three core cycles of ``core_rst_n`` falling.
+
+While ``host_rx_link_up`` is low the cluster ignores ``host_rx_valid``, and
+the host must clear its credit count and drop any partly sent batch. While
+``host_tx_link_up`` is low the host must clear the credits it has granted,
+and the cluster sends nothing.
+
+Receive link
+~~~~~~~~~~~~
+
+The receive buffer holds 8 host beats. After link-up rises,
+``host_rx_credit`` is high for 8 cycles, one credit each. Afterwards it is
+high for one cycle each time a buffer entry is freed. The host may start a
+beat (``host_rx_valid`` not zero) only while it holds a credit, and each
+beat costs one credit, whatever its halves carry.
+
+Each half is routed by its tag: partitions 0, 1, 4 and 5 lie on the west
+side of the spine, 2, 3, 6 and 7 on the east. Halves for different sides
+move on in the same cycle. Two halves for one side leave one cycle apart,
+half 0 first. Beats of one partition arrive there in the order sent, and
+the host may interleave the batches of different partitions beat by beat.
+A half with ``host_rx_valid[h]`` low carries nothing and its other fields
+are ignored.
+
+Transmit link
+~~~~~~~~~~~~~
+
+The cluster holds a transmit credit count, 0 after link-up rises, one more
+for each cycle with ``host_tx_credit`` high (at most 255), and one less for
+each beat it sends. It sends a beat only while the count is above zero.
+Half 0 of a beat comes from the west egress bus and half 1 from the east;
+a beat may carry one half only. Each half carries its source partition in
+its tag, the number of valid attributes in ``host_tx_count`` and the end of
+that partition's result in ``host_tx_last``. Beats of one partition leave
+in order; beats of different partitions on one side may interleave.
+
+Partition ingress
+-----------------
+
+A batch is a run of beats ending with ``in_last``. Beat b carries
+attributes 8b to 8b+7 of the batch in host order, where attribute k is
+attribute k mod A of tuple k / A for tuples of A attributes.
+
+The batch is written into the input area through the ingress descriptor
+(register ``INGRESS``), which the partition latches at the first beat of
+each batch. Attribute k goes to word k / 2 (half k mod 2), and word w to
+bank w mod 8 at row base + w / 8. The batch takes ceil(N x A / 8) beats for
+the descriptor's N tuples of A attributes. Beats beyond that, up to and
+including ``in_last``, are taken and dropped, and the sticky flag
+``in_overflow`` is set. A batch whose descriptor lies in the output area is
+dropped whole and sets ``in_overflow``. The batch holds
+min(N, floor(8 x beats / A)) tuples, which ``INGRESS`` reports.
+
+``in_ready`` is low while the core reset is asserted, while BIST runs, and
+while the next row to be written still belongs to a kernel (see Ownership).
+
+Partition egress
+----------------
+
+When a kernel that contained a projecting micro-op ends, its result is sent
+on egress: the ``RESULT`` attribute count C from the output descriptor's
+base row, eight attributes a beat in host order, in max(1, ceil(C / 8))
+beats. ``out_count`` is 8 on every beat but the last, which carries
+C - 8 x (beats - 1), and 0 when the result is empty. ``out_last`` marks the
+last beat. Attributes above ``out_count`` are zero. A kernel without a
+projecting micro-op sends nothing.
+
+Register ring
+-------------
+
+Cluster port
+~~~~~~~~~~~~
+
+The ring master takes one request at a time on ``ring_in_*`` and answers
+it on ``ring_out_*`` before it takes the next. ``ring_in_ready`` is low
+while a request is outstanding and while the ring reset is asserted. A
+request to target 9 to 15, or to an address that the target does not
+decode, gets an error response. Each request gets exactly one response.
+
+Cluster ring
+~~~~~~~~~~~~
+
+The master and the eight ring stops form one ring on ``ring_clk``, each
+stop one register stage, in the order master, partitions 0, 1, 2, 3, 7,
+6, 5, 4, master. The master sends a request flit (``response`` = 0) with
+the target and address. The stop whose ``partition_id`` equals the target
+takes the flit off the ring, carries out the access and later puts a
+response flit (``response`` = 1, same target and address, ``data`` the read
+data, ``error`` set on refusal) into the next empty slot. Every other flit
+passes unchanged. A request that comes back to the master unanswered gets
+an error response.
+
+A partition's core registers are reached through a request and acknowledge
+crossing into ``core_clk``, so an access takes some tens of ring cycles.
+While the partition's core reset is asserted its stop answers every access
+at once with an error.
+
+Cluster registers (target 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``CLUSTER_ID``
+     - read
+     - 0x5350_0008
+   * - 0x001
+     - ``CLUSTER_STATUS``
+     - read
+     - bit 0 ``host_rx_link_up``, bit 1 ``host_tx_link_up``, bit 2 core
+       reset asserted, each synchronized into ``ring_clk``
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Registers marked *locked* accept a write only while the ring holds the
+program lock, and answer a write without it with an error, leaving the
+register unchanged. A write to a read-only register is refused with an
+error. Reads never change state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - read
+     - bits 31:16 0x5350, bits 15:12 ``LANES``, bits 2:0 ``partition_id``
+   * - 0x001
+     - ``STATUS``
+     - read
+     - bit 0 kernel busy (armed or running), bit 1 lock held, bit 2 BIST
+       running, bit 3 input batch held, bit 4 result held for egress,
+       bit 5 ``in_overflow``, bit 6 ``out_overflow``, bit 7
+       ``kernel_error``, bit 8 BIST failed, bit 9 BIST done
+   * - 0x002
+     - ``LOCK``
+     - read, write
+     - write 1 to take the program lock, 0 to release it; bit 0 reads the
+       lock
+   * - 0x003
+     - ``KERNEL``
+     - read, write
+     - write bits 5:0 to start a kernel at that micro-op; reads the count
+       of finished kernels (16 bits)
+   * - 0x004
+     - ``INGRESS``
+     - read, write locked
+     - bits 3:0 the ingress descriptor (reset 0); reads bits 3:0 and, in
+       bits 27:16, the tuples held by the last batch
+   * - 0x005
+     - ``CLEAR``
+     - write
+     - bit 0 clears ``in_overflow``, ``out_overflow`` and ``kernel_error``
+   * - 0x006
+     - ``RESULT``
+     - read
+     - bits 15:0 attributes written by the last kernel, bits 31:16 its
+       kept tuples
+   * - 0x007
+     - ``CYCLES``
+     - read
+     - core cycles of the last kernel, from its first micro-op issue to
+       its last write-back (saturates at 0xFFFF_FFFF)
+   * - 0x008
+     - ``BIST``
+     - read, write
+     - write bit 0 = 1 to start; reads bits 8:0 failing macros (bit i
+       bank i, bit 8 micro-op RAM), bit 16 running, bit 17 done
+   * - 0x010 to 0x017
+     - ``CONST0`` to ``CONST7``
+     - read, write locked
+     - kernel constants, reset 0
+   * - 0x020 to 0x027
+     - ``GROUP0`` to ``GROUP3``
+     - read
+     - 64-bit group results, low word at 0x020 + 2g, high word at
+       0x021 + 2g
+   * - 0x030 to 0x03F
+     - ``DESC0`` to ``DESC15``
+     - read, write locked
+     - stream descriptors, reset 0
+   * - 0x100 to 0x17F
+     - ``UOP``
+     - read locked, write locked
+     - micro-op i: bits 31:0 at 0x100 + 2i, bits 63:32 at 0x101 + 2i
+
+A write of a micro-op's low word is held in the ring stop, and the write of
+its high word writes the whole 64-bit entry, so the low word must be
+written first. Reads of ``UOP`` are refused without the lock, since the
+sequencer owns the read port while a kernel runs.
+
+The lock is granted only while no kernel is armed or running and BIST is
+idle, and refused with an error otherwise. While the lock is held a
+``KERNEL`` write is refused.
+
+Stream descriptor
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 7:0
+     - base row
+   * - 19:8
+     - N, tuples (0 to 2048)
+   * - 23:20
+     - A, attributes per tuple (1 to 8)
+   * - 31:24
+     - reserved, read as 0
+
+A descriptor lies in the input area when its base row is below 128 and in
+the output area otherwise. A write is refused, leaving the descriptor
+unchanged, when A is 0 or above 8, when N exceeds 2048, or when
+base + ceil(N x A / 16) runs past the end of its area (row 128 or row 256).
+A 520-tuple four-attribute descriptor at row 0, or 300 tuples at row 64, is
+therefore refused.
+
+Micro-op
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - ``END``
+     - last micro-op of the kernel
+   * - 62
+     - ``RELEASE``
+     - hand input rows back to ingress as this pass reads them
+   * - 61
+     - ``PROJECT``
+     - write the projected attributes of kept tuples to the output
+   * - 60
+     - ``AGG``
+     - accumulate kept tuples into a group register
+   * - 59
+     - ``COUNT``
+     - with ``AGG``, add 1 for each kept tuple in place of the value
+   * - 57:56
+     - ``GROUP``
+     - group register 0 to 3
+   * - 51:48
+     - ``DST``
+     - output descriptor, used with ``PROJECT``
+   * - 47:45
+     - ``FATTR``
+     - attribute tested by the filter
+   * - 44:42
+     - ``FOP``
+     - 0 keep all, 1 equal, 2 not equal, 3 below, 4 at or above, 5 at or
+       below, 6 above, 7 keep none
+   * - 41:39
+     - ``FCONST``
+     - constant register compared with
+   * - 38:36
+     - ``AATTR``
+     - attribute accumulated
+   * - 35:33
+     - ``MCONST``
+     - constant register ANDed with the value
+   * - 32:30
+     - ``ACONST``
+     - constant register added to the masked value
+   * - 29:22
+     - ``PMASK``
+     - attributes kept in the output, bit a for attribute a
+   * - others
+     -
+     - ignored
+
+Comparisons are unsigned: a tuple is kept when
+attribute ``FATTR`` ``FOP`` ``CONST[FCONST]`` holds. The accumulated value
+is ((attribute ``AATTR`` AND ``CONST[MCONST]``) + ``CONST[ACONST]``) modulo
+2^32, zero-extended and added modulo 2^64 into group ``GROUP``. The output
+holds, for each kept tuple in host order, its attributes whose ``PMASK``
+bit is set, in ascending order. ``PMASK`` bits at or above A are ignored.
+
+Kernels
+-------
+
+A ``KERNEL`` write arms a kernel at the given micro-op address and is
+refused while a kernel is armed or running, while BIST runs or while the
+lock is held. The kernel starts when the input area holds a whole batch.
+It clears the four group registers and its result count, then runs its
+micro-ops in address order, wrapping from 63 to 0, up to the first one with
+``END``. Each micro-op is one pass over every tuple of the held batch. When
+the last pass has drained, the group results and ``RESULT`` are updated,
+the finished count in ``KERNEL`` rises by one, the input area is released,
+and the output (if any) passes to egress.
+
+A micro-op is refused, the kernel stops there and ``kernel_error`` is set,
+when ``FATTR`` or ``AATTR`` is not below A, when ``PROJECT`` names an
+output descriptor that lies in the input area, when a second micro-op of
+the kernel projects, or when ``LANES`` is 6 and A is 8. A stopped kernel
+ends as above, with what the earlier micro-ops produced.
+
+Output words are written in order from the output descriptor's base row.
+The output holds at most N x A attributes of that descriptor; further ones
+are dropped and set ``out_overflow``. A last partial word is written when
+its pass ends, with zero in its unused half.
+
+Ownership and order where requests meet
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - resource
+     - outcome
+   * - one bank in one cycle
+     - Kernel read first, then output write-back, then ingress write, then
+       egress read. BIST runs alone. Ingress writes four banks of one row
+       half at once, and egress reads four at once, so each waits until all
+       four are free.
+   * - input area rows
+     - From the first beat of a batch until its kernel ends, ingress may
+       write a row of a second batch only after the kernel has released
+       it. A pass with ``RELEASE`` releases each row once it has read all
+       of it. The second batch is held back until the first kernel ends,
+       and then counts as the held batch.
+   * - output area rows
+     - From the end of a kernel that projects until egress has sent the
+       result, the next kernel's write-back may write a row only after
+       egress has read all of it.
+   * - micro-op RAM
+     - Written by the ring only under the lock, and only by BIST
+       otherwise. Read by the sequencer while a kernel runs, by the ring
+       under the lock.
+   * - descriptors and constants
+     - Written only under the lock, so never while a kernel is armed or
+       running. A kernel uses the values present at its start.
+   * - ingress descriptor
+     - Latched at the first beat of each batch. A later ``INGRESS`` write
+       takes effect at the next batch.
+   * - west and east ingress buses
+     - Independent. On one bus, beats for different partitions keep the
+       order in which the distributor took them, and a partition that is
+       not ready stops the bus behind it.
+   * - west and east egress buses
+     - Each partition's beats keep their order. Where a spine stop has
+       beats from its two partitions and from upstream in one cycle, it
+       takes them in turn (round robin, one beat each).
+   * - collector
+     - Half 0 of each sent beat takes the oldest west beat and half 1 the
+       oldest east beat, in the same cycle.
+   * - ring accesses
+     - One at a time in the cluster. An access meets a kernel only through
+       the lock rules above.
+
+Resets
+------
+
+Each reset acts on its own domain and leaves the other running. A reset
+must last at least eight cycles of its own clock with that clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - reset
+     - effect
+   * - ``core_rst_n`` alone
+     - Clears every core register of the cluster and the partitions:
+       kernels, descriptors, constants, the lock, the ingress and output
+       areas (bank contents are not cleared), link-up, credits and the
+       buses. Beats in flight are lost. Ring accesses to a partition get an
+       error while its core reset is asserted. The host sees link-up fall
+       and restarts from the link-up handshake. The micro-op RAM keeps its
+       contents.
+   * - ``ring_rst_n`` alone
+     - Clears the ring master and the ring stops. An access in flight is
+       lost without a response. The core side finishes or drops the
+       crossing cleanly, so the first access after the reset is served
+       normally. Kernels, links, the lock and the core registers are
+       untouched.
+   * - both
+     - Everything above.
+
+No port takes a transfer while the logic behind it is in reset:
+``in_ready``, ``host_rx_link_up`` and ``ring_in_ready`` stay low, and
+``out_valid``, ``host_tx_valid`` and ``ring_out_valid`` stay low.
+
+BIST
+----
+
+A ``BIST`` write with bit 0 set is refused unless the ring holds the lock
+and the partition is quiet: no batch arriving or held, no result held for
+egress, and no kernel. While BIST runs ``in_ready`` stays low. It runs March
+C- on the eight banks together (all-zero and all-one data) and MATS+ on the
+micro-op RAM, whose writes cross to ``ring_clk`` one at a time. It sets a
+bit of the fail mask for each macro that read a wrong value, and the done
+bit when it ends. Afterwards every bank and every micro-op entry holds zero,
+so the micro-op RAM must be written again.
