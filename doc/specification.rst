@@ -277,3 +277,160 @@ script, which swaps flip-flops to ``SDFHx*`` cells and stitches them by
 location. The RTL declares ``scan_in`` and ``scan_out`` and ties the
 outputs low. Clock gates are ``ICGx*`` cells behind ``spu_clock_gate``
 with the test enable on ``test_mode``.
+
+Floorplan
+---------
+
+Cluster
+~~~~~~~
+
+Two rows of four partitions face a central east-west spine that holds the
+top logic. The south row (``u_partition_0`` to ``u_partition_3``) is
+placed mirrored about the x axis (MX) and the north row
+(``u_partition_4`` to ``u_partition_7``) unmirrored (R0), both numbered
+from west to east, so every partition's spine edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - item
+     - size
+     - placement
+   * - partition
+     - 103 x 175 um
+     - two rows of four, spine edge facing the spine
+   * - channel
+     - 10 um
+     - between neighbours in a row, no standard cells
+   * - spine
+     - 40 um high, full width
+     - top logic, spine stops next to the partitions they serve
+   * - west strip
+     - 15 um wide
+     - clock entry buffers, ring, reset and test pins
+   * - cluster
+     - about 457 x 390 um
+     - fixed at RTL freeze
+
+The cluster width is 15 + 4 x 103 + 3 x 10 = 457 um, and its height
+2 x 175 + 40 = 390 um. Each spine cut carries one 256-bit ingress and one
+256-bit egress bus of its side (about 520 nets), which is 38% of the M4 and
+M6 tracks of a 40 um spine.
+
+The host link pins sit on the south edge on M7 over the two middle south
+partitions, and run straight north on M7 across them to the link registers
+in the spine. Partitions route on M1 to M6 and leave M7 free for these
+wires and the grid. The top routes on M1 to M7. M8 and M9 carry power
+only. The clocks, the ring, the resets and the test pins enter at the
+southwest corner and along the west edge.
+
+Partition
+~~~~~~~~~
+
+The partition is drawn with its spine edge south (R0). The banks stand in
+two columns of four along the west and east edges, each bank 16.72 x 42 um,
+so the four-high stack sets the 175 um height. The west column is placed
+MY and the east column R0, so both pin edges face the centre column, which
+is about 63 um wide and carries 3 um halos on the pin sides for the hold
+buffers and the write registers. The crossbar and lanes sit in the middle
+of the centre column, halfway up, which halves the longest bank wire. Port
+registers, striping, egress, ring stop, sequencer and micro-op RAM sit at
+the spine end. Every pin lies on the spine edge.
+
+The outline follows from the first synthesis at 54% utilization, counting
+standard cells and macros over the core. It is fixed at RTL freeze.
+
+Power grid and static drop
+--------------------------
+
+VDD and VSS bumps form a staggered 50 um array over the whole cluster: VDD
+at (25 + 50i, 25 + 100j) um and VSS at (50 + 50i, 75 + 100j) um from the
+southwest corner, so each rail has a bump every 5,000 um2. The bump pad
+size is not given. A 16 um square pad landing on M9 is assumed, and is
+modelled as feed points on the M9 wires under it.
+
+M9 runs vertical straps under each bump column, M8 horizontal straps, and
+M7 vertical straps between the top's signal tracks down to the partitions'
+M6 pins and the spine grid. The partition grid has M1 and M2 rails, M5 and
+M6 straps, and a macro grid from the banks' M4 rails to M5, with block pins
+on M6. Its straps are denser where the banks meet the lanes.
+
+The target is 3% static drop per rail at 1.25 times the virus power.
+Drop scales with current, so this is 2.4% at the virus power itself. It is
+shared as 0.4% to the partition (its pins to its cells) and 2.0% to the
+top (bumps to the partition pins and the spine cells). The top takes the
+larger share because the banks of neighbouring partitions face each other
+across the channels, so six strips 43 um wide carry about 2.2 W/mm2 from
+the macros alone, and because M8 and M9 can be widened freely where M5
+and M6 inside the partition are shared with the crossbar.
+
+The virus power comes from the testbench run ``+test=virus``, with 2.0 mW
+added for each bank and 0.5 mW for each micro-op RAM. Both figures are
+estimates, since the macros carry no power data. The partition layout
+serves eight positions against the bump array (the 113 um partition pitch
+is not a multiple of the 50 um bump period), so the drop is reported for
+each instance: the top's worst drop over that instance's pins plus the
+partition's own drop, scaled by 1.25, against 3%.
+
+Clock tree
+----------
+
+The core clock enters at the southwest corner and must reach every flop
+within 595 ps at SS with a skew of at most 100 ps. The tree is a designed
+trunk: from the corner up the west strip to the spine, along the spine to
+its centre, then a balanced H-tree along the spine to the eight partition
+clock pins (the centre of each spine edge) and to the spine's own
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - segment
+     - budget at SS
+     - basis
+   * - corner to partition pin
+     - 300 ps
+     - about 610 um of trunk
+   * - partition pin to farthest flop
+     - 260 ps
+     - 226 um through the clock gates
+   * - margin
+     - 35 ps
+     -
+
+Partition pins are matched within 25 ps and the skew inside a partition is
+held to 50 ps. The trunk uses wide buffers on M7 and M6 with the clock wire
+RC of those layers, and the partition runs a double-width M6 clock spine
+from its pin to its centre. The top's trunk is balanced to the latency that
+the partition's clock tree reports. The SRAM clock pins hang on the
+register tree.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - path (SS, 5% OCV)
+     - estimate
+     - total of 943 ps
+   * - bank read to lane operand
+     - clock-to-output 218 ps x 1.1 = 240, wire up to 150 um 80, 16-way
+       select 140, setup and uncertainty 60
+     - 520 ps
+   * - 64-bit accumulate
+     - clock-to-output 50, 64-bit parallel-prefix adder 300, group select
+       40, scan mux 18, setup and uncertainty 60
+     - 470 ps
+   * - host link input
+     - 425 outside, up to 175 um of M7 and a buffer 70, setup and
+       uncertainty 60
+     - 555 ps
+
+The bank figures rest on the kit's typical-only SRAM view with a 10%
+derate, so they are estimates. Placed timing at SS, with scan flip-flops,
+clock gates, OCV and uncertainty, must lie within about 5% of the period
+(47 ps) before the first full pass.

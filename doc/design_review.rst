@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before design work,
+by reviewers with no part in it. Each worked concrete cases through one
+class of failure (ordinary operation, limits and mode changes, budgets)
+and reported only faults shown by a failing case. A second review of the
+plan later added the cases S1 to S5. Every fault below changed the plan,
+and the last column names the testbench run (``+test=NAME``) or the flow
+run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - With write-back first on a bank, a filter that drops tuple 0 makes
+       every later write span both bank halves, so reads and stalls
+       alternate and a 512-tuple batch takes 511 cycles.
+     - serious
+     - Kernel reads come first. Output words wait in the compaction stage
+       for a cycle in which their bank is not read. A partial word is
+       written when its pass ends and its count is kept.
+     - ``cycles``: keep-all, keep-none, drop-first and project-two-of-four,
+       each within 2048 / ``LANES`` + 16 cycles
+   * - O2
+     - Two batches back to back land on the same rows, and the second
+       overwrites row 0 before the kernel reads it. A second kernel's
+       write-back overwrites results that egress has not read.
+     - serious
+     - One owner per area. Ingress writes a row of the next batch only
+       after the kernel released it, and write-back writes an output row
+       only after egress read it.
+     - ``back_to_back``
+   * - O3
+     - A three-attribute tuple split over two reads is accumulated before
+       its filter attribute is read.
+     - serious
+     - A tuple assembly stage (cycle 3) holds a read's lane results one
+       read longer. Six lanes with eight-attribute tuples are refused.
+     - ``widths``: three-, five-, six- and eight-attribute tuples
+   * - O4
+     - A host beat feeds one partition as two 256-bit beats, so both links
+       run at half rate, and a busy partition blocks the other seven.
+     - serious
+     - Each half of a host beat has its own tag. West and east ingress
+       buses are fed in the same cycle, and the collector fills each half
+       from one egress bus.
+     - ``two_sided``: 512 bits a cycle on both links
+   * - O5
+     - Kernels read four banks a cycle and only egress reads the rest, so
+       the specified power virus cannot happen.
+     - serious
+     - Passes that do not project and use few attributes read whole rows.
+       The virus runs them on all partitions with both links streaming.
+     - ``virus``, with the bank access duty printed
+   * - L1
+     - The credit links have no reset handshake, so a beat sent right
+       after reset is lost, and after a core reset alone the spent credits
+       never return.
+     - serious
+     - Registered ``host_rx_link_up`` and ``host_tx_link_up``. Credits are
+       granted only after link-up, and the host clears its count while it
+       is low.
+     - ``core_reset``: mid-traffic, with a transfer in the first cycle
+       after link-up
+   * - L2
+     - A gated unit whose enable starts at 0 never clocks in its reset.
+     - serious
+     - Each gate's enable is the OR of the function enable, the
+       synchronized reset and ``test_mode``. Resets last eight cycles with
+       the clock running.
+     - gate-level runs from random starts, four-state reset simulation
+   * - L3
+     - A ring write of a micro-op while the kernel fetches it returns
+       mixed bits, and nothing reports it.
+     - serious
+     - A program lock granted only while the sequencer is idle, values
+       latched at kernel start, and an error for writes without the lock.
+     - ``lock``
+   * - L4
+     - A ring write during a core reset alone lands in the freshly reset
+       registers, and after a short ring reset a stale acknowledge
+       returns old data.
+     - serious
+     - The core reset crosses into the ring stop, which answers with an
+       error while it is asserted. The stop resets into waiting for the
+       acknowledge to be low, and the core serves a request only after
+       seeing it low since its own reset.
+     - ``core_reset`` and ``ring_reset``, each with an access in the
+       first cycle after the reset
+   * - L5
+     - A 520-tuple batch, or 300 tuples at row 64, runs past row 127 into
+       the results.
+     - serious
+     - Descriptors that run past their area are refused. Striping stops
+       at the descriptor's length, drains to ``in_last`` and sets a sticky
+       overflow flag.
+     - ``oversize``
+   * - B1
+     - The farthest flop lies 226 um from the partition's clock pin, about
+       255 ps at SS with the clock gate, against a 220 ps share.
+     - serious
+     - 300 ps trunk, 260 ps partition, 35 ps margin, with wide clock
+       buffers and a double-width M6 clock spine in the partition.
+     - the project's flat insertion and skew script, every corner
+   * - B2
+     - The banks of neighbouring partitions face across the channels, so
+       the top's drop over those strips is near 1.8% against a 1.6%
+       share.
+     - serious
+     - 0.4% partition and 2.0% top at virus power, with M8 and M9 sized
+       for the bank strips. The 16 um pad stays an assumption.
+     - top-only IR run on the first floorplan, per-instance drop script
+   * - B3
+     - Eight 258-net egress ports cannot cross the spine to the collector
+       (1,290 of about 1,373 tracks at one cut).
+     - serious
+     - Egress chained through the spine stops, one 256-bit bus a side.
+     - global route of the top with no overflow in the spine
+   * - B4
+     - Two 16.72 um bank columns and a 70 um centre column exceed the
+       103 um partition width.
+     - minor
+     - A 63 um centre column with 3 um pin-side halos.
+     - the floorplan script and the floorplan check
+   * - B5
+     - Hold buffers on every SRAM input and scan hold repair add about
+       5,000 cells a partition.
+     - minor
+     - ``LANES`` is chosen on the expected placed count, with hold and
+       port buffers as their own line in the budgets.
+     - first synthesis and placement records in ``runs/``
+   * - S1
+     - A whole-row pass that projects leaves compaction no write slot
+       until its reads end, and 512 output words overflow the staging.
+     - serious
+     - Whole-row reads only for passes that do not project. The sequencer
+       stops reads when the compaction stage could not take the next
+       read's words.
+     - ``cycles`` (project-two-of-four)
+   * - S2
+     - A whole-row read of six-attribute tuples that use attributes 0, 1
+       and 2 delivers nine operands to eight lanes.
+     - serious
+     - Whole-row reads only when A divides 16 and U x 16 / A is at most
+       ``LANES``.
+     - ``widths``
+   * - S3
+     - An empty result sends no beat, and results of one and two
+       surviving tuples look alike at the host.
+     - serious
+     - ``out_count`` and ``host_tx_count`` carry the valid attributes of
+       each beat, and an empty result sends one last beat with count 0.
+     - ``cycles`` (keep-none, one and two survivors)
+   * - S4
+     - In a two-pass kernel the first pass releases input rows that the
+       second still reads, and a second pass waiting for the first's
+       partial word hangs the kernel.
+     - serious
+     - Rows are released only by a pass with ``RELEASE``. Every pass
+       reads only the input area, at most one pass projects, and its
+       partial word is written when the pass ends.
+     - ``back_to_back`` (two-pass kernel)
+   * - S5
+     - BIST started while a batch arrives or a result waits overwrites
+       live data and reports a good bank as faulty.
+     - serious
+     - BIST is refused unless the partition is quiet, and ``in_ready``
+       stays low while it runs.
+     - ``bist``
