@@ -1,0 +1,2003 @@
+// Cluster testbench
+module marcasite_spu_tb;
+  import spu_model::*;
+
+  // Clocks and resets
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic core_rst_n = 0;
+  logic ring_rst_n = 0;
+  real core_period = 0.943;
+  real ring_period = 4.0;
+  longint unsigned core_cycle = 0;
+  longint unsigned ring_cycle = 0;
+
+  // Static test inputs
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [53:0] scan_in = '0;
+  logic [53:0] scan_out;
+
+  // Register ring port
+  logic ring_in_valid = 0;
+  logic ring_in_ready;
+  logic ring_in_write = 0;
+  logic [15:0] ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_ready = 0;
+  logic [31:0] ring_out_data;
+  logic ring_out_error;
+
+  // Host receive link
+  logic [1:0] host_rx_valid = '0;
+  logic [5:0] host_rx_tag = '0;
+  logic [1:0] host_rx_last = '0;
+  logic [511:0] host_rx_data = '0;
+  logic host_rx_credit;
+  logic host_rx_link_up;
+
+  // Host transmit link
+  logic [1:0] host_tx_valid;
+  logic [5:0] host_tx_tag;
+  logic [1:0] host_tx_last;
+  logic [7:0] host_tx_count;
+  logic [511:0] host_tx_data;
+  logic host_tx_credit = 0;
+  logic host_tx_link_up;
+
+  marcasite_spu dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_write(ring_in_write),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data),
+    .ring_out_error(ring_out_error),
+    .host_rx_valid(host_rx_valid),
+    .host_rx_tag(host_rx_tag),
+    .host_rx_last(host_rx_last),
+    .host_rx_data(host_rx_data),
+    .host_rx_credit(host_rx_credit),
+    .host_rx_link_up(host_rx_link_up),
+    .host_tx_valid(host_tx_valid),
+    .host_tx_tag(host_tx_tag),
+    .host_tx_last(host_tx_last),
+    .host_tx_count(host_tx_count),
+    .host_tx_data(host_tx_data),
+    .host_tx_credit(host_tx_credit),
+    .host_tx_link_up(host_tx_link_up)
+  );
+
+  // Run state
+  string test_name;
+  int unsigned seed;
+  int unsigned error_count = 0;
+  int unsigned lanes = 8;
+  real watchdog_us = 60.0;
+  spu_partition_model model[8];
+  int unsigned kernels_done[8];
+  bit sticky_in_overflow[8];
+  bit sticky_out_overflow[8];
+  bit sticky_kernel_error[8];
+
+  function automatic void report_error(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    if (error_count >= 12) begin
+      $display("BENCH FAIL %0d errors in +test=%s, stopped", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(string message);
+    $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endfunction
+
+  function automatic void phase(string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Clock generators
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.943;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Ring clock starts off phase so its edges drift against the core clock
+  initial begin
+    #1.37;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fatal($sformatf("watchdog: +test=%s still running after %0.1f us", test_name, watchdog_us));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset observation
+
+  longint unsigned core_reset_fall_cycle = 0;
+  longint unsigned core_reset_rise_cycle = 0;
+  longint unsigned ring_reset_fall_cycle = 0;
+  bit core_reset_seen = 0;
+  bit ring_reset_seen = 0;
+  bit link_up_expected_rise = 0;
+  longint unsigned link_up_cycle = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall_cycle = core_cycle;
+    core_reset_seen = 1;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_reset_rise_cycle = core_cycle;
+    link_up_expected_rise = 1;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_fall_cycle = ring_cycle;
+    ring_reset_seen = 1;
+    ring_wait_first_ready = 1;
+  end
+
+  // Core outputs while the core reset has acted
+  always @(negedge core_clk) begin
+    if (core_reset_seen && !core_rst_n && core_cycle - core_reset_fall_cycle >= 3) begin
+      if (host_rx_link_up !== 1'b0 || host_tx_link_up !== 1'b0)
+        report_error("link-up not low three core cycles after core_rst_n fell");
+      if (host_tx_valid !== 2'b00)
+        report_error("host_tx_valid high during core reset");
+      if (host_rx_credit !== 1'b0)
+        report_error("host_rx_credit high during core reset");
+    end
+  end
+
+  // Link-up rises together, about 16 cycles after the synchronized release
+  logic previous_rx_up = 0;
+  logic previous_tx_up = 0;
+  always @(negedge core_clk) begin
+    if (core_reset_seen && core_rst_n) begin
+      if (host_rx_link_up !== host_tx_link_up)
+        report_error($sformatf("link-up outputs differ (rx %b, tx %b)", host_rx_link_up, host_tx_link_up));
+      if (host_rx_link_up === 1'b1 && previous_rx_up !== 1'b1) begin
+        link_up_cycle = core_cycle;
+        if (link_up_expected_rise) begin
+          if (core_cycle - core_reset_rise_cycle < 16 || core_cycle - core_reset_rise_cycle > 22)
+            report_error($sformatf("link-up rose %0d core cycles after core_rst_n rose, expected 16 after the synchronized release",
+                                   core_cycle - core_reset_rise_cycle));
+          else
+            phase($sformatf("link-up rose %0d core cycles after core_rst_n rose", core_cycle - core_reset_rise_cycle));
+        end
+        link_up_expected_rise = 0;
+      end
+      if (host_rx_link_up === 1'b0 && previous_rx_up === 1'b1)
+        report_error("link-up fell without a core reset");
+    end
+    previous_rx_up = host_rx_link_up;
+    previous_tx_up = host_tx_link_up;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register ring agent
+
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [31:0] read_data;
+    bit error;
+    bit lost;
+    bit done;
+    longint unsigned accept_cycle;
+  } ring_request_t;
+
+  ring_request_t ring_slot;
+  bit ring_slot_full = 0;
+  bit ring_presented = 0;
+  bit ring_outstanding = 0;
+  bit ring_mutex = 0;
+  int unsigned ring_ready_percent = 100;
+  bit ring_hold_pending = 0;
+  bit [31:0] ring_held_data;
+  bit ring_held_error;
+  longint unsigned ring_wait_cycles = 0;
+  longint unsigned ring_ready_rise_cycle = 0;
+  bit ring_wait_first_ready = 0;
+  logic previous_ring_ready = 0;
+  int unsigned ring_accesses = 0;
+
+  always @(negedge ring_clk) begin
+    bit ready;
+    bit response_valid;
+    bit take;
+    ready = ring_in_ready === 1'b1;
+    response_valid = ring_out_valid === 1'b1;
+    if (ready && ring_rst_n && ring_wait_first_ready) begin
+      ring_ready_rise_cycle = ring_cycle;
+      ring_wait_first_ready = 0;
+    end
+    previous_ring_ready = ring_in_ready;
+
+    // Check the ring port in reset
+    if (ring_reset_seen && !ring_rst_n && ring_cycle - ring_reset_fall_cycle >= 3) begin
+      if (ring_in_ready !== 1'b0)
+        report_error("ring_in_ready high during ring reset");
+      if (ring_out_valid !== 1'b0)
+        report_error("ring_out_valid high during ring reset");
+    end
+
+    // Drop the access in flight at a ring reset
+    if (!ring_rst_n) begin
+      if (ring_outstanding) begin
+        ring_slot.lost = 1;
+        ring_slot.done = 1;
+        ring_slot_full = 0;
+        ring_outstanding = 0;
+        phase("ring access in flight lost at the ring reset");
+      end
+      ring_hold_pending = 0;
+    end
+
+    if (ring_rst_n && ring_reset_seen) begin
+      if (ring_outstanding && ready)
+        report_error("ring_in_ready high while a request is outstanding");
+      if (response_valid && !ring_outstanding)
+        report_error($sformatf("response without an outstanding request (data %h, error %b)", ring_out_data, ring_out_error));
+      if (ring_hold_pending && (!response_valid || ring_out_data !== ring_held_data || ring_out_error !== ring_held_error))
+        report_error("response changed before it was taken");
+    end
+
+    // Take the response
+    take = ($urandom_range(99) < ring_ready_percent);
+    ring_out_ready = take;
+    ring_hold_pending = response_valid && !take;
+    ring_held_data = ring_out_data;
+    ring_held_error = ring_out_error;
+    if (response_valid && take && ring_outstanding) begin
+      ring_slot.read_data = ring_out_data;
+      ring_slot.error = ring_out_error;
+      if ((ring_slot.write || ring_out_error) && ring_out_data !== 32'd0)
+        report_error($sformatf("ring_out_data %h not 0 for a write or an error", ring_out_data));
+      ring_slot.done = 1;
+      ring_slot_full = 0;
+      ring_outstanding = 0;
+    end
+
+    // Present the request and hold it until taken
+    if (ring_presented) begin
+      ring_presented = 0;
+      ring_in_valid = 0;
+    end
+    if (ring_slot_full && !ring_outstanding) begin
+      ring_in_valid = 1;
+      ring_in_write = ring_slot.write;
+      ring_in_addr = ring_slot.address;
+      ring_in_data = ring_slot.data;
+      if (ready && ring_rst_n) begin
+        ring_presented = 1;
+        ring_outstanding = 1;
+        ring_slot.accept_cycle = ring_cycle + 1;
+        ring_wait_cycles = 0;
+      end
+    end else if (!ring_presented) begin
+      ring_in_valid = 0;
+      ring_in_write = $urandom_range(1);
+      ring_in_addr = $urandom;
+      ring_in_data = $urandom;
+    end
+
+    // Time out a lost response
+    if (ring_outstanding) begin
+      ring_wait_cycles++;
+      if (ring_wait_cycles > 4000)
+        fatal($sformatf("no ring response within 4000 ring cycles to %s of %h",
+                        ring_slot.write ? "write" : "read", ring_slot.address));
+    end
+  end
+
+  // One access over the ring, queued behind any other
+  task automatic ring_access(input bit write, input bit [3:0] target, input bit [11:0] address, input bit [31:0] data,
+                             output bit [31:0] read_data, output bit error, output bit lost);
+    while (ring_mutex)
+      @(negedge ring_clk);
+    ring_mutex = 1;
+    ring_slot.write = write;
+    ring_slot.address = {target, address};
+    ring_slot.data = data;
+    ring_slot.read_data = '0;
+    ring_slot.error = 0;
+    ring_slot.lost = 0;
+    ring_slot.done = 0;
+    ring_slot_full = 1;
+    while (!ring_slot.done)
+      @(negedge ring_clk);
+    read_data = ring_slot.read_data;
+    error = ring_slot.error;
+    lost = ring_slot.lost;
+    ring_accesses++;
+    ring_mutex = 0;
+  endtask
+
+  // Register operations, carried out by one process
+  localparam int OP_WRITE = 0;
+  localparam int OP_WRITE_REFUSED = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_READ_REFUSED = 3;
+  localparam int OP_EXPECT = 4;
+
+  int command_op;
+  int command_target;
+  bit [11:0] command_address;
+  bit [31:0] command_data;
+  bit [31:0] command_mask;
+  string command_what;
+  bit [31:0] command_result;
+  bit command_full = 0;
+  bit command_done = 0;
+
+  task automatic reg_command(input int op, input int target, input bit [11:0] address, input bit [31:0] data,
+                             input bit [31:0] mask, input string what, output bit [31:0] read_data);
+    while (command_full)
+      @(negedge ring_clk);
+    command_full = 1;
+    command_op = op;
+    command_target = target;
+    command_address = address;
+    command_data = data;
+    command_mask = mask;
+    command_what = what;
+    command_done = 0;
+    while (!command_done)
+      @(negedge ring_clk);
+    read_data = command_result;
+    command_full = 0;
+  endtask
+
+  initial begin : register_executor
+    bit [31:0] data;
+    bit error;
+    bit lost;
+    string name;
+    forever begin
+      while (!command_full || command_done)
+        @(negedge ring_clk);
+      name = $sformatf("target %0d address %h", command_target, command_address);
+      ring_access(command_op == OP_WRITE || command_op == OP_WRITE_REFUSED, command_target, command_address, command_data,
+                  data, error, lost);
+      case (command_op)
+        OP_WRITE:
+          if (lost || error)
+            report_error($sformatf("write %h to %s refused (error %b, lost %b)", command_data, name, error, lost));
+        OP_WRITE_REFUSED:
+          if (lost || !error)
+            report_error($sformatf("write %h to %s accepted, expected an error (%s)", command_data, name, command_what));
+        OP_READ_REFUSED:
+          if (lost || !error)
+            report_error($sformatf("read of %s answered %h, expected an error (%s)", name, data, command_what));
+        default: begin
+          if (lost || error) begin
+            report_error($sformatf("read of %s refused (error %b, lost %b)", name, error, lost));
+            data = '0;
+          end else if (command_op == OP_EXPECT && (data & command_mask) !== (command_data & command_mask)) begin
+            report_error($sformatf("%s: %s reads %h, expected %h (mask %h)", command_what, name,
+                                   data & command_mask, command_data & command_mask, command_mask));
+          end
+        end
+      endcase
+      command_result = data;
+      command_done = 1;
+    end
+  end
+
+  task automatic reg_write(input int target, input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    reg_command(OP_WRITE, target, address, data, '0, "", unused);
+  endtask
+
+  task automatic reg_write_refused(input int target, input bit [11:0] address, input bit [31:0] data, input string why);
+    bit [31:0] unused;
+    reg_command(OP_WRITE_REFUSED, target, address, data, '0, why, unused);
+  endtask
+
+  task automatic reg_read(input int target, input bit [11:0] address, output bit [31:0] data);
+    reg_command(OP_READ, target, address, '0, '0, "", data);
+  endtask
+
+  task automatic reg_read_refused(input int target, input bit [11:0] address, input string why);
+    bit [31:0] unused;
+    reg_command(OP_READ_REFUSED, target, address, '0, '0, why, unused);
+  endtask
+
+  task automatic reg_expect(input int target, input bit [11:0] address, input bit [31:0] expected,
+                            input bit [31:0] mask, input string what);
+    bit [31:0] unused;
+    reg_command(OP_EXPECT, target, address, expected, mask, what, unused);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Host receive agent
+
+  typedef struct {
+    bit [255:0] data;
+    bit last;
+  } half_beat_t;
+
+  half_beat_t rx_queue[8][$];
+  int unsigned rx_credits = 0;
+  bit rx_enable = 1;
+  bit rx_mix_sides = 0;
+  int unsigned rx_gap_percent = 0;
+  int unsigned rx_round[2] = '{0, 0};
+  longint unsigned rx_halves = 0;
+  longint unsigned rx_beats = 0;
+  longint unsigned rx_first_cycle = 0;
+  longint unsigned rx_last_cycle = 0;
+  longint unsigned rx_sent_to[8];
+  longint unsigned rx_first_credit_cycle = 0;
+  longint unsigned rx_first_beat_cycle = 0;
+  bit rx_first_credit_seen = 0;
+  bit rx_first_beat_seen = 0;
+  logic rx_up_before = 0;
+
+  function automatic int side_member(int side, int index);
+    int west[4] = '{0, 1, 4, 5};
+    int east[4] = '{2, 3, 6, 7};
+    return side == 0 ? west[index] : east[index];
+  endfunction
+
+  function automatic int side_of(int partition);
+    return (partition == 2 || partition == 3 || partition == 6 || partition == 7) ? 1 : 0;
+  endfunction
+
+  function automatic int pick_half(int side, int exclude);
+    int candidate;
+    for (int i = 1; i <= 4; i++) begin
+      candidate = side_member(side, (rx_round[side] + i) % 4);
+      if (candidate != exclude && rx_queue[candidate].size() > 0) begin
+        rx_round[side] = (rx_round[side] + i) % 4;
+        return candidate;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit up;
+    int chosen[2];
+    half_beat_t half;
+    up = host_rx_link_up === 1'b1;
+
+    // Clear credits while the link is down
+    if (!up) begin
+      if (host_rx_credit === 1'b1 && core_rst_n && core_reset_seen)
+        report_error("host_rx_credit high while host_rx_link_up is low");
+      rx_credits = 0;
+      if (rx_up_before)
+        phase("receive link down, host credits cleared");
+    end else if (!rx_up_before) begin
+      rx_first_credit_seen = 0;
+      rx_first_beat_seen = 0;
+    end
+    rx_up_before = up;
+
+    // Count returned credits
+    if (up && host_rx_credit === 1'b1) begin
+      rx_credits++;
+      if (!rx_first_credit_seen) begin
+        rx_first_credit_seen = 1;
+        rx_first_credit_cycle = core_cycle;
+      end
+      if (rx_credits > 8)
+        report_error($sformatf("receive credits returned beyond the eight-entry buffer (%0d held)", rx_credits));
+    end
+
+    // Pick the halves of the next beat
+    chosen[0] = -1;
+    chosen[1] = -1;
+    if (up && rx_enable && rx_credits > 0 && $urandom_range(99) >= rx_gap_percent) begin
+      chosen[0] = pick_half(0, -1);
+      if (chosen[0] < 0 && rx_mix_sides)
+        chosen[0] = pick_half(1, -1);
+      chosen[1] = pick_half(1, chosen[0]);
+      if (chosen[1] < 0 && rx_mix_sides)
+        chosen[1] = pick_half(0, chosen[0]);
+    end
+
+    // Drive the beat, with noise in absent halves
+    for (int h = 0; h < 2; h++) begin
+      if (chosen[h] >= 0) begin
+        half = rx_queue[chosen[h]].pop_front();
+        host_rx_valid[h] = 1;
+        host_rx_tag[3 * h +: 3] = chosen[h];
+        host_rx_last[h] = half.last;
+        host_rx_data[256 * h +: 256] = half.data;
+        rx_halves++;
+        rx_sent_to[chosen[h]]++;
+      end else begin
+        host_rx_valid[h] = 0;
+        host_rx_tag[3 * h +: 3] = $urandom;
+        host_rx_last[h] = $urandom;
+        for (int w = 0; w < 8; w++)
+          host_rx_data[256 * h + 32 * w +: 32] = $urandom;
+      end
+    end
+    if (chosen[0] >= 0 || chosen[1] >= 0) begin
+      rx_credits--;
+      rx_beats++;
+      if (rx_first_cycle == 0)
+        rx_first_cycle = core_cycle;
+      rx_last_cycle = core_cycle;
+      if (!rx_first_beat_seen) begin
+        rx_first_beat_seen = 1;
+        rx_first_beat_cycle = core_cycle;
+      end
+    end
+  end
+
+  function automatic void rx_flush();
+    foreach (rx_queue[p])
+      rx_queue[p].delete();
+  endfunction
+
+  function automatic void rx_measure_start();
+    rx_halves = 0;
+    rx_beats = 0;
+    rx_first_cycle = 0;
+    rx_last_cycle = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Host transmit agent
+
+  egress_beat_t expected_egress[8][$];
+  int unsigned tx_credits = 0;
+  bit tx_grant = 1;
+  int unsigned tx_grant_percent = 100;
+  int unsigned tx_credit_cap = 32;
+  longint unsigned tx_halves = 0;
+  longint unsigned tx_full_beats = 0;
+  longint unsigned tx_first_cycle = 0;
+  longint unsigned tx_last_cycle = 0;
+  longint unsigned tx_received_from[8];
+  longint unsigned tx_first_grant_cycle = 0;
+  bit tx_first_grant_seen = 0;
+  logic tx_up_before = 0;
+
+  always @(negedge core_clk) begin
+    bit up;
+    int partition;
+    egress_beat_t got;
+    egress_beat_t want;
+    bit in_reset_window;
+    up = host_tx_link_up === 1'b1;
+    in_reset_window = !core_rst_n && core_cycle - core_reset_fall_cycle < 3;
+
+    if (!up) begin
+      tx_credits = 0;
+      if (!tx_up_before)
+        tx_first_grant_seen = 0;
+    end
+    tx_up_before = up;
+
+    // Check and score the beat in this cycle
+    if (core_reset_seen && host_tx_valid !== 2'b00 && !in_reset_window && core_rst_n) begin
+      if (!up)
+        report_error("host_tx_valid high while host_tx_link_up is low");
+      if (tx_credits == 0)
+        report_error("transmit beat sent without a transmit credit");
+      else
+        tx_credits--;
+      if (host_tx_valid === 2'b11)
+        tx_full_beats++;
+      if (tx_first_cycle == 0)
+        tx_first_cycle = core_cycle;
+      tx_last_cycle = core_cycle;
+      for (int h = 0; h < 2; h++) begin
+        if (host_tx_valid[h] !== 1'b1)
+          continue;
+        tx_halves++;
+        partition = host_tx_tag[3 * h +: 3];
+        got.last = host_tx_last[h];
+        got.count = host_tx_count[4 * h +: 4];
+        got.data = host_tx_data[256 * h +: 256];
+        tx_received_from[partition]++;
+        if (got.count > 8)
+          report_error($sformatf("host_tx_count of half %0d is %0d", h, got.count));
+        if (expected_egress[partition].size() == 0) begin
+          report_error($sformatf("unexpected egress beat from partition %0d on half %0d (count %0d, last %b)",
+                                 partition, h, got.count, got.last));
+          continue;
+        end
+        want = expected_egress[partition].pop_front();
+        if (got.count !== want.count || got.last !== want.last)
+          report_error($sformatf("partition %0d egress beat %0d on half %0d: count %0d last %b, expected count %0d last %b",
+                                 partition, tx_received_from[partition] - 1, h, got.count, got.last, want.count, want.last));
+        for (int j = 0; j < 8; j++)
+          if (got.data[32 * j +: 32] !== want.data[32 * j +: 32]) begin
+            report_error($sformatf("partition %0d egress beat %0d on half %0d: attribute %0d is %h, expected %h",
+                                   partition, tx_received_from[partition] - 1, h, j,
+                                   got.data[32 * j +: 32], want.data[32 * j +: 32]));
+            break;
+          end
+      end
+    end
+
+    // Grant transmit credits
+    host_tx_credit = 0;
+    if (up && tx_grant && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
+      host_tx_credit = 1;
+      tx_credits++;
+      if (!tx_first_grant_seen) begin
+        tx_first_grant_seen = 1;
+        tx_first_grant_cycle = core_cycle;
+      end
+    end
+  end
+
+  function automatic void tx_measure_start();
+    tx_halves = 0;
+    tx_full_beats = 0;
+    tx_first_cycle = 0;
+    tx_last_cycle = 0;
+  endfunction
+
+  task automatic wait_egress(input int partition, input int unsigned timeout_cycles = 20000);
+    longint unsigned start;
+    start = core_cycle;
+    while (expected_egress[partition].size() > 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout_cycles)
+        fatal($sformatf("partition %0d: %0d egress beats still missing after %0d cycles",
+                        partition, expected_egress[partition].size(), timeout_cycles));
+    end
+  endtask
+
+  task automatic wait_cycles(input int unsigned cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_rx_sent(input int partition, input int unsigned timeout_cycles = 20000);
+    longint unsigned start;
+    start = core_cycle;
+    while (rx_queue[partition].size() > 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout_cycles)
+        fatal($sformatf("partition %0d: receive link stalled with %0d halves unsent", partition, rx_queue[partition].size()));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Partition programming
+
+  task automatic take_lock(input int partition);
+    reg_write(partition, REG_LOCK, 1);
+  endtask
+
+  task automatic release_lock(input int partition);
+    reg_write(partition, REG_LOCK, 0);
+  endtask
+
+  task automatic write_desc(input int partition, input int index, input bit [31:0] desc);
+    if (desc_accepted(desc)) begin
+      reg_write(partition, REG_DESC + index, desc);
+      model[partition].desc[index] = desc_readback(desc);
+    end else begin
+      reg_write_refused(partition, REG_DESC + index, desc, "descriptor out of range");
+    end
+  endtask
+
+  task automatic write_const(input int partition, input int index, input bit [31:0] value);
+    reg_write(partition, REG_CONST + index, value);
+    model[partition].constant[index] = value;
+  endtask
+
+  task automatic write_uop(input int partition, input int index, input bit [63:0] uop);
+    reg_write(partition, REG_UOP + 2 * index, uop[31:0]);
+    reg_write(partition, REG_UOP + 2 * index + 1, uop[63:32]);
+    model[partition].uop[index] = uop;
+  endtask
+
+  task automatic write_ingress(input int partition, input int index);
+    reg_write(partition, REG_INGRESS, index);
+    model[partition].ingress_select = index;
+  endtask
+
+  task automatic arm_kernel(input int partition, input int start);
+    reg_write(partition, REG_KERNEL, start);
+  endtask
+
+  task automatic wait_kernels(input int partition, input int unsigned count, input int unsigned timeout_ring_cycles = 20000);
+    bit [31:0] data;
+    longint unsigned start;
+    start = ring_cycle;
+    forever begin
+      reg_read(partition, REG_KERNEL, data);
+      if (data[15:0] >= count[15:0])
+        break;
+      if (ring_cycle - start > timeout_ring_cycles)
+        fatal($sformatf("partition %0d: finished kernel count %0d, expected %0d", partition, data[15:0], count));
+      repeat (8) @(negedge ring_clk);
+    end
+    if (data[15:0] != count[15:0])
+      report_error($sformatf("partition %0d: finished kernel count %0d, expected %0d", partition, data[15:0], count));
+    kernels_done[partition] = count;
+  endtask
+
+  // Batch data, attribute k of the batch in host order
+  function automatic void random_batch(ref attribute_t attrs[$], input int unsigned tuples, input int unsigned width,
+                                       input int unsigned value_range = 0);
+    attrs.delete();
+    for (int unsigned k = 0; k < tuples * width; k++)
+      attrs.push_back(value_range == 0 ? $urandom : $urandom_range(value_range - 1));
+  endfunction
+
+  function automatic void alternating_batch(ref attribute_t attrs[$], input int unsigned tuples, input int unsigned width);
+    attrs.delete();
+    for (int unsigned k = 0; k < tuples * width; k++)
+      attrs.push_back(((k + k / 16) % 2) ? 32'hAAAA_AAAA : 32'h5555_5555);
+  endfunction
+
+  // Queue a batch on the receive link and predict what the partition holds
+  function automatic spu_batch send_batch(input int partition, input attribute_t attrs[$], input int unsigned beats = 0);
+    half_beat_t half;
+    spu_batch batch;
+    attribute_t padded[$];
+    if (beats == 0)
+      beats = ceil_div(attrs.size(), 8);
+    for (int unsigned k = 0; k < 8 * beats; k++)
+      padded.push_back(k < attrs.size() ? attrs[k] : $urandom);
+    for (int unsigned b = 0; b < beats; b++) begin
+      for (int j = 0; j < 8; j++)
+        half.data[32 * j +: 32] = padded[8 * b + j];
+      half.last = (b == beats - 1);
+      rx_queue[partition].push_back(half);
+    end
+    batch = model[partition].ingress(padded, beats);
+    if (batch.overflow)
+      sticky_in_overflow[partition] = 1;
+    return batch;
+  endfunction
+
+  // Predict a kernel and queue its egress beats
+  function automatic spu_kernel_result predict_kernel(input int partition, input int start, input spu_batch batch);
+    spu_kernel_result result;
+    egress_beat_t beats[$];
+    result = model[partition].run_kernel(start, batch);
+    result.egress_beats(beats);
+    foreach (beats[i])
+      expected_egress[partition].push_back(beats[i]);
+    if (result.kernel_error)
+      sticky_kernel_error[partition] = 1;
+    if (result.out_overflow)
+      sticky_out_overflow[partition] = 1;
+    return result;
+  endfunction
+
+  // Compare the registers of a finished kernel with the model
+  localparam int GROUPS_NONE = 0;
+  localparam int GROUPS_USED = 1;
+  localparam int GROUPS_ALL = 2;
+
+  int check_partition;
+  spu_kernel_result check_result;
+  bit check_exact;
+  int check_groups;
+  bit [31:0] check_cycles;
+  bit check_full = 0;
+  bit check_done = 0;
+
+  task automatic check_kernel(input int partition, input spu_kernel_result result, input bit exact_cycles,
+                              input int groups, output bit [31:0] cycles);
+    while (check_full)
+      @(negedge core_clk);
+    check_full = 1;
+    check_partition = partition;
+    check_result = result;
+    check_exact = exact_cycles;
+    check_groups = groups;
+    check_done = 0;
+    while (!check_done)
+      @(negedge core_clk);
+    cycles = check_cycles;
+    check_full = 0;
+  endtask
+
+  initial begin : kernel_checker
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] value;
+    bit [31:0] cycles;
+    int unsigned reads;
+    int partition;
+    spu_kernel_result result;
+    forever begin
+      while (!check_full || check_done)
+        @(negedge core_clk);
+      partition = check_partition;
+      result = check_result;
+      for (int g = 0; g < 4; g++) begin
+        if (check_groups == GROUPS_NONE || (check_groups == GROUPS_USED && result.group[g] == 0))
+          continue;
+        reg_read(partition, REG_GROUP + 2 * g, low);
+        reg_read(partition, REG_GROUP + 2 * g + 1, high);
+        if ({high, low} !== result.group[g])
+          report_error($sformatf("partition %0d GROUP%0d is %h, expected %h", partition, g, {high, low}, result.group[g]));
+      end
+      reg_read(partition, REG_RESULT, value);
+      if (value[15:0] !== result.attrs_written())
+        report_error($sformatf("partition %0d RESULT attributes %0d, expected %0d", partition, value[15:0], result.attrs_written()));
+      if (result.kept_unambiguous() && value[31:16] !== result.kept_reported())
+        report_error($sformatf("partition %0d RESULT kept tuples %0d, expected %0d", partition, value[31:16], result.kept_reported()));
+      reg_read(partition, REG_CYCLES, cycles);
+      reads = result.total_reads();
+      if (!result.kernel_error && result.passes() > 0) begin
+        if (cycles < reads)
+          report_error($sformatf("partition %0d CYCLES %0d below the %0d reads of the kernel", partition, cycles, reads));
+        if (check_exact && cycles > reads + FILL_LIMIT)
+          report_error($sformatf("partition %0d CYCLES %0d above %0d reads + %0d fill", partition, cycles, reads, FILL_LIMIT));
+      end
+      reg_read(partition, REG_STATUS, value);
+      if (value[STATUS_KERNEL_ERROR] !== sticky_kernel_error[partition] || value[STATUS_OUT_OVERFLOW] !== sticky_out_overflow[partition]
+          || value[STATUS_IN_OVERFLOW] !== sticky_in_overflow[partition])
+        report_error($sformatf("partition %0d STATUS %h: in_overflow %b out_overflow %b kernel_error %b, expected %b %b %b", partition,
+                               value, value[STATUS_IN_OVERFLOW], value[STATUS_OUT_OVERFLOW], value[STATUS_KERNEL_ERROR],
+                               sticky_in_overflow[partition], sticky_out_overflow[partition], sticky_kernel_error[partition]));
+      phase($sformatf("partition %0d kernel %0d checked: %0d passes, %0d reads%s, %0d attributes out, CYCLES %0d",
+                      partition, kernels_done[partition], result.passes(), reads,
+                      (result.passes() > 0 && result.whole_row[0]) ? " (whole rows)" : "", result.attrs_written(), cycles));
+      check_cycles = cycles;
+      check_done = 1;
+    end
+  end
+
+  task automatic clear_flags(input int partition);
+    reg_write(partition, REG_CLEAR, 1);
+    sticky_in_overflow[partition] = 0;
+    sticky_out_overflow[partition] = 0;
+    sticky_kernel_error[partition] = 0;
+  endtask
+
+  // Program, run and check one kernel on one batch with nothing overlapping
+  task automatic run_single(input int partition, input int start, input attribute_t attrs[$], input bit exact_cycles,
+                            output spu_kernel_result result, output bit [31:0] cycles);
+    spu_batch batch;
+    arm_kernel(partition, start);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, start, batch);
+    wait_kernels(partition, kernels_done[partition] + 1);
+    wait_egress(partition);
+    check_kernel(partition, result, exact_cycles, GROUPS_ALL, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start-up
+
+  task automatic start_up();
+    bit [31:0] value;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    core_reset_seen = 1;
+    ring_reset_seen = 1;
+    repeat (10) @(negedge ring_clk);
+    #0.7;
+    ring_rst_n = 1;
+    repeat (12) @(negedge core_clk);
+    #0.13;
+    core_rst_n = 1;
+    phase("resets released");
+    while (host_rx_link_up !== 1'b1)
+      @(negedge core_clk);
+    phase("host links up");
+    reg_read(0, REG_ID, value);
+    lanes = value[15:12];
+    if (value[31:16] !== 16'h5350 || lanes < 6 || lanes > 8)
+      report_error($sformatf("partition 0 ID %h, expected 0x5350 and LANES 6 to 8", value));
+    foreach (model[p])
+      model[p].lanes = lanes;
+  endtask
+
+  task automatic check_ids();
+    bit [31:0] value;
+    reg_expect(TARGET_CLUSTER, REG_CLUSTER_ID, 32'h5350_0008, 32'hFFFF_FFFF, "CLUSTER_ID");
+    reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h3, 32'h7, "CLUSTER_STATUS with both links up");
+    for (int p = 0; p < 8; p++)
+      reg_expect(p, REG_ID, {16'h5350, lanes[3:0], 9'd0, p[2:0]}, 32'hFFFF_F007, "ID");
+  endtask
+
+  // Checks at the end of every run
+  task automatic final_checks();
+    wait_cycles(200);
+    for (int p = 0; p < 8; p++) begin
+      if (expected_egress[p].size() > 0)
+        report_error($sformatf("partition %0d: %0d egress beats never arrived", p, expected_egress[p].size()));
+      if (rx_queue[p].size() > 0)
+        report_error($sformatf("partition %0d: %0d ingress halves never sent", p, rx_queue[p].size()));
+    end
+    if (host_rx_link_up === 1'b1 && rx_credits != 8)
+      report_error($sformatf("host holds %0d receive credits when idle, expected all 8 returned", rx_credits));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common kernels
+
+  // Project-and-aggregate kernel of the workload, one pass with RELEASE
+  task automatic program_workload_kernel(input int partition, input int unsigned threshold);
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 512, 4));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_const(partition, 0, threshold);
+    write_const(partition, 1, 32'h00FF_FFFF);
+    write_const(partition, 2, 32'h0000_1000 + partition);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, partition % 4, 8, 1, FOP_BELOW, 0, 2, 1, 2, 8'b0000_1011));
+    write_ingress(partition, 0);
+    release_lock(partition);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained streaming to all partitions
+
+  task automatic test_workload();
+    attribute_t attrs[$];
+    spu_batch batch[8][2];
+    spu_kernel_result result[8][2];
+    bit [31:0] cycles;
+    bit [31:0] figure_cycles;
+    real rx_rate;
+    real tx_rate;
+    longint unsigned window;
+
+    phase("programming eight partitions with a project-and-aggregate kernel");
+    for (int p = 0; p < 8; p++) begin
+      program_workload_kernel(p, 32'h8000_0000);
+      arm_kernel(p, 0);
+    end
+
+    phase("streaming two 512-tuple batches to every partition");
+    rx_measure_start();
+    tx_measure_start();
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < 8; p++) begin
+        random_batch(attrs, 512, 4);
+        batch[p][round] = send_batch(p, attrs);
+      end
+    for (int p = 0; p < 8; p++)
+      result[p][0] = predict_kernel(p, 0, batch[p][0]);
+
+    // First kernels, then the second batch in turn
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, 1);
+      check_kernel(p, result[p][0], p == 0, GROUPS_USED, cycles);
+      if (p == 0)
+        figure_cycles = cycles;
+      arm_kernel(p, 0);
+      result[p][1] = predict_kernel(p, 0, batch[p][1]);
+    end
+    for (int p = 0; p < 8; p++)
+      wait_rx_sent(p);
+    window = rx_last_cycle - rx_first_cycle + 1;
+    rx_rate = 100.0 * rx_halves / (2.0 * window);
+    phase($sformatf("receive link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle", rx_halves, window, rx_rate));
+    if (rx_rate < 90.0)
+      report_error($sformatf("receive link ran at %0.1f%% of 512 bits a cycle, expected at least 90%%", rx_rate));
+
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, 2);
+      wait_egress(p);
+      check_kernel(p, result[p][1], 0, GROUPS_USED, cycles);
+    end
+    window = tx_last_cycle - tx_first_cycle + 1;
+    tx_rate = 100.0 * tx_halves / (2.0 * window);
+    phase($sformatf("transmit link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle", tx_halves, window, tx_rate));
+    $display("FIGURE batch_cycles %0d", figure_cycles);
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // virus: whole-row aggregate kernels in every partition, both links busy
+
+  task automatic test_virus();
+    attribute_t attrs[$];
+    spu_batch batch[8][2];
+    spu_kernel_result result[8][2];
+    bit [31:0] cycles;
+    longint unsigned bank_reads;
+    longint unsigned kernel_cycles;
+    longint unsigned window_start;
+    longint unsigned window;
+    longint unsigned ingress_banks;
+
+    phase("programming eight partitions with a four-pass whole-row aggregate kernel");
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_desc(p, 0, make_desc(0, 512, 4));
+      write_const(p, 0, 32'h6000_0000);
+      write_const(p, 1, 32'hFFFF_FFFF);
+      for (int i = 0; i < 4; i++)
+        write_uop(p, i, make_uop(i == 3, i == 3, 0, 1, 0, i, 0, i % 2, FOP_BELOW, 0, 2 + i % 2, 1, 7, 8'h00));
+      write_ingress(p, 0);
+      release_lock(p);
+      arm_kernel(p, 0);
+    end
+
+    phase("streaming alternating-bit batches to every partition");
+    alternating_batch(attrs, 512, 4);
+    rx_measure_start();
+    window_start = core_cycle;
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < 8; p++)
+        batch[p][round] = send_batch(p, attrs);
+    for (int p = 0; p < 8; p++)
+      result[p][0] = predict_kernel(p, 0, batch[p][0]);
+
+    bank_reads = 0;
+    kernel_cycles = 0;
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, 1);
+      check_kernel(p, result[p][0], 0, p == 0 ? GROUPS_ALL : GROUPS_NONE, cycles);
+      bank_reads += result[p][0].bank_reads();
+      kernel_cycles += cycles;
+      arm_kernel(p, 0);
+      result[p][1] = predict_kernel(p, 0, batch[p][1]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, 2);
+      check_kernel(p, result[p][1], 0, p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+      bank_reads += result[p][1].bank_reads();
+      kernel_cycles += cycles;
+    end
+    window = core_cycle - window_start;
+    ingress_banks = 4 * rx_halves;
+    phase($sformatf("receive link: %0d halves in %0d cycles", rx_halves, rx_last_cycle - rx_first_cycle + 1));
+    $display("virus bank access duty while kernels run: %0d bank reads in %0d bank-cycles, %0.1f%%",
+             bank_reads, 8 * kernel_cycles, 100.0 * bank_reads / (8.0 * kernel_cycles));
+    $display("virus bank access duty over the run: %0d kernel reads and %0d ingress writes in %0d bank-cycles, %0.1f%%",
+             bank_reads, ingress_banks, 64 * window, 100.0 * (bank_reads + ingress_banks) / (64.0 * window));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core_reset: core reset alone in mid-traffic
+
+  bit background_ring = 0;
+  int unsigned background_errors = 0;
+  int unsigned background_answers = 0;
+
+  task automatic ring_background();
+    bit [31:0] data;
+    bit error;
+    bit lost;
+    while (background_ring) begin
+      ring_access(0, 5, REG_STATUS, 0, data, error, lost);
+      background_answers++;
+      if (error)
+        background_errors++;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] data;
+    bit error;
+    bit lost;
+    bit [63:0] uop_before[2];
+    longint unsigned release_ring_cycle;
+
+    phase("programming partitions 0 and 2");
+    foreach (model[p])
+      model[p].lanes = lanes;
+    program_workload_kernel(0, 32'h9000_0000);
+    program_workload_kernel(2, 32'h5000_0000);
+    take_lock(0);
+    write_desc(0, 1, make_desc(0, 64, 4));
+    write_ingress(0, 1);
+    release_lock(0);
+    arm_kernel(0, 0);
+    arm_kernel(2, 0);
+    uop_before[0] = model[0].uop[0];
+    uop_before[1] = model[2].uop[0];
+
+    phase("streaming, egress and ring accesses in flight");
+    tx_grant_percent = 25;
+    random_batch(attrs, 64, 4);
+    batch = send_batch(0, attrs);
+    result = predict_kernel(0, 0, batch);
+    random_batch(attrs, 512, 4);
+    batch = send_batch(2, attrs);
+    random_batch(attrs, 512, 4);
+    batch = send_batch(0, attrs);
+    while (tx_received_from[0] < 4)
+      @(negedge core_clk);
+    background_ring = 1;
+    fork
+      ring_background();
+    join_none
+    wait_cycles(37);
+
+    phase("core reset asserted");
+    #0.21;
+    core_rst_n = 0;
+    rx_flush();
+    foreach (expected_egress[p]) begin
+      expected_egress[p].delete();
+      model[p].clear_core();
+      kernels_done[p] = 0;
+      sticky_in_overflow[p] = 0;
+      sticky_out_overflow[p] = 0;
+      sticky_kernel_error[p] = 0;
+    end
+    wait_cycles(40);
+    background_ring = 0;
+    while (ring_mutex)
+      @(negedge ring_clk);
+    phase($sformatf("background ring accesses: %0d answered, %0d with an error", background_answers, background_errors));
+    reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h4, 32'h7, "CLUSTER_STATUS during core reset");
+    reg_read_refused(3, REG_ID, "core reset asserted");
+    reg_write_refused(3, REG_LOCK, 1, "core reset asserted");
+    reg_read_refused(0, REG_KERNEL, "core reset asserted");
+
+    // Release, with a ring access in the first ring cycle after it
+    tx_grant_percent = 100;
+    wait_cycles(5);
+    #0.33;
+    core_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    phase("core reset released");
+    ring_access(0, 0, REG_KERNEL, 0, data, error, lost);
+    if (ring_slot.accept_cycle > release_ring_cycle + 1)
+      report_error($sformatf("first ring access after the core reset taken %0d ring cycles after the release",
+                             ring_slot.accept_cycle - release_ring_cycle));
+    if (lost)
+      report_error("first ring access after the core reset lost");
+    else if (error)
+      phase("first ring access after the core reset answered with an error (partition still in reset at its stop)");
+    else if (data[15:0] != 0)
+      report_error($sformatf("KERNEL count %0d after core reset, expected 0", data[15:0]));
+    else
+      phase("first ring access after the core reset served");
+
+    // Link-up handshake with a transfer in the first cycle
+    rx_enable = 1;
+    random_batch(attrs, 16, 4);
+    batch = send_batch(7, attrs);
+    while (host_rx_link_up !== 1'b1)
+      @(negedge core_clk);
+    wait_cycles(2);
+    if (rx_first_beat_cycle != rx_first_credit_cycle)
+      report_error($sformatf("first receive beat in cycle %0d, first credit in cycle %0d", rx_first_beat_cycle, rx_first_credit_cycle));
+    else
+      phase($sformatf("receive beat sent in the first credited cycle, %0d cycles after link-up", rx_first_beat_cycle - link_up_cycle));
+    if (tx_first_grant_cycle != link_up_cycle)
+      report_error("transmit credit not granted in the first cycle after link-up");
+    else
+      phase("transmit credit granted in the first cycle after link-up");
+    wait_rx_sent(7);
+    sticky_in_overflow[7] = 1;
+
+    // Registers cleared, micro-op RAM kept
+    phase("checking registers after the core reset");
+    reg_expect(0, REG_DESC, 0, 32'hFFFF_FFFF, "DESC0 after core reset");
+    reg_expect(0, REG_CONST, 0, 32'hFFFF_FFFF, "CONST0 after core reset");
+    reg_expect(0, REG_LOCK, 0, 32'h1, "LOCK after core reset");
+    reg_expect(2, REG_INGRESS, 0, 32'hF, "INGRESS after core reset");
+    reg_expect(7, REG_STATUS, 32'h20, 32'hE0, "STATUS of the first-cycle batch with reset descriptors");
+    reg_expect(7, REG_INGRESS, 0, 32'h0FFF_0000, "INGRESS tuples of the first-cycle batch with reset descriptors");
+    take_lock(0);
+    reg_expect(0, REG_UOP, uop_before[0][31:0], 32'hFFFF_FFFF, "UOP0 low word kept through core reset");
+    reg_expect(0, REG_UOP + 1, uop_before[0][63:32], 32'hFFFF_FFFF, "UOP0 high word kept through core reset");
+    release_lock(0);
+
+    // Run kernels from the kept micro-ops
+    phase("rerunning both partitions without rewriting their micro-ops");
+    for (int i = 0; i < 2; i++) begin
+      int p;
+      p = i == 0 ? 0 : 2;
+      take_lock(p);
+      write_desc(p, 0, make_desc(0, 512, 4));
+      write_desc(p, 8, make_desc(128, 512, 4));
+      write_const(p, 0, p == 0 ? 32'h9000_0000 : 32'h5000_0000);
+      write_const(p, 1, 32'h00FF_FFFF);
+      write_const(p, 2, 32'h0000_1000 + p);
+      release_lock(p);
+    end
+    random_batch(attrs, 512, 4);
+    run_single(0, 0, attrs, 1, result, cycles);
+    random_batch(attrs, 512, 4);
+    run_single(2, 0, attrs, 1, result, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring_reset: ring reset alone during ring accesses
+
+  task automatic test_ring_reset();
+    attribute_t attrs[$];
+    spu_batch batch[2][2];
+    spu_kernel_result result[2][2];
+    bit [31:0] cycles;
+    bit [31:0] data;
+    bit error;
+    bit lost;
+    int traffic[2] = '{1, 6};
+
+    phase("programming partitions 1 and 6, lock held on partition 4");
+    for (int i = 0; i < 2; i++) begin
+      program_workload_kernel(traffic[i], 32'h7000_0000);
+      arm_kernel(traffic[i], 0);
+    end
+    take_lock(4);
+    write_desc(4, 5, make_desc(16, 100, 3));
+    write_const(4, 3, 32'h1234_5678);
+
+    phase("streaming to partitions 1 and 6");
+    tx_grant_percent = 50;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 2; i++) begin
+        random_batch(attrs, 512, 4);
+        batch[i][round] = send_batch(traffic[i], attrs);
+      end
+    for (int i = 0; i < 2; i++)
+      result[i][0] = predict_kernel(traffic[i], 0, batch[i][0]);
+
+    // Reset during a read that crosses into a partition
+    phase("ring reset during a read of partition 0");
+    fork
+      ring_access(0, 0, REG_STATUS, 0, data, error, lost);
+    join_none
+    while (!ring_outstanding)
+      @(negedge ring_clk);
+    repeat (5) @(negedge ring_clk);
+    #0.9;
+    ring_rst_n = 0;
+    while (ring_mutex)
+      @(negedge ring_clk);
+    if (!lost)
+      report_error("ring access in flight at the ring reset was answered");
+    fork
+      ring_access(0, 0, REG_ID, 0, data, error, lost);
+    join_none
+    repeat (10) @(negedge ring_clk);
+    #1.3;
+    ring_rst_n = 1;
+    phase("ring reset released, access presented");
+    while (ring_mutex)
+      @(negedge ring_clk);
+    if (ring_slot.accept_cycle != ring_ready_rise_cycle + 1)
+      report_error($sformatf("first access after the ring reset taken in ring cycle %0d, ring_in_ready rose in %0d",
+                             ring_slot.accept_cycle, ring_ready_rise_cycle));
+    if (error || lost || (data & 32'hFFFF_F007) !== {16'h5350, lanes[3:0], 12'd0})
+      report_error($sformatf("first access after the ring reset: error %b lost %b data %h", error, lost, data));
+    else
+      phase("first access after the ring reset served");
+
+    // Reset during a write under the lock
+    phase("ring reset during a write of partition 4");
+    fork
+      ring_access(1, 4, REG_CONST + 3, 32'hCAFE_0001, data, error, lost);
+    join_none
+    while (!ring_outstanding)
+      @(negedge ring_clk);
+    repeat (12) @(negedge ring_clk);
+    #0.4;
+    ring_rst_n = 0;
+    while (ring_mutex)
+      @(negedge ring_clk);
+    repeat (9) @(negedge ring_clk);
+    #2.1;
+    ring_rst_n = 1;
+    fork
+      ring_access(0, 4, REG_CONST + 3, 0, data, error, lost);
+    join_none
+    #1;
+    while (ring_mutex)
+      @(negedge ring_clk);
+    if (error || lost || (data !== 32'h1234_5678 && data !== 32'hCAFE_0001))
+      report_error($sformatf("CONST3 after a write lost in the ring reset reads %h (error %b), expected old or new value", data, error));
+    else
+      phase($sformatf("write lost in the ring reset left CONST3 at the %s value", data == 32'h1234_5678 ? "old" : "new"));
+    model[4].constant[3] = data;
+
+    // Core state untouched
+    reg_expect(4, REG_LOCK, 1, 32'h1, "LOCK after ring resets");
+    reg_expect(4, REG_DESC + 5, make_desc(16, 100, 3), 32'hFFFF_FFFF, "DESC5 after ring resets");
+    reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h3, 32'h7, "CLUSTER_STATUS after ring resets");
+    release_lock(4);
+
+    phase("checking the kernels that ran through the ring resets");
+    tx_grant_percent = 100;
+    for (int i = 0; i < 2; i++) begin
+      wait_kernels(traffic[i], 1);
+      check_kernel(traffic[i], result[i][0], 0, GROUPS_USED, cycles);
+      arm_kernel(traffic[i], 0);
+      result[i][1] = predict_kernel(traffic[i], 0, batch[i][1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      wait_kernels(traffic[i], 2);
+      wait_egress(traffic[i]);
+      check_kernel(traffic[i], result[i][1], 0, GROUPS_USED, cycles);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // bist: BIST over the ring under the lock
+
+  task automatic test_bist();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] value;
+    longint unsigned sent_while_running;
+    bit running;
+    longint unsigned start;
+    half_beat_t held_halves[$];
+
+    phase("BIST without the lock");
+    reg_write_refused(3, REG_BIST, 1, "no lock");
+
+    phase("BIST with a result held for egress");
+    program_workload_kernel(2, 32'h8000_0000);
+    arm_kernel(2, 0);
+    random_batch(attrs, 128, 4);
+    batch = send_batch(2, attrs);
+    result = predict_kernel(2, 0, batch);
+    wait_kernels(2, 1);
+    reg_expect(2, REG_STATUS, 32'h10, 32'h10, "STATUS result held");
+    take_lock(2);
+    reg_write_refused(2, REG_BIST, 1, "result held for egress");
+    release_lock(2);
+    tx_grant = 1;
+    wait_egress(2);
+    check_kernel(2, result, 1, GROUPS_ALL, cycles);
+
+    phase("BIST with a batch held");
+    take_lock(7);
+    write_desc(7, 0, make_desc(0, 64, 4));
+    write_ingress(7, 0);
+    random_batch(attrs, 64, 4);
+    batch = send_batch(7, attrs);
+    wait_rx_sent(7);
+    wait_cycles(40);
+    reg_expect(7, REG_STATUS, 32'h8, 32'h8, "STATUS batch held");
+    reg_write_refused(7, REG_BIST, 1, "batch held");
+    release_lock(7);
+
+    phase("BIST with a batch arriving");
+    take_lock(6);
+    write_desc(6, 0, make_desc(0, 128, 4));
+    write_ingress(6, 0);
+    random_batch(attrs, 128, 4);
+    last_batch[6] = send_batch(6, attrs);
+    repeat (60)
+      held_halves.push_front(rx_queue[6].pop_back());
+    wait_rx_sent(6);
+    wait_cycles(40);
+    reg_write_refused(6, REG_BIST, 1, "batch arriving");
+    foreach (held_halves[i])
+      rx_queue[6].push_back(held_halves[i]);
+    release_lock(6);
+
+    phase("BIST on quiet partition 3");
+    take_lock(3);
+    write_desc(3, 0, make_desc(0, 256, 4));
+    write_desc(3, 8, make_desc(128, 256, 4));
+    write_const(3, 0, 32'h4000_0000);
+    write_ingress(3, 0);
+    reg_write(3, REG_BIST, 1);
+    model[3].uop = '{default: '0};
+    random_batch(attrs, 256, 4);
+    batch = send_batch(3, attrs);
+    rx_sent_to[3] = 0;
+    start = ring_cycle;
+    running = 1;
+    sent_while_running = 0;
+    while (running) begin
+      reg_read(3, REG_BIST, value);
+      running = value[16];
+      if (running)
+        sent_while_running = rx_sent_to[3];
+      if (ring_cycle - start > 20000)
+        fatal("BIST still running after 20000 ring cycles");
+      repeat (20) @(negedge ring_clk);
+    end
+    phase($sformatf("BIST done after about %0d ring cycles, %0d halves taken for partition 3 meanwhile",
+                    ring_cycle - start, sent_while_running));
+    if (value[17] !== 1'b1 || value[8:0] !== 9'd0)
+      report_error($sformatf("BIST register %h, expected done and no failing macro", value));
+    if (sent_while_running > 24)
+      report_error($sformatf("%0d halves for partition 3 drained while BIST ran, expected the link to stop", sent_while_running));
+    reg_expect(3, REG_STATUS, 32'h200, 32'h304, "STATUS after BIST");
+
+    phase("micro-op RAM cleared by BIST, rewritten");
+    reg_expect(3, REG_UOP, 0, 32'hFFFF_FFFF, "UOP0 low word after BIST");
+    reg_expect(3, REG_UOP + 1, 0, 32'hFFFF_FFFF, "UOP0 high word after BIST");
+    reg_expect(3, REG_UOP + 127, 0, 32'hFFFF_FFFF, "UOP63 high word after BIST");
+    write_uop(3, 0, make_uop(1, 1, 1, 1, 0, 1, 8, 0, FOP_AT_OR_ABOVE, 0, 1, 1, 2, 8'b0000_0110));
+    write_const(3, 1, 32'hFFFF_FFFF);
+    release_lock(3);
+    arm_kernel(3, 0);
+    result = predict_kernel(3, 0, batch);
+    wait_kernels(3, 1);
+    wait_egress(3);
+    check_kernel(3, result, 1, GROUPS_ALL, cycles);
+
+    phase("kernels on the held batches of partitions 6 and 7");
+    take_lock(6);
+    write_desc(6, 8, make_desc(128, 128, 4));
+    write_uop(6, 0, make_uop(1, 0, 1, 1, 1, 3, 8, 3, FOP_ABOVE, 0, 0, 0, 0, 8'b0000_1001));
+    release_lock(6);
+    arm_kernel(6, 0);
+    result = predict_kernel(6, 0, batch_of(6));
+    wait_kernels(6, 1);
+    wait_egress(6);
+    check_kernel(6, result, 1, GROUPS_ALL, cycles);
+  endtask
+
+  // Last batch of a partition as the model holds it
+  spu_batch last_batch[8];
+
+  function automatic spu_batch batch_of(input int partition);
+    return last_batch[partition];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // cycles: batch cycles of the review's four kernels and small results
+
+  task automatic test_cycles();
+    attribute_t attrs[$];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 5;
+    bit [63:0] kernels[6];
+    string names[6] = '{"keep-all", "keep-none", "drop-first", "project-two-of-four", "one survivor", "two survivors"};
+    int unsigned bound;
+
+    phase("programming partition 5");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 512, 4));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_const(partition, 2, 32'hFFFF_FFFF);
+    write_const(partition, 3, 32'hFFFF_FFFE);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
+    write_uop(partition, 1, make_uop(1, 1, 1, 1, 1, 1, 8, 0, FOP_NONE, 0, 0, 0, 0, 8'h0F));
+    write_uop(partition, 2, make_uop(1, 1, 1, 1, 0, 2, 8, 0, FOP_NOT_EQUAL, 2, 3, 1, 0, 8'h0F));
+    write_uop(partition, 3, make_uop(1, 1, 1, 0, 0, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'b0000_0101));
+    write_uop(partition, 4, make_uop(1, 1, 1, 1, 1, 3, 8, 3, FOP_AT_OR_ABOVE, 3, 0, 0, 0, 8'b0000_0111));
+    write_ingress(partition, 0);
+    release_lock(partition);
+
+    for (int k = 0; k < 6; k++) begin
+      phase($sformatf("%s kernel", names[k]));
+      random_batch(attrs, 512, 4, 32'h8000_0000);
+      if (k == 2)
+        attrs[0] = 32'hFFFF_FFFF;
+      if (k >= 4) begin
+        attrs[4 * 100 + 3] = 32'hFFFF_FFFE;
+        if (k == 5)
+          attrs[4 * 511 + 3] = 32'hFFFF_FFFF;
+      end
+      run_single(partition, k >= 4 ? 4 : k, attrs, 1, result, cycles);
+      bound = 2048 / lanes + 16;
+      if (cycles > bound)
+        report_error($sformatf("%s kernel took %0d cycles, above 2048 / LANES + 16 = %0d", names[k], cycles, bound));
+      else
+        phase($sformatf("%s kernel: %0d cycles, bound %0d", names[k], cycles, bound));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // back_to_back: two full batches to one partition, two-pass kernel
+
+  task automatic test_back_to_back();
+    attribute_t attrs[$];
+    spu_batch batch[2];
+    spu_kernel_result result[2];
+    bit [31:0] cycles;
+    int partition = 4;
+
+    phase("programming partition 4 with a two-pass kernel at micro-ops 63 and 0");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 512, 4));
+    write_desc(partition, 9, make_desc(128, 512, 4));
+    write_const(partition, 0, 32'h4000_0000);
+    write_const(partition, 1, 32'h0FFF_FFFF);
+    write_const(partition, 2, 32'hC000_0000);
+    write_const(partition, 5, 32'h0000_0003);
+    write_uop(partition, 63, make_uop(0, 0, 0, 1, 0, 0, 0, 0, FOP_AT_OR_ABOVE, 0, 1, 1, 5, 8'h00));
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 1, 9, 2, FOP_BELOW, 2, 3, 1, 5, 8'b0000_1110));
+    write_ingress(partition, 0);
+    release_lock(partition);
+    arm_kernel(partition, 63);
+
+    phase("two batches back to back, transmit credits withheld");
+    for (int i = 0; i < 2; i++) begin
+      random_batch(attrs, 512, 4);
+      batch[i] = send_batch(partition, attrs);
+    end
+    result[0] = predict_kernel(partition, 63, batch[0]);
+    wait_kernels(partition, 1);
+    check_kernel(partition, result[0], 1, GROUPS_ALL, cycles);
+    wait_rx_sent(partition);
+    wait_cycles(100);
+    reg_expect(partition, REG_STATUS, 32'h18, 32'h19, "STATUS with result 1 and batch 2 held");
+
+    phase("second kernel while result 1 waits for egress");
+    arm_kernel(partition, 63);
+    result[1] = predict_kernel(partition, 63, batch[1]);
+    wait_cycles(1500);
+    reg_expect(partition, REG_KERNEL, 1, 32'hFFFF, "KERNEL count while write-back waits for egress");
+    tx_grant = 1;
+    wait_kernels(partition, 2);
+    wait_egress(partition);
+    check_kernel(partition, result[1], 0, GROUPS_ALL, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // widths: tuple widths under filter, aggregate and projection
+
+  task automatic test_widths();
+    attribute_t attrs[$];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 3;
+    int unsigned widths[7] = '{3, 5, 6, 8, 6, 4, 2};
+    int unsigned tuples[7] = '{512, 400, 340, 256, 340, 512, 1024};
+    int unsigned starts[7] = '{0, 1, 2, 3, 4, 6, 7};
+
+    phase("programming partition 3");
+    take_lock(partition);
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_const(partition, 0, 32'h8000_0000);
+    write_const(partition, 1, 32'h00FF_FFFF);
+    write_const(partition, 2, 32'h0000_0100);
+    write_const(partition, 3, 32'h4000_0000);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 0, 8, 2, FOP_BELOW, 0, 0, 1, 2, 8'b0000_0101));
+    write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 1, 8, 4, FOP_AT_OR_ABOVE, 3, 1, 1, 2, 8'b0001_0011));
+    write_uop(partition, 2, make_uop(1, 1, 1, 1, 0, 2, 8, 5, FOP_ABOVE, 3, 0, 1, 0, 8'b0010_1010));
+    write_uop(partition, 3, make_uop(1, 1, 1, 1, 0, 3, 8, 7, FOP_AT_OR_BELOW, 0, 3, 1, 2, 8'b1010_0101));
+    write_uop(partition, 4, make_uop(0, 0, 0, 1, 0, 0, 0, 2, FOP_BELOW, 0, 0, 1, 0, 8'h00));
+    write_uop(partition, 5, make_uop(1, 1, 0, 1, 1, 1, 0, 1, FOP_AT_OR_ABOVE, 3, 2, 0, 0, 8'h00));
+    write_uop(partition, 6, make_uop(1, 1, 0, 1, 0, 2, 0, 1, FOP_NOT_EQUAL, 3, 3, 1, 2, 8'h00));
+    write_uop(partition, 7, make_uop(1, 1, 0, 1, 0, 3, 0, 0, FOP_ALL, 0, 1, 1, 0, 8'h00));
+    release_lock(partition);
+
+    for (int k = 0; k < 7; k++) begin
+      int unsigned start;
+      start = starts[k];
+      phase($sformatf("%0d-attribute tuples, %0d tuples, kernel at micro-op %0d", widths[k], tuples[k], start));
+      take_lock(partition);
+      write_desc(partition, 0, make_desc(0, tuples[k], widths[k]));
+      write_ingress(partition, 0);
+      release_lock(partition);
+      random_batch(attrs, tuples[k], widths[k]);
+      run_single(partition, start, attrs, 1, result, cycles);
+      if (result.passes() > 0)
+        phase($sformatf("%0d-attribute kernel read %s", widths[k], result.whole_row[0] ? "whole rows" : "the rotating window"));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // two_sided: 512 bits a cycle on both links
+
+  task automatic test_two_sided();
+    attribute_t attrs[$];
+    spu_batch batch[2];
+    spu_kernel_result result[2];
+    bit [31:0] cycles;
+    int pair[2] = '{1, 2};
+    real rx_rate;
+    real tx_rate;
+    longint unsigned window;
+
+    phase("programming partitions 1 (west) and 2 (east) with keep-all projection");
+    for (int i = 0; i < 2; i++) begin
+      take_lock(pair[i]);
+      write_desc(pair[i], 0, make_desc(0, 512, 4));
+      write_desc(pair[i], 8, make_desc(128, 512, 4));
+      write_const(pair[i], 1, 32'hFFFF_FFFF);
+      write_uop(pair[i], 0, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 2, 1, 0, 8'h0F));
+      write_ingress(pair[i], 0);
+      release_lock(pair[i]);
+      arm_kernel(pair[i], 0);
+    end
+
+    phase("streaming one full batch to each");
+    tx_credit_cap = 64;
+    rx_measure_start();
+    tx_measure_start();
+    for (int i = 0; i < 2; i++) begin
+      random_batch(attrs, 512, 4);
+      batch[i] = send_batch(pair[i], attrs);
+      result[i] = predict_kernel(pair[i], 0, batch[i]);
+    end
+    wait_rx_sent(1);
+    wait_rx_sent(2);
+    window = rx_last_cycle - rx_first_cycle + 1;
+    rx_rate = 100.0 * rx_halves / (2.0 * window);
+    phase($sformatf("receive link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle", rx_halves, window, rx_rate));
+    if (rx_rate < 95.0)
+      report_error($sformatf("receive link ran at %0.1f%% of 512 bits a cycle, expected at least 95%%", rx_rate));
+    wait_egress(1);
+    wait_egress(2);
+    window = tx_last_cycle - tx_first_cycle + 1;
+    tx_rate = 100.0 * tx_halves / (2.0 * window);
+    phase($sformatf("transmit link: %0d halves in %0d cycles, %0d with both halves, %0.1f%% of 512 bits a cycle",
+                    tx_halves, window, tx_full_beats, tx_rate));
+    if (tx_rate < 95.0)
+      report_error($sformatf("transmit link ran at %0.1f%% of 512 bits a cycle, expected at least 95%%", tx_rate));
+    for (int i = 0; i < 2; i++) begin
+      wait_kernels(pair[i], 1);
+      check_kernel(pair[i], result[i], 1, GROUPS_USED, cycles);
+    end
+
+    // Two halves for one side
+    phase("both halves to the west side (partitions 1 and 5)");
+    program_workload_kernel(5, 32'h8000_0000);
+    take_lock(1);
+    write_desc(1, 0, make_desc(0, 128, 4));
+    release_lock(1);
+    take_lock(5);
+    write_desc(5, 0, make_desc(0, 128, 4));
+    release_lock(5);
+    arm_kernel(1, 0);
+    arm_kernel(5, 0);
+    rx_mix_sides = 1;
+    rx_gap_percent = 20;
+    random_batch(attrs, 128, 4);
+    batch[0] = send_batch(1, attrs);
+    random_batch(attrs, 128, 4);
+    batch[1] = send_batch(5, attrs);
+    result[0] = predict_kernel(1, 0, batch[0]);
+    result[1] = predict_kernel(5, 0, batch[1]);
+    wait_kernels(1, 2);
+    wait_kernels(5, 1);
+    wait_egress(1);
+    wait_egress(5);
+    check_kernel(1, result[0], 1, GROUPS_USED, cycles);
+    check_kernel(5, result[1], 1, GROUPS_USED, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lock: program lock against a running kernel
+
+  task automatic test_lock();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] value;
+    int partition = 6;
+
+    ring_ready_percent = 60;
+    phase("writes without the lock");
+    reg_write_refused(partition, REG_DESC + 2, make_desc(0, 10, 2), "no lock");
+    reg_write_refused(partition, REG_CONST + 4, 32'h1111_2222, "no lock");
+    reg_write_refused(partition, REG_UOP + 6, 32'h3333_4444, "no lock");
+    reg_write_refused(partition, REG_UOP + 7, 32'h8000_0000, "no lock");
+    reg_write_refused(partition, REG_INGRESS, 3, "no lock");
+    reg_read_refused(partition, REG_UOP + 6, "no lock");
+    reg_expect(partition, REG_DESC + 2, 0, 32'hFFFF_FFFF, "DESC2 after a refused write");
+    reg_expect(partition, REG_CONST + 4, 0, 32'hFFFF_FFFF, "CONST4 after a refused write");
+    reg_expect(partition, REG_INGRESS, 0, 32'hF, "INGRESS after a refused write");
+
+    phase("bad targets and addresses");
+    reg_write_refused(partition, REG_ID, 32'hFFFF_FFFF, "read-only register");
+    reg_write_refused(partition, REG_RESULT, 1, "read-only register");
+    reg_read_refused(partition, 12'h0FF, "undecoded address");
+    reg_read_refused(partition, 12'h180, "undecoded address");
+    reg_read_refused(9, REG_ID, "target 9");
+    reg_write_refused(15, REG_ID, 1, "target 15");
+    reg_read_refused(TARGET_CLUSTER, 12'h005, "undecoded cluster address");
+    reg_write_refused(TARGET_CLUSTER, REG_CLUSTER_ID, 1, "read-only cluster register");
+
+    phase("programming under the lock");
+    take_lock(partition);
+    reg_expect(partition, REG_LOCK, 1, 32'h1, "LOCK taken");
+    reg_expect(partition, REG_STATUS, 32'h2, 32'h3, "STATUS lock held");
+    write_desc(partition, 0, make_desc(0, 680, 3));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    reg_write(partition, REG_DESC + 3, 32'hFF12_3450);
+    model[partition].desc[3] = desc_readback(32'hFF12_3450);
+    reg_expect(partition, REG_DESC + 3, 32'h0012_3450, 32'hFFFF_FFFF, "DESC3 reserved bits");
+    write_desc(partition, 4, make_desc(0, 10, 0));
+    write_desc(partition, 4, make_desc(0, 10, 9));
+    write_desc(partition, 4, make_desc(128, 2049, 1));
+    reg_expect(partition, REG_DESC + 4, 0, 32'hFFFF_FFFF, "DESC4 after refused writes");
+    write_const(partition, 0, 32'h8000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    for (int i = 0; i < 11; i++)
+      write_uop(partition, 10 + i, make_uop(0, 0, 0, 1, i == 3, i % 4, 0, i % 3, FOP_BELOW, 0, (i + 1) % 3, 1, 0, 8'h00));
+    write_uop(partition, 21, make_uop(1, 1, 1, 1, 0, 0, 8, 1, FOP_AT_OR_ABOVE, 0, 2, 1, 0, 8'b0000_1100));
+    reg_expect(partition, REG_UOP + 2 * 21, model[partition].uop[21][31:0], 32'hFFFF_FFFF, "UOP21 low word");
+    reg_expect(partition, REG_UOP + 2 * 21 + 1, model[partition].uop[21][63:32], 32'hFFFF_FFFF, "UOP21 high word");
+    write_ingress(partition, 0);
+    reg_write_refused(partition, REG_KERNEL, 10, "lock held");
+    release_lock(partition);
+    reg_expect(partition, REG_LOCK, 0, 32'h1, "LOCK released");
+
+    phase("lock refused while a kernel is armed");
+    arm_kernel(partition, 10);
+    reg_write_refused(partition, REG_LOCK, 1, "kernel armed");
+    reg_write_refused(partition, REG_KERNEL, 10, "kernel armed");
+    random_batch(attrs, 680, 3);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, 10, batch);
+
+    phase("writes during the twelve-pass kernel");
+    do
+      reg_read(partition, REG_STATUS, value);
+    while (rx_queue[partition].size() > 0 || value[STATUS_BATCH_HELD] !== 1'b1);
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h3, "STATUS busy without lock");
+    reg_write_refused(partition, REG_UOP + 20, 32'h5555_5555, "kernel running");
+    reg_write_refused(partition, REG_UOP + 21, 32'h5555_5555, "kernel running");
+    reg_write_refused(partition, REG_DESC, make_desc(0, 4, 4), "kernel running");
+    reg_write_refused(partition, REG_CONST, 32'h0, "kernel running");
+    reg_write_refused(partition, REG_LOCK, 1, "kernel running");
+    reg_write_refused(partition, REG_KERNEL, 10, "kernel running");
+    reg_read_refused(partition, REG_UOP + 20, "kernel running");
+    reg_expect(partition, REG_KERNEL, 0, 32'hFFFF, "KERNEL count while running");
+    wait_kernels(partition, 1);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+
+    phase("writes succeed under the lock after the kernel");
+    take_lock(partition);
+    write_uop(partition, 10, make_uop(1, 1, 0, 1, 0, 0, 0, 0, FOP_AT_OR_ABOVE, 0, 2, 1, 0, 8'h00));
+    write_const(partition, 0, 32'h2000_0000);
+    reg_expect(partition, REG_UOP + 20, model[partition].uop[10][31:0], 32'hFFFF_FFFF, "UOP10 low word");
+    reg_expect(partition, REG_UOP + 21, model[partition].uop[10][63:32], 32'hFFFF_FFFF, "UOP10 high word");
+    reg_write_refused(partition, REG_KERNEL, 10, "lock held");
+    release_lock(partition);
+    random_batch(attrs, 680, 3);
+    run_single(partition, 10, attrs, 1, result, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // oversize: oversized and short batches, refused descriptors, kernel errors
+
+  task automatic test_oversize();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_batch oversized;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 0;
+
+    phase("result 1 held in rows 128 and up");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 256, 4));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_desc(partition, 1, make_desc(64, 256, 4));
+    write_desc(partition, 10, make_desc(200, 20, 4));
+    write_const(partition, 0, 32'h8000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
+    write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 1, 8, 2, FOP_BELOW, 0, 3, 1, 0, 8'b0000_0111));
+    write_uop(partition, 2, make_uop(1, 1, 1, 0, 0, 0, 10, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+    write_uop(partition, 3, make_uop(0, 0, 1, 1, 0, 0, 8, 1, FOP_BELOW, 0, 0, 1, 0, 8'b0000_0011));
+    write_uop(partition, 4, make_uop(1, 1, 1, 1, 0, 1, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
+    write_uop(partition, 5, make_uop(1, 1, 0, 1, 0, 0, 0, 3, FOP_BELOW, 0, 4, 1, 0, 8'h00));
+    write_ingress(partition, 0);
+    release_lock(partition);
+    arm_kernel(partition, 0);
+    random_batch(attrs, 256, 4);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, 0, batch);
+    wait_kernels(partition, 1);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+
+    phase("oversized batch at row 64: 160 beats for a 128-beat descriptor");
+    take_lock(partition);
+    write_ingress(partition, 1);
+    release_lock(partition);
+    random_batch(attrs, 320, 4);
+    oversized = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(50);
+    reg_expect(partition, REG_STATUS, 32'h38, 32'h38, "STATUS in_overflow with batch and result held");
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd256, 16'd1}, 32'h0FFF_000F, "INGRESS of the oversized batch");
+    tx_grant = 1;
+    wait_egress(partition);
+    phase("result 1 arrived intact");
+    arm_kernel(partition, 1);
+    result = predict_kernel(partition, 1, oversized);
+    wait_kernels(partition, 2);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+
+    phase("descriptors past the end of their area are refused");
+    take_lock(partition);
+    write_desc(partition, 2, make_desc(0, 520, 4));
+    write_desc(partition, 2, make_desc(64, 300, 4));
+    write_desc(partition, 2, make_desc(200, 512, 4));
+    write_desc(partition, 2, make_desc(0, 512, 4));
+    write_ingress(partition, 2);
+    release_lock(partition);
+    reg_expect(partition, REG_DESC + 2, make_desc(0, 512, 4), 32'hFFFF_FFFF, "DESC2 after refused writes");
+    clear_flags(partition);
+    reg_expect(partition, REG_STATUS, 0, 32'hE0, "STATUS after CLEAR");
+
+    phase("short batch and an output overflow");
+    arm_kernel(partition, 2);
+    random_batch(attrs, 200, 4);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, 2, batch);
+    wait_kernels(partition, 3);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd200, 16'd2}, 32'h0FFF_000F, "INGRESS of the short batch");
+
+    phase("batch through an output-area descriptor is dropped");
+    clear_flags(partition);
+    take_lock(partition);
+    write_ingress(partition, 8);
+    release_lock(partition);
+    random_batch(attrs, 40, 4);
+    batch = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(50);
+    reg_expect(partition, REG_STATUS, 32'h20, 32'hF8, "STATUS after a dropped batch");
+
+    phase("second projecting micro-op and an attribute beyond A stop the kernel");
+    clear_flags(partition);
+    take_lock(partition);
+    write_ingress(partition, 0);
+    release_lock(partition);
+    arm_kernel(partition, 3);
+    random_batch(attrs, 256, 4);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, 3, batch);
+    wait_kernels(partition, 4);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    clear_flags(partition);
+    arm_kernel(partition, 5);
+    random_batch(attrs, 256, 4);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, 5, batch);
+    wait_kernels(partition, 5);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    if (!result.kernel_error)
+      report_error("model: expected the kernel at micro-op 5 to be refused");
+  endtask
+
+  // One process for each run keeps the generated code of each small
+  int selected_test = -1;
+  string test_names[11] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize"};
+  bit test_finished = 0;
+
+  initial begin
+    wait (selected_test == 0);
+    test_workload();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 1);
+    test_virus();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 2);
+    test_core_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 3);
+    test_ring_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 4);
+    test_bist();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 5);
+    test_cycles();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 6);
+    test_back_to_back();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 7);
+    test_widths();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 8);
+    test_two_sided();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 9);
+    test_lock();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 10);
+    test_oversize();
+    test_finished = 1;
+  end
+
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test_name)
+      "workload": watchdog_us = 60.0;
+      "virus": watchdog_us = 60.0;
+      default: watchdog_us = 80.0;
+    endcase
+    foreach (model[p]) begin
+      model[p] = new(8);
+      kernels_done[p] = 0;
+      rx_sent_to[p] = 0;
+      tx_received_from[p] = 0;
+    end
+    if (test_name == "bist" || test_name == "back_to_back" || test_name == "oversize")
+      tx_grant = 0;
+    $display("[0.0 ns] %s: seed %0d, core clock %0.3f ns, ring clock %0.1f ns", test_name, seed, core_period, ring_period);
+    start_up();
+    phase($sformatf("LANES %0d", lanes));
+    check_ids();
+    selected_test = -1;
+    foreach (test_names[i])
+      if (test_names[i] == test_name)
+        selected_test = i;
+    if (selected_test < 0)
+      fatal($sformatf("unknown +test=%s", test_name));
+    wait (test_finished);
+    final_checks();
+    phase($sformatf("%0d ring accesses, %0d receive halves, %0d transmit halves", ring_accesses, rx_halves, tx_halves));
+    if (error_count > 0)
+      $display("BENCH FAIL %0d errors in +test=%s", error_count, test_name);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
