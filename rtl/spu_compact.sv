@@ -1,0 +1,230 @@
+// Output compaction
+
+module spu_compact #(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 kernel_start,
+  input  logic                 configure,
+  input  logic [7:0]           base_row,
+  input  logic [14:0]          limit,
+  input  logic                 read_valid,
+  input  logic                 read_last,
+  input  logic                 read_project,
+  input  logic [LANES-1:0]     project_valid,
+  input  logic [LANES*32-1:0]  project_value,
+  output logic [7:0]           new_valid,
+  output logic [63:0]          new_row,
+  output logic [511:0]         new_data,
+  input  logic [7:0]           new_accept,
+  output logic [7:0]           staged_valid,
+  output logic [63:0]          staged_row,
+  output logic [511:0]         staged_data,
+  output logic                 busy,
+  output logic [15:0]          written,
+  output logic                 overflow
+);
+
+  logic [7:0]          destination_row;
+  logic [14:0]         attribute_limit;
+  logic [15:0]         count;
+  logic [LANES-1:0]    select;
+  logic [3:0]          position [LANES];
+  logic [3:0]          selected;
+  logic [15:0]         room;
+  logic [3:0]          allowed;
+  logic [31:0]         compacted_half [LANES];
+  logic                compacted_clk;
+  logic                compacted_valid;
+  logic                compacted_last;
+  logic [3:0]          compacted_allowed;
+  logic [11:0]         compacted_start;
+  logic [31:0]         compacted [LANES];
+  logic [31:0]         pending;
+  logic [31:0]         local_half [10];
+  logic [4:0]          halves;
+  logic [3:0]          full_words;
+  logic [3:0]          words;
+  logic [10:0]         first_word;
+  logic [7:0]          first_row;
+  logic [63:0]         word [5];
+  logic [2:0]          offset [8];
+  logic [7:0]          staged_enable;
+  logic [7:0]          staged_clk;
+
+  // Keep the destination of the projecting pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      destination_row <= '0;
+      attribute_limit <= '0;
+    end else if (configure) begin
+      destination_row <= base_row;
+      attribute_limit <= limit;
+    end
+  end
+
+  // Find each kept attribute's place in the read
+  assign select = project_valid & {LANES{read_valid & read_project}};
+
+  always_comb begin
+    position[0] = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      position[lane] = position[lane-1] + {3'd0, select[lane-1]};
+    end
+    selected = position[LANES-1] + {3'd0, select[LANES-1]};
+  end
+
+  // Drop what runs past the descriptor
+  always_comb begin
+    if ({1'b0, attribute_limit} > count) begin
+      room = {1'b0, attribute_limit} - count;
+    end else begin
+      room = '0;
+    end
+    if (room < {12'd0, selected}) begin
+      allowed = room[3:0];
+    end else begin
+      allowed = selected;
+    end
+  end
+
+  // Pack the kept attributes in lane order
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      compacted_half[slot] = '0;
+      for (int lane = slot; lane < LANES; lane++) begin
+        if (select[lane] && position[lane] == slot[3:0]) begin
+          compacted_half[slot] = compacted_half[slot] | project_value[32*lane +: 32];
+        end
+      end
+      if (slot[3:0] >= allowed) begin
+        compacted_half[slot] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count        <= '0;
+      compacted_valid <= 1'b0;
+      compacted_last  <= 1'b0;
+      overflow     <= 1'b0;
+    end else begin
+      compacted_valid <= read_valid & read_project;
+      compacted_last  <= read_valid & read_project & read_last;
+      overflow     <= read_valid & read_project & (selected > allowed);
+      if (kernel_start) begin
+        count <= '0;
+      end else if (read_valid & read_project) begin
+        count <= count + {12'd0, allowed};
+      end
+    end
+  end
+
+  spu_clock_gate u_packed_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read_valid & read_project),
+    .test_mode (test_mode),
+    .clk_gated (compacted_clk)
+  );
+
+  always_ff @(posedge compacted_clk) begin
+    compacted_allowed <= allowed;
+    compacted_start   <= count[11:0];
+    for (int slot = 0; slot < LANES; slot++) begin
+      compacted[slot] <= compacted_half[slot];
+    end
+  end
+
+  assign written = count;
+
+  // Join the pending even half with the new attributes
+  always_comb begin
+    for (int half = 0; half < 10; half++) begin
+      local_half[half] = '0;
+    end
+    if (compacted_start[0]) begin
+      local_half[0] = pending;
+      for (int slot = 0; slot < LANES; slot++) begin
+        local_half[slot+1] = compacted[slot];
+      end
+    end else begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        local_half[slot] = compacted[slot];
+      end
+    end
+  end
+
+  assign halves     = {4'd0, compacted_start[0]} + {1'b0, compacted_allowed};
+  assign full_words = halves[4:1];
+  assign words      = full_words + {3'd0, compacted_last & halves[0]};
+
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      word[index] = {local_half[2*index+1], local_half[2*index]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (compacted_valid && halves[0]) begin
+      pending <= local_half[{full_words[2:0], 1'b0}];
+    end
+  end
+
+  // Steer each word to its bank
+  assign first_word = compacted_start[11:1];
+  assign first_row  = destination_row + first_word[10:3];
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      offset[bank]              = 3'(bank) - first_word[2:0];
+      new_valid[bank]           = compacted_valid & ({1'b0, offset[bank]} < words);
+      new_data[64*bank +: 64]   = word[offset[bank] > 3'd4 ? 3'd4 : offset[bank]];
+      if ({1'b0, first_word[2:0]} + {1'b0, offset[bank]} >= 4'd8) begin
+        new_row[8*bank +: 8] = first_row + 8'd1;
+      end else begin
+        new_row[8*bank +: 8] = first_row;
+      end
+    end
+  end
+
+  // Stage a word whose bank is read in its write slot
+  assign staged_enable = new_valid & ~new_accept;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        staged_valid[bank] <= 1'b0;
+      end else begin
+        staged_valid[bank] <= staged_enable[bank];
+      end
+    end
+
+    spu_clock_gate u_staged_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (staged_enable[bank]),
+      .test_mode (test_mode),
+      .clk_gated (staged_clk[bank])
+    );
+
+    logic [7:0]  stored_row;
+    logic [63:0] stored_data;
+
+    always_ff @(posedge staged_clk[bank]) begin
+      stored_row  <= new_row[8*bank +: 8];
+      stored_data <= new_data[64*bank +: 64];
+    end
+
+    assign staged_row[8*bank +: 8]    = stored_row;
+    assign staged_data[64*bank +: 64] = stored_data;
+  end
+
+  assign busy = compacted_valid | (|staged_valid);
+
+endmodule

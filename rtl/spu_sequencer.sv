@@ -1,0 +1,946 @@
+// Kernel sequencer
+
+module spu_sequencer #(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [2:0]           partition_id,
+  input  logic                 request,
+  input  logic                 request_write,
+  input  logic [11:0]          request_address,
+  input  logic [31:0]          request_data,
+  output logic                 acknowledge,
+  output logic                 acknowledge_error,
+  output logic [31:0]          acknowledge_data,
+  output logic                 uop_read,
+  output logic [5:0]           uop_read_address,
+  input  logic [63:0]          uop_read_data,
+  output logic                 bist_start,
+  input  logic                 bist_running,
+  input  logic                 bist_done,
+  input  logic [8:0]           bist_fail,
+  input  logic                 bist_uop_read,
+  input  logic [5:0]           bist_uop_read_address,
+  output logic [7:0]           ingress_base,
+  output logic [11:0]          ingress_tuples,
+  output logic [3:0]           ingress_attributes,
+  input  logic                 batch_held,
+  input  logic [7:0]           batch_base,
+  input  logic [3:0]           batch_attributes,
+  input  logic [11:0]          batch_tuples,
+  input  logic                 stripe_busy,
+  input  logic                 ingress_overflow,
+  input  logic [11:0]          last_tuples,
+  output logic                 kernel_done,
+  output logic [7:0]           released_rows,
+  output logic [7:0]           read_enable,
+  output logic [63:0]          read_row,
+  input  logic [7:0]           staged_valid,
+  output logic                 read_valid,
+  output logic [LANES*5-1:0]   read_select,
+  output logic [3:0]           carry_select,
+  output logic                 compute_valid,
+  output logic [LANES-1:0]     role_valid,
+  output logic [LANES-1:0]     role_head,
+  output logic [LANES-1:0]     role_aggregate,
+  output logic [LANES-1:0]     role_project,
+  output logic [LANES*5-1:0]   role_source,
+  output logic [2:0]           filter_op,
+  output logic [31:0]          filter_constant,
+  output logic [31:0]          mask_constant,
+  output logic [31:0]          add_constant,
+  output logic                 assemble,
+  output logic                 count_mode,
+  output logic                 previous_keep,
+  input  logic [LANES-1:0]     lane_keep,
+  output logic                 accumulate,
+  output logic [1:0]           accumulate_group,
+  output logic                 clear_groups,
+  input  logic [LANES-1:0]     kept_head,
+  input  logic [LANES*256-1:0] lane_groups,
+  output logic                 compact_start,
+  output logic                 compact_configure,
+  output logic [7:0]           compact_base,
+  output logic [14:0]          compact_limit,
+  output logic                 result_valid,
+  output logic                 result_last,
+  output logic                 result_project,
+  input  logic                 compact_busy,
+  input  logic [15:0]          compact_written,
+  input  logic                 compact_overflow,
+  output logic                 egress_start,
+  output logic [7:0]           egress_base,
+  output logic [15:0]          egress_attributes,
+  input  logic                 egress_active,
+  input  logic [7:0]           egress_free_row,
+  input  logic [7:0]           egress_end_row
+);
+
+  typedef enum logic [1:0] {
+    CROSS_IDLE,
+    CROSS_EXECUTE,
+    CROSS_ACKNOWLEDGE
+  } cross_state_t;
+
+  typedef enum logic [3:0] {
+    KERNEL_IDLE,
+    KERNEL_ARMED,
+    KERNEL_FETCH,
+    KERNEL_WAIT,
+    KERNEL_DECODE,
+    KERNEL_SETUP,
+    KERNEL_PASS,
+    KERNEL_DRAIN,
+    KERNEL_REDUCE,
+    KERNEL_FINISH
+  } kernel_state_t;
+
+  localparam logic [3:0] LANE_COUNT = 4'(LANES);
+
+  // Registers of the ring
+  logic              lock;
+  logic [3:0]        ingress_index;
+  logic [31:0]       constant [8];
+  logic [23:0]       descriptor [16];
+  logic              in_overflow;
+  logic              out_overflow;
+  logic              kernel_error;
+  logic [15:0]       finished;
+  logic [15:0]       result_attributes;
+  logic [15:0]       result_tuples;
+  logic [31:0]       cycles;
+  logic [63:0]       group_result [4];
+
+  // Crossing from the ring stop
+  logic              request_seen;
+  logic              request_was_low;
+  cross_state_t      cross_state;
+  logic [1:0]        execute_step;
+  logic              access_write;
+  logic [11:0]       access_address;
+  logic [31:0]       access_data;
+  logic              access_error;
+  logic [31:0]       access_read;
+  logic              descriptor_ok;
+  logic [15:0]       descriptor_rows;
+  logic              quiet;
+  logic              kernel_busy;
+  logic              register_uop_read;
+
+  // Kernel state
+  kernel_state_t     kernel_state;
+  logic [5:0]        program_counter;
+  logic [63:0]       uop;
+  logic              projected;
+  logic              stop_kernel;
+  logic [7:0]        base;
+  logic [3:0]        attributes;
+  logic [11:0]       tuples;
+  logic [14:0]       total;
+  logic              whole_row;
+  logic [3:0]        step;
+  logic [3:0]        used;
+  logic [2:0]        first_used;
+  logic [4:0]        tuples_per_row;
+  logic              uop_error;
+  logic [23:0]       destination;
+
+  // Issue state
+  logic              reading;
+  logic [14:0]       attribute_base;
+  logic [14:0]       attribute_high;
+  logic [14:0]       remaining;
+  logic [12:0]       first_word;
+  logic [7:0]        first_row;
+  logic [7:0]        whole_row_index;
+  logic [8:0]        rows_left;
+  logic [11:0]       tuples_left;
+  logic [2:0]        lane_attribute [LANES];
+  logic [2:0]        lane_tuple [LANES];
+  logic [3:0]        lane_select [LANES];
+  logic [4:0]        lane_source [LANES];
+  logic              lane_head [LANES];
+  logic              lane_used [LANES];
+  logic [3:0]        attributes_now;
+  logic [3:0]        words_now;
+  logic              last_now;
+  logic              issue;
+  logic              stall;
+  logic [7:0]        bank_wanted;
+  logic [10:0]       output_row_high;
+  logic              output_blocked;
+
+  // Pipeline of a read
+  logic              r0_last;
+  logic              r0_project;
+  logic [LANES-1:0]  r0_valid;
+  logic [LANES-1:0]  r0_head;
+  logic [LANES-1:0]  r0_aggregate;
+  logic [LANES-1:0]  r0_role_project;
+  logic [LANES*5-1:0] r0_source;
+  logic              r1_read;
+  logic              r1_last;
+  logic              r1_project;
+  logic [LANES-1:0]  r1_valid;
+  logic [LANES-1:0]  r1_head;
+  logic [LANES-1:0]  r1_aggregate;
+  logic [LANES-1:0]  r1_role_project;
+  logic [LANES*5-1:0] r1_source;
+  logic              r2_last;
+  logic              r2_project;
+  logic              s2_valid;
+  logic              s2_last;
+  logic              s2_project;
+  logic [1:0]        s2_group;
+  logic              pipeline_active;
+  logic              writeback_tail;
+  logic              counting;
+  logic [31:0]       cycle_counter;
+  logic [2:0]        reduce_lane;
+  logic [3:0]        kept_count;
+  logic [16:0]       kept_sum;
+
+  assign kernel_busy = kernel_state != KERNEL_IDLE;
+  assign quiet       = ~stripe_busy & ~egress_active & ~kernel_busy & ~bist_running;
+
+  // Synchronize the ring request
+  spu_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  // Check a descriptor write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_rows <= '0;
+      descriptor_ok   <= 1'b0;
+    end else begin
+      descriptor_rows <= (16'(access_data[19:8] * access_data[23:20]) + 16'd15) >> 4;
+      descriptor_ok   <= (access_data[23:20] != 4'd0) && (access_data[23:20] <= 4'd8)
+                       && (access_data[19:8] <= 12'd2048)
+                       && ({8'd0, access_data[7:0]} + descriptor_rows
+                           <= (access_data[7] ? 16'd256 : 16'd128));
+    end
+  end
+
+  // Decode a register access
+  always_comb begin
+    access_error      = 1'b0;
+    access_read       = '0;
+    register_uop_read = 1'b0;
+    case (access_address) inside
+      12'h000: begin
+        access_read  = {16'h5350, LANE_COUNT, 9'd0, partition_id};
+        access_error = access_write;
+      end
+      12'h001: begin
+        access_read  = {22'd0, bist_done, |bist_fail, kernel_error, out_overflow, in_overflow,
+                        egress_active, batch_held, bist_running, lock, kernel_busy};
+        access_error = access_write;
+      end
+      12'h002: begin
+        access_read  = {31'd0, lock};
+        access_error = access_write & access_data[0] & (kernel_busy | bist_running);
+      end
+      12'h003: begin
+        access_read  = {16'd0, finished};
+        access_error = access_write & (kernel_busy | bist_running | lock);
+      end
+      12'h004: begin
+        access_read  = {4'd0, last_tuples, 12'd0, ingress_index};
+        access_error = access_write & ~lock;
+      end
+      12'h005: begin
+        access_read = '0;
+      end
+      12'h006: begin
+        access_read  = {result_tuples, result_attributes};
+        access_error = access_write;
+      end
+      12'h007: begin
+        access_read  = cycles;
+        access_error = access_write;
+      end
+      12'h008: begin
+        access_read  = {14'd0, bist_done, bist_running, 7'd0, bist_fail};
+        access_error = access_write & access_data[0] & (~lock | ~quiet);
+      end
+      [12'h010:12'h017]: begin
+        access_read  = constant[access_address[2:0]];
+        access_error = access_write & ~lock;
+      end
+      [12'h020:12'h027]: begin
+        access_read  = access_address[0] ? group_result[access_address[2:1]][63:32]
+                                         : group_result[access_address[2:1]][31:0];
+        access_error = access_write;
+      end
+      [12'h030:12'h03F]: begin
+        access_read  = {8'd0, descriptor[access_address[3:0]]};
+        access_error = access_write & (~lock | ~descriptor_ok);
+      end
+      [12'h100:12'h17F]: begin
+        access_read       = access_address[0] ? uop_read_data[63:32] : uop_read_data[31:0];
+        access_error      = ~lock | bist_running;
+        register_uop_read = ~access_write & lock & ~bist_running;
+      end
+      default: begin
+        access_error = 1'b1;
+      end
+    endcase
+  end
+
+  // Serve one request at a time, after the line was seen low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_state       <= CROSS_IDLE;
+      request_was_low   <= 1'b0;
+      execute_step      <= '0;
+      access_write      <= 1'b0;
+      access_address    <= '0;
+      access_data       <= '0;
+      acknowledge       <= 1'b0;
+      acknowledge_error <= 1'b0;
+      acknowledge_data  <= '0;
+    end else begin
+      if (!request_seen) begin
+        request_was_low <= 1'b1;
+      end
+      case (cross_state)
+        CROSS_IDLE: begin
+          if (request_seen && request_was_low) begin
+            access_write   <= request_write;
+            access_address <= request_address;
+            access_data    <= request_data;
+            execute_step   <= '0;
+            cross_state    <= CROSS_EXECUTE;
+          end
+        end
+        CROSS_EXECUTE: begin
+          execute_step <= execute_step + 2'd1;
+          if (execute_step == 2'd3) begin
+            acknowledge       <= 1'b1;
+            acknowledge_error <= access_error;
+            acknowledge_data  <= access_write ? 32'd0 : access_read;
+            cross_state       <= CROSS_ACKNOWLEDGE;
+          end
+        end
+        default: begin
+          if (!request_seen) begin
+            acknowledge <= 1'b0;
+            cross_state <= CROSS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Carry out a register write
+  logic write_now;
+
+  assign write_now = cross_state == CROSS_EXECUTE && execute_step == 2'd3 && access_write && !access_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock          <= 1'b0;
+      ingress_index <= '0;
+      in_overflow   <= 1'b0;
+      out_overflow  <= 1'b0;
+      kernel_error  <= 1'b0;
+      bist_start    <= 1'b0;
+      for (int index = 0; index < 8; index++) begin
+        constant[index] <= '0;
+      end
+      for (int index = 0; index < 16; index++) begin
+        descriptor[index] <= '0;
+      end
+    end else begin
+      bist_start <= 1'b0;
+      if (ingress_overflow) begin
+        in_overflow <= 1'b1;
+      end
+      if (compact_overflow) begin
+        out_overflow <= 1'b1;
+      end
+      if (stop_kernel) begin
+        kernel_error <= 1'b1;
+      end
+      if (write_now) begin
+        case (access_address) inside
+          12'h002: lock <= access_data[0];
+          12'h004: ingress_index <= access_data[3:0];
+          12'h005: begin
+            if (access_data[0]) begin
+              in_overflow  <= 1'b0;
+              out_overflow <= 1'b0;
+              kernel_error <= 1'b0;
+            end
+          end
+          12'h008: bist_start <= access_data[0];
+          [12'h010:12'h017]: constant[access_address[2:0]] <= access_data;
+          [12'h030:12'h03F]: descriptor[access_address[3:0]] <= access_data[23:0];
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Present the ingress descriptor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_base       <= '0;
+      ingress_tuples     <= '0;
+      ingress_attributes <= '0;
+    end else begin
+      ingress_base       <= descriptor[ingress_index][7:0];
+      ingress_tuples     <= descriptor[ingress_index][19:8];
+      ingress_attributes <= descriptor[ingress_index][23:20];
+    end
+  end
+
+  // Share the micro-op RAM read port
+  assign uop_read         = (kernel_state == KERNEL_FETCH) | bist_uop_read
+                          | (register_uop_read && cross_state == CROSS_EXECUTE && execute_step == 2'd0);
+  assign uop_read_address = (kernel_state == KERNEL_FETCH) ? program_counter
+                          : bist_running ? bist_uop_read_address : access_address[6:1];
+
+  // Check a micro-op against the held batch
+  always_comb begin
+    destination = descriptor[uop_read_data[51:48]];
+    uop_error   = (uop_read_data[47:45] >= attributes[2:0] && attributes != 4'd8)
+                | (uop_read_data[38:36] >= attributes[2:0] && attributes != 4'd8)
+                | (uop_read_data[61] & (destination[7:0] < 8'd128))
+                | (uop_read_data[61] & projected)
+                | ((LANES == 6) && attributes == 4'd8);
+  end
+
+  assign stop_kernel = kernel_state == KERNEL_DECODE && uop_error;
+
+  // Choose the read pattern of a pass
+  always_comb begin
+    logic filter_used;
+    logic aggregate_used;
+    filter_used    = uop[44:42] != 3'd0 && uop[44:42] != 3'd7;
+    aggregate_used = uop[60];
+    if (filter_used && aggregate_used && uop[47:45] != uop[38:36]) begin
+      used = 4'd2;
+    end else begin
+      used = 4'd1;
+    end
+    first_used = filter_used ? uop[47:45] : (aggregate_used ? uop[38:36] : 3'd0);
+    case (attributes)
+      4'd1:    tuples_per_row = 5'd16;
+      4'd2:    tuples_per_row = 5'd8;
+      4'd4:    tuples_per_row = 5'd4;
+      default: tuples_per_row = 5'd2;
+    endcase
+    whole_row = ~uop[61]
+              & (attributes == 4'd1 || attributes == 4'd2 || attributes == 4'd4 || attributes == 4'd8)
+              & ({1'b0, tuples_per_row} * {2'd0, used} <= {3'd0, LANE_COUNT});
+    step = {1'b0, remainder(LANE_COUNT, attributes)};
+  end
+
+  function automatic logic [2:0] remainder(input logic [3:0] value, input logic [3:0] divisor);
+    logic [3:0] rest;
+    rest = value;
+    for (int round = 0; round < 8; round++) begin
+      if (divisor != 4'd0 && rest >= divisor) begin
+        rest = rest - divisor;
+      end
+    end
+    remainder = rest[2:0];
+  endfunction
+
+  // Step the kernel through its micro-ops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kernel_state      <= KERNEL_IDLE;
+      program_counter   <= '0;
+      uop               <= '0;
+      projected         <= 1'b0;
+      base              <= '0;
+      attributes        <= '0;
+      tuples            <= '0;
+      total             <= '0;
+      kernel_done       <= 1'b0;
+      clear_groups      <= 1'b0;
+      compact_start     <= 1'b0;
+      compact_configure <= 1'b0;
+      compact_base      <= '0;
+      compact_limit     <= '0;
+      egress_start      <= 1'b0;
+      egress_base       <= '0;
+      egress_attributes <= '0;
+      finished          <= '0;
+      result_attributes <= '0;
+      result_tuples     <= '0;
+      reduce_lane       <= '0;
+      for (int index = 0; index < 4; index++) begin
+        group_result[index] <= '0;
+      end
+    end else begin
+      kernel_done       <= 1'b0;
+      clear_groups      <= 1'b0;
+      compact_start     <= 1'b0;
+      compact_configure <= 1'b0;
+      egress_start      <= 1'b0;
+      case (kernel_state)
+        KERNEL_IDLE: begin
+          if (write_now && access_address == 12'h003) begin
+            program_counter <= access_data[5:0];
+            kernel_state    <= KERNEL_ARMED;
+          end
+        end
+        KERNEL_ARMED: begin
+          if (batch_held) begin
+            base          <= batch_base;
+            attributes    <= batch_attributes;
+            tuples        <= batch_tuples;
+            total         <= 15'(batch_tuples * batch_attributes);
+            projected     <= 1'b0;
+            clear_groups  <= 1'b1;
+            compact_start <= 1'b1;
+            result_tuples <= '0;
+            for (int index = 0; index < 4; index++) begin
+              group_result[index] <= '0;
+            end
+            kernel_state <= KERNEL_FETCH;
+          end
+        end
+        KERNEL_FETCH: begin
+          kernel_state <= KERNEL_WAIT;
+        end
+        KERNEL_WAIT: begin
+          kernel_state <= KERNEL_DECODE;
+        end
+        KERNEL_DECODE: begin
+          uop <= uop_read_data;
+          if (uop_error) begin
+            kernel_state <= KERNEL_DRAIN;
+          end else begin
+            if (uop_read_data[61]) begin
+              projected         <= 1'b1;
+              compact_configure <= 1'b1;
+              compact_base      <= destination[7:0];
+              compact_limit     <= 15'(destination[19:8] * destination[23:20]);
+            end
+            kernel_state <= KERNEL_SETUP;
+          end
+        end
+        KERNEL_SETUP: begin
+          kernel_state <= KERNEL_PASS;
+        end
+        KERNEL_PASS: begin
+          if (!reading || (issue && last_now)) begin
+            if (uop[63]) begin
+              kernel_state <= KERNEL_DRAIN;
+            end else begin
+              program_counter <= program_counter + 6'd1;
+              kernel_state    <= KERNEL_FETCH;
+            end
+          end
+        end
+        KERNEL_DRAIN: begin
+          if (!pipeline_active) begin
+            reduce_lane  <= '0;
+            kernel_state <= KERNEL_REDUCE;
+          end
+        end
+        KERNEL_REDUCE: begin
+          for (int index = 0; index < 4; index++) begin
+            group_result[index] <= group_result[index] + lane_groups[256*reduce_lane + 64*index +: 64];
+          end
+          reduce_lane <= reduce_lane + 3'd1;
+          if (reduce_lane == 3'(LANES - 1)) begin
+            kernel_state <= KERNEL_FINISH;
+          end
+        end
+        KERNEL_FINISH: begin
+          if (!(projected && egress_active)) begin
+            kernel_done       <= 1'b1;
+            finished          <= finished + 16'd1;
+            result_attributes <= projected ? compact_written : 16'd0;
+            egress_start      <= projected;
+            egress_base       <= compact_base;
+            egress_attributes <= compact_written;
+            kernel_state      <= KERNEL_IDLE;
+          end
+        end
+        default: begin
+          kernel_state <= KERNEL_IDLE;
+        end
+      endcase
+      if (result_valid) begin
+        if (kept_sum[16]) begin
+          result_tuples <= 16'hFFFF;
+        end else begin
+          result_tuples <= kept_sum[15:0];
+        end
+      end
+    end
+  end
+
+  assign kept_sum = {1'b0, result_tuples} + {13'd0, kept_count};
+
+  always_comb begin
+    kept_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept_count = kept_count + {3'd0, kept_head[lane]};
+    end
+  end
+
+  // Count the reads of this read
+  always_comb begin
+    if (remaining > {11'd0, LANE_COUNT}) begin
+      attributes_now = LANE_COUNT;
+    end else begin
+      attributes_now = remaining[3:0];
+    end
+    words_now = (attributes_now + 4'd1 - {3'd0, attribute_base[0]}) >> 1;
+    if (whole_row) begin
+      last_now = rows_left == 9'd1;
+    end else begin
+      last_now = remaining <= {11'd0, LANE_COUNT};
+    end
+  end
+
+  // Find the banks of the next read
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [2:0] distance;
+      distance = 3'(bank) - first_word[2:0];
+      if (whole_row) begin
+        bank_wanted[bank]      = 1'b1;
+        read_row[8*bank +: 8]  = whole_row_index;
+      end else begin
+        bank_wanted[bank] = {1'b0, distance} < words_now;
+        if ({1'b0, first_word[2:0]} + {1'b0, distance} >= 4'd8) begin
+          read_row[8*bank +: 8] = first_row + 8'd1;
+        end else begin
+          read_row[8*bank +: 8] = first_row;
+        end
+      end
+    end
+  end
+
+  // Hold a read while a staged word waits for its bank or egress owns the output row
+  assign output_row_high = {3'd0, compact_base} + attribute_high[14:4];
+  assign output_blocked  = uop[61] & egress_active & (output_row_high >= {3'd0, egress_free_row})
+                         & (output_row_high < {3'd0, egress_end_row});
+  assign stall           = ((bank_wanted & staged_valid) != 8'd0) | output_blocked;
+  assign issue           = kernel_state == KERNEL_PASS && reading && !stall;
+  assign read_enable     = issue ? bank_wanted : 8'd0;
+
+  // Set up and step the issue state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading         <= 1'b0;
+      attribute_base  <= '0;
+      attribute_high  <= '0;
+      remaining       <= '0;
+      first_word      <= '0;
+      first_row       <= '0;
+      whole_row_index <= '0;
+      rows_left       <= '0;
+      tuples_left     <= '0;
+      released_rows   <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_attribute[lane] <= '0;
+        lane_tuple[lane]     <= '0;
+        lane_select[lane]    <= '0;
+        lane_source[lane]    <= '0;
+        lane_head[lane]      <= 1'b0;
+        lane_used[lane]      <= 1'b0;
+      end
+    end else if (kernel_state == KERNEL_SETUP) begin
+      reading         <= total != 15'd0;
+      attribute_base  <= '0;
+      attribute_high  <= 15'(LANES - 1);
+      remaining       <= total;
+      first_word      <= '0;
+      first_row       <= base;
+      whole_row_index <= base;
+      rows_left       <= 9'((total + 15'd15) >> 4);
+      tuples_left     <= tuples;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [2:0] tuple_index;
+        logic [2:0] used_index;
+        logic [2:0] attribute;
+        logic [3:0] position;
+        tuple_index = (used == 4'd2) ? 3'(lane / 2) : 3'(lane);
+        used_index  = (used == 4'd2) ? 3'(lane % 2) : 3'd0;
+        attribute   = (used_index == 3'd0) ? first_used : uop[38:36];
+        position    = 4'(tuple_index) * attributes + 4'(attribute);
+        if (whole_row) begin
+          lane_attribute[lane] <= attribute;
+          lane_tuple[lane]     <= tuple_index;
+          lane_select[lane]    <= position;
+          lane_head[lane]      <= used_index == 3'd0;
+          lane_used[lane]      <= 5'(lane) < 5'(tuples_per_row * 5'(used));
+          if (uop[44:42] != 3'd0 && uop[44:42] != 3'd7 && uop[47:45] != first_used) begin
+            lane_source[lane] <= 5'(9 + lane) - 5'(used_index);
+          end else begin
+            lane_source[lane] <= 5'(8 + lane) - 5'(used_index);
+          end
+        end else begin
+          lane_attribute[lane] <= remainder(4'(lane), attributes);
+        end
+      end
+    end else if (issue) begin
+      if (whole_row) begin
+        whole_row_index <= whole_row_index + 8'd1;
+        rows_left       <= rows_left - 9'd1;
+        tuples_left     <= (tuples_left > 12'(tuples_per_row)) ? tuples_left - 12'(tuples_per_row) : 12'd0;
+        reading         <= rows_left != 9'd1;
+        if (uop[62]) begin
+          released_rows <= whole_row_index - base + 8'd1;
+        end
+      end else begin
+        attribute_base <= attribute_base + 15'(LANES);
+        attribute_high <= attribute_high + 15'(LANES);
+        remaining      <= remaining - {11'd0, attributes_now};
+        first_word     <= first_word + {9'd0, words_now};
+        if ({1'b0, first_word[2:0]} + words_now >= 4'd8) begin
+          first_row <= first_row + 8'd1;
+        end
+        reading <= remaining > {11'd0, LANE_COUNT};
+        for (int lane = 0; lane < LANES; lane++) begin
+          if ({1'b0, lane_attribute[lane]} + step >= attributes) begin
+            lane_attribute[lane] <= 3'({1'b0, lane_attribute[lane]} + step - attributes);
+          end else begin
+            lane_attribute[lane] <= 3'({1'b0, lane_attribute[lane]} + step);
+          end
+        end
+        if (uop[62]) begin
+          if (last_now) begin
+            released_rows <= 8'd128;
+          end else begin
+            released_rows <= 8'((first_word + {9'd0, words_now}) >> 3);
+          end
+        end
+      end
+    end else if (kernel_state == KERNEL_IDLE) begin
+      released_rows <= '0;
+    end
+  end
+
+  // Register the lane roles with the bank address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid      <= 1'b0;
+      r0_last         <= 1'b0;
+      r0_project      <= 1'b0;
+      read_select     <= '0;
+      carry_select    <= '0;
+      r0_valid        <= '0;
+      r0_head         <= '0;
+      r0_aggregate    <= '0;
+      r0_role_project <= '0;
+      r0_source       <= '0;
+    end else begin
+      read_valid <= issue;
+      if (issue) begin
+        r0_last      <= last_now;
+        r0_project   <= uop[61];
+        carry_select <= {3'(first_word + {9'd0, words_now} - 13'd1), 1'b1};
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [2:0] attribute;
+          attribute = lane_attribute[lane];
+          r0_aggregate[lane]    <= uop[60] && attribute == uop[38:36];
+          r0_role_project[lane] <= uop[61] && uop[22 + {29'd0, attribute}];
+          if (whole_row) begin
+            r0_valid[lane]            <= lane_used[lane] && {9'd0, lane_tuple[lane]} < tuples_left;
+            r0_head[lane]             <= lane_head[lane];
+            r0_source[5*lane +: 5]    <= lane_source[lane];
+            read_select[5*lane +: 5]  <= {1'b0, lane_select[lane]};
+          end else begin
+            r0_valid[lane]            <= 4'(lane) < attributes_now;
+            r0_head[lane]             <= attribute == 3'd0;
+            r0_source[5*lane +: 5]    <= 5'(8 + lane) + {2'd0, uop[47:45]} - {2'd0, attribute};
+            if (lane == 0 && attribute_base[0]) begin
+              read_select[4:0] <= 5'b10000;
+            end else begin
+              read_select[5*lane +: 5] <= {1'b0, 4'(attribute_base[3:0] + 4'(lane))};
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Delay the roles to the compare stage and pick the constants
+  logic [2:0] r0_filter_op;
+  logic [2:0] r0_filter_index;
+  logic [2:0] r0_mask_index;
+  logic [2:0] r0_add_index;
+  logic       r0_count;
+  logic [1:0] r0_group;
+  logic [2:0] r1_filter_op;
+  logic [2:0] r1_filter_index;
+  logic [2:0] r1_mask_index;
+  logic [2:0] r1_add_index;
+  logic       r1_count;
+  logic [1:0] r1_group;
+  logic       r2_count;
+  logic [1:0] r2_group;
+  logic       s3_last;
+  logic       s3_project;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_filter_op    <= '0;
+      r0_filter_index <= '0;
+      r0_mask_index   <= '0;
+      r0_add_index    <= '0;
+      r0_count        <= 1'b0;
+      r0_group        <= '0;
+      r1_read         <= 1'b0;
+      r1_last         <= 1'b0;
+      r1_project      <= 1'b0;
+      r1_valid        <= '0;
+      r1_head         <= '0;
+      r1_aggregate    <= '0;
+      r1_role_project <= '0;
+      r1_source       <= '0;
+      r1_filter_op    <= '0;
+      r1_filter_index <= '0;
+      r1_mask_index   <= '0;
+      r1_add_index    <= '0;
+      r1_count        <= 1'b0;
+      r1_group        <= '0;
+      compute_valid   <= 1'b0;
+      r2_last         <= 1'b0;
+      r2_project      <= 1'b0;
+      r2_count        <= 1'b0;
+      r2_group        <= '0;
+      role_valid      <= '0;
+      role_head       <= '0;
+      role_aggregate  <= '0;
+      role_project    <= '0;
+      role_source     <= '0;
+      filter_op       <= '0;
+      filter_constant <= '0;
+      mask_constant   <= '0;
+      add_constant    <= '0;
+    end else begin
+      if (issue) begin
+        r0_filter_op    <= uop[44:42];
+        r0_filter_index <= uop[41:39];
+        r0_mask_index   <= uop[35:33];
+        r0_add_index    <= uop[32:30];
+        r0_count        <= uop[59];
+        r0_group        <= uop[57:56];
+      end
+      r1_read <= read_valid;
+      if (read_valid) begin
+        r1_last         <= r0_last;
+        r1_project      <= r0_project;
+        r1_valid        <= r0_valid;
+        r1_head         <= r0_head;
+        r1_aggregate    <= r0_aggregate;
+        r1_role_project <= r0_role_project;
+        r1_source       <= r0_source;
+        r1_filter_op    <= r0_filter_op;
+        r1_filter_index <= r0_filter_index;
+        r1_mask_index   <= r0_mask_index;
+        r1_add_index    <= r0_add_index;
+        r1_count        <= r0_count;
+        r1_group        <= r0_group;
+      end
+      compute_valid <= r1_read;
+      if (r1_read) begin
+        r2_last         <= r1_last;
+        r2_project      <= r1_project;
+        r2_count        <= r1_count;
+        r2_group        <= r1_group;
+        role_valid      <= r1_valid;
+        role_head       <= r1_head;
+        role_aggregate  <= r1_aggregate;
+        role_project    <= r1_role_project;
+        role_source     <= r1_source;
+        filter_op       <= r1_filter_op;
+        filter_constant <= constant[r1_filter_index];
+        mask_constant   <= constant[r1_mask_index];
+        add_constant    <= constant[r1_add_index];
+      end
+    end
+  end
+
+  // Hold a read until the next one has its filter flags
+  assign assemble = s2_valid & (compute_valid | s2_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid      <= 1'b0;
+      s2_last       <= 1'b0;
+      s2_project    <= 1'b0;
+      count_mode    <= 1'b0;
+      s2_group      <= '0;
+      previous_keep <= 1'b0;
+      result_valid  <= 1'b0;
+      s3_last       <= 1'b0;
+      s3_project    <= 1'b0;
+      accumulate_group <= '0;
+    end else begin
+      if (compute_valid) begin
+        s2_valid   <= 1'b1;
+        s2_last    <= r2_last;
+        s2_project <= r2_project;
+        count_mode <= r2_count;
+        s2_group   <= r2_group;
+      end else if (assemble) begin
+        s2_valid <= 1'b0;
+      end
+      if (assemble) begin
+        previous_keep <= lane_keep[LANES-1];
+      end
+      result_valid <= assemble;
+      if (assemble) begin
+        s3_last          <= s2_last;
+        s3_project       <= s2_project;
+        accumulate_group <= s2_group;
+      end
+    end
+  end
+
+  assign accumulate     = result_valid;
+  assign result_last    = s3_last;
+  assign result_project = s3_project;
+
+  // Count the cycles from the first read to the last write-back
+  assign pipeline_active = read_valid | r1_read | compute_valid | s2_valid | result_valid
+                         | compact_busy | writeback_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_tail <= 1'b0;
+      counting       <= 1'b0;
+      cycle_counter  <= '0;
+      cycles         <= '0;
+    end else begin
+      writeback_tail <= compact_busy;
+      if (kernel_state == KERNEL_ARMED && batch_held) begin
+        counting      <= 1'b0;
+        cycle_counter <= '0;
+        cycles        <= '0;
+      end else if (issue && !counting) begin
+        counting      <= 1'b1;
+        cycle_counter <= 32'd1;
+      end else if (counting) begin
+        if (cycle_counter != 32'hFFFF_FFFF) begin
+          cycle_counter <= cycle_counter + 32'd1;
+        end
+        if (kernel_state == KERNEL_FINISH) begin
+          counting <= 1'b0;
+        end
+      end
+      if (counting && pipeline_active) begin
+        cycles <= cycle_counter;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// Ingress striping
+
+module spu_stripe (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         in_valid,
+  input  logic         in_last,
+  input  logic [255:0] in_data,
+  output logic         in_ready,
+  input  logic         bist_running,
+  input  logic [7:0]   descriptor_base,
+  input  logic [11:0]  descriptor_tuples,
+  input  logic [3:0]   descriptor_attributes,
+  input  logic         kernel_done,
+  input  logic [7:0]   released_rows,
+  output logic         write_request,
+  output logic         write_half,
+  output logic [7:0]   write_row,
+  output logic [255:0] write_data,
+  input  logic         write_grant,
+  output logic         batch_held,
+  output logic [7:0]   batch_base,
+  output logic [3:0]   batch_attributes,
+  output logic [11:0]  batch_tuples,
+  output logic         busy,
+  output logic         overflow,
+  output logic [11:0]  last_tuples
+);
+
+  logic         accept;
+  logic         next_first;
+  logic         first_beat;
+  logic         open;
+  logic         open_drop;
+  logic         open_second;
+  logic [7:0]   open_base;
+  logic [3:0]   open_attributes;
+  logic [11:0]  open_tuples;
+  logic [14:0]  expected_beats;
+  logic [11:0]  beat;
+  logic [11:0]  written_beats;
+  logic [11:0]  tuple_count;
+  logic [2:0]   tuple_remainder;
+  logic [3:0]   tuple_step;
+  logic [2:0]   remainder_step;
+  logic [3:0]   remainder_sum;
+  logic [11:0]  tuple_sum;
+  logic         descriptor_valid;
+  logic         beat_write;
+  logic [11:0]  beat_count;
+  logic [14:0]  attribute_total;
+
+  logic [255:0] entry_data [2];
+  logic [7:0]   entry_row [2];
+  logic [1:0]   entry_half;
+  logic [1:0]   entry_write;
+  logic [1:0]   entry_last;
+  logic [1:0]   entry_valid;
+  logic [1:0]   entry_clk;
+  logic         head;
+  logic         tail;
+  logic         pop;
+  logic [1:0]   occupancy_next;
+  logic         head_blocked;
+
+  logic         current_valid;
+  logic         current_complete;
+  logic [7:0]   current_base;
+  logic [3:0]   current_attributes;
+  logic [11:0]  current_tuples;
+  logic [7:0]   current_rows;
+  logic         second_valid;
+  logic         second_complete;
+  logic [7:0]   second_base;
+  logic [3:0]   second_attributes;
+  logic [11:0]  second_tuples;
+  logic [7:0]   second_rows;
+
+  assign accept     = in_valid & in_ready;
+  assign next_first = accept ? in_last : ~open;
+  assign first_beat = accept & ~open;
+
+  // Check the descriptor of a new batch
+  assign descriptor_valid = (descriptor_base < 8'd128) && (descriptor_attributes != 4'd0);
+  assign attribute_total  = descriptor_tuples * descriptor_attributes;
+
+  always_comb begin
+    if (first_beat) begin
+      beat_count = '0;
+      beat_write = descriptor_valid && (descriptor_tuples != 12'd0);
+    end else begin
+      beat_count = beat;
+      beat_write = ~open_drop && ({3'd0, beat} < expected_beats);
+    end
+  end
+
+  // Count the tuples of the written beats
+  always_comb begin
+    case (open_attributes)
+      4'd1:    begin tuple_step = 4'd8; remainder_step = 3'd0; end
+      4'd2:    begin tuple_step = 4'd4; remainder_step = 3'd0; end
+      4'd3:    begin tuple_step = 4'd2; remainder_step = 3'd2; end
+      4'd4:    begin tuple_step = 4'd2; remainder_step = 3'd0; end
+      4'd5:    begin tuple_step = 4'd1; remainder_step = 3'd3; end
+      4'd6:    begin tuple_step = 4'd1; remainder_step = 3'd2; end
+      4'd7:    begin tuple_step = 4'd1; remainder_step = 3'd1; end
+      default: begin tuple_step = 4'd1; remainder_step = 3'd0; end
+    endcase
+    remainder_sum = {1'b0, tuple_remainder} + {1'b0, remainder_step};
+    tuple_sum     = tuple_count + {8'd0, tuple_step};
+    if (remainder_sum >= open_attributes) begin
+      remainder_sum = remainder_sum - open_attributes;
+      tuple_sum     = tuple_sum + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open            <= 1'b0;
+      open_drop       <= 1'b0;
+      open_second     <= 1'b0;
+      open_base       <= '0;
+      open_attributes <= '0;
+      open_tuples     <= '0;
+      expected_beats  <= '0;
+      beat            <= '0;
+      written_beats   <= '0;
+      tuple_count     <= '0;
+      tuple_remainder <= '0;
+      overflow        <= 1'b0;
+      last_tuples     <= '0;
+    end else begin
+      overflow <= accept & ~beat_write;
+      if (first_beat) begin
+        open_drop       <= ~descriptor_valid;
+        open_second     <= current_valid & ~kernel_done;
+        open_base       <= descriptor_base;
+        open_attributes <= descriptor_attributes;
+        open_tuples     <= descriptor_tuples;
+        expected_beats  <= (attribute_total + 15'd7) >> 3;
+        written_beats   <= '0;
+        tuple_count     <= '0;
+        tuple_remainder <= '0;
+      end else if (kernel_done) begin
+        open_second <= 1'b0;
+      end
+      if (accept) begin
+        open <= ~in_last;
+        if (beat_count != 12'hFFF) begin
+          beat <= beat_count + 12'd1;
+        end else begin
+          beat <= beat_count;
+        end
+      end
+      if (accept && beat_write && !first_beat) begin
+        written_beats   <= written_beats + 12'd1;
+        tuple_count     <= tuple_sum;
+        tuple_remainder <= remainder_sum[2:0];
+      end else if (first_beat && beat_write) begin
+        written_beats   <= 12'd1;
+        tuple_count     <= {8'd0, first_tuple_step(descriptor_attributes)};
+        tuple_remainder <= first_remainder(descriptor_attributes);
+      end
+      if (pop && entry_last[head] && !open_drop) begin
+        last_tuples <= held_tuples(open_tuples, tuple_count);
+      end
+    end
+  end
+
+  function automatic logic [3:0] first_tuple_step(input logic [3:0] attributes);
+    case (attributes)
+      4'd1:    first_tuple_step = 4'd8;
+      4'd2:    first_tuple_step = 4'd4;
+      4'd3:    first_tuple_step = 4'd2;
+      4'd4:    first_tuple_step = 4'd2;
+      default: first_tuple_step = 4'd1;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] first_remainder(input logic [3:0] attributes);
+    case (attributes)
+      4'd3:    first_remainder = 3'd2;
+      4'd5:    first_remainder = 3'd3;
+      4'd6:    first_remainder = 3'd2;
+      4'd7:    first_remainder = 3'd1;
+      default: first_remainder = 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] held_tuples(input logic [11:0] limit, input logic [11:0] count);
+    held_tuples = (count < limit) ? count : limit;
+  endfunction
+
+  // Buffer two beats
+  always_comb begin
+    occupancy_next = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, accept} - {1'b0, pop};
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    spu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (accept & (tail == index[0])),
+      .test_mode (test_mode),
+      .clk_gated (entry_clk[index])
+    );
+
+    logic [255:0] stored_data;
+    logic [7:0]   stored_row;
+    logic         stored_half;
+    logic         stored_write;
+    logic         stored_last;
+
+    always_ff @(posedge entry_clk[index]) begin
+      stored_data  <= in_data;
+      stored_row   <= (first_beat ? descriptor_base : open_base) + beat_count[8:1];
+      stored_half  <= beat_count[0];
+      stored_write <= beat_write;
+      stored_last  <= in_last;
+    end
+
+    assign entry_data[index]  = stored_data;
+    assign entry_row[index]   = stored_row;
+    assign entry_half[index]  = stored_half;
+    assign entry_write[index] = stored_write;
+    assign entry_last[index]  = stored_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      head        <= 1'b0;
+      tail        <= 1'b0;
+    end else begin
+      if (accept) begin
+        tail <= ~tail;
+      end
+      if (pop) begin
+        head <= ~head;
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (accept && tail == index[0]) begin
+          entry_valid[index] <= 1'b1;
+        end else if (pop && head == index[0]) begin
+          entry_valid[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Hold back a row of the second batch until the kernel released it
+  always_comb begin
+    head_blocked = 1'b0;
+    if (open_second && current_valid && entry_row[head] >= current_base + released_rows
+        && entry_row[head] < current_base + current_rows) begin
+      head_blocked = 1'b1;
+    end
+  end
+
+  assign write_request = entry_valid[head] & entry_write[head] & ~head_blocked;
+  assign write_half    = entry_half[head];
+  assign write_row     = entry_row[head];
+  assign write_data    = entry_data[head];
+  assign pop           = entry_valid[head] & (~entry_write[head] | write_grant);
+
+  // Register the ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~bist_running
+                & (occupancy_next < 2'd2)
+                & ~(entry_valid[head] & head_blocked)
+                & ~(next_first & ((occupancy_next != 2'd0) | (current_valid & second_valid)));
+    end
+  end
+
+  // Track the held batch and the one behind it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid      <= 1'b0;
+      current_complete   <= 1'b0;
+      current_base       <= '0;
+      current_attributes <= '0;
+      current_tuples     <= '0;
+      current_rows       <= '0;
+      second_valid       <= 1'b0;
+      second_complete    <= 1'b0;
+      second_base        <= '0;
+      second_attributes  <= '0;
+      second_tuples      <= '0;
+      second_rows        <= '0;
+    end else begin
+      if (kernel_done) begin
+        current_valid      <= second_valid;
+        current_complete   <= second_complete;
+        current_base       <= second_base;
+        current_attributes <= second_attributes;
+        current_tuples     <= second_tuples;
+        current_rows       <= second_rows;
+        second_valid       <= 1'b0;
+        second_complete    <= 1'b0;
+      end
+      if (first_beat && descriptor_valid) begin
+        if (!current_valid || kernel_done) begin
+          current_valid      <= 1'b1;
+          current_complete   <= 1'b0;
+          current_base       <= descriptor_base;
+          current_attributes <= descriptor_attributes;
+          current_tuples     <= '0;
+          current_rows       <= '0;
+        end else begin
+          second_valid      <= 1'b1;
+          second_complete   <= 1'b0;
+          second_base       <= descriptor_base;
+          second_attributes <= descriptor_attributes;
+          second_tuples     <= '0;
+          second_rows       <= '0;
+        end
+      end
+      if (pop && entry_last[head] && !open_drop) begin
+        if (open_second && !kernel_done) begin
+          second_complete <= 1'b1;
+          second_tuples   <= held_tuples(open_tuples, tuple_count);
+          second_rows     <= written_beats[8:1] + {7'd0, written_beats[0]};
+        end else begin
+          current_complete <= 1'b1;
+          current_tuples   <= held_tuples(open_tuples, tuple_count);
+          current_rows     <= written_beats[8:1] + {7'd0, written_beats[0]};
+        end
+      end
+    end
+  end
+
+  assign batch_held        = current_valid & current_complete;
+  assign batch_base        = current_base;
+  assign batch_attributes  = current_attributes;
+  assign batch_tuples      = current_tuples;
+  assign busy              = open | (|entry_valid) | current_valid | second_valid;
+
+endmodule
