@@ -1,0 +1,123 @@
+# Cluster top constraints
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "marcasite_spu.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+  set ring_period 10000
+} else {
+  set core_period 943
+  set ring_period 4000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# The implementation flow sets SPU_SCAN_FREE to leave scan_en unset, so that the
+# shift paths into the scan flops get hold repair along with the functional ones.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  if {![info exists ::env(SPU_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Scan pins by clock
+# Pins 0-5 are the top's own chains and pin 6 + 6p + j is chain j of
+# partition p. Chain 5 of each set shifts on ring_clk, the others on core_clk.
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set bit 0} {$bit < 54} {incr bit} {
+  if {$bit % 6 == 5} {
+    lappend ring_scan_in "scan_in\[$bit\]"
+    lappend ring_scan_out "scan_out\[$bit\]"
+  } else {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+  }
+}
+
+# Port groups
+set host_inputs [get_ports {host_rx_valid[*] host_rx_last[*] host_rx_tag[*] host_rx_data[*] host_tx_credit}]
+set host_outputs [get_ports {host_rx_credit host_rx_link_up host_tx_valid[*] host_tx_last[*] host_tx_tag[*] host_tx_count[*] host_tx_data[*] host_tx_link_up}]
+set ring_inputs [get_ports {ring_in_valid ring_in_write ring_in_addr[*] ring_in_data[*] ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_error ring_out_data[*]}]
+set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
+set test_outputs [get_ports $core_scan_out]
+set ring_test_inputs [get_ports $ring_scan_in]
+set ring_test_outputs [get_ports $ring_scan_out]
+
+# Port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Host links on core_clk
+if {$mode eq "shift"} {
+  set host_budget [expr {0.4 * $core_period}]
+  set ring_budget [expr {0.4 * $ring_period}]
+} else {
+  set host_budget 425
+  set ring_budget 1600
+}
+set_input_delay {*}$core_outside -max $host_budget $host_inputs
+set_input_delay {*}$core_outside -min 0 $host_inputs
+set_output_delay {*}$core_outside -max $host_budget $host_outputs
+set_output_delay {*}$core_outside -min 0 $host_outputs
+
+# Register ring on ring_clk
+set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Test ports
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $test_outputs
+set_output_delay {*}$core_outside -min 0 $test_outputs
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_test_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_test_inputs
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_test_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_test_outputs
+
+# Asynchronous resets
+# Each reset enters only reset synchronizers, in the top and in each
+# partition, so it is bounded to one core period from the port and has no
+# hold check.
+set reset_ports [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Ring and core crossings
+# The clocks are asynchronous. Every crossing is a synchronizer input or data
+# held stable under a synchronized handshake, so it is bounded to one core
+# period instead of a single-cycle check, and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

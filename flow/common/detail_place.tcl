@@ -1,0 +1,72 @@
+# Placement repair, legalization and timing at SS
+
+set build $::env(BUILD_DIR)
+set design $::env(DESIGN)
+read_db $build/5_global_place.odb
+source flow/common/libraries.tcl
+source $platform/setRC.tcl
+read_sdc constraints/$design.sdc
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set block [ord::get_db_block]
+
+# Spread the tie cells to their loads
+foreach flavour {L R SL} {
+  foreach {cell port} [list TIEHIx1_ASAP7_75t_$flavour H TIELOx1_ASAP7_75t_$flavour L] {
+    if {[llength [get_lib_cells -quiet */$cell]]} {
+      repair_tie_fanout -separation 1 */$cell/$port
+    }
+  }
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup on the placed netlist
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/6_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_place_drv.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Count cells by kind and threshold flavour
+set counts [dict create all 0 logic 0 flops 0 buffers 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  dict incr counts all
+  if {[[$inst getMaster] isBlock]} {
+    dict incr counts macros
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts logic
+  if {[regexp {^(SDF|DFF)} $name]} {
+    dict incr counts flops
+  }
+  if {[regexp {^(BUF|HB)} $name]} {
+    dict incr counts buffers
+  }
+  switch -regexp -- $name {
+    {_SL$} { dict incr counts SLVT }
+    {_R$} { dict incr counts RVT }
+    {_L$} { dict incr counts LVT }
+  }
+}
+puts "Cells: [dict get $counts logic] placed (flops [dict get $counts flops], buffers [dict get $counts buffers]), taps [dict get $counts taps], macros [dict get $counts macros]"
+puts "Flavours: LVT [dict get $counts LVT], RVT [dict get $counts RVT], SLVT [dict get $counts SLVT] ([format %.1f [expr {100.0 * [dict get $counts SLVT] / [dict get $counts logic]}]]%)"
+
+write_db $build/6_place.odb

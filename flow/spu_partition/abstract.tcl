@@ -1,0 +1,17 @@
+# Partition abstract for the top
+
+set build $::env(BUILD_DIR)
+set corner $::env(CORNER)
+read_db $build/$::env(STAGE_IN).odb
+source flow/common/libraries.tcl
+source $platform/setRC.tcl
+
+# Read the constraints without driving cells
+# A driving cell on the clock port would be counted into every arc of the view.
+set ::env(SPU_SDC_VIEW) 1
+read_sdc constraints/spu_partition.sdc
+estimate_parasitics -placement
+
+# Write the timing view of this corner and the layout view
+write_timing_model -library_name spu_partition_$corner $build/spu_partition_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build/spu_partition.lef

@@ -1,0 +1,36 @@
+# Partition global placement and scan stitching
+
+set build $::env(BUILD_DIR)
+read_db $build/4_scan.odb
+source flow/common/libraries.tcl
+source $platform/setRC.tcl
+read_sdc constraints/spu_partition.sdc
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+
+# Set the density from the free area's fill
+# The banks take a third of the core, so the cells fill far less of what is
+# left than the 54% of the outline. The target keeps 15 points of headroom.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set fill [expr {$cell_area / ($core_area - $macro_area)}]
+set density [expr {min(0.9, $fill + 0.15)}]
+puts "Global placement: free area fill [format %.2f $fill], target density [format %.2f $density]"
+
+global_placement -timing_driven -routability_driven -density $density
+
+# Stitch the scan chains by location
+source flow/common/scan_stitch.tcl
+
+write_db $build/5_global_place.odb

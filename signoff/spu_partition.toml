@@ -1,0 +1,67 @@
+# Query partition sign-off
+include = "signoff/spu_partition.limits.toml"
+design = "designs/spu_partition.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spu_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spu_partition.sdc"]
+
+[files]
+synth = "build/flow/spu_partition/1_synth.v"
+odb = "build/flow/spu_partition/6_place.odb"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Spine stop ports: the stop launches and captures across about 60 um of
+# spine, so 150 ps each way holds its clock-to-output or setup, a repeater,
+# the wire and 50 ps of clock skew between the levels
+[[timing.port]]
+name = ["in_valid", "in_last", "in_data", "in_ready", "out_valid", "out_last", "out_data", "out_count", "out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+
+# Ring stop ports
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# Test and static ports, and every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only its domain's spu_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["partition_id"]
+reason = "tied at the top to the partition's number"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
