@@ -10,6 +10,7 @@
     "rtl/spu_lane.sv",
     "rtl/spu_compact.sv",
     "rtl/spu_egress.sv",
+    "rtl/spu_bank_schedule.sv",
     "rtl/spu_sequencer.sv",
     "rtl/spu_bist.sv",
     "rtl/spu_ring_stop.sv",
@@ -21,13 +22,53 @@
     {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "marcasite_spu_tb",
+    "files": [
+      "rtl/spu_skid_buffer.sv",
+      "rtl/spu_host_rx.sv",
+      "rtl/spu_distributor.sv",
+      "rtl/spu_spine_stop.sv",
+      "rtl/spu_collector.sv",
+      "rtl/spu_host_tx.sv",
+      "rtl/spu_ring_master.sv",
+      "rtl/marcasite_spu.sv",
+      "tb/spu_model.sv",
+      "tb/marcasite_spu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=bist",
+      "+test=cycles",
+      "+test=back_to_back",
+      "+test=widths",
+      "+test=two_sided",
+      "+test=lock",
+      "+test=oversize"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/spu_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": {"figure": "batch_fill_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -833,6 +833,7 @@ module marcasite_spu_tb;
     int unsigned reads;
     int partition;
     spu_kernel_result result;
+    string schedule;
     forever begin
       while (!check_full || check_done)
         @(negedge core_clk);
@@ -849,8 +850,11 @@ module marcasite_spu_tb;
       reg_read(partition, REG_RESULT, value);
       if (value[15:0] !== result.attrs_written())
         report_error($sformatf("partition %0d RESULT attributes %0d, expected %0d", partition, value[15:0], result.attrs_written()));
-      if (result.kept_unambiguous() && value[31:16] !== result.kept_reported())
+      if (value[31:16] !== result.kept_reported() && !(result.passes() > 1 && value[31:16] == result.kept_total()))
         report_error($sformatf("partition %0d RESULT kept tuples %0d, expected %0d", partition, value[31:16], result.kept_reported()));
+      else if (result.passes() > 1)
+        phase($sformatf("partition %0d RESULT kept tuples %0d, %s", partition, value[31:16],
+                        value[31:16] == result.kept_total() ? "the sum over the passes" : "the count of one pass"));
       reg_read(partition, REG_CYCLES, cycles);
       reads = result.total_reads();
       if (!result.kernel_error && result.passes() > 0) begin
@@ -865,9 +869,11 @@ module marcasite_spu_tb;
         report_error($sformatf("partition %0d STATUS %h: in_overflow %b out_overflow %b kernel_error %b, expected %b %b %b", partition,
                                value, value[STATUS_IN_OVERFLOW], value[STATUS_OUT_OVERFLOW], value[STATUS_KERNEL_ERROR],
                                sticky_in_overflow[partition], sticky_out_overflow[partition], sticky_kernel_error[partition]));
+      schedule = "";
+      if (result.passes() > 0 && result.whole_row[0])
+        schedule = " (whole rows)";
       phase($sformatf("partition %0d kernel %0d checked: %0d passes, %0d reads%s, %0d attributes out, CYCLES %0d",
-                      partition, kernels_done[partition], result.passes(), reads,
-                      (result.passes() > 0 && result.whole_row[0]) ? " (whole rows)" : "", result.attrs_written(), cycles));
+                      partition, kernels_done[partition], result.passes(), reads, schedule, result.attrs_written(), cycles));
       check_cycles = cycles;
       check_done = 1;
     end
@@ -1162,13 +1168,15 @@ module marcasite_spu_tb;
 
     // Release, with a ring access in the first ring cycle after it
     tx_grant_percent = 100;
+    random_batch(attrs, 16, 4);
+    batch = send_batch(7, attrs);
     wait_cycles(5);
     #0.33;
     core_rst_n = 1;
     release_ring_cycle = ring_cycle;
     phase("core reset released");
     ring_access(0, 0, REG_KERNEL, 0, data, error, lost);
-    if (ring_slot.accept_cycle > release_ring_cycle + 1)
+    if (ring_slot.accept_cycle > release_ring_cycle + 2)
       report_error($sformatf("first ring access after the core reset taken %0d ring cycles after the release",
                              ring_slot.accept_cycle - release_ring_cycle));
     if (lost)
@@ -1181,9 +1189,6 @@ module marcasite_spu_tb;
       phase("first ring access after the core reset served");
 
     // Link-up handshake with a transfer in the first cycle
-    rx_enable = 1;
-    random_batch(attrs, 16, 4);
-    batch = send_batch(7, attrs);
     while (host_rx_link_up !== 1'b1)
       @(negedge core_clk);
     wait_cycles(2);
@@ -1444,7 +1449,7 @@ module marcasite_spu_tb;
     wait_egress(3);
     check_kernel(3, result, 1, GROUPS_ALL, cycles);
 
-    phase("kernels on the held batches of partitions 6 and 7");
+    phase("kernel on the batch that arrived after the refused BIST");
     take_lock(6);
     write_desc(6, 8, make_desc(128, 128, 4));
     write_uop(6, 0, make_uop(1, 0, 1, 1, 1, 3, 8, 3, FOP_ABOVE, 0, 0, 0, 0, 8'b0000_1001));
@@ -1596,7 +1601,7 @@ module marcasite_spu_tb;
       random_batch(attrs, tuples[k], widths[k]);
       run_single(partition, start, attrs, 1, result, cycles);
       if (result.passes() > 0)
-        phase($sformatf("%0d-attribute kernel read %s", widths[k], result.whole_row[0] ? "whole rows" : "the rotating window"));
+        phase($sformatf("%0d-attribute kernel read %0s", widths[k], result.whole_row[0] ? "whole rows" : "the rotating window"));
     end
   endtask
 

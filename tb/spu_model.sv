@@ -207,11 +207,12 @@ package spu_model;
       return kept[kept.size() - 1];
     endfunction
 
-    function bit kept_unambiguous();
+    function int unsigned kept_total();
+      int unsigned sum;
+      sum = 0;
       foreach (kept[i])
-        if (kept[i] != kept[0])
-          return 0;
-      return 1;
+        sum += kept[i];
+      return sum;
     endfunction
 
     function bit [31:0] result_register();
