@@ -25,9 +25,10 @@ module spu_host_rx (
   input  logic         head_pop
 );
 
-  localparam int ENTRIES     = 8;
-  localparam int BEAT_WIDTH  = 2 + 6 + 2 + 512;
-  localparam int LINK_DELAY  = 16;
+  localparam int BEATS      = 8;
+  localparam int STORED     = BEATS - 1;
+  localparam int BEAT_WIDTH = 2 + 6 + 2 + 512;
+  localparam int LINK_DELAY = 16;
 
   logic [3:0]            link_timer;
   logic                  link_timer_done;
@@ -36,12 +37,15 @@ module spu_host_rx (
   logic [1:0]            port_last;
   logic [511:0]          port_data;
   logic [BEAT_WIDTH-1:0] port_beat;
-  logic [2:0]            write_pointer;
-  logic [2:0]            read_pointer;
-  logic [3:0]            fill;
+  logic [STORED-1:0]     write_select;
+  logic [STORED-1:0]     read_select;
+  logic [2:0]            stored_count;
   logic                  write;
-  logic [ENTRIES-1:0]    entry_clk;
-  logic [BEAT_WIDTH-1:0] entry [ENTRIES];
+  logic                  refill;
+  logic [STORED-1:0]     entry_clk;
+  logic [BEAT_WIDTH-1:0] entry [STORED];
+  logic [BEAT_WIDTH-1:0] oldest;
+  logic                  head_clk;
   logic [3:0]            credit_pending;
   logic                  credit_send;
 
@@ -83,28 +87,39 @@ module spu_host_rx (
 
   assign port_beat = {port_valid, port_tag, port_last, port_data};
 
+  // Hold eight beats: seven entries and the head register, which keeps
+  // the 7-to-1 read select out of the distributor's decision path.
+  assign refill = (stored_count != 3'd0) & (~head_valid | head_pop);
+
   // Write beats that carry a half. A beat sent without a credit finds
   // the buffer full and is dropped, which keeps the stored beats intact.
-  assign write = (port_valid != 2'b00) & (fill != 4'(ENTRIES));
+  assign write = (port_valid != 2'b00) & ((stored_count != 3'(STORED)) | refill);
 
+  // Keep the pointers one-hot, so each select drives its AND-OR term directly
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
+      write_select <= STORED'(1);
+      read_select  <= STORED'(1);
+      stored_count <= '0;
+      head_valid   <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 3'(write);
-      read_pointer  <= read_pointer + 3'(head_pop);
-      fill          <= fill + 4'(write) - 4'(head_pop);
+      if (write) begin
+        write_select <= {write_select[STORED-2:0], write_select[STORED-1]};
+      end
+      if (refill) begin
+        read_select <= {read_select[STORED-2:0], read_select[STORED-1]};
+      end
+      stored_count <= stored_count + 3'(write) - 3'(refill);
+      head_valid   <= refill | (head_valid & ~head_pop);
     end
   end
 
   // Store each entry behind its own clock gate
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+  for (genvar index = 0; index < STORED; index++) begin : g_entry
     spu_clock_gate u_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (write & (write_pointer == 3'(index))),
+      .enable    (write & write_select[index]),
       .test_mode (test_mode),
       .clk_gated (entry_clk[index])
     );
@@ -118,16 +133,32 @@ module spu_host_rx (
     assign entry[index] = stored;
   end
 
-  // Present the oldest entry
-  assign head_valid = fill != 4'd0;
-  assign {head_half_valid, head_tag, head_last, head_data} = entry[read_pointer];
+  // Move the oldest entry into the head register
+  always_comb begin
+    oldest = '0;
+    for (int index = 0; index < STORED; index++) begin
+      oldest = oldest | ({BEAT_WIDTH{read_select[index]}} & entry[index]);
+    end
+  end
+
+  spu_clock_gate u_head_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (refill),
+    .test_mode (test_mode),
+    .clk_gated (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {head_half_valid, head_tag, head_last, head_data} <= oldest;
+  end
 
   // Return one credit a cycle, eight at link-up and one per freed entry
   assign credit_send = host_rx_link_up & (credit_pending != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_pending <= 4'(ENTRIES);
+      credit_pending <= 4'(BEATS);
       host_rx_credit <= 1'b0;
     end else begin
       credit_pending <= credit_pending + 4'(head_pop) - 4'(credit_send);
