@@ -420,8 +420,9 @@ error. Reads never change state.
    * - 0x006
      - ``RESULT``
      - read
-     - bits 15:0 attributes written by the last kernel, bits 31:16 its
-       kept tuples
+     - bits 15:0 attributes written by the last kernel, bits 31:16 the
+       tuples kept by its projecting pass, or by its last pass when none
+       projects
    * - 0x007
      - ``CYCLES``
      - read
