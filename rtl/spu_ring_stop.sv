@@ -51,10 +51,12 @@ module spu_ring_stop (
   logic        ring_write;
   logic        bist_write;
 
-  // Bring the core reset and both acknowledges into the ring clock
+  // Bring the core reset and both acknowledges into the ring clock. The core
+  // reset level is sampled even during a ring reset, so that the stop does not
+  // refuse accesses for a core that was never reset.
   spu_sync u_core_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (core_reset_n),
     .data_out (core_up)
   );

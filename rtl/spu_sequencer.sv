@@ -199,6 +199,7 @@ module spu_sequencer #(
   logic [31:0]       cycle_counter;
   logic [2:0]        reduce_lane;
   logic [3:0]        kept_count;
+  logic [255:0]      reduce_groups;
   logic [16:0]       kept_sum;
 
   assign kernel_busy = kernel_state != KERNEL_IDLE;
@@ -551,7 +552,7 @@ module spu_sequencer #(
         end
         KERNEL_REDUCE: begin
           for (int index = 0; index < 4; index++) begin
-            group_result[index] <= group_result[index] + lane_groups[256*reduce_lane + 64*index +: 64];
+            group_result[index] <= group_result[index] + reduce_groups[64*index +: 64];
           end
           reduce_lane <= reduce_lane + 3'd1;
           if (reduce_lane == 3'(LANES - 1)) begin
@@ -584,6 +585,16 @@ module spu_sequencer #(
   end
 
   assign kept_sum = {1'b0, result_tuples} + {13'd0, kept_count};
+
+  // Select one lane's groups for the reduction
+  always_comb begin
+    reduce_groups = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reduce_lane == 3'(lane)) begin
+        reduce_groups = lane_groups[256*lane +: 256];
+      end
+    end
+  end
 
   always_comb begin
     kept_count = '0;
