@@ -449,6 +449,7 @@ module marcasite_spu_tb;
   int unsigned rx_credits = 0;
   bit rx_enable = 1;
   bit rx_mix_sides = 0;
+  bit rx_pair_same = 0;
   int unsigned rx_gap_percent = 0;
   int unsigned rx_round[2] = '{0, 0};
   longint unsigned rx_halves = 0;
@@ -456,6 +457,8 @@ module marcasite_spu_tb;
   longint unsigned rx_first_cycle = 0;
   longint unsigned rx_last_cycle = 0;
   longint unsigned rx_sent_to[8];
+  real rx_half_times[$];
+  real rx_batch_end_times[8][$];
   longint unsigned rx_first_credit_cycle = 0;
   longint unsigned rx_first_beat_cycle = 0;
   bit rx_first_credit_seen = 0;
@@ -524,6 +527,8 @@ module marcasite_spu_tb;
       chosen[1] = pick_half(1, chosen[0]);
       if (chosen[1] < 0 && rx_mix_sides)
         chosen[1] = pick_half(0, chosen[0]);
+      if (chosen[1] < 0 && rx_pair_same && chosen[0] >= 0 && rx_queue[chosen[0]].size() > 1)
+        chosen[1] = chosen[0];
     end
 
     // Drive the beat, with noise in absent halves
@@ -536,6 +541,9 @@ module marcasite_spu_tb;
         host_rx_data[256 * h +: 256] = half.data;
         rx_halves++;
         rx_sent_to[chosen[h]]++;
+        rx_half_times.push_back($realtime);
+        if (half.last)
+          rx_batch_end_times[chosen[h]].push_back($realtime);
       end else begin
         host_rx_valid[h] = 0;
         host_rx_tag[3 * h +: 3] = $urandom;
@@ -1029,20 +1037,22 @@ module marcasite_spu_tb;
     spu_batch batch[8][2];
     spu_kernel_result result[8][2];
     bit [31:0] cycles;
+    bit [31:0] first_cycles[8];
     longint unsigned bank_reads;
     longint unsigned kernel_cycles;
-    longint unsigned window_start;
-    longint unsigned window;
-    longint unsigned ingress_banks;
+    real window_from;
+    real window_to;
+    real kernel_end;
+    int unsigned halves_in_window;
 
-    phase("programming eight partitions with a four-pass whole-row aggregate kernel");
+    phase("programming eight partitions with an eight-pass whole-row aggregate kernel");
     for (int p = 0; p < 8; p++) begin
       take_lock(p);
       write_desc(p, 0, make_desc(0, 512, 4));
       write_const(p, 0, 32'h6000_0000);
       write_const(p, 1, 32'hFFFF_FFFF);
-      for (int i = 0; i < 4; i++)
-        write_uop(p, i, make_uop(i == 3, i == 3, 0, 1, 0, i, 0, i % 2, FOP_BELOW, 0, 2 + i % 2, 1, 7, 8'h00));
+      for (int i = 0; i < 8; i++)
+        write_uop(p, i, make_uop(i == 7, i == 7, 0, 1, 0, i % 4, 0, i % 2, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
       write_ingress(p, 0);
       release_lock(p);
       arm_kernel(p, 0);
@@ -1051,7 +1061,9 @@ module marcasite_spu_tb;
     phase("streaming alternating-bit batches to every partition");
     alternating_batch(attrs, 512, 4);
     rx_measure_start();
-    window_start = core_cycle;
+    rx_half_times.delete();
+    foreach (rx_batch_end_times[p])
+      rx_batch_end_times[p].delete();
     for (int round = 0; round < 2; round++)
       for (int p = 0; p < 8; p++)
         batch[p][round] = send_batch(p, attrs);
@@ -1063,6 +1075,7 @@ module marcasite_spu_tb;
     for (int p = 0; p < 8; p++) begin
       wait_kernels(p, 1);
       check_kernel(p, result[p][0], 0, p == 0 ? GROUPS_ALL : GROUPS_NONE, cycles);
+      first_cycles[p] = cycles;
       bank_reads += result[p][0].bank_reads();
       kernel_cycles += cycles;
       arm_kernel(p, 0);
@@ -1074,13 +1087,29 @@ module marcasite_spu_tb;
       bank_reads += result[p][1].bank_reads();
       kernel_cycles += cycles;
     end
-    window = core_cycle - window_start;
-    ingress_banks = 4 * rx_halves;
-    phase($sformatf("receive link: %0d halves in %0d cycles", rx_halves, rx_last_cycle - rx_first_cycle + 1));
+
+    // Window in which all eight first kernels run, from the last batch end
+    window_from = 0.0;
+    window_to = 1.0e12;
+    for (int p = 0; p < 8; p++) begin
+      kernel_end = rx_batch_end_times[p][0] + (first_cycles[p] + 8) * core_period;
+      if (rx_batch_end_times[p][0] + 16 * core_period > window_from)
+        window_from = rx_batch_end_times[p][0] + 16 * core_period;
+      if (kernel_end - 16 * core_period < window_to)
+        window_to = kernel_end - 16 * core_period;
+    end
+    if (window_to <= window_from)
+      report_error("the eight first kernels never ran at the same time");
+    halves_in_window = 0;
+    foreach (rx_half_times[i])
+      if (rx_half_times[i] >= window_from && rx_half_times[i] < window_to)
+        halves_in_window++;
     $display("virus bank access duty while kernels run: %0d bank reads in %0d bank-cycles, %0.1f%%",
              bank_reads, 8 * kernel_cycles, 100.0 * bank_reads / (8.0 * kernel_cycles));
-    $display("virus bank access duty over the run: %0d kernel reads and %0d ingress writes in %0d bank-cycles, %0.1f%%",
-             bank_reads, ingress_banks, 64 * window, 100.0 * (bank_reads + ingress_banks) / (64.0 * window));
+    $display("virus window %0.1f to %0.1f ns: eight kernels reading every bank, %0d receive halves, no egress",
+             window_from, window_to, halves_in_window);
+    $display("FIGURE virus_from_ns %0d", longint'(window_from));
+    $display("FIGURE virus_to_ns %0d", longint'(window_to));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1684,6 +1713,17 @@ module marcasite_spu_tb;
     wait_egress(5);
     check_kernel(1, result[0], 1, GROUPS_USED, cycles);
     check_kernel(5, result[1], 1, GROUPS_USED, cycles);
+
+    // One partition in both halves of a beat
+    phase("both halves of each beat to partition 5");
+    rx_pair_same = 1;
+    arm_kernel(5, 0);
+    random_batch(attrs, 128, 4);
+    batch[1] = send_batch(5, attrs);
+    result[1] = predict_kernel(5, 0, batch[1]);
+    wait_kernels(5, 2);
+    wait_egress(5);
+    check_kernel(5, result[1], 1, GROUPS_USED, cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1791,6 +1831,7 @@ module marcasite_spu_tb;
     spu_kernel_result result;
     bit [31:0] cycles;
     int partition = 0;
+    half_beat_t held_halves[$];
 
     phase("result 1 held in rows 128 and up");
     take_lock(partition);
@@ -1806,6 +1847,7 @@ module marcasite_spu_tb;
     write_uop(partition, 3, make_uop(0, 0, 1, 1, 0, 0, 8, 1, FOP_BELOW, 0, 0, 1, 0, 8'b0000_0011));
     write_uop(partition, 4, make_uop(1, 1, 1, 1, 0, 1, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
     write_uop(partition, 5, make_uop(1, 1, 0, 1, 0, 0, 0, 3, FOP_BELOW, 0, 4, 1, 0, 8'h00));
+    write_uop(partition, 6, make_uop(1, 1, 1, 0, 0, 0, 0, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
     write_ingress(partition, 0);
     release_lock(partition);
     arm_kernel(partition, 0);
@@ -1889,6 +1931,37 @@ module marcasite_spu_tb;
     check_kernel(partition, result, 0, GROUPS_ALL, cycles);
     if (!result.kernel_error)
       report_error("model: expected the kernel at micro-op 5 to be refused");
+
+    phase("projection into an input-area descriptor stops the kernel");
+    clear_flags(partition);
+    arm_kernel(partition, 6);
+    random_batch(attrs, 32, 4);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, 6, batch);
+    wait_kernels(partition, 6);
+    wait_cycles(100);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+
+    phase("INGRESS written while a batch arrives takes effect at the next batch");
+    clear_flags(partition);
+    random_batch(attrs, 320, 4);
+    batch = send_batch(partition, attrs);
+    repeat (140)
+      held_halves.push_front(rx_queue[partition].pop_back());
+    wait_rx_sent(partition);
+    take_lock(partition);
+    write_ingress(partition, 2);
+    release_lock(partition);
+    foreach (held_halves[i])
+      rx_queue[partition].push_back(held_halves[i]);
+    wait_rx_sent(partition);
+    wait_cycles(50);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd256, 16'd2}, 32'h0FFF_000F, "INGRESS after a mid-batch write");
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch);
+    wait_kernels(partition, 7);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
   endtask
 
   // One process for each run keeps the generated code of each small
