@@ -200,7 +200,11 @@ module spu_sequencer #(
   logic [2:0]        reduce_lane;
   logic [3:0]        kept_count;
   logic [255:0]      reduce_groups;
-  logic [16:0]       kept_sum;
+  logic [11:0]       kept_sum;
+  logic [11:0]       project_sum;
+  logic [11:0]       pass_kept;
+  logic [11:0]       last_kept;
+  logic [11:0]       project_kept;
 
   assign kernel_busy = kernel_state != KERNEL_IDLE;
   assign quiet       = ~stripe_busy & ~egress_active & ~kernel_busy & ~bist_running;
@@ -478,6 +482,9 @@ module spu_sequencer #(
       finished          <= '0;
       result_attributes <= '0;
       result_tuples     <= '0;
+      pass_kept         <= '0;
+      last_kept         <= '0;
+      project_kept      <= '0;
       reduce_lane       <= '0;
       for (int index = 0; index < 4; index++) begin
         group_result[index] <= '0;
@@ -504,7 +511,9 @@ module spu_sequencer #(
             projected     <= 1'b0;
             clear_groups  <= 1'b1;
             compact_start <= 1'b1;
-            result_tuples <= '0;
+            pass_kept     <= '0;
+            last_kept     <= '0;
+            project_kept  <= '0;
             for (int index = 0; index < 4; index++) begin
               group_result[index] <= '0;
             end
@@ -564,6 +573,7 @@ module spu_sequencer #(
             kernel_done       <= 1'b1;
             finished          <= finished + 16'd1;
             result_attributes <= projected ? compact_written : 16'd0;
+            result_tuples     <= {4'd0, projected ? project_kept : last_kept};
             egress_start      <= projected;
             egress_base       <= compact_base;
             egress_attributes <= compact_written;
@@ -575,16 +585,22 @@ module spu_sequencer #(
         end
       endcase
       if (result_valid) begin
-        if (kept_sum[16]) begin
-          result_tuples <= 16'hFFFF;
+        if (result_last) begin
+          pass_kept <= '0;
+          last_kept <= kept_sum;
         end else begin
-          result_tuples <= kept_sum[15:0];
+          pass_kept <= kept_sum;
+        end
+        if (result_project) begin
+          project_kept <= project_sum;
         end
       end
     end
   end
 
-  assign kept_sum = {1'b0, result_tuples} + {13'd0, kept_count};
+  // Count the tuples kept by each pass
+  assign kept_sum    = pass_kept + {8'd0, kept_count};
+  assign project_sum = project_kept + {8'd0, kept_count};
 
   // Select one lane's groups for the reduction
   always_comb begin
