@@ -328,7 +328,9 @@ Cluster port
 
 The ring master takes one request at a time on ``ring_in_*`` and answers
 it on ``ring_out_*`` before it takes the next. ``ring_in_ready`` is low
-while a request is outstanding and while the ring reset is asserted. A
+while a request is outstanding, while the ring reset is asserted and for
+four ring cycles after the master's synchronized reset is released, so
+that every ring stop is out of reset before the first flit. A
 request to target 9 to 15, or to an address that the target does not
 decode, gets an error response. Each request gets exactly one response.
 
@@ -348,7 +350,9 @@ an error response.
 A partition's core registers are reached through a request and acknowledge
 crossing into ``core_clk``, so an access takes some tens of ring cycles.
 While the partition's core reset is asserted its stop answers every access
-at once with an error.
+at once with an error. The stop sees the reset through a two-flop
+synchronizer, so an access that reaches it within three ring cycles after
+``core_rst_n`` rises may still be refused. Later accesses are served.
 
 Cluster registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,7 +567,8 @@ the finished count in ``KERNEL`` rises by one, the input area is released,
 and the output (if any) passes to egress.
 
 A micro-op is refused, the kernel stops there and ``kernel_error`` is set,
-when ``FATTR`` or ``AATTR`` is not below A, when ``PROJECT`` names an
+when ``FATTR`` is not below A while ``FOP`` is 1 to 6, when ``AATTR`` is
+not below A while ``AGG`` is set, when ``PROJECT`` names an
 output descriptor that lies in the input area, when a second micro-op of
 the kernel projects, or when ``LANES`` is 6 and A is 8. A stopped kernel
 ends as above, with what the earlier micro-ops produced.
