@@ -585,6 +585,7 @@ module marcasite_spu_tb;
   bit tx_grant = 1;
   int unsigned tx_grant_percent = 100;
   int unsigned tx_credit_cap = 32;
+  int tx_grant_budget = -1;
   longint unsigned tx_halves = 0;
   longint unsigned tx_full_beats = 0;
   longint unsigned tx_first_cycle = 0;
@@ -632,6 +633,9 @@ module marcasite_spu_tb;
         got.count = host_tx_count[4 * h +: 4];
         got.data = host_tx_data[256 * h +: 256];
         tx_received_from[partition]++;
+        if (side_of(partition) != h)
+          report_error($sformatf("half %0d of a transmit beat carries partition %0d from the %s side", h, partition,
+                                 side_of(partition) == 0 ? "west" : "east"));
         if (got.count > 8)
           report_error($sformatf("host_tx_count of half %0d is %0d", h, got.count));
         if (expected_egress[partition].size() == 0) begin
@@ -655,9 +659,11 @@ module marcasite_spu_tb;
 
     // Grant transmit credits
     host_tx_credit = 0;
-    if (up && tx_grant && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
+    if (up && tx_grant && tx_grant_budget != 0 && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
       host_tx_credit = 1;
       tx_credits++;
+      if (tx_grant_budget > 0)
+        tx_grant_budget--;
       if (!tx_first_grant_seen) begin
         tx_first_grant_seen = 1;
         tx_first_grant_cycle = core_cycle;
@@ -858,11 +864,9 @@ module marcasite_spu_tb;
       reg_read(partition, REG_RESULT, value);
       if (value[15:0] !== result.attrs_written())
         report_error($sformatf("partition %0d RESULT attributes %0d, expected %0d", partition, value[15:0], result.attrs_written()));
-      if (value[31:16] !== result.kept_reported() && !(result.passes() > 1 && value[31:16] == result.kept_total()))
-        report_error($sformatf("partition %0d RESULT kept tuples %0d, expected %0d", partition, value[31:16], result.kept_reported()));
-      else if (result.passes() > 1)
-        phase($sformatf("partition %0d RESULT kept tuples %0d, %s", partition, value[31:16],
-                        value[31:16] == result.kept_total() ? "the sum over the passes" : "the count of one pass"));
+      if (value[31:16] !== result.kept_reported())
+        report_error($sformatf("partition %0d RESULT kept tuples %0d, expected %0d from the %s pass", partition, value[31:16],
+                               result.kept_reported(), result.projected ? "projecting" : "last"));
       reg_read(partition, REG_CYCLES, cycles);
       reads = result.total_reads();
       if (!result.kernel_error && result.passes() > 0) begin
@@ -1186,6 +1190,8 @@ module marcasite_spu_tb;
       sticky_kernel_error[p] = 0;
     end
     wait_cycles(40);
+    foreach (tx_received_from[p])
+      tx_received_from[p] = 0;
     background_ring = 0;
     while (ring_mutex)
       @(negedge ring_clk);
@@ -1197,6 +1203,7 @@ module marcasite_spu_tb;
 
     // Release, with a ring access in the first ring cycle after it
     tx_grant_percent = 100;
+    tx_grant_budget = 1;
     random_batch(attrs, 16, 4);
     batch = send_batch(7, attrs);
     wait_cycles(5);
@@ -1258,8 +1265,21 @@ module marcasite_spu_tb;
       write_const(p, 2, 32'h0000_1000 + p);
       release_lock(p);
     end
+    // The only transmit credit is the one granted in the first cycle
+    arm_kernel(0, 0);
     random_batch(attrs, 512, 4);
-    run_single(0, 0, attrs, 1, result, cycles);
+    batch = send_batch(0, attrs);
+    result = predict_kernel(0, 0, batch);
+    wait_kernels(0, 1);
+    wait_cycles(200);
+    if (tx_received_from[0] != 1)
+      report_error($sformatf("%0d transmit beats sent on the one credit granted in the first cycle after link-up",
+                             tx_received_from[0]));
+    else
+      phase("one transmit beat sent on the credit granted in the first cycle after link-up");
+    tx_grant_budget = -1;
+    wait_egress(0);
+    check_kernel(0, result, 1, GROUPS_ALL, cycles);
     random_batch(attrs, 512, 4);
     run_single(2, 0, attrs, 1, result, cycles);
   endtask
@@ -1521,6 +1541,7 @@ module marcasite_spu_tb;
     write_uop(partition, 2, make_uop(1, 1, 1, 1, 0, 2, 8, 0, FOP_NOT_EQUAL, 2, 3, 1, 0, 8'h0F));
     write_uop(partition, 3, make_uop(1, 1, 1, 0, 0, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'b0000_0101));
     write_uop(partition, 4, make_uop(1, 1, 1, 1, 1, 3, 8, 3, FOP_AT_OR_ABOVE, 3, 0, 0, 0, 8'b0000_0111));
+    write_uop(partition, 5, make_uop(1, 1, 1, 1, 1, 3, 8, 3, FOP_EQUAL, 3, 0, 0, 0, 8'b0000_0111));
     write_ingress(partition, 0);
     release_lock(partition);
 
@@ -1534,7 +1555,7 @@ module marcasite_spu_tb;
         if (k == 5)
           attrs[4 * 511 + 3] = 32'hFFFF_FFFF;
       end
-      run_single(partition, k >= 4 ? 4 : k, attrs, 1, result, cycles);
+      run_single(partition, k == 4 ? 5 : k == 5 ? 4 : k, attrs, 1, result, cycles);
       bound = 2048 / lanes + 16;
       if (cycles > bound)
         report_error($sformatf("%s kernel took %0d cycles, above 2048 / LANES + 16 = %0d", names[k], cycles, bound));

@@ -145,7 +145,6 @@ package spu_model;
 
   // Ingress outcome of one batch
   class spu_batch;
-    attribute_t beat_attrs[$];
     int unsigned beats;
     int unsigned width;
     int unsigned tuples;
@@ -207,21 +206,6 @@ package spu_model;
       return kept[kept.size() - 1];
     endfunction
 
-    function int unsigned kept_total();
-      int unsigned sum;
-      sum = 0;
-      foreach (kept[i])
-        sum += kept[i];
-      return sum;
-    endfunction
-
-    function bit [31:0] result_register();
-      bit [31:0] value;
-      value[15:0] = attrs_written();
-      value[31:16] = kept_reported();
-      return value;
-    endfunction
-
     // Egress beats of the result
     function void egress_beats(ref egress_beat_t beats[$]);
       int unsigned total;
@@ -281,7 +265,6 @@ package spu_model;
       selected = desc[ingress_select];
       tuples = desc_tuples(selected);
       width = desc_width(selected);
-      batch.beat_attrs = beat_attrs;
       batch.beats = beats;
       batch.width = width;
       if (!desc_in_input_area(selected) || width == 0) begin
