@@ -21,7 +21,7 @@ export MACRO_NAMES := $(MACROS)
 
 .PHONY: all partition top bench lint clean-flow
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-gpl partition-check ci-partition
-.PHONY: top-synth top-abstract top-floorplan top-pdn top-place top-ir top-check
+.PHONY: partition-abstract top-synth top-floorplan top-pdn top-scan top-gpl top-place top-ir top-check
 .PHONY: early-partition early-top check-floorplan
 
 all: partition top
@@ -31,7 +31,8 @@ bench:
 lint:
 
 # Partition synthesis
-P := $(BUILD)/$(PARTITION)
+P ?= $(BUILD)/$(PARTITION)
+GPL_TIMING_DRIVEN ?= 1
 P_ORFS := $(CURDIR)/$(P)/orfs
 P_RESULTS := $(P_ORFS)/results/asap7/$(PARTITION)/base
 
@@ -65,11 +66,83 @@ $(P)/3_pdn.odb: $(P)/2_floorplan.odb flow/$(PARTITION)/pdn.tcl
 $(P)/4_scan.odb: $(P)/3_pdn.odb flow/common/scan_swap.tcl
 	BUILD_DIR=$(P) STAGE_IN=3_pdn STAGE_OUT=4_scan $(OPENROAD) -log $(P)/4_scan.log flow/common/scan_swap.tcl
 
-$(P)/5_global_place.odb: $(P)/4_scan.odb flow/$(PARTITION)/global_place.tcl flow/common/scan_stitch.tcl constraints/$(PARTITION).sdc
-	BUILD_DIR=$(P) SPU_SCAN_FREE=1 $(OPENROAD) -log $(P)/5_global_place.log flow/$(PARTITION)/global_place.tcl
+$(P)/5_global_place.odb: $(P)/4_scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl constraints/$(PARTITION).sdc
+	BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6 SPU_SCAN_FREE=1 GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
+	  $(OPENROAD) -log $(P)/5_global_place.log flow/common/global_place.tcl
 
 $(P)/6_place.odb: $(P)/5_global_place.odb flow/common/detail_place.tcl constraints/$(PARTITION).sdc
 	BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6 SPU_SCAN_FREE=1 $(OPENROAD) -log $(P)/6_place.log flow/common/detail_place.tcl
+
+# Partition checks: constraints in both modes, supplies and macros, then the
+# floorplan and scan targets. A warning while the SDC is read fails the check,
+# in the global placement log too, which read it in the flow's own mode.
+partition-check: $(P)/5_global_place.odb
+	if grep -E '^\[(WARNING|ERROR) STA-' $(P)/5_global_place.log; then echo "SDC read with warnings in the flow"; exit 1; fi
+	for mode in func shift; do \
+	  BUILD_DIR=$(P) DESIGN=$(PARTITION) STAGE_IN=5_global_place CHECK_MODE=$$mode \
+	    $(OPENROAD) -log $(P)/check_$$mode.log flow/common/check_stage.tcl > /dev/null || \
+	    { grep -E '^FAIL|Error' $(P)/check_$$mode.log; exit 1; }; \
+	  if grep -E '^\[(WARNING|ERROR) STA-' $(P)/check_$$mode.log; then echo "SDC read with warnings in $$mode"; exit 1; fi; \
+	  tail -1 $(P)/check_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+	CHECK_ODB=$(P)/5_global_place.odb CHECK_CHAINS=$(P)/scan_chains.txt TOP_LAYER=M6 \
+	  $(OPENROAD) -log $(P)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
+	  { grep FAIL $(P)/check_floorplan.log; exit 1; }
+	tail -1 $(P)/check_floorplan.log
+
+# CI: the partition through global placement in its own folder, then the checks
+ci-partition:
+	$(MAKE) partition-check P=$(BUILD)/ci/$(PARTITION) GPL_TIMING_DRIVEN=0
+
+# Partition abstract: the layout view and the SS timing view
+partition-abstract: $(P)/spu_partition_SS.lib
+
+$(P)/spu_partition_SS.lib: $(P)/6_place.odb flow/$(PARTITION)/abstract.tcl
+	BUILD_DIR=$(P) STAGE_IN=6_place CORNER=SS $(OPENROAD) -log $(P)/abstract_SS.log flow/$(PARTITION)/abstract.tcl
+
+# Top synthesis with the partition as a black box
+T ?= $(BUILD)/$(TOP)
+T_ORFS := $(CURDIR)/$(T)/orfs
+T_RESULTS := $(T_ORFS)/results/asap7/$(TOP)/base
+BLOCK_VIEWS := BLOCK_LEFS=$(P)/spu_partition.lef BLOCK_LIBS=$(P)/spu_partition_SS.lib
+
+top: top-place
+
+top-synth: $(T)/1_synth.v
+top-floorplan: $(T)/2_floorplan.odb
+top-pdn: $(T)/3_pdn.odb
+top-scan: $(T)/4_scan.odb
+top-gpl: $(T)/5_global_place.odb
+top-place: $(T)/6_place.odb
+
+$(T)/1_synth.v: flow/$(TOP)/config.mk constraints/$(TOP).sdc $(call rtl_files,$(TOP)) $(P)/spu_partition_SS.lib
+	mkdir -p $(T)
+	rm -rf $(T_ORFS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(T_ORFS) \
+	  VERILOG_FILES="$(call rtl_files,$(TOP))" SDC_FILE=$(CURDIR)/constraints/$(TOP).sdc \
+	  PARTITION_LEF=$(CURDIR)/$(P)/spu_partition.lef PARTITION_LIB=$(CURDIR)/$(P)/spu_partition_SS.lib \
+	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) SPU_SCAN_FREE=1 \
+	  $(T_RESULTS)/1_2_yosys.v > $(T)/1_synth.log 2>&1
+	cp $(T_ORFS)/reports/asap7/$(TOP)/base/synth_stat.txt $(T)/1_synth_stat.txt
+	cp $(T_RESULTS)/1_2_yosys.v $@
+
+# Top physical stages
+$(T)/2_floorplan.odb: $(T)/1_synth.v flow/$(TOP)/floorplan.tcl flow/common/libraries.tcl
+	BUILD_DIR=$(T) $(BLOCK_VIEWS) $(OPENROAD) -log $(T)/2_floorplan.log flow/$(TOP)/floorplan.tcl
+
+$(T)/3_pdn.odb: $(T)/2_floorplan.odb flow/$(TOP)/pdn.tcl
+	BUILD_DIR=$(T) $(OPENROAD) -log $(T)/3_pdn.log flow/$(TOP)/pdn.tcl
+
+$(T)/4_scan.odb: $(T)/3_pdn.odb flow/common/scan_swap.tcl
+	BUILD_DIR=$(T) STAGE_IN=3_pdn STAGE_OUT=4_scan $(OPENROAD) -log $(T)/4_scan.log flow/common/scan_swap.tcl
+
+$(T)/5_global_place.odb: $(T)/4_scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl constraints/$(TOP).sdc
+	BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 SPU_SCAN_FREE=1 GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) $(BLOCK_VIEWS) \
+	  $(OPENROAD) -log $(T)/5_global_place.log flow/common/global_place.tcl
+
+$(T)/6_place.odb: $(T)/5_global_place.odb flow/common/detail_place.tcl constraints/$(TOP).sdc
+	BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 SPU_SCAN_FREE=1 $(BLOCK_VIEWS) \
+	  $(OPENROAD) -log $(T)/6_place.log flow/common/detail_place.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

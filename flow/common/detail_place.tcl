@@ -18,7 +18,11 @@ foreach flavour {L R SL} {
   }
 }
 
-# Repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout
+# The fanout limit applies to the flow alone. It keeps scan_en and the resets
+# from reaching thousands of pins through one net.
+buffer_ports
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,16 +1,18 @@
-# Partition global placement and scan stitching
+# Global placement and scan stitching
 
 set build $::env(BUILD_DIR)
+set design $::env(DESIGN)
 read_db $build/4_scan.odb
 source flow/common/libraries.tcl
 source $platform/setRC.tcl
-read_sdc constraints/spu_partition.sdc
-set_routing_layers -signal M2-M6 -clock M4-M6
+read_sdc constraints/$design.sdc
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
 # Set the density from the free area's fill
-# The banks take a third of the core, so the cells fill far less of what is
-# left than the 54% of the outline. The target keeps 15 points of headroom.
+# Macros take a third of the partition core and most of the cluster, so the
+# cells fill far less of what is left than the outline's utilization. The
+# target keeps 15 points of headroom.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,7 +30,12 @@ set fill [expr {$cell_area / ($core_area - $macro_area)}]
 set density [expr {min(0.9, $fill + 0.15)}]
 puts "Global placement: free area fill [format %.2f $fill], target density [format %.2f $density]"
 
-global_placement -timing_driven -routability_driven -density $density
+# CI places without the timing-driven passes, which take most of the time
+if {$::env(GPL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -routability_driven -density $density
+} else {
+  global_placement -routability_driven -density $density
+}
 
 # Stitch the scan chains by location
 source flow/common/scan_stitch.tcl

@@ -1,0 +1,131 @@
+# Cluster floorplan
+
+set build $::env(BUILD_DIR)
+set read_layout_views 1
+source flow/common/libraries.tcl
+read_verilog $build/1_synth.v
+link_design marcasite_spu
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
+}
+
+# Size the cluster around the partition outline
+# Columns step by 0.432 um (sites and M3 and M5 tracks) and rows by 2.16 um,
+# so each partition keeps its pins on the top's vertical tracks.
+set partition_master [$db findMaster spu_partition]
+set partition_width [expr {[$partition_master getWidth] / 1000.0}]
+set partition_height [expr {[$partition_master getHeight] / 1000.0}]
+set strip 15.12
+set channel 10.0
+set spine 40.0
+set pitch [snap [expr {$partition_width + $channel}] 0.432]
+set die_width [snap [expr {$strip + 3 * $pitch + $partition_width + 0.431}] 0.432]
+set spine_y [snap [expr {$partition_height + 2.159}] 2.16]
+set north_y [snap [expr {$spine_y + $spine + 2.159}] 2.16]
+set die_height [snap [expr {$north_y + $partition_height + 2.159}] 2.16]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+puts "Cluster: [format %.3f $die_width] x [format %.3f $die_height] um, partition pitch [format %.3f $pitch] um, channel [format %.3f [expr {$pitch - $partition_width}]] um"
+
+# Place the partitions, south row mirrored so both rows face the spine
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "spu_partition"} {
+    lappend partitions [$inst getName]
+  }
+}
+if {[llength $partitions] != 8} {
+  error "floorplan: expected 8 partitions, found [llength $partitions]"
+}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$strip + $column * $pitch}]
+  place_macro -macro_name u_partition_$column -location [list $x 0] -orientation MX
+  place_macro -macro_name u_partition_[expr {$column + 4}] -location [list $x $north_y] -orientation R0
+}
+
+# Keep cells out of the channels and the strip north of the spine
+for {set column 0} {$column < 4} {incr column} {
+  set channel_x [expr {$strip + $column * $pitch + $partition_width}]
+  set channel_end [expr {min($die_width, $strip + ($column + 1) * $pitch)}]
+  if {$channel_end > $channel_x} {
+    create_blockage -region [list $channel_x 0 $channel_end $spine_y]
+    create_blockage -region [list $channel_x $north_y $channel_end $die_height]
+  }
+}
+create_blockage -region [list 0 $north_y $strip $die_height]
+
+# Insert taps and end caps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0.432 \
+  -halo_width_y 0.27
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# Spread a pin group along one edge between two offsets in um
+suppress_message PPL 70
+proc place_group {names edge layers start end} {
+  upvar #0 die_width die_width die_height die_height
+  set count [llength $names]
+  set step [expr {($end - $start) / max($count, 1)}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [expr {$start + ($index + 0.5) * $step}]
+    switch $layer {
+      M3 { set grid 0.036; set offset 0.009; set width 0.018 }
+      M4 { set grid 0.048; set offset 0.012; set width 0.024 }
+      M5 { set grid 0.048; set offset 0.012; set width 0.024 }
+      M6 { set grid 0.064; set offset 0.016; set width 0.032 }
+      M7 { set grid 0.064; set offset 0.016; set width 0.032 }
+    }
+    set along [expr {[snap [expr {$along - $offset}] $grid] + $offset}]
+    if {$edge eq "south"} {
+      place_pin -pin_name $name -layer $layer -location [list $along 0] -pin_size [list $width 0.4] -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list 0 $along] -pin_size [list 0.4 $width] -force_to_die_boundary
+    }
+    incr index
+  }
+  puts "Pins: [llength $names] on the $edge edge from [format %.1f $start] to [format %.1f $end] um"
+}
+
+# Host links on M7 over the two middle south partitions
+set rx_x [expr {$strip + $pitch}]
+set tx_x [expr {$strip + 2 * $pitch}]
+place_group [port_names {host_rx_valid[*] host_rx_last[*] host_rx_tag[*] host_rx_credit host_rx_link_up host_rx_data[*]}] south M7 [expr {$rx_x + 1.0}] [expr {$rx_x + $partition_width - 1.0}]
+place_group [port_names {host_tx_valid[*] host_tx_last[*] host_tx_tag[*] host_tx_count[*] host_tx_credit host_tx_link_up host_tx_data[*]}] south M7 [expr {$tx_x + 1.0}] [expr {$tx_x + $partition_width - 1.0}]
+
+# Clocks at the southwest corner, resets, ring and test up the west edge
+place_group [port_names {core_clk ring_clk}] south M5 4.0 8.0
+place_group [port_names {core_rst_n ring_rst_n}] west {M4 M6} 4.0 8.0
+place_group [port_names {ring_in_* ring_out_*}] west {M4 M6} 12.0 [expr {$spine_y - 4.0}]
+place_group [port_names {test_mode scan_en scan_in[*] scan_out[*]}] west {M4 M6} [expr {$spine_y + 1.0}] [expr {$north_y - 1.0}]
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  error "floorplan: $unplaced pins left unplaced"
+}
+
+write_db $build/2_floorplan.odb
