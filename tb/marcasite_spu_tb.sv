@@ -906,8 +906,8 @@ module marcasite_spu_tb;
     batch = send_batch(partition, attrs);
     result = predict_kernel(partition, start, batch);
     wait_kernels(partition, kernels_done[partition] + 1);
-    wait_egress(partition);
     check_kernel(partition, result, exact_cycles, GROUPS_ALL, cycles);
+    wait_egress(partition);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1869,6 +1869,7 @@ module marcasite_spu_tb;
     write_uop(partition, 4, make_uop(1, 1, 1, 1, 0, 1, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
     write_uop(partition, 5, make_uop(1, 1, 0, 1, 0, 0, 0, 3, FOP_BELOW, 0, 4, 1, 0, 8'h00));
     write_uop(partition, 6, make_uop(1, 1, 1, 0, 0, 0, 0, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+    write_uop(partition, 7, make_uop(1, 1, 1, 0, 0, 0, 8, 7, FOP_ALL, 0, 6, 0, 0, 8'h0F));
     write_ingress(partition, 0);
     release_lock(partition);
     arm_kernel(partition, 0);
@@ -1983,6 +1984,15 @@ module marcasite_spu_tb;
     wait_kernels(partition, 7);
     wait_egress(partition);
     check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+
+    phase("unused attribute indices beyond A refuse nothing");
+    take_lock(partition);
+    write_desc(partition, 2, make_desc(0, 64, 4));
+    release_lock(partition);
+    random_batch(attrs, 64, 4);
+    run_single(partition, 7, attrs, 1, result, cycles);
+    if (result.kernel_error)
+      report_error("model: expected the kernel at micro-op 7 to run");
   endtask
 
   // One process for each run keeps the generated code of each small

@@ -332,7 +332,9 @@ package spu_model;
 
         // Check the micro-op before its pass
         refused = 0;
-        if (op[47:45] >= width || op[38:36] >= width)
+        if (op[44:42] != FOP_ALL && op[44:42] != FOP_NONE && op[47:45] >= width)
+          refused = 1;
+        if (op[60] && op[38:36] >= width)
           refused = 1;
         if (op[61] && desc_in_input_area(desc[op[51:48]]))
           refused = 1;
