@@ -2084,6 +2084,9 @@ module marcasite_spu_tb;
     foreach (model[p]) begin
       model[p] = new(8);
       kernels_done[p] = 0;
+      sticky_in_overflow[p] = 0;
+      sticky_out_overflow[p] = 0;
+      sticky_kernel_error[p] = 0;
       rx_sent_to[p] = 0;
       tx_received_from[p] = 0;
     end
