@@ -414,7 +414,7 @@ error. Reads never change state.
        of finished kernels (16 bits)
    * - 0x004
      - ``INGRESS``
-     - read, write locked
+     - read, write
      - bits 3:0 the ingress descriptor (reset 0); reads bits 3:0 and, in
        bits 27:16, the tuples held by the last batch
    * - 0x005
@@ -589,15 +589,20 @@ Ownership and order where requests meet
      - outcome
    * - one bank in one cycle
      - Kernel read first, then output write-back, then ingress write, then
-       egress read. BIST runs alone. Ingress writes four banks of one row
+       egress read. During a whole-row pass an ingress write or egress read
+       that is waiting goes first, and the kernel read waits a cycle. BIST
+       runs alone. Ingress writes four banks of one row
        half at once, and egress reads four at once, so each waits until all
        four are free.
    * - input area rows
      - From the first beat of a batch until its kernel ends, ingress may
-       write a row of a second batch only after the kernel has released
-       it. A pass with ``RELEASE`` releases each row once it has read all
-       of it. The second batch is held back until the first kernel ends,
-       and then counts as the held batch.
+       write a row of a second batch when the row lies outside the rows of
+       the first batch (base row to base + ceil(N x A / 16) - 1), or once
+       the kernel has released it. A pass with ``RELEASE`` releases each
+       row once it has read all of it. The second batch is held back until
+       the first kernel ends, and then counts as the held batch. Two
+       batches can therefore alternate between two descriptors in the
+       input area while kernels run.
    * - output area rows
      - From the end of a kernel that projects until egress has sent the
        result, the next kernel's write-back may write a row only after
@@ -610,8 +615,9 @@ Ownership and order where requests meet
      - Written only under the lock, so never while a kernel is armed or
        running. A kernel uses the values present at its start.
    * - ingress descriptor
-     - Latched at the first beat of each batch. A later ``INGRESS`` write
-       takes effect at the next batch.
+     - Written at any time, without the lock. Latched at the first beat of
+       each batch, so a later ``INGRESS`` write takes effect at the next
+       batch.
    * - west and east ingress buses
      - Independent. On one bus, beats for different partitions keep the
        order in which the distributor took them, and a partition that is

@@ -366,7 +366,12 @@ the macros alone, and because M8 and M9 can be widened freely where M5
 and M6 inside the partition are shared with the crossbar.
 
 The virus power comes from the testbench run ``+test=virus``, with 2.0 mW
-added for each bank and 0.5 mW for each micro-op RAM. Both figures are
+added for each bank and 0.5 mW for each micro-op RAM. In that run every
+partition runs kernels of one projecting pass followed by whole-row
+aggregate passes on alternating-bit data. Input batches alternate between
+two descriptors of the input area and results stream out, so both host
+links stream while ingress writes, egress reads and whole-row kernel reads
+fill every bank slot. Both figures are
 estimates, since the macros carry no power data. The partition layout
 serves eight positions against the bump array (the 113 um partition pitch
 is not a multiple of the 50 um bump period), so the drop is reported for
