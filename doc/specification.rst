@@ -148,7 +148,8 @@ At eight lanes a tuple spans at most two reads, so the assembly stage holds
 one read's lane results one read longer. At six lanes an eight-attribute
 tuple can span three reads, and such a kernel is refused.
 
-Kernel reads have the first claim on a bank. Output words wait in the
+Kernel reads have the first claim on a bank, except in a whole-row pass,
+where a waiting ingress write or egress read goes first. Output words wait in the
 compaction stage for a cycle in which their bank is not read; at eight
 lanes in the rotating window that is the next cycle. The sequencer stops
 issuing reads when the compaction stage could not take the words of the
