@@ -93,7 +93,7 @@ module spu_host_rx (
 
   // Write beats that carry a half. A beat sent without a credit finds
   // the buffer full and is dropped, which keeps the stored beats intact.
-  assign write = (port_valid != 2'b00) & ((stored_count != 3'(STORED)) | refill);
+  assign write = (port_valid != 2'b00) & (stored_count != 3'(STORED));
 
   // Keep the pointers one-hot, so each select drives its AND-OR term directly
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module spu_skid_buffer #(
 
   logic             head_valid;
   logic             skid_valid;
+  logic             skid_valid_next;
   logic [WIDTH-1:0] head_data;
   logic [WIDTH-1:0] skid_data;
   logic             take;
@@ -29,21 +30,23 @@ module spu_skid_buffer #(
   logic             head_clk;
   logic             skid_clk;
 
-  // Accept while the skid entry is empty
-  assign in_ready  = ~skid_valid;
-  assign take      = in_valid & ~skid_valid;
-  assign head_free = ~head_valid | out_ready;
-  assign head_load = head_free & (skid_valid | take);
-  assign skid_load = take & ~head_free;
+  assign take            = in_valid & in_ready;
+  assign head_free       = ~head_valid | out_ready;
+  assign head_load       = head_free & (skid_valid | take);
+  assign skid_load       = take & ~head_free;
+  assign skid_valid_next = ~head_free & (skid_valid | take);
 
-  // Track occupancy
+  // Track occupancy. The ready register copies the empty skid entry, so
+  // the handshake does not wait for the buffered select of the data mux.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
     end else begin
       head_valid <= ~head_free | skid_valid | take;
-      skid_valid <= ~head_free & (skid_valid | take);
+      skid_valid <= skid_valid_next;
+      in_ready   <= ~skid_valid_next;
     end
   end
 
