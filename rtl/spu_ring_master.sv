@@ -43,6 +43,7 @@ module spu_ring_master (
   localparam logic [3:0]  LOCAL_TARGET = 4'd8;
 
   typedef enum logic [1:0] {
+    START,
     IDLE,
     WAIT,
     RESPOND
@@ -56,6 +57,7 @@ module spu_ring_master (
   logic [31:0] local_data;
   logic [2:0]  status_sync;
   logic [31:0] cluster_status;
+  logic [1:0]  start_count;
 
   // Synchronize the status bits into the ring clock
   spu_sync #(
@@ -92,7 +94,8 @@ module spu_ring_master (
   // Take one request at a time and answer it before the next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state          <= IDLE;
+      state          <= START;
+      start_count    <= '0;
       ring_in_ready  <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
@@ -101,6 +104,17 @@ module spu_ring_master (
     end else begin
       flit_out_valid <= 1'b0;
       unique case (state)
+        // Hold requests off until every stop has left its reset, since the
+        // stops synchronize the ring reset on their own and may release a
+        // cycle after the master.
+        START: begin
+          start_count <= start_count + 2'd1;
+          if (start_count == 2'd3) begin
+            ring_in_ready <= 1'b1;
+            state         <= IDLE;
+          end
+        end
+
         IDLE: begin
           ring_in_ready <= ~accept;
           if (accept && request_target < LOCAL_TARGET) begin
@@ -141,9 +155,6 @@ module spu_ring_master (
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
