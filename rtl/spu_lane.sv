@@ -31,7 +31,7 @@ module spu_lane #(
   output logic               kept_head,
   output logic               project_valid,
   output logic [31:0]        project_value,
-  output logic [255:0]       groups
+  output logic [63:0]        group_total
 );
 
   logic        less;
@@ -123,8 +123,9 @@ module spu_lane #(
     kept_head     <= held_valid & held_head & keep;
   end
 
-  // Accumulate into the selected group
-  assign sum = group_value[group] + {32'd0, addend};
+  // Accumulate into the selected group, which the reduction also reads
+  assign group_total = group_value[group];
+  assign sum         = group_total + {32'd0, addend};
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -152,8 +153,6 @@ module spu_lane #(
     end
 
     assign group_value[index] = stored;
-
-    assign groups[64*index +: 64] = group_value[index];
   end
 
 endmodule

@@ -117,7 +117,7 @@ module spu_partition #(
   logic [LANES-1:0]     kept_head;
   logic [LANES-1:0]     project_valid;
   logic [LANES*32-1:0]  project_value;
-  logic [LANES*256-1:0] lane_groups;
+  logic [LANES*64-1:0]  lane_groups;
 
   logic                 compact_start;
   logic                 compact_configure;
@@ -227,6 +227,7 @@ module spu_partition #(
   ) u_sequencer (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .test_mode             (test_mode),
     .partition_id          (partition_id),
     .request               (request),
     .request_write         (request_write),
@@ -438,7 +439,7 @@ module spu_partition #(
       .kept_head       (kept_head[lane]),
       .project_valid   (project_valid[lane]),
       .project_value   (project_value[32*lane +: 32]),
-      .groups          (lane_groups[256*lane +: 256])
+      .group_total     (lane_groups[64*lane +: 64])
     );
   end
 

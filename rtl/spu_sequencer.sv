@@ -5,6 +5,7 @@ module spu_sequencer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic [2:0]           partition_id,
   input  logic                 request,
   input  logic                 request_write,
@@ -58,7 +59,7 @@ module spu_sequencer #(
   output logic [1:0]           accumulate_group,
   output logic                 clear_groups,
   input  logic [LANES-1:0]     kept_head,
-  input  logic [LANES*256-1:0] lane_groups,
+  input  logic [LANES*64-1:0]  lane_groups,
   output logic                 compact_start,
   output logic                 compact_configure,
   output logic [7:0]           compact_base,
@@ -198,8 +199,15 @@ module spu_sequencer #(
   logic              counting;
   logic [31:0]       cycle_counter;
   logic [2:0]        reduce_lane;
+  logic [1:0]        reduce_group;
+  logic [63:0]       reduce_value;
+  logic              reduce_add;
+  logic [1:0]        reduce_add_group;
+  logic              reduce_clk;
+  logic [3:0]        result_enable;
+  logic [3:0]        result_clk;
+  logic [63:0]       result_sum;
   logic [3:0]        kept_count;
-  logic [255:0]      reduce_groups;
   logic [11:0]       kept_sum;
   logic [11:0]       project_sum;
   logic [11:0]       pass_kept;
@@ -355,12 +363,6 @@ module spu_sequencer #(
       out_overflow  <= 1'b0;
       kernel_error  <= 1'b0;
       bist_start    <= 1'b0;
-      for (int index = 0; index < 8; index++) begin
-        constant[index] <= '0;
-      end
-      for (int index = 0; index < 16; index++) begin
-        descriptor[index] <= '0;
-      end
     end else begin
       bist_start <= 1'b0;
       if (ingress_overflow) begin
@@ -384,13 +386,54 @@ module spu_sequencer #(
             end
           end
           12'h008: bist_start <= access_data[0];
-          [12'h010:12'h017]: constant[access_address[2:0]] <= access_data;
-          [12'h030:12'h03F]: descriptor[access_address[3:0]] <= access_data[23:0];
           default: begin
           end
         endcase
       end
     end
+  end
+
+  // Write constants and descriptors through their own clock gates
+  logic [31:0] write_value;
+  logic [7:0]  constant_clk;
+  logic [15:0] descriptor_clk;
+
+  assign write_value = rst_n ? access_data : 32'd0;
+
+  for (genvar index = 0; index < 8; index++) begin : g_constant
+    spu_clock_gate u_constant_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (write_now && access_address == 12'h010 + 12'(index)),
+      .test_mode (test_mode),
+      .clk_gated (constant_clk[index])
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge constant_clk[index]) begin
+      stored <= write_value;
+    end
+
+    assign constant[index] = stored;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_descriptor
+    spu_clock_gate u_descriptor_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (write_now && access_address == 12'h030 + 12'(index)),
+      .test_mode (test_mode),
+      .clk_gated (descriptor_clk[index])
+    );
+
+    logic [23:0] stored;
+
+    always_ff @(posedge descriptor_clk[index]) begin
+      stored <= write_value[23:0];
+    end
+
+    assign descriptor[index] = stored;
   end
 
   // Present the ingress descriptor
@@ -485,10 +528,6 @@ module spu_sequencer #(
       pass_kept         <= '0;
       last_kept         <= '0;
       project_kept      <= '0;
-      reduce_lane       <= '0;
-      for (int index = 0; index < 4; index++) begin
-        group_result[index] <= '0;
-      end
     end else begin
       kernel_done       <= 1'b0;
       clear_groups      <= 1'b0;
@@ -514,10 +553,7 @@ module spu_sequencer #(
             pass_kept     <= '0;
             last_kept     <= '0;
             project_kept  <= '0;
-            for (int index = 0; index < 4; index++) begin
-              group_result[index] <= '0;
-            end
-            kernel_state <= KERNEL_FETCH;
+            kernel_state  <= KERNEL_FETCH;
           end
         end
         KERNEL_FETCH: begin
@@ -555,16 +591,11 @@ module spu_sequencer #(
         end
         KERNEL_DRAIN: begin
           if (!pipeline_active) begin
-            reduce_lane  <= '0;
             kernel_state <= KERNEL_REDUCE;
           end
         end
         KERNEL_REDUCE: begin
-          for (int index = 0; index < 4; index++) begin
-            group_result[index] <= group_result[index] + reduce_groups[64*index +: 64];
-          end
-          reduce_lane <= reduce_lane + 3'd1;
-          if (reduce_lane == 3'(LANES - 1)) begin
+          if (reduce_lane == 3'(LANES - 1) && reduce_group == 2'd3) begin
             kernel_state <= KERNEL_FINISH;
           end
         end
@@ -602,14 +633,65 @@ module spu_sequencer #(
   assign kept_sum    = pass_kept + {8'd0, kept_count};
   assign project_sum = project_kept + {8'd0, kept_count};
 
-  // Select one lane's groups for the reduction
-  always_comb begin
-    reduce_groups = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (reduce_lane == 3'(lane)) begin
-        reduce_groups = lane_groups[256*lane +: 256];
+  // Step through the groups and lanes of the reduction
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reduce_lane      <= '0;
+      reduce_group     <= '0;
+      reduce_add       <= 1'b0;
+      reduce_add_group <= '0;
+    end else begin
+      reduce_add       <= kernel_state == KERNEL_REDUCE;
+      reduce_add_group <= reduce_group;
+      if (kernel_state == KERNEL_REDUCE) begin
+        reduce_lane <= reduce_lane + 3'd1;
+        if (reduce_lane == 3'(LANES - 1)) begin
+          reduce_lane  <= '0;
+          reduce_group <= reduce_group + 2'd1;
+        end
       end
     end
+  end
+
+  // Register the selected lane's group, which the lanes pick by accumulate_group
+  spu_clock_gate u_reduce_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (kernel_state == KERNEL_REDUCE),
+    .test_mode (test_mode),
+    .clk_gated (reduce_clk)
+  );
+
+  always_ff @(posedge reduce_clk) begin
+    reduce_value <= lane_groups[64*reduce_lane +: 64];
+  end
+
+  // Add it into its group result, which a kernel start clears
+  assign result_sum = group_result[reduce_add_group] + reduce_value;
+
+  for (genvar index = 0; index < 4; index++) begin : g_result
+    assign result_enable[index] = (kernel_state == KERNEL_ARMED && batch_held)
+                                | (reduce_add && reduce_add_group == 2'(index));
+
+    spu_clock_gate u_result_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (result_enable[index]),
+      .test_mode (test_mode),
+      .clk_gated (result_clk[index])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge result_clk[index]) begin
+      if (!rst_n || kernel_state == KERNEL_ARMED) begin
+        stored <= '0;
+      end else begin
+        stored <= result_sum;
+      end
+    end
+
+    assign group_result[index] = stored;
   end
 
   always_comb begin
@@ -755,50 +837,6 @@ module spu_sequencer #(
   end
 
   // Register the lane roles with the bank address
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid      <= 1'b0;
-      r0_last         <= 1'b0;
-      r0_project      <= 1'b0;
-      read_select     <= '0;
-      carry_select    <= '0;
-      r0_valid        <= '0;
-      r0_head         <= '0;
-      r0_aggregate    <= '0;
-      r0_role_project <= '0;
-      r0_source       <= '0;
-    end else begin
-      read_valid <= issue;
-      if (issue) begin
-        r0_last      <= last_now;
-        r0_project   <= uop[61];
-        carry_select <= {3'(first_word + {9'd0, words_now} - 13'd1), 1'b1};
-        for (int lane = 0; lane < LANES; lane++) begin
-          logic [2:0] attribute;
-          attribute = lane_attribute[lane];
-          r0_aggregate[lane]    <= uop[60] && attribute == uop[38:36];
-          r0_role_project[lane] <= uop[61] && uop[22 + {29'd0, attribute}];
-          if (whole_row) begin
-            r0_valid[lane]            <= lane_used[lane] && {9'd0, lane_tuple[lane]} < tuples_left;
-            r0_head[lane]             <= lane_head[lane];
-            r0_source[5*lane +: 5]    <= lane_source[lane];
-            read_select[5*lane +: 5]  <= {1'b0, lane_select[lane]};
-          end else begin
-            r0_valid[lane]            <= 4'(lane) < attributes_now;
-            r0_head[lane]             <= attribute == 3'd0;
-            r0_source[5*lane +: 5]    <= 5'(8 + lane) + {2'd0, uop[47:45]} - {2'd0, attribute};
-            if (lane == 0 && attribute_base[0]) begin
-              read_select[4:0] <= 5'b10000;
-            end else begin
-              read_select[5*lane +: 5] <= {1'b0, 4'(attribute_base[3:0] + 4'(lane))};
-            end
-          end
-        end
-      end
-    end
-  end
-
-  // Delay the roles to the compare stage and pick the constants
   logic [2:0] r0_filter_op;
   logic [2:0] r0_filter_index;
   logic [2:0] r0_mask_index;
@@ -815,85 +853,110 @@ module spu_sequencer #(
   logic [1:0] r2_group;
   logic       s3_last;
   logic       s3_project;
+  logic       r0_clk;
+  logic       r1_clk;
+  logic       r2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r0_filter_op    <= '0;
-      r0_filter_index <= '0;
-      r0_mask_index   <= '0;
-      r0_add_index    <= '0;
-      r0_count        <= 1'b0;
-      r0_group        <= '0;
-      r1_read         <= 1'b0;
-      r1_last         <= 1'b0;
-      r1_project      <= 1'b0;
-      r1_valid        <= '0;
-      r1_head         <= '0;
-      r1_aggregate    <= '0;
-      r1_role_project <= '0;
-      r1_source       <= '0;
-      r1_filter_op    <= '0;
-      r1_filter_index <= '0;
-      r1_mask_index   <= '0;
-      r1_add_index    <= '0;
-      r1_count        <= 1'b0;
-      r1_group        <= '0;
-      compute_valid   <= 1'b0;
-      r2_last         <= 1'b0;
-      r2_project      <= 1'b0;
-      r2_count        <= 1'b0;
-      r2_group        <= '0;
-      role_valid      <= '0;
-      role_head       <= '0;
-      role_aggregate  <= '0;
-      role_project    <= '0;
-      role_source     <= '0;
-      filter_op       <= '0;
-      filter_constant <= '0;
-      mask_constant   <= '0;
-      add_constant    <= '0;
+      read_valid    <= 1'b0;
+      r1_read       <= 1'b0;
+      compute_valid <= 1'b0;
     end else begin
-      if (issue) begin
-        r0_filter_op    <= uop[44:42];
-        r0_filter_index <= uop[41:39];
-        r0_mask_index   <= uop[35:33];
-        r0_add_index    <= uop[32:30];
-        r0_count        <= uop[59];
-        r0_group        <= uop[57:56];
-      end
-      r1_read <= read_valid;
-      if (read_valid) begin
-        r1_last         <= r0_last;
-        r1_project      <= r0_project;
-        r1_valid        <= r0_valid;
-        r1_head         <= r0_head;
-        r1_aggregate    <= r0_aggregate;
-        r1_role_project <= r0_role_project;
-        r1_source       <= r0_source;
-        r1_filter_op    <= r0_filter_op;
-        r1_filter_index <= r0_filter_index;
-        r1_mask_index   <= r0_mask_index;
-        r1_add_index    <= r0_add_index;
-        r1_count        <= r0_count;
-        r1_group        <= r0_group;
-      end
+      read_valid    <= issue;
+      r1_read       <= read_valid;
       compute_valid <= r1_read;
-      if (r1_read) begin
-        r2_last         <= r1_last;
-        r2_project      <= r1_project;
-        r2_count        <= r1_count;
-        r2_group        <= r1_group;
-        role_valid      <= r1_valid;
-        role_head       <= r1_head;
-        role_aggregate  <= r1_aggregate;
-        role_project    <= r1_role_project;
-        role_source     <= r1_source;
-        filter_op       <= r1_filter_op;
-        filter_constant <= constant[r1_filter_index];
-        mask_constant   <= constant[r1_mask_index];
-        add_constant    <= constant[r1_add_index];
+    end
+  end
+
+  spu_clock_gate u_r0_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (issue),
+    .test_mode (test_mode),
+    .clk_gated (r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
+    r0_last         <= last_now;
+    r0_project      <= uop[61];
+    r0_filter_op    <= uop[44:42];
+    r0_filter_index <= uop[41:39];
+    r0_mask_index   <= uop[35:33];
+    r0_add_index    <= uop[32:30];
+    r0_count        <= uop[59];
+    r0_group        <= uop[57:56];
+    carry_select    <= {3'(first_word + {9'd0, words_now} - 13'd1), 1'b1};
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] attribute;
+      attribute = lane_attribute[lane];
+      r0_aggregate[lane]    <= uop[60] && attribute == uop[38:36];
+      r0_role_project[lane] <= uop[61] && uop[22 + {29'd0, attribute}];
+      if (whole_row) begin
+        r0_valid[lane]           <= lane_used[lane] && {9'd0, lane_tuple[lane]} < tuples_left;
+        r0_head[lane]            <= lane_head[lane];
+        r0_source[5*lane +: 5]   <= lane_source[lane];
+        read_select[5*lane +: 5] <= {1'b0, lane_select[lane]};
+      end else begin
+        r0_valid[lane]           <= 4'(lane) < attributes_now;
+        r0_head[lane]            <= attribute == 3'd0;
+        r0_source[5*lane +: 5]   <= 5'(8 + lane) + {2'd0, uop[47:45]} - {2'd0, attribute};
+        if (lane == 0 && attribute_base[0]) begin
+          read_select[4:0] <= 5'b10000;
+        end else begin
+          read_select[5*lane +: 5] <= {1'b0, 4'(attribute_base[3:0] + 4'(lane))};
+        end
       end
     end
+  end
+
+  // Delay the roles to the compare stage and pick the constants
+  spu_clock_gate u_r1_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read_valid),
+    .test_mode (test_mode),
+    .clk_gated (r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    r1_last         <= r0_last;
+    r1_project      <= r0_project;
+    r1_valid        <= r0_valid;
+    r1_head         <= r0_head;
+    r1_aggregate    <= r0_aggregate;
+    r1_role_project <= r0_role_project;
+    r1_source       <= r0_source;
+    r1_filter_op    <= r0_filter_op;
+    r1_filter_index <= r0_filter_index;
+    r1_mask_index   <= r0_mask_index;
+    r1_add_index    <= r0_add_index;
+    r1_count        <= r0_count;
+    r1_group        <= r0_group;
+  end
+
+  spu_clock_gate u_r2_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (r1_read),
+    .test_mode (test_mode),
+    .clk_gated (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_last         <= r1_last;
+    r2_project      <= r1_project;
+    r2_count        <= r1_count;
+    r2_group        <= r1_group;
+    role_valid      <= r1_valid;
+    role_head       <= r1_head;
+    role_aggregate  <= r1_aggregate;
+    role_project    <= r1_role_project;
+    role_source     <= r1_source;
+    filter_op       <= r1_filter_op;
+    filter_constant <= constant[r1_filter_index];
+    mask_constant   <= constant[r1_mask_index];
+    add_constant    <= constant[r1_add_index];
   end
 
   // Hold a read until the next one has its filter flags
@@ -929,6 +992,10 @@ module spu_sequencer #(
         s3_last          <= s2_last;
         s3_project       <= s2_project;
         accumulate_group <= s2_group;
+      end else if (kernel_state == KERNEL_DRAIN) begin
+        accumulate_group <= '0;
+      end else if (kernel_state == KERNEL_REDUCE && reduce_lane == 3'(LANES - 1)) begin
+        accumulate_group <= reduce_group + 2'd1;
       end
     end
   end
