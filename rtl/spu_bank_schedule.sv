@@ -5,12 +5,11 @@ module spu_bank_schedule (
   input  logic         bist_access,
   input  logic         bist_write,
   input  logic [7:0]   bist_row,
-  input  logic [63:0]  bist_data,
+  input  logic         bist_value,
   input  logic [7:0]   read_enable,
   input  logic [63:0]  read_row,
   input  logic [7:0]   staged_valid,
   input  logic [63:0]  staged_row,
-  input  logic [511:0] staged_data,
   input  logic [7:0]   new_valid,
   input  logic [63:0]  new_row,
   input  logic [511:0] new_data,
@@ -44,32 +43,30 @@ module spu_bank_schedule (
   assign egress_grant  = egress_request & ~bist_active & ((kernel_busy & egress_banks) == 8'd0)
                        & ~(ingress_grant & (ingress_half == egress_half));
 
+  // A staged word waits in its bank's data register, loaded when the word arrived
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_access[bank]          = 1'b0;
-      bank_write[bank]           = 1'b0;
-      bank_row[8*bank +: 8]      = read_row[8*bank +: 8];
-      bank_data_load[bank]       = 1'b0;
-      bank_data[64*bank +: 64]   = new_data[64*bank +: 64];
+      bank_access[bank]        = 1'b0;
+      bank_write[bank]         = 1'b0;
+      bank_row[8*bank +: 8]    = read_row[8*bank +: 8];
+      bank_data_load[bank]     = new_valid[bank];
+      bank_data[64*bank +: 64] = new_data[64*bank +: 64];
       if (bist_active) begin
         bank_access[bank]        = bist_access;
         bank_write[bank]         = bist_write;
         bank_row[8*bank +: 8]    = bist_row;
         bank_data_load[bank]     = bist_write;
-        bank_data[64*bank +: 64] = bist_data;
+        bank_data[64*bank +: 64] = {64{bist_value}};
       end else if (read_enable[bank]) begin
         bank_access[bank] = 1'b1;
       end else if (staged_valid[bank]) begin
-        bank_access[bank]        = 1'b1;
-        bank_write[bank]         = 1'b1;
-        bank_row[8*bank +: 8]    = staged_row[8*bank +: 8];
-        bank_data_load[bank]     = 1'b1;
-        bank_data[64*bank +: 64] = staged_data[64*bank +: 64];
+        bank_access[bank]     = 1'b1;
+        bank_write[bank]      = 1'b1;
+        bank_row[8*bank +: 8] = staged_row[8*bank +: 8];
       end else if (new_valid[bank]) begin
         bank_access[bank]     = 1'b1;
         bank_write[bank]      = 1'b1;
         bank_row[8*bank +: 8] = new_row[8*bank +: 8];
-        bank_data_load[bank]  = 1'b1;
       end else if (ingress_grant && ingress_banks[bank]) begin
         bank_access[bank]        = 1'b1;
         bank_write[bank]         = 1'b1;

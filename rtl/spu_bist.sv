@@ -10,7 +10,7 @@ module spu_bist (
   output logic         bank_access,
   output logic         bank_write,
   output logic [7:0]   bank_row,
-  output logic [63:0]  bank_data,
+  output logic         bank_value,
   input  logic [511:0] bank_read_data,
   output logic         uop_read,
   output logic [5:0]   uop_read_address,
@@ -93,9 +93,9 @@ module spu_bist (
     bank_row    = bank_address;
     bank_write  = bank_element == 3'd0 || bank_phase;
     case (bank_element)
-      3'd1, 3'd3: bank_data = {64{bank_phase}};
-      3'd2, 3'd4: bank_data = {64{~bank_phase}};
-      default:    bank_data = '0;
+      3'd1, 3'd3: bank_value = bank_phase;
+      3'd2, 3'd4: bank_value = ~bank_phase;
+      default:    bank_value = 1'b0;
     endcase
   end
 

@@ -21,7 +21,6 @@ module spu_compact #(
   input  logic [7:0]           new_accept,
   output logic [7:0]           staged_valid,
   output logic [63:0]          staged_row,
-  output logic [511:0]         staged_data,
   output logic                 busy,
   output logic [15:0]          written,
   output logic                 overflow
@@ -90,18 +89,40 @@ module spu_compact #(
     end
   end
 
-  // Pack the kept attributes in lane order
+  // Pack the kept attributes in lane order. Each moves down by the number of
+  // dropped lanes below it, in steps of 1, 2 and 4; taken lowest step first,
+  // no two kept attributes ever meet in one place.
   always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      compacted_half[slot] = '0;
-      for (int lane = slot; lane < LANES; lane++) begin
-        if (select[lane] && position[lane] == slot[3:0]) begin
-          compacted_half[slot] = compacted_half[slot] | project_value[32*lane +: 32];
+    logic [31:0] value [LANES];
+    logic        kept [LANES];
+    logic [2:0]  gap [LANES];
+    logic [31:0] value_next [LANES];
+    logic        kept_next [LANES];
+    logic [2:0]  gap_next [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      value[lane] = project_value[32*lane +: 32];
+      kept[lane]  = select[lane];
+      gap[lane]   = 3'(lane) - position[lane][2:0];
+    end
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int place = 0; place < LANES; place++) begin
+        value_next[place] = value[place];
+        kept_next[place]  = kept[place] & ~gap[place][stage];
+        gap_next[place]   = gap[place];
+        if (place + (1 << stage) < LANES) begin
+          if (kept[place + (1 << stage)] && gap[place + (1 << stage)][stage]) begin
+            value_next[place] = value[place + (1 << stage)];
+            kept_next[place]  = 1'b1;
+            gap_next[place]   = gap[place + (1 << stage)];
+          end
         end
       end
-      if (slot[3:0] >= allowed) begin
-        compacted_half[slot] = '0;
-      end
+      value = value_next;
+      kept  = kept_next;
+      gap   = gap_next;
+    end
+    for (int slot = 0; slot < LANES; slot++) begin
+      compacted_half[slot] = (slot[3:0] < allowed) ? value[slot] : 32'd0;
     end
   end
 
@@ -193,7 +214,8 @@ module spu_compact #(
     end
   end
 
-  // Stage a word whose bank is read in its write slot
+  // Stage the row of a word whose bank is read in its write slot; the word
+  // itself waits in the bank's data register
   assign staged_enable = new_valid & ~new_accept;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_stage
@@ -213,16 +235,13 @@ module spu_compact #(
       .clk_gated (staged_clk[bank])
     );
 
-    logic [7:0]  stored_row;
-    logic [63:0] stored_data;
+    logic [7:0] stored_row;
 
     always_ff @(posedge staged_clk[bank]) begin
-      stored_row  <= new_row[8*bank +: 8];
-      stored_data <= new_data[64*bank +: 64];
+      stored_row <= new_row[8*bank +: 8];
     end
 
-    assign staged_row[8*bank +: 8]    = stored_row;
-    assign staged_data[64*bank +: 64] = stored_data;
+    assign staged_row[8*bank +: 8] = stored_row;
   end
 
   assign busy = compacted_valid | (|staged_valid);

@@ -62,7 +62,7 @@ module spu_partition #(
   logic                 bist_access;
   logic                 bist_write;
   logic [7:0]           bist_row;
-  logic [63:0]          bist_data;
+  logic                 bist_bank_value;
   logic                 bist_uop_read;
   logic [5:0]           bist_uop_read_address;
   logic                 bist_request;
@@ -132,7 +132,6 @@ module spu_partition #(
   logic [7:0]           new_accept;
   logic [7:0]           staged_valid;
   logic [63:0]          staged_row;
-  logic [511:0]         staged_data;
   logic                 compact_busy;
   logic [15:0]          compact_written;
   logic                 compact_overflow;
@@ -310,7 +309,7 @@ module spu_partition #(
     .bank_access           (bist_access),
     .bank_write            (bist_write),
     .bank_row              (bist_row),
-    .bank_data             (bist_data),
+    .bank_value            (bist_bank_value),
     .bank_read_data        (bank_read_data),
     .uop_read              (bist_uop_read),
     .uop_read_address      (bist_uop_read_address),
@@ -354,12 +353,11 @@ module spu_partition #(
     .bist_access     (bist_access),
     .bist_write      (bist_write),
     .bist_row        (bist_row),
-    .bist_data       (bist_data),
+    .bist_value      (bist_bank_value),
     .read_enable     (read_enable),
     .read_row        (read_row),
     .staged_valid    (staged_valid),
     .staged_row      (staged_row),
-    .staged_data     (staged_data),
     .new_valid       (new_valid),
     .new_row         (new_row),
     .new_data        (new_data),
@@ -464,7 +462,6 @@ module spu_partition #(
     .new_accept    (new_accept),
     .staged_valid  (staged_valid),
     .staged_row    (staged_row),
-    .staged_data   (staged_data),
     .busy          (compact_busy),
     .written       (compact_written),
     .overflow      (compact_overflow)
