@@ -55,7 +55,8 @@
       "+test=widths",
       "+test=two_sided",
       "+test=lock",
-      "+test=oversize"
+      "+test=oversize",
+      "+test=alternate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -594,6 +594,9 @@ module marcasite_spu_tb;
   longint unsigned tx_first_grant_cycle = 0;
   bit tx_first_grant_seen = 0;
   logic tx_up_before = 0;
+  longint unsigned tx_beats = 0;
+  real tx_half_times[$];
+  real tx_partition_times[8][$];
 
   always @(negedge core_clk) begin
     bit up;
@@ -616,9 +619,10 @@ module marcasite_spu_tb;
       if (!up)
         report_error("host_tx_valid high while host_tx_link_up is low");
       if (tx_credits == 0)
-        report_error("transmit beat sent without a transmit credit");
+        report_error("transmit beat sent without a transmit credit (the cluster's count saturates at 255)");
       else
         tx_credits--;
+      tx_beats++;
       if (host_tx_valid === 2'b11)
         tx_full_beats++;
       if (tx_first_cycle == 0)
@@ -629,6 +633,8 @@ module marcasite_spu_tb;
           continue;
         tx_halves++;
         partition = host_tx_tag[3 * h +: 3];
+        tx_half_times.push_back($realtime);
+        tx_partition_times[partition].push_back($realtime);
         got.last = host_tx_last[h];
         got.count = host_tx_count[4 * h +: 4];
         got.data = host_tx_data[256 * h +: 256];
@@ -657,11 +663,12 @@ module marcasite_spu_tb;
       end
     end
 
-    // Grant transmit credits
+    // Grant transmit credits, counted as the cluster counts them
     host_tx_credit = 0;
     if (up && tx_grant && tx_grant_budget != 0 && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
       host_tx_credit = 1;
-      tx_credits++;
+      if (tx_credits < 255)
+        tx_credits++;
       if (tx_grant_budget > 0)
         tx_grant_budget--;
       if (!tx_first_grant_seen) begin
@@ -687,6 +694,17 @@ module marcasite_spu_tb;
         fatal($sformatf("partition %0d: %0d egress beats still missing after %0d cycles",
                         partition, expected_egress[partition].size(), timeout_cycles));
     end
+  endtask
+
+  // Wait for the host to send every queued half of a partition, or give up
+  task automatic wait_rx_drained(input int partition, input int unsigned timeout_cycles, output bit drained,
+                                 output longint unsigned cycles);
+    longint unsigned start;
+    start = core_cycle;
+    while (rx_queue[partition].size() > 0 && core_cycle - start < timeout_cycles)
+      @(negedge core_clk);
+    drained = rx_queue[partition].size() == 0;
+    cycles = core_cycle - start;
   endtask
 
   task automatic wait_cycles(input int unsigned cycles);
@@ -774,8 +792,9 @@ module marcasite_spu_tb;
       attrs.push_back(((k + k / 16) % 2) ? 32'hAAAA_AAAA : 32'h5555_5555);
   endfunction
 
-  // Queue a batch on the receive link and predict what the partition holds
-  function automatic spu_batch send_batch(input int partition, input attribute_t attrs[$], input int unsigned beats = 0);
+  // Build the halves of a batch and predict what the partition holds
+  function automatic spu_batch stage_batch(input int partition, input attribute_t attrs[$], ref half_beat_t halves[$],
+                                           input int unsigned beats = 0);
     half_beat_t half;
     spu_batch batch;
     attribute_t padded[$];
@@ -783,15 +802,26 @@ module marcasite_spu_tb;
       beats = ceil_div(attrs.size(), 8);
     for (int unsigned k = 0; k < 8 * beats; k++)
       padded.push_back(k < attrs.size() ? attrs[k] : $urandom);
+    halves.delete();
     for (int unsigned b = 0; b < beats; b++) begin
       for (int j = 0; j < 8; j++)
         half.data[32 * j +: 32] = padded[8 * b + j];
       half.last = (b == beats - 1);
-      rx_queue[partition].push_back(half);
+      halves.push_back(half);
     end
     batch = model[partition].ingress(padded, beats);
     if (batch.overflow)
       sticky_in_overflow[partition] = 1;
+    return batch;
+  endfunction
+
+  // Queue a batch on the receive link and predict what the partition holds
+  function automatic spu_batch send_batch(input int partition, input attribute_t attrs[$], input int unsigned beats = 0);
+    half_beat_t halves[$];
+    spu_batch batch;
+    batch = stage_batch(partition, attrs, halves, beats);
+    foreach (halves[i])
+      rx_queue[partition].push_back(halves[i]);
     return batch;
   endfunction
 
@@ -1034,86 +1064,183 @@ module marcasite_spu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // virus: whole-row aggregate kernels in every partition, both links busy
+  // virus: every bank and both links busy in every partition
+
+  localparam int VIRUS_KERNELS = 6;
+  localparam int VIRUS_WHOLE_ROW_PASSES = 12;
+
+  half_beat_t virus_halves[8][VIRUS_KERNELS][$];
+  spu_batch virus_batch[8][VIRUS_KERNELS];
+  spu_kernel_result virus_result[8][VIRUS_KERNELS];
+  int unsigned virus_egress_before[8][VIRUS_KERNELS + 1];
+  real virus_arm_time[8][VIRUS_KERNELS];
+  real virus_end_time[8][VIRUS_KERNELS];
+  int unsigned virus_running = 0;
+
+  // Two kernels, at micro-ops 0 and 16, each projecting into its own output descriptor
+  task automatic program_virus(input int partition);
+    int unsigned base;
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 256, 4));
+    write_desc(partition, 1, make_desc(64, 256, 4));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_desc(partition, 9, make_desc(192, 256, 4));
+    write_const(partition, 0, 32'h6000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    for (int index = 0; index < 2; index++) begin
+      base = 16 * index;
+      write_uop(partition, base, make_uop(0, 0, 1, 1, 0, 0, 8 + index, 0, FOP_ALL, 0, 0, 1, 7, 8'h0F));
+      for (int i = 1; i <= VIRUS_WHOLE_ROW_PASSES; i++)
+        write_uop(partition, base + i, make_uop(i == VIRUS_WHOLE_ROW_PASSES, i == VIRUS_WHOLE_ROW_PASSES, 0, 1, 0, i % 4, 0,
+                                                i % 2, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
+    end
+    write_ingress(partition, 0);
+    release_lock(partition);
+  endtask
+
+  task automatic release_virus_batch(input int partition, input int kernel);
+    foreach (virus_halves[partition][kernel][i])
+      rx_queue[partition].push_back(virus_halves[partition][kernel][i]);
+  endtask
+
+  // Batch k + 2 goes to the rows of batch k once kernel k has ended, with INGRESS written without the lock
+  task automatic drive_virus(input int partition);
+    int unsigned halves_per_batch;
+    halves_per_batch = virus_halves[partition][0].size();
+    virus_arm_time[partition][0] = $realtime;
+    arm_kernel(partition, 0);
+    release_virus_batch(partition, 0);
+    while (rx_sent_to[partition] < 32)
+      @(negedge core_clk);
+    write_ingress(partition, 1);
+    release_virus_batch(partition, 1);
+    for (int k = 0; k < VIRUS_KERNELS; k++) begin
+      while (tx_received_from[partition] <= virus_egress_before[partition][k])
+        @(negedge core_clk);
+      virus_end_time[partition][k] = tx_partition_times[partition][virus_egress_before[partition][k]];
+      if (k + 1 < VIRUS_KERNELS) begin
+        virus_arm_time[partition][k + 1] = $realtime;
+        arm_kernel(partition, 16 * ((k + 1) % 2));
+      end
+      if (k + 2 < VIRUS_KERNELS) begin
+        while (rx_sent_to[partition] < (k + 1) * halves_per_batch + 32)
+          @(negedge core_clk);
+        write_ingress(partition, k % 2);
+        release_virus_batch(partition, k + 2);
+      end
+    end
+    virus_running--;
+  endtask
 
   task automatic test_virus();
     attribute_t attrs[$];
-    spu_batch batch[8][2];
-    spu_kernel_result result[8][2];
     bit [31:0] cycles;
-    bit [31:0] first_cycles[8];
-    longint unsigned bank_reads;
-    longint unsigned kernel_cycles;
     real window_from;
     real window_to;
-    real kernel_end;
-    int unsigned halves_in_window;
+    real start;
+    real finish;
+    real overlap;
+    real kernel_accesses;
+    real window_cycles;
+    longint unsigned rx_in_window;
+    longint unsigned tx_in_window;
+    real rx_rate;
+    real tx_rate;
+    real duty;
 
-    phase("programming eight partitions with an eight-pass whole-row aggregate kernel");
+    phase($sformatf("programming eight partitions: one projecting pass and %0d whole-row aggregate passes, two programs",
+                    VIRUS_WHOLE_ROW_PASSES));
+    for (int p = 0; p < 8; p++)
+      program_virus(p);
+
+    // Predict every kernel of every partition in order
+    alternating_batch(attrs, 256, 4);
     for (int p = 0; p < 8; p++) begin
-      take_lock(p);
-      write_desc(p, 0, make_desc(0, 512, 4));
-      write_const(p, 0, 32'h6000_0000);
-      write_const(p, 1, 32'hFFFF_FFFF);
-      for (int i = 0; i < 8; i++)
-        write_uop(p, i, make_uop(i == 7, i == 7, 0, 1, 0, i % 4, 0, i % 2, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
-      write_ingress(p, 0);
-      release_lock(p);
-      arm_kernel(p, 0);
+      virus_egress_before[p][0] = 0;
+      for (int k = 0; k < VIRUS_KERNELS; k++) begin
+        model[p].ingress_select = k % 2;
+        virus_batch[p][k] = stage_batch(p, attrs, virus_halves[p][k]);
+        virus_result[p][k] = predict_kernel(p, 16 * (k % 2), virus_batch[p][k]);
+        virus_egress_before[p][k + 1] = virus_egress_before[p][k] + ceil_div(virus_result[p][k].attrs_written(), 8);
+      end
     end
 
-    phase("streaming alternating-bit batches to every partition");
-    alternating_batch(attrs, 512, 4);
-    rx_measure_start();
+    phase($sformatf("streaming %0d alternating-bit batches to every partition, batches alternating between rows 0 and 64",
+                    VIRUS_KERNELS));
     rx_half_times.delete();
+    tx_half_times.delete();
     foreach (rx_batch_end_times[p])
       rx_batch_end_times[p].delete();
-    for (int round = 0; round < 2; round++)
-      for (int p = 0; p < 8; p++)
-        batch[p][round] = send_batch(p, attrs);
-    for (int p = 0; p < 8; p++)
-      result[p][0] = predict_kernel(p, 0, batch[p][0]);
-
-    bank_reads = 0;
-    kernel_cycles = 0;
-    for (int p = 0; p < 8; p++) begin
-      wait_kernels(p, 1);
-      check_kernel(p, result[p][0], 0, p == 0 ? GROUPS_ALL : GROUPS_NONE, cycles);
-      first_cycles[p] = cycles;
-      bank_reads += result[p][0].bank_reads();
-      kernel_cycles += cycles;
-      arm_kernel(p, 0);
-      result[p][1] = predict_kernel(p, 0, batch[p][1]);
+    foreach (tx_partition_times[p]) begin
+      tx_partition_times[p].delete();
+      tx_received_from[p] = 0;
+      rx_sent_to[p] = 0;
     end
+    tx_credit_cap = 64;
+    virus_running = 8;
     for (int p = 0; p < 8; p++) begin
-      wait_kernels(p, 2);
-      check_kernel(p, result[p][1], 0, p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
-      bank_reads += result[p][1].bank_reads();
-      kernel_cycles += cycles;
+      automatic int partition = p;
+      fork
+        drive_virus(partition);
+      join_none
+    end
+    while (virus_running > 0)
+      @(negedge core_clk);
+    for (int p = 0; p < 8; p++) begin
+      string ends;
+      ends = "";
+      for (int k = 0; k < VIRUS_KERNELS; k++)
+        ends = {ends, $sformatf(" %0.0f", virus_end_time[p][k])};
+      phase($sformatf("partition %0d kernels ended at%s ns", p, ends));
     end
 
-    // Window in which all eight first kernels run, from the last batch end
+    // Window in which every partition has left its first kernel and not reached its last batch
     window_from = 0.0;
     window_to = 1.0e12;
     for (int p = 0; p < 8; p++) begin
-      kernel_end = rx_batch_end_times[p][0] + (first_cycles[p] + 8) * core_period;
-      if (rx_batch_end_times[p][0] + 16 * core_period > window_from)
-        window_from = rx_batch_end_times[p][0] + 16 * core_period;
-      if (kernel_end - 16 * core_period < window_to)
-        window_to = kernel_end - 16 * core_period;
+      start = virus_arm_time[p][1] > rx_batch_end_times[p][1] ? virus_arm_time[p][1] : rx_batch_end_times[p][1];
+      if (start > window_from)
+        window_from = start;
+      if (virus_end_time[p][VIRUS_KERNELS - 3] < window_to)
+        window_to = virus_end_time[p][VIRUS_KERNELS - 3];
     end
-    if (window_to <= window_from)
-      report_error("the eight first kernels never ran at the same time");
-    halves_in_window = 0;
+    if (window_to <= window_from + 200.0 * core_period)
+      report_error($sformatf("no steady window: %0.1f to %0.1f ns", window_from, window_to));
+    window_cycles = (window_to - window_from) / core_period;
+
+    // Bank accesses: four for each half on either link, and kernel reads and write-back spread over each kernel
+    rx_in_window = 0;
+    tx_in_window = 0;
     foreach (rx_half_times[i])
       if (rx_half_times[i] >= window_from && rx_half_times[i] < window_to)
-        halves_in_window++;
-    $display("virus bank access duty while kernels run: %0d bank reads in %0d bank-cycles, %0.1f%%",
-             bank_reads, 8 * kernel_cycles, 100.0 * bank_reads / (8.0 * kernel_cycles));
-    $display("virus window %0.1f to %0.1f ns: eight kernels reading every bank, %0d receive halves, no egress",
-             window_from, window_to, halves_in_window);
+        rx_in_window++;
+    foreach (tx_half_times[i])
+      if (tx_half_times[i] >= window_from && tx_half_times[i] < window_to)
+        tx_in_window++;
+    kernel_accesses = 0.0;
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < VIRUS_KERNELS; k++) begin
+        start = virus_arm_time[p][k] > rx_batch_end_times[p][k] ? virus_arm_time[p][k] : rx_batch_end_times[p][k];
+        finish = virus_end_time[p][k];
+        overlap = (finish < window_to ? finish : window_to) - (start > window_from ? start : window_from);
+        if (overlap > 0.0 && finish > start)
+          kernel_accesses += (virus_result[p][k].bank_reads() + ceil_div(virus_result[p][k].attrs_written(), 2)) * overlap / (finish - start);
+      end
+    rx_rate = 100.0 * rx_in_window / (2.0 * window_cycles);
+    tx_rate = 100.0 * tx_in_window / (2.0 * window_cycles);
+    duty = 100.0 * (kernel_accesses + 4.0 * (rx_in_window + tx_in_window)) / (64.0 * window_cycles);
+    $display("virus window %0.1f to %0.1f ns (%0d cycles): receive link %0.1f%%, transmit link %0.1f%%, bank access duty %0.1f%%",
+             window_from, window_to, longint'(window_cycles), rx_rate, tx_rate, duty);
+    $display("virus bank accesses in the window: %0d kernel reads and writes, %0d ingress writes, %0d egress reads, of %0d bank-cycles",
+             longint'(kernel_accesses), 4 * rx_in_window, 4 * tx_in_window, longint'(64.0 * window_cycles));
     $display("FIGURE virus_from_ns %0d", longint'(window_from));
     $display("FIGURE virus_to_ns %0d", longint'(window_to));
+
+    // Registers of the last kernels
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, VIRUS_KERNELS);
+      check_kernel(p, virus_result[p][VIRUS_KERNELS - 1], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1245,7 +1372,7 @@ module marcasite_spu_tb;
     reg_expect(0, REG_CONST, 0, 32'hFFFF_FFFF, "CONST0 after core reset");
     reg_expect(0, REG_LOCK, 0, 32'h1, "LOCK after core reset");
     reg_expect(2, REG_INGRESS, 0, 32'hF, "INGRESS after core reset");
-    reg_expect(7, REG_STATUS, 32'h20, 32'hE0, "STATUS of the first-cycle batch with reset descriptors");
+    reg_expect(7, REG_STATUS, 32'h20, 32'hF9, "STATUS of the first-cycle batch through a descriptor with A = 0, dropped and not held");
     reg_expect(7, REG_INGRESS, 0, 32'h0FFF_0000, "INGRESS tuples of the first-cycle batch with reset descriptors");
     take_lock(0);
     reg_expect(0, REG_UOP, uop_before[0][31:0], 32'hFFFF_FFFF, "UOP0 low word kept through core reset");
@@ -1282,6 +1409,25 @@ module marcasite_spu_tb;
     check_kernel(0, result, 1, GROUPS_ALL, cycles);
     random_batch(attrs, 512, 4);
     run_single(2, 0, attrs, 1, result, cycles);
+
+    // A kernel armed after the dropped batch waits for a real one
+    phase("kernel armed on partition 7 after its dropped batch");
+    take_lock(7);
+    write_desc(7, 0, make_desc(0, 16, 4));
+    write_desc(7, 8, make_desc(128, 16, 4));
+    write_const(7, 1, 32'hFFFF_FFFF);
+    write_uop(7, 0, make_uop(1, 1, 1, 1, 0, 2, 8, 0, FOP_ALL, 0, 3, 1, 0, 8'b0000_0101));
+    release_lock(7);
+    arm_kernel(7, 0);
+    wait_cycles(300);
+    reg_expect(7, REG_KERNEL, 0, 32'hFFFF, "KERNEL count with only the dropped batch sent");
+    reg_expect(7, REG_STATUS, 32'h21, 32'hF9, "STATUS armed, no batch held");
+    random_batch(attrs, 16, 4);
+    batch = send_batch(7, attrs);
+    result = predict_kernel(7, 0, batch);
+    wait_kernels(7, 1);
+    wait_egress(7);
+    check_kernel(7, result, 1, GROUPS_ALL, cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1745,6 +1891,45 @@ module marcasite_spu_tb;
     wait_kernels(5, 2);
     wait_egress(5);
     check_kernel(5, result[1], 1, GROUPS_USED, cycles);
+
+    // 300 credits granted ahead of 256 full beats of results
+    phase("transmit credit count saturates at 255");
+    rx_pair_same = 0;
+    rx_mix_sides = 0;
+    rx_gap_percent = 0;
+    tx_grant = 0;
+    wait_cycles(20);
+    tx_credit_cap = 400;
+    tx_grant_budget = 300;
+    tx_grant = 1;
+    while (tx_grant_budget != 0)
+      @(negedge core_clk);
+    tx_grant = 0;
+    if (tx_credits != 255)
+      report_error($sformatf("bench holds %0d transmit credits after 300 grants, expected the ceiling of 255", tx_credits));
+    tx_beats = 0;
+    for (int i = 0; i < 2; i++) begin
+      arm_kernel(pair[i], 0);
+      random_batch(attrs, i == 0 ? 128 : 512, 4);
+      batch[i] = send_batch(pair[i], attrs);
+      result[i] = predict_kernel(pair[i], 0, batch[i]);
+    end
+    wait_kernels(1, 3);
+    wait_kernels(2, 2);
+    wait_cycles(600);
+    if (tx_beats != 255)
+      report_error($sformatf("%0d transmit beats sent on 300 grants, expected 255, the ceiling of the credit count", tx_beats));
+    else
+      phase($sformatf("255 beats sent, %0d halves wait for credit", expected_egress[1].size() + expected_egress[2].size()));
+    if (expected_egress[1].size() + expected_egress[2].size() == 0)
+      report_error("every result half left within 255 credits, so the ceiling was not reached");
+    tx_credit_cap = 64;
+    tx_grant_budget = -1;
+    tx_grant = 1;
+    wait_egress(1);
+    wait_egress(2);
+    for (int i = 0; i < 2; i++)
+      check_kernel(pair[i], result[i], 0, GROUPS_USED, cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1764,11 +1949,14 @@ module marcasite_spu_tb;
     reg_write_refused(partition, REG_CONST + 4, 32'h1111_2222, "no lock");
     reg_write_refused(partition, REG_UOP + 6, 32'h3333_4444, "no lock");
     reg_write_refused(partition, REG_UOP + 7, 32'h8000_0000, "no lock");
-    reg_write_refused(partition, REG_INGRESS, 3, "no lock");
     reg_read_refused(partition, REG_UOP + 6, "no lock");
     reg_expect(partition, REG_DESC + 2, 0, 32'hFFFF_FFFF, "DESC2 after a refused write");
     reg_expect(partition, REG_CONST + 4, 0, 32'hFFFF_FFFF, "CONST4 after a refused write");
-    reg_expect(partition, REG_INGRESS, 0, 32'hF, "INGRESS after a refused write");
+
+    phase("INGRESS is written without the lock");
+    write_ingress(partition, 3);
+    reg_expect(partition, REG_INGRESS, 3, 32'hF, "INGRESS written without the lock");
+    write_ingress(partition, 0);
 
     phase("bad targets and addresses");
     reg_write_refused(partition, REG_ID, 32'hFFFF_FFFF, "read-only register");
@@ -1826,6 +2014,9 @@ module marcasite_spu_tb;
     reg_write_refused(partition, REG_KERNEL, 10, "kernel running");
     reg_read_refused(partition, REG_UOP + 20, "kernel running");
     reg_expect(partition, REG_KERNEL, 0, 32'hFFFF, "KERNEL count while running");
+    write_ingress(partition, 9);
+    reg_expect(partition, REG_INGRESS, 9, 32'hF, "INGRESS written while the kernel runs");
+    write_ingress(partition, 0);
     wait_kernels(partition, 1);
     wait_egress(partition);
     check_kernel(partition, result, 1, GROUPS_ALL, cycles);
@@ -1971,9 +2162,7 @@ module marcasite_spu_tb;
     repeat (140)
       held_halves.push_front(rx_queue[partition].pop_back());
     wait_rx_sent(partition);
-    take_lock(partition);
     write_ingress(partition, 2);
-    release_lock(partition);
     foreach (held_halves[i])
       rx_queue[partition].push_back(held_halves[i]);
     wait_rx_sent(partition);
@@ -1995,9 +2184,170 @@ module marcasite_spu_tb;
       report_error("model: expected the kernel at micro-op 7 to run");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // alternate: two batches in the input area, ingress and egress first in whole-row passes
+
+  task automatic test_alternate();
+    attribute_t attrs[$];
+    spu_batch batch[7];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] count;
+    bit drained;
+    longint unsigned taken_cycles;
+    longint unsigned sent_before;
+    longint unsigned start;
+    longint unsigned halves_taken;
+    int partition = 5;
+
+    phase("programming partition 5: input descriptors at rows 0, 64 and 48");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 256, 4));
+    write_desc(partition, 1, make_desc(64, 256, 4));
+    write_desc(partition, 2, make_desc(48, 256, 4));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'h8000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_const(partition, 2, 32'h0000_0007);
+    for (int i = 0; i < 8; i++)
+      write_uop(partition, i, make_uop(i == 7, 0, 0, 1, 0, i % 4, 0, i % 2, FOP_BELOW, 0, 2 + i % 2, 1, 2, 8'h00));
+    write_uop(partition, 8, make_uop(1, 0, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
+    release_lock(partition);
+
+    // Rows outside the held batch take a second batch
+    phase("second batch at rows 64 to 127 while the first is held and no kernel is armed");
+    write_ingress(partition, 0);
+    random_batch(attrs, 256, 4);
+    batch[0] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(40);
+    reg_expect(partition, REG_STATUS, 32'h8, 32'hB, "STATUS first batch held, no kernel, no lock");
+    write_ingress(partition, 1);
+    random_batch(attrs, 256, 4);
+    batch[1] = send_batch(partition, attrs);
+    if (batch[1].shares_rows(batch[0]))
+      report_error("model: the two batches share rows");
+    wait_rx_drained(partition, 1500, drained, taken_cycles);
+    if (!drained)
+      report_error($sformatf("second batch to rows outside the held batch: %0d halves still unsent after %0d cycles",
+                             rx_queue[partition].size(), taken_cycles));
+    else
+      phase($sformatf("second batch taken in %0d cycles", taken_cycles));
+    wait_rx_sent(partition);
+    wait_cycles(40);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd256, 16'd1}, 32'h0FFF_000F, "INGRESS tuples of the second batch");
+
+    phase("kernels run on the first batch, then on the second");
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch[0]);
+    wait_kernels(partition, 1);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h9, "STATUS second batch held after the first kernel");
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch[1]);
+    wait_kernels(partition, 2);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+
+    // Ingress goes first in a whole-row pass
+    phase("ingress of a second batch while a whole-row kernel runs");
+    write_ingress(partition, 0);
+    random_batch(attrs, 256, 4);
+    batch[2] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(40);
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch[2]);
+    write_ingress(partition, 1);
+    random_batch(attrs, 256, 4);
+    batch[3] = send_batch(partition, attrs);
+    wait_rx_drained(partition, 400, drained, taken_cycles);
+    reg_read(partition, REG_KERNEL, count);
+    if (!drained)
+      report_error($sformatf("ingress during whole-row passes: %0d halves still unsent after %0d cycles, expected one beat a cycle",
+                             rx_queue[partition].size(), taken_cycles));
+    else if (count[15:0] != 2)
+      report_error($sformatf("ingress during whole-row passes: the 512-read kernel ended before the batch was taken (%0d cycles)",
+                             taken_cycles));
+    else
+      phase($sformatf("128 beats taken in %0d cycles while the kernel read whole rows", taken_cycles));
+    wait_kernels(partition, 3);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    phase($sformatf("CYCLES %0d for %0d reads with ingress first", cycles, result.total_reads()));
+
+    // Egress goes first in a whole-row pass
+    phase("result held for egress, then sent while a whole-row kernel runs");
+    tx_grant = 0;
+    arm_kernel(partition, 8);
+    result = predict_kernel(partition, 8, batch[3]);
+    wait_kernels(partition, 4);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    write_ingress(partition, 0);
+    random_batch(attrs, 256, 4);
+    batch[4] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(40);
+    reg_expect(partition, REG_STATUS, 32'h18, 32'h19, "STATUS batch and result held");
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch[4]);
+    tx_measure_start();
+    tx_grant = 1;
+    start = core_cycle;
+    while (expected_egress[partition].size() > 0 && core_cycle - start < 400)
+      @(negedge core_clk);
+    taken_cycles = core_cycle - start;
+    reg_read(partition, REG_KERNEL, count);
+    if (expected_egress[partition].size() > 0)
+      report_error($sformatf("egress during whole-row passes: %0d beats still unsent after %0d cycles, expected one beat a cycle",
+                             expected_egress[partition].size(), taken_cycles));
+    else if (count[15:0] != 4)
+      report_error($sformatf("egress during whole-row passes: the 512-read kernel ended before the result was sent (%0d cycles)",
+                             taken_cycles));
+    else
+      phase($sformatf("128 result beats sent in %0d cycles while the kernel read whole rows", taken_cycles));
+    wait_egress(partition);
+    wait_kernels(partition, 5);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    phase($sformatf("CYCLES %0d for %0d reads with egress first", cycles, result.total_reads()));
+
+    // Rows of the held batch stop a second batch until its kernel ends
+    phase("second batch at rows 48 to 111 waits for the held batch at rows 0 to 63");
+    write_ingress(partition, 0);
+    random_batch(attrs, 256, 4);
+    batch[5] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(40);
+    write_ingress(partition, 2);
+    random_batch(attrs, 256, 4);
+    sent_before = rx_sent_to[partition];
+    batch[6] = send_batch(partition, attrs);
+    if (!batch[6].shares_rows(batch[5]))
+      report_error("model: the two batches share no rows");
+    wait_cycles(600);
+    if (rx_sent_to[partition] - sent_before > 24)
+      report_error($sformatf("%0d halves of a batch taken into rows of the held batch with no kernel armed",
+                             rx_sent_to[partition] - sent_before));
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch[5]);
+    wait_cycles(200);
+    halves_taken = rx_sent_to[partition] - sent_before;
+    reg_read(partition, REG_KERNEL, count);
+    if (count[15:0] == 5 && halves_taken > 24)
+      report_error($sformatf("%0d halves of a batch taken into rows of the held batch while its kernel runs", halves_taken));
+    wait_kernels(partition, 6);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    wait_rx_sent(partition);
+    wait_cycles(40);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd256, 16'd2}, 32'h0FFF_000F, "INGRESS tuples of the batch at row 48");
+    arm_kernel(partition, 0);
+    result = predict_kernel(partition, 0, batch[6]);
+    wait_kernels(partition, 7);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+  endtask
+
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[11] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize"};
+  string test_names[12] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
+                            "alternate"};
   bit test_finished = 0;
 
   initial begin
@@ -2066,6 +2416,12 @@ module marcasite_spu_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (selected_test == 11);
+    test_alternate();
+    test_finished = 1;
+  end
+
 
   // ---------------------------------------------------------------------------
   // Main
@@ -2078,7 +2434,7 @@ module marcasite_spu_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_us = 60.0;
-      "virus": watchdog_us = 60.0;
+      "virus": watchdog_us = 90.0;
       default: watchdog_us = 80.0;
     endcase
     foreach (model[p]) begin

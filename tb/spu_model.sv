@@ -64,6 +64,11 @@ package spu_model;
     return desc[23:20];
   endfunction
 
+  // Rows that a batch through the descriptor owns
+  function automatic int unsigned desc_rows(bit [31:0] desc);
+    return (desc[19:8] * desc[23:20] + 15) / 16;
+  endfunction
+
   function automatic bit desc_in_input_area(bit [31:0] desc);
     return desc[7:0] < 128;
   endfunction
@@ -148,9 +153,15 @@ package spu_model;
     int unsigned beats;
     int unsigned width;
     int unsigned tuples;
+    int unsigned first_row;
+    int unsigned rows;
     bit overflow;
     bit dropped;
     attribute_t attrs[$];
+
+    function bit shares_rows(spu_batch other);
+      return first_row < other.first_row + other.rows && other.first_row < first_row + rows;
+    endfunction
 
     function attribute_t attr(int unsigned tuple, int unsigned index);
       return attrs[tuple * width + index];
@@ -267,8 +278,12 @@ package spu_model;
       width = desc_width(selected);
       batch.beats = beats;
       batch.width = width;
+      batch.first_row = desc_base(selected);
+      batch.rows = desc_rows(selected);
+      // A batch through an output-area descriptor or one with A = 0 is dropped whole and never held
       if (!desc_in_input_area(selected) || width == 0) begin
         batch.dropped = 1;
+        batch.rows = 0;
         batch.overflow = 1;
         batch.tuples = 0;
         return batch;
