@@ -436,16 +436,33 @@ module spu_sequencer #(
     assign descriptor[index] = stored;
   end
 
-  // Present the ingress descriptor
-  always_ff @(posedge clk) begin
+  // Present the ingress descriptor. Its select also serves the output
+  // descriptor of a decoding micro-op, so it holds in that cycle; neither the
+  // descriptors nor INGRESS can change while a kernel is armed or running.
+  logic [3:0]  descriptor_index;
+  logic [23:0] selected_descriptor;
+  logic        ingress_clk;
+
+  assign descriptor_index    = (kernel_state == KERNEL_DECODE) ? uop_read_data[51:48] : ingress_index;
+  assign selected_descriptor = descriptor[descriptor_index];
+
+  spu_clock_gate u_ingress_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (kernel_state != KERNEL_DECODE),
+    .test_mode (test_mode),
+    .clk_gated (ingress_clk)
+  );
+
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       ingress_base       <= '0;
       ingress_tuples     <= '0;
       ingress_attributes <= '0;
     end else begin
-      ingress_base       <= descriptor[ingress_index][7:0];
-      ingress_tuples     <= descriptor[ingress_index][19:8];
-      ingress_attributes <= descriptor[ingress_index][23:20];
+      ingress_base       <= selected_descriptor[7:0];
+      ingress_tuples     <= selected_descriptor[19:8];
+      ingress_attributes <= selected_descriptor[23:20];
     end
   end
 
@@ -457,7 +474,7 @@ module spu_sequencer #(
 
   // Check a micro-op against the held batch
   always_comb begin
-    destination = descriptor[uop_read_data[51:48]];
+    destination = selected_descriptor;
     uop_error   = (uop_read_data[47:45] >= attributes[2:0] && attributes != 4'd8)
                 | (uop_read_data[38:36] >= attributes[2:0] && attributes != 4'd8)
                 | (uop_read_data[61] & (destination[7:0] < 8'd128))
