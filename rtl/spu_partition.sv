@@ -259,6 +259,8 @@ module spu_partition #(
     .read_enable           (read_enable),
     .read_row              (read_row),
     .staged_valid          (staged_valid),
+    .ingress_waiting       (ingress_request),
+    .egress_waiting        (egress_request),
     .read_valid            (read_valid),
     .read_select           (read_select),
     .carry_select          (carry_select),

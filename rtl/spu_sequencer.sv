@@ -38,6 +38,8 @@ module spu_sequencer #(
   output logic [7:0]           read_enable,
   output logic [63:0]          read_row,
   input  logic [7:0]           staged_valid,
+  input  logic                 ingress_waiting,
+  input  logic                 egress_waiting,
   output logic                 read_valid,
   output logic [LANES*5-1:0]   read_select,
   output logic [3:0]           carry_select,
@@ -263,8 +265,7 @@ module spu_sequencer #(
         access_error = access_write & (kernel_busy | bist_running | lock);
       end
       12'h004: begin
-        access_read  = {4'd0, last_tuples, 12'd0, ingress_index};
-        access_error = access_write & ~lock;
+        access_read = {4'd0, last_tuples, 12'd0, ingress_index};
       end
       12'h005: begin
         access_read = '0;
@@ -437,8 +438,9 @@ module spu_sequencer #(
   end
 
   // Present the ingress descriptor. Its select also serves the output
-  // descriptor of a decoding micro-op, so it holds in that cycle; neither the
-  // descriptors nor INGRESS can change while a kernel is armed or running.
+  // descriptor of a decoding micro-op, so it holds in that cycle. An INGRESS
+  // write that meets it arrives one cycle late, long before the ring's
+  // response could let the host start a batch.
   logic [3:0]  descriptor_index;
   logic [23:0] selected_descriptor;
   logic        ingress_clk;
@@ -475,8 +477,9 @@ module spu_sequencer #(
   // Check a micro-op against the held batch
   always_comb begin
     destination = selected_descriptor;
-    uop_error   = (uop_read_data[47:45] >= attributes[2:0] && attributes != 4'd8)
-                | (uop_read_data[38:36] >= attributes[2:0] && attributes != 4'd8)
+    uop_error   = (uop_read_data[47:45] >= attributes[2:0] && attributes != 4'd8
+                   && uop_read_data[44:42] != 3'd0 && uop_read_data[44:42] != 3'd7)
+                | (uop_read_data[38:36] >= attributes[2:0] && attributes != 4'd8 && uop_read_data[60])
                 | (uop_read_data[61] & (destination[7:0] < 8'd128))
                 | (uop_read_data[61] & projected)
                 | ((LANES == 6) && attributes == 4'd8);
@@ -752,11 +755,14 @@ module spu_sequencer #(
     end
   end
 
-  // Hold a read while a staged word waits for its bank or egress owns the output row
+  // Hold a read while a staged word waits for its bank or egress owns the
+  // output row, and let a waiting ingress write or egress read go first in a
+  // whole-row pass, which would otherwise take every bank in every cycle
   assign output_row_high = {3'd0, compact_base} + attribute_high[14:4];
   assign output_blocked  = uop[61] & egress_active & (output_row_high >= {3'd0, egress_free_row})
                          & (output_row_high < {3'd0, egress_end_row});
-  assign stall           = ((bank_wanted & staged_valid) != 8'd0) | output_blocked;
+  assign stall           = ((bank_wanted & staged_valid) != 8'd0) | output_blocked
+                         | (whole_row & (ingress_waiting | egress_waiting));
   assign issue           = kernel_state == KERNEL_PASS && reading && !stall;
   assign read_enable     = issue ? bank_wanted : 8'd0;
 
@@ -906,7 +912,15 @@ module spu_sequencer #(
     carry_select    <= {3'(first_word + {9'd0, words_now} - 13'd1), 1'b1};
     for (int lane = 0; lane < LANES; lane++) begin
       logic [2:0] attribute;
+      logic [2:0] filter_attribute;
       attribute = lane_attribute[lane];
+      // Take a constant filter's flag from the lane itself, since an unused
+      // FATTR may lie beyond the tuple
+      if (uop[44:42] == 3'd0 || uop[44:42] == 3'd7) begin
+        filter_attribute = attribute;
+      end else begin
+        filter_attribute = uop[47:45];
+      end
       r0_aggregate[lane]    <= uop[60] && attribute == uop[38:36];
       r0_role_project[lane] <= uop[61] && uop[22 + {29'd0, attribute}];
       if (whole_row) begin
@@ -917,7 +931,7 @@ module spu_sequencer #(
       end else begin
         r0_valid[lane]           <= 4'(lane) < attributes_now;
         r0_head[lane]            <= attribute == 3'd0;
-        r0_source[5*lane +: 5]   <= 5'(8 + lane) + {2'd0, uop[47:45]} - {2'd0, attribute};
+        r0_source[5*lane +: 5]   <= 5'(8 + lane) + {2'd0, filter_attribute} - {2'd0, attribute};
         if (lane == 0 && attribute_base[0]) begin
           read_select[4:0] <= 5'b10000;
         end else begin
