@@ -302,8 +302,9 @@ each batch. Attribute k goes to word k / 2 (half k mod 2), and word w to
 bank w mod 8 at row base + w / 8. The batch takes ceil(N x A / 8) beats for
 the descriptor's N tuples of A attributes. Beats beyond that, up to and
 including ``in_last``, are taken and dropped, and the sticky flag
-``in_overflow`` is set. A batch whose descriptor lies in the output area is
-dropped whole and sets ``in_overflow``. The batch holds
+``in_overflow`` is set. A batch whose descriptor lies in the output area, or
+has A = 0 (as every descriptor has after reset), is dropped whole, sets
+``in_overflow`` and does not become the held batch. The batch holds
 min(N, floor(8 x beats / A)) tuples, which ``INGRESS`` reports.
 
 ``in_ready`` is low while the core reset is asserted, while BIST runs, and
