@@ -7,7 +7,6 @@ module spu_compact #(
   input  logic                 rst_n,
   input  logic                 test_mode,
   input  logic                 kernel_start,
-  input  logic                 configure,
   input  logic [7:0]           base_row,
   input  logic [14:0]          limit,
   input  logic                 read_valid,
@@ -53,16 +52,9 @@ module spu_compact #(
   logic [7:0]          staged_enable;
   logic [7:0]          staged_clk;
 
-  // Keep the destination of the projecting pass
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      destination_row <= '0;
-      attribute_limit <= '0;
-    end else if (configure) begin
-      destination_row <= base_row;
-      attribute_limit <= limit;
-    end
-  end
+  // The sequencer holds the destination of the projecting pass until the kernel ends
+  assign destination_row = base_row;
+  assign attribute_limit = limit;
 
   // Find each kept attribute's place in the read
   assign select = project_valid & {LANES{read_valid & read_project}};

@@ -120,7 +120,6 @@ module spu_partition #(
   logic [LANES*64-1:0]  lane_groups;
 
   logic                 compact_start;
-  logic                 compact_configure;
   logic [7:0]           compact_base;
   logic [14:0]          compact_limit;
   logic                 result_valid;
@@ -284,7 +283,6 @@ module spu_partition #(
     .kept_head             (kept_head),
     .lane_groups           (lane_groups),
     .compact_start         (compact_start),
-    .compact_configure     (compact_configure),
     .compact_base          (compact_base),
     .compact_limit         (compact_limit),
     .result_valid          (result_valid),
@@ -450,7 +448,6 @@ module spu_partition #(
     .rst_n         (core_reset_n),
     .test_mode     (test_mode),
     .kernel_start  (compact_start),
-    .configure     (compact_configure),
     .base_row      (compact_base),
     .limit         (compact_limit),
     .read_valid    (result_valid),

@@ -63,7 +63,6 @@ module spu_sequencer #(
   input  logic [LANES-1:0]     kept_head,
   input  logic [LANES*64-1:0]  lane_groups,
   output logic                 compact_start,
-  output logic                 compact_configure,
   output logic [7:0]           compact_base,
   output logic [14:0]          compact_limit,
   output logic                 result_valid,
@@ -227,13 +226,34 @@ module spu_sequencer #(
     .data_out (request_seen)
   );
 
+  // Multiply N by A with one multiplier for the descriptor check, the held
+  // batch and the output limit. A descriptor write that meets the other two
+  // is refused anyway, since no lock is held while a kernel is armed.
+  logic [11:0] product_tuples;
+  logic [3:0]  product_attributes;
+  logic [15:0] product;
+
+  always_comb begin
+    if (kernel_state == KERNEL_ARMED) begin
+      product_tuples     = batch_tuples;
+      product_attributes = batch_attributes;
+    end else if (kernel_state == KERNEL_DECODE) begin
+      product_tuples     = destination[19:8];
+      product_attributes = destination[23:20];
+    end else begin
+      product_tuples     = access_data[19:8];
+      product_attributes = access_data[23:20];
+    end
+    product = 16'(product_tuples * product_attributes);
+  end
+
   // Check a descriptor write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       descriptor_rows <= '0;
       descriptor_ok   <= 1'b0;
     end else begin
-      descriptor_rows <= (16'(access_data[19:8] * access_data[23:20]) + 16'd15) >> 4;
+      descriptor_rows <= (product + 16'd15) >> 4;
       descriptor_ok   <= (access_data[23:20] != 4'd0) && (access_data[23:20] <= 4'd8)
                        && (access_data[19:8] <= 12'd2048)
                        && ({8'd0, access_data[7:0]} + descriptor_rows
@@ -536,12 +556,9 @@ module spu_sequencer #(
       kernel_done       <= 1'b0;
       clear_groups      <= 1'b0;
       compact_start     <= 1'b0;
-      compact_configure <= 1'b0;
       compact_base      <= '0;
       compact_limit     <= '0;
       egress_start      <= 1'b0;
-      egress_base       <= '0;
-      egress_attributes <= '0;
       finished          <= '0;
       result_attributes <= '0;
       result_tuples     <= '0;
@@ -552,7 +569,6 @@ module spu_sequencer #(
       kernel_done       <= 1'b0;
       clear_groups      <= 1'b0;
       compact_start     <= 1'b0;
-      compact_configure <= 1'b0;
       egress_start      <= 1'b0;
       case (kernel_state)
         KERNEL_IDLE: begin
@@ -566,7 +582,7 @@ module spu_sequencer #(
             base          <= batch_base;
             attributes    <= batch_attributes;
             tuples        <= batch_tuples;
-            total         <= 15'(batch_tuples * batch_attributes);
+            total         <= product[14:0];
             projected     <= 1'b0;
             clear_groups  <= 1'b1;
             compact_start <= 1'b1;
@@ -589,9 +605,8 @@ module spu_sequencer #(
           end else begin
             if (uop_read_data[61]) begin
               projected         <= 1'b1;
-              compact_configure <= 1'b1;
               compact_base      <= destination[7:0];
-              compact_limit     <= 15'(destination[19:8] * destination[23:20]);
+              compact_limit     <= product[14:0];
             end
             kernel_state <= KERNEL_SETUP;
           end
@@ -626,8 +641,6 @@ module spu_sequencer #(
             result_attributes <= projected ? compact_written : 16'd0;
             result_tuples     <= {4'd0, projected ? project_kept : last_kept};
             egress_start      <= projected;
-            egress_base       <= compact_base;
-            egress_attributes <= compact_written;
             kernel_state      <= KERNEL_IDLE;
           end
         end
@@ -648,6 +661,11 @@ module spu_sequencer #(
       end
     end
   end
+
+  // Egress takes the result in the cycle after the kernel ends, before a
+  // new kernel can project
+  assign egress_base       = compact_base;
+  assign egress_attributes = compact_written;
 
   // Count the tuples kept by each pass
   assign kept_sum    = pass_kept + {8'd0, kept_count};
