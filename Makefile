@@ -22,7 +22,7 @@ export MACRO_NAMES := $(MACROS)
 .PHONY: all partition top bench lint clean-flow
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-gpl partition-check ci-partition
 .PHONY: partition-abstract top-synth top-floorplan top-pdn top-scan top-gpl top-place top-ir top-check
-.PHONY: early-partition early-top check-floorplan
+.PHONY: early-partition early-top partition-check-fault
 
 all: partition top
 
@@ -32,7 +32,7 @@ lint:
 
 # Partition synthesis
 P ?= $(BUILD)/$(PARTITION)
-GPL_TIMING_DRIVEN ?= 1
+GPL_EFFORT ?= routability
 P_ORFS := $(CURDIR)/$(P)/orfs
 P_RESULTS := $(P_ORFS)/results/asap7/$(PARTITION)/base
 
@@ -67,7 +67,7 @@ $(P)/4_scan.odb: $(P)/3_pdn.odb flow/common/scan_swap.tcl
 	BUILD_DIR=$(P) STAGE_IN=3_pdn STAGE_OUT=4_scan $(OPENROAD) -log $(P)/4_scan.log flow/common/scan_swap.tcl
 
 $(P)/5_global_place.odb: $(P)/4_scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl constraints/$(PARTITION).sdc
-	BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6 SPU_SCAN_FREE=1 GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
+	BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6 SPU_SCAN_FREE=1 GPL_EFFORT=$(GPL_EFFORT) \
 	  $(OPENROAD) -log $(P)/5_global_place.log flow/common/global_place.tcl
 
 $(P)/6_place.odb: $(P)/5_global_place.odb flow/common/detail_place.tcl constraints/$(PARTITION).sdc
@@ -90,15 +90,26 @@ partition-check: $(P)/5_global_place.odb
 	  { grep FAIL $(P)/check_floorplan.log; exit 1; }
 	tail -1 $(P)/check_floorplan.log
 
+# The floorplan check must fail on a copy with one bank rotated
+partition-check-fault: $(P)/5_global_place.odb
+	CHECK_SOURCE=$(P)/5_global_place.odb CHECK_ODB=$(P)/fault_rotated.odb \
+	  $(OPENROAD) -log $(P)/fault_rotated.log tests/cases/rotate_bank.tcl > /dev/null
+	if CHECK_ODB=$(P)/fault_rotated.odb CHECK_CHAINS=$(P)/scan_chains.txt TOP_LAYER=M6 \
+	  $(OPENROAD) -log $(P)/check_fault.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a rotated bank"; exit 1; fi
+	grep FAIL $(P)/check_fault.log
+
 # CI: the partition through global placement in its own folder, then the checks
 ci-partition:
-	$(MAKE) partition-check P=$(BUILD)/ci/$(PARTITION) GPL_TIMING_DRIVEN=0
+	$(MAKE) partition-check P=$(BUILD)/ci/$(PARTITION) GPL_EFFORT=quick
 
 # Partition abstract: the layout view and the SS timing view
 partition-abstract: $(P)/spu_partition_SS.lib
 
-$(P)/spu_partition_SS.lib: $(P)/6_place.odb flow/$(PARTITION)/abstract.tcl
-	BUILD_DIR=$(P) STAGE_IN=6_place CORNER=SS $(OPENROAD) -log $(P)/abstract_SS.log flow/$(PARTITION)/abstract.tcl
+ABSTRACT_STAGE ?= 6_place
+
+$(P)/spu_partition_SS.lib: $(P)/$(ABSTRACT_STAGE).odb flow/$(PARTITION)/abstract.tcl
+	BUILD_DIR=$(P) STAGE_IN=$(ABSTRACT_STAGE) CORNER=SS $(OPENROAD) -log $(P)/abstract_SS.log flow/$(PARTITION)/abstract.tcl
 
 # Top synthesis with the partition as a black box
 T ?= $(BUILD)/$(TOP)
@@ -115,11 +126,14 @@ top-scan: $(T)/4_scan.odb
 top-gpl: $(T)/5_global_place.odb
 top-place: $(T)/6_place.odb
 
-$(T)/1_synth.v: flow/$(TOP)/config.mk constraints/$(TOP).sdc $(call rtl_files,$(TOP)) $(P)/spu_partition_SS.lib
+# The partition's own file is left out, so that its Liberty view stands alone
+TOP_RTL = $(filter-out %/$(PARTITION).sv,$(call rtl_files,$(TOP)))
+
+$(T)/1_synth.v: flow/$(TOP)/config.mk constraints/$(TOP).sdc $(TOP_RTL) $(P)/spu_partition_SS.lib
 	mkdir -p $(T)
 	rm -rf $(T_ORFS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(T_ORFS) \
-	  VERILOG_FILES="$(call rtl_files,$(TOP))" SDC_FILE=$(CURDIR)/constraints/$(TOP).sdc \
+	  VERILOG_FILES="$(TOP_RTL)" SDC_FILE=$(CURDIR)/constraints/$(TOP).sdc \
 	  PARTITION_LEF=$(CURDIR)/$(P)/spu_partition.lef PARTITION_LIB=$(CURDIR)/$(P)/spu_partition_SS.lib \
 	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) SPU_SCAN_FREE=1 \
 	  $(T_RESULTS)/1_2_yosys.v > $(T)/1_synth.log 2>&1
@@ -137,12 +151,22 @@ $(T)/4_scan.odb: $(T)/3_pdn.odb flow/common/scan_swap.tcl
 	BUILD_DIR=$(T) STAGE_IN=3_pdn STAGE_OUT=4_scan $(OPENROAD) -log $(T)/4_scan.log flow/common/scan_swap.tcl
 
 $(T)/5_global_place.odb: $(T)/4_scan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl constraints/$(TOP).sdc
-	BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 SPU_SCAN_FREE=1 GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) $(BLOCK_VIEWS) \
+	BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 SPU_SCAN_FREE=1 GPL_EFFORT=$(GPL_EFFORT) $(BLOCK_VIEWS) \
 	  $(OPENROAD) -log $(T)/5_global_place.log flow/common/global_place.tcl
 
 $(T)/6_place.odb: $(T)/5_global_place.odb flow/common/detail_place.tcl constraints/$(TOP).sdc
 	BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 SPU_SCAN_FREE=1 $(BLOCK_VIEWS) \
 	  $(OPENROAD) -log $(T)/6_place.log flow/common/detail_place.tcl
+
+# Early sign-off: constraints and taps on the placed partition, and on the
+# top's synthesized netlist
+EARLY_ODB ?= $(P)/6_place.odb
+
+early-partition: $(EARLY_ODB)
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(EARLY_ODB) --out build/signoff/$(PARTITION).early -j $(THREADS)
+
+early-top: $(T)/1_synth.v
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(T)/1_synth.v --out build/signoff/$(TOP).early -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)

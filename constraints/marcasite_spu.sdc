@@ -22,8 +22,6 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# The implementation flow sets SPU_SCAN_FREE to leave scan_en unset, so that the
-# shift paths into the scan flops get hold repair along with the functional ones.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
@@ -32,6 +30,16 @@ if {$mode eq "shift"} {
   if {![info exists ::env(SPU_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
   }
+}
+
+# Flow-only cut of the scan enable setup
+# The implementation flow sets SPU_SCAN_FREE and leaves scan_en free, so that
+# the shift paths into the scan flops get hold repair with the functional
+# ones. The enable itself changes only between shift and capture at the
+# tester's rate and is constant in both sign-off modes, so its setup at the
+# core period is cut in the flow alone.
+if {[info exists ::env(SPU_SCAN_FREE)] && $mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # On-chip variation

@@ -30,11 +30,15 @@ set fill [expr {$cell_area / ($core_area - $macro_area)}]
 set density [expr {min(0.9, $fill + 0.15)}]
 puts "Global placement: free area fill [format %.2f $fill], target density [format %.2f $density]"
 
-# CI places without the timing-driven passes, which take most of the time
-if {$::env(GPL_TIMING_DRIVEN)} {
-  global_placement -timing_driven -routability_driven -density $density
-} else {
-  global_placement -routability_driven -density $density
+# Choose the placement effort
+# The timing-driven passes took over 20 minutes at the partition's size, so
+# they run only with GPL_EFFORT timing, and the later repair does the work.
+# CI takes the quick effort, which stops at 25% overflow: its checks need the
+# netlist, the chains and the macros, not a finished placement.
+switch $::env(GPL_EFFORT) {
+  timing { global_placement -timing_driven -routability_driven -density $density }
+  quick { global_placement -density $density -overflow 0.25 }
+  default { global_placement -routability_driven -density $density }
 }
 
 # Stitch the scan chains by location

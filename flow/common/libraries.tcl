@@ -31,3 +31,9 @@ foreach macro $::env(MACRO_NAMES) {
 foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
   read_liberty $lib
 }
+
+# Keep repair off the cells that synthesis leaves out
+# The xp cells are weak and the HB cells are delay cells, and DFFHQx4 has no
+# scan twin.
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
+

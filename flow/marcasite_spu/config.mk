@@ -18,6 +18,12 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # The partition is a hardened block, read from its abstract
+# The SRAM views are read too, because the partition's RTL stands in the
+# file list and its wrappers name them.
 export SYNTH_BLACKBOXES = spu_partition
-export ADDITIONAL_LEFS  = $(PARTITION_LEF)
-export ADDITIONAL_LIBS  = $(PARTITION_LIB)
+export ADDITIONAL_LEFS  = $(PARTITION_LEF) \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS  = $(PARTITION_LIB) \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

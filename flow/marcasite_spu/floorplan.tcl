@@ -48,16 +48,25 @@ for {set column 0} {$column < 4} {incr column} {
   place_macro -macro_name u_partition_[expr {$column + 4}] -location [list $x $north_y] -orientation R0
 }
 
-# Keep cells out of the channels and the strip north of the spine
-for {set column 0} {$column < 4} {incr column} {
-  set channel_x [expr {$strip + $column * $pitch + $partition_width}]
-  set channel_end [expr {min($die_width, $strip + ($column + 1) * $pitch)}]
-  if {$channel_end > $channel_x} {
-    create_blockage -region [list $channel_x 0 $channel_end $spine_y]
-    create_blockage -region [list $channel_x $north_y $channel_end $die_height]
+# Keep rows only in the spine and the west strip south of it
+# The channels and the strip north of the spine hold no cells, so their rows
+# are removed rather than blocked, and they get no taps either.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_sites [expr {int(round($strip * 1000 / $site_width))}]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set y_um [expr {$y / 1000.0}]
+  if {$y_um >= $spine_y && $y_um + 0.27 <= $north_y} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$y_um + 0.27 <= $spine_y} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $strip_sites $site_width
   }
 }
-create_blockage -region [list 0 $north_y $strip $die_height]
 
 # Insert taps and end caps
 tapcell -distance 25 \

@@ -1,0 +1,37 @@
+Flow runs
+=========
+
+Each row is one run of the flow, at the stage it reached. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty, from
+placement parasitics before routing, with ideal clocks before the clock tree.
+Figures that rest on the typical-only SRAM views are estimates. Area is the
+standard cell area inside the core, macros and taps left out. A run that
+decided something has its own record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - partition-01
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,499
+   * - partition-02
+     - placement
+     - -218.7
+     - -101,713.6
+     - 9.7 (ideal clocks)
+     -
+     -
+     - 7,554

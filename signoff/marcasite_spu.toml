@@ -1,0 +1,38 @@
+# Cluster top sign-off
+include = ["signoff/marcasite_spu.limits.toml", "signoff/marcasite_spu.bumps.toml"]
+design = "designs/marcasite_spu.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/marcasite_spu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marcasite_spu.sdc"]
+
+[files]
+synth = "build/flow/marcasite_spu/1_synth.v"
+odb = "build/flow/marcasite_spu/6_place.odb"
+
+[[macro]]
+name = "spu_partition"
+lef = "build/flow/spu_partition/spu_partition.lef"
+lib = { slow = "build/flow/spu_partition/spu_partition_SS.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only its domain's spu_sync, in the top and in each partition"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL ties the top's scan_out low"
