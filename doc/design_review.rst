@@ -42,7 +42,7 @@ run that shows the fix.
        its filter attribute is read.
      - serious
      - A tuple assembly stage (cycle 3) holds a read's lane results one
-       read longer. Six lanes with eight-attribute tuples are refused.
+       read longer, which covers every tuple width at six to eight lanes.
      - ``widths``: three-, five-, six- and eight-attribute tuples
    * - O4
      - A host beat feeds one partition as two 256-bit beats, so both links

@@ -570,8 +570,8 @@ and the output (if any) passes to egress.
 A micro-op is refused, the kernel stops there and ``kernel_error`` is set,
 when ``FATTR`` is not below A while ``FOP`` is 1 to 6, when ``AATTR`` is
 not below A while ``AGG`` is set, when ``PROJECT`` names an
-output descriptor that lies in the input area, when a second micro-op of
-the kernel projects, or when ``LANES`` is 6 and A is 8. A stopped kernel
+output descriptor that lies in the input area, or when a second micro-op
+of the kernel projects. A stopped kernel
 ends as above, with what the earlier micro-ops produced.
 
 Output words are written in order from the output descriptor's base row.

@@ -84,8 +84,13 @@ Lane count
 ~~~~~~~~~~
 
 ``LANES`` is a parameter of ``spu_partition`` in the range 6 to 8. It is
-set to 8. The first synthesis and placement records in ``runs/`` give the
-cell count that confirmed it.
+set to 6, the value whose expected placed cell count lies nearest the
+planned 26,000. At eight lanes the partition synthesized to about 53,000
+cells and at six to about 44,600, against 21,000 planned, so even six lanes
+lie far above the plan; the flip-flops alone, each mapped to a flip-flop and
+an inverter in this kit, account for about 15,000 cells. The synthesis
+records in ``runs/`` give the counts. A 512-tuple, four-attribute batch then
+takes 2048 / 6 = 342 reads.
 
 Read schedule
 ~~~~~~~~~~~~~
@@ -144,9 +149,10 @@ From the read edge to the write edge a result takes six cycles:
      - write-back data at the bank pins, written at the edge that ends
        the cycle
 
-At eight lanes a tuple spans at most two reads, so the assembly stage holds
-one read's lane results one read longer. At six lanes an eight-attribute
-tuple can span three reads, and such a kernel is refused.
+A tuple of A attributes starts at a multiple of A, so it begins at most
+``LANES`` - gcd(A, ``LANES``) places into a read and spans at most two
+reads for every A up to 8 and ``LANES`` from 6 to 8. The assembly stage
+therefore holds one read's lane results one read longer.
 
 Kernel reads have the first claim on a bank, except in a whole-row pass,
 where a waiting ingress write or egress read goes first. Output words wait in the
