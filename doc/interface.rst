@@ -58,10 +58,10 @@ output is driven from a register.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 54
+     - 56
      - both
-     - scan chains: bits 5:0 the top's own (0 to 4 on ``core_clk``, 5 on
-       ``ring_clk``), bit 6 + 6p + j chain j of ``u_partition_p``
+     - scan chains: bits 7:0 the top's own (0 to 6 on ``core_clk``, 7 on
+       ``ring_clk``), bit 8 + 6p + j chain j of ``u_partition_p``
    * - ``ring_in_valid``
      - in
      - 1
