@@ -1,7 +1,7 @@
 // Query partition
 
 module spu_partition #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,

@@ -501,8 +501,7 @@ module spu_sequencer #(
                    && uop_read_data[44:42] != 3'd0 && uop_read_data[44:42] != 3'd7)
                 | (uop_read_data[38:36] >= attributes[2:0] && attributes != 4'd8 && uop_read_data[60])
                 | (uop_read_data[61] & (destination[7:0] < 8'd128))
-                | (uop_read_data[61] & projected)
-                | ((LANES == 6) && attributes == 4'd8);
+                | (uop_read_data[61] & projected);
   end
 
   assign stop_kernel = kernel_state == KERNEL_DECODE && uop_error;
