@@ -103,13 +103,14 @@ partition-check-fault: $(P)/5_global_place.odb
 ci-partition:
 	$(MAKE) partition-check P=$(BUILD)/ci/$(PARTITION) GPL_EFFORT=quick
 
-# Partition abstract: the layout view and the SS timing view
-partition-abstract: $(P)/spu_partition_SS.lib
+# Partition abstract: the layout view and one timing view a corner, each
+# written in a session of its own
+partition-abstract: $(P)/spu_partition_SS.lib $(P)/spu_partition_TT.lib $(P)/spu_partition_FF.lib
 
 ABSTRACT_STAGE ?= 6_place
 
-$(P)/spu_partition_SS.lib: $(P)/$(ABSTRACT_STAGE).odb flow/$(PARTITION)/abstract.tcl
-	BUILD_DIR=$(P) STAGE_IN=$(ABSTRACT_STAGE) CORNER=SS $(OPENROAD) -log $(P)/abstract_SS.log flow/$(PARTITION)/abstract.tcl
+$(P)/spu_partition_%.lib: $(P)/$(ABSTRACT_STAGE).odb flow/$(PARTITION)/abstract.tcl
+	BUILD_DIR=$(P) STAGE_IN=$(ABSTRACT_STAGE) CORNER=$* $(OPENROAD) -log $(P)/abstract_$*.log flow/$(PARTITION)/abstract.tcl
 
 # Top synthesis with the partition as a black box
 T ?= $(BUILD)/$(TOP)

@@ -23,11 +23,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
 if {$mode eq "shift"} {
+  # Clock gates held open for the shift
   set_case_analysis 1 [get_ports test_mode]
+  # Scan flops shifting from SI
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # Clock gates under their functional enables
   set_case_analysis 0 [get_ports test_mode]
   if {![info exists ::env(SPU_SCAN_FREE)]} {
+    # Scan flops capturing from D
     set_case_analysis 0 [get_ports scan_en]
   }
 }

@@ -17,7 +17,7 @@ odb = "build/flow/marcasite_spu/6_place.odb"
 [[macro]]
 name = "spu_partition"
 lef = "build/flow/spu_partition/spu_partition.lef"
-lib = { slow = "build/flow/spu_partition/spu_partition_SS.lib" }
+lib = { slow = "build/flow/spu_partition/spu_partition_SS.lib", typical = "build/flow/spu_partition/spu_partition_TT.lib", fast = "build/flow/spu_partition/spu_partition_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

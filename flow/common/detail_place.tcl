@@ -9,6 +9,11 @@ read_sdc constraints/$design.sdc
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
+# Keep repair off the cells that synthesis leaves out
+# The xp cells are weak and the HB cells are delay cells, and DFFHQx4 has no
+# scan twin.
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
+
 # Spread the tie cells to their loads
 foreach flavour {L R SL} {
   foreach {cell port} [list TIEHIx1_ASAP7_75t_$flavour H TIELOx1_ASAP7_75t_$flavour L] {

@@ -9,6 +9,11 @@ read_sdc constraints/$design.sdc
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
+# Keep repair off the cells that synthesis leaves out
+# The xp cells are weak and the HB cells are delay cells, and DFFHQx4 has no
+# scan twin.
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
+
 # Set the density from the free area's fill
 # Macros take a third of the partition core and most of the cluster, so the
 # cells fill far less of what is left than the outline's utilization. The

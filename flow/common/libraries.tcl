@@ -1,4 +1,4 @@
-# Slow corner views
+# Library views
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -19,9 +19,10 @@ if {[info exists read_layout_views] && $read_layout_views} {
 # The kit's combinational tables carry timing groups on output pins
 suppress_message STA 1212
 
-# Read the SS Liberty of the three threshold flavours
+# Read the Liberty of the three threshold flavours at one corner, SS unless set
+set lib_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${lib_corner}_nldm_2*.lib*]] {
     read_liberty $lib
   }
 }
@@ -31,9 +32,3 @@ foreach macro $::env(MACRO_NAMES) {
 foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
   read_liberty $lib
 }
-
-# Keep repair off the cells that synthesis leaves out
-# The xp cells are weak and the HB cells are delay cells, and DFFHQx4 has no
-# scan twin.
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
-

@@ -50,7 +50,8 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Keep rows only in the spine and the west strip south of it
 # The channels and the strip north of the spine hold no cells, so their rows
-# are removed rather than blocked, and they get no taps either.
+# are removed rather than blocked, and they get no taps either. The two rows
+# on the die's south edge go too, since a rail on the edge gets no via.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set strip_sites [expr {int(round($strip * 1000 / $site_width))}]
 foreach row [$block getRows] {
@@ -63,7 +64,7 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  if {$y_um + 0.27 <= $spine_y} {
+  if {$y_um >= 0.54 && $y_um + 0.27 <= $spine_y} {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $strip_sites $site_width
   }
 }
