@@ -85,18 +85,25 @@ module spu_sequencer #(
     CROSS_ACKNOWLEDGE
   } cross_state_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     KERNEL_IDLE,
     KERNEL_ARMED,
-    KERNEL_FETCH,
-    KERNEL_WAIT,
-    KERNEL_DECODE,
-    KERNEL_SETUP,
-    KERNEL_PASS,
+    KERNEL_RUN,
     KERNEL_DRAIN,
     KERNEL_REDUCE,
     KERNEL_FINISH
   } kernel_state_t;
+
+  typedef enum logic [2:0] {
+    FETCH_IDLE,
+    FETCH_READ,
+    FETCH_WAIT,
+    FETCH_CAPTURE,
+    FETCH_HOLD,
+    FETCH_SELECT,
+    FETCH_CHECK,
+    FETCH_READY
+  } fetch_state_t;
 
   localparam logic [3:0] LANE_COUNT = 4'(LANES);
 
@@ -134,6 +141,7 @@ module spu_sequencer #(
   kernel_state_t     kernel_state;
   logic [5:0]        program_counter;
   logic [63:0]       uop;
+  logic              final_pass;
   logic              projected;
   logic              stop_kernel;
   logic [7:0]        base;
@@ -142,11 +150,23 @@ module spu_sequencer #(
   logic [14:0]       total;
   logic              whole_row;
   logic [3:0]        step;
-  logic [3:0]        used;
-  logic [2:0]        first_used;
   logic [4:0]        tuples_per_row;
+  logic              pass_done;
+  logic              load;
+
+  // Next micro-op, fetched and checked while the current pass reads
+  fetch_state_t      fetch_state;
+  logic [63:0]       next_uop;
+  logic [23:0]       next_destination;
+  logic              next_whole_row;
+  logic [3:0]        next_used;
+  logic [2:0]        next_first_used;
+  logic              next_error;
+  logic [14:0]       next_limit;
+  logic              pattern_whole_row;
+  logic [3:0]        pattern_used;
+  logic [2:0]        pattern_first_used;
   logic              uop_error;
-  logic [23:0]       destination;
 
   // Issue state
   logic              reading;
@@ -237,9 +257,9 @@ module spu_sequencer #(
     if (kernel_state == KERNEL_ARMED) begin
       product_tuples     = batch_tuples;
       product_attributes = batch_attributes;
-    end else if (kernel_state == KERNEL_DECODE) begin
-      product_tuples     = destination[19:8];
-      product_attributes = destination[23:20];
+    end else if (fetch_state == FETCH_CHECK) begin
+      product_tuples     = next_destination[19:8];
+      product_attributes = next_destination[23:20];
     end else begin
       product_tuples     = access_data[19:8];
       product_attributes = access_data[23:20];
@@ -458,20 +478,20 @@ module spu_sequencer #(
   end
 
   // Present the ingress descriptor. Its select also serves the output
-  // descriptor of a decoding micro-op, so it holds in that cycle. An INGRESS
+  // descriptor of a fetched micro-op, so it holds in that cycle. An INGRESS
   // write that meets it arrives one cycle late, long before the ring's
   // response could let the host start a batch.
   logic [3:0]  descriptor_index;
   logic [23:0] selected_descriptor;
   logic        ingress_clk;
 
-  assign descriptor_index    = (kernel_state == KERNEL_DECODE) ? uop_read_data[51:48] : ingress_index;
+  assign descriptor_index    = (fetch_state == FETCH_SELECT) ? next_uop[51:48] : ingress_index;
   assign selected_descriptor = descriptor[descriptor_index];
 
   spu_clock_gate u_ingress_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (kernel_state != KERNEL_DECODE),
+    .enable    (fetch_state != FETCH_SELECT),
     .test_mode (test_mode),
     .clk_gated (ingress_clk)
   );
@@ -489,45 +509,41 @@ module spu_sequencer #(
   end
 
   // Share the micro-op RAM read port
-  assign uop_read         = (kernel_state == KERNEL_FETCH) | bist_uop_read
+  assign uop_read         = (fetch_state == FETCH_READ) | bist_uop_read
                           | (register_uop_read && cross_state == CROSS_EXECUTE && execute_step == 2'd0);
-  assign uop_read_address = (kernel_state == KERNEL_FETCH) ? program_counter
+  assign uop_read_address = (fetch_state == FETCH_READ) ? program_counter
                           : bist_running ? bist_uop_read_address : access_address[6:1];
 
-  // Check a micro-op against the held batch
+  // Check the next micro-op against the held batch
   always_comb begin
-    destination = selected_descriptor;
-    uop_error   = (uop_read_data[47:45] >= attributes[2:0] && attributes != 4'd8
-                   && uop_read_data[44:42] != 3'd0 && uop_read_data[44:42] != 3'd7)
-                | (uop_read_data[38:36] >= attributes[2:0] && attributes != 4'd8 && uop_read_data[60])
-                | (uop_read_data[61] & (destination[7:0] < 8'd128))
-                | (uop_read_data[61] & projected);
+    uop_error = (next_uop[47:45] >= attributes[2:0] && attributes != 4'd8
+                 && next_uop[44:42] != 3'd0 && next_uop[44:42] != 3'd7)
+              | (next_uop[38:36] >= attributes[2:0] && attributes != 4'd8 && next_uop[60])
+              | (next_uop[61] & (next_destination[7:0] < 8'd128))
+              | (next_uop[61] & projected);
   end
 
-  assign stop_kernel = kernel_state == KERNEL_DECODE && uop_error;
-
-  // Choose the read pattern of a pass
+  // Choose the read pattern of the next pass
   always_comb begin
     logic filter_used;
     logic aggregate_used;
-    filter_used    = uop[44:42] != 3'd0 && uop[44:42] != 3'd7;
-    aggregate_used = uop[60];
-    if (filter_used && aggregate_used && uop[47:45] != uop[38:36]) begin
-      used = 4'd2;
+    filter_used    = next_uop[44:42] != 3'd0 && next_uop[44:42] != 3'd7;
+    aggregate_used = next_uop[60];
+    if (filter_used && aggregate_used && next_uop[47:45] != next_uop[38:36]) begin
+      pattern_used = 4'd2;
     end else begin
-      used = 4'd1;
+      pattern_used = 4'd1;
     end
-    first_used = filter_used ? uop[47:45] : (aggregate_used ? uop[38:36] : 3'd0);
+    pattern_first_used = filter_used ? next_uop[47:45] : (aggregate_used ? next_uop[38:36] : 3'd0);
     case (attributes)
       4'd1:    tuples_per_row = 5'd16;
       4'd2:    tuples_per_row = 5'd8;
       4'd4:    tuples_per_row = 5'd4;
       default: tuples_per_row = 5'd2;
     endcase
-    whole_row = ~uop[61]
-              & (attributes == 4'd1 || attributes == 4'd2 || attributes == 4'd4 || attributes == 4'd8)
-              & ({1'b0, tuples_per_row} * {2'd0, used} <= {3'd0, LANE_COUNT});
-    step = {1'b0, remainder(LANE_COUNT, attributes)};
+    pattern_whole_row = ~next_uop[61]
+                      & (attributes == 4'd1 || attributes == 4'd2 || attributes == 4'd4 || attributes == 4'd8)
+                      & ({1'b0, tuples_per_row} * {2'd0, pattern_used} <= {3'd0, LANE_COUNT});
   end
 
   function automatic logic [2:0] remainder(input logic [3:0] value, input logic [3:0] divisor);
@@ -541,12 +557,78 @@ module spu_sequencer #(
     remainder = rest[2:0];
   endfunction
 
+  // Load the next pass in the cycle the current one issues its last read
+  assign pass_done   = ~reading | (issue & last_now);
+  assign stop_kernel = kernel_state == KERNEL_RUN && pass_done && !final_pass
+                     && fetch_state == FETCH_READY && next_error;
+  assign load        = kernel_state == KERNEL_RUN && pass_done && !final_pass
+                     && fetch_state == FETCH_READY && !next_error;
+
+  // Fetch the next micro-op from arming on, and check it once the batch is known
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_state      <= FETCH_IDLE;
+      next_uop         <= '0;
+      next_destination <= '0;
+      next_whole_row   <= 1'b0;
+      next_used        <= '0;
+      next_first_used  <= '0;
+      next_error       <= 1'b0;
+      next_limit       <= '0;
+    end else begin
+      case (fetch_state)
+        FETCH_IDLE: begin
+          if (kernel_state == KERNEL_IDLE && write_now && access_address == 12'h003) begin
+            fetch_state <= FETCH_READ;
+          end
+        end
+        FETCH_READ: begin
+          fetch_state <= FETCH_WAIT;
+        end
+        FETCH_WAIT: begin
+          fetch_state <= FETCH_CAPTURE;
+        end
+        FETCH_CAPTURE: begin
+          next_uop    <= uop_read_data;
+          fetch_state <= (kernel_state == KERNEL_RUN) ? FETCH_SELECT : FETCH_HOLD;
+        end
+        FETCH_HOLD: begin
+          if (kernel_state == KERNEL_RUN) begin
+            fetch_state <= FETCH_SELECT;
+          end
+        end
+        FETCH_SELECT: begin
+          next_destination <= selected_descriptor;
+          next_whole_row   <= pattern_whole_row;
+          next_used        <= pattern_used;
+          next_first_used  <= pattern_first_used;
+          fetch_state      <= FETCH_CHECK;
+        end
+        FETCH_CHECK: begin
+          next_error  <= uop_error;
+          next_limit  <= product[14:0];
+          fetch_state <= FETCH_READY;
+        end
+        default: begin
+          if (load) begin
+            fetch_state <= next_uop[63] ? FETCH_IDLE : FETCH_READ;
+          end else if (stop_kernel) begin
+            fetch_state <= FETCH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
   // Step the kernel through its micro-ops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kernel_state      <= KERNEL_IDLE;
       program_counter   <= '0;
       uop               <= '0;
+      final_pass        <= 1'b0;
+      whole_row         <= 1'b0;
+      step              <= '0;
       projected         <= 1'b0;
       base              <= '0;
       attributes        <= '0;
@@ -582,44 +664,31 @@ module spu_sequencer #(
             attributes    <= batch_attributes;
             tuples        <= batch_tuples;
             total         <= product[14:0];
+            step          <= {1'b0, remainder(LANE_COUNT, batch_attributes)};
+            final_pass    <= 1'b0;
             projected     <= 1'b0;
             clear_groups  <= 1'b1;
             compact_start <= 1'b1;
             pass_kept     <= '0;
             last_kept     <= '0;
             project_kept  <= '0;
-            kernel_state  <= KERNEL_FETCH;
+            kernel_state  <= KERNEL_RUN;
           end
         end
-        KERNEL_FETCH: begin
-          kernel_state <= KERNEL_WAIT;
-        end
-        KERNEL_WAIT: begin
-          kernel_state <= KERNEL_DECODE;
-        end
-        KERNEL_DECODE: begin
-          uop <= uop_read_data;
-          if (uop_error) begin
+        KERNEL_RUN: begin
+          if (pass_done && final_pass) begin
             kernel_state <= KERNEL_DRAIN;
-          end else begin
-            if (uop_read_data[61]) begin
-              projected         <= 1'b1;
-              compact_base      <= destination[7:0];
-              compact_limit     <= product[14:0];
-            end
-            kernel_state <= KERNEL_SETUP;
-          end
-        end
-        KERNEL_SETUP: begin
-          kernel_state <= KERNEL_PASS;
-        end
-        KERNEL_PASS: begin
-          if (!reading || (issue && last_now)) begin
-            if (uop[63]) begin
-              kernel_state <= KERNEL_DRAIN;
-            end else begin
-              program_counter <= program_counter + 6'd1;
-              kernel_state    <= KERNEL_FETCH;
+          end else if (stop_kernel) begin
+            kernel_state <= KERNEL_DRAIN;
+          end else if (load) begin
+            program_counter <= program_counter + 6'd1;
+            uop             <= next_uop;
+            final_pass      <= next_uop[63];
+            whole_row       <= next_whole_row;
+            if (next_uop[61]) begin
+              projected     <= 1'b1;
+              compact_base  <= next_destination[7:0];
+              compact_limit <= next_limit;
             end
           end
         end
@@ -780,7 +849,7 @@ module spu_sequencer #(
                          & (output_row_high < {3'd0, egress_end_row});
   assign stall           = ((bank_wanted & staged_valid) != 8'd0) | output_blocked
                          | (whole_row & (ingress_waiting | egress_waiting));
-  assign issue           = kernel_state == KERNEL_PASS && reading && !stall;
+  assign issue           = reading && !stall;
   assign read_enable     = issue ? bank_wanted : 8'd0;
 
   // Set up and step the issue state
@@ -795,7 +864,6 @@ module spu_sequencer #(
       whole_row_index <= '0;
       rows_left       <= '0;
       tuples_left     <= '0;
-      released_rows   <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_attribute[lane] <= '0;
         lane_tuple[lane]     <= '0;
@@ -804,7 +872,7 @@ module spu_sequencer #(
         lane_head[lane]      <= 1'b0;
         lane_used[lane]      <= 1'b0;
       end
-    end else if (kernel_state == KERNEL_SETUP) begin
+    end else if (load) begin
       reading         <= total != 15'd0;
       attribute_base  <= '0;
       attribute_high  <= 15'(LANES - 1);
@@ -819,17 +887,17 @@ module spu_sequencer #(
         logic [2:0] used_index;
         logic [2:0] attribute;
         logic [3:0] position;
-        tuple_index = (used == 4'd2) ? 3'(lane / 2) : 3'(lane);
-        used_index  = (used == 4'd2) ? 3'(lane % 2) : 3'd0;
-        attribute   = (used_index == 3'd0) ? first_used : uop[38:36];
+        tuple_index = (next_used == 4'd2) ? 3'(lane / 2) : 3'(lane);
+        used_index  = (next_used == 4'd2) ? 3'(lane % 2) : 3'd0;
+        attribute   = (used_index == 3'd0) ? next_first_used : next_uop[38:36];
         position    = 4'(tuple_index) * attributes + 4'(attribute);
-        if (whole_row) begin
+        if (next_whole_row) begin
           lane_attribute[lane] <= attribute;
           lane_tuple[lane]     <= tuple_index;
           lane_select[lane]    <= position;
           lane_head[lane]      <= used_index == 3'd0;
-          lane_used[lane]      <= 5'(lane) < 5'(tuples_per_row * 5'(used));
-          if (uop[44:42] != 3'd0 && uop[44:42] != 3'd7 && uop[47:45] != first_used) begin
+          lane_used[lane]      <= 5'(lane) < 5'(tuples_per_row * 5'(next_used));
+          if (next_uop[44:42] != 3'd0 && next_uop[44:42] != 3'd7 && next_uop[47:45] != next_first_used) begin
             lane_source[lane] <= 5'(9 + lane) - 5'(used_index);
           end else begin
             lane_source[lane] <= 5'(8 + lane) - 5'(used_index);
@@ -844,9 +912,6 @@ module spu_sequencer #(
         rows_left       <= rows_left - 9'd1;
         tuples_left     <= (tuples_left > 12'(tuples_per_row)) ? tuples_left - 12'(tuples_per_row) : 12'd0;
         reading         <= rows_left != 9'd1;
-        if (uop[62]) begin
-          released_rows <= whole_row_index - base + 8'd1;
-        end
       end else begin
         attribute_base <= attribute_base + 15'(LANES);
         attribute_high <= attribute_high + 15'(LANES);
@@ -863,13 +928,21 @@ module spu_sequencer #(
             lane_attribute[lane] <= 3'({1'b0, lane_attribute[lane]} + step);
           end
         end
-        if (uop[62]) begin
-          if (last_now) begin
-            released_rows <= 8'd128;
-          end else begin
-            released_rows <= 8'((first_word + {9'd0, words_now}) >> 3);
-          end
-        end
+      end
+    end
+  end
+
+  // Release the rows a releasing pass has read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_rows <= '0;
+    end else if (issue && uop[62]) begin
+      if (whole_row) begin
+        released_rows <= whole_row_index - base + 8'd1;
+      end else if (last_now) begin
+        released_rows <= 8'd128;
+      end else begin
+        released_rows <= 8'((first_word + {9'd0, words_now}) >> 3);
       end
     end else if (kernel_state == KERNEL_IDLE) begin
       released_rows <= '0;
