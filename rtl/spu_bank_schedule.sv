@@ -6,7 +6,8 @@ module spu_bank_schedule (
   input  logic         bist_write,
   input  logic [7:0]   bist_row,
   input  logic         bist_value,
-  input  logic [7:0]   read_enable,
+  input  logic         read_ready,
+  input  logic [7:0]   read_banks,
   input  logic [63:0]  read_row,
   input  logic [7:0]   staged_valid,
   input  logic [63:0]  staged_row,
@@ -30,17 +31,27 @@ module spu_bank_schedule (
   output logic [511:0] bank_data
 );
 
-  logic [7:0] kernel_busy;
+  logic       read_issue;
+  logic [7:0] read_enable;
+  logic [7:0] write_busy;
   logic [7:0] ingress_banks;
   logic [7:0] egress_banks;
 
+  // Issue the kernel read as the sequencer does, from the same flip-flops.
+  // This copy drives only the grants below, which would otherwise wait for
+  // the sequencer's widely loaded issue signal.
+  assign read_issue  = read_ready & ((read_banks & staged_valid) == 8'd0);
+  assign read_enable = read_issue ? read_banks : 8'd0;
+
   // Kernel reads first, then write-back, ingress and egress
-  assign kernel_busy   = read_enable | staged_valid | new_valid;
+  assign write_busy    = staged_valid | new_valid;
   assign ingress_banks = ingress_half ? 8'hF0 : 8'h0F;
   assign egress_banks  = egress_half ? 8'hF0 : 8'h0F;
   assign new_accept    = new_valid & ~read_enable & ~staged_valid & {8{~bist_active}};
-  assign ingress_grant = ingress_request & ~bist_active & ((kernel_busy & ingress_banks) == 8'd0);
-  assign egress_grant  = egress_request & ~bist_active & ((kernel_busy & egress_banks) == 8'd0)
+  assign ingress_grant = ingress_request & ~bist_active & ((write_busy & ingress_banks) == 8'd0)
+                       & ~(read_issue & ((read_banks & ingress_banks) != 8'd0));
+  assign egress_grant  = egress_request & ~bist_active & ((write_busy & egress_banks) == 8'd0)
+                       & ~(read_issue & ((read_banks & egress_banks) != 8'd0))
                        & ~(ingress_grant & (ingress_half == egress_half));
 
   // A staged word waits in its bank's data register, loaded when the word arrived

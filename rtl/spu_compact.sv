@@ -36,20 +36,21 @@ module spu_compact #(
   logic [31:0]         compacted_half [LANES];
   logic                compacted_clk;
   logic                compacted_valid;
-  logic                compacted_last;
   logic [3:0]          compacted_allowed;
-  logic [11:0]         compacted_start;
+  logic [3:0]          compacted_start;
   logic [31:0]         compacted [LANES];
   logic [31:0]         pending;
   logic [31:0]         local_half [10];
-  logic [4:0]          halves;
-  logic [3:0]          full_words;
-  logic [3:0]          words;
-  logic [10:0]         first_word;
+  logic [3:0]          halves;
+  logic [2:0]          full_words;
+  logic [2:0]          first_bank;
   logic [7:0]          first_row;
+  logic [7:0]          wrapped_row;
   logic [63:0]         word [5];
   logic [2:0]          offset [8];
   logic [7:0]          staged_enable;
+  logic [7:0]          word_valid;
+  logic [7:0]          word_banks;
   logic [7:0]          staged_clk;
 
   // The sequencer holds the destination of the projecting pass until the kernel ends
@@ -118,15 +119,33 @@ module spu_compact #(
     end
   end
 
+  // Find the banks of the words this read will write, a cycle ahead of the
+  // bank schedule, which takes them straight from a register
+  always_comb begin
+    logic [4:0] new_halves;
+    logic [3:0] new_words;
+    new_halves = {4'd0, count[0]} + {1'b0, allowed};
+    new_words  = new_halves[4:1] + {3'd0, read_last & new_halves[0]};
+    for (int bank = 0; bank < 8; bank++) begin
+      word_banks[bank] = {1'b0, 3'(bank) - count[3:1]} < new_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= '0;
+    end else begin
+      word_valid <= (read_valid & read_project) ? word_banks : 8'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count        <= '0;
       compacted_valid <= 1'b0;
-      compacted_last  <= 1'b0;
       overflow     <= 1'b0;
     end else begin
       compacted_valid <= read_valid & read_project;
-      compacted_last  <= read_valid & read_project & read_last;
       overflow     <= read_valid & read_project & (selected > allowed);
       if (kernel_start) begin
         count <= '0;
@@ -146,7 +165,9 @@ module spu_compact #(
 
   always_ff @(posedge compacted_clk) begin
     compacted_allowed <= allowed;
-    compacted_start   <= count[11:0];
+    compacted_start   <= count[3:0];
+    first_row         <= destination_row + count[11:4];
+    wrapped_row       <= destination_row + count[11:4] + 8'd1;
     for (int slot = 0; slot < LANES; slot++) begin
       compacted[slot] <= compacted_half[slot];
     end
@@ -171,9 +192,8 @@ module spu_compact #(
     end
   end
 
-  assign halves     = {4'd0, compacted_start[0]} + {1'b0, compacted_allowed};
-  assign full_words = halves[4:1];
-  assign words      = full_words + {3'd0, compacted_last & halves[0]};
+  assign halves     = {3'd0, compacted_start[0]} + compacted_allowed;
+  assign full_words = halves[3:1];
 
   always_comb begin
     for (int index = 0; index < 5; index++) begin
@@ -185,21 +205,20 @@ module spu_compact #(
     if (!rst_n) begin
       pending <= '0;
     end else if (compacted_valid && halves[0]) begin
-      pending <= local_half[{full_words[2:0], 1'b0}];
+      pending <= local_half[{full_words, 1'b0}];
     end
   end
 
   // Steer each word to its bank
-  assign first_word = compacted_start[11:1];
-  assign first_row  = destination_row + first_word[10:3];
+  assign first_bank = compacted_start[3:1];
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      offset[bank]              = 3'(bank) - first_word[2:0];
-      new_valid[bank]           = compacted_valid & ({1'b0, offset[bank]} < words);
+      offset[bank]              = 3'(bank) - first_bank;
+      new_valid[bank]           = word_valid[bank];
       new_data[64*bank +: 64]   = word[offset[bank] > 3'd4 ? 3'd4 : offset[bank]];
-      if ({1'b0, first_word[2:0]} + {1'b0, offset[bank]} >= 4'd8) begin
-        new_row[8*bank +: 8] = first_row + 8'd1;
+      if ({1'b0, first_bank} + {1'b0, offset[bank]} >= 4'd8) begin
+        new_row[8*bank +: 8] = wrapped_row;
       end else begin
         new_row[8*bank +: 8] = first_row;
       end

@@ -18,6 +18,7 @@ module spu_egress (
   output logic [3:0]   out_count,
   input  logic         out_ready,
   output logic         active,
+  output logic         waiting,
   output logic [7:0]   free_row,
   output logic [7:0]   end_row
 );
@@ -52,6 +53,7 @@ module spu_egress (
   logic [255:0] next_data;
   logic         next_last;
   logic [3:0]   next_count;
+  logic [7:0]   owned_end;
 
   // Start a result
   always_ff @(posedge clk) begin
@@ -216,8 +218,20 @@ module spu_egress (
     out_data <= next_data;
   end
 
-  // Report the rows that egress still owns
-  assign free_row = (read_beat >= beats) ? end_row : base + read_beat[8:1];
-  assign end_row  = base + beats[8:1] + {7'd0, beats[0]};
+  // Report the rows that egress still owns a cycle late, which only holds
+  // the kernel longer, and a read that lost its slot
+  assign owned_end = base + beats[8:1] + {7'd0, beats[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_row <= '0;
+      end_row  <= '0;
+      waiting  <= 1'b0;
+    end else begin
+      free_row <= (read_beat >= beats) ? owned_end : base + read_beat[8:1];
+      end_row  <= owned_end;
+      waiting  <= read_request & ~read_grant;
+    end
+  end
 
 endmodule

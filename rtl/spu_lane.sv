@@ -24,7 +24,7 @@ module spu_lane #(
   input  logic [LANES-1:0]   held_filters,
   input  logic [LANES-1:0]   now_filters,
   input  logic               previous_keep,
-  output logic               keep,
+  output logic               assembled_keep,
   input  logic               accumulate,
   input  logic [1:0]         group,
   input  logic               clear_groups,
@@ -41,13 +41,14 @@ module spu_lane #(
   logic        held_head;
   logic        held_aggregate;
   logic        held_project;
-  logic [4:0]  held_source;
+  logic [2*LANES:0] held_pick;
+  logic [2*LANES:0] role_pick;
   logic [31:0] held_value;
   logic [31:0] held_operand;
   logic        held_clk;
   logic        result_clk;
-  logic [31:0] candidates;
-  logic [4:0]  candidate_index;
+  logic [2*LANES:0] candidates;
+  logic        keep;
   logic        add_valid;
   logic [31:0] addend;
   logic [63:0] group_value [4];
@@ -88,23 +89,26 @@ module spu_lane #(
     held_head      <= role_head;
     held_aggregate <= role_aggregate;
     held_project   <= role_project;
-    held_source    <= role_source;
+    held_pick      <= role_pick;
     held_value     <= value;
     held_operand   <= operand;
   end
 
-  // Take the keep flag from the lane that holds the filter attribute
-  assign candidates = 32'({now_filters, held_filters, previous_keep});
-
+  // Take the keep flag from the lane that holds the filter attribute. The
+  // source is decoded one-hot a cycle early, since the next read's flags
+  // arrive late from the compare.
   always_comb begin
-    if (held_source < 5'd8) begin
-      candidate_index = '0;
-    end else begin
-      candidate_index = held_source - 5'd7;
+    for (int index = 0; index <= 2 * LANES; index++) begin
+      if (index == 0) begin
+        role_pick[index] = role_source < 5'd8;
+      end else begin
+        role_pick[index] = role_source == 5'(index + 7);
+      end
     end
   end
 
-  assign keep = candidates[candidate_index];
+  assign candidates = {now_filters, held_filters, previous_keep};
+  assign keep       = |(candidates & held_pick);
 
   // Register the addend and the projected value
   spu_clock_gate u_result_gate (
@@ -116,11 +120,12 @@ module spu_lane #(
   );
 
   always_ff @(posedge result_clk) begin
-    add_valid     <= held_valid & held_aggregate & keep;
-    addend        <= count_mode ? 32'd1 : held_value;
-    project_valid <= held_valid & held_project & keep;
-    project_value <= held_operand;
-    kept_head     <= held_valid & held_head & keep;
+    add_valid      <= held_valid & held_aggregate & keep;
+    addend         <= count_mode ? 32'd1 : held_value;
+    project_valid  <= held_valid & held_project & keep;
+    project_value  <= held_operand;
+    kept_head      <= held_valid & held_head & keep;
+    assembled_keep <= keep;
   end
 
   // Accumulate into the selected group, which the reduction also reads

@@ -88,7 +88,8 @@ module spu_partition #(
   logic                 ingress_overflow;
   logic [11:0]          last_tuples;
 
-  logic [7:0]           read_enable;
+  logic                 read_ready;
+  logic [7:0]           read_banks;
   logic [63:0]          read_row;
   logic                 read_valid;
   logic [LANES*5-1:0]   read_select;
@@ -143,6 +144,7 @@ module spu_partition #(
   logic [7:0]           egress_row;
   logic                 egress_grant;
   logic                 egress_active;
+  logic                 egress_waiting;
   logic [7:0]           egress_free_row;
   logic [7:0]           egress_end_row;
 
@@ -255,11 +257,12 @@ module spu_partition #(
     .last_tuples           (last_tuples),
     .kernel_done           (kernel_done),
     .released_rows         (released_rows),
-    .read_enable           (read_enable),
+    .read_ready            (read_ready),
+    .bank_wanted           (read_banks),
     .read_row              (read_row),
     .staged_valid          (staged_valid),
     .ingress_waiting       (ingress_request),
-    .egress_waiting        (egress_request),
+    .egress_waiting        (egress_waiting),
     .read_valid            (read_valid),
     .read_select           (read_select),
     .carry_select          (carry_select),
@@ -354,7 +357,8 @@ module spu_partition #(
     .bist_write      (bist_write),
     .bist_row        (bist_row),
     .bist_value      (bist_bank_value),
-    .read_enable     (read_enable),
+    .read_ready      (read_ready),
+    .read_banks      (read_banks),
     .read_row        (read_row),
     .staged_valid    (staged_valid),
     .staged_row      (staged_row),
@@ -430,7 +434,7 @@ module spu_partition #(
       .held_filters    (filter_held),
       .now_filters     (filter_now),
       .previous_keep   (previous_keep),
-      .keep            (lane_keep[lane]),
+      .assembled_keep  (lane_keep[lane]),
       .accumulate      (accumulate),
       .group           (accumulate_group),
       .clear_groups    (clear_groups),
@@ -484,6 +488,7 @@ module spu_partition #(
     .out_count    (out_count),
     .out_ready    (out_ready),
     .active       (egress_active),
+    .waiting      (egress_waiting),
     .free_row     (egress_free_row),
     .end_row      (egress_end_row)
   );

@@ -35,7 +35,8 @@ module spu_sequencer #(
   input  logic [11:0]          last_tuples,
   output logic                 kernel_done,
   output logic [7:0]           released_rows,
-  output logic [7:0]           read_enable,
+  output logic                 read_ready,
+  output logic [7:0]           bank_wanted,
   output logic [63:0]          read_row,
   input  logic [7:0]           staged_valid,
   input  logic                 ingress_waiting,
@@ -188,10 +189,19 @@ module spu_sequencer #(
   logic [3:0]        words_now;
   logic              last_now;
   logic              issue;
-  logic              stall;
-  logic [7:0]        bank_wanted;
-  logic [10:0]       output_row_high;
   logic              output_blocked;
+
+  // Issue state after this cycle
+  logic              reading_next;
+  logic              whole_row_next;
+  logic [14:0]       attribute_base_next;
+  logic [14:0]       attribute_high_next;
+  logic [14:0]       remaining_next;
+  logic [12:0]       first_word_next;
+  logic [7:0]        first_row_next;
+  logic [7:0]        whole_row_index_next;
+  logic [8:0]        rows_left_next;
+  logic [11:0]       tuples_left_next;
 
   // Pipeline of a read
   logic              r0_last;
@@ -281,6 +291,18 @@ module spu_sequencer #(
     end
   end
 
+  // Register the static position for the ID read, which keeps the port's
+  // input delay out of the read data path
+  logic [2:0] held_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_id <= '0;
+    end else begin
+      held_id <= partition_id;
+    end
+  end
+
   // Decode a register access
   always_comb begin
     access_error      = 1'b0;
@@ -288,7 +310,7 @@ module spu_sequencer #(
     register_uop_read = 1'b0;
     case (access_address) inside
       12'h000: begin
-        access_read  = {16'h5350, LANE_COUNT, 9'd0, partition_id};
+        access_read  = {16'h5350, LANE_COUNT, 9'd0, held_id};
         access_error = access_write;
       end
       12'h001: begin
@@ -627,7 +649,6 @@ module spu_sequencer #(
       program_counter   <= '0;
       uop               <= '0;
       final_pass        <= 1'b0;
-      whole_row         <= 1'b0;
       step              <= '0;
       projected         <= 1'b0;
       base              <= '0;
@@ -684,7 +705,6 @@ module spu_sequencer #(
             program_counter <= program_counter + 6'd1;
             uop             <= next_uop;
             final_pass      <= next_uop[63];
-            whole_row       <= next_whole_row;
             if (next_uop[61]) begin
               projected     <= 1'b1;
               compact_base  <= next_destination[7:0];
@@ -807,55 +827,171 @@ module spu_sequencer #(
     end
   end
 
-  // Count the reads of this read
-  always_comb begin
-    if (remaining > {11'd0, LANE_COUNT}) begin
-      attributes_now = LANE_COUNT;
-    end else begin
-      attributes_now = remaining[3:0];
-    end
-    words_now = (attributes_now + 4'd1 - {3'd0, attribute_base[0]}) >> 1;
-    if (whole_row) begin
-      last_now = rows_left == 9'd1;
-    end else begin
-      last_now = remaining <= {11'd0, LANE_COUNT};
-    end
-  end
+  // Set up the issue state of a new pass
+  logic [8:0]   loaded_rows_left;
+  logic [14:0]  stepped_attribute_base;
+  logic [14:0]  stepped_attribute_high;
+  logic [14:0]  stepped_remaining;
+  logic [12:0]  stepped_first_word;
+  logic [7:0]   stepped_first_row;
+  logic [7:0]   stepped_whole_row_index;
+  logic [8:0]   stepped_rows_left;
+  logic [11:0]  stepped_tuples_left;
 
-  // Find the banks of the next read
+  assign loaded_rows_left = 9'((total + 15'd15) >> 4);
+
+  // Step it on a read
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      logic [2:0] distance;
-      distance = 3'(bank) - first_word[2:0];
-      if (whole_row) begin
-        bank_wanted[bank]      = 1'b1;
-        read_row[8*bank +: 8]  = whole_row_index;
-      end else begin
-        bank_wanted[bank] = {1'b0, distance} < words_now;
-        if ({1'b0, first_word[2:0]} + {1'b0, distance} >= 4'd8) begin
-          read_row[8*bank +: 8] = first_row + 8'd1;
-        end else begin
-          read_row[8*bank +: 8] = first_row;
-        end
+    stepped_attribute_base  = attribute_base;
+    stepped_attribute_high  = attribute_high;
+    stepped_remaining       = remaining;
+    stepped_first_word      = first_word;
+    stepped_first_row       = first_row;
+    stepped_whole_row_index = whole_row_index;
+    stepped_rows_left       = rows_left;
+    stepped_tuples_left     = tuples_left;
+    if (whole_row) begin
+      stepped_whole_row_index = whole_row_index + 8'd1;
+      stepped_rows_left       = rows_left - 9'd1;
+      stepped_tuples_left     = (tuples_left > 12'(tuples_per_row)) ? tuples_left - 12'(tuples_per_row) : 12'd0;
+    end else begin
+      stepped_attribute_base = attribute_base + 15'(LANES);
+      stepped_attribute_high = attribute_high + 15'(LANES);
+      stepped_remaining      = remaining - {11'd0, attributes_now};
+      stepped_first_word     = first_word + {9'd0, words_now};
+      if ({1'b0, first_word[2:0]} + words_now >= 4'd8) begin
+        stepped_first_row = first_row + 8'd1;
       end
     end
   end
 
-  // Hold a read while a staged word waits for its bank or egress owns the
-  // output row, and let a waiting ingress write or egress read go first in a
-  // whole-row pass, which would otherwise take every bank in every cycle
-  assign output_row_high = {3'd0, compact_base} + attribute_high[14:4];
-  assign output_blocked  = uop[61] & egress_active & (output_row_high >= {3'd0, egress_free_row})
-                         & (output_row_high < {3'd0, egress_end_row});
-  assign stall           = ((bank_wanted & staged_valid) != 8'd0) | output_blocked
-                         | (whole_row & (ingress_waiting | egress_waiting));
-  assign issue           = reading && !stall;
-  assign read_enable     = issue ? bank_wanted : 8'd0;
+  // Choose the state after this cycle
+  always_comb begin
+    if (load) begin
+      reading_next         = total != 15'd0;
+      whole_row_next       = next_whole_row;
+      attribute_base_next  = '0;
+      attribute_high_next  = 15'(LANES - 1);
+      remaining_next       = total;
+      first_word_next      = '0;
+      first_row_next       = base;
+      whole_row_index_next = base;
+      rows_left_next       = loaded_rows_left;
+      tuples_left_next     = tuples;
+    end else if (issue) begin
+      reading_next         = ~last_now;
+      whole_row_next       = whole_row;
+      attribute_base_next  = stepped_attribute_base;
+      attribute_high_next  = stepped_attribute_high;
+      remaining_next       = stepped_remaining;
+      first_word_next      = stepped_first_word;
+      first_row_next       = stepped_first_row;
+      whole_row_index_next = stepped_whole_row_index;
+      rows_left_next       = stepped_rows_left;
+      tuples_left_next     = stepped_tuples_left;
+    end else begin
+      reading_next         = reading;
+      whole_row_next       = whole_row;
+      attribute_base_next  = attribute_base;
+      attribute_high_next  = attribute_high;
+      remaining_next       = remaining;
+      first_word_next      = first_word;
+      first_row_next       = first_row;
+      whole_row_index_next = whole_row_index;
+      rows_left_next       = rows_left;
+      tuples_left_next     = tuples_left;
+    end
+  end
+
+  // Describe the read after this cycle for a new pass and after a read, so
+  // that the issue decision only picks one of them
+  typedef struct packed {
+    logic [3:0]  attributes;
+    logic [3:0]  words;
+    logic        last;
+    logic [7:0]  banks;
+    logic [63:0] rows;
+  } read_shape_t;
+
+  function automatic read_shape_t shape(input logic full_rows, input logic [14:0] left,
+                                        input logic odd_start, input logic [8:0] row_count,
+                                        input logic [2:0] word, input logic [7:0] row,
+                                        input logic [7:0] row_index);
+    shape.attributes = (left > {11'd0, LANE_COUNT}) ? LANE_COUNT : left[3:0];
+    shape.words      = (shape.attributes + 4'd1 - {3'd0, odd_start}) >> 1;
+    shape.last       = full_rows ? row_count == 9'd1 : left <= {11'd0, LANE_COUNT};
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [2:0] distance;
+      distance = 3'(bank) - word;
+      if (full_rows) begin
+        shape.banks[bank]        = 1'b1;
+        shape.rows[8*bank +: 8]  = row_index;
+      end else begin
+        shape.banks[bank] = {1'b0, distance} < shape.words;
+        if ({1'b0, word} + {1'b0, distance} >= 4'd8) begin
+          shape.rows[8*bank +: 8] = row + 8'd1;
+        end else begin
+          shape.rows[8*bank +: 8] = row;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic owned(input logic project, input logic [7:0] row_base, input logic [10:0] high_row);
+    logic [10:0] row;
+    row   = {3'd0, row_base} + high_row;
+    owned = project & egress_active & (row >= {3'd0, egress_free_row}) & (row < {3'd0, egress_end_row});
+  endfunction
+
+  read_shape_t loaded_shape;
+  read_shape_t stepped_shape;
+  read_shape_t shape_next;
+  logic        loaded_blocked;
+  logic        stepped_blocked;
+  logic        held_blocked;
+
+  assign loaded_shape  = shape(next_whole_row, total, 1'b0, loaded_rows_left, 3'd0, base, base);
+  assign stepped_shape = shape(whole_row, stepped_remaining, stepped_attribute_base[0], stepped_rows_left,
+                               stepped_first_word[2:0], stepped_first_row, stepped_whole_row_index);
+  assign shape_next    = load ? loaded_shape : issue ? stepped_shape
+                       : '{attributes: attributes_now, words: words_now, last: last_now,
+                           banks: bank_wanted, rows: read_row};
+
+  // Hold it while egress still owns its output row. The egress rows come a
+  // cycle late and only ever move on, so the check errs towards holding.
+  assign loaded_blocked  = owned(next_uop[61], next_uop[61] ? next_destination[7:0] : compact_base, 11'd0);
+  assign stepped_blocked = owned(uop[61], compact_base, stepped_attribute_high[14:4]);
+  assign held_blocked    = owned(uop[61], compact_base, attribute_high[14:4]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      attributes_now <= '0;
+      words_now      <= '0;
+      last_now       <= 1'b0;
+      bank_wanted    <= '0;
+      read_row       <= '0;
+      output_blocked <= 1'b0;
+    end else begin
+      attributes_now <= shape_next.attributes;
+      words_now      <= shape_next.words;
+      last_now       <= shape_next.last;
+      bank_wanted    <= shape_next.banks;
+      read_row       <= shape_next.rows;
+      output_blocked <= load ? loaded_blocked : issue ? stepped_blocked : held_blocked;
+    end
+  end
+
+  // Hold a read while a staged word waits for its bank, and let a waiting
+  // ingress write or egress read go first in a whole-row pass, which would
+  // otherwise take every bank in every cycle
+  assign read_ready = reading & ~output_blocked & ~(whole_row & (ingress_waiting | egress_waiting));
+  assign issue      = read_ready & ((bank_wanted & staged_valid) == 8'd0);
 
   // Set up and step the issue state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading         <= 1'b0;
+      whole_row       <= 1'b0;
       attribute_base  <= '0;
       attribute_high  <= '0;
       remaining       <= '0;
@@ -872,55 +1008,43 @@ module spu_sequencer #(
         lane_head[lane]      <= 1'b0;
         lane_used[lane]      <= 1'b0;
       end
-    end else if (load) begin
-      reading         <= total != 15'd0;
-      attribute_base  <= '0;
-      attribute_high  <= 15'(LANES - 1);
-      remaining       <= total;
-      first_word      <= '0;
-      first_row       <= base;
-      whole_row_index <= base;
-      rows_left       <= 9'((total + 15'd15) >> 4);
-      tuples_left     <= tuples;
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [2:0] tuple_index;
-        logic [2:0] used_index;
-        logic [2:0] attribute;
-        logic [3:0] position;
-        tuple_index = (next_used == 4'd2) ? 3'(lane / 2) : 3'(lane);
-        used_index  = (next_used == 4'd2) ? 3'(lane % 2) : 3'd0;
-        attribute   = (used_index == 3'd0) ? next_first_used : next_uop[38:36];
-        position    = 4'(tuple_index) * attributes + 4'(attribute);
-        if (next_whole_row) begin
-          lane_attribute[lane] <= attribute;
-          lane_tuple[lane]     <= tuple_index;
-          lane_select[lane]    <= position;
-          lane_head[lane]      <= used_index == 3'd0;
-          lane_used[lane]      <= 5'(lane) < 5'(tuples_per_row * 5'(next_used));
-          if (next_uop[44:42] != 3'd0 && next_uop[44:42] != 3'd7 && next_uop[47:45] != next_first_used) begin
-            lane_source[lane] <= 5'(9 + lane) - 5'(used_index);
+    end else begin
+      reading         <= reading_next;
+      whole_row       <= whole_row_next;
+      attribute_base  <= attribute_base_next;
+      attribute_high  <= attribute_high_next;
+      remaining       <= remaining_next;
+      first_word      <= first_word_next;
+      first_row       <= first_row_next;
+      whole_row_index <= whole_row_index_next;
+      rows_left       <= rows_left_next;
+      tuples_left     <= tuples_left_next;
+      if (load) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [2:0] tuple_index;
+          logic [2:0] used_index;
+          logic [2:0] attribute;
+          logic [3:0] position;
+          tuple_index = (next_used == 4'd2) ? 3'(lane / 2) : 3'(lane);
+          used_index  = (next_used == 4'd2) ? 3'(lane % 2) : 3'd0;
+          attribute   = (used_index == 3'd0) ? next_first_used : next_uop[38:36];
+          position    = 4'(tuple_index) * attributes + 4'(attribute);
+          if (next_whole_row) begin
+            lane_attribute[lane] <= attribute;
+            lane_tuple[lane]     <= tuple_index;
+            lane_select[lane]    <= position;
+            lane_head[lane]      <= used_index == 3'd0;
+            lane_used[lane]      <= 5'(lane) < 5'(tuples_per_row * 5'(next_used));
+            if (next_uop[44:42] != 3'd0 && next_uop[44:42] != 3'd7 && next_uop[47:45] != next_first_used) begin
+              lane_source[lane] <= 5'(9 + lane) - 5'(used_index);
+            end else begin
+              lane_source[lane] <= 5'(8 + lane) - 5'(used_index);
+            end
           end else begin
-            lane_source[lane] <= 5'(8 + lane) - 5'(used_index);
+            lane_attribute[lane] <= remainder(4'(lane), attributes);
           end
-        end else begin
-          lane_attribute[lane] <= remainder(4'(lane), attributes);
         end
-      end
-    end else if (issue) begin
-      if (whole_row) begin
-        whole_row_index <= whole_row_index + 8'd1;
-        rows_left       <= rows_left - 9'd1;
-        tuples_left     <= (tuples_left > 12'(tuples_per_row)) ? tuples_left - 12'(tuples_per_row) : 12'd0;
-        reading         <= rows_left != 9'd1;
-      end else begin
-        attribute_base <= attribute_base + 15'(LANES);
-        attribute_high <= attribute_high + 15'(LANES);
-        remaining      <= remaining - {11'd0, attributes_now};
-        first_word     <= first_word + {9'd0, words_now};
-        if ({1'b0, first_word[2:0]} + words_now >= 4'd8) begin
-          first_row <= first_row + 8'd1;
-        end
-        reading <= remaining > {11'd0, LANE_COUNT};
+      end else if (issue && !whole_row) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if ({1'b0, lane_attribute[lane]} + step >= attributes) begin
             lane_attribute[lane] <= 3'({1'b0, lane_attribute[lane]} + step - attributes);
@@ -1090,7 +1214,6 @@ module spu_sequencer #(
       s2_project    <= 1'b0;
       count_mode    <= 1'b0;
       s2_group      <= '0;
-      previous_keep <= 1'b0;
       result_valid  <= 1'b0;
       s3_last       <= 1'b0;
       s3_project    <= 1'b0;
@@ -1105,9 +1228,6 @@ module spu_sequencer #(
       end else if (assemble) begin
         s2_valid <= 1'b0;
       end
-      if (assemble) begin
-        previous_keep <= lane_keep[LANES-1];
-      end
       result_valid <= assemble;
       if (assemble) begin
         s3_last          <= s2_last;
@@ -1121,6 +1241,8 @@ module spu_sequencer #(
     end
   end
 
+  // The last lane registers its keep flag when it assembles
+  assign previous_keep  = lane_keep[LANES-1];
   assign accumulate     = result_valid;
   assign result_last    = s3_last;
   assign result_project = s3_project;

@@ -62,7 +62,14 @@ module spu_stripe (
   logic         tail;
   logic         pop;
   logic [1:0]   occupancy_next;
+  logic [7:0]   arriving_row;
+  logic         second_next;
+  logic [1:0]   entry_blocked;
   logic         head_blocked;
+  logic [1:0]   filled_next;
+  logic [1:0]   write_next;
+  logic [1:0]   blocked_next;
+  logic [1:0]   request_next;
 
   logic         current_valid;
   logic         current_complete;
@@ -193,6 +200,8 @@ module spu_stripe (
   endfunction
 
   // Buffer two beats
+  assign arriving_row = (first_beat ? descriptor_base : open_base) + beat_count[8:1];
+
   always_comb begin
     occupancy_next = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, accept} - {1'b0, pop};
   end
@@ -214,7 +223,7 @@ module spu_stripe (
 
     always_ff @(posedge entry_clk[index]) begin
       stored_data  <= in_data;
-      stored_row   <= (first_beat ? descriptor_base : open_base) + beat_count[8:1];
+      stored_row   <= arriving_row;
       stored_half  <= beat_count[0];
       stored_write <= beat_write;
       stored_last  <= in_last;
@@ -227,42 +236,59 @@ module spu_stripe (
     assign entry_last[index]  = stored_last;
   end
 
+  // Hold back a row of the second batch until the kernel released it. The
+  // flag is registered from this cycle's released rows, which only grow
+  // while the batch waits, so a row is at most held one cycle longer.
+  function automatic logic row_owned(input logic [7:0] row, input logic second);
+    row_owned = second && current_valid && row >= current_base + released_rows
+              && row < current_base + current_rows;
+  endfunction
+
+  assign second_next = (first_beat ? current_valid : open_second) & ~kernel_done;
+
+  // Find the entries after this cycle, and the write request of each entry
+  // as the next head
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      if (accept && tail == index[0]) begin
+        filled_next[index]  = 1'b1;
+        write_next[index]   = beat_write;
+        blocked_next[index] = row_owned(arriving_row, second_next);
+      end else begin
+        filled_next[index]  = entry_valid[index];
+        write_next[index]   = entry_write[index];
+        blocked_next[index] = row_owned(entry_row[index], open_second & ~kernel_done);
+      end
+      request_next[index] = filled_next[index] & write_next[index] & ~blocked_next[index];
+    end
+  end
+
+  // Register the head's write request, so that the bank schedule and the
+  // sequencer see it straight from a flip-flop. A pop moves the head to the
+  // other entry, which it never empties.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      head        <= 1'b0;
-      tail        <= 1'b0;
+      entry_valid   <= '0;
+      entry_blocked <= '0;
+      head          <= 1'b0;
+      tail          <= 1'b0;
+      write_request <= 1'b0;
     end else begin
-      if (accept) begin
-        tail <= ~tail;
-      end
-      if (pop) begin
-        head <= ~head;
-      end
       for (int index = 0; index < 2; index++) begin
-        if (accept && tail == index[0]) begin
-          entry_valid[index] <= 1'b1;
-        end else if (pop && head == index[0]) begin
-          entry_valid[index] <= 1'b0;
-        end
+        entry_valid[index] <= filled_next[index] & ~(pop && head == index[0]);
       end
+      entry_blocked <= blocked_next;
+      head          <= head ^ pop;
+      tail          <= tail ^ accept;
+      write_request <= pop ? request_next[~head] : request_next[head];
     end
   end
 
-  // Hold back a row of the second batch until the kernel released it
-  always_comb begin
-    head_blocked = 1'b0;
-    if (open_second && current_valid && entry_row[head] >= current_base + released_rows
-        && entry_row[head] < current_base + current_rows) begin
-      head_blocked = 1'b1;
-    end
-  end
-
-  assign write_request = entry_valid[head] & entry_write[head] & ~head_blocked;
-  assign write_half    = entry_half[head];
-  assign write_row     = entry_row[head];
-  assign write_data    = entry_data[head];
-  assign pop           = entry_valid[head] & (~entry_write[head] | write_grant);
+  assign head_blocked = entry_blocked[head];
+  assign write_half   = entry_half[head];
+  assign write_row    = entry_row[head];
+  assign write_data   = entry_data[head];
+  assign pop          = entry_valid[head] & (~entry_write[head] | write_grant);
 
   // Register the ready
   always_ff @(posedge clk) begin
