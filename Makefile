@@ -169,5 +169,9 @@ early-partition: $(EARLY_ODB)
 early-top: $(T)/1_synth.v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(T)/1_synth.v --out build/signoff/$(TOP).early -j $(THREADS)
 
+# Top-only static drop with the partitions' macro power, fed at the bumps
+top-ir: $(T)/6_place.odb flow/$(TOP)/ir.tcl
+	BUILD_DIR=$(T) STAGE_IN=6_place $(BLOCK_VIEWS) $(OPENROAD) -log $(T)/ir.log flow/$(TOP)/ir.tcl
+
 clean-flow:
 	rm -rf $(BUILD)

@@ -35,3 +35,19 @@ decided something has its own record beside this file.
      -
      -
      - 7,554
+   * - partition-03
+     - floorplan check on a rotated bank
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-01
+     - global placement
+     - -2,686.1 (unrepaired)
+     - -165,254.3
+     - -7.5 (ideal clocks)
+     -
+     -
+     - 5,466

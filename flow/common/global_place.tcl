@@ -14,26 +14,25 @@ set block [ord::get_db_block]
 # scan twin.
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
 
-# Set the density from the free area's fill
-# Macros take a third of the partition core and most of the cluster, so the
-# cells fill far less of what is left than the outline's utilization. The
-# target keeps 15 points of headroom.
+# Set the density from the fill of the rows
+# Macros take a third of the partition core and most of the cluster, and the
+# top has rows only in its spine and west strip, so the target follows the
+# cells over the row area and keeps 15 points of headroom.
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
 }
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-set fill [expr {$cell_area / ($core_area - $macro_area)}]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / 1e6}]
+}
+set fill [expr {$cell_area / $row_area}]
 set density [expr {min(0.9, $fill + 0.15)}]
-puts "Global placement: free area fill [format %.2f $fill], target density [format %.2f $density]"
+puts "Global placement: row fill [format %.2f $fill], target density [format %.2f $density]"
 
 # Choose the placement effort
 # The timing-driven passes took over 20 minutes at the partition's size, so

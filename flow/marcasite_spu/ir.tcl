@@ -6,9 +6,18 @@ source flow/common/libraries.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Legalize the cells in this session, so that each sits on a rail
+detailed_placement
+
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+# Hold the top's own cells at leakage
+# Without a workload their switching would come from a default activity, so
+# this estimate carries the partitions' macro current alone.
+read_sdc constraints/marcasite_spu.sdc
+set_power_activity -global -activity 0.0
 
 # Load each partition with its macros' virus power
 # Eight banks at 2.0 mW and the micro-op RAM at 0.5 mW, estimates without
@@ -21,31 +30,26 @@ foreach inst [$block getInsts] {
 }
 
 # Write the bump feed points
-# Each 16 um pad lands on the M9 strap under it, modelled as five points
-# 4 um apart along the strap.
+# Each source line holds x, y, the pad size and the rail's voltage, so every
+# bump is one 16 um pad at its place in the array.
+set supply 0.63
 set die [$block getDieArea]
 set width [expr {[$die dx] / 1000.0}]
 set height [expr {[$die dy] / 1000.0}]
-foreach {net x0 y0} {VDD 25.0 25.0 VSS 50.0 75.0} {
+foreach {net x0 y0 volts} [list VDD 25.0 25.0 $supply VSS 50.0 75.0 0.0] {
   set file [open $build/bumps_$net.vsrc w]
   set count 0
   for {set x $x0} {$x < $width} {set x [expr {$x + 50.0}]} {
     for {set y $y0} {$y < $height} {set y [expr {$y + 100.0}]} {
-      foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y > 0 && $point_y < $height} {
-          puts $file "$x $point_y 0.0"
-          incr count
-        }
-      }
+      puts $file "$x,$y,16.0,$volts"
+      incr count
     }
   }
   close $file
-  puts "Bumps: $net fed at $count points"
+  puts "Bumps: $net fed at $count pads"
 }
 
 # Solve each rail at SS supply
-set supply 0.63
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
