@@ -26,7 +26,7 @@ module spu_lane #(
   input  logic               previous_keep,
   output logic               assembled_keep,
   input  logic               accumulate,
-  input  logic [1:0]         group,
+  input  logic [1:0]         group_next,
   input  logic               clear_groups,
   output logic               kept_head,
   output logic               project_valid,
@@ -53,6 +53,7 @@ module spu_lane #(
   logic [31:0] addend;
   logic [63:0] group_value [4];
   logic [63:0] sum;
+  logic [1:0]  group;
   logic [3:0]  group_enable;
   logic [3:0]  group_clk;
 
@@ -129,6 +130,14 @@ module spu_lane #(
   end
 
   // Accumulate into the selected group, which the reduction also reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group <= '0;
+    end else begin
+      group <= group_next;
+    end
+  end
+
   assign group_total = group_value[group];
   assign sum         = group_total + {32'd0, addend};
 

@@ -113,7 +113,7 @@ module spu_partition #(
   logic [LANES-1:0]     filter_held;
   logic [LANES-1:0]     lane_keep;
   logic                 accumulate;
-  logic [1:0]           accumulate_group;
+  logic [1:0]           group_next;
   logic                 clear_groups;
   logic [LANES-1:0]     kept_head;
   logic [LANES-1:0]     project_valid;
@@ -281,7 +281,7 @@ module spu_partition #(
     .previous_keep         (previous_keep),
     .lane_keep             (lane_keep),
     .accumulate            (accumulate),
-    .accumulate_group      (accumulate_group),
+    .group_next            (group_next),
     .clear_groups          (clear_groups),
     .kept_head             (kept_head),
     .lane_groups           (lane_groups),
@@ -436,7 +436,7 @@ module spu_partition #(
       .previous_keep   (previous_keep),
       .assembled_keep  (lane_keep[lane]),
       .accumulate      (accumulate),
-      .group           (accumulate_group),
+      .group_next      (group_next),
       .clear_groups    (clear_groups),
       .kept_head       (kept_head[lane]),
       .project_valid   (project_valid[lane]),

@@ -59,7 +59,7 @@ module spu_sequencer #(
   output logic                 previous_keep,
   input  logic [LANES-1:0]     lane_keep,
   output logic                 accumulate,
-  output logic [1:0]           accumulate_group,
+  output logic [1:0]           group_next,
   output logic                 clear_groups,
   input  logic [LANES-1:0]     kept_head,
   input  logic [LANES*64-1:0]  lane_groups,
@@ -1090,6 +1090,7 @@ module spu_sequencer #(
   logic [1:0] r2_group;
   logic       s3_last;
   logic       s3_project;
+  logic [1:0] accumulate_group;
   logic       r0_clk;
   logic       r1_clk;
   logic       r2_clk;
@@ -1217,7 +1218,6 @@ module spu_sequencer #(
       result_valid  <= 1'b0;
       s3_last       <= 1'b0;
       s3_project    <= 1'b0;
-      accumulate_group <= '0;
     end else begin
       if (compute_valid) begin
         s2_valid   <= 1'b1;
@@ -1230,14 +1230,32 @@ module spu_sequencer #(
       end
       result_valid <= assemble;
       if (assemble) begin
-        s3_last          <= s2_last;
-        s3_project       <= s2_project;
-        accumulate_group <= s2_group;
-      end else if (kernel_state == KERNEL_DRAIN) begin
-        accumulate_group <= '0;
-      end else if (kernel_state == KERNEL_REDUCE && reduce_lane == 3'(LANES - 1)) begin
-        accumulate_group <= reduce_group + 2'd1;
+        s3_last    <= s2_last;
+        s3_project <= s2_project;
       end
+    end
+  end
+
+  // Pick the group to accumulate, then the group to reduce. Each lane
+  // registers its own copy, since one register would drive every lane's
+  // 64-bit group select through a long buffer tree.
+  always_comb begin
+    if (assemble) begin
+      group_next = s2_group;
+    end else if (kernel_state == KERNEL_DRAIN) begin
+      group_next = '0;
+    end else if (kernel_state == KERNEL_REDUCE && reduce_lane == 3'(LANES - 1)) begin
+      group_next = reduce_group + 2'd1;
+    end else begin
+      group_next = accumulate_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_group <= '0;
+    end else begin
+      accumulate_group <= group_next;
     end
   end
 
