@@ -125,11 +125,10 @@ set reset_ports [get_ports {core_rst_n ring_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Ring and core crossings
-# The clocks are asynchronous. Every crossing is a synchronizer input or data
-# held stable under a synchronized handshake, so it is bounded to one core
-# period instead of a single-cycle check, and has no hold check.
+# Core to ring crossings
+# The clocks are asynchronous. The top's only crossings carry core status
+# into ring_clk synchronizers, so they are bounded to one core period instead
+# of a single-cycle check, and have no hold check. The top has no register
+# path the other way: the ring reaches core logic only inside the partitions.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -51,3 +51,11 @@ decided something has its own record beside this file.
      -
      -
      - 5,466
+   * - partition-04
+     - global placement (CI, quick)
+     -
+     -
+     -
+     -
+     -
+     - 5,811
