@@ -27,7 +27,7 @@ This RTL was smaller than that of run 02, so the floorplan moved:
      - 8,264
      - 7,472
    * - standard cell area at synthesis
-     - 6,547 um2
+     - 6,549 um2
      - 5,811 um2
    * - core
      - 116.640 x 200.880 um
