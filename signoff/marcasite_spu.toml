@@ -21,9 +21,11 @@ lib = { slow = "build/flow/spu_partition/spu_partition_SS.lib", typical = "build
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
 
 [[crossing]]
 scheme = "reset"

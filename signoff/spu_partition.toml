@@ -16,9 +16,11 @@ odb = "build/flow/spu_partition/6_place.odb"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
 
 # Drivers and loads of every port
 [[timing.port]]
