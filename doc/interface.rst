@@ -253,7 +253,7 @@ Link-up
 ``host_rx_link_up`` and ``host_tx_link_up`` are low while the core reset
 is asserted and rise together 16 core cycles after the cluster's own
 synchronized reset is released, by which time every partition is out of
-reset. They fall within three core cycles of ``core_rst_n`` falling.
+reset. They fall within four core cycles of ``core_rst_n`` falling.
 
 While ``host_rx_link_up`` is low the cluster ignores ``host_rx_valid``, and
 the host must clear its credit count and drop any partly sent batch. While

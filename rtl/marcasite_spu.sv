@@ -42,6 +42,13 @@ module marcasite_spu (
   // Resets
   logic         core_reset_n;
   logic         ring_reset_n;
+  logic         reset_rx_n;
+  logic         reset_distributor_n;
+  logic         reset_west_inner_n;
+  logic         reset_west_outer_n;
+  logic         reset_east_inner_n;
+  logic         reset_east_outer_n;
+  logic         reset_tx_n;
 
   // Receive buffer head
   logic         link_up_next;
@@ -152,13 +159,27 @@ module marcasite_spu (
     .data_out (ring_reset_n)
   );
 
+  // Copy the core reset for each unit
+  // One register per unit keeps the synchronized reset from crossing the
+  // spine in a single cycle; every copy releases one cycle after the
+  // synchronizer, well inside the link-up delay.
+  always_ff @(posedge core_clk) begin
+    reset_rx_n          <= core_reset_n;
+    reset_distributor_n <= core_reset_n;
+    reset_west_inner_n  <= core_reset_n;
+    reset_west_outer_n  <= core_reset_n;
+    reset_east_inner_n  <= core_reset_n;
+    reset_east_outer_n  <= core_reset_n;
+    reset_tx_n          <= core_reset_n;
+  end
+
   // Top scan chains are stitched after synthesis
   assign scan_out[7:0] = '0;
 
   // Host receive link
   spu_host_rx u_host_rx (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (reset_rx_n),
     .test_mode       (test_mode),
     .host_rx_valid   (host_rx_valid),
     .host_rx_tag     (host_rx_tag),
@@ -178,7 +199,7 @@ module marcasite_spu (
   // Batch distributor
   spu_distributor u_distributor (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (reset_distributor_n),
     .test_mode       (test_mode),
     .head_valid      (head_valid),
     .head_half_valid (head_half_valid),
@@ -204,7 +225,7 @@ module marcasite_spu (
     .NORTH_ID (3'd5)
   ) u_stop_west_inner (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (reset_west_inner_n),
     .test_mode         (test_mode),
     .ingress_in_valid  (west_ingress_valid),
     .ingress_in_ready  (west_ingress_ready),
@@ -250,7 +271,7 @@ module marcasite_spu (
     .NORTH_ID (3'd4)
   ) u_stop_west_outer (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (reset_west_outer_n),
     .test_mode         (test_mode),
     .ingress_in_valid  (west_onward_valid),
     .ingress_in_ready  (west_onward_ready),
@@ -296,7 +317,7 @@ module marcasite_spu (
     .NORTH_ID (3'd6)
   ) u_stop_east_inner (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (reset_east_inner_n),
     .test_mode         (test_mode),
     .ingress_in_valid  (east_ingress_valid),
     .ingress_in_ready  (east_ingress_ready),
@@ -342,7 +363,7 @@ module marcasite_spu (
     .NORTH_ID (3'd7)
   ) u_stop_east_outer (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (reset_east_outer_n),
     .test_mode         (test_mode),
     .ingress_in_valid  (east_onward_valid),
     .ingress_in_ready  (east_onward_ready),
@@ -407,7 +428,7 @@ module marcasite_spu (
   // Host transmit link
   spu_host_tx u_host_tx (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (reset_tx_n),
     .test_mode       (test_mode),
     .link_up_next    (link_up_next),
     .beat_valid      (beat_valid),

@@ -165,9 +165,9 @@ module marcasite_spu_tb;
 
   // Core outputs while the core reset has acted
   always @(negedge core_clk) begin
-    if (core_reset_seen && !core_rst_n && core_cycle - core_reset_fall_cycle >= 3) begin
+    if (core_reset_seen && !core_rst_n && core_cycle - core_reset_fall_cycle >= 4) begin
       if (host_rx_link_up !== 1'b0 || host_tx_link_up !== 1'b0)
-        report_error("link-up not low three core cycles after core_rst_n fell");
+        report_error("link-up not low four core cycles after core_rst_n fell");
       if (host_tx_valid !== 2'b00)
         report_error("host_tx_valid high during core reset");
       if (host_rx_credit !== 1'b0)
