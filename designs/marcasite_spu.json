@@ -26,12 +26,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "marcasite_spu_tb",
@@ -62,13 +78,24 @@
   "model": "tb/spu_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "spu_partition"
   ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "batch_fill_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/marcasite_spu/config.mk",
+    "sdc": [
+      "constraints/marcasite_spu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "batch_fill_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Microblaze-based coprocessor for data stream management systems, section 2.2.4 (Stream Register File)"
+    ]
   }
 }

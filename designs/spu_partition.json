@@ -18,12 +18,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "marcasite_spu_tb",
@@ -66,10 +82,20 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "batch_fill_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/spu_partition/config.mk",
+    "sdc": [
+      "constraints/spu_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "batch_fill_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Microblaze-based coprocessor for data stream management systems, section 2.2.4 (Stream Register File)"
+    ]
   }
 }
