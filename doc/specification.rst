@@ -446,3 +446,12 @@ The bank figures rest on the kit's typical-only SRAM view with a 10%
 derate, so they are estimates. Placed timing at SS, with scan flip-flops,
 clock gates, OCV and uncertainty, must lie within about 5% of the period
 (47 ps) before the first full pass.
+
+The partition's ports are timed against the spine stop registers that
+launch its inputs and capture its outputs across up to about 60 um of
+spine. Each direction is given 150 ps outside the partition: about 55 ps of
+clock-to-output or setup, 25 ps for a repeater, 10 ps of wire and 50 ps of
+clock skew between the levels. The ring ports take 1.6 ns of the 4 ns ring
+period, as at the cluster, and the test and static ports 40% of their
+clock. These budgets are kept in the partition's own sign-off
+configuration.
