@@ -70,6 +70,7 @@ module spu_stripe (
   logic [1:0]   write_next;
   logic [1:0]   blocked_next;
   logic [1:0]   request_next;
+  logic [1:0]   half_next;
 
   logic         current_valid;
   logic         current_complete;
@@ -253,19 +254,21 @@ module spu_stripe (
       if (accept && tail == index[0]) begin
         filled_next[index]  = 1'b1;
         write_next[index]   = beat_write;
+        half_next[index]    = beat_count[0];
         blocked_next[index] = row_owned(arriving_row, second_next);
       end else begin
         filled_next[index]  = entry_valid[index];
         write_next[index]   = entry_write[index];
+        half_next[index]    = entry_half[index];
         blocked_next[index] = row_owned(entry_row[index], open_second & ~kernel_done);
       end
       request_next[index] = filled_next[index] & write_next[index] & ~blocked_next[index];
     end
   end
 
-  // Register the head's write request, so that the bank schedule and the
-  // sequencer see it straight from a flip-flop. A pop moves the head to the
-  // other entry, which it never empties.
+  // Register the head's write request and half, so that the bank schedule
+  // and the sequencer see them straight from flip-flops. A pop moves the
+  // head to the other entry, which it never empties.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
@@ -273,6 +276,7 @@ module spu_stripe (
       head          <= 1'b0;
       tail          <= 1'b0;
       write_request <= 1'b0;
+      write_half    <= 1'b0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         entry_valid[index] <= filled_next[index] & ~(pop && head == index[0]);
@@ -281,11 +285,11 @@ module spu_stripe (
       head          <= head ^ pop;
       tail          <= tail ^ accept;
       write_request <= pop ? request_next[~head] : request_next[head];
+      write_half    <= pop ? half_next[~head] : half_next[head];
     end
   end
 
   assign head_blocked = entry_blocked[head];
-  assign write_half   = entry_half[head];
   assign write_row    = entry_row[head];
   assign write_data   = entry_data[head];
   assign pop          = entry_valid[head] & (~entry_write[head] | write_grant);
