@@ -86,8 +86,9 @@ Lane count
 ``LANES`` is a parameter of ``spu_partition`` in the range 6 to 8. It is
 set to 6, the value whose expected placed cell count lies nearest the
 planned 26,000. At eight lanes the partition synthesized to about 53,000
-cells and at six to about 44,600, against 21,000 planned, so even six lanes
-lie far above the plan; the flip-flops alone, each mapped to a flip-flop and
+cells and at six to about 44,600 (45,900 once its control paths were
+registered for timing), against 21,000 planned, so even six lanes lie far
+above the plan; the flip-flops alone, each mapped to a flip-flop and
 an inverter in this kit, account for about 15,000 cells. The synthesis
 records in ``runs/`` give the counts. A 512-tuple, four-attribute batch then
 takes 2048 / 6 = 342 reads.
@@ -163,7 +164,10 @@ next read. Ingress writes and egress reads take the slots left.
 
 A pass reads only the input area and writes only the output area, and a
 kernel has at most one projecting pass, so no pass reads what another
-writes. Passes therefore issue back to back.
+writes. Passes therefore issue back to back: the sequencer fetches and
+checks the next micro-op while the current pass reads. A pass of fewer
+than about five reads can leave a gap of a few cycles before the next one,
+since the fetch takes that long.
 
 A 512-tuple, four-attribute batch passes a project-and-aggregate kernel at
 eight lanes in 256 reads plus about eight cycles of fill, which ``CYCLES``
