@@ -22,7 +22,7 @@ export MACRO_NAMES := $(MACROS)
 .PHONY: all partition top bench lint clean-flow
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-gpl partition-check ci-partition
 .PHONY: partition-abstract top-synth top-floorplan top-pdn top-scan top-gpl top-place top-ir top-check
-.PHONY: early-partition early-top partition-check-fault
+.PHONY: early-partition early-top partition-check-fault images partition-timing top-timing
 
 all: partition top
 
@@ -159,6 +159,47 @@ $(T)/6_place.odb: $(T)/5_global_place.odb flow/common/detail_place.tcl constrain
 	BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 SPU_SCAN_FREE=1 $(BLOCK_VIEWS) \
 	  $(OPENROAD) -log $(T)/6_place.log flow/common/detail_place.tcl
 
+# Placed timing at SS in each sign-off mode
+partition-timing: $(P)/6_place.odb flow/common/report_timing.tcl
+	for mode in func shift; do \
+	  BUILD_DIR=$(P) DESIGN=$(PARTITION) STAGE_IN=6_place SIGNOFF_MODE=$$mode TOP_LAYER=M6 \
+	    $(OPENROAD) -log $(P)/timing_$$mode.log flow/common/report_timing.tcl > /dev/null || exit 1; \
+	  grep -A8 "^Timing of" $(P)/timing_$$mode.log; \
+	done
+
+top-timing: $(T)/6_place.odb flow/common/report_timing.tcl
+	for mode in func shift; do \
+	  BUILD_DIR=$(T) DESIGN=$(TOP) STAGE_IN=6_place SIGNOFF_MODE=$$mode TOP_LAYER=M7 $(BLOCK_VIEWS) \
+	    $(OPENROAD) -log $(T)/timing_$$mode.log flow/common/report_timing.tcl > /dev/null || exit 1; \
+	  grep -A8 "^Timing of" $(T)/timing_$$mode.log; \
+	done
+
+# Top checks: constraints in both modes, supplies and macros, then the
+# floorplan and scan targets
+top-check: $(T)/5_global_place.odb
+	for mode in func shift; do \
+	  BUILD_DIR=$(T) DESIGN=$(TOP) STAGE_IN=5_global_place CHECK_MODE=$$mode $(BLOCK_VIEWS) \
+	    $(OPENROAD) -log $(T)/check_$$mode.log flow/common/check_stage.tcl > /dev/null || \
+	    { grep -E '^FAIL|Error' $(T)/check_$$mode.log; exit 1; }; \
+	  if grep -E '^\[(WARNING|ERROR) STA-' $(T)/check_$$mode.log; then echo "SDC read with warnings in $$mode"; exit 1; fi; \
+	  tail -1 $(T)/check_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+	CHECK_ODB=$(T)/5_global_place.odb CHECK_CHAINS=$(T)/scan_chains.txt CHECK_DESIGN=$(TOP) TOP_LAYER=M7 \
+	  $(OPENROAD) -log $(T)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
+	  { grep FAIL $(T)/check_floorplan.log; exit 1; }
+	tail -1 $(T)/check_floorplan.log
+
+# Pictures of the placed levels
+images: doc/images/$(PARTITION).png doc/images/$(TOP).png
+
+doc/images/$(PARTITION).png: $(P)/6_place.odb flow/common/dump_layout.tcl flow/common/plot_layout.py
+	BUILD_DIR=$(P) STAGE_IN=6_place $(OPENROAD) flow/common/dump_layout.tcl
+	python3 flow/common/plot_layout.py $(P)/6_place.rects $@ --width 360
+
+doc/images/$(TOP).png: $(T)/6_place.odb flow/common/dump_layout.tcl flow/common/plot_layout.py
+	BUILD_DIR=$(T) STAGE_IN=6_place $(OPENROAD) flow/common/dump_layout.tcl
+	python3 flow/common/plot_layout.py $(T)/6_place.rects $@ --width 640
+
 # Early sign-off: constraints and taps on the placed partition, and on the
 # top's synthesized netlist
 EARLY_ODB ?= $(P)/6_place.odb
@@ -169,9 +210,14 @@ early-partition: $(EARLY_ODB)
 early-top: $(T)/1_synth.v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(T)/1_synth.v --out build/signoff/$(TOP).early -j $(THREADS)
 
-# Top-only static drop with the partitions' macro power, fed at the bumps
-top-ir: $(T)/6_place.odb flow/$(TOP)/ir.tcl
+# Top-only static drop with the partitions' macro power, fed at the bumps,
+# and a map of each rail
+IR_MAPS ?= $(T)
+top-ir: $(T)/6_place.odb flow/$(TOP)/ir.tcl flow/common/dump_layout.tcl flow/common/plot_layout.py
 	BUILD_DIR=$(T) STAGE_IN=6_place $(BLOCK_VIEWS) $(OPENROAD) -log $(T)/ir.log flow/$(TOP)/ir.tcl
+	BUILD_DIR=$(T) STAGE_IN=6_place $(OPENROAD) flow/common/dump_layout.tcl
+	python3 flow/common/plot_layout.py $(T)/6_place.rects $(IR_MAPS)/ir_VDD.png --width 640 --voltages $(T)/ir_VDD.csv --bumps $(T)/bumps_VDD.vsrc
+	python3 flow/common/plot_layout.py $(T)/6_place.rects $(IR_MAPS)/ir_VSS.png --width 640 --voltages $(T)/ir_VSS.csv --bumps $(T)/bumps_VSS.vsrc --ground
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -27,23 +27,23 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # Scan flops shifting from SI
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {![info exists ::env(SPU_SCAN_FREE)]} {
   # Clock gates under their functional enables
   set_case_analysis 0 [get_ports test_mode]
-  if {![info exists ::env(SPU_SCAN_FREE)]} {
-    # Scan flops capturing from D
-    set_case_analysis 0 [get_ports scan_en]
-  }
+  # Scan flops capturing from D
+  set_case_analysis 0 [get_ports scan_en]
 }
 
-# Flow-only cut of the scan enable setup
-# The implementation flow sets SPU_SCAN_FREE and leaves scan_en free, so that
-# the shift paths into the scan flops get hold repair with the functional
-# ones. The enable itself changes only between shift and capture at the
-# tester's rate and is constant in both sign-off modes, so its setup at the
-# core period is cut in the flow alone.
+# Flow-only cut of the test control setup
+# The implementation flow sets SPU_SCAN_FREE and leaves scan_en and test_mode
+# free, so that the shift paths into the scan flops get hold repair with the
+# functional ones, and so that the resizer buffers both nets, which it skips
+# while they are held constant (test_mode reached the clock gates with slews
+# of up to 24 ns). Both change only at the tester's rate and are constant in
+# both sign-off modes, so their setup at the core period is cut in the flow
+# alone.
 if {[info exists ::env(SPU_SCAN_FREE)] && $mode eq "func"} {
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # On-chip variation
@@ -56,15 +56,21 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew limit at the partition pins
+# The partition views carry no slew limit on their pins, so the long spine
+# nets into them were left unbuffered (1.5 ns at u_partition_7/scan_in[0]).
+# The kit's own limit is set on the whole design.
+set_max_transition 320 [current_design]
+
 # Scan pins by clock
-# Pins 0-5 are the top's own chains and pin 6 + 6p + j is chain j of
-# partition p. Chain 5 of each set shifts on ring_clk, the others on core_clk.
+# Pins 0-7 are the top's own chains, 0-6 on core_clk and 7 on ring_clk. Pin
+# 8 + 6p + j is chain j of partition p, where chain 5 shifts on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set bit 0} {$bit < 54} {incr bit} {
-  if {$bit % 6 == 5} {
+for {set bit 0} {$bit < 56} {incr bit} {
+  if {$bit == 7 || ($bit >= 8 && ($bit - 8) % 6 == 5)} {
     lappend ring_scan_in "scan_in\[$bit\]"
     lappend ring_scan_out "scan_out\[$bit\]"
   } else {

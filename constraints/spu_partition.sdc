@@ -27,23 +27,23 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # Scan flops shifting from SI
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {![info exists ::env(SPU_SCAN_FREE)]} {
   # Clock gates under their functional enables
   set_case_analysis 0 [get_ports test_mode]
-  if {![info exists ::env(SPU_SCAN_FREE)]} {
-    # Scan flops capturing from D
-    set_case_analysis 0 [get_ports scan_en]
-  }
+  # Scan flops capturing from D
+  set_case_analysis 0 [get_ports scan_en]
 }
 
-# Flow-only cut of the scan enable setup
-# The implementation flow sets SPU_SCAN_FREE and leaves scan_en free, so that
-# the shift paths into the scan flops get hold repair with the functional
-# ones. The enable itself changes only between shift and capture at the
-# tester's rate and is constant in both sign-off modes, so its setup at the
-# core period is cut in the flow alone.
+# Flow-only cut of the test control setup
+# The implementation flow sets SPU_SCAN_FREE and leaves scan_en and test_mode
+# free, so that the shift paths into the scan flops get hold repair with the
+# functional ones, and so that the resizer buffers both nets, which it skips
+# while they are held constant (test_mode reached the clock gates with slews
+# of up to 24 ns). Both change only at the tester's rate and are constant in
+# both sign-off modes, so their setup at the core period is cut in the flow
+# alone.
 if {[info exists ::env(SPU_SCAN_FREE)] && $mode eq "func"} {
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # On-chip variation

@@ -1,8 +1,9 @@
-# Partition floorplan and scan check
+# Floorplan and scan check
 
 set odb_file $::env(CHECK_ODB)
 set chain_file $::env(CHECK_CHAINS)
 set top_layer $::env(TOP_LAYER)
+set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "spu_partition"}]
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,113 +36,172 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# Outline and utilization
-set cell_area 0.0
-set macro_area 0.0
-set banks {}
-set uop_rams {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    switch [$master getName] {
-      fakeram_256x64 { lappend banks $inst }
-      fakeregfile_64x64 { lappend uop_rams $inst }
+if {$design eq "spu_partition"} {
+  # Outline and utilization
+  set cell_area 0.0
+  set macro_area 0.0
+  set banks {}
+  set uop_rams {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      switch [$master getName] {
+        fakeram_256x64 { lappend banks $inst }
+        fakeregfile_64x64 { lappend uop_rams $inst }
+      }
+    } else {
+      set cell_area [expr {$cell_area + $area}]
     }
-  } else {
-    set cell_area [expr {$cell_area + $area}]
   }
-}
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set aspect [expr {$core_height / $core_width}]
-puts "Core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.1f $utilization]%, aspect [format %.2f $aspect]"
-check [expr {$utilization >= 50.0 && $utilization <= 70.0}] "utilization [format %.1f $utilization]% within 50 to 70%"
-check [expr {abs($aspect - 1.7) <= 0.12}] "core aspect [format %.2f $aspect] within 1.7 +- 0.12"
-check [expr {[llength $banks] == 8 && [llength $uop_rams] == 1}] "8 banks and 1 micro-op RAM"
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  set aspect [expr {$core_height / $core_width}]
+  puts "Core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.1f $utilization]%, aspect [format %.2f $aspect]"
+  check [expr {$utilization >= 50.0 && $utilization <= 70.0}] "utilization [format %.1f $utilization]% within 50 to 70%"
+  check [expr {abs($aspect - 1.7) <= 0.12}] "core aspect [format %.2f $aspect] within 1.7 +- 0.12"
+  check [expr {[llength $banks] == 8 && [llength $uop_rams] == 1}] "8 banks and 1 micro-op RAM"
 
-# Bank columns, orientation and grid
-set core_mid [expr {([$core xMin] + [$core xMax]) / 2}]
-foreach inst $banks {
-  set box [$inst getBBox]
-  set name [$inst getName]
-  set orient [$inst getOrient]
-  if {[$box xMin] < $core_mid} {
-    check [expr {$orient eq "MY" && [$box xMin] == [$core xMin]}] "$name in the west column, MY, against the core edge ($orient)"
-  } else {
-    check [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}] "$name in the east column, R0, against the core edge ($orient)"
+  # Bank columns, orientation and grid
+  set core_mid [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    if {[$box xMin] < $core_mid} {
+      check [expr {$orient eq "MY" && [$box xMin] == [$core xMin]}] "$name in the west column, MY, against the core edge ($orient)"
+    } else {
+      check [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}] "$name in the east column, R0, against the core edge ($orient)"
+    }
+    check [expr {([$box yMin] - [$die yMin]) % 48 == 0}] "$name on the M4 track grid"
   }
-  check [expr {([$box yMin] - [$die yMin]) % 48 == 0}] "$name on the M4 track grid"
-}
-foreach inst $uop_rams {
-  check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] R0"
-  check [expr {[um [expr {[[$inst getBBox] yMin] - [$core yMin]}]] < 20.0}] "[$inst getName] at the spine end"
-}
+  foreach inst $uop_rams {
+    check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] R0"
+    check [expr {[um [expr {[[$inst getBBox] yMin] - [$core yMin]}]] < 20.0}] "[$inst getName] at the spine end"
+  }
 
-# Macros inside the core, apart, placed and fixed
-set macros [concat $banks $uop_rams]
-foreach inst $macros {
-  set box [$inst getBBox]
-  check [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] "[$inst getName] inside the core"
-  check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] fixed ([$inst getPlacementStatus])"
-  foreach other $macros {
-    if {$other eq $inst || [$other getName] < [$inst getName]} {
+  # Macros inside the core, apart, placed and fixed
+  set macros [concat $banks $uop_rams]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    check [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] "[$inst getName] inside the core"
+    check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] fixed ([$inst getPlacementStatus])"
+    foreach other $macros {
+      if {$other eq $inst || [$other getName] < [$inst getName]} {
+        continue
+      }
+      check [expr {![overlap $box [$other getBBox]]}] "[$inst getName] clear of [$other getName]"
+    }
+  }
+
+  # Pin-side halos
+  set halo [expr {round(3.0 * $dbu)}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set pin_x [expr {$orient eq "MY" ? [$box xMax] : [$box xMin]}]
+    set found 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area getDX] == $halo && ([$area xMin] == $pin_x || [$area xMax] == $pin_x)
+          && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        set found 1
+      }
+    }
+    check $found "[$inst getName] has a 3 um keep-out on its pin side"
+  }
+  # Pins on the spine edge
+  set off_edge 0
+  set bad_layer 0
+  set supply_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $top_layer} {
+            incr bad_layer
+          }
+          incr supply_pins
+        }
+      }
       continue
     }
-    check [expr {![overlap $box [$other getBBox]]}] "[$inst getName] clear of [$other getName]"
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] != [$die yMin]} {
+          incr off_edge
+        }
+        if {[[$box getTechLayer] getName] ni {M3 M5}} {
+          incr bad_layer
+        }
+      }
+    }
+  }
+  check [expr {$off_edge == 0}] "every pin on the south edge ($off_edge off it)"
+  check [expr {$bad_layer == 0}] "every signal pin on M3 or M5 and every supply pin on $top_layer ($bad_layer elsewhere)"
+  check [expr {$supply_pins > 0}] "supply pins on $top_layer ($supply_pins)"
+  foreach clock {core_clk ring_clk} {
+    set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+    set position [expr {double([$box xMin] - [$die xMin]) / [$die dx]}]
+    check [expr {abs($position - 0.5) < 0.05}] "$clock pin at the middle of the edge ([format %.3f $position])"
   }
 }
 
-# Pin-side halos
-set halo [expr {round(3.0 * $dbu)}]
-foreach inst $macros {
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  set pin_x [expr {$orient eq "MY" ? [$box xMax] : [$box xMin]}]
-  set found 0
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {[$area getDX] == $halo && ([$area xMin] == $pin_x || [$area xMax] == $pin_x)
-        && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
-      set found 1
+if {$design eq "marcasite_spu"} {
+  # Partitions in two rows facing the spine
+  set south {}
+  set north {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spu_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] == [$die yMin]} {
+      lappend south [list [$inst getName] [$box xMin] [$box xMax] [$inst getOrient]]
+    } else {
+      lappend north [list [$inst getName] [$box xMin] [$box xMax] [$inst getOrient]]
     }
   }
-  check $found "[$inst getName] has a 3 um keep-out on its pin side"
-}
-# Pins on the spine edge
-set off_edge 0
-set bad_layer 0
-set supply_pins 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
+  check [expr {[llength $south] == 4 && [llength $north] == 4}] "four partitions in each row ([llength $south] south, [llength $north] north)"
+  foreach {row orient} [list $south MX $north R0] {
+    set previous {}
+    foreach entry [lsort -integer -index 1 $row] {
+      lassign $entry name x_min x_max actual
+      check [expr {$actual eq $orient}] "$name $orient, spine edge on the spine ($actual)"
+      if {$previous ne ""} {
+        set channel [um [expr {$x_min - [lindex $previous 2]}]]
+        check [expr {$channel > 0.0 && $channel <= 12.0}] "channel [lindex $previous 0] to $name [format %.3f $channel] um, at most 12"
+      }
+      set previous $entry
+    }
+  }
+
+  # Host links on the south edge on M7, everything else at the southwest corner
+  set strip_end [lindex [lsort -integer -index 1 $south] 0 1]
+  set misplaced 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $top_layer} {
-          incr bad_layer
+        set layer [[$box getTechLayer] getName]
+        if {[string match host_* $name]} {
+          set ok [expr {[$box yMin] == [$die yMin] && $layer eq "M7"}]
+        } elseif {$name in {core_clk ring_clk}} {
+          set ok [expr {[$box yMin] == [$die yMin] && [$box xMax] <= $strip_end}]
+        } else {
+          set ok [expr {[$box xMin] == [$die xMin] && $layer in {M4 M6}}]
         }
-        incr supply_pins
-      }
-    }
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box yMin] != [$die yMin]} {
-        incr off_edge
-      }
-      if {[[$box getTechLayer] getName] ni {M3 M5}} {
-        incr bad_layer
+        if {!$ok} {
+          puts "  misplaced pin $name on $layer"
+          incr misplaced
+        }
       }
     }
   }
-}
-check [expr {$off_edge == 0}] "every pin on the south edge ($off_edge off it)"
-check [expr {$bad_layer == 0}] "every signal pin on M3 or M5 and every supply pin on $top_layer ($bad_layer elsewhere)"
-check [expr {$supply_pins > 0}] "supply pins on $top_layer ($supply_pins)"
-foreach clock {core_clk ring_clk} {
-  set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
-  set position [expr {double([$box xMin] - [$die xMin]) / [$die dx]}]
-  check [expr {abs($position - 0.5) < 0.05}] "$clock pin at the middle of the edge ([format %.3f $position])"
+  check [expr {$misplaced == 0}] "host links on the south edge on M7, clocks in the west strip, the rest on the west edge ($misplaced misplaced)"
 }
 
 # Routing layers
@@ -149,21 +209,25 @@ set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set max_level [$block getMaxRoutingLayer]
 check [expr {$max_level == $top_level}] "routing limited to $top_layer (level $max_level)"
-set high 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        continue
-      }
-      set layer [$wire getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} {
-        incr high
+
+# The partition leaves M7 and above to the top
+if {$design eq "spu_partition"} {
+  set high 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer [$wire getTechLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+          incr high
+        }
       }
     }
   }
+  check [expr {$high == 0}] "no supply wire above $top_layer ($high found)"
 }
-check [expr {$high == 0}] "no supply wire above $top_layer ($high found)"
 
 # Scan chains, traced in the database from scan_in to scan_out
 proc driver_of {net} {
@@ -198,7 +262,11 @@ proc clock_port {iterm} {
 }
 
 set on_chain [dict create]
-set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 ring_clk}
+if {$design eq "marcasite_spu"} {
+  set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 ring_clk}
+} else {
+  set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 ring_clk}
+}
 dict for {chain expected} $expected_clocks {
   set length 0
   set clocks {}

@@ -14,6 +14,11 @@ set block [ord::get_db_block]
 # scan twin.
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
 
+# Buffer the ports that the level places itself
+if {[file exists flow/$design/port_buffers.tcl]} {
+  source flow/$design/port_buffers.tcl
+}
+
 # Set the density from the fill of the rows
 # Macros take a third of the partition core and most of the cluster, and the
 # top has rows only in its spine and west strip, so the target follows the
@@ -43,6 +48,13 @@ switch $::env(GPL_EFFORT) {
   timing { global_placement -timing_driven -routability_driven -density $density }
   quick { global_placement -density $density -overflow 0.25 }
   default { global_placement -routability_driven -density $density }
+}
+
+# Release the fixed port buffers for legalization
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Stitch the scan chains by location

@@ -3,8 +3,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Chains of each clock: 0-4 on core_clk and 5 on ring_clk
-set chain_plan {core_clk {0 1 2 3 4} ring_clk {5}}
+# Chains of each clock
+# The partition has five core_clk chains and one ring_clk chain, and the top
+# seven and one for its own flops.
+set chain_plans {
+  spu_partition {core_clk {0 1 2 3 4} ring_clk {5}}
+  marcasite_spu {core_clk {0 1 2 3 4 5 6} ring_clk {7}}
+}
+set chain_plan [dict get $chain_plans $::env(DESIGN)]
 set chain_limit 1500
 
 proc output_iterm {net} {

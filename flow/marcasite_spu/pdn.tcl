@@ -21,10 +21,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # M8 rows and M9 columns on the bump array
 # VDD bumps stand at x = 25 + 50i and VSS bumps at x = 50 + 50i, so each M9
-# column carries the rail of the bumps above it, 25 um from the next.
+# column carries the rail of the bumps above it, 25 um from the next. The
+# offset is to the first strap's centre, and pdngen starts with the ground
+# unless told otherwise, which had put each rail under the other's bumps.
 set m9_width 3.2
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {25.0 - $m9_width}] -pitch 50.0 -offset [expr {25.0 - $m9_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {25.0 - $m9_width}] -pitch 50.0 -offset 25.0 -starts_with POWER
 
 # Vias between the layers
 # The cut pitches keep the M6-M7 and M8-M9 via arrays at the deck's spacing.
