@@ -1014,6 +1014,7 @@ module marcasite_spu_tb;
     bit [31:0] cycles;
     bit [31:0] figure_cycles;
     real rx_rate;
+    real rx_bound;
     real tx_rate;
     longint unsigned window;
 
@@ -1045,11 +1046,19 @@ module marcasite_spu_tb;
     end
     for (int p = 0; p < 8; p++)
       wait_rx_sent(p);
+
+    // Bound the receive rate by the first kernels. Each first batch fills the whole input area, so a second batch enters
+    // only rows that its first kernel has released, in bank slots that the kernel's reads and write-back leave, and the
+    // specification gives those slots no rate. The halves go round robin, so the eight first kernels run together, and
+    // outside their ceil(512 x 4 / LANES) reads and fill the link takes 512 bits a cycle.
     window = rx_last_cycle - rx_first_cycle + 1;
     rx_rate = 100.0 * rx_halves / (2.0 * window);
-    phase($sformatf("receive link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle", rx_halves, window, rx_rate));
-    if (rx_rate < 90.0)
-      report_error($sformatf("receive link ran at %0.1f%% of 512 bits a cycle, expected at least 90%%", rx_rate));
+    rx_bound = 100.0 * rx_halves / (rx_halves + 2.0 * (ceil_div(512 * 4, lanes) + FILL_LIMIT));
+    phase($sformatf("receive link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle, bound %0.1f%% at %0d lanes",
+                    rx_halves, window, rx_rate, rx_bound, lanes));
+    if (rx_rate < rx_bound)
+      report_error($sformatf("receive link ran at %0.1f%% of 512 bits a cycle, expected at least %0.1f%% at %0d lanes",
+                             rx_rate, rx_bound, lanes));
 
     for (int p = 0; p < 8; p++) begin
       wait_kernels(p, 2);
@@ -1090,9 +1099,12 @@ module marcasite_spu_tb;
     for (int index = 0; index < 2; index++) begin
       base = 16 * index;
       write_uop(partition, base, make_uop(0, 0, 1, 1, 0, 0, 8 + index, 0, FOP_ALL, 0, 0, 1, 7, 8'h0F));
-      for (int i = 1; i <= VIRUS_WHOLE_ROW_PASSES; i++)
+      for (int i = 1; i <= VIRUS_WHOLE_ROW_PASSES; i++) begin
+        int unsigned filter_attr;
+        filter_attr = whole_row_attrs(4) >= 2 ? i % 2 : 2 + (i / 2) % 2;
         write_uop(partition, base + i, make_uop(i == VIRUS_WHOLE_ROW_PASSES, i == VIRUS_WHOLE_ROW_PASSES, 0, 1, 0, i % 4, 0,
-                                                i % 2, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
+                                                filter_attr, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
+      end
     end
     write_ingress(partition, 0);
     release_lock(partition);
@@ -1161,6 +1173,9 @@ module marcasite_spu_tb;
         model[p].ingress_select = k % 2;
         virus_batch[p][k] = stage_batch(p, attrs, virus_halves[p][k]);
         virus_result[p][k] = predict_kernel(p, 16 * (k % 2), virus_batch[p][k]);
+        for (int i = 1; i < virus_result[p][k].passes(); i++)
+          if (!virus_result[p][k].whole_row[i])
+            fatal($sformatf("model: virus pass %0d does not read whole rows at %0d lanes", i, lanes));
         virus_egress_before[p][k + 1] = virus_egress_before[p][k] + ceil_div(virus_result[p][k].attrs_written(), 8);
       end
     end
@@ -1663,6 +1678,11 @@ module marcasite_spu_tb;
     return last_batch[partition];
   endfunction
 
+  // Distinct attributes a whole-row pass over tuples of this width may use at the LANES read from ID
+  function automatic int unsigned whole_row_attrs(input int unsigned width);
+    return lanes * width / 16;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // cycles: batch cycles of the review's four kernels and small results
 
@@ -1765,9 +1785,9 @@ module marcasite_spu_tb;
     spu_kernel_result result;
     bit [31:0] cycles;
     int partition = 3;
-    int unsigned widths[7] = '{3, 5, 6, 8, 6, 4, 2};
-    int unsigned tuples[7] = '{512, 400, 340, 256, 340, 512, 1024};
-    int unsigned starts[7] = '{0, 1, 2, 3, 4, 6, 7};
+    int unsigned widths[8] = '{3, 5, 6, 8, 6, 4, 2, 8};
+    int unsigned tuples[8] = '{512, 400, 340, 256, 340, 512, 1024, 256};
+    int unsigned starts[8] = '{0, 1, 2, 3, 4, 6, 7, 8};
 
     phase("programming partition 3");
     take_lock(partition);
@@ -1784,9 +1804,10 @@ module marcasite_spu_tb;
     write_uop(partition, 5, make_uop(1, 1, 0, 1, 1, 1, 0, 1, FOP_AT_OR_ABOVE, 3, 2, 0, 0, 8'h00));
     write_uop(partition, 6, make_uop(1, 1, 0, 1, 0, 2, 0, 1, FOP_NOT_EQUAL, 3, 3, 1, 2, 8'h00));
     write_uop(partition, 7, make_uop(1, 1, 0, 1, 0, 3, 0, 0, FOP_ALL, 0, 1, 1, 0, 8'h00));
+    write_uop(partition, 8, make_uop(1, 1, 0, 1, 0, 1, 0, 6, FOP_ABOVE, 3, 5, 1, 2, 8'h00));
     release_lock(partition);
 
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       int unsigned start;
       start = starts[k];
       phase($sformatf("%0d-attribute tuples, %0d tuples, kernel at micro-op %0d", widths[k], tuples[k], start));
@@ -1798,6 +1819,8 @@ module marcasite_spu_tb;
       run_single(partition, start, attrs, 1, result, cycles);
       if (result.passes() > 0)
         phase($sformatf("%0d-attribute kernel read %0s", widths[k], result.whole_row[0] ? "whole rows" : "the rotating window"));
+      if (start == 8 && (result.kernel_error || !result.whole_row[0]))
+        report_error($sformatf("model: the two-attribute pass over eight-attribute tuples does not read whole rows at %0d lanes", lanes));
     end
   endtask
 
@@ -2200,6 +2223,7 @@ module marcasite_spu_tb;
     longint unsigned halves_taken;
     int partition = 5;
 
+    // Filter and aggregate on separate attributes only where two of four fit the lanes in a whole row
     phase("programming partition 5: input descriptors at rows 0, 64 and 48");
     take_lock(partition);
     write_desc(partition, 0, make_desc(0, 256, 4));
@@ -2209,8 +2233,11 @@ module marcasite_spu_tb;
     write_const(partition, 0, 32'h8000_0000);
     write_const(partition, 1, 32'hFFFF_FFFF);
     write_const(partition, 2, 32'h0000_0007);
-    for (int i = 0; i < 8; i++)
-      write_uop(partition, i, make_uop(i == 7, 0, 0, 1, 0, i % 4, 0, i % 2, FOP_BELOW, 0, 2 + i % 2, 1, 2, 8'h00));
+    for (int i = 0; i < 8; i++) begin
+      int unsigned filter_attr;
+      filter_attr = whole_row_attrs(4) >= 2 ? i % 2 : 2 + i % 2;
+      write_uop(partition, i, make_uop(i == 7, 0, 0, 1, 0, i % 4, 0, filter_attr, FOP_BELOW, 0, 2 + i % 2, 1, 2, 8'h00));
+    end
     write_uop(partition, 8, make_uop(1, 0, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 1, 1, 0, 8'h0F));
     release_lock(partition);
 
@@ -2240,6 +2267,9 @@ module marcasite_spu_tb;
     phase("kernels run on the first batch, then on the second");
     arm_kernel(partition, 0);
     result = predict_kernel(partition, 0, batch[0]);
+    foreach (result.whole_row[i])
+      if (!result.whole_row[i])
+        fatal($sformatf("model: pass %0d of the alternate kernel does not read whole rows at %0d lanes", i, lanes));
     wait_kernels(partition, 1);
     check_kernel(partition, result, 1, GROUPS_ALL, cycles);
     reg_expect(partition, REG_STATUS, 32'h8, 32'h9, "STATUS second batch held after the first kernel");

@@ -355,8 +355,6 @@ package spu_model;
           refused = 1;
         if (op[61] && result.projected)
           refused = 1;
-        if (lanes == 6 && width == 8)
-          refused = 1;
         if (refused) begin
           result.kernel_error = 1;
           break;
