@@ -59,3 +59,27 @@ decided something has its own record beside this file.
      -
      -
      - 5,811
+   * - top-02
+     - placement (flow mode, old partition views)
+     - -99.3
+     - -507.5
+     - 19.2 (ideal clocks)
+     -
+     -
+     - 5,922
+   * - top-03
+     - placement, drop estimate
+     - +0.1
+     - 0.0
+     - 19.2 (ideal clocks)
+     -
+     -
+     - 5,981
+   * - partition-05
+     - placement
+     - +4.9
+     - 0.0
+     - 13.0 (ideal clocks)
+     -
+     -
+     - 6,487
