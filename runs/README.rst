@@ -83,3 +83,19 @@ decided something has its own record beside this file.
      -
      -
      - 6,487
+   * - top-04
+     - placement, drop estimate
+     - +1.5
+     - 0.0
+     - 20.1 (ideal clocks)
+     -
+     -
+     - 5,971
+   * - partition-06
+     - global placement (CI, quick, 6.1 min on 4 threads)
+     -
+     -
+     -
+     -
+     -
+     - 5,796

@@ -93,16 +93,25 @@ The maps colour each supply pin from blue (no drop) to red (3% of the
 supply). Squares mark the bumps, and the partitions' current enters at one
 point each.
 
-The worst point of both runs is not the grid's. In run 01 and run 03 it is
-the cluster of ``u_host_rx`` clock gates (``g_entry[*].u_gate/u_icg`` and
-``u_head_gate/u_icg``), which the placer put side by side, at
-(40, 214) um in run 01 and (67, 226) um in run 03. Before the clock tree each
-of them drives the clock pins of about 520 flops and draws that branch's
-switching power, 0.1 mW each. The estimate does not hold the top's clocks
-still: only data nets are set to no activity, so the top's flops and gates
-draw about 13 mW of clock power. The clock gates' cluster has to be looked
-at again on the database after clock tree synthesis, where the tree's
-buffers share that current.
+.. image:: images/top-01-ir-VSS.png
+   :width: 45%
+.. image:: images/top-03-ir-VSS.png
+   :width: 45%
+
+The worst point of both runs lies on the clock gates of the receive buffer
+``u_host_rx`` (``g_entry[*].u_gate/u_icg`` and ``u_head_gate/u_icg``), which
+the placer put side by side, at (40, 214) um in run 01 and (67, 226) um in
+run 03. The drop falls steeply away from them (in run 03, 3.0 mV between a
+gate and the cell 0.9 um beside it), which points to the gates' own current.
+Before the clock tree each of them drives the clock pins of about 520 flops
+directly. A second estimate with ``set_pdnsim_inst_power`` set to zero on
+every clock gate changed the reported total (145 to 143 mW) but not the
+worst voltage (0.619479 V in both), so the override did not reach the solver
+and the cause is not confirmed. The estimate sets only the data nets to no
+activity, so the top's clocks still toggle. VSS is worse than VDD on the
+spine as a whole (3.05 mV average against 1.23 mV) because its bump rows
+(y = 175 and 275 um) lie 50 um from the spine's centre, while a VDD row
+(y = 225 um) lies on it.
 
 Open
 ----
@@ -111,5 +120,8 @@ Open
   floorplan check (``make top-check`` fails on them). The top's 10,577
   ``core_clk`` flops need 77 fewer for seven chains.
 - The host link output slews, until the pin nets are routed on M7.
+- VSS drop of 2.77% at the receive buffer's clock gates, over the top's
+  2.0%. The estimate must be repeated after clock tree synthesis, with the
+  workload's activity, before the grid is changed for it.
 - The drop estimate has no switching for the top's data nets and lumps each
   partition's current at one point.

@@ -41,12 +41,13 @@ if {$mode ne "shift"} {
   check_setup -verbose > $report
 
   # The raw resets have no input delay and end at the synchronizers' first
-  # stages, where set_max_delay bounds them, so those lines are expected.
+  # stages, or at the top at the partitions' reset pins, where set_max_delay
+  # bounds them, so those lines are expected.
   set file [open $report]
   set findings {}
   foreach line [split [read $file] "\n"] {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^(core_rst_n|ring_rst_n|\S*reset_sync/stage_first\S*/D)$} $line]} {
+    if {$line eq "" || [regexp {^(core_rst_n|ring_rst_n|\S*reset_sync/stage_first\S*/D|u_partition_[0-7]/(core|ring)_rst_n)$} $line]} {
       continue
     }
     if {[regexp {^Warning: There are \d+ (input ports missing set_input_delay|unconstrained endpoints)\.$} $line]} {

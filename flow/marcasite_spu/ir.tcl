@@ -15,8 +15,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
 # Hold the top's data nets still
 # Without a workload their switching would come from a default activity. The
-# clocks still toggle, so the top's flops and clock gates draw their clock
-# power, and before the clock tree each gate carries its whole branch.
+# clocks still toggle, so the top's flops draw their clock power.
 read_sdc constraints/marcasite_spu.sdc
 set_power_activity -global -activity 0.0
 

@@ -1,0 +1,63 @@
+Top run 04: placement on the six-lane partition
+================================================
+
+Run 04 placed the top around the views of partition run 05 (114.912 x
+196.560 um, written from its placed database at SS, TT and FF). The cluster
+shrank with the partition, and the bump feed points of the sign-off
+configuration were written again for the new outline with
+``scripts/bump_sources.tcl 504.576 434.16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 03
+     - run 04
+   * - cluster
+     - 521.856 x 451.440 um
+     - 504.576 x 434.160 um
+   * - partition pitch, channel
+     - 129.168 um, 9.936 um
+     - 124.848 um, 9.936 um
+   * - func WNS, TNS at SS
+     - +0.1 ps, 0.0 ps
+     - +1.5 ps, 0.0 ps
+   * - shift WNS at SS
+     - +5,473.8 ps
+     - +5,482.9 ps
+   * - hold WNS (ideal clocks)
+     - +19.2 ps
+     - +20.1 ps
+   * - placed cells (flops, buffers), taps
+     - 31,588 (10,677, 5,155), 3,344
+     - 31,570 (10,677, 5,137), 3,288
+   * - standard cell area after placement
+     - 5,981 um2
+     - 5,971 um2
+   * - SLVT share of placed cells
+     - 25.6%
+     - 25.6%
+   * - VDD worst drop, at the partitions
+     - 1.67%, 0.72 to 0.85%
+     - 2.37%, 0.55 to 1.01%
+   * - VSS worst drop, at the partitions
+     - 2.77%, 0.89 to 1.02%
+     - 2.86%, 0.68 to 1.13%
+
+The closest func paths run from the spine stops into the partitions
+(``u_stop_east_outer/u_egress_slice/in_ready`` to ``u_partition_7``, +1.5 ps),
+timed against the placed partition's view. The drive report lists the 533
+host link output pins as in run 03 and three pins in the spine that are
+less than 1 ps over 320 ps.
+
+The worst drop is again on the receive buffer's clock gates, now at
+(62, 214) um, near the spine's south edge. At the partitions both rails stay
+within the top's 2.0% share.
+
+``make top-check`` passes the constraint, supply and macro checks in func and
+shift. The floorplan check passes the partitions' rows, orientation and
+channels, the pin edges and layers and the routing layers, and fails the
+seven ``core_clk`` chains at 1,511 flops each.
+
+``make early-top`` and ``make early-partition`` ended with SIGNOFF PARTIAL
+and no failed check.
