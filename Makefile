@@ -22,7 +22,7 @@ export MACRO_NAMES := $(MACROS)
 .PHONY: all partition top bench lint clean-flow
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-gpl partition-check ci-partition
 .PHONY: partition-abstract top-synth top-floorplan top-pdn top-scan top-gpl top-place top-ir top-check
-.PHONY: early-partition early-top partition-check-fault images partition-timing top-timing
+.PHONY: early-partition early-top partition-check-fault top-check-fault images partition-timing top-timing
 
 all: partition top
 
@@ -188,6 +188,15 @@ top-check: $(T)/5_global_place.odb
 	  $(OPENROAD) -log $(T)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
 	  { grep FAIL $(T)/check_floorplan.log; exit 1; }
 	tail -1 $(T)/check_floorplan.log
+
+# The top's floorplan check must fail on a flipped partition and a pin off M7
+top-check-fault: $(T)/5_global_place.odb
+	CHECK_SOURCE=$(T)/5_global_place.odb CHECK_ODB=$(T)/fault_flipped.odb \
+	  $(OPENROAD) -log $(T)/fault_flipped.log tests/cases/flip_partition.tcl > /dev/null
+	if CHECK_ODB=$(T)/fault_flipped.odb CHECK_CHAINS=$(T)/scan_chains.txt CHECK_DESIGN=$(TOP) TOP_LAYER=M7 \
+	  $(OPENROAD) -log $(T)/check_fault.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a flipped partition"; exit 1; fi
+	grep -E "FAIL u_partition_5|misplaced|FAIL host" $(T)/check_fault.log
 
 # Pictures of the placed levels
 images: doc/images/$(PARTITION).png doc/images/$(TOP).png

@@ -57,7 +57,15 @@ within the top's 2.0% share.
 ``make top-check`` passes the constraint, supply and macro checks in func and
 shift. The floorplan check passes the partitions' rows, orientation and
 channels, the pin edges and layers and the routing layers, and fails the
-seven ``core_clk`` chains at 1,511 flops each.
+seven ``core_clk`` chains at 1,511 flops each. ``make top-check-fault``
+runs the same check on a copy with ``u_partition_5`` turned to MX and
+``host_rx_data[0]`` moved to M5, and it failed as it must:
+
+.. code-block:: text
+
+   FAIL u_partition_5 R0, spine edge on the spine (MX)
+     misplaced pin host_rx_data[0] on M5
+   FAIL host links on the south edge on M7, clocks in the west strip, the rest on the west edge (1 misplaced)
 
 ``make early-top`` and ``make early-partition`` ended with SIGNOFF PARTIAL
 and no failed check.
