@@ -380,13 +380,16 @@ module marcasite_spu_tb;
     bit [31:0] data;
     bit error;
     bit lost;
+    bit write;
     string name;
     forever begin
       while (!command_full || command_done)
         @(negedge ring_clk);
       name = $sformatf("target %0d address %h", command_target, command_address);
-      ring_access(command_op == OP_WRITE || command_op == OP_WRITE_REFUSED, command_target, command_address, command_data,
-                  data, error, lost);
+
+      // Send noise as the data of a read, since an expected value sent along could be copied into the register
+      write = command_op == OP_WRITE || command_op == OP_WRITE_REFUSED;
+      ring_access(write, command_target, command_address, write ? command_data : $urandom, data, error, lost);
       case (command_op)
         OP_WRITE:
           if (lost || error)
@@ -1739,6 +1742,9 @@ module marcasite_spu_tb;
     spu_kernel_result result[2];
     bit [31:0] cycles;
     int partition = 4;
+    int unsigned held;
+    int unsigned sent_before;
+    real gap;
 
     phase("programming partition 4 with a two-pass kernel at micro-ops 63 and 0");
     take_lock(partition);
@@ -1775,6 +1781,69 @@ module marcasite_spu_tb;
     wait_kernels(partition, 2);
     wait_egress(partition);
     check_kernel(partition, result[1], 0, GROUPS_ALL, cycles);
+
+    // A 500-attribute result takes 63 beats, and its last half-row is row 159
+    phase("write-back next to a result held for egress");
+    take_lock(partition);
+    write_desc(partition, 1, make_desc(0, 125, 4));
+    write_desc(partition, 10, make_desc(128, 125, 4));
+    write_desc(partition, 11, make_desc(200, 125, 4));
+    write_desc(partition, 12, make_desc(159, 125, 4));
+    write_uop(partition, 40, make_uop(1, 1, 1, 0, 0, 0, 10, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+    write_uop(partition, 41, make_uop(1, 1, 1, 0, 0, 0, 11, 1, FOP_BELOW, 2, 0, 0, 0, 8'h0B));
+    write_uop(partition, 42, make_uop(1, 1, 1, 0, 0, 0, 12, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+    write_ingress(partition, 1);
+    release_lock(partition);
+    tx_grant = 0;
+    run_held(partition, 40, 3);
+
+    // Rows of the held result stop the next write-back until egress has read them
+    phase("write-back into the held result's last row waits for egress");
+    arm_kernel(partition, 42);
+    random_batch(attrs, 125, 4);
+    batch[0] = send_batch(partition, attrs);
+    result[0] = predict_kernel(partition, 42, batch[0]);
+    wait_cycles(600);
+    tx_grant = 1;
+    wait_kernels(partition, 4);
+    wait_egress(partition);
+    check_kernel(partition, result[0], 0, GROUPS_NONE, cycles);
+
+    // Rows beyond the held result are written at once, so the next result follows the held one
+    phase("write-back beyond the held result goes ahead");
+    tx_grant = 0;
+    run_held(partition, 40, 5);
+    held = expected_egress[partition].size();
+    arm_kernel(partition, 41);
+    random_batch(attrs, 125, 4);
+    batch[0] = send_batch(partition, attrs);
+    result[0] = predict_kernel(partition, 41, batch[0]);
+    wait_cycles(600);
+    sent_before = tx_partition_times[partition].size();
+    tx_grant = 1;
+    wait_kernels(partition, 6);
+    wait_egress(partition);
+    check_kernel(partition, result[0], 1, GROUPS_NONE, cycles);
+    gap = (tx_partition_times[partition][sent_before + held] - tx_partition_times[partition][sent_before + held - 1]) / core_period;
+    if (gap > FILL_LIMIT)
+      report_error($sformatf("result written beside a held one left %0.1f cycles after it, expected within %0d", gap, FILL_LIMIT));
+    else
+      phase($sformatf("result written beside a held one left %0.1f cycles after it", gap));
+  endtask
+
+  // Run a kernel whose result stays held while transmit credits are withheld
+  task automatic run_held(input int partition, input int start, input int unsigned count);
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    arm_kernel(partition, start);
+    random_batch(attrs, 125, 4);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, start, batch);
+    wait_kernels(partition, count);
+    check_kernel(partition, result, 1, GROUPS_NONE, cycles);
+    reg_expect(partition, REG_STATUS, 32'h10, 32'h10, "STATUS result held for egress");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1785,9 +1854,10 @@ module marcasite_spu_tb;
     spu_kernel_result result;
     bit [31:0] cycles;
     int partition = 3;
-    int unsigned widths[8] = '{3, 5, 6, 8, 6, 4, 2, 8};
-    int unsigned tuples[8] = '{512, 400, 340, 256, 340, 512, 1024, 256};
-    int unsigned starts[8] = '{0, 1, 2, 3, 4, 6, 7, 8};
+    int unsigned widths[10] = '{3, 5, 6, 8, 6, 4, 2, 8, 5, 1};
+    int unsigned tuples[10] = '{512, 400, 340, 256, 340, 512, 1024, 256, 400, 2048};
+    int unsigned starts[10] = '{0, 1, 2, 3, 4, 6, 7, 8, 10, 12};
+    int unsigned ranges[10] = '{0, 0, 0, 0, 0, 0, 0, 0, 4, 0};
 
     phase("programming partition 3");
     take_lock(partition);
@@ -1796,18 +1866,24 @@ module marcasite_spu_tb;
     write_const(partition, 1, 32'h00FF_FFFF);
     write_const(partition, 2, 32'h0000_0100);
     write_const(partition, 3, 32'h4000_0000);
+    write_const(partition, 4, 32'h0000_0002);
     write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 0, 8, 2, FOP_BELOW, 0, 0, 1, 2, 8'b0000_0101));
     write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 1, 8, 4, FOP_AT_OR_ABOVE, 3, 1, 1, 2, 8'b0001_0011));
     write_uop(partition, 2, make_uop(1, 1, 1, 1, 0, 2, 8, 5, FOP_ABOVE, 3, 0, 1, 0, 8'b0010_1010));
-    write_uop(partition, 3, make_uop(1, 1, 1, 1, 0, 3, 8, 7, FOP_AT_OR_BELOW, 0, 3, 1, 2, 8'b1010_0101));
+    write_uop(partition, 3, make_uop(1, 1, 1, 1, 0, 3, 8, 7, FOP_AT_OR_BELOW, 0, 3, 1, 2, 8'b1010_0111));
     write_uop(partition, 4, make_uop(0, 0, 0, 1, 0, 0, 0, 2, FOP_BELOW, 0, 0, 1, 0, 8'h00));
     write_uop(partition, 5, make_uop(1, 1, 0, 1, 1, 1, 0, 1, FOP_AT_OR_ABOVE, 3, 2, 0, 0, 8'h00));
     write_uop(partition, 6, make_uop(1, 1, 0, 1, 0, 2, 0, 1, FOP_NOT_EQUAL, 3, 3, 1, 2, 8'h00));
     write_uop(partition, 7, make_uop(1, 1, 0, 1, 0, 3, 0, 0, FOP_ALL, 0, 1, 1, 0, 8'h00));
-    write_uop(partition, 8, make_uop(1, 1, 0, 1, 0, 1, 0, 6, FOP_ABOVE, 3, 5, 1, 2, 8'h00));
+    write_uop(partition, 8, make_uop(0, 0, 0, 1, 0, 2, 0, 3, FOP_ALL, 0, 1, 1, 2, 8'h00));
+    write_uop(partition, 9, make_uop(1, 1, 0, 1, 0, 1, 0, 6, FOP_ABOVE, 3, 5, 1, 2, 8'h00));
+    write_uop(partition, 10, make_uop(0, 0, 1, 1, 0, 1, 8, 2, FOP_EQUAL, 4, 4, 1, 2, 8'b0001_1011));
+    write_uop(partition, 11, make_uop(1, 1, 0, 1, 1, 2, 0, 4, FOP_NOT_EQUAL, 4, 0, 0, 0, 8'h00));
+    write_uop(partition, 12, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_BELOW, 0, 0, 1, 2, 8'b0000_0001));
     release_lock(partition);
 
-    for (int k = 0; k < 8; k++) begin
+    // Values below 4 make the equal filter keep tuples in every lane
+    for (int k = 0; k < 10; k++) begin
       int unsigned start;
       start = starts[k];
       phase($sformatf("%0d-attribute tuples, %0d tuples, kernel at micro-op %0d", widths[k], tuples[k], start));
@@ -1815,12 +1891,12 @@ module marcasite_spu_tb;
       write_desc(partition, 0, make_desc(0, tuples[k], widths[k]));
       write_ingress(partition, 0);
       release_lock(partition);
-      random_batch(attrs, tuples[k], widths[k]);
+      random_batch(attrs, tuples[k], widths[k], ranges[k]);
       run_single(partition, start, attrs, 1, result, cycles);
       if (result.passes() > 0)
         phase($sformatf("%0d-attribute kernel read %0s", widths[k], result.whole_row[0] ? "whole rows" : "the rotating window"));
-      if (start == 8 && (result.kernel_error || !result.whole_row[0]))
-        report_error($sformatf("model: the two-attribute pass over eight-attribute tuples does not read whole rows at %0d lanes", lanes));
+      if (start == 8 && (result.kernel_error || !result.whole_row[0] || !result.whole_row[1]))
+        report_error($sformatf("model: the passes over eight-attribute tuples at micro-op 8 do not read whole rows at %0d lanes", lanes));
     end
   endtask
 
@@ -2046,6 +2122,20 @@ module marcasite_spu_tb;
 
     phase("writes succeed under the lock after the kernel");
     take_lock(partition);
+
+    // Write every descriptor and constant, then read them all, so each register holds only its own write
+    for (int i = 0; i < 16; i++)
+      write_desc(partition, i, make_desc(4 * i, 17 + 3 * i, 1 + i % 8));
+    for (int i = 0; i < 8; i++)
+      write_const(partition, i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
+    for (int i = 0; i < 16; i++)
+      reg_expect(partition, REG_DESC + i, model[partition].desc[i], 32'hFFFF_FFFF, $sformatf("DESC%0d after writes to every descriptor", i));
+    for (int i = 0; i < 8; i++)
+      reg_expect(partition, REG_CONST + i, model[partition].constant[i], 32'hFFFF_FFFF, $sformatf("CONST%0d after writes to every constant", i));
+    write_desc(partition, 0, make_desc(0, 680, 3));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_const(partition, 1, 32'hFFFF_FFFF);
+
     write_uop(partition, 10, make_uop(1, 1, 0, 1, 0, 0, 0, 0, FOP_AT_OR_ABOVE, 0, 2, 1, 0, 8'h00));
     write_const(partition, 0, 32'h2000_0000);
     reg_expect(partition, REG_UOP + 20, model[partition].uop[10][31:0], 32'hFFFF_FFFF, "UOP10 low word");
@@ -2207,6 +2297,14 @@ module marcasite_spu_tb;
       report_error("model: expected the kernel at micro-op 7 to run");
   endtask
 
+  // A beat that goes first in a whole-row pass costs the kernel one read cycle
+  function automatic void check_yield(input bit [31:0] cycles, input int unsigned reads, input int unsigned beats, input string what);
+    if (cycles > reads + beats + FILL_LIMIT)
+      report_error($sformatf("CYCLES %0d with %s first, above %0d reads + %0d beats + %0d fill", cycles, what, reads, beats, FILL_LIMIT));
+    else
+      phase($sformatf("CYCLES %0d for %0d reads with %s first", cycles, reads, what));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // alternate: two batches in the input area, ingress and egress first in whole-row passes
 
@@ -2302,7 +2400,7 @@ module marcasite_spu_tb;
       phase($sformatf("128 beats taken in %0d cycles while the kernel read whole rows", taken_cycles));
     wait_kernels(partition, 3);
     check_kernel(partition, result, 0, GROUPS_ALL, cycles);
-    phase($sformatf("CYCLES %0d for %0d reads with ingress first", cycles, result.total_reads()));
+    check_yield(cycles, result.total_reads(), 128, "ingress");
 
     // Egress goes first in a whole-row pass
     phase("result held for egress, then sent while a whole-row kernel runs");
@@ -2337,7 +2435,7 @@ module marcasite_spu_tb;
     wait_egress(partition);
     wait_kernels(partition, 5);
     check_kernel(partition, result, 0, GROUPS_ALL, cycles);
-    phase($sformatf("CYCLES %0d for %0d reads with egress first", cycles, result.total_reads()));
+    check_yield(cycles, result.total_reads(), 128, "egress");
 
     // Rows of the held batch stop a second batch until its kernel ends
     phase("second batch at rows 48 to 111 waits for the held batch at rows 0 to 63");
