@@ -19,16 +19,35 @@ rtl_files = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.
 export FLOW_HOME THREADS
 export MACRO_NAMES := $(MACROS)
 
-.PHONY: all partition top bench lint clean-flow
+.PHONY: all partition top bench ci clean-flow
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-gpl partition-check ci-partition
 .PHONY: partition-abstract top-synth top-floorplan top-pdn top-scan top-gpl top-place top-ir top-check
 .PHONY: early-partition early-top partition-check-fault top-check-fault images partition-timing top-timing
 
 all: partition top
 
+# Testbench of both levels through the sign-off command
 bench:
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench --out build/signoff/$(PARTITION).bench -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).bench -j $(THREADS)
 
-lint:
+# Bench and mutants of one level
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function -j $(CI_THREADS)
+
+# Continuous integration: the function checks of both levels side by side,
+# the partition through global placement with its checks, then the early
+# sign-off run of each level on what this run placed or synthesized
+CI_THREADS ?= 6
+CI_P := $(BUILD)/ci/$(PARTITION)
+CI_T := $(BUILD)/ci/$(TOP)
+
+ci:
+	$(MAKE) -j 2 function-$(PARTITION) function-$(TOP)
+	$(MAKE) ci-partition
+	$(MAKE) early-partition EARLY_ODB=$(CI_P)/5_global_place.odb
+	$(MAKE) early-top P=$(CI_P) T=$(CI_T) ABSTRACT_STAGE=5_global_place
+	@echo "ci: every check passed"
 
 # Partition synthesis
 P ?= $(BUILD)/$(PARTITION)
