@@ -92,7 +92,7 @@ decided something has its own record beside this file.
      -
      - 5,971
    * - partition-06
-     - global placement (CI, quick, 6.1 min on 4 threads)
+     - global placement (CI, quick, 6.1 min on 4 threads), then both early runs (5.0 min)
      -
      -
      -

@@ -106,8 +106,8 @@ gate and the cell 0.9 um beside it), which points to the gates' own current.
 Before the clock tree each of them drives the clock pins of about 520 flops
 directly. A second estimate with ``set_pdnsim_inst_power`` set to zero on
 every clock gate changed the reported total (145 to 143 mW) but not the
-worst voltage (0.619479 V in both), so the override did not reach the solver
-and the cause is not confirmed. The estimate sets only the data nets to no
+worst voltage (0.619479 V in both), so the override did not reach the solver.
+Run 04 tested the cause by moving the gates apart instead. The estimate sets only the data nets to no
 activity, so the top's clocks still toggle. VSS is worse than VDD on the
 spine as a whole (3.05 mV average against 1.23 mV) because its bump rows
 (y = 175 and 275 um) lie 50 um from the spine's centre, while a VDD row
@@ -121,7 +121,6 @@ Open
   ``core_clk`` flops need 77 fewer for seven chains.
 - The host link output slews, until the pin nets are routed on M7.
 - VSS drop of 2.77% at the receive buffer's clock gates, over the top's
-  2.0%. The estimate must be repeated after clock tree synthesis, with the
-  workload's activity, before the grid is changed for it.
+  2.0% (see run 04).
 - The drop estimate has no switching for the top's data nets and lumps each
   partition's current at one point.

@@ -52,7 +52,30 @@ less than 1 ps over 320 ps.
 
 The worst drop is again on the receive buffer's clock gates, now at
 (62, 214) um, near the spine's south edge. At the partitions both rails stay
-within the top's 2.0% share.
+within the top's 2.0% share. To test whether the gates' own current causes
+it, the estimate was run again on a copy with the eight ``u_host_rx`` gates
+moved 8 um apart along their row and legalized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - gates side by side
+     - gates 8 um apart
+   * - VDD worst drop
+     - 14.9 mV (2.37%)
+     - 9.2 mV (1.45%)
+   * - VSS worst drop
+     - 18.0 mV (2.86%)
+     - 12.9 mV (2.05%)
+
+The worst point then moved to other clock gates
+(``u_stop_west_inner/u_ingress_slice/u_head_gate/u_icg``). Before the clock
+tree each gate switches the clock pins of its whole branch, so the top's
+worst drop comes from gates standing together, not from the grid. After clock
+tree synthesis that current is shared by the tree's buffers, and the
+estimate has to be repeated there, with the workload's activity, before the
+gates are kept apart or the grid is changed.
 
 ``make top-check`` passes the constraint, supply and macro checks in func and
 shift. The floorplan check passes the partitions' rows, orientation and
@@ -69,3 +92,11 @@ runs the same check on a copy with ``u_partition_5`` turned to MX and
 
 ``make early-top`` and ``make early-partition`` ended with SIGNOFF PARTIAL
 and no failed check.
+
+Open
+----
+
+- The drop at the clock gates (VDD 2.37%, VSS 2.86%), over the top's 2.0%,
+  until the estimate is repeated after clock tree synthesis.
+- The seven ``core_clk`` chains at 1,511 flops, 77 flops too many in all.
+- The 533 host link output slews, until those nets are routed on M7.
