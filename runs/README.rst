@@ -99,3 +99,11 @@ decided something has its own record beside this file.
      -
      -
      - 5,796
+   * - partition-07
+     - placement, second slew repair
+     - +4.6
+     - 0.0
+     - 13.0 (ideal clocks)
+     -
+     -
+     - 6,489

@@ -1,5 +1,5 @@
-Partition run 05: placement at six lanes with registered control
-===================================================================
+Partition runs 05 and 07: placement at six lanes with registered control
+========================================================================
 
 The partition was built from the RTL at six lanes with its control paths
 registered (the issue-side decisions a cycle ahead, a group register copy in
@@ -66,7 +66,7 @@ the margin comes from the RTL.
 The global placer ended at 10% overflow in 1.5 minutes (13 minutes in run
 02), and still reported that routability could not reach its target. The
 slew violations left are on clock gate enables and the gates' OR inputs,
-up to 364 ps against 320 ps.
+up to 364 ps against 320 ps, and run 07 below removed them.
 
 The six chains hold 1,446 or 1,447 ``core_clk`` flops and 245 ``ring_clk``
 flops, all within 1,500.
@@ -76,3 +76,32 @@ Open
 
 - Hold and clock latency mean little before the clock tree.
 - Routability has not been checked by global routing.
+
+Run 07: a second slew repair
+----------------------------
+
+The slew violations left in run 05 sat on three buffers that the fanout
+repair had added (``fanout1289``, a BUFx3 driving 25 clock gate inputs
+across the banks, among them), which ``repair_design`` does not check for
+slew in the same pass. The placement stage now runs ``repair_design`` once
+more after setup repair and legalization. On the same global placement it
+found those three nets and put six buffers on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 05
+     - run 07
+   * - slew violations
+     - 67, up to 44 ps over
+     - 0
+   * - func WNS, TNS at SS
+     - +4.9 ps, 0.0 ps
+     - +4.6 ps, 0.0 ps
+   * - shift WNS at SS
+     - +5,229.8 ps
+     - +5,229.8 ps
+   * - placed cells (buffers)
+     - 47,446 (5,922)
+     - 47,452 (5,928)

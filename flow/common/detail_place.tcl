@@ -36,6 +36,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
+
+# Repair slew again on the legalized netlist
+# The buffers that the fanout repair adds are not checked for slew in the
+# same pass, and some drove 25 to 32 clock gate inputs at up to 364 ps.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
