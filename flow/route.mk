@@ -1,0 +1,51 @@
+# Partition clock tree, routing and finish
+
+.PHONY: partition-cts partition-grt partition-route partition-finish
+.PHONY: partition-cts-report partition-grt-report partition-final-report
+
+partition-cts: $(P)/7_cts.odb
+partition-grt: $(P)/8_global_route.odb
+partition-route: $(P)/9_detail_route.odb
+partition-finish: $(P)/10_final.gds
+
+STAGE_ENV = BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6
+
+$(P)/7_cts.odb: $(P)/6_place.odb flow/common/cts.tcl flow/common/corners.tcl constraints/$(PARTITION).sdc
+	$(STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(P)/7_cts.log flow/common/cts.tcl
+
+$(P)/8_global_route.odb: $(P)/7_cts.odb flow/common/global_route.tcl
+	$(STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(P)/8_global_route.log flow/common/global_route.tcl
+
+$(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
+	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_detail_route.log flow/common/detail_route.tcl
+
+$(P)/10_final.gds: $(P)/9_detail_route.odb flow/common/finish.tcl
+	$(STAGE_ENV) GDS_ALLOW_EMPTY='fake.*' $(OPENROAD) -log $(P)/10_final.log flow/common/finish.tcl
+
+# Clock and timing of a stage in each sign-off mode and corner
+# Each runs in a session of its own on one thread, as sign-off times one
+# corner at a time, and its summary lines are gathered at the end.
+REPORT_OPENROAD := openroad -threads 1 -no_init -exit
+
+define stage_report
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(STAGE_ENV) STAGE_IN=$(1) PARASITICS=$(2) SIGNOFF_MODE=$$mode CORNERS=$$corner \
+	      $(REPORT_OPENROAD) -log $(P)/$(1)_report_$${mode}_$$corner.log flow/common/stage_report.tcl > /dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^$(1) " $(P)/$(1)_report_*.log; \
+	exit $$status
+endef
+
+partition-cts-report: $(P)/7_cts.odb flow/common/stage_report.tcl
+	$(call stage_report,7_cts,placement)
+
+partition-grt-report: $(P)/8_global_route.odb flow/common/stage_report.tcl
+	$(call stage_report,8_global_route,global_route)
+
+partition-final-report: $(P)/10_final.gds flow/common/stage_report.tcl
+	$(call stage_report,10_final,extracted)
