@@ -107,3 +107,11 @@ decided something has its own record beside this file.
      -
      -
      - 6,489
+   * - partition-08
+     - clock tree, repair at SS and FF
+     - +1.5
+     - 0.0
+     - +5.5 (FF), +25.1 (SS)
+     -
+     -
+     - 7,277
