@@ -115,3 +115,11 @@ decided something has its own record beside this file.
      -
      -
      - 7,277
+   * - top-05
+     - placement, drop estimate
+     - +1.5
+     - 0.0
+     - 20.1 (ideal clocks)
+     -
+     -
+     - 5,972

@@ -1,5 +1,5 @@
-Top run 04: placement on the six-lane partition
-================================================
+Top runs 04 and 05: placement on the six-lane partition
+=======================================================
 
 Run 04 placed the top around the views of partition run 05 (114.912 x
 196.560 um, written from its placed database at SS, TT and FF). The cluster
@@ -92,6 +92,16 @@ runs the same check on a copy with ``u_partition_5`` turned to MX and
 
 ``make early-top`` and ``make early-partition`` ended with SIGNOFF PARTIAL
 and no failed check.
+
+Run 05
+------
+
+Run 05 repeated the top on the views of partition run 07, with the second
+slew repair in the placement stage. It read the same timing (func +1.5 ps,
+shift +5,482.9 ps, hold +20.1 ps), placed 31,573 cells and the same drop
+(VDD 2.37%, VSS 2.86%). The second repair found two nets and put three
+buffers on them, which left only the host link output pins in the drive
+report. The pictures in ``doc/images`` come from run 05 and partition run 07.
 
 Open
 ----
