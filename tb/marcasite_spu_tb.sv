@@ -1568,13 +1568,84 @@ module marcasite_spu_tb;
     spu_kernel_result result;
     bit [31:0] cycles;
     bit [31:0] value;
-    longint unsigned sent_while_running;
-    bit running;
     longint unsigned start;
     half_beat_t held_halves[$];
+    spu_batch bist_batch[8];
+    spu_kernel_result bist_result[8];
+    bit [31:0] bist_value[8];
+    longint unsigned halves_while_running[8];
+    bit [7:0] busy;
 
     phase("BIST without the lock");
     reg_write_refused(3, REG_BIST, 1, "no lock");
+
+    // Run BIST on every partition at once, since each copy has its own engine, ingress stop and micro-op RAM. The
+    // kernels that follow read whole rows and then the window, and keep nearly all 512 tuples, so the running kept
+    // count needs its ninth bit.
+    phase("BIST on every partition at once, every constant written and read, a batch queued for each");
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_uop(p, 8, 64'h0123_4567_89AB_CDEF);
+      write_uop(p, 41, 64'hFEDC_BA98_7654_3210);
+      write_desc(p, 0, make_desc(0, 512, 4));
+      for (int i = 0; i < 8; i++)
+        write_const(p, i, $urandom);
+      for (int i = 0; i < 8; i++)
+        reg_expect(p, REG_CONST + i, model[p].constant[i], 32'hFFFF_FFFF, $sformatf("CONST%0d after writes to every constant", i));
+      for (int i = 0; i < 8; i++)
+        write_const(p, i, ~model[p].constant[i]);
+      for (int i = 0; i < 8; i++)
+        reg_expect(p, REG_CONST + i, model[p].constant[i], 32'hFFFF_FFFF, $sformatf("CONST%0d after its complement", i));
+      write_const(p, 0, 32'h0000_0100);
+      write_const(p, 1, 32'hFFFF_FFFF);
+      write_ingress(p, 0);
+      reg_write(p, REG_BIST, 1);
+      model[p].uop = '{default: '0};
+      rx_sent_to[p] = 0;
+      random_batch(attrs, 512, 4);
+      bist_batch[p] = send_batch(p, attrs);
+    end
+    start = ring_cycle;
+    busy = 8'hFF;
+    while (busy != 0) begin
+      for (int p = 0; p < 8; p++) begin
+        if (!busy[p])
+          continue;
+        reg_read(p, REG_BIST, value);
+        busy[p] = value[16];
+        if (busy[p])
+          halves_while_running[p] = rx_sent_to[p];
+        else
+          bist_value[p] = value;
+      end
+      if (ring_cycle - start > 20000)
+        fatal($sformatf("BIST still running after 20000 ring cycles (partitions %b)", busy));
+    end
+    phase($sformatf("BIST done on every partition after about %0d ring cycles", ring_cycle - start));
+    for (int p = 0; p < 8; p++) begin
+      if (bist_value[p][17] !== 1'b1 || bist_value[p][8:0] !== 9'd0)
+        report_error($sformatf("partition %0d BIST register %h, expected done and no failing macro", p, bist_value[p]));
+      if (halves_while_running[p] > 24)
+        report_error($sformatf("%0d halves for partition %0d drained while BIST ran, expected the link to stop", halves_while_running[p], p));
+      reg_expect(p, REG_STATUS, 32'h200, 32'h304, "STATUS after BIST");
+      reg_expect(p, REG_UOP, 0, 32'hFFFF_FFFF, "UOP0 low word after BIST");
+      reg_expect(p, REG_UOP + 17, 0, 32'hFFFF_FFFF, "UOP8 high word after BIST");
+      reg_expect(p, REG_UOP + 82, 0, 32'hFFFF_FFFF, "UOP41 low word after BIST");
+      reg_expect(p, REG_UOP + 127, 0, 32'hFFFF_FFFF, "UOP63 high word after BIST");
+    end
+
+    phase("micro-op RAMs rewritten, a kernel on each batch that waited for BIST");
+    for (int p = 0; p < 8; p++) begin
+      write_uop(p, 0, make_uop(0, 0, 0, 1, 0, 0, 0, p % 4, FOP_AT_OR_ABOVE, 0, p % 4, 1, 0, 8'h00));
+      write_uop(p, 1, make_uop(1, 1, 0, 1, 0, 1, 0, 0, FOP_AT_OR_ABOVE, 0, 1 + p % 3, 1, 0, 8'h00));
+      release_lock(p);
+      arm_kernel(p, 0);
+      bist_result[p] = predict_kernel(p, 0, bist_batch[p]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + 1);
+      check_kernel(p, bist_result[p], 1, GROUPS_ALL, cycles);
+    end
 
     phase("BIST with a result held for egress");
     program_workload_kernel(2, 32'h8000_0000);
@@ -1582,7 +1653,7 @@ module marcasite_spu_tb;
     random_batch(attrs, 128, 4);
     batch = send_batch(2, attrs);
     result = predict_kernel(2, 0, batch);
-    wait_kernels(2, 1);
+    wait_kernels(2, kernels_done[2] + 1);
     reg_expect(2, REG_STATUS, 32'h10, 32'h10, "STATUS result held");
     take_lock(2);
     reg_write_refused(2, REG_BIST, 1, "result held for egress");
@@ -1618,50 +1689,6 @@ module marcasite_spu_tb;
       rx_queue[6].push_back(held_halves[i]);
     release_lock(6);
 
-    phase("BIST on quiet partition 3");
-    take_lock(3);
-    write_desc(3, 0, make_desc(0, 256, 4));
-    write_desc(3, 8, make_desc(128, 256, 4));
-    write_const(3, 0, 32'h4000_0000);
-    write_ingress(3, 0);
-    reg_write(3, REG_BIST, 1);
-    model[3].uop = '{default: '0};
-    random_batch(attrs, 256, 4);
-    batch = send_batch(3, attrs);
-    rx_sent_to[3] = 0;
-    start = ring_cycle;
-    running = 1;
-    sent_while_running = 0;
-    while (running) begin
-      reg_read(3, REG_BIST, value);
-      running = value[16];
-      if (running)
-        sent_while_running = rx_sent_to[3];
-      if (ring_cycle - start > 20000)
-        fatal("BIST still running after 20000 ring cycles");
-      repeat (20) @(negedge ring_clk);
-    end
-    phase($sformatf("BIST done after about %0d ring cycles, %0d halves taken for partition 3 meanwhile",
-                    ring_cycle - start, sent_while_running));
-    if (value[17] !== 1'b1 || value[8:0] !== 9'd0)
-      report_error($sformatf("BIST register %h, expected done and no failing macro", value));
-    if (sent_while_running > 24)
-      report_error($sformatf("%0d halves for partition 3 drained while BIST ran, expected the link to stop", sent_while_running));
-    reg_expect(3, REG_STATUS, 32'h200, 32'h304, "STATUS after BIST");
-
-    phase("micro-op RAM cleared by BIST, rewritten");
-    reg_expect(3, REG_UOP, 0, 32'hFFFF_FFFF, "UOP0 low word after BIST");
-    reg_expect(3, REG_UOP + 1, 0, 32'hFFFF_FFFF, "UOP0 high word after BIST");
-    reg_expect(3, REG_UOP + 127, 0, 32'hFFFF_FFFF, "UOP63 high word after BIST");
-    write_uop(3, 0, make_uop(1, 1, 1, 1, 0, 1, 8, 0, FOP_AT_OR_ABOVE, 0, 1, 1, 2, 8'b0000_0110));
-    write_const(3, 1, 32'hFFFF_FFFF);
-    release_lock(3);
-    arm_kernel(3, 0);
-    result = predict_kernel(3, 0, batch);
-    wait_kernels(3, 1);
-    wait_egress(3);
-    check_kernel(3, result, 1, GROUPS_ALL, cycles);
-
     phase("kernel on the batch that arrived after the refused BIST");
     take_lock(6);
     write_desc(6, 8, make_desc(128, 128, 4));
@@ -1669,7 +1696,7 @@ module marcasite_spu_tb;
     release_lock(6);
     arm_kernel(6, 0);
     result = predict_kernel(6, 0, batch_of(6));
-    wait_kernels(6, 1);
+    wait_kernels(6, kernels_done[6] + 1);
     wait_egress(6);
     check_kernel(6, result, 1, GROUPS_ALL, cycles);
   endtask
