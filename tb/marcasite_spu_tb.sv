@@ -1881,10 +1881,10 @@ module marcasite_spu_tb;
     spu_kernel_result result;
     bit [31:0] cycles;
     int partition = 3;
-    int unsigned widths[10] = '{3, 5, 6, 8, 6, 4, 2, 8, 5, 1};
-    int unsigned tuples[10] = '{512, 400, 340, 256, 340, 512, 1024, 256, 400, 2048};
-    int unsigned starts[10] = '{0, 1, 2, 3, 4, 6, 7, 8, 10, 12};
-    int unsigned ranges[10] = '{0, 0, 0, 0, 0, 0, 0, 0, 4, 0};
+    int unsigned widths[11] = '{3, 5, 6, 8, 6, 4, 2, 8, 5, 1, 7};
+    int unsigned tuples[11] = '{512, 400, 340, 256, 340, 512, 1024, 256, 400, 2048, 292};
+    int unsigned starts[11] = '{0, 1, 2, 3, 4, 6, 7, 8, 10, 12, 1};
+    int unsigned ranges[11] = '{0, 0, 0, 0, 0, 0, 0, 0, 4, 0, 0};
 
     phase("programming partition 3");
     take_lock(partition);
@@ -1910,7 +1910,7 @@ module marcasite_spu_tb;
     release_lock(partition);
 
     // Values below 4 make the equal filter keep tuples in every lane
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 11; k++) begin
       int unsigned start;
       start = starts[k];
       phase($sformatf("%0d-attribute tuples, %0d tuples, kernel at micro-op %0d", widths[k], tuples[k], start));
@@ -2238,6 +2238,8 @@ module marcasite_spu_tb;
     write_ingress(partition, 2);
     release_lock(partition);
     reg_expect(partition, REG_DESC + 2, make_desc(0, 512, 4), 32'hFFFF_FFFF, "DESC2 after refused writes");
+    reg_write(partition, REG_CLEAR, 0);
+    reg_expect(partition, REG_STATUS, 32'h20, 32'h20, "STATUS in_overflow kept by a CLEAR write without bit 0");
     clear_flags(partition);
     reg_expect(partition, REG_STATUS, 0, 32'hE0, "STATUS after CLEAR");
 
