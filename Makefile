@@ -235,8 +235,8 @@ EARLY_ODB ?= $(P)/6_place.odb
 early-partition: $(EARLY_ODB)
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(EARLY_ODB) --out build/signoff/$(PARTITION).early -j $(THREADS)
 
-early-top: $(T)/1_synth.v
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(T)/1_synth.v --out build/signoff/$(TOP).early -j $(THREADS)
+early-top: $(T)/1_synth.v $(P)/spu_partition_TT.lib $(P)/spu_partition_FF.lib
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(T)/1_synth.v -D partition_views=$(P) --out build/signoff/$(TOP).early -j $(THREADS)
 
 # Top-only static drop with the partitions' macro power, fed at the bumps,
 # and a map of each rail

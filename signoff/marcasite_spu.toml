@@ -14,10 +14,14 @@ sdc = ["constraints/marcasite_spu.sdc"]
 synth = "build/flow/marcasite_spu/1_synth.v"
 odb = "build/flow/marcasite_spu/6_place.odb"
 
+# Partition views; CI points this at the partition it placed itself
+[vars]
+partition_views = "build/flow/spu_partition"
+
 [[macro]]
 name = "spu_partition"
-lef = "build/flow/spu_partition/spu_partition.lef"
-lib = { slow = "build/flow/spu_partition/spu_partition_SS.lib", typical = "build/flow/spu_partition/spu_partition_TT.lib", fast = "build/flow/spu_partition/spu_partition_FF.lib" }
+lef = "$partition_views/spu_partition.lef"
+lib = { slow = "$partition_views/spu_partition_SS.lib", typical = "$partition_views/spu_partition_TT.lib", fast = "$partition_views/spu_partition_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
