@@ -24,7 +24,9 @@ switch $::env(PARASITICS) {
     estimate_parasitics -placement
   }
   global_route {
-    read_guides $build/$stage.guide
+    if {![grt::have_routes]} {
+      error "stage_report: $stage.odb holds no global route"
+    }
     estimate_parasitics -global_routing
   }
   extracted {
