@@ -123,3 +123,11 @@ decided something has its own record beside this file.
      -
      -
      - 5,972
+   * - partition-09
+     - global route, repair at SS and FF
+     - -11.2
+     - -202.9
+     - +5.7 (FF), +26.0 (SS)
+     - 0
+     -
+     - 7,329
