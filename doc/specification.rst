@@ -309,10 +309,10 @@ from west to east, so every partition's spine edge faces the spine.
      - size
      - placement
    * - partition
-     - 103 x 175 um
+     - 114.912 x 196.560 um
      - two rows of four, spine edge facing the spine
    * - channel
-     - 10 um
+     - 9.936 um
      - between neighbours in a row, no standard cells
    * - spine
      - 40 um high, full width
@@ -321,13 +321,16 @@ from west to east, so every partition's spine edge faces the spine.
      - 15 um wide
      - clock entry buffers, ring, reset and test pins
    * - cluster
-     - about 457 x 390 um
+     - 504.576 x 434.160 um
      - fixed at RTL freeze
 
-The cluster width is 15 + 4 x 103 + 3 x 10 = 457 um, and its height
-2 x 175 + 40 = 390 um. Each spine cut carries one 256-bit ingress and one
-256-bit egress bus of its side (about 520 nets), which is 38% of the M4 and
-M6 tracks of a 40 um spine.
+The plan drew a 103 x 175 um partition and a 457 x 390 um cluster. The
+partition's outline follows from its synthesized area at 54% utilization
+(see Partition below), so the six-lane partition came out at 114.912 x
+196.560 um, and the cluster at about 15 + 4 x 115 + 3 x 10 = 505 um wide
+and 2 x 197 + 40 = 434 um high. Each spine cut carries one 256-bit ingress
+and one 256-bit egress bus of its side (about 520 nets), which is 38% of the
+M4 and M6 tracks of a 40 um spine.
 
 The host link pins sit on the south edge on M7 over the two middle south
 partitions, and run straight north on M7 across them to the link registers
@@ -341,7 +344,7 @@ Partition
 
 The partition is drawn with its spine edge south (R0). The banks stand in
 two columns of four along the west and east edges, each bank 16.72 x 42 um,
-so the four-high stack sets the 175 um height. The west column is placed
+so the four-high stack needs 168 um of the height. The west column is placed
 MY and the east column R0, so both pin edges face the centre column, which
 is about 63 um wide and carries 3 um halos on the pin sides for the hold
 buffers and the write registers. The crossbar and lanes sit in the middle
@@ -349,8 +352,10 @@ of the centre column, halfway up, which halves the longest bank wire. Port
 registers, striping, egress, ring stop, sequencer and micro-op RAM sit at
 the spine end. Every pin lies on the spine edge.
 
-The outline follows from the first synthesis at 54% utilization, counting
-standard cells and macros over the core. It is fixed at RTL freeze.
+The outline follows from the synthesis at 54% utilization, counting
+standard cells and macros over the core, at an aspect of about 1.7. At six
+lanes the core is 112.320 x 192.240 um (53.9%), which leaves a centre
+column about 75 um wide. It is fixed at RTL freeze.
 
 Power grid and static drop
 --------------------------
@@ -384,7 +389,7 @@ two descriptors of the input area and results stream out, so both host
 links stream while ingress writes, egress reads and whole-row kernel reads
 fill every bank slot. Both figures are
 estimates, since the macros carry no power data. The partition layout
-serves eight positions against the bump array (the 113 um partition pitch
+serves eight positions against the bump array (the 124.848 um partition pitch
 is not a multiple of the 50 um bump period), so the drop is reported for
 each instance: the top's worst drop over that instance's pins plus the
 partition's own drop, scaled by 1.25, against 3%.
