@@ -355,7 +355,7 @@ the spine end. Every pin lies on the spine edge.
 The outline follows from the synthesis at 54% utilization, counting
 standard cells and macros over the core, at an aspect of about 1.7. At six
 lanes the core is 112.320 x 192.240 um (53.9%), which leaves a centre
-column about 75 um wide. It is fixed at RTL freeze.
+column of about 73 um between the halos. It is fixed at RTL freeze.
 
 Power grid and static drop
 --------------------------
