@@ -41,8 +41,12 @@ proc overflow_markers {file} {
     return 0
   }
   set handle [open $file]
-  set count [regexp -all -line {^violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "global_route: $file holds text but no marker read"
+  }
   return $count
 }
 set overflow [overflow_markers $congestion]
