@@ -423,8 +423,9 @@ registers.
 
 Partition pins are matched within 25 ps and the skew inside a partition is
 held to 50 ps. The trunk uses wide buffers on M7 and M6 with the clock wire
-RC of those layers, and the partition runs a double-width M6 clock spine
-from its pin to its centre. The top's trunk is balanced to the latency that
+RC of those layers, and the partition runs a double-width clock spine from
+its pin to its centre. The spine runs north, so it lies on M5, the vertical
+layer of that pair, since M6 runs east-west in this kit. The top's trunk is balanced to the latency that
 the partition's clock tree reports. The SRAM clock pins hang on the
 register tree.
 
