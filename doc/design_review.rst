@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before design work,
-by reviewers with no part in it. Each worked concrete cases through one
-class of failure (ordinary operation, limits and mode changes, budgets)
-and reported only faults shown by a failing case. A second review of the
-plan later added the cases S1 to S5. Every fault below changed the plan,
+The plan was reviewed against the requirements alone before design work.
+Concrete cases were worked through it for three classes of failure
+(ordinary operation, limits and mode changes, budgets), and only faults
+shown by a failing case were kept. A second review of the plan, made by
+reading alone, added the cases S1 to S5. Every fault below changed the plan,
 and the last column names the testbench run (``+test=NAME``) or the flow
 run that shows the fix.
 
