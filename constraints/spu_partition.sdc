@@ -69,7 +69,7 @@ set core_inputs [get_ports {in_valid in_last in_data[*] out_ready}]
 set core_outputs [get_ports {in_ready out_valid out_last out_data[*] out_count[*]}]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
-set test_inputs [get_ports {test_mode scan_en partition_id[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set ring_test_inputs [get_ports {scan_in[5]}]
 set ring_test_outputs [get_ports {scan_out[5]}]
@@ -108,6 +108,15 @@ set_input_delay {*}$ring_outside -max $ring_budget $ring_test_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_test_inputs
 set_output_delay {*}$ring_outside -max $ring_budget $ring_test_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_test_outputs
+
+# Partition number
+# partition_id is tied to a constant for each copy in marcasite_spu and never
+# changes (the bench asserts it), so it has no launching clock: it is bounded
+# to one core period from the port like an asynchronous input, and has no
+# hold check. It reaches both clock domains.
+set id_ports [get_ports {partition_id[*]}]
+set_max_delay $core_period -ignore_clock_latency -from $id_ports
+set_false_path -hold -from $id_ports
 
 # Asynchronous resets
 # Each reset enters only a reset synchronizer, so it is bounded to one core

@@ -91,6 +91,10 @@ if {$design eq "spu_partition"} {
         continue
       }
       check [expr {![overlap $box [$other getBBox]]}] "[$inst getName] clear of [$other getName]"
+      # A pin 0.048 um from a macro edge needs 0.072 um to the next
+      # macro's obstruction on M4, so macros stand at least that far apart.
+      set gap [expr {max([[$other getBBox] yMin] - [$box yMax], [$box yMin] - [[$other getBBox] yMax], [[$other getBBox] xMin] - [$box xMax], [$box xMin] - [[$other getBBox] xMax])}]
+      check [expr {$gap >= round(0.072 * $dbu)}] "[$inst getName] at least 0.072 um from [$other getName] ([format %.3f [um $gap]] um)"
     }
   }
 

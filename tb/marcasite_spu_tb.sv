@@ -129,6 +129,31 @@ module marcasite_spu_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  // Static partition numbers
+  // The partition's constraints take partition_id as an input with no
+  // launching clock and no hold check, which holds only while it never
+  // changes: every copy must see its own constant at every core and ring edge.
+  function automatic void check_partition_ids();
+    logic [2:0] ids [8];
+    ids[0] = dut.u_partition_0.partition_id;
+    ids[1] = dut.u_partition_1.partition_id;
+    ids[2] = dut.u_partition_2.partition_id;
+    ids[3] = dut.u_partition_3.partition_id;
+    ids[4] = dut.u_partition_4.partition_id;
+    ids[5] = dut.u_partition_5.partition_id;
+    ids[6] = dut.u_partition_6.partition_id;
+    ids[7] = dut.u_partition_7.partition_id;
+    for (int p = 0; p < 8; p++)
+      if (ids[p] !== 3'(p))
+        report_error($sformatf("partition %0d sees partition_id %b", p, ids[p]));
+  endfunction
+
+  always @(posedge core_clk)
+    check_partition_ids();
+
+  always @(posedge ring_clk)
+    check_partition_ids();
+
   // Watchdog
   initial begin
     #1;

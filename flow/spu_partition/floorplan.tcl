@@ -75,11 +75,16 @@ if {[llength $banks] != 8 || [llength $uop_rams] != 1} {
 
 # Stack banks 0-3 west (MY) and 4-7 east (R0), from the spine upward
 # The stacks stand against the far edge, which leaves the spine end of the
-# outer columns to the port registers.
+# outer columns to the port registers. Stacked banks stand 0.096 um apart:
+# each bank's lowest M4 pin lies 0.048 um above its edge, and abutted on the
+# bank below, its wire was 0.048 um from that bank's obstruction, against the
+# 0.072 um that M4 wants beside wide metal. The gap is two M4 pitches, which
+# keeps every pin on its track.
 set west_x $core_lx
 set east_x [expr {$core_ux - $bank_width}]
+set bank_gap 0.096
 for {set slot 0} {$slot < 4} {incr slot} {
-  set y [expr {$core_uy - (4 - $slot) * $bank_height}]
+  set y [expr {$core_uy - (4 - $slot) * $bank_height - (3 - $slot) * $bank_gap}]
   place_macro -macro_name [lindex $banks $slot] -location [list $west_x $y] -orientation MY
   place_macro -macro_name [lindex $banks [expr {$slot + 4}]] -location [list $east_x $y] -orientation R0
 }
@@ -94,7 +99,7 @@ place_macro -macro_name [lindex $uop_rams 0] -location [list $uop_x $uop_y] -ori
 # A 3 um soft blockage on each pin side leaves the M4 pin escapes clear during
 # global placement, while hold and repair buffers may still legalize into it.
 set halo 3.0
-set stack_ly [expr {$core_uy - 4 * $bank_height}]
+set stack_ly [expr {$core_uy - 4 * $bank_height - 3 * $bank_gap}]
 create_blockage -soft -region [list [expr {$west_x + $bank_width}] $stack_ly [expr {$west_x + $bank_width + $halo}] $core_uy]
 create_blockage -soft -region [list [expr {$east_x - $halo}] $stack_ly $east_x $core_uy]
 create_blockage -soft -region [list [expr {$uop_x - $halo}] $uop_y $uop_x [expr {$uop_y + 28.0}]]
@@ -137,6 +142,11 @@ foreach {group names start end} $groups {
     if {$index % 2 == 0 && $group ne "clocks"} {
       set x [expr {[snap [expr {$x - 0.009}] 0.036] + 0.009}]
       place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.4} -force_to_die_boundary
+    } elseif {$group eq "clocks" && [string match *clk $name]} {
+      # The clock ports take the tree's double-width wire, and a pin of
+      # single width under it left a shape that M5 refuses (RECTONLY).
+      set x [expr {[snap [expr {$x - 0.012}] 0.048] + 0.012}]
+      place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.048 0.4} -force_to_die_boundary
     } else {
       set x [expr {[snap [expr {$x - 0.012}] 0.048] + 0.012}]
       place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.4} -force_to_die_boundary
