@@ -18,6 +18,12 @@ odb = "build/flow/marcasite_spu/6_place.odb"
 [vars]
 partition_views = "build/flow/spu_partition"
 
+# Power from the virus run's window, in which every bank is accessed
+[power]
+workload = "+test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 [[macro]]
 name = "spu_partition"
 lef = "$partition_views/spu_partition.lef"

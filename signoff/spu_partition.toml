@@ -11,8 +11,19 @@ name = "shift"
 sdc = ["constraints/spu_partition.sdc"]
 
 [files]
-synth = "build/flow/spu_partition/1_synth.v"
-odb = "build/flow/spu_partition/6_place.odb"
+synth = "$partition_build/1_synth.v"
+odb = "$partition_build/10_final.odb"
+gds = "$partition_build/10_final.gds"
+
+# Build folder of the partition; a run of another folder sets it with -D
+[vars]
+partition_build = "build/flow/spu_partition"
+
+# Power from the virus run's window, in which every bank is accessed
+[power]
+workload = "+test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 [[macro]]
 name = "fakeram_256x64"
