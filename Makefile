@@ -249,3 +249,67 @@ top-ir: $(T)/6_place.odb flow/$(TOP)/ir.tcl flow/common/dump_layout.tcl flow/com
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Cluster checks: flat timing, core clock insertion, SLVT share,
+# utilization and channels, and the drop of each partition instance
+.PHONY: slvt-share utilization slvt-share-fault utilization-fault
+
+CHECKS         := build/scripts_b
+CHECK_JOBS     ?= 3
+CHECK_OPENROAD := openroad -threads 1 -no_init -exit
+CHECK_STA      := sta -threads 1 -no_init -exit
+
+# Each run of a check prints its progress and keeps a log, and its last
+# verdict line must be a PASS, so that a crash or a Tcl error that still
+# exits with 0 fails it
+TOOL_BANNER := ^(OpenROAD [0-9]|Features included|This program|Components of|OpenSTA [0-9]|License GPL|This is free|under certain|\[INFO ORD|$$)
+
+check_run = { $(2); echo $$? > $(CHECKS)/$(1).status; } 2>&1 | tee $(CHECKS)/$(1).log | \
+	grep --line-buffered -vE '$(TOOL_BANNER)' | sed 's/^/$(1): /'; \
+	status=$$(cat $(CHECKS)/$(1).status); \
+	[ "$$(grep -E '^(PASS|FAIL)' $(CHECKS)/$(1).log | tail -1 | cut -c1-4)" = PASS ] || status=1; \
+	[ $$status -eq 0 ] || echo "$(1): failed, see $(CHECKS)/$(1).log"; \
+	exit $$status
+
+# SLVT share of the standard cells of both levels, each copy counted
+SLVT_PARTITION_ODB ?= $(P)/6_place.odb
+SLVT_TOP_ODB       ?= $(T)/6_place.odb
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	@$(call check_run,slvt-share,PARTITION_ODB=$(SLVT_PARTITION_ODB) TOP_ODB=$(SLVT_TOP_ODB) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
+
+# Partition utilization at the start and later, and the channels at the
+# top. UTILIZATION_PCT holds the start's target until RTL freeze, and the
+# utilization measured at freeze after it.
+UTILIZATION_PCT   ?= 54
+UTILIZATION_START ?= $(P)/2_floorplan.odb
+UTILIZATION_LATER ?= $(wildcard $(P)/6_place.odb $(P)/10_final.odb)
+CHANNEL_TOP_ODB   ?= $(T)/6_place.odb
+
+utilization:
+	@mkdir -p $(CHECKS)
+	@$(call check_run,utilization,UTILIZATION_PCT=$(UTILIZATION_PCT) START_ODB=$(UTILIZATION_START) LATER_ODBS="$(UTILIZATION_LATER)" \
+	  TOP_ODB=$(CHANNEL_TOP_ODB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+
+# Each check must fail on a bad input from tests/cases: a partition with its
+# LVT cells swapped to SLVT, and the placed partition given as the start
+# with a channel widened by 10 um
+FAULT := $(CHECKS)/fault
+
+expect_failure = { $(1); echo $$? > $(FAULT)/$(2).status; } 2>&1 | tee $(FAULT)/$(2).log | \
+	grep --line-buffered -E '^(FAIL|PASS|FIGURE)' | sed 's/^/$(2): /'; \
+	if [ "$$(cat $(FAULT)/$(2).status)" = 0 ]; then echo "$(2): the check passed a bad input"; exit 1; fi; \
+	grep -qE '$(3)' $(FAULT)/$(2).log || { echo "$(2): failed without $(3)"; exit 1; }; \
+	echo "$(2): the bad input was caught"
+
+slvt-share-fault:
+	mkdir -p $(FAULT)
+	CHECK_SOURCE=$(SLVT_PARTITION_ODB) CHECK_ODB=$(FAULT)/slvt.odb $(CHECK_OPENROAD) tests/cases/slvt_swap.tcl
+	@$(call expect_failure,PARTITION_ODB=$(FAULT)/slvt.odb TOP_ODB=$(SLVT_TOP_ODB) $(CHECK_OPENROAD) scripts/slvt_share.tcl,slvt-share-fault,^FAIL SLVT share)
+
+utilization-fault:
+	mkdir -p $(FAULT)
+	CHECK_SOURCE=$(CHANNEL_TOP_ODB) CHECK_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) tests/cases/widen_channel.tcl
+	@$(call expect_failure,START_ODB=$(P)/6_place.odb TOP_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) scripts/utilization.tcl,utilization-fault,^FAIL start utilization)
+	@grep -q '^FAIL channel u_partition_6 to u_partition_7' $(FAULT)/utilization-fault.log || { echo "utilization-fault: the wide channel was not caught"; exit 1; }
