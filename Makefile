@@ -313,3 +313,88 @@ utilization-fault:
 	CHECK_SOURCE=$(CHANNEL_TOP_ODB) CHECK_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) tests/cases/widen_channel.tcl
 	@$(call expect_failure,START_ODB=$(P)/6_place.odb TOP_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) scripts/utilization.tcl,utilization-fault,^FAIL start utilization)
 	@grep -q '^FAIL channel u_partition_6 to u_partition_7' $(FAULT)/utilization-fault.log || { echo "utilization-fault: the wide channel was not caught"; exit 1; }
+
+# Gate-level scan shift through every chain and the reset X check
+# The netlists are written from the placed databases unless
+# GATE_PARTITION_NETLIST and GATE_TOP_NETLIST name others (a routed
+# netlist, or the sign-off run's layout/final.v), and GATE_RUN names the
+# logs. The chain lengths come from the stitcher's reports.
+.PHONY: scan-shift scan-shift-partition scan-shift-cluster reset-xcheck gate-netlists
+.PHONY: scan-shift-fault reset-xcheck-fault
+
+GATE                   ?= build/scripts_a
+GATE_RUN               ?= placed
+GATE_PARTITION_ODB     ?= $(P)/6_place.odb
+GATE_TOP_ODB           ?= $(T)/6_place.odb
+GATE_PARTITION_NETLIST ?= $(GATE)/$(PARTITION).v
+GATE_TOP_NETLIST       ?= $(GATE)/$(TOP).v
+GATE_PARTITION_CHAINS  ?= $(P)/scan_chains.txt
+GATE_TOP_CHAINS        ?= $(T)/scan_chains.txt
+GATE_CELLS             := $(GATE)/asap7_cells.v
+GATE_MODELS            := models/fakeram_256x64.v models/fakeregfile_64x64.v
+GATE_OPENROAD          := openroad -threads 2 -no_init -exit
+GATE_WRITE             := $(if $(filter $(GATE)/$(PARTITION).v $(GATE)/$(TOP).v,$(GATE_PARTITION_NETLIST) $(GATE_TOP_NETLIST)),gate-netlists)
+
+# Compile one bench with Icarus, run it and look for its pass line
+# Arguments: bench module, netlists and bench files, plusargs, pass line
+define gate_sim
+	@echo "$(1): compiling on $(filter %.v,$(2))"
+	iverilog -g2012 -o $(GATE)/$(GATE_RUN)_$(1).vvp -s $(1) $(GATE_CELLS) $(GATE_MODELS) $(2) \
+	  > $(GATE)/$(GATE_RUN)_$(1)_compile.log 2>&1 || { grep -v "sorry: ifnone" $(GATE)/$(GATE_RUN)_$(1)_compile.log; exit 1; }
+	vvp -n $(GATE)/$(GATE_RUN)_$(1).vvp $(3) 2>&1 | tee $(GATE)/$(GATE_RUN)_$(1).log
+	grep -q "^$(4)$$" $(GATE)/$(GATE_RUN)_$(1).log
+endef
+
+$(GATE_CELLS): scripts/gate_cells.tcl
+	mkdir -p $(GATE)
+	tclsh scripts/gate_cells.tcl $(FLOW_HOME)/platforms/asap7 $@
+
+# Write a netlist when its database is newer. The databases are not
+# prerequisites, since make would otherwise rebuild a level for any newer
+# source.
+gate-netlists:
+	mkdir -p $(GATE)
+	for level in $(PARTITION):$(GATE_PARTITION_ODB) $(TOP):$(GATE_TOP_ODB); do \
+	  name=$${level%%:*}; odb=$${level#*:}; \
+	  test -f $$odb || { echo "gate-netlists: $$odb is missing"; exit 1; }; \
+	  if [ ! -f $(GATE)/$$name.v ] || [ $$odb -nt $(GATE)/$$name.v ] || [ scripts/gate_netlist.tcl -nt $(GATE)/$$name.v ]; then \
+	    NETLIST_ODB=$$odb NETLIST_OUT=$(GATE)/$$name.v $(GATE_OPENROAD) -log $(GATE)/netlist_$$name.log scripts/gate_netlist.tcl > /dev/null || exit 1; \
+	  fi; \
+	  tail -1 $(GATE)/netlist_$$name.log; \
+	done
+
+scan-shift: scan-shift-partition scan-shift-cluster
+
+SCAN_PARTITION_FILES = $(GATE_PARTITION_NETLIST) tb/gate/scan_shift_check.sv tb/gate/partition_scan_tb.sv
+SCAN_CLUSTER_FILES   = $(GATE_PARTITION_NETLIST) $(GATE_TOP_NETLIST) tb/gate/scan_shift_check.sv tb/gate/cluster_scan_tb.sv
+SCAN_CLUSTER_CHAINS  = +chains=$(GATE_TOP_CHAINS) +partition_chains=$(GATE_PARTITION_CHAINS)
+XCHECK_FILES         = $(GATE_PARTITION_NETLIST) $(GATE_TOP_NETLIST) tb/gate/reset_xcheck_tb.sv
+
+scan-shift-partition: $(GATE_CELLS) $(GATE_WRITE)
+	$(call gate_sim,partition_scan_tb,$(SCAN_PARTITION_FILES),+chains=$(GATE_PARTITION_CHAINS),SCAN SHIFT PASS)
+
+scan-shift-cluster: $(GATE_CELLS) $(GATE_WRITE)
+	$(call gate_sim,cluster_scan_tb,$(SCAN_CLUSTER_FILES),$(SCAN_CLUSTER_CHAINS),SCAN SHIFT PASS)
+
+reset-xcheck: $(GATE_CELLS) $(GATE_WRITE)
+	$(call gate_sim,reset_xcheck_tb,$(XCHECK_FILES),,RESET XCHECK PASS)
+
+# The scan shift must fail on a partition with one flop bypassed in a chain
+scan-shift-fault: $(GATE_CELLS)
+	mkdir -p $(GATE)
+	NETLIST_ODB=$(GATE_PARTITION_ODB) NETLIST_EDIT=tests/cases/scan_skip_flop.tcl NETLIST_OUT=$(GATE)/fault_$(PARTITION).v \
+	  $(GATE_OPENROAD) -log $(GATE)/netlist_fault_$(PARTITION).log scripts/gate_netlist.tcl > /dev/null
+	grep "^scan_skip_flop" $(GATE)/netlist_fault_$(PARTITION).log
+	if $(MAKE) --no-print-directory scan-shift-partition GATE_RUN=fault GATE_PARTITION_NETLIST=$(GATE)/fault_$(PARTITION).v; then \
+	  echo "scan-shift-fault: the scan shift passed a chain with a flop bypassed"; exit 1; fi
+	grep "inverted, expected" $(GATE)/fault_partition_scan_tb.log
+
+# The reset X check must fail on a cluster whose link-up register has its D
+# pin open
+reset-xcheck-fault: $(GATE_CELLS) $(GATE_WRITE)
+	NETLIST_ODB=$(GATE_TOP_ODB) NETLIST_EDIT=tests/cases/reset_open_link_up.tcl NETLIST_OUT=$(GATE)/fault_$(TOP).v \
+	  $(GATE_OPENROAD) -log $(GATE)/netlist_fault_$(TOP).log scripts/gate_netlist.tcl > /dev/null
+	grep "^reset_open_link_up" $(GATE)/netlist_fault_$(TOP).log
+	if $(MAKE) --no-print-directory reset-xcheck GATE_RUN=fault GATE_TOP_NETLIST=$(GATE)/fault_$(TOP).v; then \
+	  echo "reset-xcheck-fault: the reset X check passed an open link-up register"; exit 1; fi
+	grep "host_tx_link_up unknown" $(GATE)/fault_reset_xcheck_tb.log
