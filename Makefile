@@ -252,12 +252,17 @@ clean-flow:
 
 # Cluster checks: flat timing, core clock insertion, SLVT share,
 # utilization and channels, and the drop of each partition instance
-.PHONY: slvt-share utilization slvt-share-fault utilization-fault
+.PHONY: slvt-share utilization drop-inputs instance-drop
+.PHONY: slvt-share-fault utilization-fault instance-drop-fault
 
 CHECKS         := build/scripts_b
 CHECK_JOBS     ?= 3
 CHECK_OPENROAD := openroad -threads 1 -no_init -exit
 CHECK_STA      := sta -threads 1 -no_init -exit
+
+# Output folders of the sign-off runs
+PARTITION_SIGNOFF ?= build/signoff/$(PARTITION)
+TOP_SIGNOFF       ?= build/signoff/$(TOP)
 
 # Each run of a check prints its progress and keeps a log, and its last
 # verdict line must be a PASS, so that a crash or a Tcl error that still
@@ -292,9 +297,34 @@ utilization:
 	@$(call check_run,utilization,UTILIZATION_PCT=$(UTILIZATION_PCT) START_ODB=$(UTILIZATION_START) LATER_ODBS="$(UTILIZATION_LATER)" \
 	  TOP_ODB=$(CHANNEL_TOP_ODB) $(CHECK_OPENROAD) scripts/utilization.tcl)
 
+# Drop of each partition instance at 1.25 times the virus power, with a map
+# of each instance and rail. The partition's own drop comes from its
+# sign-off run's ir check once that exists, else from an OpenROAD run on
+# the placed partition at an estimated activity.
+DROP              := $(CHECKS)/drop
+DROP_TOP_ODB      ?= $(T)/6_place.odb
+DROP_PARTITION_ODB ?= $(P)/6_place.odb
+DROP_IMAGES       ?= $(DROP)/images
+PARTITION_IR      ?= $(if $(wildcard $(PARTITION_SIGNOFF)/ir/VDD.voltage.csv),$(PARTITION_SIGNOFF))
+DROP_ENV = TOP_ODB=$(DROP_TOP_ODB) PARTITION_IR=$(PARTITION_IR) BLOCK_LIBS=$(P)/spu_partition_SS.lib
+
+drop-inputs:
+	mkdir -p $(DROP)
+	test -f $(DROP_PARTITION_ODB) || { echo "instance-drop: $(DROP_PARTITION_ODB) is missing"; exit 1; }
+	ln -sf $(abspath $(DROP_PARTITION_ODB)) $(DROP)/partition.odb
+	BUILD_DIR=$(DROP) STAGE_IN=partition $(CHECK_OPENROAD) flow/common/dump_layout.tcl | tail -1
+	$(if $(PARTITION_IR),,if [ ! -f $(DROP)/partition_VSS.csv ] || [ $(DROP_PARTITION_ODB) -nt $(DROP)/partition_VSS.csv ]; then \
+	  DROP_OUT=$(DROP) PARTITION_ODB=$(DROP_PARTITION_ODB) $(CHECK_OPENROAD) -log $(DROP)/partition.log \
+	    scripts/instance_drop_partition.tcl > /dev/null || exit 1; fi)
+	$(if $(PARTITION_IR),,grep -E '^(Partition|Percentage)' $(DROP)/partition.log)
+
+instance-drop: drop-inputs
+	@$(call check_run,instance-drop,DROP_OUT=$(DROP) DROP_IMAGES=$(DROP_IMAGES) $(DROP_ENV) \
+	  openroad -python -threads 1 -no_init -exit scripts/instance_drop.py)
+
 # Each check must fail on a bad input from tests/cases: a partition with its
-# LVT cells swapped to SLVT, and the placed partition given as the start
-# with a channel widened by 10 um
+# LVT cells swapped to SLVT, the placed partition given as the start and a
+# channel widened by 10 um, and a partition drop ten times over
 FAULT := $(CHECKS)/fault
 
 expect_failure = { $(1); echo $$? > $(FAULT)/$(2).status; } 2>&1 | tee $(FAULT)/$(2).log | \
@@ -313,6 +343,14 @@ utilization-fault:
 	CHECK_SOURCE=$(CHANNEL_TOP_ODB) CHECK_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) tests/cases/widen_channel.tcl
 	@$(call expect_failure,START_ODB=$(P)/6_place.odb TOP_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) scripts/utilization.tcl,utilization-fault,^FAIL start utilization)
 	@grep -q '^FAIL channel u_partition_6 to u_partition_7' $(FAULT)/utilization-fault.log || { echo "utilization-fault: the wide channel was not caught"; exit 1; }
+
+instance-drop-fault: drop-inputs
+	mkdir -p $(FAULT)/drop
+	$(if $(PARTITION_IR),$(error instance-drop-fault scales the estimated partition drop; run it without PARTITION_IR))
+	tclsh tests/cases/scale_partition_drop.tcl $(DROP) $(FAULT)/drop 10
+	cp $(DROP)/partition.rects $(FAULT)/drop/
+	@$(call expect_failure,DROP_OUT=$(FAULT)/drop DROP_IMAGES=$(FAULT)/drop/images $(DROP_ENV) \
+	  openroad -python -threads 1 -no_init -exit scripts/instance_drop.py,instance-drop-fault,^FAIL .* instance rails over)
 
 # Gate-level scan shift through every chain and the reset X check
 # The netlists are written from the placed databases unless

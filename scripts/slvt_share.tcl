@@ -1,5 +1,6 @@
 # SLVT share of the cluster
 
+fconfigure stdout -buffering line
 set limit_pct [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 32.0}]
 set partition_odb $::env(PARTITION_ODB)
 set top_odb $::env(TOP_ODB)

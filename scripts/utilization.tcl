@@ -1,5 +1,6 @@
 # Partition utilization and channel widths
 
+fconfigure stdout -buffering line
 set target_pct [expr {[info exists ::env(UTILIZATION_PCT)] ? $::env(UTILIZATION_PCT) : 54.0}]
 set tolerance_pct [expr {[info exists ::env(UTILIZATION_TOLERANCE_PCT)] ? $::env(UTILIZATION_TOLERANCE_PCT) : 1.0}]
 set channel_limit_um [expr {[info exists ::env(CHANNEL_LIMIT_UM)] ? $::env(CHANNEL_LIMIT_UM) : 12.0}]
