@@ -1,11 +1,12 @@
 # Partition clock tree, routing and finish
 
-.PHONY: partition-cts partition-grt partition-route partition-finish
+.PHONY: partition-cts partition-grt partition-route partition-eco partition-finish
 .PHONY: partition-cts-report partition-grt-report partition-final-report
 
 partition-cts: $(P)/7_cts.odb
 partition-grt: $(P)/8_global_route.odb
 partition-route: $(P)/9_detail_route.odb
+partition-eco: $(P)/9_eco.odb
 partition-finish: $(P)/10_final.gds
 
 STAGE_ENV = BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6
@@ -19,8 +20,14 @@ $(P)/8_global_route.odb: $(P)/7_cts.odb flow/common/global_route.tcl
 $(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_detail_route.log flow/common/detail_route.tcl
 
-$(P)/10_final.gds: $(P)/9_detail_route.odb flow/common/finish.tcl
-	$(STAGE_ENV) GDS_ALLOW_EMPTY='fake.*' $(OPENROAD) -log $(P)/10_final.log flow/common/finish.tcl
+# Timing ECO on the routed database, ahead of fill
+$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/eco.tcl
+	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl
+
+ROUTED ?= 9_eco
+
+$(P)/10_final.gds: $(P)/$(ROUTED).odb flow/common/finish.tcl
+	$(STAGE_ENV) ROUTED_STAGE=$(ROUTED) GDS_ALLOW_EMPTY='fake.*' $(OPENROAD) -log $(P)/10_final.log flow/common/finish.tcl
 
 # Clock and timing of a stage in each sign-off mode and corner
 # Each runs in a session of its own on one thread, as sign-off times one

@@ -2,7 +2,8 @@
 
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
-read_db $build/9_detail_route.odb
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "9_detail_route"}]
+read_db $build/$routed.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 set block [ord::get_db_block]
 

@@ -1,0 +1,125 @@
+# Timing ECO on the routed database
+
+set build $::env(BUILD_DIR)
+set design $::env(DESIGN)
+read_db $build/9_detail_route.odb
+source flow/common/corners.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
+set top $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top -clock M4-$top
+
+# Extract the routed parasitics for both corners
+# The kit has one set of extraction rules, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco_before.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $build/9_eco_before.spef
+}
+puts "ECO: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Record each net's pins and the cells on them
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+
+# Hold the placed cells in place
+# Only the cells that the repair adds or resizes may move in legalization.
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Repair setup, then hold, on the extracted parasitics
+global_route -start_incremental
+set start [clock milliseconds]
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+puts "ECO: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+
+# Legalize the new and resized cells
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "ECO: $resized cells resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set after [net_signatures $block]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt -allow_congestion
+
+# Route the changed nets
+set drc_report $build/9_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set handle [open $drc_report]
+set text [read $handle]
+close $handle
+set violations [regexp -all -line {^\s*violation type:} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "eco: $drc_report holds text but no violation read"
+}
+puts "ECO: $violations violations"
+
+# Time the result on new parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $build/9_eco.spef
+}
+puts "ECO: after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $build/9_eco.odb
