@@ -10,7 +10,7 @@ set model_dir $platform/verilog/stdcell
 
 # Delay every flip-flop and latch output by 10 ps
 # Clock buffers and gates have no delay in these models, so a flop on a
-# deeper clock branch would otherwise take the new value of its neighbour.
+# deeper clock branch could otherwise take the new value of its neighbour.
 set storage_delay 0.01
 
 # Read the kit's model files, leaving out the platform's flop rewrite
