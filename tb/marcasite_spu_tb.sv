@@ -1567,6 +1567,36 @@ module marcasite_spu_tb;
   // ---------------------------------------------------------------------------
   // bist: BIST over the ring under the lock
 
+  // South row first, outer stops before inner ones: a probe held at a spine stop would hide the partitions behind it
+  int bist_order[8] = '{0, 3, 1, 2, 4, 7, 5, 6};
+
+  // Offer a partition in BIST one beat through descriptor 15, whose A = 0 drops it. A beat taken during BIST would
+  // set in_overflow at once, which STATUS shows beside the BIST running bit.
+  task automatic probe_bist_ingress(input int partition);
+    attribute_t attrs[$];
+    bit [31:0] value;
+    longint unsigned sent_before;
+    longint unsigned start;
+    write_ingress(partition, 15);
+    random_batch(attrs, 1, 8);
+    sent_before = rx_sent_to[partition];
+    void'(send_batch(partition, attrs));
+    start = core_cycle;
+    while (rx_sent_to[partition] == sent_before) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 1000)
+        fatal($sformatf("probe beat for partition %0d not sent within 1000 cycles", partition));
+    end
+    wait_cycles(20);
+    reg_read(partition, REG_STATUS, value);
+    if (value[STATUS_BIST_RUNNING] !== 1'b1)
+      report_error($sformatf("BIST of partition %0d ended before its probe beat was checked (STATUS %h)", partition, value));
+    else if (value[STATUS_IN_OVERFLOW] !== 1'b0)
+      report_error($sformatf("partition %0d took a beat while BIST ran (STATUS %h)", partition, value));
+    else
+      phase($sformatf("partition %0d held its probe beat while BIST ran", partition));
+  endtask
+
   task automatic test_bist();
     attribute_t attrs[$];
     spu_batch batch;
@@ -1586,9 +1616,11 @@ module marcasite_spu_tb;
 
     // Run BIST on every partition at once, since each copy has its own engine, ingress stop and micro-op RAM. The
     // kernels that follow read whole rows and then the window, and keep nearly all 512 tuples, so the running kept
-    // count needs its ninth bit.
-    phase("BIST on every partition at once, every constant written and read, a batch queued for each");
-    for (int p = 0; p < 8; p++) begin
+    // count needs its ninth bit. The south row gets a probe beat during BIST and its batch afterwards, the north row
+    // its batch during BIST, and the outer stops are served first, so that every probe reaches its partition.
+    phase("BIST on every partition at once, every constant written and read, a probe beat or a batch queued for each");
+    foreach (bist_order[i]) begin
+      automatic int p = bist_order[i];
       take_lock(p);
       write_uop(p, 8, 64'h0123_4567_89AB_CDEF);
       write_uop(p, 41, 64'hFEDC_BA98_7654_3210);
@@ -1603,12 +1635,18 @@ module marcasite_spu_tb;
         reg_expect(p, REG_CONST + i, model[p].constant[i], 32'hFFFF_FFFF, $sformatf("CONST%0d after its complement", i));
       write_const(p, 0, 32'h0000_0100);
       write_const(p, 1, 32'hFFFF_FFFF);
-      write_ingress(p, 0);
-      reg_write(p, REG_BIST, 1);
-      model[p].uop = '{default: '0};
       rx_sent_to[p] = 0;
-      random_batch(attrs, 512, 4);
-      bist_batch[p] = send_batch(p, attrs);
+      if (i < 4) begin
+        reg_write(p, REG_BIST, 1);
+        model[p].uop = '{default: '0};
+        probe_bist_ingress(p);
+      end else begin
+        write_ingress(p, 0);
+        reg_write(p, REG_BIST, 1);
+        model[p].uop = '{default: '0};
+        random_batch(attrs, 512, 4);
+        bist_batch[p] = send_batch(p, attrs);
+      end
     end
     start = ring_cycle;
     busy = 8'hFF;
@@ -1639,7 +1677,12 @@ module marcasite_spu_tb;
       reg_expect(p, REG_UOP + 127, 0, 32'hFFFF_FFFF, "UOP63 high word after BIST");
     end
 
-    phase("micro-op RAMs rewritten, a kernel on each batch that waited for BIST");
+    phase("micro-op RAMs rewritten, a kernel on each batch, the south row's sent only now");
+    for (int i = 0; i < 4; i++) begin
+      write_ingress(bist_order[i], 0);
+      random_batch(attrs, 512, 4);
+      bist_batch[bist_order[i]] = send_batch(bist_order[i], attrs);
+    end
     for (int p = 0; p < 8; p++) begin
       write_uop(p, 0, make_uop(0, 0, 0, 1, 0, 0, 0, p % 4, FOP_AT_OR_ABOVE, 0, p % 4, 1, 0, 8'h00));
       write_uop(p, 1, make_uop(1, 1, 0, 1, 0, 1, 0, 0, FOP_AT_OR_ABOVE, 0, 1 + p % 3, 1, 0, 8'h00));
@@ -1651,6 +1694,32 @@ module marcasite_spu_tb;
       wait_kernels(p, kernels_done[p] + 1);
       check_kernel(p, bist_result[p], 1, GROUPS_ALL, cycles);
     end
+
+    // Probe the north row in a second run
+    phase("BIST again on the north row, each partition offered a probe beat while it runs");
+    for (int i = 4; i < 8; i++) begin
+      take_lock(bist_order[i]);
+      reg_write(bist_order[i], REG_BIST, 1);
+      model[bist_order[i]].uop = '{default: '0};
+      probe_bist_ingress(bist_order[i]);
+    end
+    start = ring_cycle;
+    busy = 8'hF0;
+    while (busy != 0) begin
+      for (int i = 4; i < 8; i++) begin
+        if (!busy[i])
+          continue;
+        reg_read(bist_order[i], REG_BIST, value);
+        busy[i] = value[16];
+        if (!busy[i] && (value[17] !== 1'b1 || value[8:0] !== 9'd0))
+          report_error($sformatf("partition %0d BIST register %h in the second run, expected done and no failing macro",
+                                 bist_order[i], value));
+      end
+      if (ring_cycle - start > 20000)
+        fatal($sformatf("second BIST still running after 20000 ring cycles (order positions %b)", busy));
+    end
+    for (int i = 4; i < 8; i++)
+      release_lock(bist_order[i]);
 
     phase("BIST with a result held for egress");
     program_workload_kernel(2, 32'h8000_0000);
@@ -2353,6 +2422,8 @@ module marcasite_spu_tb;
     longint unsigned sent_before;
     longint unsigned start;
     longint unsigned halves_taken;
+    spu_batch first_batch[8];
+    spu_batch second_batch[8];
     int partition = 5;
 
     // Filter and aggregate on separate attributes only where two of four fit the lanes in a whole row
@@ -2504,6 +2575,54 @@ module marcasite_spu_tb;
     result = predict_kernel(partition, 0, batch[6]);
     wait_kernels(partition, 7);
     check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+
+    // Every copy takes the base and tuple count of a second held batch, which is shorter than the first and whose
+    // kernel is armed only once it is held, and then of a third batch back at row 0, whose kernel is armed before
+    // it arrives. The projected results show both, so no register is read.
+    phase("every partition: batches at rows 0 and 64, then at row 0 again, each shorter, a projecting kernel on each");
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_desc(p, 3, make_desc(0, 256, 4));
+      write_desc(p, 4, make_desc(64, 200, 4));
+      write_desc(p, 9, make_desc(128, 256, 4));
+      write_uop(p, 20, make_uop(1, 1, 1, 0, 0, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+      write_ingress(p, 3);
+      release_lock(p);
+      random_batch(attrs, 256, 4);
+      sent_before = rx_sent_to[p];
+      first_batch[p] = send_batch(p, attrs);
+
+      // Switch INGRESS only once the first beat is on its way, since a batch takes the descriptor of its first beat
+      while (rx_sent_to[p] == sent_before)
+        @(negedge core_clk);
+      write_ingress(p, 4);
+      random_batch(attrs, 200, 4);
+      second_batch[p] = send_batch(p, attrs);
+    end
+    for (int p = 0; p < 8; p++)
+      wait_rx_sent(p);
+    wait_cycles(40);
+    for (int p = 0; p < 8; p++) begin
+      arm_kernel(p, 20);
+      void'(predict_kernel(p, 20, first_batch[p]));
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + 1);
+      arm_kernel(p, 20);
+      void'(predict_kernel(p, 20, second_batch[p]));
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + 1);
+      write_ingress(p, 3);
+      arm_kernel(p, 20);
+      random_batch(attrs, 120, 4);
+      void'(predict_kernel(p, 20, send_batch(p, attrs)));
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + 1);
+      wait_egress(p);
+    end
+    phase("three results received from every partition");
   endtask
 
   // One process for each run keeps the generated code of each small
