@@ -436,3 +436,52 @@ reset-xcheck-fault: $(GATE_CELLS) $(GATE_WRITE)
 	if $(MAKE) --no-print-directory reset-xcheck GATE_RUN=fault GATE_TOP_NETLIST=$(GATE)/fault_$(TOP).v; then \
 	  echo "reset-xcheck-fault: the reset X check passed an open link-up register"; exit 1; fi
 	grep "host_tx_link_up unknown" $(GATE)/fault_reset_xcheck_tb.log
+
+# BIST on the partition netlist
+# The netlist is written from BIST_ODB, the placed database until the
+# routed one exists. Set BIST_NETLIST to $(P)/10_final.v once the partition
+# is finished. The run starts from three random states and from all ones.
+.PHONY: bist-gate FORCE
+
+BIST_ODB     ?= $(P)/6_place.odb
+BIST_NETLIST ?= build/verif/$(PARTITION)_$(basename $(notdir $(BIST_ODB))).v
+BIST_BUILD   := build/verif/bist
+BIST_BENCH   := $(BIST_BUILD)/obj/Vspu_partition_bist_tb
+BIST_MODELS  := models/fakeram_256x64.v models/fakeregfile_64x64.v
+BIST_THREADS ?= 4
+
+# Write the netlist on every run but keep the old file where nothing changed,
+# so that only a new layout rebuilds the bench. The database is not a
+# prerequisite, since make would otherwise rebuild the partition for any
+# newer source.
+build/verif/$(PARTITION)_%.v: FORCE
+	test -f $(BIST_ODB) || { echo "bist-gate: $(BIST_ODB) is missing"; exit 1; }
+	mkdir -p $(@D)
+	NETLIST_ODB=$(BIST_ODB) NETLIST_OUT=$@.new openroad -threads 1 -no_init -exit -log build/verif/netlist.log tb/bist_netlist.tcl > /dev/null
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BIST_BUILD)/cells.v: tb/bist_cells.tcl
+	mkdir -p $(@D)
+	CELLS_OUT=$@ yosys -q -c tb/bist_cells.tcl > $(BIST_BUILD)/cells.log
+
+$(BIST_BENCH): $(BIST_NETLIST) $(BIST_BUILD)/cells.v $(BIST_MODELS) tb/spu_partition_bist_tb.sv
+	@echo "bist-gate: building the bench on $(BIST_NETLIST)"
+	rm -rf $(BIST_BUILD)/obj
+	verilator --binary --timing --timescale 1ns/1ps -j $(BIST_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --top-module spu_partition_bist_tb \
+	  $(BIST_NETLIST) $(BIST_MODELS) $(BIST_BUILD)/cells.v tb/spu_partition_bist_tb.sv \
+	  --Mdir $(BIST_BUILD)/obj > $(BIST_BUILD)/build.log 2>&1 || { tail -20 $(BIST_BUILD)/build.log; exit 1; }
+
+bist-gate: $(BIST_BENCH)
+	for start in 1 2 3 ones; do \
+	  if [ $$start = ones ]; then init=+verilator+rand+reset+1; else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	  echo "bist-gate: start $$start"; \
+	  $(BIST_BENCH) $$init > $(BIST_BUILD)/run_$$start.log 2>&1; \
+	  grep -E '^(\[|ERROR|BENCH)' $(BIST_BUILD)/run_$$start.log; \
+	  if grep -q '^BENCH FAIL' $(BIST_BUILD)/run_$$start.log || ! grep -q '^BENCH PASS$$' $(BIST_BUILD)/run_$$start.log; then \
+	    echo "bist-gate: failed from start $$start"; exit 1; \
+	  fi; \
+	done
+	@echo "bist-gate: BIST passed on $(BIST_NETLIST) from every start"
+
+FORCE:
