@@ -252,8 +252,8 @@ clean-flow:
 
 # Cluster checks: flat timing, core clock insertion, SLVT share,
 # utilization and channels, and the drop of each partition instance
-.PHONY: slvt-share utilization drop-inputs instance-drop
-.PHONY: slvt-share-fault utilization-fault instance-drop-fault
+.PHONY: cluster-checks flat-views flat-timing clock-insertion slvt-share utilization drop-inputs instance-drop
+.PHONY: flat-timing-fault clock-insertion-fault slvt-share-fault utilization-fault instance-drop-fault
 
 CHECKS         := build/scripts_b
 CHECK_JOBS     ?= 3
@@ -275,6 +275,68 @@ check_run = { $(2); echo $$? > $(CHECKS)/$(1).status; } 2>&1 | tee $(CHECKS)/$(1
 	[ "$$(grep -E '^(PASS|FAIL)' $(CHECKS)/$(1).log | tail -1 | cut -c1-4)" = PASS ] || status=1; \
 	[ $$status -eq 0 ] || echo "$(1): failed, see $(CHECKS)/$(1).log"; \
 	exit $$status
+
+# Views for the flat checks: the sign-off runs' layouts and extracted
+# parasitics once both levels have them, else netlists and placement
+# estimates written from the placed databases. % in a SPEF path stands for
+# the corner.
+FLAT_PARTITION_ODB ?= $(P)/6_place.odb
+FLAT_TOP_ODB       ?= $(T)/6_place.odb
+ifneq ($(and $(wildcard $(PARTITION_SIGNOFF)/parasitics/SS.spef),$(wildcard $(TOP_SIGNOFF)/parasitics/SS.spef)),)
+FLAT_PARTITION_NETLIST ?= $(PARTITION_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST       ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_PARTITION_SPEF    ?= $(PARTITION_SIGNOFF)/parasitics/%.spef
+FLAT_TOP_SPEF          ?= $(TOP_SIGNOFF)/parasitics/%.spef
+FLAT_CLOCKS            ?= propagated
+else
+FLAT_PARTITION_NETLIST ?= $(CHECKS)/$(PARTITION).v
+FLAT_TOP_NETLIST       ?= $(CHECKS)/$(TOP).v
+FLAT_PARTITION_SPEF    ?= $(CHECKS)/$(PARTITION).spef
+FLAT_TOP_SPEF          ?= $(CHECKS)/$(TOP).spef
+FLAT_CLOCKS            ?= ideal
+FLAT_ESTIMATE          ?= netlists of the placed databases with placement-estimated wires
+endif
+FLAT_ENV = PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	PARTITION_SPEF=$(FLAT_PARTITION_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ESTIMATE="$(FLAT_ESTIMATE)"
+
+# Write the estimated views when a database is newer than them. The
+# databases are not prerequisites, since make would otherwise rebuild a
+# level for any newer source.
+flat-views:
+	mkdir -p $(CHECKS)
+	for level in $(PARTITION):$(FLAT_PARTITION_ODB) $(TOP):$(FLAT_TOP_ODB); do \
+	  name=$${level%%:*}; odb=$${level#*:}; \
+	  test -f $$odb || { echo "flat-views: $$odb is missing"; exit 1; }; \
+	  if [ ! -f $(CHECKS)/$$name.spef ] || [ $$odb -nt $(CHECKS)/$$name.spef ]; then \
+	    VIEW_ODB=$$odb VIEW_OUT=$(CHECKS)/$$name $(CHECK_OPENROAD) -log $(CHECKS)/views_$$name.log scripts/flat_views.tcl > /dev/null || exit 1; \
+	    tail -1 $(CHECKS)/views_$$name.log; \
+	  else \
+	    echo "flat-views: $(CHECKS)/$$name.v and .spef are newer than $$odb"; \
+	  fi; \
+	done
+
+# Flat timing in each mode at the slow and fast corners, one session each
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+
+flat-timing: $(if $(findstring $(CHECKS),$(FLAT_TOP_NETLIST)),flat-views)
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix flat-timing-,$(FLAT_RUNS)); status=$$?; \
+	  grep -h '^FIGURE' $(addprefix $(CHECKS)/flat-timing-,$(addsuffix .log,$(FLAT_RUNS))); exit $$status
+
+flat-timing-%:
+	@echo "flat-timing-$*: $(FLAT_CLOCKS) clocks on $(FLAT_TOP_NETLIST) and $(FLAT_PARTITION_NETLIST)"
+	@$(call check_run,flat-timing-$*,SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_CLOCKS=$(FLAT_CLOCKS) OUT_PREFIX=$(CHECKS)/flat_$* $(FLAT_ENV) $(CHECK_STA) scripts/flat_timing.tcl)
+
+# Core clock insertion and skew at every corner, propagated clocks
+INSERTION_CORNERS := SS TT FF
+
+clock-insertion: $(if $(findstring $(CHECKS),$(FLAT_TOP_NETLIST)),flat-views)
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix clock-insertion-,$(INSERTION_CORNERS)); status=$$?; \
+	  grep -h '^FIGURE' $(addprefix $(CHECKS)/clock-insertion-,$(addsuffix .log,$(INSERTION_CORNERS))); exit $$status
+
+clock-insertion-%:
+	@echo "clock-insertion-$*: on $(FLAT_TOP_NETLIST) and $(FLAT_PARTITION_NETLIST)"
+	@$(call check_run,clock-insertion-$*,CORNER=$* OUT_PREFIX=$(CHECKS)/insertion_$* $(FLAT_ENV) $(CHECK_STA) scripts/clock_insertion.tcl)
 
 # SLVT share of the standard cells of both levels, each copy counted
 SLVT_PARTITION_ODB ?= $(P)/6_place.odb
@@ -322,9 +384,14 @@ instance-drop: drop-inputs
 	@$(call check_run,instance-drop,DROP_OUT=$(DROP) DROP_IMAGES=$(DROP_IMAGES) $(DROP_ENV) \
 	  openroad -python -threads 1 -no_init -exit scripts/instance_drop.py)
 
-# Each check must fail on a bad input from tests/cases: a partition with its
-# LVT cells swapped to SLVT, the placed partition given as the start and a
-# channel widened by 10 um, and a partition drop ten times over
+# All the cluster checks
+cluster-checks:
+	$(MAKE) --no-print-directory -k slvt-share utilization flat-timing clock-insertion instance-drop
+
+# Each check must fail on a bad input from tests/cases: all-RVT netlists
+# for flat timing and clock insertion, a partition with its LVT cells
+# swapped to SLVT, the placed partition given as the start and a channel
+# widened by 10 um, and a partition drop ten times over
 FAULT := $(CHECKS)/fault
 
 expect_failure = { $(1); echo $$? > $(FAULT)/$(2).status; } 2>&1 | tee $(FAULT)/$(2).log | \
@@ -332,6 +399,22 @@ expect_failure = { $(1); echo $$? > $(FAULT)/$(2).status; } 2>&1 | tee $(FAULT)/
 	if [ "$$(cat $(FAULT)/$(2).status)" = 0 ]; then echo "$(2): the check passed a bad input"; exit 1; fi; \
 	grep -qE '$(3)' $(FAULT)/$(2).log || { echo "$(2): failed without $(3)"; exit 1; }; \
 	echo "$(2): the bad input was caught"
+
+$(FAULT)/%_rvt.v: $(CHECKS)/%.v tests/cases/flat_timing_rvt.tcl
+	mkdir -p $(FAULT)
+	tclsh tests/cases/flat_timing_rvt.tcl $< $@
+
+FAULT_FLAT_ENV = PARTITION_NETLIST=$(FAULT)/$(PARTITION)_rvt.v TOP_NETLIST=$(FAULT)/$(TOP)_rvt.v \
+	PARTITION_SPEF=$(CHECKS)/$(PARTITION).spef TOP_SPEF=$(CHECKS)/$(TOP).spef FLAT_ESTIMATE="all-RVT copies of the estimated views"
+
+flat-timing-fault: flat-views
+	$(MAKE) --no-print-directory $(FAULT)/$(PARTITION)_rvt.v $(FAULT)/$(TOP)_rvt.v
+	@$(call expect_failure,SIGNOFF_MODE=func CORNER=SS FLAT_CLOCKS=ideal OUT_PREFIX=$(FAULT)/flat $(FAULT_FLAT_ENV) \
+	  $(CHECK_STA) scripts/flat_timing.tcl,flat-timing-fault,^FAIL setup)
+
+clock-insertion-fault: flat-views
+	$(MAKE) --no-print-directory $(FAULT)/$(PARTITION)_rvt.v $(FAULT)/$(TOP)_rvt.v
+	@$(call expect_failure,CORNER=SS OUT_PREFIX=$(FAULT)/insertion $(FAULT_FLAT_ENV) $(CHECK_STA) scripts/clock_insertion.tcl,clock-insertion-fault,^FAIL (insertion|skew))
 
 slvt-share-fault:
 	mkdir -p $(FAULT)
