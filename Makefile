@@ -31,9 +31,9 @@ bench:
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench --out build/signoff/$(PARTITION).bench -j $(THREADS)
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).bench -j $(THREADS)
 
-# Bench and mutants of one level
+# Bench, coverage and mutants of one level
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function -j $(CI_THREADS)
 
 # Continuous integration: the function checks of both levels side by side,
 # the partition through global placement with its checks, then the early
