@@ -78,3 +78,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# A stream bank cell stuck at one, which BIST must find on the netlist
+[[fault]]
+name = "bank_stuck_bit"
+patch = "tests/cases/bank_stuck_bit.patch"
+command = "make bist-gate"
+says = "BIST failing macros 000100000"
+needs = ["build/flow/spu_partition/6_place.odb"]

@@ -220,6 +220,7 @@ module spu_partition_bist_tb;
     in_data = {8{32'hA5A5_0F0F}};
     start = core_cycle;
     polls = 0;
+
     // Count in_ready only up to the last poll that found BIST running
     do begin
       ready_before_poll = ready_cycles;
