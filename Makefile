@@ -528,8 +528,9 @@ reset-xcheck-fault: $(GATE_CELLS) $(GATE_WRITE)
 
 BIST_ODB     ?= $(P)/6_place.odb
 BIST_NETLIST ?= build/verif/$(PARTITION)_$(basename $(notdir $(BIST_ODB))).v
-BIST_BUILD   := build/verif/bist
+BIST_BUILD   := build/verif/bist_$(basename $(notdir $(BIST_NETLIST)))
 BIST_BENCH   := $(BIST_BUILD)/obj/Vspu_partition_bist_tb
+BIST_CELLS   := build/verif/cells.v
 BIST_MODELS  := models/fakeram_256x64.v models/fakeregfile_64x64.v
 BIST_THREADS ?= 4
 
@@ -543,16 +544,19 @@ build/verif/$(PARTITION)_%.v: FORCE
 	NETLIST_ODB=$(BIST_ODB) NETLIST_OUT=$@.new openroad -threads 1 -no_init -exit -log build/verif/netlist.log tb/bist_netlist.tcl > /dev/null
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BIST_BUILD)/cells.v: tb/bist_cells.tcl
+$(BIST_CELLS): tb/bist_cells.tcl
 	mkdir -p $(@D)
-	CELLS_OUT=$@ yosys -q -c tb/bist_cells.tcl > $(BIST_BUILD)/cells.log
+	CELLS_OUT=$@ yosys -q -c tb/bist_cells.tcl > build/verif/cells.log
 
-$(BIST_BENCH): $(BIST_NETLIST) $(BIST_BUILD)/cells.v $(BIST_MODELS) tb/spu_partition_bist_tb.sv
+# Build each netlist's bench in a folder of its own, since a netlist chosen
+# later may be older than the last build
+$(BIST_BENCH): $(BIST_NETLIST) $(BIST_CELLS) $(BIST_MODELS) tb/spu_partition_bist_tb.sv
 	@echo "bist-gate: building the bench on $(BIST_NETLIST)"
 	rm -rf $(BIST_BUILD)/obj
+	mkdir -p $(BIST_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j $(BIST_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique --top-module spu_partition_bist_tb \
-	  $(BIST_NETLIST) $(BIST_MODELS) $(BIST_BUILD)/cells.v tb/spu_partition_bist_tb.sv \
+	  $(BIST_NETLIST) $(BIST_MODELS) $(BIST_CELLS) tb/spu_partition_bist_tb.sv \
 	  --Mdir $(BIST_BUILD)/obj > $(BIST_BUILD)/build.log 2>&1 || { tail -20 $(BIST_BUILD)/build.log; exit 1; }
 
 bist-gate: $(BIST_BENCH)
