@@ -236,7 +236,6 @@ module spu_sequencer #(
   logic [1:0]        reduce_add_group;
   logic              reduce_clk;
   logic [3:0]        result_enable;
-  logic [3:0]        result_clk;
   logic [63:0]       result_sum;
   logic [3:0]        kept_count;
   logic [11:0]       kept_sum;
@@ -795,25 +794,24 @@ module spu_sequencer #(
   // Add it into its group result, which a kernel start clears
   assign result_sum = group_result[reduce_add_group] + reduce_value;
 
+  // Load each group result under an enable
+  // The enable settles late in the cycle, and a clock gate, clocked ahead
+  // of the registers it feeds, missed its setup check at SS after routing.
   for (genvar index = 0; index < 4; index++) begin : g_result
     assign result_enable[index] = (kernel_state == KERNEL_ARMED && batch_held)
                                 | (reduce_add && reduce_add_group == 2'(index));
 
-    spu_clock_gate u_result_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (result_enable[index]),
-      .test_mode (test_mode),
-      .clk_gated (result_clk[index])
-    );
-
     logic [63:0] stored;
 
-    always_ff @(posedge result_clk[index]) begin
-      if (!rst_n || kernel_state == KERNEL_ARMED) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         stored <= '0;
-      end else begin
-        stored <= result_sum;
+      end else if (result_enable[index]) begin
+        if (kernel_state == KERNEL_ARMED) begin
+          stored <= '0;
+        end else begin
+          stored <= result_sum;
+        end
       end
     end
 

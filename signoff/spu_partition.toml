@@ -73,6 +73,26 @@ scheme = "static"
 from = ["partition_id"]
 reason = "tied at the top to the partition's number"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.request", "u_sequencer.acknowledge", "u_bist.uop_write_request", "u_ring_stop.bist_acknowledge", "u_core_reset_sync.data_out"]
+reason = "one-bit request and acknowledge levels of the four-phase ring and BIST handshakes, and the core domain's synchronized reset state, each into an spu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.request_address", "u_ring_stop.request_data", "u_ring_stop.request_write"]
+reason = "ring access fields, held from before request rises until the acknowledge returns; the sequencer takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.acknowledge_data", "u_sequencer.acknowledge_error"]
+reason = "response word and error, held from before acknowledge rises until the request falls; the ring stop loads them, and writes the micro-op RAM, on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.uop_read_address", "u_bist.uop_write_value"]
+reason = "BIST micro-op RAM address and data, held from before uop_write_request rises until the acknowledge returns; the ring side writes them on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
