@@ -279,7 +279,9 @@ check_run = { $(2); echo $$? > $(CHECKS)/$(1).status; } 2>&1 | tee $(CHECKS)/$(1
 # Views for the flat checks: the sign-off runs' layouts and extracted
 # parasitics once both levels have them, else netlists and placement
 # estimates written from the placed databases. % in a SPEF path stands for
-# the corner.
+# the corner. Flat timing on the estimates uses ideal clocks, since the
+# placed databases have no tree. Give FLAT_CLOCKS=propagated for databases
+# from the clock tree stage on.
 FLAT_PARTITION_ODB ?= $(P)/6_place.odb
 FLAT_TOP_ODB       ?= $(T)/6_place.odb
 ifneq ($(and $(wildcard $(PARTITION_SIGNOFF)/parasitics/SS.spef),$(wildcard $(TOP_SIGNOFF)/parasitics/SS.spef)),)
