@@ -137,10 +137,12 @@ foreach {iterm net_name} $macro_clocks {
   puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
-# Give the spine double width and spacing
+# Give the spine double spacing, and double width on M6
 # The wire from each clock port to its root buffer runs from the spine edge
-# to the centre of the registers.
-create_ndr -name clock_spine -width {M4:M6 *2} -spacing {M4:M6 *2}
+# to the centre of the registers. Double width on M5 left RECTONLY markers
+# where a via's enclosure stands past the end of a wide wire, so the
+# vertical spine keeps the default width there.
+create_ndr -name clock_spine -width {M6 *2} -spacing {M4:M6 *2}
 foreach port {core_clk ring_clk} {
   assign_ndr -ndr clock_spine -net [[[$block findBTerm $port] getNet] getName]
 }
