@@ -21,10 +21,12 @@ $(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_detail_route.log flow/common/detail_route.tcl
 
 # Timing ECO on the routed database, ahead of fill
+# Its detailed route stops with a segmentation fault after the incremental
+# global route, so the finish takes the detailed route by default.
 $(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/eco.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl
 
-ROUTED ?= 9_eco
+ROUTED ?= 9_detail_route
 
 $(P)/10_final.gds: $(P)/$(ROUTED).odb flow/common/finish.tcl
 	$(STAGE_ENV) ROUTED_STAGE=$(ROUTED) GDS_ALLOW_EMPTY='fake.*' $(OPENROAD) -log $(P)/10_final.log flow/common/finish.tcl

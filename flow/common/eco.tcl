@@ -18,8 +18,8 @@ set_routing_layers -signal M2-$top -clock M4-$top
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco_before.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $build/9_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/9_eco_before.spef
 }
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 
 # Repair setup, then hold, on the extracted parasitics
 global_route -start_incremental
+
 set start [clock milliseconds]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
@@ -113,8 +114,8 @@ puts "ECO: $violations violations"
 # Time the result on new parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $build/9_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/9_eco.spef
 }
 puts "ECO: after repair"
 report_worst_slack -max -digits 1
