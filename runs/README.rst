@@ -131,3 +131,11 @@ decided something has its own record beside this file.
      - 0
      -
      - 7,329
+   * - partition-10
+     - GDS and sign-off (extracted, SIGNOFF FAIL)
+     - -53.1
+     - -353.5
+     - +2.3 (FF), +24.2 (SS)
+     - 0
+     - 6 (router), 12 (deck)
+     - 7,324
