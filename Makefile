@@ -574,3 +574,7 @@ bist-gate: $(BIST_BENCH)
 	@echo "bist-gate: BIST passed on $(BIST_NETLIST) from every start"
 
 FORCE:
+
+# Clock tree, routing, finish and the full sign-off
+include flow/route.mk
+include flow/signoff.mk
