@@ -270,7 +270,7 @@ TOP_SIGNOFF       ?= build/signoff/$(TOP)
 TOOL_BANNER := ^(OpenROAD [0-9]|Features included|This program|Components of|OpenSTA [0-9]|License GPL|This is free|under certain|\[INFO ORD|$$)
 
 check_run = { $(2); echo $$? > $(CHECKS)/$(1).status; } 2>&1 | tee $(CHECKS)/$(1).log | \
-	grep --line-buffered -vE '$(TOOL_BANNER)' | sed 's/^/$(1): /'; \
+	grep --line-buffered -vE '$(TOOL_BANNER)' | sed -u 's/^/$(1): /'; \
 	status=$$(cat $(CHECKS)/$(1).status); \
 	[ "$$(grep -E '^(PASS|FAIL)' $(CHECKS)/$(1).log | tail -1 | cut -c1-4)" = PASS ] || status=1; \
 	[ $$status -eq 0 ] || echo "$(1): failed, see $(CHECKS)/$(1).log"; \
@@ -301,13 +301,14 @@ endif
 FLAT_ENV = PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	PARTITION_SPEF=$(FLAT_PARTITION_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ESTIMATE="$(FLAT_ESTIMATE)"
 
-# Write the estimated views when a database is newer than them. The
-# databases are not prerequisites, since make would otherwise rebuild a
-# level for any newer source.
+# Write the estimated views of each level that uses them, when its database
+# is newer than them. The databases are not prerequisites, since make would
+# otherwise rebuild a level for any newer source.
 flat-views:
 	mkdir -p $(CHECKS)
-	for level in $(PARTITION):$(FLAT_PARTITION_ODB) $(TOP):$(FLAT_TOP_ODB); do \
-	  name=$${level%%:*}; odb=$${level#*:}; \
+	for level in $(PARTITION):$(FLAT_PARTITION_ODB):$(FLAT_PARTITION_NETLIST) $(TOP):$(FLAT_TOP_ODB):$(FLAT_TOP_NETLIST); do \
+	  name=$${level%%:*}; rest=$${level#*:}; odb=$${rest%%:*}; netlist=$${rest#*:}; \
+	  if [ $$netlist != $(CHECKS)/$$name.v ]; then echo "flat-views: $$name from $$netlist"; continue; fi; \
 	  test -f $$odb || { echo "flat-views: $$odb is missing"; exit 1; }; \
 	  if [ ! -f $(CHECKS)/$$name.spef ] || [ $$odb -nt $(CHECKS)/$$name.spef ]; then \
 	    VIEW_ODB=$$odb VIEW_OUT=$(CHECKS)/$$name $(CHECK_OPENROAD) -log $(CHECKS)/views_$$name.log scripts/flat_views.tcl > /dev/null || exit 1; \
@@ -320,7 +321,7 @@ flat-views:
 # Flat timing in each mode at the slow and fast corners, one session each
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
-flat-timing: $(if $(findstring $(CHECKS),$(FLAT_TOP_NETLIST)),flat-views)
+flat-timing: flat-views
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix flat-timing-,$(FLAT_RUNS)); status=$$?; \
 	  grep -h '^FIGURE' $(addprefix $(CHECKS)/flat-timing-,$(addsuffix .log,$(FLAT_RUNS))); exit $$status
 
@@ -332,7 +333,7 @@ flat-timing-%:
 # Core clock insertion and skew at every corner, propagated clocks
 INSERTION_CORNERS := SS TT FF
 
-clock-insertion: $(if $(findstring $(CHECKS),$(FLAT_TOP_NETLIST)),flat-views)
+clock-insertion: flat-views
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix clock-insertion-,$(INSERTION_CORNERS)); status=$$?; \
 	  grep -h '^FIGURE' $(addprefix $(CHECKS)/clock-insertion-,$(addsuffix .log,$(INSERTION_CORNERS))); exit $$status
 
@@ -364,13 +365,16 @@ utilization:
 # Drop of each partition instance at 1.25 times the virus power, with a map
 # of each instance and rail. The partition's own drop comes from its
 # sign-off run's ir check once that exists, else from an OpenROAD run on
-# the placed partition at an estimated activity.
+# the placed partition at an estimated activity. PARTITION_POWER_MW sets the
+# power that each instance draws at the top, which otherwise comes from the
+# same source.
 DROP              := $(CHECKS)/drop
 DROP_TOP_ODB      ?= $(T)/6_place.odb
 DROP_PARTITION_ODB ?= $(P)/6_place.odb
 DROP_IMAGES       ?= $(DROP)/images
 PARTITION_IR      ?= $(if $(wildcard $(PARTITION_SIGNOFF)/ir/VDD.voltage.csv),$(PARTITION_SIGNOFF))
-DROP_ENV = TOP_ODB=$(DROP_TOP_ODB) PARTITION_IR=$(PARTITION_IR) BLOCK_LIBS=$(P)/spu_partition_SS.lib
+DROP_ENV = TOP_ODB=$(DROP_TOP_ODB) PARTITION_IR=$(PARTITION_IR) PARTITION_POWER_MW=$(PARTITION_POWER_MW) \
+	BLOCK_LIBS=$(P)/spu_partition_SS.lib
 
 drop-inputs:
 	mkdir -p $(DROP)
@@ -397,7 +401,7 @@ cluster-checks:
 FAULT := $(CHECKS)/fault
 
 expect_failure = { $(1); echo $$? > $(FAULT)/$(2).status; } 2>&1 | tee $(FAULT)/$(2).log | \
-	grep --line-buffered -E '^(FAIL|PASS|FIGURE)' | sed 's/^/$(2): /'; \
+	grep --line-buffered -E '^(FAIL|PASS|FIGURE)' | sed -u 's/^/$(2): /'; \
 	if [ "$$(cat $(FAULT)/$(2).status)" = 0 ]; then echo "$(2): the check passed a bad input"; exit 1; fi; \
 	grep -qE '$(3)' $(FAULT)/$(2).log || { echo "$(2): failed without $(3)"; exit 1; }; \
 	echo "$(2): the bad input was caught"

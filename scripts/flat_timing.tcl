@@ -12,18 +12,31 @@ report_checks -path_delay min -format end -group_path_count 500 -slack_max 0 -di
 check_setup -verbose > ${prefix}_check_setup.rpt
 report_parasitic_annotation -report_unannotated > ${prefix}_annotation.rpt
 
-# Count the drivers without parasitics
-# Extracted views must annotate every driver, so a miss there points at a
-# name that the two levels' files spell differently. The placement estimate
-# leaves out nets that drive nothing, which are reported alone.
+# Count the drivers without parasitics that drive a load
+# Extraction leaves out nets that drive nothing, so only a loaded one points
+# at a net that the two levels' files spell differently.
 set file [open ${prefix}_annotation.rpt]
-set annotation [read $file]
+set lines [split [read $file] \n]
 close $file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> unannotated]} {
   puts "FAIL no driver count in ${prefix}_annotation.rpt"
   exit 1
 }
-puts "Parasitics: $unannotated drivers unannotated"
+set loaded 0
+foreach line [lrange $lines 1 $unannotated] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] != 1} {
+    puts "FAIL unread driver in ${prefix}_annotation.rpt: $line"
+    exit 1
+  }
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "input"} {
+      incr loaded
+      break
+    }
+  }
+}
+puts "Parasitics: [expr {$unannotated - $loaded}] unannotated drivers drive nothing, $loaded drive a load"
 
 # Give the figures in ps and judge them
 set setup_wns [format %.1f [worst_slack -max]]
@@ -36,8 +49,8 @@ if {$spef_warnings > 0} {
   puts "FAIL $spef_warnings SPEF lines match nothing in the netlists"
   set failed 1
 }
-if {$unannotated > 0 && $estimate eq ""} {
-  puts "FAIL $unannotated drivers without parasitics in extracted views"
+if {$loaded > 0} {
+  puts "FAIL $loaded loaded drivers without parasitics"
   set failed 1
 }
 if {$setup_wns < 0} {

@@ -61,7 +61,9 @@ def read_own_drop(rail):
 
 
 def partition_power_mw():
-    # Take the partition's virus power from its sign-off run, else the estimate
+    # Take the partition's virus power as given, from its sign-off run, or else the estimate
+    if os.environ.get("PARTITION_POWER_MW"):
+        return float(os.environ["PARTITION_POWER_MW"]), "PARTITION_POWER_MW"
     if partition_ir:
         path = os.path.join(partition_ir, "report.json")
         if not os.path.isfile(path):
@@ -85,6 +87,8 @@ for rail in RAILS:
     print(f"Partition {rail}: worst own drop {own[rail][:, 2].max():.3f}% over {len(own[rail])} points from {source}", flush=True)
 power_mw, source = partition_power_mw()
 print(f"Partition power {power_mw:.2f} mW from {source}", flush=True)
+if source == "PARTITION_POWER_MW":
+    estimates.append(f"partition power of {power_mw:.2f} mW as given")
 if not partition_ir:
     estimates.append("partition drop and power from an OpenROAD run of the placed partition at an estimated activity")
 
