@@ -370,7 +370,7 @@ utilization:
 # same source.
 DROP              := $(CHECKS)/drop
 DROP_TOP_ODB      ?= $(T)/6_place.odb
-DROP_PARTITION_ODB ?= $(P)/6_place.odb
+DROP_PARTITION_ODB ?= $(if $(PARTITION_IR),$(PARTITION_IR)/layout/final.odb,$(P)/6_place.odb)
 DROP_IMAGES       ?= $(DROP)/images
 PARTITION_IR      ?= $(if $(wildcard $(PARTITION_SIGNOFF)/ir/VDD.voltage.csv),$(PARTITION_SIGNOFF))
 DROP_ENV = TOP_ODB=$(DROP_TOP_ODB) PARTITION_IR=$(PARTITION_IR) PARTITION_POWER_MW=$(PARTITION_POWER_MW) \
@@ -433,12 +433,14 @@ utilization-fault:
 	@$(call expect_failure,START_ODB=$(P)/6_place.odb TOP_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) scripts/utilization.tcl,utilization-fault,^FAIL start utilization)
 	@grep -q '^FAIL channel u_partition_6 to u_partition_7' $(FAULT)/utilization-fault.log || { echo "utilization-fault: the wide channel was not caught"; exit 1; }
 
-instance-drop-fault: drop-inputs
+# The drop case scales the estimated partition drop, so it runs without the
+# sign-off run's
+instance-drop-fault:
+	$(MAKE) --no-print-directory drop-inputs PARTITION_IR=
 	mkdir -p $(FAULT)/drop
-	$(if $(PARTITION_IR),$(error instance-drop-fault scales the estimated partition drop; run it without PARTITION_IR))
 	tclsh tests/cases/scale_partition_drop.tcl $(DROP) $(FAULT)/drop 10
 	cp $(DROP)/partition.rects $(FAULT)/drop/
-	@$(call expect_failure,DROP_OUT=$(FAULT)/drop DROP_IMAGES=$(FAULT)/drop/images $(DROP_ENV) \
+	@$(call expect_failure,DROP_OUT=$(FAULT)/drop DROP_IMAGES=$(FAULT)/drop/images $(DROP_ENV) PARTITION_IR= \
 	  openroad -python -threads 1 -no_init -exit scripts/instance_drop.py,instance-drop-fault,^FAIL .* instance rails over)
 
 # Gate-level scan shift through every chain and the reset X check
