@@ -433,8 +433,8 @@ utilization-fault:
 	@$(call expect_failure,START_ODB=$(P)/6_place.odb TOP_ODB=$(FAULT)/wide_channel.odb $(CHECK_OPENROAD) scripts/utilization.tcl,utilization-fault,^FAIL start utilization)
 	@grep -q '^FAIL channel u_partition_6 to u_partition_7' $(FAULT)/utilization-fault.log || { echo "utilization-fault: the wide channel was not caught"; exit 1; }
 
-# The drop case scales the estimated partition drop, so it runs without the
-# sign-off run's
+# The drop case scales the estimated partition drop, so it leaves the
+# partition's sign-off run aside
 instance-drop-fault:
 	$(MAKE) --no-print-directory drop-inputs PARTITION_IR=
 	mkdir -p $(FAULT)/drop
