@@ -42,12 +42,13 @@ if {$mode ne "shift"} {
 
   # The raw resets have no input delay and end at the synchronizers' first
   # stages, or at the top at the partitions' reset pins, where set_max_delay
-  # bounds them, so those lines are expected.
+  # bounds them, so those lines are expected. So is the partition's static
+  # partition_id, which set_max_delay bounds in the same way.
   set file [open $report]
   set findings {}
   foreach line [split [read $file] "\n"] {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^(core_rst_n|ring_rst_n|\S*reset_sync/stage_first\S*/D|u_partition_[0-7]/(core|ring)_rst_n)$} $line]} {
+    if {$line eq "" || [regexp {^(core_rst_n|ring_rst_n|partition_id\[[0-7]\]|\S*reset_sync/stage_first\S*/D|u_partition_[0-7]/(core|ring)_rst_n)$} $line]} {
       continue
     }
     if {[regexp {^Warning: There are \d+ (input ports missing set_input_delay|unconstrained endpoints)\.$} $line]} {
