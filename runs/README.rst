@@ -139,3 +139,19 @@ decided something has its own record beside this file.
      - 0
      - 6 (router), 12 (deck)
      - 7,324
+   * - top-06
+     - clock trunk trials on interim partition views
+     - +1.0
+     - 0.0
+     - +7.4 (repair session)
+     -
+     -
+     -
+   * - top-07
+     - clock tree on the routed partition's views
+     - -8.7
+     - -21.7
+     - +8.5 (FF), +24.1 (SS)
+     -
+     -
+     - 6,882

@@ -11,11 +11,14 @@ name = "shift"
 sdc = ["constraints/marcasite_spu.sdc"]
 
 [files]
-synth = "build/flow/marcasite_spu/1_synth.v"
-odb = "build/flow/marcasite_spu/6_place.odb"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/10_final.odb"
+gds = "$top_build/10_final.gds"
 
-# Partition views; CI points this at the partition it placed itself
+# Build folder of the top and of the partition views; a run of other folders
+# sets them with -D, and CI points the views at the partition it placed itself
 [vars]
+top_build = "build/flow/marcasite_spu"
 partition_views = "build/flow/spu_partition"
 
 # Power from the virus run's window, in which every bank is accessed
@@ -27,6 +30,7 @@ to_ns = "virus_to_ns"
 [[macro]]
 name = "spu_partition"
 lef = "$partition_views/spu_partition.lef"
+gds = "$partition_views/10_final.gds"
 lib = { slow = "$partition_views/spu_partition_SS.lib", typical = "$partition_views/spu_partition_TT.lib", fast = "$partition_views/spu_partition_FF.lib" }
 
 [[macro]]

@@ -13,15 +13,17 @@ proc snap {value grid} {
 }
 
 # Size the cluster around the partition outline
-# Columns step by 0.432 um (sites and M3 and M5 tracks) and rows by 2.16 um,
-# so each partition keeps its pins on the top's vertical tracks.
+# Columns step by 1.728 um, a whole number of sites and of M3, M5 and M7
+# tracks, and rows by 2.16 um, so every partition sees the top's tracks
+# alike. At 0.432 um steps the M7 tracks shifted by 48 nm from one column to
+# the next, and the west column's clock pins found no access point (DRT-0073).
 set partition_master [$db findMaster spu_partition]
 set partition_width [expr {[$partition_master getWidth] / 1000.0}]
 set partition_height [expr {[$partition_master getHeight] / 1000.0}]
 set strip 15.12
 set channel 10.0
 set spine 40.0
-set pitch [snap [expr {$partition_width + $channel}] 0.432]
+set pitch [snap [expr {$partition_width + $channel}] 1.728]
 set die_width [snap [expr {$strip + 3 * $pitch + $partition_width + 0.431}] 0.432]
 set spine_y [snap [expr {$partition_height + 2.159}] 2.16]
 set north_y [snap [expr {$spine_y + $spine + 2.159}] 2.16]
@@ -116,11 +118,36 @@ proc place_group {names edge layers start end} {
   puts "Pins: [llength $names] on the $edge edge from [format %.1f $start] to [format %.1f $end] um"
 }
 
+# Spread a host link group over the M7 tracks clear of the M7 straps
+# A host link net has only M7 over the partition, so a pin under one of the
+# grid's straps (pdn.tcl: 0.544 um wide, one every 5.4 um from 0.6 um) has
+# no way out. Tracks within 0.4 um of a strap's centre line stay free.
+proc place_host_group {names start end} {
+  set tracks {}
+  for {set along [expr {[snap [expr {$start - 0.016}] 0.064] + 0.016}]} {$along <= $end} {set along [expr {$along + 0.064}]} {
+    set phase [expr {fmod($along - 0.6, 5.4)}]
+    if {min($phase, 5.4 - $phase) > 0.4} {
+      lappend tracks $along
+    }
+  }
+  set count [llength $names]
+  if {$count > [llength $tracks]} {
+    error "floorplan: $count host link pins for [llength $tracks] free M7 tracks"
+  }
+  set index 0
+  foreach name $names {
+    set along [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
+    place_pin -pin_name $name -layer M7 -location [list $along 0] -pin_size {0.032 0.4} -force_to_die_boundary
+    incr index
+  }
+  puts "Pins: $count host link pins on M7 from [format %.1f $start] to [format %.1f $end] um, [llength $tracks] free tracks"
+}
+
 # Host links on M7 over the two middle south partitions
 set rx_x [expr {$strip + $pitch}]
 set tx_x [expr {$strip + 2 * $pitch}]
-place_group [port_names {host_rx_valid[*] host_rx_last[*] host_rx_tag[*] host_rx_credit host_rx_link_up host_rx_data[*]}] south M7 [expr {$rx_x + 1.0}] [expr {$rx_x + $partition_width - 1.0}]
-place_group [port_names {host_tx_valid[*] host_tx_last[*] host_tx_tag[*] host_tx_count[*] host_tx_credit host_tx_link_up host_tx_data[*]}] south M7 [expr {$tx_x + 1.0}] [expr {$tx_x + $partition_width - 1.0}]
+place_host_group [port_names {host_rx_valid[*] host_rx_last[*] host_rx_tag[*] host_rx_credit host_rx_link_up host_rx_data[*]}] [expr {$rx_x + 1.0}] [expr {$rx_x + $partition_width - 1.0}]
+place_host_group [port_names {host_tx_valid[*] host_tx_last[*] host_tx_tag[*] host_tx_count[*] host_tx_credit host_tx_link_up host_tx_data[*]}] [expr {$tx_x + 1.0}] [expr {$tx_x + $partition_width - 1.0}]
 
 # Clocks at the southwest corner, resets, ring and test up the west edge
 place_group [port_names {core_clk ring_clk}] south M5 4.0 8.0

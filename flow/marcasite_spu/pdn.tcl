@@ -17,7 +17,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the whole cluster, down to the partition pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# The straps stand every 5.4 um from 0.6 um, so that none covers a partition
+# clock pin (1.9 to 3.4 um into that period), where the H-tree's legs come
+# down.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 0.6
 
 # M8 rows and M9 columns on the bump array
 # VDD bumps stand at x = 25 + 50i and VSS bumps at x = 50 + 50i, so each M9

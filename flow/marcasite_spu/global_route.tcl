@@ -1,0 +1,163 @@
+# Cluster global route and repair on its parasitics
+
+set build $::env(BUILD_DIR)
+read_db $build/7_cts.odb
+source flow/marcasite_spu/corners.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layers {M6 M7}
+set ::clock_tree_built 1
+read_sdc constraints/marcasite_spu.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
+
+# Route signals on M2 to M7 and clocks from M4
+# The router counts every net of the clock network as a clock, leaves too, so
+# a clock range of M6 and M7 alone would lift all 1,600 spine tree nets
+# there, and the trunk shares the clock range of M4 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Derate the lower layers lightly
+# Only the spine's M2, M4 and M6 run east and west, under the full width of
+# the receive buffer's traffic. With the partition's derating (M4 0.2 and M6
+# 0.15) the spine west of the centre kept 18,830 of overflow at placement,
+# and with these figures the router cleared it in ten iterations.
+set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : "M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.05 M7 0.1"}]
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "Global route: layer adjustments $adjustments"
+
+# Keep the host link nets out of the global route
+# The global router takes a partition as a blockage on every layer, though
+# its view obstructs only M1 to M6, so it can't run these nets up M7 over the
+# south partitions. They stay special until their guides are written below.
+set host_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match host_* [$bterm getName]]} {
+    set net [$bterm getNet]
+    $net setSpecial
+    lappend host_nets $net
+  }
+}
+puts "Global route: [llength $host_nets] host link nets held for M7"
+
+# Route, keeping a congested result for the report
+set congestion $build/8_global_route_congestion.rpt
+file delete -force $congestion
+pin_access
+set start [clock milliseconds]
+global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+puts "Global route: routed in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+
+# Count the overflow markers
+proc overflow_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "global_route: $file holds text but no marker read"
+  }
+  return $count
+}
+set overflow [overflow_markers $congestion]
+puts "Global route: $overflow overflow markers"
+
+# Report the layers of the clock trunk
+foreach net [$block getNets] {
+  if {[regexp {^(core|ring)_clk_(trunk|branch|tap)_} [$net getName]]} {
+    set layers {}
+    foreach guide [$net getGuides] {
+      dict incr layers [[$guide getLayer] getName]
+    }
+    puts "Global route: [$net getName] on [lsort [dict keys $layers]]"
+  }
+}
+
+# Repair on global-route parasitics
+if {$overflow == 0 && ![info exists ::env(SKIP_GRT_REPAIR)]} {
+  estimate_parasitics -global_routing
+  puts "Global route: before repair"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+
+  set start [clock milliseconds]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 5
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  puts "Global route: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+  set overflow [overflow_markers $congestion]
+  puts "Global route: $overflow overflow markers after repair"
+  check_placement -verbose
+}
+
+# Write the host link guides
+# Each net runs up M7 in the pin's column from the south edge to the port
+# buffer's row in the spine, across on M6 where the buffer stands in another
+# column, and down to the buffer's pin.
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+proc guide {net layer x0 y0 x1 y1} {
+  upvar #0 tech tech
+  set rect [odb::Rect]
+  $rect init [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]
+  set layer [$tech findLayer $layer]
+  odb::dbGuide_create $net $layer $layer $rect 0
+}
+set host_guides {}
+foreach net $host_nets {
+  $net clearSpecial
+  $net clearGuides
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found cell_x cell_y
+  set column [expr {int($pin_x / $step_x) * $step_x}]
+  set cell_column [expr {int($cell_x / $step_x) * $step_x}]
+  set row [expr {int($cell_y / $step_y) * $step_y}]
+  set boxes [list M7 $column 0 [expr {$column + $step_x}] [expr {$row + $step_y}]]
+  lappend boxes M6 [expr {min($column, $cell_column)}] $row [expr {max($column, $cell_column) + $step_x}] [expr {$row + $step_y}]
+  foreach layer {M7 M6 M5 M4 M3 M2 M1} {
+    lappend boxes $layer $cell_column $row [expr {$cell_column + $step_x}] [expr {$row + $step_y}]
+  }
+  lappend host_guides "[$net getName]\n(\n"
+  foreach {layer x0 y0 x1 y1} $boxes {
+    guide $net $layer $x0 $y0 $x1 $y1
+    lappend host_guides "[expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] $layer\n"
+  }
+  lappend host_guides ")\n"
+}
+puts "Global route: guides written for [llength $host_nets] host link nets"
+
+estimate_parasitics -global_routing
+puts "Global route: final"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Write the guides, the host link nets' included
+# The router writes its own routes, so the host link guides are added to the
+# file when they are missing, for a detailed route that reads the file.
+write_guides $build/8_global_route.guide
+set handle [open $build/8_global_route.guide r]
+set text [read $handle]
+close $handle
+if {[string first "\n[[lindex $host_nets 0] getName]\n" "\n$text"] < 0} {
+  set handle [open $build/8_global_route.guide a]
+  puts -nonewline $handle [join $host_guides ""]
+  close $handle
+  puts "Global route: host link guides added to the guide file"
+}
+write_db $build/8_global_route.odb

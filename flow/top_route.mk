@@ -1,0 +1,60 @@
+# Cluster clock trunk, routing and finish
+
+.PHONY: top-cts top-grt top-route top-finish
+.PHONY: top-cts-report top-grt-report top-final-report top-route-images
+
+top-cts: $(T)/7_cts.odb
+top-grt: $(T)/8_global_route.odb
+top-route: $(T)/9_detail_route.odb
+top-finish: $(T)/10_final.gds
+
+TOP_STAGE_ENV = BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 PARTITION_VIEWS=$(P)
+TOP_VIEWS = $(P)/spu_partition_SS.lib $(P)/spu_partition_FF.lib
+TOP_SETUP = flow/$(TOP)/corners.tcl flow/common/corners.tcl flow/$(TOP)/partition_insertion.tcl constraints/$(TOP).sdc
+
+$(T)/7_cts.odb: $(T)/6_place.odb flow/$(TOP)/cts.tcl $(TOP_SETUP) $(TOP_VIEWS)
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(T)/7_cts.log flow/$(TOP)/cts.tcl
+
+$(T)/8_global_route.odb: $(T)/7_cts.odb flow/$(TOP)/global_route.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(T)/8_global_route.log flow/$(TOP)/global_route.tcl
+
+$(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
+	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/9_detail_route.log flow/common/detail_route.tcl
+
+$(T)/10_final.gds: $(T)/9_detail_route.odb flow/$(TOP)/finish.tcl $(P)/10_final.gds
+	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/10_final.log flow/$(TOP)/finish.tcl
+
+# Clock and timing of a stage in each sign-off mode and corner
+# Each runs in a session of its own on one thread, as sign-off times one
+# corner at a time, and its summary lines are gathered at the end.
+TOP_REPORT_OPENROAD := openroad -threads 1 -no_init -exit
+
+define top_stage_report
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(TOP_STAGE_ENV) STAGE_IN=$(1) PARASITICS=$(2) SIGNOFF_MODE=$$mode CORNERS=$$corner \
+	      $(TOP_REPORT_OPENROAD) -log $(T)/$(1)_report_$${mode}_$$corner.log flow/$(TOP)/stage_report.tcl > /dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^$(1) " $(T)/$(1)_report_*.log; \
+	exit $$status
+endef
+
+top-cts-report: $(T)/7_cts.odb flow/$(TOP)/stage_report.tcl
+	$(call top_stage_report,7_cts,placement)
+
+top-grt-report: $(T)/8_global_route.odb flow/$(TOP)/stage_report.tcl
+	$(call top_stage_report,8_global_route,global_route)
+
+top-final-report: $(T)/10_final.gds flow/$(TOP)/stage_report.tcl
+	$(call top_stage_report,10_final,extracted)
+
+# Picture of the routed top
+top-route-images: doc/images/$(TOP)_routed.png
+
+doc/images/$(TOP)_routed.png: $(T)/10_final.gds flow/common/dump_layout.tcl flow/common/plot_layout.py
+	BUILD_DIR=$(T) STAGE_IN=10_final $(OPENROAD) flow/common/dump_layout.tcl
+	python3 flow/common/plot_layout.py $(T)/10_final.rects $@ --width 640
