@@ -52,9 +52,9 @@ top-grt-report: $(T)/8_global_route.odb flow/$(TOP)/stage_report.tcl
 top-final-report: $(T)/10_final.gds flow/$(TOP)/stage_report.tcl
 	$(call top_stage_report,10_final,extracted)
 
-# Picture of the routed top
-top-route-images: doc/images/$(TOP)_routed.png
+# Picture of the top at one of these stages
+TOP_IMAGE_STAGE ?= 10_final
 
-doc/images/$(TOP)_routed.png: $(T)/10_final.gds flow/common/dump_layout.tcl flow/common/plot_layout.py
-	BUILD_DIR=$(T) STAGE_IN=10_final $(OPENROAD) flow/common/dump_layout.tcl
-	python3 flow/common/plot_layout.py $(T)/10_final.rects $@ --width 640
+top-route-images: $(T)/$(TOP_IMAGE_STAGE).odb flow/common/dump_layout.tcl flow/common/plot_layout.py
+	BUILD_DIR=$(T) STAGE_IN=$(TOP_IMAGE_STAGE) $(OPENROAD) flow/common/dump_layout.tcl
+	python3 flow/common/plot_layout.py $(T)/$(TOP_IMAGE_STAGE).rects doc/images/$(TOP)_$(TOP_IMAGE_STAGE).png --width 640
