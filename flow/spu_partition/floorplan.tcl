@@ -142,11 +142,6 @@ foreach {group names start end} $groups {
     if {$index % 2 == 0 && $group ne "clocks"} {
       set x [expr {[snap [expr {$x - 0.009}] 0.036] + 0.009}]
       place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.4} -force_to_die_boundary
-    } elseif {$group eq "clocks" && [string match *clk $name]} {
-      # The clock ports take the tree's double-width wire, and a pin of
-      # single width under it left a shape that M5 refuses (RECTONLY).
-      set x [expr {[snap [expr {$x - 0.012}] 0.048] + 0.012}]
-      place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.048 0.4} -force_to_die_boundary
     } else {
       set x [expr {[snap [expr {$x - 0.012}] 0.048] + 0.012}]
       place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.4} -force_to_die_boundary
