@@ -583,4 +583,5 @@ FORCE:
 
 # Clock tree, routing, finish and the full sign-off
 include flow/route.mk
+include flow/top_route.mk
 include flow/signoff.mk
