@@ -155,3 +155,11 @@ decided something has its own record beside this file.
      -
      -
      - 6,882
+   * - top-07
+     - global route, no repair
+     - -16.5
+     - -46.8
+     - -16.6 (FF), -29.2 (FF, shift)
+     - 0
+     -
+     - 6,882

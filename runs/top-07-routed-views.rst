@@ -108,3 +108,76 @@ met in the repair session (+2.5 ps), which leaves the scan enable free.
 The cluster skew at SS is 106.0 ps against the specification's 100 ps. The
 partition view alone spans 102.5 ps from its earliest to its latest sink, so
 the top's registers, which lie inside that window, can't narrow it.
+
+Global route
+------------
+
+The host link nets are held out of the global route and get their own
+guides (``Global route: 1056 host link nets held for M7``). The rest routed
+without overflow in 1.6 minutes on 42,250 nets (723,104 um), after pin
+access of about 7 minutes on 4 threads:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1127698        217916           19.32%             0 /  0 /  0
+   M4             1420854        336238           23.66%             0 /  0 /  0
+   M6             1034988        247498           23.91%             0 /  0 /  0
+   Total          7358084       1123007           15.26%             0 /  0 /  0
+
+With the earlier derating (M4 0.1, M6 0.05) the same database was still
+iterating at 33 of 50 passes after 25 minutes, and that run was stopped.
+Repair on global-route parasitics was tried and dropped: with no global
+route on the host link nets, hold repair read -36.9 ps at the receive
+registers behind the host ports and placed no buffer in ten minutes.
+
+The router put every trunk, arm, branch and tap net on M1 to M5, not on M6
+and M7 as the specification asks, although the rule gives them double width
+on M4 to M7. Guides of their own, as for the host link nets, are the next
+step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func, SS
+     - -16.5
+     - -46.8
+     - +0.9
+     - 0.0
+   * - func, FF
+     - +175.9
+     - 0.0
+     - -16.6
+     - -3,034.2
+   * - shift, SS
+     - +5,410.8
+     - 0.0
+     - -22.8
+     - -4,259.3
+   * - shift, FF
+     - +5,595.7
+     - 0.0
+     - -29.2
+     - -7,964.8
+
+On global-route parasitics the ``core_clk`` pins arrive at 302.0 to
+305.8 ps at SS and the spine's registers at 515.1 to 597.4 ps, so the
+cluster's latest register sits 2.4 ps over the specification's 595 ps and
+its skew is 119.7 ps. At FF the pins arrive at 225.5 to 229.1 ps and the
+cluster spans 345.0 to 421.6 ps (76.6 ps).
+
+Open
+----
+
+- The partition's 48 nm clock pins have no access point at the top.
+- The trunk is routed on M1 to M5.
+- Hold at global route, without repair there: -29.2 ps in shift and
+  -16.6 ps in func at FF. Setup at SS: -16.5 ps on the scan inputs to the
+  far partitions.
+- Cluster skew at SS (106.0 ps at the tree, 119.7 ps at global route)
+  against 100 ps, set by the partition view's own range of 102.5 ps.

@@ -20,9 +20,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Derate the lower layers lightly
 # Only the spine's M2, M4 and M6 run east and west, under the full width of
 # the receive buffer's traffic. With the partition's derating (M4 0.2 and M6
-# 0.15) the spine west of the centre kept 18,830 of overflow at placement,
-# and with these figures the router cleared it in ten iterations.
-set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : "M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.05 M7 0.1"}]
+# 0.15) the spine west of the centre kept 18,830 of overflow at placement.
+# With M4 0.1 and M6 0.05 the clock tree's database still overflowed after
+# 33 iterations, and with these figures it routed clean in 2.2 minutes.
+set adjustments [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : "M2 0.3 M3 0.25 M4 0.05 M5 0.05 M6 0.0 M7 0.05"}]
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -69,7 +70,7 @@ puts "Global route: $overflow overflow markers"
 
 # Report the layers of the clock trunk
 foreach net [$block getNets] {
-  if {[regexp {^(core|ring)_clk_(trunk|branch|tap)_} [$net getName]]} {
+  if {[regexp {^(core|ring)_clk_(trunk|arm|branch|tap)_} [$net getName]]} {
     set layers {}
     foreach guide [$net getGuides] {
       dict incr layers [[$guide getLayer] getName]
@@ -78,26 +79,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair on global-route parasitics
-if {$overflow == 0 && ![info exists ::env(SKIP_GRT_REPAIR)]} {
-  estimate_parasitics -global_routing
-  puts "Global route: before repair"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-
-  set start [clock milliseconds]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 5
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-  puts "Global route: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
-  set overflow [overflow_markers $congestion]
-  puts "Global route: $overflow overflow markers after repair"
-  check_placement -verbose
-}
+# Leave repair to the clock stage
+# The host link nets have no global route, so the estimate counts no wire on
+# them. Hold repair then read -36.9 ps at the receive registers behind the
+# host ports and had placed no buffer after ten minutes, so the clock
+# stage's repair on placement parasitics stands, and extraction judges it.
 
 # Write the host link guides
 # Each net runs up M7 in the pin's column from the south edge to the port
