@@ -143,7 +143,7 @@ proc build_trunk {clock trunk_cell tap_cell segment} {
   # Split into two arms, then into the four columns
   # At the root, one buffer drives each 125 um arm, and at the end of each
   # arm one buffer drives each 62 um leg to a column. Each buffer then drives
-  # a single line, which was 30 ps faster than one buffer for both ways. At
+  # a single line, which was 20 ps faster than one buffer for both ways. At
   # each column, a tap buffer stands next to each of the two partition pins,
   # and two roots beside the column take its ungated registers and its clock
   # gates.
