@@ -163,3 +163,11 @@ decided something has its own record beside this file.
      - 0
      -
      - 6,882
+   * - partition-11
+     - GDS and sign-off (extracted, SIGNOFF FAIL on ir, slack, electrical)
+     - -21.4
+     - -45.2
+     - +4.3 (FF), +29.1 (SS)
+     - 0
+     - 0
+     - 7,486
