@@ -647,10 +647,12 @@ must last at least eight cycles of its own clock with that clock running.
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Clears every core register of the cluster and the partitions:
+     - Clears the core control state of the cluster and the partitions:
        kernels, descriptors, constants, the lock, the ingress and output
-       areas (bank contents are not cleared), link-up, credits and the
-       buses. Beats in flight are lost. Ring accesses to a partition get an
+       areas, link-up, credits and the buses. Data registers keep their
+       values: bank contents, staged and queued data words, and the lanes'
+       group registers, which a kernel start clears. Beats in flight are
+       lost. Ring accesses to a partition get an
        error while its core reset is asserted. The host sees link-up fall
        and restarts from the link-up handshake. The micro-op RAM keeps its
        contents.
