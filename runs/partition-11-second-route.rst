@@ -90,3 +90,9 @@ The top's pin access found no access point on the 48 nm clock pins
 partition is being rebuilt with them. The remaining misses need the
 register read path of a ring access shortened, buffers on the egress
 queue's data inputs, and more M5 and M6 straps over the crossbar.
+
+.. image:: ../doc/images/spu_partition_routed.png
+   :width: 240
+
+The routed partition, cells coloured by unit, fillers grey, banks in the
+outer columns and the micro-op RAM at the spine end.
