@@ -163,6 +163,14 @@ decided something has its own record beside this file.
      - 0
      -
      - 6,882
+   * - top-07
+     - detailed route, stopped in its first iteration
+     -
+     -
+     -
+     -
+     - 15,628 at 80% of the first iteration
+     -
    * - partition-11
      - GDS and sign-off (extracted, SIGNOFF FAIL on ir, slack, electrical)
      - -21.4

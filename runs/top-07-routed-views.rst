@@ -171,6 +171,25 @@ cluster's latest register sits 2.4 ps over the specification's 595 ps and
 its skew is 119.7 ps. At FF the pins arrive at 225.5 to 229.1 ps and the
 cluster spans 345.0 to 421.6 ps (76.6 ps).
 
+Detailed route
+--------------
+
+``make -f Makefile -f flow/top_route.mk top-route`` started on the global
+route with ``flow/common/detail_route.tcl`` on 4 threads. Pin access took
+about 7 minutes, and the first of the router's iterations was stopped after
+about 32 minutes at 80% of the design, when the time for this run ran out:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 2190 violations.
+       Completing 50% with 14304 violations.
+       Completing 80% with 15628 violations.
+
+Fill, the GDS with the partition's layout (``top-finish``) and the
+extracted report (``top-final-report``) were not run, and the sign-off
+configuration's routed database and GDS do not exist yet.
+
 Open
 ----
 
@@ -181,3 +200,5 @@ Open
   far partitions.
 - Cluster skew at SS (106.0 ps at the tree, 119.7 ps at global route)
   against 100 ps, set by the partition view's own range of 102.5 ps.
+- Detailed route, fill, GDS and the extracted report. The first detailed
+  route iteration needs more than 40 minutes on 4 threads.
