@@ -58,9 +58,11 @@ foreach inst [$block getInsts] {
 puts "Clock trunk: $gates clock gates set to [$gate_master getName]"
 
 # Place one clock cell and connect it
+# The cell takes its output net's name with a suffix, since a netlist can't
+# hold an instance and a net of one name.
 proc clock_buffer {name master x y input output} {
   upvar #0 block block db db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -312,7 +314,7 @@ proc remove_pad {pad} {
 set points {}
 foreach name [lsearch -all -inline $roots *_free_*] {
   set clock [lindex [split $name _] 0]_clk
-  dict set points $name [list $clock [[$block findInst $name] findITerm A] [registers_below [$block findNet $name]]]
+  dict set points $name [list $clock [[$block findInst ${name}_buffer] findITerm A] [registers_below [$block findNet $name]]]
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
