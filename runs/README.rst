@@ -179,3 +179,11 @@ decided something has its own record beside this file.
      - 0
      - 0
      - 7,486
+   * - partition-12
+     - GDS, views and sign-off with 24 nm clock pins (extracted, SIGNOFF FAIL on drc; ir, slack, electrical open)
+     - -22.2
+     - -23.3
+     - see ``runs/signoff.csv``
+     - 0
+     - 0 (router), 2 (deck)
+     - 7,486
