@@ -3,16 +3,16 @@ spu_partition,bench_batch_cycles,348
 spu_partition,bench_lanes,6
 spu_partition,bench_virus_from_ns,37684
 spu_partition,bench_virus_to_ns,40555
-spu_partition,cell_area_um2,7486.33
+spu_partition,cell_area_um2,7486.73
 spu_partition,core_area_um2,21919
 spu_partition,die_area_um2,22921.2
 spu_partition,excepted_endpoints,1312
 spu_partition,exceptions,12
-spu_partition,hold_slack_ns,0.004275
+spu_partition,hold_slack_ns,0.001821
 spu_partition,max_delays_ns,10.943
 spu_partition,period_ns,0.943
-spu_partition,power_mw,66.8526
-spu_partition,setup_slack_ns,-0.02135
+spu_partition,power_mw,66.8816
+spu_partition,setup_slack_ns,-0.022161
 spu_partition,synth_cells,46775
 spu_partition,timed_endpoints,32066
-spu_partition,wire_length_um,471555
+spu_partition,wire_length_um,471646
