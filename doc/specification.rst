@@ -17,6 +17,10 @@ registers is given in the interface document, "Marcasite-SPU interface".
 This document gives the architecture, the timing and physical plan, and
 the budgets derived from them.
 
+The RTL is frozen at commit 6546056, whose ``rtl/`` tree every later run
+builds. A change to the RTL after it names, in its commit message, the
+report, review finding or failing test that calls for it.
+
 Partition
 ---------
 
@@ -309,10 +313,10 @@ from west to east, so every partition's spine edge faces the spine.
      - size
      - placement
    * - partition
-     - 114.912 x 196.560 um
+     - 115.344 x 198.720 um
      - two rows of four, spine edge facing the spine
    * - channel
-     - 9.936 um
+     - 9.072 um
      - between neighbours in a row, no standard cells
    * - spine
      - 40 um high, full width
@@ -321,14 +325,14 @@ from west to east, so every partition's spine edge faces the spine.
      - 15 um wide
      - clock entry buffers, ring, reset and test pins
    * - cluster
-     - 504.576 x 434.160 um
+     - 503.712 x 438.480 um
      - fixed at RTL freeze
 
 The plan drew a 103 x 175 um partition and a 457 x 390 um cluster. The
 partition's outline follows from its synthesized area at 54% utilization
-(see Partition below), so the six-lane partition came out at 114.912 x
-196.560 um, and the cluster at about 15 + 4 x 115 + 3 x 10 = 505 um wide
-and 2 x 197 + 40 = 434 um high. Each spine cut carries one 256-bit ingress
+(see Partition below), so the six-lane partition came out at 115.344 x
+198.720 um, and the cluster at about 15 + 4 x 115 + 3 x 9 = 503 um wide
+and 2 x 199 + 41 = 438 um high. Each spine cut carries one 256-bit ingress
 and one 256-bit egress bus of its side (about 520 nets), which is 38% of the
 M4 and M6 tracks of a 40 um spine.
 
@@ -354,7 +358,7 @@ the spine end. Every pin lies on the spine edge.
 
 The outline follows from the synthesis at 54% utilization, counting
 standard cells and macros over the core, at an aspect of about 1.7. At six
-lanes the core is 112.320 x 192.240 um (53.9%), which leaves a centre
+lanes the core is 112.752 x 194.400 um (54.3%), which leaves a centre
 column of about 73 um between the halos. It is fixed at RTL freeze.
 
 Power grid and static drop
