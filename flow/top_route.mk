@@ -21,8 +21,8 @@ $(T)/8_global_route.odb: $(T)/7_cts.odb flow/$(TOP)/global_route.tcl
 $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/9_detail_route.log flow/common/detail_route.tcl
 
-$(T)/10_final.gds: $(T)/9_detail_route.odb flow/$(TOP)/finish.tcl $(P)/10_final.gds
-	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/10_final.log flow/$(TOP)/finish.tcl
+$(T)/10_final.gds: $(T)/9_detail_route.odb flow/common/finish.tcl $(P)/10_final.gds
+	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/10_final.log flow/common/finish.tcl
 
 # Clock and timing of a stage in each sign-off mode and corner
 # Each runs in a session of its own on one thread, as sign-off times one

@@ -6,6 +6,16 @@ set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "9_
 read_db $build/$routed.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 set block [ord::get_db_block]
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : ""}]
+
+# Give M8 and M9 the extraction rules' resistance
+# The platform leaves them at zero, which stops a drop analysis of the
+# cluster's final database (PSM-0021). The values are kept in the database's
+# technology.
+if {$partition_views ne ""} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+}
 
 # Fill the rows with plain fillers of each threshold flavour
 # Decap cells carry M1 shapes that can break spacing to wires that are
@@ -56,17 +66,27 @@ foreach flavour {L R SL} {
 foreach macro $::env(MACRO_NAMES) {
   lappend lefs $platform/lef/$macro.lef
 }
+if {$partition_views ne ""} {
+  lappend lefs $partition_views/spu_partition.lef
+}
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt \
   --output $build/10_final.lyt \
   --lef-files {*}$lefs \
   --reference-dir $build >@ stdout 2>@ stderr
 
-# Stream the GDS and merge the cell layouts
+# Stream the GDS and merge the cell layouts, and the partition's at the top
 # The SRAM models have no layout, so only those cells may stay empty.
 set gds_files {}
 foreach flavour {L R SL} {
   lappend gds_files $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+if {$partition_views ne ""} {
+  set partition_gds $partition_views/10_final.gds
+  if {![file exists $partition_gds]} {
+    error "finish: no partition layout at $partition_gds"
+  }
+  lappend gds_files $partition_gds
 }
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
