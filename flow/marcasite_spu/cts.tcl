@@ -191,10 +191,11 @@ lappend roots {*}[build_trunk ring_clk BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 global_connect
 detailed_placement
 
-# Double width and spacing on the trunk and the H-tree
-# The rule covers M4 and M5 too, so that the router finds the trunk no
-# cheaper there than on M6 and M7.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing on the trunk and the H-tree
+# Double width on M4 and M5 left 453 Rect Only markers after the router's
+# first pass (top-08), where via enclosures stand past a wide wire's end, as
+# on the partition's spine, so the wires keep the default width.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [$block getNets] {
   if {[regexp {^(core|ring)_clk_(trunk|arm|branch)_} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
