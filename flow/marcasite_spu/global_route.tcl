@@ -43,13 +43,74 @@ foreach bterm [$block getBTerms] {
 }
 puts "Global route: [llength $host_nets] host link nets held for M7"
 
+# Write one guide of a net
+set tech [[ord::get_db] getTech]
+proc guide {net layer x0 y0 x1 y1} {
+  upvar #0 tech tech
+  set rect [odb::Rect]
+  $rect init [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]
+  set layer [$tech findLayer $layer]
+  odb::dbGuide_create $net $layer $layer $rect 0
+}
+
 # Route, keeping a congested result for the report
 set congestion $build/8_global_route_congestion.rpt
 file delete -force $congestion
 pin_access
+
+# Route the clock trunk alone on M6 and M7
+# Among the other nets the router put the trunk on M1 to M5, where the
+# partition pins came 80 ps later at SS than on M6 and M7 (top-08). The trunk
+# nets are routed first with a clock range of M6 and M7 and every other net
+# held special, and their guides are put back after the main route.
+set trunk_nets {}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^(core|ring)_clk_(trunk|arm|branch)_} [$net getName]]} {
+    lappend trunk_nets $net
+  } elseif {![$net isSpecial]} {
+    $net setSpecial
+    lappend held_nets $net
+  }
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -verbose
+set trunk_guides {}
+foreach net $trunk_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend trunk_guides [list $net [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach net $held_nets {
+  $net clearSpecial
+}
+foreach net $trunk_nets {
+  $net setSpecial
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+puts "Global route: [llength $trunk_nets] trunk nets routed on M6 and M7, [llength $trunk_guides] guides"
+
+# Route the rest
 set start [clock milliseconds]
 global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 puts "Global route: routed in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+
+# Put the trunk's guides back
+foreach net $trunk_nets {
+  $net clearSpecial
+  $net clearGuides
+}
+set trunk_text {}
+foreach net $trunk_nets {
+  lappend trunk_text "[$net getName]\n(\n"
+  foreach entry [lsearch -all -inline -index 0 -exact $trunk_guides $net] {
+    lassign $entry net layer x0 y0 x1 y1
+    guide $net $layer $x0 $y0 $x1 $y1
+    lappend trunk_text "$x0 $y0 $x1 $y1 $layer\n"
+  }
+  lappend trunk_text ")\n"
+}
 
 # Count the overflow markers
 proc overflow_markers {file} {
@@ -89,19 +150,11 @@ foreach net [$block getNets] {
 # Each net runs up M7 in the pin's column from the south edge to the port
 # buffer's row in the spine, across on M6 where the buffer stands in another
 # column, and down to the buffer's pin.
-set tech [[ord::get_db] getTech]
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-proc guide {net layer x0 y0 x1 y1} {
-  upvar #0 tech tech
-  set rect [odb::Rect]
-  $rect init [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]
-  set layer [$tech findLayer $layer]
-  odb::dbGuide_create $net $layer $layer $rect 0
-}
 set host_guides {}
 foreach net $host_nets {
   $net clearSpecial
@@ -133,17 +186,20 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-# Write the guides, the host link nets' included
-# The router writes its own routes, so the host link guides are added to the
-# file when they are missing, for a detailed route that reads the file.
+# Write the guides, the host link and trunk nets' included
+# The router writes its own routes, so the guides of the nets that were held
+# out are added to the file when they are missing, for a detailed route that
+# reads the file.
 write_guides $build/8_global_route.guide
 set handle [open $build/8_global_route.guide r]
 set text [read $handle]
 close $handle
-if {[string first "\n[[lindex $host_nets 0] getName]\n" "\n$text"] < 0} {
-  set handle [open $build/8_global_route.guide a]
-  puts -nonewline $handle [join $host_guides ""]
-  close $handle
-  puts "Global route: host link guides added to the guide file"
+foreach {kind nets guides} [list "host link" $host_nets $host_guides trunk $trunk_nets $trunk_text] {
+  if {[string first "\n[[lindex $nets 0] getName]\n" "\n$text"] < 0} {
+    set handle [open $build/8_global_route.guide a]
+    puts -nonewline $handle [join $guides ""]
+    close $handle
+    puts "Global route: $kind guides added to the guide file"
+  }
 }
 write_db $build/8_global_route.odb
