@@ -23,22 +23,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 0.6
 
 # M8 rows and M9 columns on the bump array
-# VDD bumps stand at x = 25 + 50i and VSS bumps at x = 50 + 50i, so each M9
-# column carries the rail of the bumps above it, 25 um from the next. The
-# offset is to the first strap's centre, and pdngen starts with the ground
-# unless told otherwise, which had put each rail under the other's bumps.
-set m9_width 3.2
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {25.0 - $m9_width}] -pitch 50.0 -offset 25.0 -starts_with POWER
+set upper_grid core
+source flow/marcasite_spu/upper_straps.tcl
 
-# Vias between the layers
-# The cut pitches keep the M6-M7 and M8-M9 via arrays at the deck's spacing.
+# Vias up to M7
+# The cut pitch keeps the M6-M7 via arrays at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition pins on M6 up to the M7 straps
 define_pdn_grid -name partitions -macro -cells spu_partition
