@@ -10,12 +10,11 @@ add_pdn_stripe -grid $upper_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -o
 # M9 columns, eight of each rail in every 50 um
 # Each rail takes the 25 um band around its bump column, and one strap of
 # each band lies on the column itself, where the sign-off feed points are.
-# pdngen starts with the ground unless told otherwise, which would put
-# each rail under the other's bumps.
-for {set strap 0} {$strap < 8} {incr strap} {
-  set offset [expr {12.5 + 3.125 * $strap}]
-  add_pdn_stripe -grid $upper_grid -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER
-}
+# The bands go in one command that names a net for each strap, since
+# pdngen drops without a message a strap that stands 2 um or less from one
+# of an earlier command.
+set m9_nets [concat [lrepeat 8 VDD] [lrepeat 8 VSS]]
+add_pdn_stripe -grid $upper_grid -layer M9 -nets $m9_nets -width 2.0 -spacing 1.125 -pitch 50.0 -offset 12.5
 
 # Vias from the M7 straps up
 # The M8-M9 cut pitch keeps the V8 arrays at the deck's spacing.
