@@ -164,7 +164,7 @@ $(T)/1_synth.v: flow/$(TOP)/config.mk constraints/$(TOP).sdc $(TOP_RTL) $(P)/spu
 $(T)/2_floorplan.odb: $(T)/1_synth.v flow/$(TOP)/floorplan.tcl flow/common/libraries.tcl
 	BUILD_DIR=$(T) $(BLOCK_VIEWS) $(OPENROAD) -log $(T)/2_floorplan.log flow/$(TOP)/floorplan.tcl
 
-$(T)/3_pdn.odb: $(T)/2_floorplan.odb flow/$(TOP)/pdn.tcl
+$(T)/3_pdn.odb: $(T)/2_floorplan.odb flow/$(TOP)/pdn.tcl flow/$(TOP)/upper_straps.tcl
 	BUILD_DIR=$(T) $(OPENROAD) -log $(T)/3_pdn.log flow/$(TOP)/pdn.tcl
 
 $(T)/4_scan.odb: $(T)/3_pdn.odb flow/common/scan_swap.tcl
