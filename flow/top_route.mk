@@ -1,6 +1,6 @@
 # Cluster clock trunk, routing and finish
 
-.PHONY: top-cts top-grt top-route top-finish
+.PHONY: top-cts top-grt top-route top-upper-grid top-finish
 .PHONY: top-cts-report top-grt-report top-final-report top-route-images
 
 top-cts: $(T)/7_cts.odb
@@ -21,8 +21,19 @@ $(T)/8_global_route.odb: $(T)/7_cts.odb flow/$(TOP)/global_route.tcl
 $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/9_detail_route.log flow/common/detail_route.tcl
 
-$(T)/10_final.gds: $(T)/9_detail_route.odb flow/common/finish.tcl $(P)/10_final.gds
-	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/10_final.log flow/common/finish.tcl
+# Upper grid of a routed top
+# M8 and M9 carry power only, so a top routed before its upper straps
+# changed takes the new ones on its routed database, and the finish then
+# reads that database (TOP_ROUTED=9_upper_grid).
+TOP_ROUTED ?= 9_detail_route
+
+top-upper-grid: $(T)/9_upper_grid.odb
+
+$(T)/9_upper_grid.odb: $(T)/9_detail_route.odb flow/$(TOP)/upper_grid.tcl flow/$(TOP)/upper_straps.tcl
+	BUILD_DIR=$(T) STAGE_IN=9_detail_route STAGE_OUT=9_upper_grid $(OPENROAD) -log $(T)/9_upper_grid.log flow/$(TOP)/upper_grid.tcl
+
+$(T)/10_final.gds: $(T)/$(TOP_ROUTED).odb flow/common/finish.tcl $(P)/10_final.gds
+	$(TOP_STAGE_ENV) ROUTED_STAGE=$(TOP_ROUTED) $(OPENROAD) -log $(T)/10_final.log flow/common/finish.tcl
 
 # Clock and timing of a stage in each sign-off mode and corner
 # Each runs in a session of its own on one thread, as sign-off times one
