@@ -42,10 +42,22 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_partition_*"]
+modes = ["func"]
+reason = "each partition takes the raw resets at its pins into its own spu_sync, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each raw reset enters only its domain's spu_sync, in the top and in each partition"
+reason = "each raw reset enters only its domain's spu_sync in the top"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_rx.host_rx_link_up", "u_host_tx.host_tx_link_up", "u_core_reset_sync.data_out"]
+reason = "link-up levels of both host links and the core domain's synchronized reset state, each into the ring master's status spu_sync"
 
 [[inserted]]
 hold = { scan_en = 0 }
