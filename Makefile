@@ -352,7 +352,7 @@ slvt-share:
 # Partition utilization at the start and later, and the channels at the
 # top. UTILIZATION_PCT holds the start's target until RTL freeze, and the
 # utilization measured at freeze after it.
-UTILIZATION_PCT   ?= 54.3
+UTILIZATION_PCT   ?= 53.8
 UTILIZATION_START ?= $(P)/2_floorplan.odb
 UTILIZATION_LATER ?= $(wildcard $(P)/6_place.odb $(P)/10_final.odb)
 CHANNEL_TOP_ODB   ?= $(T)/6_place.odb

@@ -358,7 +358,7 @@ the spine end. Every pin lies on the spine edge.
 
 The outline follows from the synthesis at 54% utilization, counting
 standard cells and macros over the core, at an aspect of about 1.7. At six
-lanes the core is 112.752 x 194.400 um (54.3%), which leaves a centre
+lanes the core is 112.752 x 194.400 um (53.8%), which leaves a centre
 column of about 73 um between the halos. It is fixed at RTL freeze.
 
 Power grid and static drop
