@@ -47,6 +47,129 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Find the clock gate, if any, between a clock pin and its port
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return $inst
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Find the registers that the resets set
+# This is a three-valued simulation by case analysis. The reset ports
+# (*rst_n) are held low and the test inputs at 0, and each register whose D
+# pin is then known is held at that value on its output, round by round,
+# until no more become known (the partition settles in 9 rounds). A
+# register behind a clock gate counts only while the gate is open. A
+# register that no reset reaches stays unknown, and a chain that ends on
+# one leaves scan_out unknown after reset.
+proc reset_registers {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach port [get_ports -quiet *rst_n] {
+    lappend held $port 0
+  }
+  if {[llength $held] == 0} {
+    error "scan_stitch: no reset port (*rst_n) found"
+  }
+  foreach name {test_mode scan_en} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+      lappend held $port 0
+    }
+  }
+  foreach {port value} $held {
+    set_case_analysis $value $port
+  }
+
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set data [$inst findITerm D]
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$data eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set inverted [expr {[[$output getMTerm] getName] eq "QN"}]
+    lappend pending [list [$inst getName] $inverted [clock_gate [$inst findITerm CLK]]]
+  }
+
+  set known [dict create]
+  for {set round 1} {$round <= 20} {incr round} {
+    set found {}
+    set waiting {}
+    foreach entry $pending {
+      lassign $entry name inverted gate
+      if {$gate ne "NULL"} {
+        set open [expr {[sta::pin_sim_logic_value [get_pins "[$gate getName]/ENA"]] eq "1" || [sta::pin_sim_logic_value [get_pins "[$gate getName]/SE"]] eq "1"}]
+        if {!$open} {
+          lappend waiting $entry
+          continue
+        }
+      }
+      set value [sta::pin_sim_logic_value [get_pins "$name/D"]]
+      if {$value in {0 1}} {
+        lappend found [list $name [expr {$inverted ? 1 - $value : $value}]]
+      } else {
+        lappend waiting $entry
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach entry $found {
+      lassign $entry name value
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+          set_case_analysis $value $pin
+          lappend held $pin $value
+        }
+      }
+      dict set known $name $value
+    }
+    set pending $waiting
+  }
+
+  # Release the held pins, since timing later reads the constraints alone
+  foreach {pin value} $held {
+    unset_case_analysis $pin
+  }
+  puts "Scan stitch: [dict size $known] registers set by reset in $round rounds, [llength $pending] not"
+  return $known
+}
+set reset_set [reset_registers]
+
+# Keep synchronizer first stages off the chain ends
+# Scan swap leaves them plain flops, so this only guards a later change.
+set sync_first_pattern {*stage_first*}
+foreach name [dict keys $reset_set] {
+  if {[string match $sync_first_pattern $name]} {
+    dict unset reset_set $name
+  }
+}
+
 # Sort scan flops by clock
 set by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -91,17 +214,73 @@ dict for {clock chains} $chain_plan {
 
   # Cut the clock's flops into vertical strips, one chain each
   set by_x [lsort -integer -index 1 $flops]
+  set strips {}
   for {set index 0} {$index < $chain_count} {incr index} {
-    set chain [lindex $chains $index]
     set first [expr {$index * $total / $chain_count}]
     set last [expr {($index + 1) * $total / $chain_count - 1}]
-    set strip [lrange $by_x $first $last]
+    lappend strips [lrange $by_x $first $last]
+  }
+
+  # Give each strip a flop that reset sets
+  # A strip without one takes one from the nearest strip that holds two or
+  # more, so that every chain of the clock can end on one.
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set counts [lmap strip $strips {
+      set count 0
+      foreach entry $strip {
+        if {[dict exists $reset_set [lindex $entry 0]]} {
+          incr count
+        }
+      }
+      set count
+    }]
+    if {[lindex $counts $index] > 0} {
+      continue
+    }
+    set donor -1
+    for {set distance 1} {$distance < $chain_count && $donor < 0} {incr distance} {
+      foreach candidate [list [expr {$index - $distance}] [expr {$index + $distance}]] {
+        if {$candidate >= 0 && $candidate < $chain_count && [lindex $counts $candidate] > 1} {
+          set donor $candidate
+          break
+        }
+      }
+    }
+    if {$donor < 0} {
+      continue
+    }
+    set strip [lindex $strips $donor]
+    foreach entry $strip {
+      if {[dict exists $reset_set [lindex $entry 0]]} {
+        break
+      }
+    }
+    set position [lsearch -exact -index 0 $strip [lindex $entry 0]]
+    lset strips $donor [lreplace $strip $position $position]
+    lset strips $index [concat [lindex $strips $index] [list $entry]]
+    puts "Scan stitch: chain [lindex $chains $index] takes [lindex $entry 0] from chain [lindex $chains $donor]"
+  }
+
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set strip [lindex $strips $index]
 
     # Run up the west half of the strip and back down the east half
     set half [expr {[llength $strip] / 2}]
     set order [concat \
       [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
       [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+
+    # End on the last flop in this order that reset sets
+    for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+      if {[dict exists $reset_set [lindex $order $position 0]]} {
+        set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+        break
+      }
+    }
+    if {$position < 0} {
+      puts "Warning: chain $chain ends on a flop that reset does not set"
+    }
     set length [llength $order]
     if {$length > $chain_limit} {
       puts "Warning: chain $chain holds $length flops, over $chain_limit"
