@@ -90,7 +90,8 @@ $(P)/5_global_place.odb: $(P)/4_scan.odb flow/common/global_place.tcl flow/commo
 	  $(OPENROAD) -log $(P)/5_global_place.log flow/common/global_place.tcl
 
 $(P)/6_place.odb: $(P)/5_global_place.odb flow/common/detail_place.tcl constraints/$(PARTITION).sdc
-	BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6 SPU_SCAN_FREE=1 $(OPENROAD) -log $(P)/6_place.log flow/common/detail_place.tcl
+	BUILD_DIR=$(P) DESIGN=$(PARTITION) TOP_LAYER=M6 SPU_SCAN_FREE=1 REMOVE_SYNTH_BUFFERS=1 \
+	  $(OPENROAD) -log $(P)/6_place.log flow/common/detail_place.tcl
 
 # Partition checks: constraints in both modes, supplies and macros, then the
 # floorplan and scan targets. A warning while the SDC is read fails the check,

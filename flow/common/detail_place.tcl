@@ -23,6 +23,23 @@ foreach flavour {L R SL} {
   }
 }
 
+# Remove the synthesis buffers where the level asks for it
+# Synthesis splits a net of high fanout into a chain of BUFx2 with ten loads
+# each, up to eight deep, and the partition's ring read lost 430 ps in one
+# such chain. The repair below buffers the nets again as trees by placement.
+if {[info exists ::env(REMOVE_SYNTH_BUFFERS)]} {
+  set synth_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {(^|/)_[0-9]+_$} [$inst getName]]} {
+      lappend synth_buffers [sta::find_instance [$inst getName]]
+    }
+  }
+  puts "Placement: removing [llength $synth_buffers] synthesis buffers"
+  if {[llength $synth_buffers]} {
+    remove_buffers {*}$synth_buffers
+  }
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 # The fanout limit applies to the flow alone. It keeps scan_en and the resets
 # from reaching thousands of pins through one net.
