@@ -137,12 +137,13 @@ foreach {iterm net_name} $macro_clocks {
   puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
-# Give the spine double spacing, and double width on M6
+# Give the spine double spacing at the default width
 # The wire from each clock port to its root buffer runs from the spine edge
-# to the centre of the registers. Double width on M5 left RECTONLY markers
-# where a via's enclosure stands past the end of a wide wire, so the
-# vertical spine keeps the default width there.
-create_ndr -name clock_spine -width {M6 *2} -spacing {M4:M6 *2}
+# to the centre of the registers. Double width left RECTONLY markers on M5,
+# where a via's enclosure stands past the end of a wide wire, and M6.W.3
+# markers on M6, whose short vertical jogs at twice the width break the
+# deck's width-by-length rule.
+create_ndr -name clock_spine -spacing {M4:M6 *2}
 foreach port {core_clk ring_clk} {
   assign_ndr -ndr clock_spine -net [[[$block findBTerm $port] getNet] getName]
 }
@@ -169,7 +170,7 @@ report_worst_slack -min -digits 1
 # The hold margin covers the 4 to 6 ps that flat timing and one-corner
 # sign-off have read worse than the block's own session.
 set start [clock milliseconds]
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 puts "Clock tree: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
