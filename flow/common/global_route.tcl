@@ -56,7 +56,9 @@ puts "Global route: $overflow overflow markers"
 # Only a route without overflow is repaired. Each repair is followed by
 # legalization and an incremental route of the nets it touched. The margins
 # cover what extraction after the detailed route read worse on the first
-# routed partition: 17 ps of setup, and slews up to 436 ps against 320.
+# routed partitions: 17 ps of setup, and slews up to 1.65 times the
+# estimate (387 ps against 234) on the egress queue's 150 um data inputs,
+# which the wire length limit now buffers.
 if {$overflow == 0 && ![info exists ::env(SKIP_GRT_REPAIR)]} {
   estimate_parasitics -global_routing
   puts "Global route: before repair"
@@ -66,7 +68,7 @@ if {$overflow == 0 && ![info exists ::env(SKIP_GRT_REPAIR)]} {
 
   set start [clock milliseconds]
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 100
   repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 5
   repair_timing -hold -hold_margin 10 -max_buffer_percent 20
   detailed_placement
