@@ -1,7 +1,7 @@
 # Partition clock tree, routing and finish
 
 .PHONY: partition-cts partition-grt partition-route partition-eco partition-finish
-.PHONY: partition-cts-report partition-grt-report partition-final-report
+.PHONY: partition-cts-report partition-grt-report partition-eco-report partition-final-report
 
 partition-cts: $(P)/7_cts.odb
 partition-grt: $(P)/8_global_route.odb
@@ -21,10 +21,16 @@ $(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_detail_route.log flow/common/detail_route.tcl
 
 # Timing ECO on the routed database, ahead of fill
-# Its detailed route stops with a segmentation fault after the incremental
-# global route, so the finish takes the detailed route by default.
-$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/eco.tcl
+# Extraction, the repair with its incremental global route, and the detailed
+# route each run in a session of its own, and the result is timed on its
+# own extraction. The detailed route reads the guides of every net and
+# routes the whole block again, which takes as long as the first detailed
+# route. ROUTED=9_eco makes the finish take it.
+$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/detail_route.tcl
+	$(STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(P)/9_detail_route_extract.log flow/common/extract.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl
+	$(STAGE_ENV) STAGE_IN=9_eco_placed STAGE_OUT=9_eco $(OPENROAD) -log $(P)/9_eco_route.log flow/common/detail_route.tcl
+	$(STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(P)/9_eco_extract.log flow/common/extract.tcl
 
 ROUTED ?= 9_detail_route
 
@@ -55,6 +61,9 @@ partition-cts-report: $(P)/7_cts.odb flow/common/stage_report.tcl
 
 partition-grt-report: $(P)/8_global_route.odb flow/common/stage_report.tcl
 	$(call stage_report,8_global_route,global_route)
+
+partition-eco-report: $(P)/9_eco.odb flow/common/stage_report.tcl
+	$(call stage_report,9_eco,extracted)
 
 partition-final-report: $(P)/10_final.gds flow/common/stage_report.tcl
 	$(call stage_report,10_final,extracted)

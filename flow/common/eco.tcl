@@ -13,13 +13,12 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4*}]
 set top $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top -clock M4-$top
 
-# Extract the routed parasitics for both corners
-# The kit has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco_before.spef
+# Read the routed parasitics for both corners
+# They come from a session of its own (extract.tcl), since extraction here
+# would change the wires that the router later starts from. The kit has one
+# set of extraction rules, so both corners read the same file.
 foreach corner $corners {
-  read_spef -corner $corner $build/9_eco_before.spef
+  read_spef -corner $corner $build/9_detail_route.spef
 }
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
@@ -54,11 +53,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair setup, then hold, on the extracted parasitics
+# Repair slew, setup, then hold, on the extracted parasitics
+# The global route of the routed database starts the incremental route, so
+# that only the nets that the repair touches get new guides.
+if {![grt::have_routes]} {
+  read_guides $build/8_global_route.guide
+}
 global_route -start_incremental
 
 set start [clock milliseconds]
-repair_design
+repair_design -slew_margin 10 -max_wire_length 100
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 puts "ECO: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
@@ -82,14 +86,17 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved
+# ECO_REROUTE=all takes them off every net instead, and the detailed route
+# then starts afresh from the guides.
 set after [net_signatures $block]
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+  if {$reroute || ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -97,30 +104,13 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt -allow_congestion
+set congestion $build/9_eco_placed_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
-# Route the changed nets
-set drc_report $build/9_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set handle [open $drc_report]
-set text [read $handle]
-close $handle
-set violations [regexp -all -line {^\s*violation type:} $text]
-if {$violations == 0 && [string trim $text] ne ""} {
-  error "eco: $drc_report holds text but no violation read"
-}
-puts "ECO: $violations violations"
-
-# Time the result on new parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/9_eco.spef
-}
-puts "ECO: after repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+# Leave the detailed route to a session of its own
+# Run in this session after the incremental global route, the router
+# stopped with a segmentation fault while it read the guides.
 report_design_area
-
-write_db $build/9_eco.odb
+write_guides $build/9_eco_placed.guide
+write_db $build/9_eco_placed.odb
