@@ -187,3 +187,11 @@ decided something has its own record beside this file.
      - 0
      - 0 (router), 2 (deck)
      - 7,486
+   * - partition-13
+     - GDS, views and sign-off with the fixes (extracted, SIGNOFF FAIL on slack)
+     - -11.7
+     - -14.0
+     - -0.6 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 7,326
