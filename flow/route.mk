@@ -21,15 +21,12 @@ $(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_detail_route.log flow/common/detail_route.tcl
 
 # Timing ECO on the routed database, ahead of fill
-# Extraction, the repair with its incremental global route, and the detailed
-# route each run in a session of its own, and the result is timed on its
-# own extraction. The detailed route reads the guides of every net and
-# routes the whole block again, which takes as long as the first detailed
-# route. ROUTED=9_eco makes the finish take it.
-$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/detail_route.tcl
+# The routed database is extracted in a session of its own, the repair and
+# its detailed route run in the next, and the result is extracted again for
+# partition-eco-report. ROUTED=9_eco makes the finish take it.
+$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl
 	$(STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(P)/9_detail_route_extract.log flow/common/extract.tcl
 	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl
-	$(STAGE_ENV) STAGE_IN=9_eco_placed STAGE_OUT=9_eco $(OPENROAD) -log $(P)/9_eco_route.log flow/common/detail_route.tcl
 	$(STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(P)/9_eco_extract.log flow/common/extract.tcl
 
 ROUTED ?= 9_detail_route

@@ -27,20 +27,21 @@ sign-off:
   found by a three-valued simulation of the resets through case analysis,
   so that no ``scan_out`` is unknown after reset. Run 12's chain 2 ended on
   a lane group register that only a kernel start clears.
-- The ECO stage runs its extraction, its repair and its detailed route in
-  sessions of their own (``flow/common/extract.tcl``, ``eco.tcl`` and
-  ``detail_route.tcl``).
+- The ECO stage reads its parasitics from an extraction in a session of
+  its own (``flow/common/extract.tcl``), and no longer extracts in the
+  session that repairs and routes.
 
 The partition was built from the floorplan to the global route with
 ``make partition-grt`` and ``make partition-grt-report``, then with
-``make partition-route``, ``make partition-eco``, and
+``make partition-route``, ``make partition-eco`` (stopped), and
 ``make partition-views ROUTED=9_detail_route``, all with
 ``P=build/route5/spu_partition`` on 5 to 6 threads, each later stage with
 make's ``-o`` on the database before it, since some flow files were
 committed after their stage had run. The pass was signed off with
 ``signoff run signoff/spu_partition.toml -D
 partition_build=build/route5/spu_partition``. The flow is that of commit
-dbb8827.
+dbb8827, apart from the ECO's detailed route, which now runs in the
+repair's session.
 
 Stages
 ------
@@ -90,11 +91,20 @@ Stages
      - SIGNOFF FAIL on slack
 
 The first detailed route was terminated by a signal from outside the flow
-13 minutes in, and ran again in full. Global routing found 5.4% fewer M5 resources than in run 12
-and no overflow. The ECO's detailed route, in a fresh session, read the
+13 minutes in, and ran again in full. Global routing found 5.4% fewer M5
+resources than in run 12 and no overflow.
+
+The ECO's detailed route first ran in a fresh session, which read the
 guides of every net and routed the whole block again at the pace of the
-first route, so it was stopped in its first iteration and the pass was
-finished from the detailed route.
+first route. It was stopped in its first iteration, and the pass was
+finished from the detailed route. Run in the repair's own session, the
+detailed route kept the other wires, left 95 markers after its first pass
+and none after its second, in 21.4 minutes, without the segmentation fault
+of earlier ECO runs. That result fixed the hold miss (+5.3 ps at FF) but
+read setup at -23.1 ps at SS (TNS -243.0 ps) on new paths from
+``u_bist/running`` to ``u_stripe/current_rows[*]``, where the capture clock
+arrived 34 ps ahead of the launch. It was timed by the stage report and not
+finished or signed off.
 
 At global route the ring read left the 20 worst paths. The worst setup
 path is now ``u_compact/compacted_start[0]`` to

@@ -2,29 +2,27 @@
 
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
-set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "8_global_route"}]
-set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "9_detail_route"}]
 
 # Refuse a global route with overflow
-set congestion $build/${stage_in}_congestion.rpt
+set congestion $build/8_global_route_congestion.rpt
 if {[file exists $congestion] && [file size $congestion] > 0} {
   error "detail_route: $congestion holds overflow, route it clean first"
 }
 
-read_db $build/$stage_in.odb
+read_db $build/8_global_route.odb
 if {![grt::have_routes]} {
-  read_guides $build/$stage_in.guide
+  read_guides $build/8_global_route.guide
 }
 
 # Route on M2 to the top layer
 # ASAP7 has no antenna rules, so there is no diode repair.
 set top $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top -clock M4-$top
-set drc_report $build/${stage_out}_drc.rpt
+set drc_report $build/9_detail_route_drc.rpt
 set start [clock milliseconds]
 detailed_route \
   -output_drc $drc_report \
-  -output_maze $build/${stage_out}_maze.log \
+  -output_maze $build/9_detail_route_maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
 puts "Detailed route: routed in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
@@ -40,4 +38,4 @@ if {$violations == 0 && [string trim $text] ne ""} {
 puts "Detailed route: $violations violations"
 report_design_area
 
-write_db $build/$stage_out.odb
+write_db $build/9_detail_route.odb

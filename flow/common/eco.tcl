@@ -104,13 +104,26 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $changed nets to route again"
-set congestion $build/9_eco_placed_congestion.rpt
+set congestion $build/9_eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
-# Leave the detailed route to a session of its own
-# Run in this session after the incremental global route, the router
-# stopped with a segmentation fault while it read the guides.
+# Route the changed nets in this session
+# Here the router keeps the wires of the other nets and cleans up in one or
+# two passes (95 markers after the first on the partition). A fresh session
+# routed the whole block again.
+set drc_report $build/9_eco_drc.rpt
+set start [clock milliseconds]
+detailed_route -output_drc $drc_report -verbose 1
+puts "ECO: routed in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+set handle [open $drc_report]
+set text [read $handle]
+close $handle
+set violations [regexp -all -line {^\s*violation type:} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "eco: $drc_report holds text but no violation read"
+}
+puts "ECO: $violations violations"
 report_design_area
-write_guides $build/9_eco_placed.guide
-write_db $build/9_eco_placed.odb
+
+write_db $build/9_eco.odb
