@@ -195,3 +195,27 @@ decided something has its own record beside this file.
      - 0
      - 0 (router), 0 (deck)
      - 7,326
+   * - top-08
+     - global route on the hand-off views, double-width trunk
+     - -14.5
+     - -18.1
+     - -10.3 (FF), -37.3 (FF, shift), without the host link wires
+     - 0
+     - 21,787 after the first pass, stopped
+     -
+   * - top-08
+     - global route, trunk at default width among the other nets
+     - -18.8
+     - -36.8
+     - -26.8 (FF), -49.4 (FF, shift), without the host link wires
+     - 0
+     - stopped before routing
+     -
+   * - top-08
+     - GDS with the trunk routed alone on M6 and M7 (extracted, sign-off below)
+     - -33.9
+     - -222.8
+     - -15.3 (FF), +16.3 (SS)
+     - 0
+     - 0 (router)
+     - see the record

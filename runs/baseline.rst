@@ -1,15 +1,13 @@
 Timing baseline of the first full pass
 ======================================
 
-These figures are the baseline that the final run must not fall below. The
-partition's come from its sign-off run on the routed layout with extracted
-parasitics (partition-11). The top had its clock tree but no routing yet, so
-its figures come from the stage report of top-07 with placement parasitics,
-and the flat figures from ``make flat-timing`` on the partition's sign-off
-netlist and parasitics in every copy, with the top's netlist and estimated
-wires from the same clock-tree database. The top and flat figures are
-estimates until the top is routed and extracted. Paths through the SRAMs
-rest on their typical-only views.
+These figures are the baseline that the final run must not fall below. Both
+levels are routed and extracted. The partition's come from the sign-off run
+of partition-12, whose views the top was built on, and the top's from the
+sign-off run of top-08 on those views. The flat figures come from
+``make flat-timing`` on both sign-off runs' netlists and parasitics, with
+the partition's in every copy. Paths through the SRAMs rest on their
+typical-only views.
 
 Slack in ps, with 5% OCV and the specification's uncertainty. TNS is the sum
 of the negative setup slacks.
@@ -26,90 +24,113 @@ of the negative setup slacks.
    * - partition
      - func
      - SS
-     - -21.4
-     - -45.2
-     - +29.1
+     - -22.2
+     - -23.3
+     - +28.1
    * - partition
      - func
      - TT
-     - +239.0
+     - +248.0
      - 0.0
-     - +14.7
+     - +13.3
    * - partition
      - func
      - FF
-     - +347.0
+     - +359.7
      - 0.0
-     - +4.3
+     - +1.8
    * - partition
      - shift
      - SS
-     - +5,245.8
+     - +5,265.3
      - 0.0
-     - +29.1
+     - +28.1
    * - partition
      - shift
      - TT
-     - +5,446.0
+     - +5,461.9
      - 0.0
-     - +14.7
+     - +13.3
    * - partition
      - shift
      - FF
-     - +5,554.0
+     - +5,566.7
      - 0.0
-     - +4.3
-   * - top (estimate)
+     - +1.8
+   * - top
      - func
      - SS
-     - -8.7
-     - -21.7
-     - +24.1
-   * - top (estimate)
+     - -13.5
+     - -31.6
+     - +7.7
+   * - top
+     - func
+     - TT
+     - +108.7
+     - 0.0
+     - -2.5
+   * - top
      - func
      - FF
-     - +158.8
+     - +152.6
      - 0.0
-     - +8.5
-   * - top (estimate)
+     - -15.3
+   * - top
      - shift
      - SS
-     - +5,401.4
+     - +5,417.7
      - 0.0
-     - +21.6
-   * - top (estimate)
+     - +7.7
+   * - top
+     - shift
+     - TT
+     - +5,535.8
+     - 0.0
+     - -2.5
+   * - top
      - shift
      - FF
-     - +5,583.1
+     - +5,586.8
      - 0.0
-     - +9.3
-   * - flat (estimate)
+     - -15.3
+   * - flat
      - func
      - SS
-     - -56.7
-     - -731.0
-     - +24.1
-   * - flat (estimate)
+     - -65.0
+     - -2,382.7
+     - -2.6
+   * - flat
      - func
      - FF
-     - +130.2
+     - +155.1
      - 0.0
-     - +5.2
-   * - flat (estimate)
+     - -15.3
+   * - flat
      - shift
      - SS
-     - +5,360.0
+     - +5,410.7
      - 0.0
-     - +30.6
-   * - flat (estimate)
+     - +2.9
+   * - flat
      - shift
      - FF
-     - +5,562.3
+     - +5,600.7
      - 0.0
-     - +5.9
+     - -0.4
 
-The flat misses at SS are of two kinds. The scan inputs on the west edge
-reach the scan inputs of the far partitions' first flops (``scan_in[54]``
-to ``u_partition_7``, -56.7 ps) under the 40% input budget that func mode
-gives them. Every copy also shows the partition's own miss on the register
-read of a ring access (``acknowledge_data[4]``, -21.3 ps).
+The partition misses setup at SS on the register read of a ring access
+(``u_sequencer/access_address[0]`` to ``acknowledge_data[31]``). Its next
+pass, partition-13, mends that path and reads -11.7 ps at SS and -0.6 ps of
+hold at FF, but the top has not been built on its views yet.
+
+The top misses setup at SS from a ring stop's grant into a partition's
+``out_ready`` (``u_stop_west_outer/grant[2]`` to ``u_partition_4``), whose
+view carries 413 ps of setup inside the partition. It misses hold at TT and
+FF on scan hops from the spine's slices and queues into the host receive
+buffer, 407 endpoints at FF. No repair ran on the routed top.
+
+Flat timing joins the two. The grant path continues into the bank address
+registers of ``u_partition_4`` (-65.0 ps), and the same hold misses show at
+FF. In shift mode the flat run leaves the registers behind the clock gates
+untimed, since OpenSTA passes no edge through a gate whose SE is held at 1,
+so the top's sign-off figures for shift are the ones to hold against.
