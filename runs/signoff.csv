@@ -1,4 +1,22 @@
 name,figure,value
+marcasite_spu,batch_fill_cycles,6.66667
+marcasite_spu,bench_batch_cycles,348
+marcasite_spu,bench_lanes,6
+marcasite_spu,bench_virus_from_ns,37684
+marcasite_spu,bench_virus_to_ns,40555
+marcasite_spu,cell_area_um2,6825.28
+marcasite_spu,core_area_um2,220868
+marcasite_spu,die_area_um2,220868
+marcasite_spu,excepted_endpoints,84
+marcasite_spu,exceptions,8
+marcasite_spu,hold_slack_ns,-0.015325
+marcasite_spu,max_delays_ns,10.943
+marcasite_spu,period_ns,0.943
+marcasite_spu,power_mw,555.053
+marcasite_spu,setup_slack_ns,-0.01352
+marcasite_spu,synth_cells,28029
+marcasite_spu,timed_endpoints,49096
+marcasite_spu,wire_length_um,860790
 spu_partition,bench_batch_cycles,348
 spu_partition,bench_lanes,6
 spu_partition,bench_virus_from_ns,37684
