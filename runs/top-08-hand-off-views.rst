@@ -216,9 +216,20 @@ The sign-off run read the finished top with the partition's hand-off views
        the raw resets' path into the partitions read as reaching no
        flip-flop; the entries added after the run pass a crossings run on
        the same layout (5 of 5)
+   * - drc
+     - FAIL: 8 markers of M6.W.3 (an even multiple of the minimum width) in
+       the top's own M6 wires, at (430.01, 182.64), (430.36, 182.64) and
+       (181.53, 255.84) um among them, in the 449 of 2,244 windows that the
+       deck ran on; the run took 7,575 s
+   * - levels
+     - FAIL: the partition's sign-off report that the top names
+       (partition-12) reads FAIL
    * - lvs
      - PASS (metal and vias traced to the cells' and the partitions' pins)
    * - power, clocks, routing, grid, parasitics, corners, gatesim, bench,
        coverage, mutants, equiv, rtl, sdc, constrained, exceptions, macros,
        placement, design, structure, size, lock
      - PASS
+
+The run's verdict is SIGNOFF FAIL, with 23 checks passed. Its figures are
+in ``runs/signoff.csv``.
