@@ -359,7 +359,8 @@ the spine end. Every pin lies on the spine edge.
 The outline follows from the synthesis at 54% utilization, counting
 standard cells and macros over the core, at an aspect of about 1.7. At six
 lanes the core is 112.752 x 194.400 um (53.8%), which leaves a centre
-column of about 73 um between the halos. It is fixed at RTL freeze.
+column of about 73 um between the halos. It is fixed at RTL freeze, and the
+floorplan scripts give it, and the cluster outline, as fixed figures.
 
 Power grid and static drop
 --------------------------

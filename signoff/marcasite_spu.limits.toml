@@ -69,3 +69,10 @@ output_pct = [0, 40]
 figure = "batch_fill_cycles"
 value = "bench_batch_cycles - 2048 / bench_lanes"
 max = 16
+
+# Outline fixed at RTL freeze: 503.712 x 438.480 um, two rows of four
+# frozen partitions with their channels, the spine and the west strip
+[[goal]]
+figure = "die_area_um2"
+min = 220867.0
+max = 220868.3

@@ -40,3 +40,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline fixed at RTL freeze: 115.344 x 198.720 um, the frozen partition's
+# cells and macros at 54% utilization of its core
+[[goal]]
+figure = "die_area_um2"
+min = 22921.0
+max = 22921.3

@@ -12,7 +12,7 @@ proc snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
 }
 
-# Size the cluster around the partition outline
+# Cluster fixed at RTL freeze
 # Columns step by 1.728 um, a whole number of sites and of M3, M5 and M7
 # tracks, and rows by 2.16 um, so every partition sees the top's tracks
 # alike. At 0.432 um steps the M7 tracks shifted by 48 nm from one column to
@@ -20,14 +20,15 @@ proc snap {value grid} {
 set partition_master [$db findMaster spu_partition]
 set partition_width [expr {[$partition_master getWidth] / 1000.0}]
 set partition_height [expr {[$partition_master getHeight] / 1000.0}]
+if {abs($partition_width - 115.344) > 0.0005 || abs($partition_height - 198.720) > 0.0005} {
+  error "floorplan: the partition view is $partition_width x $partition_height um, not the frozen 115.344 x 198.720 um"
+}
 set strip 15.12
-set channel 10.0
-set spine 40.0
-set pitch [snap [expr {$partition_width + $channel}] 1.728]
-set die_width [snap [expr {$strip + 3 * $pitch + $partition_width + 0.431}] 0.432]
-set spine_y [snap [expr {$partition_height + 2.159}] 2.16]
-set north_y [snap [expr {$spine_y + $spine + 2.159}] 2.16]
-set die_height [snap [expr {$north_y + $partition_height + 2.159}] 2.16]
+set pitch 124.416
+set die_width 503.712
+set spine_y 198.720
+set north_y 239.760
+set die_height 438.480
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]

@@ -25,22 +25,18 @@ foreach inst [$block getInsts] {
 }
 puts "Area: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 
-# Size the core at 54% utilization and 1.7:1
+# Core fixed at RTL freeze
+# The specification derives it from the frozen netlist at 54% and 1.7:1.
 # Widths step by 0.432 um (sites and M5 tracks) and heights by 2.16 um (rows
 # and M4 tracks), so that every macro slot lands on both grids.
-set utilization 0.54
-set aspect 1.7
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.432]
-set core_height [snap [expr {$core_area / $core_width + 2.159}] 2.16]
+set core_width 112.752
+set core_height 194.400
 
-# Keep room for the four-high bank stack
+# Check the bank stack still fits
 set bank_width 16.72
 set bank_height 42.0
-set stack_floor [expr {4 * $bank_height + 4.32}]
-if {$core_height < $stack_floor} {
-  puts "Warning: raising the core height from $core_height um to fit the bank stack"
-  set core_height [snap [expr {$stack_floor + 2.159}] 2.16]
+if {$core_height < 4 * $bank_height + 4.32} {
+  error "floorplan: the fixed core is too low for the bank stack"
 }
 
 # Create the die with a margin of whole rows and sites
