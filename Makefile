@@ -35,19 +35,25 @@ bench:
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function -j $(CI_THREADS)
 
-# Continuous integration: the function checks of both levels side by side,
-# the partition through global placement with its checks, then the early
-# sign-off run of each level on what this run placed or synthesized
-CI_THREADS ?= 6
+# Continuous integration: the function checks of both levels beside the
+# flow, which takes the partition through global placement with its checks
+# and then runs the early sign-off of each level on what it placed or
+# synthesized. The three run side by side on 5, 5 and 4 threads.
+CI_THREADS      ?= 5
+CI_FLOW_THREADS ?= 4
 CI_P := $(BUILD)/ci/$(PARTITION)
 CI_T := $(BUILD)/ci/$(TOP)
 
+.PHONY: ci-flow
+
 ci:
-	$(MAKE) -j 2 function-$(PARTITION) function-$(TOP)
-	$(MAKE) ci-partition
-	$(MAKE) early-partition EARLY_ODB=$(CI_P)/5_global_place.odb
-	$(MAKE) early-top P=$(CI_P) T=$(CI_T) ABSTRACT_STAGE=5_global_place
+	$(MAKE) -j 3 function-$(PARTITION) function-$(TOP) ci-flow
 	@echo "ci: every check passed"
+
+ci-flow:
+	$(MAKE) ci-partition THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) early-partition EARLY_ODB=$(CI_P)/5_global_place.odb THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) early-top P=$(CI_P) T=$(CI_T) ABSTRACT_STAGE=5_global_place THREADS=$(CI_FLOW_THREADS)
 
 # Partition synthesis
 P ?= $(BUILD)/$(PARTITION)

@@ -10,38 +10,26 @@ partition-views: $(P)/10_final.gds
 	$(MAKE) --no-print-directory partition-abstract ABSTRACT_STAGE=10_final
 
 partition-signoff: $(P)/10_final.gds
-	$(SIGNOFF) run signoff/$(PARTITION).toml -D partition_build=$(P) --out $(SIGNOFF_OUT)/$(PARTITION) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(PARTITION).toml -D partition_build=$(P) --out $(SIGNOFF_OUT)/$(PARTITION) -j $(SIGNOFF_JOBS)
 
 top-signoff: $(T)/10_final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(P) -D top_build=$(T) --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(P) -D top_build=$(T) --out $(SIGNOFF_OUT)/$(TOP) -j $(SIGNOFF_JOBS)
 
-# Steps in order, each with its own log
-# A step that fails does not stop the later ones, so that one run reports
-# every check. A sign-off run passes only with SIGNOFF PASS; OPEN and
-# PARTIAL are reported as such.
-SIGNOFF_STEPS := partition-finish partition-views partition-signoff top-finish top-signoff \
-                 scan-shift reset-xcheck bist-gate cluster-checks
+# Steps in order, each with its own log and wall time
+# The partition's sign-off runs beside the top's flow, and the top's beside
+# the gate-level checks. Thread counts are pinned, so that a rebuild repeats:
+# the flow on SIGNOFF_THREADS, each sign-off run on SIGNOFF_JOBS.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_GROUPS  := partition-finish partition-views partition-signoff+top-finish \
+                   top-signoff+scan-shift+reset-xcheck+bist-gate cluster-checks
 
-SIGNOFF_GATE := GATE_PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v \
-                GATE_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v \
+# The gate-level checks read the finished netlists that the flow writes, so
+# that they need not wait for the top's sign-off run.
+SIGNOFF_GATE := GATE_PARTITION_NETLIST=$(P)/10_final.v GATE_TOP_NETLIST=$(T)/10_final.v \
                 GATE_PARTITION_CHAINS=$(P)/scan_chains.txt GATE_TOP_CHAINS=$(T)/scan_chains.txt \
-                BIST_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v \
-                ABSTRACT_STAGE=10_final
+                BIST_NETLIST=$(P)/10_final.v \
+                ABSTRACT_STAGE=10_final ROUTED=9_eco THREADS=$(SIGNOFF_THREADS)
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOG)
-	@rm -f $(SIGNOFF_LOG)/summary.txt
-	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory -f Makefile $$step $(SIGNOFF_GATE) > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
-	    result=PASS; \
-	  else \
-	    result=FAIL; status=1; \
-	  fi; \
-	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOG)/$$step.log | tail -1 | cut -d' ' -f2); \
-	  if [ -n "$$verdict" ] && [ "$$verdict" != PASS ]; then result=$$verdict; status=1; fi; \
-	  printf '%-20s %s\n' $$step $$result | tee -a $(SIGNOFF_LOG)/summary.txt; \
-	done; \
-	echo "signoff: summary in $(SIGNOFF_LOG)/summary.txt, logs beside it"; \
-	exit $$status
+	MAKE_ARGS="$(SIGNOFF_GATE) SIGNOFF_JOBS=$(SIGNOFF_JOBS)" flow/signoff_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_GROUPS)
