@@ -239,10 +239,92 @@ the ports below. All of them sit on its spine edge.
      - cluster ring flit: ``valid``, ``response``, ``write``, ``error``
        (1 bit each), ``target`` (4), ``addr`` (12), ``data`` (32)
 
-The ingress and egress ports follow the usual valid/ready rules: a beat
-moves in a cycle in which valid and ready are both high, valid never waits
-for ready, and a raised valid holds its beat until it moves. ``in_ready``,
-``out_valid`` and the egress data come straight from registers.
+Ingress handshake
+~~~~~~~~~~~~~~~~~
+
+Ingress follows the usual valid/ready rules: a beat moves in a cycle in
+which ``in_valid`` and ``in_ready`` are both high, valid never waits for
+ready, and a raised valid holds its beat until it moves. ``in_ready`` comes
+from a register, and ``in_valid``, ``in_last`` and ``in_data`` go into
+registers before any logic. Behind those registers one skid entry holds a
+beat that the striping unit cannot take at once. ``in_ready`` in cycle
+t + 1 is set at the end of cycle t when none of the following holds:
+
+- the core reset is asserted or BIST runs;
+- the skid entry will be full in cycle t + 1 and ``in_ready`` was high in
+  cycle t;
+- the skid entry will be full in cycle t + 1, or ``in_ready`` was high in
+  cycle t, and the striping unit's own ready will be low in cycle t + 1.
+
+A partition that is not held up by its striping unit is therefore ready in
+every cycle and takes a beat a cycle.
+
+Egress handshake
+~~~~~~~~~~~~~~~~
+
+Egress uses a permission two cycles ahead of the beat:
+
+- A beat moves in cycle t exactly when ``out_valid`` is high in t and
+  ``out_ready`` was high in t - 2 (a permitted cycle). The receiver takes
+  every such beat and cannot refuse it.
+- Each cycle with ``out_ready`` high permits one beat. A permission that
+  finds no beat is lost and is not carried over.
+- In a cycle that is not permitted, ``out_valid`` high is a request: the
+  partition holds at least one beat that it has not sent.
+  ``out_data``, ``out_count`` and ``out_last`` carry nothing then.
+- In a permitted cycle the partition sends its next beat if it has one,
+  and ``out_valid`` low means that it had none.
+- ``out_valid`` is low while the core reset is asserted.
+
+With ``out_ready`` high in every cycle the partition sends a beat a cycle.
+The first beat of a result leaves three cycles after ``out_valid`` first
+rises when the spine stop grants at once.
+
+Boundary registers
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - port
+     - first or last register
+     - note
+   * - ``in_valid``, ``in_last``
+     - ``u_stripe/port_valid``, ``u_stripe/port_last``
+     -
+   * - ``in_data``
+     - ``u_stripe/port_data``
+     - clock gate enabled by ``in_valid`` alone
+   * - ``in_ready``
+     - ``u_stripe/in_ready``
+     -
+   * - ``out_ready``
+     - ``u_egress/permitted``
+     -
+   * - ``out_valid``, ``out_last``, ``out_count``, ``out_data``
+     - ``u_egress/out_valid``, ``u_egress/out_last``,
+       ``u_egress/out_count``, ``u_egress/out_data``
+     -
+   * - ``ring_in_*``
+     - ``u_ring_stop/arriving_*`` (same suffix)
+     -
+   * - ``ring_out_*``
+     - ``u_ring_stop/ring_out_*``
+     -
+   * - ``core_rst_n``, ``ring_rst_n``
+     - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - first stage of a synchronizer
+   * - ``partition_id``
+     - ``u_sequencer/held_id``
+     - static, also compared in the ring stop
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static, to every clock gate's test enable and every scan
+       flip-flop's scan enable through buffers
+   * - ``scan_in[j]``, ``scan_out[j]``
+     - first and last flip-flop of chain j
+     - stitched after synthesis
 
 Host links
 ----------
@@ -296,9 +378,12 @@ A batch is a run of beats ending with ``in_last``. Beat b carries
 attributes 8b to 8b+7 of the batch in host order, where attribute k is
 attribute k mod A of tuple k / A for tuples of A attributes.
 
-The batch is written into the input area through the ingress descriptor
-(register ``INGRESS``), which the partition latches at the first beat of
-each batch. Attribute k goes to word k / 2 (half k mod 2), and word w to
+The batch is written into the input area through the ingress descriptor,
+which the partition latches when it takes the first beat of each batch.
+``INGRESS`` names two descriptors, D0 and D1, and an alternate bit. With
+the bit clear every batch uses D0. With it set, the batches whose first
+beats are taken after the write use D0, D1, D0 and so on, starting with
+D0. Every batch counts in this order, a dropped one included. Attribute k goes to word k / 2 (half k mod 2), and word w to
 bank w mod 8 at row base + w / 8. The batch takes ceil(N x A / 8) beats for
 the descriptor's N tuples of A attributes. Beats beyond that, up to and
 including ``in_last``, are taken and dropped, and the sticky flag
@@ -313,12 +398,12 @@ while the next row to be written still belongs to a kernel (see Ownership).
 Partition egress
 ----------------
 
-When a kernel that contained a projecting micro-op ends, its result is sent
+When a run that contained a projecting micro-op ends, its result is sent
 on egress: the ``RESULT`` attribute count C from the output descriptor's
 base row, eight attributes a beat in host order, in max(1, ceil(C / 8))
 beats. ``out_count`` is 8 on every beat but the last, which carries
 C - 8 x (beats - 1), and 0 when the result is empty. ``out_last`` marks the
-last beat. Attributes above ``out_count`` are zero. A kernel without a
+last beat. Attributes above ``out_count`` are zero. A run without a
 projecting micro-op sends nothing.
 
 Register ring
@@ -339,7 +424,7 @@ Cluster ring
 ~~~~~~~~~~~~
 
 The master and the eight ring stops form one ring on ``ring_clk``, each
-stop one register stage, in the order master, partitions 0, 1, 2, 3, 7,
+stop two register stages (its input and output registers), in the order master, partitions 0, 1, 2, 3, 7,
 6, 5, 4, master. The master sends a request flit (``response`` = 0) with
 the target and address. The stop whose ``partition_id`` equals the target
 takes the flit off the ring, carries out the access and later puts a
@@ -350,6 +435,7 @@ an error response.
 
 A partition's core registers are reached through a request and acknowledge
 crossing into ``core_clk``, so an access takes some tens of ring cycles.
+Each access therefore spends 16 ring cycles passing the eight stops.
 While the partition's core reset is asserted its stop answers every access
 at once with an error. The stop sees the reset through a two-flop
 synchronizer, so an access that reaches it within three ring cycles after
@@ -411,13 +497,15 @@ error. Reads never change state.
    * - 0x003
      - ``KERNEL``
      - read, write
-     - write bits 5:0 to start a kernel at that micro-op; reads the count
-       of finished kernels (16 bits)
+     - write: bits 5:0 first micro-op, bits 23:8 further runs R, bit 31
+       cancel (see Kernels); read: bits 15:0 the count of finished runs,
+       bits 31:16 the runs still to come after the current one
    * - 0x004
      - ``INGRESS``
      - read, write
-     - bits 3:0 the ingress descriptor (reset 0); reads bits 3:0 and, in
-       bits 27:16, the tuples held by the last batch
+     - bits 3:0 descriptor D0, bits 7:4 descriptor D1, bit 8 alternate
+       (all reset 0); reads these bits and, in bits 27:16, the tuples
+       held by the last batch
    * - 0x005
      - ``CLEAR``
      - write
@@ -557,22 +645,38 @@ bit is set, in ascending order. ``PMASK`` bits at or above A are ignored.
 Kernels
 -------
 
-A ``KERNEL`` write arms a kernel at the given micro-op address and is
-refused while a kernel is armed or running, while BIST runs or while the
-lock is held. The kernel starts when the input area holds a whole batch.
-It clears the four group registers and its result count, then runs its
-micro-ops in address order, wrapping from 63 to 0, up to the first one with
-``END``. Each micro-op is one pass over every tuple of the held batch. When
-the last pass has drained, the group results and ``RESULT`` are updated,
-the finished count in ``KERNEL`` rises by one, the input area is released,
-and the output (if any) passes to egress.
+A ``KERNEL`` write with bit 31 clear arms a kernel at the micro-op address
+in bits 5:0 for R + 1 runs, where R is bits 23:8, and is refused while a
+kernel is armed or running, while BIST runs or while the lock is held.
+Bits 30:24 and 7:6 are ignored. A run starts when the input area holds a
+whole batch. It runs the micro-ops in address order, wrapping from 63 to
+0, up to the first one with ``END``. Each micro-op is one pass over every
+tuple of the held batch. When the last pass has drained, the group results,
+``RESULT`` and ``CYCLES`` are updated, the finished count rises by one, the
+input area is released, and the output (if any) passes to egress. If runs
+remain, the kernel is armed again at the same micro-op for the next batch,
+and the count of runs to come falls by one. The kernel stays busy (armed or
+running) until its last run has ended, so the lock, BIST and another
+``KERNEL`` write are refused until then.
 
-A micro-op is refused, the kernel stops there and ``kernel_error`` is set,
+The first run clears the lanes' group registers. Later runs keep them, so
+``GROUP0`` to ``GROUP3`` after run i hold the sums over runs 0 to i. Every
+run clears its own result count and cycle count, so ``RESULT`` and
+``CYCLES`` describe the latest run. With R = 0 a kernel behaves exactly as
+a single kernel did before runs were added.
+
+A ``KERNEL`` write with bit 31 set is a cancel. It is never refused and
+ignores the other bits. A kernel that is armed and holds no batch yet is
+dropped at once: it becomes idle without a run, and the counts stay as
+they were. A kernel that is running, or armed with a held batch, ends after
+its current run. A cancel without a kernel does nothing.
+
+A micro-op is refused, the run stops there and ``kernel_error`` is set,
 when ``FATTR`` is not below A while ``FOP`` is 1 to 6, when ``AATTR`` is
 not below A while ``AGG`` is set, when ``PROJECT`` names an
 output descriptor that lies in the input area, or when a second micro-op
-of the kernel projects. A stopped kernel
-ends as above, with what the earlier micro-ops produced.
+of the kernel projects. A stopped run ends as above, with what the
+earlier micro-ops produced, and no further run follows.
 
 Output words are written in order from the output descriptor's base row.
 The output holds at most N x A attributes of that descriptor; further ones
@@ -616,17 +720,23 @@ Ownership and order where requests meet
      - Written only under the lock, so never while a kernel is armed or
        running. A kernel uses the values present at its start.
    * - ingress descriptor
-     - Written at any time, without the lock. Latched at the first beat of
-       each batch, so a later ``INGRESS`` write takes effect at the next
-       batch.
+     - Written at any time, without the lock. Latched when the first beat
+       of each batch is taken, so a later ``INGRESS`` write takes effect at
+       the next batch, which then uses D0.
+   * - ``KERNEL`` cancel and a run's end
+     - A cancel in the cycle in which a run ends, or in which an armed
+       kernel takes its batch, lets that run finish and stops the kernel
+       after it. The finished count is the same whichever comes first.
    * - west and east ingress buses
      - Independent. On one bus, beats for different partitions keep the
        order in which the distributor took them, and a partition that is
        not ready stops the bus behind it.
    * - west and east egress buses
-     - Each partition's beats keep their order. Where a spine stop has
-       beats from its two partitions and from upstream in one cycle, it
-       takes them in turn (round robin, one beat each).
+     - Each partition's beats keep their order. A spine stop gives each
+       slot of its egress queue to one asking source, in the repeating
+       order upstream, south partition, upstream, north partition, from
+       the source after the last one granted. When all four partitions of
+       a side ask, each gets a quarter of the side's slots.
    * - collector
      - Half 0 of each sent beat takes the oldest west beat and half 1 the
        oldest east beat, in the same cycle.

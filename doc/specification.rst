@@ -36,9 +36,9 @@ Data flow
      - function
    * - ingress buffer and striping
      - ``spu_stripe``
-     - takes 256-bit ingress beats, writes each as four words into one
-       half-row of banks, stops at the descriptor's length and drains to
-       ``in_last``
+     - registers the ingress port, takes 256-bit ingress beats, writes
+       each as four words into one half-row of banks, stops at the
+       descriptor's length and drains to ``in_last``
    * - stream memory
      - ``spu_bank`` (8)
      - wrapper of ``fakeram_256x64``, rows 0 to 127 input area and 128 to
@@ -54,7 +54,7 @@ Data flow
      - ``spu_compact``, ``spu_egress``
      - pack the projected attributes of kept tuples into output words,
        stage them until their bank is free, read results out as 256-bit
-       beats
+       beats into the registered egress port
    * - kernel sequencer
      - ``spu_sequencer``
      - micro-op fetch, sixteen descriptors, eight constants, bank
@@ -69,8 +69,8 @@ Data flow
        ``core_clk``
    * - ring stop
      - ``spu_ring_stop``
-     - ``ring_clk`` stop on the cluster ring, request and acknowledge
-       crossing into ``core_clk``
+     - ``ring_clk`` stop on the cluster ring with registered ring ports,
+       request and acknowledge crossing into ``core_clk``
    * - synchronizer, clock gate
      - ``spu_sync``, ``spu_clock_gate``
      - two-flop synchronizer, wrapper of the kit's integrated clock gate
@@ -207,6 +207,77 @@ A micro-op RAM write is approved by the core through the same crossing
 the micro-op RAM cross the other way, one write at a time, through a
 second four-phase pair.
 
+Registered boundary
+~~~~~~~~~~~~~~~~~~~
+
+Every input of the partition reaches a flip-flop before any logic, and
+every output is driven from a flip-flop, so no timing path crosses the
+partition's edge and the spine in one cycle. The exceptions are the static
+``partition_id``, the raw resets, which go straight into the partition's
+own synchronizers, and the test controls. ``test_mode`` reaches the test
+enable of every clock gate and ``scan_en`` the scan enable of every scan
+flip-flop through buffers only, and ``scan_in[j]`` feeds the scan input of
+the first flip-flop of chain j. All three are constant in each mode. The
+interface document lists the first or last register of every port.
+
+The first register of a port costs a cycle, so each handshake is built
+around it:
+
+- Ingress stays a plain valid/ready port. ``in_ready`` comes from a
+  register that promises room for a beat in the same cycle. The port
+  registers take every beat, and one skid entry behind them holds a beat
+  that the striping unit cannot take at once. The ready rule (interface
+  document, Partition ports) gives full rate with that single entry.
+- Egress uses a permission that leads the beat by two cycles. The spine
+  stop raises ``out_ready`` in cycle t, the partition registers it, loads
+  its output register in t + 1 and shows the beat in t + 2, and the stop
+  takes every beat that arrives in a permitted cycle. ``out_ready`` now
+  reaches only one flip-flop, and the egress read issue starts from that
+  flip-flop instead of from the spine stop's grant.
+- The ring ports pass through one ``ring_clk`` register on the way in,
+  and the ring stop's outputs were already registered.
+
+The added latency is one core cycle on ingress (two when a beat waits in
+the skid entry), two core cycles from the first request of a result to
+its first beat on egress, after which beats stream at one a cycle, and one
+ring cycle a stop on the ring, eight ring cycles (32 ns) on every access.
+All three lie outside the kernel pipeline, so the six-cycle bound from
+read edge to write edge and the ``CYCLES`` and ``batch_cycles`` figures,
+which count from the first micro-op issue to the last write-back, are
+unchanged.
+
+The partition's egress keeps its two queue entries as the skid of that
+port. A half-row read lands two cycles after it issues, and a read issues
+only while the queue and the reads in flight hold at most one beat beyond
+the one that the current permission takes. With a permission in every
+cycle, one read issues a cycle, and when the permissions stop, the two
+reads in flight land in the two entries.
+
+Batch set-up
+~~~~~~~~~~~~
+
+A ring access to a partition register takes about 72 ns (18 ring cycles
+before the boundary registers, 26 after). With one ``INGRESS`` and one
+``KERNEL`` write for every batch, eight partitions need 16 accesses, about
+1.2 us, for every round of eight 128-beat batches, which the links carry in
+512 cycles (0.48 us), so the ring held the links near 40%. Batch set-up is
+therefore queued ahead of the batches:
+
+- A ``KERNEL`` write carries a run count R, and the kernel runs on R + 1
+  consecutive batches without another write.
+- An ``INGRESS`` write carries two descriptors and an alternate bit, so
+  that batches fall alternately into two areas of the input rows.
+
+One ``INGRESS`` write and one ``KERNEL`` write then serve a whole stream of
+batches, and the ring carries no access while it runs. The lanes' group
+registers are cleared at the first run only, so a standing aggregate
+kernel sums over all its batches, and ``GROUP0`` to ``GROUP3`` give the sum
+up to the latest run. ``RESULT`` and ``CYCLES`` are written for each run,
+the finished count rises by one a run, and the output of every projecting
+run passes to egress under the usual ownership rules. The register fields
+are given in the interface document. With every new field at 0 a kernel
+and a batch behave as before.
+
 Top
 ---
 
@@ -226,8 +297,9 @@ Top
        its tag, a two-entry queue for each side
    * - spine stops
      - ``spu_spine_stop`` (4)
-     - one register slice for each facing pair of partitions on its
-       side's ingress bus and egress bus
+     - for each facing pair of partitions, a register slice on its side's
+       ingress bus and a four-entry queue on its egress bus, whose slots
+       it grants to the partitions and the upstream stop
    * - result collector
      - ``spu_collector``
      - fills half 0 from the west egress bus and half 1 from the east
@@ -243,8 +315,34 @@ east. The stop next to the centre serves partitions 1 and 5 (west) or 2
 and 6 (east), and the outer stop 0 and 4 or 3 and 7. An ingress bus
 passes through its inner stop to its outer stop. The egress bus runs the
 other way, from the outer stop through the inner one to the collector.
-Each stop's slices are skid buffers with registered ready, so no
-combinational path crosses the spine.
+The ingress slice of each stop is a skid buffer with registered ready, so
+no combinational path crosses the spine.
+
+Egress slots
+~~~~~~~~~~~~
+
+Each spine stop owns the slots of its egress queue. Every cycle it gives
+the slot two cycles ahead to at most one of its three sources, the
+upstream stop and its two partitions, and raises that partition's
+``out_ready``, or for the upstream stop its ready two cycles later. A
+source asks for slots with its valid: a partition raises ``out_valid``
+while it holds a beat, and the upstream queue while it is not empty. A
+beat that arrives in an owned slot is always taken, so a slot is given
+only while the queue has room for it and for every slot already given:
+
+q + g1 + g2 + 1 must not exceed 4, where q is the queue's occupancy after
+this cycle and g1 and g2 count the slots given one and two cycles earlier,
+whose beats have not yet arrived. The queue holds
+four beats. In full flow one beat sits in the queue's head while two more
+are on their way, so four entries keep one slot a cycle, and three would
+halve the rate. The slot is granted to the first asking source in the
+cycle U, S, U, N (upstream, south, north), starting after the last one
+granted, so that at the inner stop the upstream bus, which carries two
+partitions, gets half the slots, and each of the four partitions of a side
+a quarter when all ask. A granted source that has no beat when its slot
+comes leaves it empty, which happens at most twice at the end of each
+result. The inner stop's queue feeds the collector with a plain
+valid/ready handshake, as before.
 
 Clocks, resets and modes
 ------------------------
@@ -386,18 +484,102 @@ across the channels, so six strips 43 um wide carry about 2.2 W/mm2 from
 the macros alone, and because M8 and M9 can be widened freely where M5
 and M6 inside the partition are shared with the crossbar.
 
-The virus power comes from the testbench run ``+test=virus``, with 2.0 mW
-added for each bank and 0.5 mW for each micro-op RAM. In that run every
-partition runs kernels of one projecting pass followed by whole-row
-aggregate passes on alternating-bit data. Input batches alternate between
-two descriptors of the input area and results stream out, so both host
-links stream while ingress writes, egress reads and whole-row kernel reads
-fill every bank slot. Both figures are
-estimates, since the macros carry no power data. The partition layout
+The virus power comes from the testbench run ``+test=virus`` (see Power
+virus below), with 2.0 mW added for each bank and 0.5 mW for each micro-op
+RAM. Both figures are estimates, since the macros carry no power data.
+The partition layout
 serves eight positions against the bump array (the 124.848 um partition pitch
 is not a multiple of the 50 um bump period), so the drop is reported for
 each instance: the top's worst drop over that instance's pins plus the
 partition's own drop, scaled by 1.25, against 3%.
+
+Power virus
+-----------
+
+The requirements' peak load has all eight partitions running aggregate
+kernels on alternating-bit data, every bank accessed in every cycle and
+both host links streaming. The testbench run ``+test=virus`` builds it as
+follows, and the power for the drop analysis is taken from its window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - setting in every partition
+   * - input descriptors
+     - D0 base row 0 and D1 base row 64, each 256 tuples of 4
+       attributes (64 rows, 128 beats); ``INGRESS`` names both with the
+       alternate bit set
+   * - output descriptor
+     - base row 128, 256 tuples of 4 attributes
+   * - data
+     - every attribute of beat b is 0xAAAA_AAAA for even b and
+       0x5555_5555 for odd b, so every bus and bank bit toggles
+   * - standing kernel
+     - one ``KERNEL`` write with R one less than the batches sent; four
+       whole-row aggregate passes (keep all, ``AGG`` on attributes 0 to 3
+       into groups 0 to 3), then one projecting pass (keep all, ``PMASK``
+       0xF, ``AGG`` on attribute 0) with ``RELEASE`` and ``END``
+   * - host traffic
+     - batches sent back to back to all eight partitions, the two halves
+       of each host beat to one west and one east partition in turn
+
+At six lanes a whole-row pass over 256 four-attribute tuples takes 64
+reads of all eight banks, and the projecting pass takes ceil(1024 / 6) = 171
+reads of three banks. The projecting pass is placed last, so the output
+rows of the previous run have been sent by the time it writes them.
+
+The rate follows from how the banks are shared. In a whole-row pass a
+waiting ingress write or egress read goes first and costs the kernel one
+read cycle. In the keep-all projecting pass three banks are read and the
+three output words of an earlier read are written in every cycle, and the
+six busy banks leave at most two free, never a whole half-row, so no ingress write or
+egress read of that partition can be granted until the pass and its drain
+have ended. The partition's port registers, skid entry and two stripe
+entries then fill, its ``in_ready`` falls, and the ingress bus of its side
+stops behind it. Because every partition on a side waits at the same
+point, the four partitions fall into step, and one period of the steady
+state looks as follows for each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - phase
+     - cycles
+     - bank accesses
+   * - links stream: batch j + 1 arrives, result j - 1 leaves, run j's
+       whole-row passes
+     - 512
+     - 128 ingress writes and 128 egress reads of four banks, 256 reads of
+       eight banks (four passes of 64), 3,072 in all
+   * - run j's projecting pass
+     - 171
+     - 513 reads and 512 writes
+   * - drain, group reduction, finish
+     - 32
+     - the last writes of the drain, none during the reduction
+       (four groups of six lanes)
+   * - period
+     - 715
+     - 4,096 of 5,720 bank-cycles
+
+The links carry 512 beats a side in each period of 715 cycles, so the
+design reaches about 72% on the receive link, 72% on the transmit link and
+a bank access duty of about 72% in the virus window. The four whole-row
+passes fill the 512 cycles of the first phase, so a fifth would lengthen
+the period and a third would leave the banks idle for 64 cycles. Ingress
+and egress reads of different halves in one cycle, and the slots left
+empty at the end of each result (at most two a result at each stop),
+move these figures by a few percent either way.
+
+The testbench asserts, over the virus window, that at least 65% of the
+cycles carry two halves on the receive link and at least 65% on the
+transmit link, and that the bank access duty is at least 65%. The ring
+carries no access in the window. The shortfall from 100% is set by the
+projecting pass, which at six lanes leaves no half-row free for the
+partition's own ingress and egress, not by the ring or the spine.
 
 Clock tree
 ----------
