@@ -235,7 +235,7 @@ around it:
   reaches only one flip-flop, and the egress read issue starts from that
   flip-flop instead of from the spine stop's grant.
 - The ring ports pass through one ``ring_clk`` register on the way in,
-  and the ring stop's outputs were already registered.
+  and the ring stop drives them from registers on the way out.
 
 The added latency is one core cycle on ingress (two when a beat waits in
 the skid entry), two core cycles from the first request of a result to
@@ -256,12 +256,12 @@ reads in flight land in the two entries.
 Batch set-up
 ~~~~~~~~~~~~
 
-A ring access to a partition register takes about 72 ns (18 ring cycles
-before the boundary registers, 26 after). With one ``INGRESS`` and one
-``KERNEL`` write for every batch, eight partitions need 16 accesses, about
-1.2 us, for every round of eight 128-beat batches, which the links carry in
-512 cycles (0.48 us), so the ring held the links near 40%. Batch set-up is
-therefore queued ahead of the batches:
+A ring access to a partition register takes about 26 ring cycles
+(104 ns), and the ring serves one access at a time. With one ``INGRESS``
+and one ``KERNEL`` write for every batch, eight partitions would need 16
+accesses, about 1.7 us, for every round of eight 128-beat batches, which
+the links carry in 512 cycles (0.48 us), so the ring would hold the links
+below 30%. Batch set-up is therefore queued ahead of the batches:
 
 - A ``KERNEL`` write carries a run count R, and the kernel runs on R + 1
   consecutive batches without another write.
