@@ -54,6 +54,9 @@ module spu_egress (
   logic         next_last;
   logic [3:0]   next_count;
   logic [7:0]   owned_end;
+  logic         permitted;
+  logic         have_beat;
+  logic         empty_beat;
 
   // Start a result
   always_ff @(posedge clk) begin
@@ -72,10 +75,10 @@ module spu_egress (
         beats     <= (attributes[11:0] == 12'd0) ? 9'd1 : 9'(({4'd0, attributes[11:0]} + 16'd7) >> 3);
         read_beat <= '0;
         empty     <= attributes == 16'd0;
-      end else if (out_valid && out_ready && out_last) begin
+      end else if (out_load && next_last) begin
         active <= 1'b0;
       end
-      if (issue || (reading && empty && occupancy == 3'd0)) begin
+      if (issue || (empty_beat && out_load)) begin
         read_beat <= read_beat + 9'd1;
       end
     end
@@ -83,10 +86,11 @@ module spu_egress (
 
   assign reading = active & (read_beat < beats);
 
-  // Issue a half-row read while the buffer has room
-  assign occupancy    = {2'd0, out_valid & ~out_ready} + {2'd0, queue_valid[0]} + {2'd0, queue_valid[1]}
-                      + {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]};
-  assign read_request = reading & ~empty & (occupancy < 3'd3);
+  // Issue a half-row read while the queue keeps room for every read in
+  // flight, counting the beat that this cycle's permission takes
+  assign occupancy    = {2'd0, queue_valid[0]} + {2'd0, queue_valid[1]}
+                      + {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]} - {2'd0, out_load};
+  assign read_request = reading & ~empty & (occupancy < 3'd2);
   assign read_half    = read_beat[0];
   assign read_row     = base + read_beat[8:1];
   assign issue        = read_request & read_grant;
@@ -127,11 +131,21 @@ module spu_egress (
 
   assign landing = flight_valid[1];
 
-  // Feed the output register from the queue or the landing beat
-  assign out_take   = ~out_valid | out_ready;
+  // Register the permission before any logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      permitted <= 1'b0;
+    end else begin
+      permitted <= out_ready;
+    end
+  end
+
+  // Send the next beat in a permitted cycle, and ask while one is held
+  assign empty_beat = reading & empty;
+  assign have_beat  = queue_valid[queue_head] | landing | empty_beat;
+  assign out_take   = permitted;
   assign queue_pop  = out_take & queue_valid[queue_head];
-  assign out_load   = out_take & (queue_valid[queue_head] | landing
-                      | (reading & empty & occupancy == 3'd0));
+  assign out_load   = out_take & have_beat;
   assign queue_push = landing & ~(out_take & ~queue_valid[queue_head]);
 
   always_comb begin
@@ -172,12 +186,10 @@ module spu_egress (
           queue_valid[index] <= 1'b0;
         end
       end
+      out_valid <= have_beat;
       if (out_load) begin
-        out_valid <= 1'b1;
         out_last  <= next_last;
         out_count <= next_count;
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
       end
     end
   end

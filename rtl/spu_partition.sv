@@ -73,6 +73,11 @@ module spu_partition #(
   logic [7:0]           ingress_base;
   logic [11:0]          ingress_tuples;
   logic [3:0]           ingress_attributes;
+  logic [7:0]           ingress_second_base;
+  logic [11:0]          ingress_second_tuples;
+  logic [3:0]           ingress_second_attributes;
+  logic                 ingress_alternate;
+  logic                 ingress_written;
   logic                 kernel_done;
   logic [7:0]           released_rows;
   logic                 ingress_request;
@@ -248,6 +253,11 @@ module spu_partition #(
     .ingress_base          (ingress_base),
     .ingress_tuples        (ingress_tuples),
     .ingress_attributes    (ingress_attributes),
+    .ingress_second_base       (ingress_second_base),
+    .ingress_second_tuples     (ingress_second_tuples),
+    .ingress_second_attributes (ingress_second_attributes),
+    .ingress_alternate     (ingress_alternate),
+    .ingress_written       (ingress_written),
     .batch_held            (batch_held),
     .batch_base            (batch_base),
     .batch_attributes      (batch_attributes),
@@ -332,9 +342,14 @@ module spu_partition #(
     .in_data               (in_data),
     .in_ready              (in_ready),
     .bist_running          (bist_running),
-    .descriptor_base       (ingress_base),
-    .descriptor_tuples     (ingress_tuples),
-    .descriptor_attributes (ingress_attributes),
+    .first_descriptor_base        (ingress_base),
+    .first_descriptor_tuples      (ingress_tuples),
+    .first_descriptor_attributes  (ingress_attributes),
+    .second_descriptor_base       (ingress_second_base),
+    .second_descriptor_tuples     (ingress_second_tuples),
+    .second_descriptor_attributes (ingress_second_attributes),
+    .alternate             (ingress_alternate),
+    .descriptor_written    (ingress_written),
     .kernel_done           (kernel_done),
     .released_rows         (released_rows),
     .write_request         (ingress_request),

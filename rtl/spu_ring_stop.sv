@@ -35,6 +35,13 @@ module spu_ring_stop (
   output logic        bist_acknowledge
 );
 
+  logic        arriving_valid;
+  logic        arriving_response;
+  logic        arriving_write;
+  logic        arriving_error;
+  logic [3:0]  arriving_target;
+  logic [11:0] arriving_addr;
+  logic [31:0] arriving_data;
   logic        core_up;
   logic        acknowledge_seen;
   logic        bist_request_seen;
@@ -75,8 +82,29 @@ module spu_ring_stop (
     .data_out (bist_request_seen)
   );
 
+  // Register the ring port before any logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving_valid    <= 1'b0;
+      arriving_response <= 1'b0;
+      arriving_write    <= 1'b0;
+      arriving_error    <= 1'b0;
+      arriving_target   <= '0;
+      arriving_addr     <= '0;
+      arriving_data     <= '0;
+    end else begin
+      arriving_valid    <= ring_in_valid;
+      arriving_response <= ring_in_response;
+      arriving_write    <= ring_in_write;
+      arriving_error    <= ring_in_error;
+      arriving_target   <= ring_in_target;
+      arriving_addr     <= ring_in_addr;
+      arriving_data     <= ring_in_data;
+    end
+  end
+
   // Take a request flit addressed to this partition
-  assign take = ring_in_valid & ~ring_in_response & (ring_in_target == {1'b0, partition_id})
+  assign take = arriving_valid & ~arriving_response & (arriving_target == {1'b0, partition_id})
               & ~busy & ~response_valid;
 
   assign finish     = busy & request & acknowledge_seen & core_up;
@@ -97,10 +125,10 @@ module spu_ring_stop (
       low_word        <= '0;
     end else begin
       if (take) begin
-        request_write   <= ring_in_write;
-        request_target  <= ring_in_target;
-        request_address <= ring_in_addr;
-        request_data    <= ring_in_data;
+        request_write   <= arriving_write;
+        request_target  <= arriving_target;
+        request_address <= arriving_addr;
+        request_data    <= arriving_data;
       end
 
       // Answer at once while the core is in reset
@@ -124,7 +152,7 @@ module spu_ring_stop (
         response_valid <= 1'b1;
         response_error <= acknowledge_error;
         response_data  <= (acknowledge_error | request_write) ? 32'd0 : acknowledge_data;
-      end else if (response_valid && !(ring_in_valid && !take)) begin
+      end else if (response_valid && !(arriving_valid && !take)) begin
         response_valid <= 1'b0;
       end
 
@@ -144,14 +172,14 @@ module spu_ring_stop (
       ring_out_target   <= '0;
       ring_out_addr     <= '0;
       ring_out_data     <= '0;
-    end else if (ring_in_valid && !take) begin
+    end else if (arriving_valid && !take) begin
       ring_out_valid    <= 1'b1;
-      ring_out_response <= ring_in_response;
-      ring_out_write    <= ring_in_write;
-      ring_out_error    <= ring_in_error;
-      ring_out_target   <= ring_in_target;
-      ring_out_addr     <= ring_in_addr;
-      ring_out_data     <= ring_in_data;
+      ring_out_response <= arriving_response;
+      ring_out_write    <= arriving_write;
+      ring_out_error    <= arriving_error;
+      ring_out_target   <= arriving_target;
+      ring_out_addr     <= arriving_addr;
+      ring_out_data     <= arriving_data;
     end else if (response_valid) begin
       ring_out_valid    <= 1'b1;
       ring_out_response <= 1'b1;

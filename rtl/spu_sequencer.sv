@@ -26,6 +26,11 @@ module spu_sequencer #(
   output logic [7:0]           ingress_base,
   output logic [11:0]          ingress_tuples,
   output logic [3:0]           ingress_attributes,
+  output logic [7:0]           ingress_second_base,
+  output logic [11:0]          ingress_second_tuples,
+  output logic [3:0]           ingress_second_attributes,
+  output logic                 ingress_alternate,
+  output logic                 ingress_written,
   input  logic                 batch_held,
   input  logic [7:0]           batch_base,
   input  logic [3:0]           batch_attributes,
@@ -111,6 +116,12 @@ module spu_sequencer #(
   // Registers of the ring
   logic              lock;
   logic [3:0]        ingress_index;
+  logic [3:0]        ingress_second_index;
+  logic              ingress_write_seen;
+  logic [15:0]       runs_left;
+  logic [5:0]        start_address;
+  logic              first_run;
+  logic              cancel_now;
   logic [31:0]       constant [8];
   logic [23:0]       descriptor [16];
   logic              in_overflow;
@@ -322,11 +333,11 @@ module spu_sequencer #(
         access_error = access_write & access_data[0] & (kernel_busy | bist_running);
       end
       12'h003: begin
-        access_read  = {16'd0, finished};
-        access_error = access_write & (kernel_busy | bist_running | lock);
+        access_read  = {runs_left, finished};
+        access_error = access_write & ~access_data[31] & (kernel_busy | bist_running | lock);
       end
       12'h004: begin
-        access_read = {4'd0, last_tuples, 12'd0, ingress_index};
+        access_read = {4'd0, last_tuples, 7'd0, ingress_alternate, ingress_second_index, ingress_index};
       end
       12'h005: begin
         access_read = '0;
@@ -421,6 +432,8 @@ module spu_sequencer #(
     if (!rst_n) begin
       lock          <= 1'b0;
       ingress_index <= '0;
+      ingress_second_index <= '0;
+      ingress_alternate    <= 1'b0;
       in_overflow   <= 1'b0;
       out_overflow  <= 1'b0;
       kernel_error  <= 1'b0;
@@ -439,7 +452,11 @@ module spu_sequencer #(
       if (write_now) begin
         case (access_address) inside
           12'h002: lock <= access_data[0];
-          12'h004: ingress_index <= access_data[3:0];
+          12'h004: begin
+            ingress_index        <= access_data[3:0];
+            ingress_second_index <= access_data[7:4];
+            ingress_alternate    <= access_data[8];
+          end
           12'h005: begin
             if (access_data[0]) begin
               in_overflow  <= 1'b0;
@@ -529,6 +546,28 @@ module spu_sequencer #(
     end
   end
 
+  // Present the second ingress descriptor, and mark an INGRESS write once
+  // both descriptors show it, so that the next batch starts with the first
+  logic [23:0] second_descriptor;
+
+  assign second_descriptor = descriptor[ingress_second_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_second_base       <= '0;
+      ingress_second_tuples     <= '0;
+      ingress_second_attributes <= '0;
+      ingress_write_seen        <= 1'b0;
+      ingress_written           <= 1'b0;
+    end else begin
+      ingress_second_base       <= second_descriptor[7:0];
+      ingress_second_tuples     <= second_descriptor[19:8];
+      ingress_second_attributes <= second_descriptor[23:20];
+      ingress_write_seen        <= write_now && access_address == 12'h004;
+      ingress_written           <= ingress_write_seen;
+    end
+  end
+
   // Share the micro-op RAM read port
   assign uop_read         = (fetch_state == FETCH_READ) | bist_uop_read
                           | (register_uop_read && cross_state == CROSS_EXECUTE && execute_step == 2'd0);
@@ -585,6 +624,17 @@ module spu_sequencer #(
   assign load        = kernel_state == KERNEL_RUN && pass_done && !final_pass
                      && fetch_state == FETCH_READY && !next_error;
 
+  // Arm, drop or repeat a kernel
+  logic arm_now;
+  logic drop;
+  logic rearm;
+
+  assign arm_now    = write_now && access_address == 12'h003 && !access_data[31];
+  assign cancel_now = write_now && access_address == 12'h003 && access_data[31];
+  assign drop       = kernel_state == KERNEL_ARMED && !batch_held && cancel_now;
+  assign rearm      = kernel_state == KERNEL_FINISH && !(projected && egress_active)
+                    && runs_left != 16'd0 && !cancel_now;
+
   // Fetch the next micro-op from arming on, and check it once the batch is known
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -599,22 +649,24 @@ module spu_sequencer #(
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin
-          if (kernel_state == KERNEL_IDLE && write_now && access_address == 12'h003) begin
+          if ((kernel_state == KERNEL_IDLE && arm_now) || rearm) begin
             fetch_state <= FETCH_READ;
           end
         end
         FETCH_READ: begin
-          fetch_state <= FETCH_WAIT;
+          fetch_state <= drop ? FETCH_IDLE : FETCH_WAIT;
         end
         FETCH_WAIT: begin
-          fetch_state <= FETCH_CAPTURE;
+          fetch_state <= drop ? FETCH_IDLE : FETCH_CAPTURE;
         end
         FETCH_CAPTURE: begin
           next_uop    <= uop_read_data;
-          fetch_state <= (kernel_state == KERNEL_RUN) ? FETCH_SELECT : FETCH_HOLD;
+          fetch_state <= drop ? FETCH_IDLE : (kernel_state == KERNEL_RUN) ? FETCH_SELECT : FETCH_HOLD;
         end
         FETCH_HOLD: begin
-          if (kernel_state == KERNEL_RUN) begin
+          if (drop) begin
+            fetch_state <= FETCH_IDLE;
+          end else if (kernel_state == KERNEL_RUN) begin
             fetch_state <= FETCH_SELECT;
           end
         end
@@ -645,6 +697,9 @@ module spu_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kernel_state      <= KERNEL_IDLE;
+      runs_left         <= '0;
+      start_address     <= '0;
+      first_run         <= 1'b0;
       program_counter   <= '0;
       uop               <= '0;
       final_pass        <= 1'b0;
@@ -673,13 +728,18 @@ module spu_sequencer #(
       egress_start      <= 1'b0;
       case (kernel_state)
         KERNEL_IDLE: begin
-          if (write_now && access_address == 12'h003) begin
+          if (arm_now) begin
             program_counter <= access_data[5:0];
+            start_address   <= access_data[5:0];
+            runs_left       <= access_data[23:8];
+            first_run       <= 1'b1;
             kernel_state    <= KERNEL_ARMED;
           end
         end
         KERNEL_ARMED: begin
-          if (batch_held) begin
+          if (drop) begin
+            kernel_state <= KERNEL_IDLE;
+          end else if (batch_held) begin
             base          <= batch_base;
             attributes    <= batch_attributes;
             tuples        <= batch_tuples;
@@ -687,7 +747,8 @@ module spu_sequencer #(
             step          <= {1'b0, remainder(LANE_COUNT, batch_attributes)};
             final_pass    <= 1'b0;
             projected     <= 1'b0;
-            clear_groups  <= 1'b1;
+            clear_groups  <= first_run;
+            first_run     <= 1'b0;
             compact_start <= 1'b1;
             pass_kept     <= '0;
             last_kept     <= '0;
@@ -729,12 +790,20 @@ module spu_sequencer #(
             result_tuples     <= {4'd0, projected ? project_kept : last_kept};
             egress_start      <= projected;
             kernel_state      <= KERNEL_IDLE;
+            if (rearm) begin
+              runs_left       <= runs_left - 16'd1;
+              program_counter <= start_address;
+              kernel_state    <= KERNEL_ARMED;
+            end
           end
         end
         default: begin
           kernel_state <= KERNEL_IDLE;
         end
       endcase
+      if (cancel_now || stop_kernel) begin
+        runs_left <= '0;
+      end
       if (result_valid) begin
         if (result_last) begin
           pass_kept <= '0;

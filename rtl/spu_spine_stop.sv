@@ -65,16 +65,26 @@ module spu_spine_stop #(
   logic                     ingress_head_valid;
   logic                     ingress_head_ready;
   logic [INGRESS_WIDTH-1:0] ingress_head;
-  logic [2:0]               source_valid;
   logic [2:0]               grant;
   logic [2:0]               grant_next;
-  logic [2:0]               moved;
-  logic [1:0]               recent_source;
-  logic [1:0]               recent_next;
-  logic                     egress_buffer_ready;
+  logic [2:0]               grant_delay1;
+  logic [2:0]               grant_delay2;
+  logic [1:0]               turn;
+  logic [1:0]               turn_next;
+  logic [3:0]               asking;
+  logic                     south_asking;
+  logic                     north_asking;
+  logic                     room;
   logic                     egress_push;
+  logic                     egress_pop;
   logic [EGRESS_WIDTH-1:0]  egress_beat;
-  logic [EGRESS_WIDTH-1:0]  egress_head;
+  logic [EGRESS_WIDTH-1:0]  queue_data [4];
+  logic [3:0]               queue_clk;
+  logic [1:0]               queue_head;
+  logic [1:0]               queue_tail;
+  logic [2:0]               queue_count;
+  logic [2:0]               queue_after;
+  logic [2:0]               slots_pending;
 
   // Decode the destination once, as the beat enters
   always_comb begin
@@ -110,74 +120,114 @@ module spu_spine_stop #(
 
   assign ingress_head_ready = |(ingress_head_target & {ingress_out_ready, north_in_ready, south_in_ready});
 
-  // Egress sources: 0 upstream, 1 south partition, 2 north partition
-  assign source_valid = {north_out_valid, south_out_valid, egress_in_valid};
+  // Egress sources: 0 upstream, 1 south partition, 2 north partition. A
+  // grant gives a source the queue slot two cycles ahead: a partition sees
+  // its out_ready as that permission, the upstream stop sees its ready in
+  // the slot itself.
+  assign south_out_ready = grant[1];
+  assign north_out_ready = grant[2];
+  assign egress_in_ready = grant_delay2[0];
 
-  // Ready comes from the grant register, so no path crosses the stop
-  assign egress_in_ready = grant[0] & egress_buffer_ready;
-  assign south_out_ready = grant[1] & egress_buffer_ready;
-  assign north_out_ready = grant[2] & egress_buffer_ready;
-
-  assign moved = grant & source_valid & {3{egress_buffer_ready}};
-
-  always_comb begin
-    unique case (moved)
-      3'b001:  recent_next = 2'd0;
-      3'b010:  recent_next = 2'd1;
-      3'b100:  recent_next = 2'd2;
-      default: recent_next = recent_source;
-    endcase
-  end
-
-  // Grant the first requester after the most recent one
-  always_comb begin
-    unique case (recent_next)
-      2'd0:    grant_next = source_valid[1] ? 3'b010 : source_valid[2] ? 3'b100 : {2'b00, source_valid[0]};
-      2'd1:    grant_next = source_valid[2] ? 3'b100 : source_valid[0] ? 3'b001 : {1'b0, source_valid[1], 1'b0};
-      default: grant_next = source_valid[0] ? 3'b001 : source_valid[1] ? 3'b010 : {source_valid[2], 2'b00};
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant         <= '0;
-      recent_source <= 2'd2;
-    end else begin
-      grant         <= grant_next;
-      recent_source <= recent_next;
-    end
-  end
-
-  // Select the granted beat, tagging partition beats with their source
-  assign egress_push = |moved;
+  // Take the beat that arrives in an owned slot
+  assign egress_push = |(grant_delay2 & {north_out_valid, south_out_valid, egress_in_valid});
 
   always_comb begin
     egress_beat = '0;
-    if (grant[0]) begin
+    if (grant_delay2[0]) begin
       egress_beat = egress_beat | {egress_in_tag, egress_in_last, egress_in_count, egress_in_data};
     end
-    if (grant[1]) begin
+    if (grant_delay2[1]) begin
       egress_beat = egress_beat | {SOUTH_ID, south_out_last, south_out_count, south_out_data};
     end
-    if (grant[2]) begin
+    if (grant_delay2[2]) begin
       egress_beat = egress_beat | {NORTH_ID, north_out_last, north_out_count, north_out_data};
     end
   end
 
-  spu_skid_buffer #(
-    .WIDTH (EGRESS_WIDTH)
-  ) u_egress_slice (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .in_valid  (egress_push),
-    .in_ready  (egress_buffer_ready),
-    .in_data   (egress_beat),
-    .out_valid (egress_out_valid),
-    .out_ready (egress_out_ready),
-    .out_data  (egress_head)
-  );
+  // A partition asks with out_valid, except with the last beat of a result
+  // in its own slot, which it has just sent
+  assign south_asking = south_out_valid & ~(grant_delay2[1] & south_out_last);
+  assign north_asking = north_out_valid & ~(grant_delay2[2] & north_out_last);
 
-  assign {egress_out_tag, egress_out_last, egress_out_count, egress_out_data} = egress_head;
+  // Turns run upstream, south, upstream, north, since the upstream bus
+  // carries two partitions
+  assign asking = {north_asking, egress_in_valid, south_asking, egress_in_valid};
+
+  // Grant a slot only while the queue keeps room for it and for every slot
+  // already granted
+  assign egress_pop    = egress_out_valid & egress_out_ready;
+  assign queue_after   = queue_count + {2'd0, egress_push} - {2'd0, egress_pop};
+  assign slots_pending = {2'd0, |grant} + {2'd0, |grant_delay1};
+  assign room          = queue_after + slots_pending < 3'd4;
+
+  always_comb begin
+    grant_next = '0;
+    turn_next  = turn;
+    for (int step = 4; step >= 1; step--) begin
+      logic [1:0] position;
+      position = turn + 2'(step);
+      if (room && asking[position]) begin
+        turn_next = position;
+        case (position)
+          2'd1:    grant_next = 3'b010;
+          2'd3:    grant_next = 3'b100;
+          default: grant_next = 3'b001;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant        <= '0;
+      grant_delay1 <= '0;
+      grant_delay2 <= '0;
+      turn         <= 2'd3;
+    end else begin
+      grant        <= grant_next;
+      grant_delay1 <= grant;
+      grant_delay2 <= grant_delay1;
+      turn         <= turn_next;
+    end
+  end
+
+  // Queue four beats towards the centre
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_after;
+      if (egress_push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (egress_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_queue
+    logic [EGRESS_WIDTH-1:0] stored;
+
+    spu_clock_gate u_queue_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (egress_push & (queue_tail == 2'(index))),
+      .test_mode (test_mode),
+      .clk_gated (queue_clk[index])
+    );
+
+    always_ff @(posedge queue_clk[index]) begin
+      stored <= egress_beat;
+    end
+
+    assign queue_data[index] = stored;
+  end
+
+  assign egress_out_valid = queue_count != 3'd0;
+
+  assign {egress_out_tag, egress_out_last, egress_out_count, egress_out_data} = queue_data[queue_head];
 
 endmodule

@@ -9,9 +9,14 @@ module spu_stripe (
   input  logic [255:0] in_data,
   output logic         in_ready,
   input  logic         bist_running,
-  input  logic [7:0]   descriptor_base,
-  input  logic [11:0]  descriptor_tuples,
-  input  logic [3:0]   descriptor_attributes,
+  input  logic [7:0]   first_descriptor_base,
+  input  logic [11:0]  first_descriptor_tuples,
+  input  logic [3:0]   first_descriptor_attributes,
+  input  logic [7:0]   second_descriptor_base,
+  input  logic [11:0]  second_descriptor_tuples,
+  input  logic [3:0]   second_descriptor_attributes,
+  input  logic         alternate,
+  input  logic         descriptor_written,
   input  logic         kernel_done,
   input  logic [7:0]   released_rows,
   output logic         write_request,
@@ -27,6 +32,29 @@ module spu_stripe (
   output logic         overflow,
   output logic [11:0]  last_tuples
 );
+
+  logic         port_valid;
+  logic         port_last;
+  logic [255:0] port_data;
+  logic         port_offered;
+  logic         port_clk;
+  logic         port_beat;
+  logic         skid_valid;
+  logic         skid_last;
+  logic [255:0] skid_data;
+  logic         skid_clk;
+  logic         skid_load;
+  logic         skid_next;
+  logic         beat_valid;
+  logic         beat_last;
+  logic [255:0] beat_data;
+  logic         take_ready;
+  logic         take_ready_next;
+  logic         use_second;
+  logic         parity;
+  logic [7:0]   descriptor_base;
+  logic [11:0]  descriptor_tuples;
+  logic [3:0]   descriptor_attributes;
 
   logic         accept;
   logic         next_first;
@@ -85,8 +113,97 @@ module spu_stripe (
   logic [11:0]  second_tuples;
   logic [7:0]   second_rows;
 
-  assign accept     = in_valid & in_ready;
-  assign next_first = accept ? in_last : ~open;
+  // Register the port before any logic. The data register's clock gate
+  // takes in_valid alone, so a held beat is captured again, which is harmless.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid   <= 1'b0;
+      port_last    <= 1'b0;
+      port_offered <= 1'b0;
+    end else begin
+      port_valid   <= in_valid;
+      port_last    <= in_last;
+      port_offered <= in_ready;
+    end
+  end
+
+  spu_clock_gate u_port_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (in_valid),
+    .test_mode (test_mode),
+    .clk_gated (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= in_data;
+  end
+
+  assign port_beat = port_valid & port_offered;
+
+  // Offer the skid entry first, then the port register
+  assign beat_valid = skid_valid | port_beat;
+  assign beat_last  = skid_valid ? skid_last : port_last;
+  assign beat_data  = skid_valid ? skid_data : port_data;
+
+  // Park the port's beat when the striping unit does not take it
+  assign skid_load = port_beat & (skid_valid | ~take_ready);
+  assign skid_next = (skid_valid & ~take_ready) | skid_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_last  <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+      if (skid_load) begin
+        skid_last <= port_last;
+      end
+    end
+  end
+
+  spu_clock_gate u_skid_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (skid_load),
+    .test_mode (test_mode),
+    .clk_gated (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= port_data;
+  end
+
+  // Promise room for a beat in the next cycle. The beat offered now may
+  // still be in flight, so count it as taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~bist_running
+                & ~(skid_next & in_ready)
+                & ~((skid_next | in_ready) & ~take_ready_next);
+    end
+  end
+
+  // Choose the descriptor of the next batch
+  assign use_second            = alternate & parity & ~descriptor_written;
+  assign descriptor_base       = use_second ? second_descriptor_base : first_descriptor_base;
+  assign descriptor_tuples     = use_second ? second_descriptor_tuples : first_descriptor_tuples;
+  assign descriptor_attributes = use_second ? second_descriptor_attributes : first_descriptor_attributes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity <= 1'b0;
+    end else if (descriptor_written) begin
+      parity <= first_beat;
+    end else if (first_beat) begin
+      parity <= ~parity;
+    end
+  end
+
+  assign accept     = beat_valid & take_ready;
+  assign next_first = accept ? beat_last : ~open;
   assign first_beat = accept & ~open;
 
   // Check the descriptor of a new batch
@@ -154,7 +271,7 @@ module spu_stripe (
         open_second <= 1'b0;
       end
       if (accept) begin
-        open <= ~in_last;
+        open <= ~beat_last;
         if (beat_count != 12'hFFF) begin
           beat <= beat_count + 12'd1;
         end else begin
@@ -223,11 +340,11 @@ module spu_stripe (
     logic         stored_last;
 
     always_ff @(posedge entry_clk[index]) begin
-      stored_data  <= in_data;
+      stored_data  <= beat_data;
       stored_row   <= arriving_row;
       stored_half  <= beat_count[0];
       stored_write <= beat_write;
-      stored_last  <= in_last;
+      stored_last  <= beat_last;
     end
 
     assign entry_data[index]  = stored_data;
@@ -294,15 +411,17 @@ module spu_stripe (
   assign write_data   = entry_data[head];
   assign pop          = entry_valid[head] & (~entry_write[head] | write_grant);
 
-  // Register the ready
+  // Register the ready of the striping unit
+  assign take_ready_next = ~bist_running
+                         & (occupancy_next < 2'd2)
+                         & ~(entry_valid[head] & head_blocked)
+                         & ~(next_first & ((occupancy_next != 2'd0) | (current_valid & second_valid)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      take_ready <= 1'b0;
     end else begin
-      in_ready <= ~bist_running
-                & (occupancy_next < 2'd2)
-                & ~(entry_valid[head] & head_blocked)
-                & ~(next_first & ((occupancy_next != 2'd0) | (current_valid & second_valid)));
+      take_ready <= take_ready_next;
     end
   end
 
@@ -367,6 +486,6 @@ module spu_stripe (
   assign batch_base        = current_base;
   assign batch_attributes  = current_attributes;
   assign batch_tuples      = current_tuples;
-  assign busy              = open | (|entry_valid) | current_valid | second_valid;
+  assign busy              = open | (|entry_valid) | current_valid | second_valid | port_beat | skid_valid;
 
 endmodule
