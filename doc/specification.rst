@@ -517,69 +517,74 @@ follows, and the power for the drop analysis is taken from its window.
      - every attribute of beat b is 0xAAAA_AAAA for even b and
        0x5555_5555 for odd b, so every bus and bank bit toggles
    * - standing kernel
-     - one ``KERNEL`` write with R one less than the batches sent; four
-       whole-row aggregate passes (keep all, ``AGG`` on attributes 0 to 3
-       into groups 0 to 3), then one projecting pass (keep all, ``PMASK``
-       0xF, ``AGG`` on attribute 0) with ``RELEASE`` and ``END``
+     - one ``KERNEL`` write with R one less than the batches sent; one
+       whole-row aggregate pass (keep all, ``AGG`` on attribute 1 into
+       group 1), then one projecting pass (keep all, ``PMASK`` 0xF,
+       ``AGG`` on attribute 0 into group 0) with ``RELEASE`` and ``END``
    * - host traffic
      - batches sent back to back to all eight partitions, the two halves
        of each host beat to one west and one east partition in turn
 
-At six lanes a whole-row pass over 256 four-attribute tuples takes 64
-reads of all eight banks, and the projecting pass takes ceil(1024 / 6) = 171
-reads of three banks. The projecting pass is placed last, so the output
-rows of the previous run have been sent by the time it writes them.
+At six lanes the whole-row pass over 256 four-attribute tuples takes 64
+reads of all eight banks, and the projecting pass ceil(1024 / 6) = 171
+reads of three banks, whose 512 output words are written into the banks
+that each read leaves free.
 
-The rate follows from how the banks are shared. In a whole-row pass a
-waiting ingress write or egress read goes first and costs the kernel one
-read cycle. In the keep-all projecting pass three banks are read and the
-three output words of an earlier read are written in every cycle, and the
-six busy banks leave at most two free, never a whole half-row, so no ingress write or
-egress read of that partition can be granted until the pass and its drain
-have ended. The partition's port registers, skid entry and two stripe
-entries then fill, its ``in_ready`` falls, and the ingress bus of its side
-stops behind it. Because every partition on a side waits at the same
-point, the four partitions fall into step, and one period of the steady
-state looks as follows for each of them:
+The period of a partition is set by its results, not by the ring or the
+spine. A run's projecting pass may write an output row only after egress
+has read the previous result from it, and that result leaves at the
+partition's share of its side's egress bus, a quarter of a beat a cycle
+when all four partitions send. Its 128 beats therefore take 512 cycles,
+and the projecting pass trails them row by row. After the pass the drain
+(6 cycles), the group reduction (24), the finish and the start of the next
+run (about 7) follow before the next result can leave, so with all
+partitions in step the period is about 512 + 37 = 549 cycles and each link
+carries 512 beats a side in that time, about 93%. In the same period one
+partition makes these bank accesses:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 46 18 36
 
-   * - phase
-     - cycles
-     - bank accesses
-   * - links stream: batch j + 1 arrives, result j - 1 leaves, run j's
-       whole-row passes
+   * - access
+     - count
+     - banks
+   * - ingress writes of one batch
+     - 128
      - 512
-     - 128 ingress writes and 128 egress reads of four banks, 256 reads of
-       eight banks (four passes of 64), 3,072 in all
-   * - run j's projecting pass
+   * - egress reads of one result
+     - 128
+     - 512
+   * - whole-row reads
+     - 64
+     - 512
+   * - projecting reads
      - 171
-     - 513 reads and 512 writes
-   * - drain, group reduction, finish
-     - 32
-     - the last writes of the drain, none during the reduction
-       (four groups of six lanes)
-   * - period
-     - 715
-     - 4,096 of 5,720 bank-cycles
+     - 513
+   * - output words written
+     - 512
+     - 512
+   * - total
+     -
+     - 2,561 of 8 x 549 = 4,392
 
-The links carry 512 beats a side in each period of 715 cycles, so the
-design reaches about 72% on the receive link, 72% on the transmit link and
-a bank access duty of about 72% in the virus window. The four whole-row
-passes fill the 512 cycles of the first phase, so a fifth would lengthen
-the period and a third would leave the banks idle for 64 cycles. Ingress
-and egress reads of different halves in one cycle, and the slots left
-empty at the end of each result (at most two a result at each stop),
-move these figures by a few percent either way.
+which is a bank access duty of about 58%. The banks cannot be busier
+without slowing the links: a whole-row read takes all eight banks, so each
+ingress or egress beat during a whole-row pass costs the kernel a read
+cycle, and the keep-all projecting pass, with three banks read and three
+written in every cycle, leaves no half-row free for the partition's own
+ingress or egress until it ends. Each further whole-row pass adds 512
+bank accesses but also about 64 to 80 cycles to every run, which the
+results' loop above then carries into the period. The single pass keeps
+the run within the period.
 
-The testbench asserts, over the virus window, that at least 65% of the
-cycles carry two halves on the receive link and at least 65% on the
-transmit link, and that the bank access duty is at least 65%. The ring
-carries no access in the window. The shortfall from 100% is set by the
-projecting pass, which at six lanes leaves no half-row free for the
-partition's own ingress and egress, not by the ring or the spine.
+Slots that a spine stop grants to a partition whose queue has just run
+dry, at most two at the end of each result and a few while the previous
+result is still being read, and partitions that drift out of step lower
+these figures by a few percent. The testbench asserts, over the virus
+window, that at least 85% of the cycles carry two halves on the receive
+link and at least 85% on the transmit link, and that the bank access duty
+is at least 50%. The ring carries no access in the window.
 
 Clock tree
 ----------
