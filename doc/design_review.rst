@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone before design work.
 Concrete cases were worked through it for three classes of failure
 (ordinary operation, limits and mode changes, budgets), and only faults
 shown by a failing case were kept. A second review of the plan, made by
-reading alone, added the cases S1 to S5. Every fault below changed the plan,
+reading alone, added the cases S1 to S5. A review of the registered
+partition boundary and the queued batch set-up, worked through the
+requirements and the specification, added the cases P1 to P9. Every fault below changed the plan,
 and the last column names the testbench run (``+test=NAME``) or the flow
 run that shows the fix.
 
@@ -174,3 +176,88 @@ run that shows the fix.
      - BIST is refused unless the partition is quiet, and ``in_ready``
        stays low while it runs.
      - ``bist``
+   * - P1
+     - The virus sets every attribute of beat b by the parity of b alone,
+       so each bank holds one value in every row, whole-row reads leave the
+       crossbar and lanes static, and a bus that carries four partitions
+       at the same beat changes once in four cycles.
+     - serious
+     - The value follows floor(b / 2) plus the partition's place on its
+       bus, so a bank alternates from row to row and the buses change
+       between partitions.
+     - ``virus``: the data bits of each link half change in at least 75%
+       of the beats
+   * - P2
+     - The virus names no constants, so CONST0 = 0 masks every value and
+       the accumulate loop adds zero.
+     - serious
+     - ``CONST1`` = 0xFFFF_FFFF as the mask and ``CONST2`` = 0x5555_5555
+       as the addend, named in each micro-op.
+     - ``virus``: ``GROUP0`` is not zero and grows with every run
+   * - P3
+     - A standing kernel whose run 0 keeps 1,024 attributes and run 1 keeps
+       16 could end run 1 while result 0 is still sent, change ``RESULT``
+       under it, and let run 2 overwrite row 128 before result 1 leaves.
+     - serious
+     - Stated per run: egress latches C when it starts a result, and a
+       projecting run ends only after egress has sent the earlier result,
+       so at most one result waits. The RTL already held a projecting
+       run's end until egress was idle.
+     - ``back_to_back`` with a standing kernel whose runs keep different
+       counts
+   * - P4
+     - An ``INGRESS`` write in mid-stream, or the alternate bit clear,
+       appears to let a third batch write over a batch that waits behind
+       the held one, and "until the first kernel ends" deadlocks a
+       standing kernel when read literally.
+     - serious
+     - Stated per run, with at most a held and a waiting batch: the first
+       beat of a third batch is refused until the run ends, as the RTL
+       already did.
+     - ``alternate`` with an ``INGRESS`` write between batches and with
+       the bit clear
+   * - P5
+     - "From the source after the last one granted" in the order U, S, U,
+       N never reaches N after a U grant, so the north partition starves.
+     - serious
+     - A pointer to one of four positions, set to the granted position.
+       The RTL uses such a pointer.
+     - ``two_sided`` and ``virus``, every partition's results complete
+   * - P6
+     - The virus period of 715 cycles stops both links for the projecting
+       pass (72%), and no construction within the bank rules reaches every
+       bank every cycle with both links streaming.
+     - serious
+     - A kernel armed with the share bit of ``KERNEL`` reads only every
+       other cycle in a windowed pass while an ingress write or egress
+       read waits, which frees a half-row in every other cycle. The bit is
+       clear by default, since it stretches ``CYCLES``. The virus sets it
+       and runs one whole-row pass and one projecting pass, which keeps
+       the run within the 512 cycles of a batch; the bound on the bank
+       duty is derived in the specification.
+     - ``virus``: at least 90% on each link, bank access duty at least
+       55%
+   * - P7
+     - A registered ``in_ready`` or ``out_valid`` stays high in the first
+       cycle of a core reset, so a beat moves into or out of logic that is
+       being cleared.
+     - minor
+     - The core logic takes its reset through a third flip-flop, and the
+       port handshake registers see the synchronizer's output one cycle
+       earlier.
+     - ``core_reset`` with a beat offered in the first reset cycle
+   * - P8
+     - A one-beat result leaves three granted slots empty, and a partition
+       whose egress reads are locked out would keep asking for slots.
+     - minor
+     - The figure is corrected to three slots at the partition's stop and
+       two more at the inner stop. A partition asks only for beats already
+       read from its banks, and not with the last beat of a result.
+     - ``two_sided``: transmit link at least 95%
+   * - P9
+     - With the lanes keeping their registers across runs, accumulating
+       into ``GROUP`` again would count run 0 twice (10 + 15 = 25).
+     - minor
+     - Each reduction clears ``GROUP`` and adds the lanes' registers, so
+       after runs that sum 10 and 5 it reads 15.
+     - ``alternate``: two runs with known sums

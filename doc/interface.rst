@@ -250,7 +250,8 @@ registers before any logic. Behind those registers one skid entry holds a
 beat that the striping unit cannot take at once. ``in_ready`` in cycle
 t + 1 is set at the end of cycle t when none of the following holds:
 
-- the core reset is asserted or BIST runs;
+- the partition's core logic is, or in cycle t + 1 will be, in reset, or
+  BIST runs;
 - the skid entry will be full in cycle t + 1 and ``in_ready`` was high in
   cycle t;
 - the skid entry will be full in cycle t + 1, or ``in_ready`` was high in
@@ -270,11 +271,13 @@ Egress uses a permission two cycles ahead of the beat:
 - Each cycle with ``out_ready`` high permits one beat. A permission that
   finds no beat is lost and is not carried over.
 - In a cycle that is not permitted, ``out_valid`` high is a request: the
-  partition holds at least one beat that it has not sent.
+  partition holds at least one beat, already read from its banks, that it
+  has not sent.
   ``out_data``, ``out_count`` and ``out_last`` carry nothing then.
 - In a permitted cycle the partition sends its next beat if it has one,
   and ``out_valid`` low means that it had none.
-- ``out_valid`` is low while the core reset is asserted.
+- ``out_valid`` is low in every cycle in which the partition's core logic
+  is in reset, from the first one on.
 
 With ``out_ready`` high in every cycle the partition sends a beat a cycle.
 The first beat of a result leaves three cycles after ``out_valid`` first
@@ -392,8 +395,10 @@ has A = 0 (as every descriptor has after reset), is dropped whole, sets
 ``in_overflow`` and does not become the held batch. The batch holds
 min(N, floor(8 x beats / A)) tuples, which ``INGRESS`` reports.
 
-``in_ready`` is low while the core reset is asserted, while BIST runs, and
-while the next row to be written still belongs to a kernel (see Ownership).
+``in_ready`` is low while the core reset is asserted, while BIST runs,
+while the next row to be written still belongs to a run (see Ownership),
+and for the first beat of a batch while a held batch and a waiting batch
+are both present.
 
 Partition egress
 ----------------
@@ -497,9 +502,10 @@ error. Reads never change state.
    * - 0x003
      - ``KERNEL``
      - read, write
-     - write: bits 5:0 first micro-op, bits 23:8 further runs R, bit 31
-       cancel (see Kernels); read: bits 15:0 the count of finished runs,
-       bits 31:16 the runs still to come after the current one
+     - write: bits 5:0 first micro-op, bits 23:8 further runs R, bit 30
+       share, bit 31 cancel (see Kernels); read: bits 15:0 the count of
+       finished runs, bits 31:16 the runs still to come after the current
+       one
    * - 0x004
      - ``INGRESS``
      - read, write
@@ -513,13 +519,13 @@ error. Reads never change state.
    * - 0x006
      - ``RESULT``
      - read
-     - bits 15:0 attributes written by the last kernel, bits 31:16 the
+     - bits 15:0 attributes written by the last run, bits 31:16 the
        tuples kept by its projecting pass, or by its last pass when none
        projects
    * - 0x007
      - ``CYCLES``
      - read
-     - core cycles of the last kernel, from its first micro-op issue to
+     - core cycles of the last run, from its first micro-op issue to
        its last write-back (saturates at 0xFFFF_FFFF)
    * - 0x008
      - ``BIST``
@@ -648,8 +654,9 @@ Kernels
 A ``KERNEL`` write with bit 31 clear arms a kernel at the micro-op address
 in bits 5:0 for R + 1 runs, where R is bits 23:8, and is refused while a
 kernel is armed or running, while BIST runs or while the lock is held.
-Bits 30:24 and 7:6 are ignored. A run starts when the input area holds a
-whole batch. It runs the micro-ops in address order, wrapping from 63 to
+With bit 30 (share) set, the kernel's windowed passes give way to waiting
+ingress writes and egress reads (see Ownership). Bits 29:24 and 7:6 are
+ignored. A run starts when the input area holds a whole batch. It runs the micro-ops in address order, wrapping from 63 to
 0, up to the first one with ``END``. Each micro-op is one pass over every
 tuple of the held batch. When the last pass has drained, the group results,
 ``RESULT`` and ``CYCLES`` are updated, the finished count rises by one, the
@@ -659,8 +666,10 @@ and the count of runs to come falls by one. The kernel stays busy (armed or
 running) until its last run has ended, so the lock, BIST and another
 ``KERNEL`` write are refused until then.
 
-The first run clears the lanes' group registers. Later runs keep them, so
-``GROUP0`` to ``GROUP3`` after run i hold the sums over runs 0 to i. Every
+The first run clears the lanes' group registers. Later runs keep them.
+Each run's reduction clears ``GROUP0`` to ``GROUP3`` and adds the lanes'
+registers of each group into them, so after run i they hold the sums over
+runs 0 to i (after runs that sum 10 and 5, ``GROUP`` reads 15). Every
 run clears its own result count and cycle count, so ``RESULT`` and
 ``CYCLES`` describe the latest run. With R = 0 a kernel behaves exactly as
 a single kernel did before runs were added.
@@ -694,24 +703,32 @@ Ownership and order where requests meet
      - outcome
    * - one bank in one cycle
      - Kernel read first, then output write-back, then ingress write, then
-       egress read. During a whole-row pass an ingress write or egress read
-       that is waiting goes first, and the kernel read waits a cycle. BIST
-       runs alone. Ingress writes four banks of one row
-       half at once, and egress reads four at once, so each waits until all
-       four are free.
+       egress read. While an ingress write or egress read waits, a
+       whole-row pass does not read, and a windowed pass of a kernel armed
+       with the share bit reads only in cycles after one in which it did
+       not read. BIST runs alone. Ingress
+       writes four banks of one row half at once, and egress reads four at
+       once, so each waits until all four are free.
    * - input area rows
-     - From the first beat of a batch until its kernel ends, ingress may
-       write a row of a second batch when the row lies outside the rows of
-       the first batch (base row to base + ceil(N x A / 16) - 1), or once
-       the kernel has released it. A pass with ``RELEASE`` releases each
-       row once it has read all of it. The second batch is held back until
-       the first kernel ends, and then counts as the held batch. Two
-       batches can therefore alternate between two descriptors in the
-       input area while kernels run.
+     - The partition has at most two batches: the held batch, which the
+       current or next run reads, and one waiting batch behind it. From
+       the first beat of the held batch until its run ends, ingress may
+       write a row of the waiting batch when the row lies outside the rows
+       of the held batch (base row to base + ceil(N x A / 16) - 1), or once
+       the run has released it. A pass with ``RELEASE`` releases each row
+       once it has read all of it. When the run ends, the waiting batch
+       becomes the held batch. The first beat of a third batch is refused
+       until then, so the rows of a waiting batch are never written by
+       another batch, whatever ``INGRESS`` names. Two batches can
+       therefore alternate between two descriptors while runs go on.
    * - output area rows
-     - From the end of a kernel that projects until egress has sent the
-       result, the next kernel's write-back may write a row only after
-       egress has read all of it.
+     - Egress sends one result at a time and latches its base and count C
+       when it starts. From the end of a run that projects until egress has
+       sent that result, the write-back of any later run may write a row
+       only after egress has read all of it, and a later run that projects
+       ends only after egress has sent the earlier result. At most one
+       result therefore waits for egress, and ``RESULT`` changes only after
+       it has been sent.
    * - micro-op RAM
      - Written by the ring only under the lock, and only by BIST
        otherwise. Read by the sequencer while a kernel runs, by the ring
@@ -733,10 +750,11 @@ Ownership and order where requests meet
        not ready stops the bus behind it.
    * - west and east egress buses
      - Each partition's beats keep their order. A spine stop gives each
-       slot of its egress queue to one asking source, in the repeating
-       order upstream, south partition, upstream, north partition, from
-       the source after the last one granted. When all four partitions of
-       a side ask, each gets a quarter of the side's slots.
+       slot of its egress queue to one asking source. It keeps a pointer to
+       one of the positions upstream (0), south partition (1), upstream
+       (2) and north partition (3), grants the first asking position after
+       the pointer and moves the pointer there. When all four partitions
+       of a side ask, each gets a quarter of the side's slots.
    * - collector
      - Half 0 of each sent beat takes the oldest west beat and half 1 the
        oldest east beat, in the same cycle.
@@ -777,7 +795,11 @@ must last at least eight cycles of its own clock with that clock running.
 
 No port takes a transfer while the logic behind it is in reset:
 ``in_ready``, ``host_rx_link_up`` and ``ring_in_ready`` stay low, and
-``out_valid``, ``host_tx_valid`` and ``ring_out_valid`` stay low.
+``out_valid``, ``host_tx_valid`` and ``ring_out_valid`` stay low. A
+partition's ``in_ready`` and ``out_valid`` are low from the first cycle in
+which its core logic is in reset, since the logic takes the synchronized
+reset one cycle after the port handshake registers see it. A beat taken in
+the cycle before is lost with the others in flight.
 
 BIST
 ----

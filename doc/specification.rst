@@ -159,10 +159,12 @@ A tuple of A attributes starts at a multiple of A, so it begins at most
 reads for every A up to 8 and ``LANES`` from 6 to 8. The assembly stage
 therefore holds one read's lane results one read longer.
 
-Kernel reads have the first claim on a bank, except in a whole-row pass,
-where a waiting ingress write or egress read goes first. Output words wait in the
-compaction stage for a cycle in which their bank is not read; at eight
-lanes in the rotating window that is the next cycle. The sequencer stops
+Kernel reads have the first claim on a bank, except when an ingress write
+or egress read is waiting: a whole-row pass then skips its read, and a
+windowed pass of a kernel armed to share the banks reads only every other
+cycle (see Power virus). Output words
+wait in the compaction stage for a cycle in which their bank is not read;
+at eight lanes in the rotating window that is the next cycle. The sequencer stops
 issuing reads when the compaction stage could not take the words of the
 next read. Ingress writes and egress reads take the slots left.
 
@@ -237,6 +239,13 @@ around it:
 - The ring ports pass through one ``ring_clk`` register on the way in,
   and the ring stop drives them from registers on the way out.
 
+The partition's core logic takes its reset one cycle after the output of
+its reset synchronizer, through a third flip-flop. ``in_ready`` and
+``out_valid`` look at the synchronizer's output directly, so both are low
+from the first cycle in which the logic is in reset and rise only after it
+has left it. The ring stop sees the core reset from the same synchronizer
+output.
+
 The added latency is one core cycle on ingress (two when a beat waits in
 the skid entry), two core cycles from the first request of a result to
 its first beat on egress, after which beats stream at one a cycle, and one
@@ -271,8 +280,9 @@ below 30%. Batch set-up is therefore queued ahead of the batches:
 One ``INGRESS`` write and one ``KERNEL`` write then serve a whole stream of
 batches, and the ring carries no access while it runs. The lanes' group
 registers are cleared at the first run only, so a standing aggregate
-kernel sums over all its batches, and ``GROUP0`` to ``GROUP3`` give the sum
-up to the latest run. ``RESULT`` and ``CYCLES`` are written for each run,
+kernel sums over all its batches. Each run's reduction writes every
+``GROUP`` register afresh as the sum of the lanes' registers, so
+``GROUP0`` to ``GROUP3`` give the sum over every run so far. ``RESULT`` and ``CYCLES`` are written for each run,
 the finished count rises by one a run, and the output of every projecting
 run passes to egress under the usual ownership rules. The register fields
 are given in the interface document. With every new field at 0 a kernel
@@ -326,23 +336,29 @@ the slot two cycles ahead to at most one of its three sources, the
 upstream stop and its two partitions, and raises that partition's
 ``out_ready``, or for the upstream stop its ready two cycles later. A
 source asks for slots with its valid: a partition raises ``out_valid``
-while it holds a beat, and the upstream queue while it is not empty. A
-beat that arrives in an owned slot is always taken, so a slot is given
-only while the queue has room for it and for every slot already given:
+while it holds a beat already read from its banks, and the upstream queue
+while it is not empty. A partition that sends the last beat of a result in
+its slot does not ask in that cycle. A beat that arrives in an owned slot
+is always taken, so a slot is given only while the queue has room for it
+and for every slot already given:
 
 q + g1 + g2 + 1 must not exceed 4, where q is the queue's occupancy after
 this cycle and g1 and g2 count the slots given one and two cycles earlier,
 whose beats have not yet arrived. The queue holds
 four beats. In full flow one beat sits in the queue's head while two more
 are on their way, so four entries keep one slot a cycle, and three would
-halve the rate. The slot is granted to the first asking source in the
-cycle U, S, U, N (upstream, south, north), starting after the last one
-granted, so that at the inner stop the upstream bus, which carries two
-partitions, gets half the slots, and each of the four partitions of a side
-a quarter when all ask. A granted source that has no beat when its slot
-comes leaves it empty, which happens at most twice at the end of each
-result. The inner stop's queue feeds the collector with a plain
-valid/ready handshake, as before.
+halve the rate. The stop keeps a pointer to one of four positions, which
+stand for the upstream stop (0), the south partition (1), the upstream
+stop (2) and the north partition (3). It grants the slot to the source of
+the first asking position after the pointer, and sets the pointer to that
+position. At the inner stop the upstream bus, which carries two
+partitions, then gets half the slots, and each of the four partitions of a
+side a quarter when all ask; when one partition stops asking, the other
+three get a third each. A granted source that has no beat when its slot
+comes leaves it empty. This happens in the three slots granted while the
+last beat of a result is on its way, and in two more at the inner stop for
+a result of an outer partition. The inner stop's queue feeds the collector
+with a plain valid/ready handshake.
 
 Clocks, resets and modes
 ------------------------
@@ -497,9 +513,11 @@ Power virus
 -----------
 
 The requirements' peak load has all eight partitions running aggregate
-kernels on alternating-bit data, every bank accessed in every cycle and
-both host links streaming. The testbench run ``+test=virus`` builds it as
-follows, and the power for the drop analysis is taken from its window.
+kernels on alternating-bit data, every bank read in every cycle and both
+host links streaming. At six lanes these cannot all hold at once. The
+testbench run ``+test=virus`` builds the nearest load that the design
+reaches, and the power for the drop analysis is taken from its whole
+window.
 
 .. list-table::
    :header-rows: 1
@@ -513,34 +531,49 @@ follows, and the power for the drop analysis is taken from its window.
        alternate bit set
    * - output descriptor
      - base row 128, 256 tuples of 4 attributes
+   * - constants
+     - ``CONST1`` = 0xFFFF_FFFF (the mask), ``CONST2`` = 0x5555_5555
+       (the addend)
    * - data
-     - every attribute of beat b is 0xAAAA_AAAA for even b and
-       0x5555_5555 for odd b, so every bus and bank bit toggles
+     - every attribute of beat b of a batch is 0xAAAA_AAAA when
+       floor(b / 2) + i is even and 0x5555_5555 otherwise, where i is the
+       partition's place on its bus (0 for partitions 0 and 3, 1 for 1
+       and 2, 2 for 4 and 7, 3 for 5 and 6)
    * - standing kernel
-     - one ``KERNEL`` write with R one less than the batches sent; one
-       whole-row aggregate pass (keep all, ``AGG`` on attribute 1 into
-       group 1), then one projecting pass (keep all, ``PMASK`` 0xF,
-       ``AGG`` on attribute 0 into group 0) with ``RELEASE`` and ``END``
+     - one ``KERNEL`` write with the share bit set and R one less than
+       the batches sent; micro-op
+       0 a whole-row aggregate pass (keep all, ``AGG`` on attribute 1 into
+       group 1, ``MCONST`` 1, ``ACONST`` 2), micro-op 1 a projecting pass
+       (keep all, ``PMASK`` 0xF, ``AGG`` on attribute 0 into group 0,
+       ``MCONST`` 1, ``ACONST`` 2) with ``RELEASE`` and ``END``
    * - host traffic
      - batches sent back to back to all eight partitions, the two halves
        of each host beat to one west and one east partition in turn
 
-At six lanes the whole-row pass over 256 four-attribute tuples takes 64
-reads of all eight banks, and the projecting pass ceil(1024 / 6) = 171
-reads of three banks, whose 512 output words are written into the banks
-that each read leaves free.
+With this pattern a bank holds opposite values in consecutive rows, so
+every whole-row read changes every bank output, crossbar output and lane
+operand, and the buses change between beats of different partitions. The
+accumulated value is the attribute plus 0x5555_5555, so the adders and
+group registers switch on every read.
 
-The period of a partition is set by its results, not by the ring or the
-spine. A run's projecting pass may write an output row only after egress
-has read the previous result from it, and that result leaves at the
-partition's share of its side's egress bus, a quarter of a beat a cycle
-when all four partitions send. Its 128 beats therefore take 512 cycles,
-and the projecting pass trails them row by row. After the pass the drain
-(6 cycles), the group reduction (24), the finish and the start of the next
-run (about 7) follow before the next result can leave, so with all
-partitions in step the period is about 512 + 37 = 549 cycles and each link
-carries 512 beats a side in that time, about 93%. In the same period one
-partition makes these bank accesses:
+Bank sharing
+~~~~~~~~~~~~
+
+A whole-row read takes all eight banks. An ingress write or an egress read
+takes the four banks of one half-row. In the keep-all projecting pass at
+six lanes, each cycle reads three banks and writes the three output words
+of an earlier read, and the two banks left free are neighbours, never a
+whole half-row. A waiting ingress write or egress read therefore goes first
+in a whole-row pass, which skips its read in that cycle. A kernel armed
+with the share bit of ``KERNEL`` also reads only every other cycle in a
+windowed pass while one waits. The gaps reach the write-back six cycles
+later, and from then on every other cycle leaves only the words staged
+from the cycle before, which touch at most two neighbouring banks, so that
+one half-row is free for ingress or egress. The share bit is clear by
+default, because it stretches a windowed pass that meets ingress or
+egress, which ``CYCLES`` and the batch-cycle figure would then count.
+
+Per 128-beat batch a partition needs these bank accesses:
 
 .. list-table::
    :header-rows: 1
@@ -548,43 +581,76 @@ partition makes these bank accesses:
 
    * - access
      - count
-     - banks
+     - bank-cycles
    * - ingress writes of one batch
      - 128
      - 512
    * - egress reads of one result
      - 128
      - 512
-   * - whole-row reads
+   * - reads of one whole-row pass
      - 64
      - 512
-   * - projecting reads
+   * - reads of the projecting pass
      - 171
      - 513
    * - output words written
      - 512
      - 512
-   * - total
+
+The links carry one batch of every partition in 512 cycles, which is
+4,096 bank-cycles. Filling them needs four whole-row passes besides the
+fixed 2,049 accesses, and the cycles do not allow it: the four passes take
+256 cycles of all eight banks, the projecting pass 171 cycles in which two
+banks cannot be used, and the 256 half-row accesses at least 128 cycles
+even when every ingress write meets an egress read in the other half,
+which is 555 cycles. The reduction (24 cycles) adds to that. No
+construction within these rules reaches a full bank duty with both links
+streaming, so the virus keeps both links streaming and reads as much as
+that allows.
+
+One run then takes, cycle by cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - step
+     - cycles
+     - note
+   * - start (arm, fetch, first issue)
+     - 5
      -
-     - 2,561 of 8 x 549 = 4,392
+   * - whole-row pass
+     - 64 + 32
+     - about a quarter of the 256 half-row accesses fall in it, each
+       costing one read cycle
+   * - projecting pass
+     - up to 342
+     - every other cycle while a half-row access waits, which is nearly
+       always
+   * - drain, reduction, finish
+     - 32
+     - the reduction reads four groups of six lanes
+   * - run
+     - about 475
+     - within the 512 cycles of one batch on the links
 
-which is a bank access duty of about 58%. The banks cannot be busier
-without slowing the links: a whole-row read takes all eight banks, so each
-ingress or egress beat during a whole-row pass costs the kernel a read
-cycle, and the keep-all projecting pass, with three banks read and three
-written in every cycle, leaves no half-row free for the partition's own
-ingress or egress until it ends. Each further whole-row pass adds 512
-bank accesses but also about 64 to 80 cycles to every run, which the
-results' loop above then carries into the period. The single pass keeps
-the run within the period.
+The kernel keeps pace with the links, so the partitions, not the ring,
+carry the period, and both links stream. A second whole-row pass would add
+about 96 cycles and make the run about 571 cycles, which holds both links
+near 512 / 571 = 90%. With one pass, 2,561 bank accesses fall in a period
+of about 512 to 540 cycles, a bank access duty of about 60%.
 
-Slots that a spine stop grants to a partition whose queue has just run
-dry, at most two at the end of each result and a few while the previous
-result is still being read, and partitions that drift out of step lower
-these figures by a few percent. The testbench asserts, over the virus
-window, that at least 85% of the cycles carry two halves on the receive
-link and at least 85% on the transmit link, and that the bank access duty
-is at least 50%. The ring carries no access in the window.
+The losses from full rate are slots that a spine stop grants to a
+partition that has just run dry (at most three at the end of each result,
+and two more at the inner stop for a result of an outer partition) and
+partitions that drift out of step. The testbench asserts over the virus
+window that at least 90% of the cycles carry two halves on each link, that
+the bank access duty is at least 55%, that the data bits of each link half
+change between consecutive beats in at least 75% of the beats, and that
+``GROUP0`` is not zero and grows with every run. The ring carries no
+access in the window.
 
 Clock tree
 ----------

@@ -3,6 +3,7 @@
 module spu_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_early_n,
   input  logic         test_mode,
   input  logic         start,
   input  logic [7:0]   base_row,
@@ -186,7 +187,7 @@ module spu_egress (
           queue_valid[index] <= 1'b0;
         end
       end
-      out_valid <= have_beat;
+      out_valid <= have_beat & rst_early_n;
       if (out_load) begin
         out_last  <= next_last;
         out_count <= next_count;

@@ -37,6 +37,7 @@ module spu_partition #(
   output logic [31:0]  ring_out_data
 );
 
+  logic                 core_reset_early_n;
   logic                 core_reset_n;
   logic                 ring_reset_n;
 
@@ -165,8 +166,15 @@ module spu_partition #(
     .clk      (core_clk),
     .rst_n    (1'b1),
     .data_in  (core_rst_n),
-    .data_out (core_reset_n)
+    .data_out (core_reset_early_n)
   );
+
+  // Delay the core logic's reset by a cycle behind the synchronizer. The
+  // port handshake registers look at the earlier copy, so in_ready and
+  // out_valid fall in the first cycle in which the logic is in reset.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_reset_early_n;
+  end
 
   spu_sync u_ring_reset_sync (
     .clk      (ring_clk),
@@ -181,7 +189,7 @@ module spu_partition #(
   spu_ring_stop u_ring_stop (
     .clk               (ring_clk),
     .rst_n             (ring_reset_n),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (core_reset_early_n),
     .partition_id      (partition_id),
     .ring_in_valid     (ring_in_valid),
     .ring_in_response  (ring_in_response),
@@ -336,6 +344,7 @@ module spu_partition #(
   spu_stripe u_stripe (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .rst_early_n           (core_reset_early_n),
     .test_mode             (test_mode),
     .in_valid              (in_valid),
     .in_last               (in_last),
@@ -488,6 +497,7 @@ module spu_partition #(
   spu_egress u_egress (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .rst_early_n  (core_reset_early_n),
     .test_mode    (test_mode),
     .start        (egress_start),
     .base_row     (egress_base),

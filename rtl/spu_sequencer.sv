@@ -121,6 +121,7 @@ module spu_sequencer #(
   logic [15:0]       runs_left;
   logic [5:0]        start_address;
   logic              first_run;
+  logic              share_banks;
   logic              cancel_now;
   logic [31:0]       constant [8];
   logic [23:0]       descriptor [16];
@@ -256,6 +257,12 @@ module spu_sequencer #(
   logic [11:0]       project_kept;
 
   assign kernel_busy = kernel_state != KERNEL_IDLE;
+
+  // A repeated kernel is armed in the cycle in which the striping unit
+  // releases the finished batch, so it ignores the held flag then
+  logic batch_ready;
+
+  assign batch_ready = batch_held & ~kernel_done;
   assign quiet       = ~stripe_busy & ~egress_active & ~kernel_busy & ~bist_running;
 
   // Synchronize the ring request
@@ -631,7 +638,7 @@ module spu_sequencer #(
 
   assign arm_now    = write_now && access_address == 12'h003 && !access_data[31];
   assign cancel_now = write_now && access_address == 12'h003 && access_data[31];
-  assign drop       = kernel_state == KERNEL_ARMED && !batch_held && cancel_now;
+  assign drop       = kernel_state == KERNEL_ARMED && !batch_ready && cancel_now;
   assign rearm      = kernel_state == KERNEL_FINISH && !(projected && egress_active)
                     && runs_left != 16'd0 && !cancel_now;
 
@@ -700,6 +707,7 @@ module spu_sequencer #(
       runs_left         <= '0;
       start_address     <= '0;
       first_run         <= 1'b0;
+      share_banks       <= 1'b0;
       program_counter   <= '0;
       uop               <= '0;
       final_pass        <= 1'b0;
@@ -732,6 +740,7 @@ module spu_sequencer #(
             program_counter <= access_data[5:0];
             start_address   <= access_data[5:0];
             runs_left       <= access_data[23:8];
+            share_banks     <= access_data[30];
             first_run       <= 1'b1;
             kernel_state    <= KERNEL_ARMED;
           end
@@ -739,7 +748,7 @@ module spu_sequencer #(
         KERNEL_ARMED: begin
           if (drop) begin
             kernel_state <= KERNEL_IDLE;
-          end else if (batch_held) begin
+          end else if (batch_ready) begin
             base          <= batch_base;
             attributes    <= batch_attributes;
             tuples        <= batch_tuples;
@@ -867,7 +876,7 @@ module spu_sequencer #(
   // The enable settles late in the cycle, and a clock gate, clocked ahead
   // of the registers it feeds, missed its setup check at SS after routing.
   for (genvar index = 0; index < 4; index++) begin : g_result
-    assign result_enable[index] = (kernel_state == KERNEL_ARMED && batch_held)
+    assign result_enable[index] = (kernel_state == KERNEL_ARMED && batch_ready)
                                 | (reduce_add && reduce_add_group == 2'(index));
 
     logic [63:0] stored;
@@ -1050,9 +1059,25 @@ module spu_sequencer #(
 
   // Hold a read while a staged word waits for its bank, and let a waiting
   // ingress write or egress read go first in a whole-row pass, which would
-  // otherwise take every bank in every cycle
-  assign read_ready = reading & ~output_blocked & ~(whole_row & (ingress_waiting | egress_waiting));
+  // otherwise take every bank in every cycle. A kernel armed to share the
+  // banks also reads only every other cycle in a windowed pass while one
+  // waits, since its three reads and three writes a cycle never leave a
+  // half-row free; the gaps reach the write-back six cycles later, and from
+  // then on every other cycle leaves at most the staged words busy.
+  logic waiting;
+  logic issued_last;
+
+  assign waiting    = ingress_waiting | egress_waiting;
+  assign read_ready = reading & ~output_blocked & ~(waiting & (whole_row | (share_banks & issued_last)));
   assign issue      = read_ready & ((bank_wanted & staged_valid) == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_last <= 1'b0;
+    end else begin
+      issued_last <= issue;
+    end
+  end
 
   // Set up and step the issue state
   always_ff @(posedge clk) begin
@@ -1344,7 +1369,7 @@ module spu_sequencer #(
       cycles         <= '0;
     end else begin
       writeback_tail <= compact_busy;
-      if (kernel_state == KERNEL_ARMED && batch_held) begin
+      if (kernel_state == KERNEL_ARMED && batch_ready) begin
         counting      <= 1'b0;
         cycle_counter <= '0;
         cycles        <= '0;

@@ -3,6 +3,7 @@
 module spu_stripe (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_early_n,
   input  logic         test_mode,
   input  logic         in_valid,
   input  logic         in_last,
@@ -180,7 +181,8 @@ module spu_stripe (
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= ~bist_running
+      in_ready <= rst_early_n
+                & ~bist_running
                 & ~(skid_next & in_ready)
                 & ~((skid_next | in_ready) & ~take_ready_next);
     end
