@@ -247,9 +247,10 @@ has left it. The ring stop sees the core reset from the same synchronizer
 output.
 
 The added latency is one core cycle on ingress (two when a beat waits in
-the skid entry), two core cycles from the first request of a result to
-its first beat on egress, after which beats stream at one a cycle, and one
-ring cycle a stop on the ring, eight ring cycles (32 ns) on every access.
+the skid entry), two core cycles on egress, where the first beat of a
+result now moves three cycles after ``out_valid`` first rises and the
+following beats stream at one a cycle, and one ring cycle a stop on the
+ring, eight ring cycles (32 ns) on every access.
 All three lie outside the kernel pipeline, so the six-cycle bound from
 read edge to write edge and the ``CYCLES`` and ``batch_cycles`` figures,
 which count from the first micro-op issue to the last write-back, are
