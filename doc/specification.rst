@@ -354,8 +354,9 @@ stop (2) and the north partition (3). It grants the slot to the source of
 the first asking position after the pointer, and sets the pointer to that
 position. At the inner stop the upstream bus, which carries two
 partitions, then gets half the slots, and each of the four partitions of a
-side a quarter when all ask; when one partition stops asking, the other
-three get a third each. A granted source that has no beat when its slot
+side a quarter when all ask. When an inner partition stops asking, the
+other three get a third each, and when an outer one stops, the other outer
+partition gets half and the inner ones a quarter each. A granted source that has no beat when its slot
 comes leaves it empty. This happens in the three slots granted while the
 last beat of a result is on its way, and in two more at the inner stop for
 a result of an outer partition. The inner stop's queue feeds the collector
