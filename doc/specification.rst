@@ -239,6 +239,13 @@ around it:
 - The ring ports pass through one ``ring_clk`` register on the way in,
   and the ring stop drives them from registers on the way out.
 
+The first registers of ``in_valid``, ``in_last``, ``in_data``,
+``out_ready`` and the ring inputs carry no reset, because the kit's
+flip-flops reset through a gate in front of D. Whether their content
+counts is decided behind them, by registers that do reset: a beat counts
+only where ``in_ready`` was high, a permission loads only a beat that is
+held, and a ring flit is taken only by a stop out of reset.
+
 The partition's core logic takes its reset one cycle after the output of
 its reset synchronizer, through a third flip-flop. ``in_ready`` and
 ``out_valid`` look at the synchronizer's output directly, so both are low

@@ -132,13 +132,11 @@ module spu_egress (
 
   assign landing = flight_valid[1];
 
-  // Register the permission before any logic
+  // Register the permission before any logic, with no reset gate in front
+  // of D. It loads the output register only with a beat, and none is held
+  // in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      permitted <= 1'b0;
-    end else begin
-      permitted <= out_ready;
-    end
+    permitted <= out_ready;
   end
 
   // Send the next beat in a permitted cycle, and ask while one is held

@@ -82,25 +82,17 @@ module spu_ring_stop (
     .data_out (bist_request_seen)
   );
 
-  // Register the ring port before any logic
+  // Register the ring port before any logic, with no reset gate in front
+  // of D. The registers below reset themselves, so a flit seen during the
+  // stop's reset goes nowhere.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arriving_valid    <= 1'b0;
-      arriving_response <= 1'b0;
-      arriving_write    <= 1'b0;
-      arriving_error    <= 1'b0;
-      arriving_target   <= '0;
-      arriving_addr     <= '0;
-      arriving_data     <= '0;
-    end else begin
-      arriving_valid    <= ring_in_valid;
-      arriving_response <= ring_in_response;
-      arriving_write    <= ring_in_write;
-      arriving_error    <= ring_in_error;
-      arriving_target   <= ring_in_target;
-      arriving_addr     <= ring_in_addr;
-      arriving_data     <= ring_in_data;
-    end
+    arriving_valid    <= ring_in_valid;
+    arriving_response <= ring_in_response;
+    arriving_write    <= ring_in_write;
+    arriving_error    <= ring_in_error;
+    arriving_target   <= ring_in_target;
+    arriving_addr     <= ring_in_addr;
+    arriving_data     <= ring_in_data;
   end
 
   // Take a request flit addressed to this partition

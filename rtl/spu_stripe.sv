@@ -114,16 +114,19 @@ module spu_stripe (
   logic [11:0]  second_tuples;
   logic [7:0]   second_rows;
 
-  // Register the port before any logic. The data register's clock gate
-  // takes in_valid alone, so a held beat is captured again, which is harmless.
+  // Register the port before any logic, with no reset gate in front of D.
+  // A beat counts only where in_ready was high, which the reset clears. The
+  // data register's clock gate takes in_valid alone, so a held beat is
+  // captured again, which is harmless.
+  always_ff @(posedge clk) begin
+    port_valid <= in_valid;
+    port_last  <= in_last;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid   <= 1'b0;
-      port_last    <= 1'b0;
       port_offered <= 1'b0;
     end else begin
-      port_valid   <= in_valid;
-      port_last    <= in_last;
       port_offered <= in_ready;
     end
   end
