@@ -38,7 +38,6 @@ module spu_egress (
   logic [3:0]   issue_count;
   logic [255:0] landing_data;
   logic         landing;
-  logic         out_take;
   logic         out_load;
   logic         queue_push;
   logic         queue_pop;
@@ -142,10 +141,9 @@ module spu_egress (
   // Send the next beat in a permitted cycle, and ask while one is held
   assign empty_beat = reading & empty;
   assign have_beat  = queue_valid[queue_head] | landing | empty_beat;
-  assign out_take   = permitted;
-  assign queue_pop  = out_take & queue_valid[queue_head];
-  assign out_load   = out_take & have_beat;
-  assign queue_push = landing & ~(out_take & ~queue_valid[queue_head]);
+  assign queue_pop  = permitted & queue_valid[queue_head];
+  assign out_load   = permitted & have_beat;
+  assign queue_push = landing & ~(permitted & ~queue_valid[queue_head]);
 
   always_comb begin
     if (queue_valid[queue_head]) begin
