@@ -37,6 +37,7 @@ module spu_partition #(
   output logic [31:0]  ring_out_data
 );
 
+  logic                 core_reset_early_n;
   logic                 core_reset_n;
   logic                 ring_reset_n;
 
@@ -73,6 +74,11 @@ module spu_partition #(
   logic [7:0]           ingress_base;
   logic [11:0]          ingress_tuples;
   logic [3:0]           ingress_attributes;
+  logic [7:0]           ingress_second_base;
+  logic [11:0]          ingress_second_tuples;
+  logic [3:0]           ingress_second_attributes;
+  logic                 ingress_alternate;
+  logic                 ingress_written;
   logic                 kernel_done;
   logic [7:0]           released_rows;
   logic                 ingress_request;
@@ -160,8 +166,15 @@ module spu_partition #(
     .clk      (core_clk),
     .rst_n    (1'b1),
     .data_in  (core_rst_n),
-    .data_out (core_reset_n)
+    .data_out (core_reset_early_n)
   );
+
+  // Delay the core logic's reset by a cycle behind the synchronizer. The
+  // port handshake registers look at the earlier copy, so in_ready and
+  // out_valid fall in the first cycle in which the logic is in reset.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_reset_early_n;
+  end
 
   spu_sync u_ring_reset_sync (
     .clk      (ring_clk),
@@ -176,7 +189,7 @@ module spu_partition #(
   spu_ring_stop u_ring_stop (
     .clk               (ring_clk),
     .rst_n             (ring_reset_n),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (core_reset_early_n),
     .partition_id      (partition_id),
     .ring_in_valid     (ring_in_valid),
     .ring_in_response  (ring_in_response),
@@ -248,6 +261,11 @@ module spu_partition #(
     .ingress_base          (ingress_base),
     .ingress_tuples        (ingress_tuples),
     .ingress_attributes    (ingress_attributes),
+    .ingress_second_base       (ingress_second_base),
+    .ingress_second_tuples     (ingress_second_tuples),
+    .ingress_second_attributes (ingress_second_attributes),
+    .ingress_alternate     (ingress_alternate),
+    .ingress_written       (ingress_written),
     .batch_held            (batch_held),
     .batch_base            (batch_base),
     .batch_attributes      (batch_attributes),
@@ -326,15 +344,21 @@ module spu_partition #(
   spu_stripe u_stripe (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .rst_early_n           (core_reset_early_n),
     .test_mode             (test_mode),
     .in_valid              (in_valid),
     .in_last               (in_last),
     .in_data               (in_data),
     .in_ready              (in_ready),
     .bist_running          (bist_running),
-    .descriptor_base       (ingress_base),
-    .descriptor_tuples     (ingress_tuples),
-    .descriptor_attributes (ingress_attributes),
+    .first_descriptor_base        (ingress_base),
+    .first_descriptor_tuples      (ingress_tuples),
+    .first_descriptor_attributes  (ingress_attributes),
+    .second_descriptor_base       (ingress_second_base),
+    .second_descriptor_tuples     (ingress_second_tuples),
+    .second_descriptor_attributes (ingress_second_attributes),
+    .alternate             (ingress_alternate),
+    .descriptor_written    (ingress_written),
     .kernel_done           (kernel_done),
     .released_rows         (released_rows),
     .write_request         (ingress_request),
@@ -473,6 +497,7 @@ module spu_partition #(
   spu_egress u_egress (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .rst_early_n  (core_reset_early_n),
     .test_mode    (test_mode),
     .start        (egress_start),
     .base_row     (egress_base),
