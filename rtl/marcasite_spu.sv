@@ -7,8 +7,8 @@ module marcasite_spu (
   input  logic         ring_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out,
+  input  logic [56:0]  scan_in,
+  output logic [56:0]  scan_out,
 
   // register ring
   input  logic         ring_in_valid,

@@ -1,14 +1,15 @@
-# Scan chain stitching by location
+# Scan chain stitching by clock branch and location
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Chains of each clock
-# The partition has five core_clk chains and one ring_clk chain, and the top
-# seven and one for its own flops.
+# The partition has five core_clk chains and one ring_clk chain. The top has
+# core_clk chains on bits 0 to 6 and 56 and its ring_clk chain on bit 7. Bit
+# 56 lies past the partitions' bits, so that those keep their place.
 set chain_plans {
   spu_partition {core_clk {0 1 2 3 4} ring_clk {5}}
-  marcasite_spu {core_clk {0 1 2 3 4 5 6} ring_clk {7}}
+  marcasite_spu {core_clk {0 1 2 3 4 5 6 56} ring_clk {7}}
 }
 set chain_plan [dict get $chain_plans $::env(DESIGN)]
 set chain_limit 1500
@@ -170,18 +171,101 @@ foreach name [dict keys $reset_set] {
   }
 }
 
-# Sort scan flops by clock
+# Find the partition clock columns of the top
+# The top's clock stage hangs the ungated flops of the spine on one root for
+# each column of partition clock pins, the nearest by x, so they are split
+# into branches in the same way here.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] ne "NULL"} {
+    lassign [[$inst findITerm core_clk] getAvgXY] found x y
+    lappend columns $x
+  }
+}
+set columns [lsort -integer -unique $columns]
+
+proc ungated_branch {x} {
+  upvar #0 columns columns
+  if {[llength $columns] == 0} {
+    return ungated
+  }
+  set best 0
+  for {set column 1} {$column < [llength $columns]} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $best])} {
+      set best $column
+    }
+  }
+  return column_$best
+}
+
+# Sort scan flops by clock and branch
+# A flop behind a clock gate belongs to that gate's branch.
 set by_clock [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_port [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set clock [clock_port $clock_pin]
   if {![dict exists $chain_plan $clock]} {
     error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chain"
   }
   lassign [$inst getLocation] x y
-  dict lappend by_clock $clock [list [$inst getName] $x $y]
+  set gate [clock_gate $clock_pin]
+  set branch [expr {$gate eq "NULL" ? [ungated_branch $x] : [$gate getName]}]
+  dict lappend by_clock $clock [list [$inst getName] $x $y $branch]
+}
+
+# Walk one branch in lanes along its longer side
+# The lane count makes the step along a lane about equal to the lane pitch.
+# Of the four ways through the lanes, the one that starts nearest the point
+# given is taken.
+proc branch_walk {flops from_x from_y} {
+  set xs [lmap entry $flops {lindex $entry 1}]
+  set ys [lmap entry $flops {lindex $entry 2}]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$x_span >= $y_span} {
+    set along 1
+    set across 2
+    set ratio [expr {double($y_span) / $x_span}]
+    set low [tcl::mathfunc::min {*}$ys]
+    set width $y_span
+  } else {
+    set along 2
+    set across 1
+    set ratio [expr {double($x_span) / $y_span}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set width $x_span
+  }
+  set count [llength $flops]
+  set lanes [expr {max(1, int(round(sqrt($count * $ratio))))}]
+  set by_lane [dict create]
+  foreach entry $flops {
+    set lane [expr {min($lanes - 1, int(double([lindex $entry $across] - $low) * $lanes / ($width + 1)))}]
+    dict lappend by_lane $lane $entry
+  }
+  set lane_order [lsort -integer [dict keys $by_lane]]
+  set best {}
+  set best_distance -1
+  foreach reverse_lanes {0 1} {
+    foreach start_up {0 1} {
+      set walk {}
+      set up $start_up
+      foreach lane [expr {$reverse_lanes ? [lreverse $lane_order] : $lane_order}] {
+        set sorted [lsort -integer -index $along [dict get $by_lane $lane]]
+        lappend walk {*}[expr {$up ? $sorted : [lreverse $sorted]}]
+        set up [expr {!$up}]
+      }
+      set first [lindex $walk 0]
+      set distance [expr {abs([lindex $first 1] - $from_x) + abs([lindex $first 2] - $from_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $walk
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
 }
 
 # Remove the tie that the RTL puts on a scan output
@@ -211,23 +295,53 @@ dict for {clock chains} $chain_plan {
   set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
   set chain_count [llength $chains]
   set total [llength $flops]
+  if {$total < $chain_count} {
+    error "scan_stitch: $total flops on $clock for $chain_count chains"
+  }
 
-  # Cut the clock's flops into vertical strips, one chain each
-  set by_x [lsort -integer -index 1 $flops]
-  set strips {}
+  # Order the branches along the longer side of the clock's flops
+  # Each branch stays whole in the order, so that a hop joins two flops of
+  # one branch except where the order passes to the next branch.
+  set xs [lmap entry $flops {lindex $entry 1}]
+  set ys [lmap entry $flops {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set branches [dict create]
+  foreach entry $flops {
+    dict lappend branches [lindex $entry 3] $entry
+  }
+  set centres {}
+  dict for {branch members} $branches {
+    set sum 0.0
+    foreach entry $members {
+      set sum [expr {$sum + [lindex $entry $axis]}]
+    }
+    lappend centres [list $branch [expr {$sum / [llength $members]}]]
+  }
+  set sequence {}
+  set from_x 0
+  set from_y 0
+  foreach centre [lsort -real -index 1 $centres] {
+    set walk [branch_walk [dict get $branches [lindex $centre 0]] $from_x $from_y]
+    lappend sequence {*}$walk
+    lassign [lindex $walk end] name from_x from_y
+  }
+  puts "Scan stitch: $clock, $total flops in [dict size $branches] clock branches"
+
+  # Cut the order into chains of equal length
+  set parts {}
   for {set index 0} {$index < $chain_count} {incr index} {
     set first [expr {$index * $total / $chain_count}]
     set last [expr {($index + 1) * $total / $chain_count - 1}]
-    lappend strips [lrange $by_x $first $last]
+    lappend parts [lrange $sequence $first $last]
   }
 
-  # Give each strip a flop that reset sets
-  # A strip without one takes one from the nearest strip that holds two or
+  # Give each part a flop that reset sets
+  # A part without one takes one from the nearest part that holds two or
   # more, so that every chain of the clock can end on one.
   for {set index 0} {$index < $chain_count} {incr index} {
-    set counts [lmap strip $strips {
+    set counts [lmap part $parts {
       set count 0
-      foreach entry $strip {
+      foreach entry $part {
         if {[dict exists $reset_set [lindex $entry 0]]} {
           incr count
         }
@@ -249,27 +363,21 @@ dict for {clock chains} $chain_plan {
     if {$donor < 0} {
       continue
     }
-    set strip [lindex $strips $donor]
-    foreach entry $strip {
+    set part [lindex $parts $donor]
+    foreach entry $part {
       if {[dict exists $reset_set [lindex $entry 0]]} {
         break
       }
     }
-    set position [lsearch -exact -index 0 $strip [lindex $entry 0]]
-    lset strips $donor [lreplace $strip $position $position]
-    lset strips $index [concat [lindex $strips $index] [list $entry]]
+    set position [lsearch -exact -index 0 $part [lindex $entry 0]]
+    lset parts $donor [lreplace $part $position $position]
+    lset parts $index [concat [lindex $parts $index] [list $entry]]
     puts "Scan stitch: chain [lindex $chains $index] takes [lindex $entry 0] from chain [lindex $chains $donor]"
   }
 
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
-    set strip [lindex $strips $index]
-
-    # Run up the west half of the strip and back down the east half
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+    set order [lindex $parts $index]
 
     # End on the last flop in this order that reset sets
     for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
@@ -319,7 +427,13 @@ dict for {clock chains} $chain_plan {
     remove_tie "scan_out\[$chain\]"
     [$end_cell findITerm Y] connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
 
-    puts "Scan chain $chain: $clock, $length flops"
+    set changes 0
+    for {set position 1} {$position < $length} {incr position} {
+      if {[lindex $order $position 3] ne [lindex $order [expr {$position - 1}] 3]} {
+        incr changes
+      }
+    }
+    puts "Scan chain $chain: $clock, $length flops, $changes hops between clock branches"
     puts $report "chain $chain clock $clock length $length"
     foreach entry $order {
       puts $report "  [lindex $entry 0]"
