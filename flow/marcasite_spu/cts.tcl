@@ -148,7 +148,8 @@ proc build_trunk {clock trunk_cell tap_cell segment} {
   # a single line, which was 20 ps faster than one buffer for both ways. At
   # each column, a tap buffer stands next to each of the two partition pins,
   # and two roots beside the column take its ungated registers and its clock
-  # gates.
+  # gates. Without the taps the leg reached the partition pins 46 ps later at
+  # SS (top-09).
   set roots {}
   foreach side {west east} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3]] {
     set branch_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
@@ -255,12 +256,14 @@ proc registers_below {root} {
   return $pins
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
+proc arrival_range {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+proc middle_arrival {pins} {
+  lassign [arrival_range $pins] low high
+  return [expr {($low + $high) / 2.0}]
 }
 
 # Set the spine's target from the partition pins and the partition's insertion
@@ -275,6 +278,8 @@ foreach clock {core_clk ring_clk} {
   set arrivals [lsort -real $arrivals]
   set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   lassign [partition_insertion $partition_views/spu_partition_SS.lib $clock] early late
+  set early [expr {$early * $partition_late_derate}]
+  set late [expr {$late * $partition_late_derate}]
   set target [expr {$pin_mean + ($early + $late) / 2.0}]
   dict set targets $clock $target
   puts [format "Clock trunk: %s partition pins %.1f to %.1f ps, partition insertion %.1f to %.1f ps, spine target %.1f ps" \
@@ -283,9 +288,13 @@ foreach clock {core_clk ring_clk} {
 
 # Pad each spine root and clock gate up to its target
 # Pad buffers go in ahead of the root's or the gate's clock input, next to
-# it. Each round adds or takes out the pads that the mean arrival of the
-# registers behind it asks for, and is measured on the legalized placement,
-# since a pad at one gate also loads the net that feeds its neighbours.
+# it. Each round adds or takes out the pads that bring the middle of the
+# arrival range of the registers behind the point to the target, at the pad
+# delay measured in the round before, and is measured on the legalized
+# placement, since a pad at one gate also loads the net that feeds its
+# neighbours. The middle of the range is balanced rather than the mean, since
+# the ends of the ranges set the skew and the hold of a scan hop between
+# two branches.
 set pad_cell BUFx2_ASAP7_75t_SL
 set pad_serial 0
 proc add_pad {iterm} {
@@ -312,6 +321,10 @@ proc remove_pad {pad} {
   odb::dbNet_destroy $output
 }
 
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
 set points {}
 foreach name [lsearch -all -inline $roots *_free_*] {
   set clock [lindex [split $name _] 0]_clk
@@ -323,18 +336,28 @@ foreach inst [$block getInsts] {
     dict set points [$inst getName] [list $clock [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]]
   }
 }
-set pad_delay 20.0
+set pad_delay 18.0
 set chains {}
 dict for {name point} $points {
   dict set chains $name {}
 }
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set added 0
   set removed 0
+  set delays {}
+  set offsets {}
   dict for {name point} $points {
     lassign $point clock iterm members
-    set count [expr {int(round(([dict get $targets $clock] - [mean_arrival $members]) / $pad_delay))}]
     set chain [dict get $chains $name]
+    set offset [expr {[middle_arrival $members] - [dict get $targets $clock]}]
+    lappend offsets $offset
+    if {[llength $chain]} {
+      set chain_delay [expr {([pin_arrival $iterm] - [pin_arrival [[lindex $chain 0] findITerm A]]) / [llength $chain]}]
+      lappend delays $chain_delay
+    } else {
+      set chain_delay $pad_delay
+    }
+    set count [expr {int(round(-$offset / $chain_delay))}]
     for {} {$count > 0} {incr count -1} {
       set head [expr {[llength $chain] ? [[lindex $chain 0] findITerm A] : $iterm}]
       set chain [linsert $chain 0 [add_pad $head]]
@@ -347,13 +370,56 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     dict set chains $name $chain
   }
-  puts "Clock trunk: padding round $round added $added and removed $removed buffers"
+  if {[llength $delays]} {
+    set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  puts [format "Clock trunk: padding round %d added %d and removed %d buffers, %.1f ps a pad, middles %.1f to %.1f ps from the target" \
+    $round $added $removed $pad_delay [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   if {$added + $removed == 0} {
     break
   }
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Trim each padded point by the threshold flavour of its first pad
+# The flavours of one footprint differ by a few picoseconds, a fraction of a
+# pad, and a swap leaves the placement as it is. A swap drops the estimate
+# of the nets at the pad, which feed the neighbouring points too, so each
+# flavour is tried at every point at once and measured on a new estimate.
+set errors {}
+foreach flavour {SL L R} {
+  set master [$db findMaster BUFx2_ASAP7_75t_$flavour]
+  dict for {name chain} $chains {
+    if {[llength $chain]} {
+      [lindex $chain 0] swapMaster $master
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name point} $points {
+    lassign $point clock iterm members
+    dict set errors $name $flavour [expr {abs([dict get $targets $clock] - [middle_arrival $members])}]
+  }
+}
+set trimmed 0
+dict for {name chain} $chains {
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set best SL
+  foreach flavour {L R} {
+    if {[dict get $errors $name $flavour] < [dict get $errors $name $best]} {
+      set best $flavour
+    }
+  }
+  [lindex $chain 0] swapMaster [$db findMaster BUFx2_ASAP7_75t_$best]
+  if {$best ne "SL"} {
+    incr trimmed
+  }
+}
+estimate_parasitics -placement
+puts "Clock trunk: $trimmed pads trimmed by flavour"
+
 set pad_count 0
 dict for {name chain} $chains {
   incr pad_count [llength $chain]
@@ -361,9 +427,9 @@ dict for {name chain} $chains {
 puts "Clock trunk: $pad_count pad buffers"
 dict for {name point} $points {
   lassign $point clock iterm members
-  set arrivals [lsort -real [lmap pin $members {get_property [get_pins $pin] arrival_max_rise}]]
-  puts [format "Clock trunk: %s %d registers at %.1f to %.1f ps, mean %.1f ps against %.1f ps" \
-    $name [llength $members] [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $members] [dict get $targets $clock]]
+  lassign [arrival_range $members] low high
+  puts [format "Clock trunk: %s %d registers at %.1f to %.1f ps, middle %.1f ps against %.1f ps, %d pads" \
+    $name [llength $members] $low $high [expr {($low + $high) / 2.0}] [dict get $targets $clock] [llength [dict get $chains $name]]]
 }
 
 # Report the tree
@@ -378,16 +444,15 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+write_db $build/7_cts_tree.odb
+
 # Repair setup, then hold at both corners
 # Setup repair keeps the repeaters. It took out those of the scan nets to the
 # far partitions, which then reached their pins with 1.4 ns slews.
 set start [clock milliseconds]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-# Hold repair buffers nearly every scan path of the spine, where a shift
-# hop between two clock gates' branches sees their skew, so it is allowed
-# 30% of the instances.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10
 puts "Clock tree: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
 
 # Legalize the repair

@@ -18,3 +18,10 @@ proc partition_insertion {file clock} {
   }
   return [list $early $late]
 }
+
+# Scale the view's insertion to a late arrival
+# The view's clock tree paths are nominal, while a timed cluster applies the
+# constraints' late derate to every cell and wire behind the pin. The
+# partition's registers and SRAM clock pins then arrive at the pin's late
+# arrival plus this multiple of the view's range.
+set partition_late_derate 1.05
