@@ -592,3 +592,4 @@ FORCE:
 include flow/route.mk
 include flow/top_route.mk
 include flow/signoff.mk
+include flow/handoff.mk
