@@ -3,10 +3,14 @@
 .PHONY: handoff handoff-timing handoff-fault
 
 # Views of one stage of each level, written into one folder a level. The
-# finish writes the GDS, so only 10_final has one. HANDOFF_RUN names the
-# sign-off runs, whose extracted parasitics are taken where they exist.
+# stage is HANDOFF_STAGE, or HANDOFF_PARTITION_STAGE and HANDOFF_TOP_STAGE
+# apart. The finish writes the GDS, so only 10_final has one. HANDOFF_RUN
+# holds the sign-off runs, whose extracted parasitics are taken where they
+# exist.
 HANDOFF          ?= build/handoff
 HANDOFF_STAGE    ?= 10_final
+HANDOFF_PARTITION_STAGE ?= $(HANDOFF_STAGE)
+HANDOFF_TOP_STAGE       ?= $(HANDOFF_STAGE)
 HANDOFF_RUN      ?= build/signoff
 HANDOFF_THREADS  ?= 2
 HANDOFF_OPENROAD := openroad -threads $(HANDOFF_THREADS) -no_init -exit
@@ -18,9 +22,10 @@ HANDOFF_MODES    := func shift
 SIGNOFF_GROUPS += handoff
 
 handoff_build = $(if $(filter $(PARTITION),$(1)),$(P),$(T))
-handoff_parasitics = $(if $(wildcard $(HANDOFF_RUN)/$(1)/parasitics/SS.spef),signoff,$(if $(filter 9_% 10_%,$(HANDOFF_STAGE)),extracted,estimated))
-handoff_env = DESIGN=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_LOGS=$(HANDOFF)/logs/$(1) HANDOFF_STAGE=$(HANDOFF_STAGE) \
-	HANDOFF_ODB=$(call handoff_build,$(1))/$(HANDOFF_STAGE).odb PARTITION_VIEWS=$(HANDOFF)/$(PARTITION)
+handoff_stage = $(if $(filter $(PARTITION),$(1)),$(HANDOFF_PARTITION_STAGE),$(HANDOFF_TOP_STAGE))
+handoff_parasitics = $(if $(wildcard $(HANDOFF_RUN)/$(1)/parasitics/SS.spef),signoff,$(if $(filter 9_% 10_%,$(call handoff_stage,$(1))),extracted,estimated))
+handoff_env = DESIGN=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_LOGS=$(HANDOFF)/logs/$(1) HANDOFF_STAGE=$(call handoff_stage,$(1)) \
+	HANDOFF_ODB=$(call handoff_build,$(1))/$(call handoff_stage,$(1)).odb PARTITION_VIEWS=$(HANDOFF)/$(PARTITION)
 
 # Run one session with its log and print its own lines. Arguments: step,
 # command, log. A check passes only on its status and a last PASS line, so
@@ -49,13 +54,18 @@ handoff:
 # Netlist, LEF, parasitics, one Liberty view a corner and the constraints of
 # each mode, each written in a session of its own
 handoff-views-%:
-	@test -f $(call handoff_build,$*)/$(HANDOFF_STAGE).odb || \
-	  { echo "handoff-views-$*: FAIL $(call handoff_build,$*)/$(HANDOFF_STAGE).odb is missing"; exit 1; }
+	@test -f $(call handoff_build,$*)/$(call handoff_stage,$*).odb || \
+	  { echo "handoff-views-$*: FAIL $(call handoff_build,$*)/$(call handoff_stage,$*).odb is missing"; exit 1; }
 	@rm -rf $(HANDOFF)/$* $(HANDOFF)/logs/$*
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs/$*
-	@echo "handoff-views-$*: $(call handoff_build,$*)/$(HANDOFF_STAGE).odb, $(call handoff_parasitics,$*) parasitics"
+	@echo "handoff-views-$*: $(call handoff_build,$*)/$(call handoff_stage,$*).odb, $(call handoff_parasitics,$*) parasitics"
 	@$(call handoff_session,handoff-views-$*,$(call handoff_env,$*) $(HANDOFF_OPENROAD) flow/handoff/layout_views.tcl,$(HANDOFF)/logs/$*/layout_views.log)
+	@cp $(call handoff_build,$*)/scan_chains.txt $(HANDOFF)/$*/$*_scan_chains.txt
+	@echo "handoff-views-$*: Handoff: wrote $(HANDOFF)/$*/$*_scan_chains.txt from the scan stitcher"
 	@if [ $(call handoff_parasitics,$*) = signoff ]; then \
+	  if [ $(call handoff_build,$*)/$(call handoff_stage,$*).odb -nt $(HANDOFF_RUN)/$*/parasitics/SS.spef ]; then \
+	    echo "handoff-views-$*: FAIL $(HANDOFF_RUN)/$* is older than $(call handoff_build,$*)/$(call handoff_stage,$*).odb"; exit 1; \
+	  fi; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $(HANDOFF_RUN)/$*/parasitics/$$corner.spef $(HANDOFF)/$*/$*_$$corner.spef || exit 1; \
 	    echo "handoff-views-$*: Handoff: $(HANDOFF)/$*/$*_$$corner.spef from $(HANDOFF_RUN)/$*/parasitics"; \
@@ -78,9 +88,9 @@ handoff-views-%:
 # The finished layout, streamed in KLayout; the top's holds the partition's
 handoff-gds-%:
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs/$*
-	@test -s $(call handoff_build,$*)/$(HANDOFF_STAGE).gds || \
-	  { echo "handoff-gds-$*: FAIL no GDS at $(call handoff_build,$*)/$(HANDOFF_STAGE).gds; the finish writes 10_final.gds"; exit 1; }
-	@cp $(call handoff_build,$*)/$(HANDOFF_STAGE).gds $(HANDOFF)/$*/$*.gds
+	@test -s $(call handoff_build,$*)/$(call handoff_stage,$*).gds || \
+	  { echo "handoff-gds-$*: FAIL no GDS at $(call handoff_build,$*)/$(call handoff_stage,$*).gds; the finish writes 10_final.gds"; exit 1; }
+	@cp $(call handoff_build,$*)/$(call handoff_stage,$*).gds $(HANDOFF)/$*/$*.gds
 	@$(call handoff_check,handoff-gds-$*,$(call handoff_env,$*) $(PYTHON_EXE) flow/handoff/read_gds.py,$(HANDOFF)/logs/$*/read_gds.log)
 
 # Read every other view back with the tools an integrator uses
@@ -96,13 +106,13 @@ handoff-check-%:
 
 handoff-manifest-%:
 	@mkdir -p $(HANDOFF)/logs/$*
-	@$(call handoff_check,handoff-manifest-$*,flow/handoff/manifest.sh $(HANDOFF)/$* $* $(HANDOFF_STAGE) $(HANDOFF_RUN)/$* \
+	@$(call handoff_check,handoff-manifest-$*,flow/handoff/manifest.sh $(HANDOFF)/$* $* $(call handoff_stage,$*) $(HANDOFF_RUN)/$* \
 	  $(call handoff_parasitics,$*),$(HANDOFF)/logs/$*/manifest.log)
 
 # Top timing on the partition's Liberty against flat timing of both
 # netlists, setup at SS and hold at FF in func
 HANDOFF_TIMING  := $(HANDOFF)/logs/timing
-HANDOFF_TREE    := $(if $(filter 7_% 8_% 9_% 10_%,$(HANDOFF_STAGE)),propagated,ideal)
+HANDOFF_TREE    := $(if $(filter 7_% 8_% 9_% 10_%,$(HANDOFF_TOP_STAGE)),propagated,ideal)
 HANDOFF_FLAT_ENV = PARTITION_NETLIST=$(HANDOFF)/$(PARTITION)/$(PARTITION).v TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v \
 	PARTITION_SPEF=$(HANDOFF)/$(PARTITION)/$(PARTITION)_%.spef TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_%.spef \
 	FLAT_CLOCKS=$(HANDOFF_TREE) FLAT_ESTIMATE="$(if $(filter estimated,$(call handoff_parasitics,$(TOP)) $(call handoff_parasitics,$(PARTITION))),placement-estimated parasitics)"

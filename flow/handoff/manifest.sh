@@ -8,7 +8,7 @@ run=$4
 parasitics=$5
 manifest=$folder/MANIFEST.txt
 views="$design.gds $design.lef ${design}_SS.lib ${design}_TT.lib ${design}_FF.lib $design.v
-       ${design}_SS.spef ${design}_TT.spef ${design}_FF.spef ${design}_func.sdc ${design}_shift.sdc"
+       ${design}_SS.spef ${design}_TT.spef ${design}_FF.spef ${design}_func.sdc ${design}_shift.sdc ${design}_scan_chains.txt"
 
 # List each view, and fail on one that is missing or empty
 status=0

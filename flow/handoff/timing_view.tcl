@@ -9,11 +9,12 @@ read_db $::env(HANDOFF_ODB)
 source flow/common/libraries.tcl
 
 # Read the functional constraints without driving cells
-# The parasitics are read before the constraints, so that the mean register
-# clock arrival is measured on them, and again after the loads are set. A
-# driving cell on the clock port would be counted into every arc of the
+# A driving cell on the clock port would be counted into every arc of the
 # view. The partition's constraints leave it out under SPU_SDC_VIEW. The
-# top's set it on every input, so an ideal drive replaces it there.
+# top's set it on every input and have no such switch, so a copy without
+# that line is read. The parasitics are read before the constraints, so that
+# the mean register clock arrival is measured on them, and again after the
+# loads are set.
 set ::env(SIGNOFF_MODE) func
 set ::env(SPU_SDC_VIEW) 1
 regexp {^(\d+)_} $stage -> stage_number
@@ -21,11 +22,15 @@ set tree [expr {$stage_number >= 7}]
 if {$tree} {
   set ::clock_tree_built 1
 }
+set file [open constraints/$design.sdc]
+set text [read $file]
+close $file
+set sdc $::env(HANDOFF_LOGS)/${design}_view.sdc
+set file [open $sdc w]
+puts -nonewline $file [regsub -all -line {^set_driving_cell .*$} $text {}]
+close $file
 read_spef $out/${design}_$corner.spef
-read_sdc constraints/$design.sdc
-if {$design ne "spu_partition"} {
-  set_drive 0 [all_inputs]
-}
+read_sdc $sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
