@@ -11,7 +11,7 @@ HANDOFF          ?= build/handoff
 HANDOFF_STAGE    ?= 10_final
 HANDOFF_PARTITION_STAGE ?= $(HANDOFF_STAGE)
 HANDOFF_TOP_STAGE       ?= $(HANDOFF_STAGE)
-HANDOFF_RUN      ?= build/signoff
+HANDOFF_RUN      ?= $(SIGNOFF_OUT)
 HANDOFF_THREADS  ?= 2
 HANDOFF_OPENROAD := openroad -threads $(HANDOFF_THREADS) -no_init -exit
 HANDOFF_STA      := sta -threads 1 -no_init -exit
@@ -127,7 +127,7 @@ handoff-timing:
 	  pids="$$pids $$!"; \
 	  ( SIGNOFF_MODE=func CORNER=$$corner OUT_PREFIX=$(HANDOFF_TIMING)/flat_$$corner $(HANDOFF_FLAT_ENV) \
 	    $(HANDOFF_STA) scripts/flat_timing.tcl > $(HANDOFF_TIMING)/flat_$$corner.log 2>&1; \
-	    grep -E '^(FIGURE|PASS|FAIL)' $(HANDOFF_TIMING)/flat_$$corner.log | sed 's/^/handoff-timing: flat: /' ) & \
+	    grep -E '^(FIGURE|PASS|FAIL|Parasitics|Estimate)' $(HANDOFF_TIMING)/flat_$$corner.log | sed 's/^/handoff-timing: flat: /' ) & \
 	  pids="$$pids $$!"; \
 	  for pid in $$pids; do wait $$pid; done; pids=""; \
 	done
@@ -145,7 +145,7 @@ handoff-fault:
 	    $(HANDOFF_OPENROAD) flow/handoff/read_views.tcl > $(HANDOFF_FAULT)/$$fault/read_views.log 2>&1; then \
 	    echo "handoff-fault: the read-back passed the $$fault case"; exit 1; \
 	  fi; \
-	  grep -E '^(LEF|Liberty|PASS|FAIL)' $(HANDOFF_FAULT)/$$fault/read_views.log | sed "s/^/handoff-fault: $$fault: /"; \
+	  grep -E '^(LEF|Liberty|PASS|FAIL|\[ERROR)' $(HANDOFF_FAULT)/$$fault/read_views.log | sed "s/^/handoff-fault: $$fault: /"; \
 	  grep -q '^FAIL' $(HANDOFF_FAULT)/$$fault/read_views.log || { echo "handoff-fault: $$fault failed without a FAIL line"; exit 1; }; \
 	  echo "handoff-fault: $$fault caught"; \
 	done
