@@ -30,7 +30,7 @@ handoff_env = DESIGN=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_LOGS=$(HANDOFF)/lo
 # Run one session with its log and print its own lines. Arguments: step,
 # command, log. A check passes only on its status and a last PASS line, so
 # that a crash or a Tcl error that still exits with 0 fails it.
-HANDOFF_LINES := ^(Handoff|design|stage|commit|run|parasitics|[A-Za-z_]+\.(gds|lef|lib|v|spef|sdc) |Read-back|LEF|Liberty|Netlist|Parasitics|Constraints|GDS|Hierarchical|FIGURE|PASS|FAIL)|ERROR
+HANDOFF_LINES := ^(Handoff|design|stage|commit|run|parasitics|[A-Za-z_]+\.(gds|lef|lib|v|spef|sdc|txt) |Read-back|LEF|Liberty|Netlist|Parasitics|Constraints|GDS|Hierarchical|FIGURE|PASS|FAIL)|ERROR
 
 handoff_session = { $(2); echo $$? > $(3).status; } > $(3) 2>&1; \
 	grep -E '$(HANDOFF_LINES)' $(3) | sed 's/^/$(1): /'; \
@@ -42,7 +42,7 @@ handoff_check = $(call handoff_session,$(1),$(2),$(3)); \
 # Each level in order, the partition first, since the top's views and
 # checks read the partition's
 handoff:
-	status=0; \
+	@status=0; \
 	for level in $(PARTITION) $(TOP); do \
 	  $(MAKE) --no-print-directory -k handoff-views-$$level handoff-gds-$$level || status=1; \
 	  $(MAKE) --no-print-directory -k handoff-check-$$level handoff-manifest-$$level || status=1; \
