@@ -1,6 +1,7 @@
 # Read-back of the GDS of one level in KLayout
 
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -36,6 +37,18 @@ print(f"GDS: {layout.cells()} cells, top cell {design}, {box.width():.3f} x {box
       f"{len(list(top.each_inst()))} instances in the top cell", flush=True)
 if empty:
     fail(f"{len(empty)} empty cells besides the SRAM models: {empty[:5]}")
+
+# Hold the outline to the abstract's size
+lef = os.path.join(out, f"{design}.lef")
+if not os.path.isfile(lef):
+    fail(f"{lef} is missing, so the outline can't be compared")
+with open(lef) as file:
+    sizes = re.findall(r"^\s*SIZE (\S+) BY (\S+) ;", file.read(), re.MULTILINE)
+if not sizes:
+    fail(f"no SIZE in {lef}")
+width, height = (float(value) for value in sizes[-1])
+if abs(box.width() - width) > 0.001 or abs(box.height() - height) > 0.001:
+    fail(f"the layout spans {box.width():.3f} x {box.height():.3f} um, the abstract {width:.3f} x {height:.3f} um")
 
 # The top must contain the partition's layout, placed eight times
 if design != "spu_partition":
