@@ -288,8 +288,9 @@ would use:
    * - layout
      - ``NAME.gds``
      - the flow's finish, the top's with the partition's layout merged
-     - KLayout: one top cell of the level's name, no empty cell but the
-       SRAM models, the partition placed eight times in the top
+     - KLayout: one top cell of the level's name with the abstract's
+       outline, no empty cell but the SRAM models, the partition placed
+       eight times in the top
    * - abstract
      - ``NAME.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
