@@ -82,8 +82,8 @@ At the virus load (all eight partitions running aggregate kernels on
 alternating-bit data with every bank read and both host links streaming)
 the cluster draws 555.1 mW, each partition counted at the 66.9 mW of its
 own sign-off run (top-08 and partition-12). This figure is an estimate,
-because the SRAMs carry no power data and are counted at 2.0 mW for each
-bank and 0.5 mW for each micro-op RAM. The virus run also streams the host
+because the SRAMs carry no power data, and 2.0 mW for each bank and
+0.5 mW for each micro-op RAM are added in their place. The virus run also streams the host
 links at about 40% of their rate, so the figure understates the peak.
 
 The cluster holds the static drop from the bumps to every cell within 3%
@@ -191,8 +191,8 @@ The two resets are asynchronous, active low, and independent, so you can
 assert and release them in either order. Each must last at least eight
 cycles of its own clock with that clock running. After ``core_rst_n`` is
 released, ``host_rx_link_up`` and ``host_tx_link_up`` rise together 16 core
-cycles after the cluster's synchronized reset, and the host must not send
-a beat or grant a credit before then. After ``ring_rst_n`` is released,
+cycles after the cluster's synchronized reset. Until then the cluster
+ignores host beats, and the host must hold both credit counts at zero. After ``ring_rst_n`` is released,
 ``ring_in_ready`` stays low for four ring cycles more. A ring access that
 reaches a partition within three ring cycles of ``core_rst_n`` rising may
 still be refused with an error.
