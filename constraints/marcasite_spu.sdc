@@ -53,7 +53,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Views for the integrator are written with SPU_SDC_VIEW set, because a
+# driving cell on the clock ports would be counted into every arc.
+if {![info exists ::env(SPU_SDC_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Slew limit at the partition pins
