@@ -690,11 +690,24 @@ registers.
 
 Partition pins are matched within 25 ps and the skew inside a partition is
 held to 50 ps. The trunk uses wide buffers on M7 and M6 with the clock wire
-RC of those layers, and the partition runs a double-width clock spine from
-its pin to its centre. The spine runs north, so it lies on M5, the vertical
-layer of that pair, since M6 runs east-west in this kit. The top's trunk is balanced to the latency that
+RC of those layers, and the partition runs a clock spine at double spacing
+from its pin to its centre. The spine runs north, so it lies on M5, the
+vertical layer of that pair, since M6 runs east-west in this kit. Clock
+wires keep the default width, because the deck forbids M4 to M7 wires whose
+width is an even multiple of the minimum (the W.3 rules), and the route
+step refuses such a rule. The top's trunk is balanced to the latency that
 the partition's clock tree reports. The SRAM clock pins hang on the
 register tree.
+
+Insertion and skew are figures of the whole cluster, timed flat with every
+partition copy and the parasitics of each level. The arrival at a clock
+pin is the latest rising edge from the ``core_clk`` port, with the late
+derate, as a setup check sees it. Insertion is the latest arrival, and
+skew is the latest less the earliest, over the clock pins of every
+``core_clk`` flip-flop and SRAM in the cluster. Clock gates, clock buffers
+and the partition clock pins are not counted. Insertion must be at most
+595 ps at SS, and skew at most 100 ps at SS, TT and FF
+(``make clock-insertion``).
 
 Timing budgets
 --------------
