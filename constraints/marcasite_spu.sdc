@@ -63,14 +63,14 @@ set_load 5 [all_outputs]
 set_max_transition 320 [current_design]
 
 # Scan pins by clock
-# Pins 0-7 are the top's own chains, 0-6 on core_clk and 7 on ring_clk. Pin
-# 8 + 6p + j is chain j of partition p, where chain 5 shifts on ring_clk.
+# Pins 0-9 are the top's own chains, 0-8 on core_clk and 9 on ring_clk. Pin
+# 10 + 7p + j is chain j of partition p, where chain 6 shifts on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set bit 0} {$bit < 56} {incr bit} {
-  if {$bit == 7 || ($bit >= 8 && ($bit - 8) % 6 == 5)} {
+for {set bit 0} {$bit < 66} {incr bit} {
+  if {$bit == 9 || ($bit >= 10 && ($bit - 10) % 7 == 6)} {
     lappend ring_scan_in "scan_in\[$bit\]"
     lappend ring_scan_out "scan_out\[$bit\]"
   } else {

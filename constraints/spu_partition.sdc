@@ -69,10 +69,10 @@ set core_inputs [get_ports {in_valid in_last in_data[*] out_ready}]
 set core_outputs [get_ports {in_ready out_valid out_last out_data[*] out_count[*]}]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
-set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set ring_test_inputs [get_ports {scan_in[5]}]
-set ring_test_outputs [get_ports {scan_out[5]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set ring_test_inputs [get_ports {scan_in[6]}]
+set ring_test_outputs [get_ports {scan_out[6]}]
 
 # Port budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl

@@ -267,9 +267,9 @@ proc clock_port {iterm} {
 
 set on_chain [dict create]
 if {$design eq "marcasite_spu"} {
-  set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 ring_clk 56 core_clk}
+  set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 core_clk 9 ring_clk}
 } else {
-  set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 ring_clk}
+  set expected_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 ring_clk}
 }
 dict for {chain expected} $expected_clocks {
   set length 0

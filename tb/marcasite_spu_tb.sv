@@ -15,8 +15,8 @@ module marcasite_spu_tb;
   // Static test inputs
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [55:0] scan_in = '0;
-  logic [55:0] scan_out;
+  logic [65:0] scan_in = '0;
+  logic [65:0] scan_out;
 
   // Register ring port
   logic ring_in_valid = 0;

@@ -40,7 +40,7 @@ module spu_partition_bist_tb;
   logic out_last;
   logic [255:0] out_data;
   logic [3:0] out_count;
-  logic [5:0] scan_out;
+  logic [6:0] scan_out;
 
   spu_partition dut (
     .core_clk(core_clk),
@@ -49,7 +49,7 @@ module spu_partition_bist_tb;
     .ring_rst_n(ring_rst_n),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(6'd0),
+    .scan_in(7'd0),
     .scan_out(scan_out),
     .partition_id(PARTITION),
     .in_valid(in_valid),

@@ -4,12 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Chains of each clock
-# The partition has five core_clk chains and one ring_clk chain. The top has
-# core_clk chains on bits 0 to 6 and 56 and its ring_clk chain on bit 7. Bit
-# 56 lies past the partitions' bits, so that those keep their place.
 set chain_plans {
-  spu_partition {core_clk {0 1 2 3 4} ring_clk {5}}
-  marcasite_spu {core_clk {0 1 2 3 4 5 6 56} ring_clk {7}}
+  spu_partition {core_clk {0 1 2 3 4 5} ring_clk {6}}
+  marcasite_spu {core_clk {0 1 2 3 4 5 6 7 8} ring_clk {9}}
 }
 set chain_plan [dict get $chain_plans $::env(DESIGN)]
 set chain_limit 1500

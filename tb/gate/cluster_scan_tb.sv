@@ -5,8 +5,8 @@
 module cluster_scan_tb;
 
   logic clock = 1'b0;
-  logic [55:0] scan_in;
-  logic [55:0] scan_out;
+  logic [65:0] scan_in;
+  logic [65:0] scan_out;
 
   // Run both clocks from one 100 MHz source, as in shift mode
   always #5 clock = ~clock;
@@ -44,10 +44,10 @@ module cluster_scan_tb;
     .host_tx_credit(1'b0)
   );
 
-  // Check the top's eight chains and six in each partition
+  // Check the top's ten chains and seven in each partition
   scan_shift_check #(
-    .CHAINS(56),
-    .OWN_CHAINS(8)
+    .CHAINS(66),
+    .OWN_CHAINS(10)
   ) u_check (
     .clock(clock),
     .scan_in(scan_in),

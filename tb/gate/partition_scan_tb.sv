@@ -5,8 +5,8 @@
 module partition_scan_tb;
 
   logic clock = 1'b0;
-  logic [5:0] scan_in;
-  logic [5:0] scan_out;
+  logic [6:0] scan_in;
+  logic [6:0] scan_out;
 
   // Run both clocks from one 100 MHz source, as in shift mode
   always #5 clock = ~clock;
@@ -47,8 +47,8 @@ module partition_scan_tb;
   );
 
   scan_shift_check #(
-    .CHAINS(6),
-    .OWN_CHAINS(6)
+    .CHAINS(7),
+    .OWN_CHAINS(7)
   ) u_check (
     .clock(clock),
     .scan_in(scan_in),

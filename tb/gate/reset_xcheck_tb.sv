@@ -4,7 +4,7 @@
 
 module reset_xcheck_tb;
 
-  localparam int CONTROLS = 80;
+  localparam int CONTROLS = 90;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -23,7 +23,7 @@ module reset_xcheck_tb;
   logic [7:0]  host_tx_count;
   logic [511:0] host_tx_data;
   logic        host_tx_link_up;
-  logic [55:0] scan_out;
+  logic [65:0] scan_out;
 
   // Run the functional clocks, asynchronous to each other
   always #0.4715 core_clk = ~core_clk;
@@ -37,7 +37,7 @@ module reset_xcheck_tb;
     .ring_rst_n(ring_rst_n),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(56'd0),
+    .scan_in(66'd0),
     .scan_out(scan_out),
     .ring_in_valid(1'b0),
     .ring_in_ready(ring_in_ready),
@@ -106,7 +106,7 @@ module reset_xcheck_tb;
     add_names(index, "host_tx_last", 2);
     add_names(index, "host_tx_count", 8);
     add_names(index, "host_tx_link_up", 1);
-    add_names(index, "scan_out", 56);
+    add_names(index, "scan_out", 66);
     if (index != CONTROLS) begin
       $fatal(1, "reset_xcheck: %0d control bits named, %0d collected", index, CONTROLS);
     end

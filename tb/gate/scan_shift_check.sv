@@ -1,9 +1,9 @@
 // Scan shift checker
 
 module scan_shift_check #(
-  parameter int CHAINS = 6,
-  parameter int OWN_CHAINS = 6,
-  parameter int PARTITION_CHAINS = 6,
+  parameter int CHAINS = 7,
+  parameter int OWN_CHAINS = 7,
+  parameter int PARTITION_CHAINS = 7,
   parameter int BURST = 64,
   parameter int MAX_CYCLES = 4096
 ) (
