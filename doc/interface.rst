@@ -58,10 +58,10 @@ output is driven from a register.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 56
+     - 66
      - both
-     - scan chains: bits 7:0 the top's own (0 to 6 on ``core_clk``, 7 on
-       ``ring_clk``), bit 8 + 6p + j chain j of ``u_partition_p``
+     - scan chains: bits 9:0 the top's own (0 to 8 on ``core_clk``, 9 on
+       ``ring_clk``), bit 10 + 7p + j chain j of ``u_partition_p``
    * - ``ring_in_valid``
      - in
      - 1
@@ -178,8 +178,8 @@ Partition ports
 ---------------
 
 The partition has ``core_clk``, ``ring_clk``, ``core_rst_n``,
-``ring_rst_n``, ``test_mode``, ``scan_en`` as at the cluster, six scan
-chains (``scan_in[5:0]``, ``scan_out[5:0]``, chain 5 on ``ring_clk``), and
+``ring_rst_n``, ``test_mode``, ``scan_en`` as at the cluster, seven scan
+chains (``scan_in[6:0]``, ``scan_out[6:0]``, chain 6 on ``ring_clk``), and
 the ports below. All of them sit on its spine edge.
 
 .. list-table::

@@ -407,14 +407,16 @@ Test
 ----
 
 Every flip-flop is on a scan chain except the first stage of a
-synchronizer. Chains hold one clock each and are at most about 1,500
-flip-flops long. The partition has six chains (0 to 4 on ``core_clk``, 5 on
-``ring_clk``) and the top eight of its own (0 to 6 on ``core_clk``, 7 on
-``ring_clk``); each partition chain has its own pin pair at the cluster. Scan is inserted after synthesis by an odb
-script, which swaps flip-flops to ``SDFHx*`` cells and stitches them by
-location. The RTL declares ``scan_in`` and ``scan_out`` and ties the
-outputs low. Clock gates are ``ICGx*`` cells behind ``spu_clock_gate``
-with the test enable on ``test_mode``.
+synchronizer. Chains hold one clock each and are at most 1,500 flip-flops
+long. The partition has seven chains (0 to 5 on ``core_clk``, 6 on
+``ring_clk``) and the top ten of its own (0 to 8 on ``core_clk``, 9 on
+``ring_clk``). Each partition chain has its own pin pair at the cluster,
+where chain j of ``u_partition_p`` takes bit 10 + 7p + j of ``scan_in`` and
+``scan_out``. Scan is inserted after synthesis by an odb script, which
+swaps flip-flops to ``SDFHx*`` cells and stitches them by location. The RTL
+declares ``scan_in`` and ``scan_out`` and ties the outputs low. Clock gates
+are ``ICGx*`` cells behind ``spu_clock_gate`` with the test enable on
+``test_mode``.
 
 Floorplan
 ---------
