@@ -64,3 +64,19 @@ partition-eco-report: $(P)/9_eco.odb flow/common/stage_report.tcl
 
 partition-final-report: $(P)/10_final.gds flow/common/stage_report.tcl
 	$(call stage_report,10_final,extracted)
+
+# Hold buffers of a database by the path they sit on: scan hop, SRAM input,
+# port or functional
+.PHONY: hold-classes hold-classes-fault
+
+HOLD_ODB ?= $(P)/8_global_route.odb
+
+hold-classes:
+	@mkdir -p $(CHECKS)
+	@$(call check_run,hold-classes,HOLD_ODB=$(HOLD_ODB) $(CHECK_OPENROAD) scripts/hold_classes.tcl)
+
+# The class report must fail on a database cut short
+hold-classes-fault:
+	mkdir -p $(FAULT)
+	head -c 1000000 $(HOLD_ODB) > $(FAULT)/hold_cut.odb
+	@$(call expect_failure,HOLD_ODB=$(FAULT)/hold_cut.odb $(CHECK_OPENROAD) scripts/hold_classes.tcl,hold-classes-fault,^FAIL cannot read)
