@@ -40,6 +40,139 @@ if {[info exists ::env(REMOVE_SYNTH_BUFFERS)]} {
   }
 }
 
+# Move the SRAM input registers beside their pins
+# Global placement draws the registers that drive an SRAM toward their
+# fan-in, and left the write data registers of the east banks 60 to 70 um
+# from their bank. Each register whose output reaches one SRAM input alone,
+# through at most two inverters or buffers, is moved with those cells onto
+# the pin-side halo at the pin's height, and legalization then spreads them.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set halo_offset 600
+set moved 0
+set moved_registers [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set net [$pin getNet]
+    set register NULL
+    for {set depth 0} {$depth < 3} {incr depth} {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 3} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_master [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $driver_master]} {
+        set register $driver
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $driver_master] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$register eq "NULL"} {
+      continue
+    }
+
+    # Keep a register whose output also feeds logic other than its scan successor
+    set shared 0
+    foreach load [[output_net $register] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne [lindex [concat [list $macro] $chain] end] && [[$load getMTerm] getName] ne "SI"} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      continue
+    }
+
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
+      set x [expr {[$box xMax] + $halo_offset}]
+    } else {
+      set x [expr {[$box xMin] - $halo_offset - [[$register getMaster] getWidth]}]
+    }
+    foreach inst [concat [list $register] $chain] {
+      $inst setLocation $x $pin_y
+      $inst setPlacementStatus PLACED
+    }
+    dict set moved_registers [$register getName] [$macro getName]
+    incr moved
+  }
+}
+puts "Placement: $moved SRAM input registers moved beside their pins"
+
+# Move each clock gate whose registers all moved beside one SRAM to them
+# The gate's branch then starts at the bank, and the clock tree can take
+# the SRAM's own clock from the same point.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set outside 0
+  set macros {}
+  foreach load [$gated getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set register [$load getInst]
+    if {![dict exists $moved_registers [$register getName]]} {
+      incr outside
+      continue
+    }
+    lappend macros [dict get $moved_registers [$register getName]]
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0 || $outside || [llength [lsort -unique $macros]] > 1} {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+puts "Placement: $gates_moved clock gates moved to their SRAM input registers"
+
 # Buffer the ports and repair slew, capacitance and fanout
 # The fanout limit applies to the flow alone. It keeps scan_en and the resets
 # from reaching thousands of pins through one net.
