@@ -73,6 +73,113 @@ foreach port {core_clk ring_clk} {
   }
 }
 
+# Remove the balancing buffers that the registers do not need
+# The builder balances the gated and free branches with delay buffers of
+# about 30 ps each, and overshot by up to 60 ps: the lane group registers
+# arrived at 288 ps behind two of them while the registers behind none
+# arrived from 229 ps. Each delay buffer (and the split buffer between the
+# gate and register trees) is removed, latest branch first, when every
+# register behind it stays within 5 ps of the earliest register of its
+# clock as built.
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+proc db_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_cone {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set name [[[$load getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $name] || ([string match ICG* $name] && [[$load getMTerm] getName] eq "CLK")} {
+          lappend queue [$load getInst]
+        } elseif {[regexp {^(SDF|DFF)} $name] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+          lappend sinks [db_pin $load]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc arrival_range {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    return {}
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [lindex $values end]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)(delaybuf_[0-9]+|clkbuf_regs_[0-9]+)_} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend candidates [$inst getName]
+  }
+}
+set floors [dict create]
+foreach clock [all_clocks] {
+  set range [arrival_range [all_registers -clock $clock -edge_triggered -clock_pins]]
+  if {[llength $range]} {
+    dict set floors [get_property $clock name] [expr {[lindex $range 0] - 5.0}]
+  }
+}
+set removed 0
+while {[llength $candidates]} {
+  set latest ""
+  set latest_max -1e9
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    set range [arrival_range [clock_cone $inst]]
+    if {[llength $range] && [lindex $range 1] > $latest_max} {
+      set latest $name
+      set latest_max [lindex $range 1]
+      set latest_range $range
+    }
+  }
+  if {$latest eq ""} {
+    break
+  }
+  set candidates [lsearch -all -inline -not -exact $candidates $latest]
+  set inst [$block findInst $latest]
+  set input [db_pin [$inst findITerm A]]
+  set output [db_pin [$inst findITerm Y]]
+  set delay [expr {[clock_arrival $output] - [clock_arrival $input]}]
+  set clock [get_property [lindex [get_property $input clocks] 0] name]
+  if {[lindex $latest_range 0] - $delay >= [dict get $floors $clock]} {
+    remove_buffers [sta::find_instance $latest]
+    estimate_parasitics -placement
+    incr removed
+    puts [format "Clock tree: removed %s (%.1f ps) ahead of registers at %.1f to %.1f ps" $latest $delay {*}$latest_range]
+  }
+}
+puts "Clock tree: $removed balancing buffers removed"
+
 # Collect the register leaf nets of each clock
 # A leaf net is one that the builder drives and that reaches register clock
 # pins without a clock gate between it and the port.
@@ -106,9 +213,94 @@ proc leaf_nets {port_net} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest register leaf of its clock
-# The leaf's buffer then drives one more pin, at about the arrival of the
-# registers around it.
+# Give each SRAM clock pin a buffer of its own beside the pin
+# An SRAM clock pin loads a leaf with 25 fF, which delayed the leaf's own
+# registers and put the SRAM 20 to 40 ps behind the registers around it.
+# The SRAM's buffer stands at the pin. It is driven from the clock input of
+# the gate that clocks most of the SRAM's input registers, so that the SRAM
+# leads them by about the gated branch's depth, which leaves those registers
+# hold margin and the read path more time. An SRAM without gated input
+# registers takes the parent net of the earliest register leaf within 30 um,
+# or of the nearest leaf if none is that close.
+proc clock_source {net} {
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    if {[llength [$net getBTerms]]} {
+      return [$net getName]
+    }
+    set cell NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "NULL"} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
+  }
+  return ""
+}
+
+proc input_gate {macro port_net} {
+  set gates [dict create]
+  foreach pin [$macro getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set name [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $name]} {
+        set clock_net [[$driver findITerm CLK] getNet]
+        for {set level 0} {$level < 16 && $clock_net ne "NULL"} {incr level} {
+          set cell NULL
+          foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set cell [$iterm getInst]
+            }
+          }
+          if {$cell eq "NULL" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$cell getMaster] getName]]} {
+            break
+          }
+          if {[string match ICG* [[$cell getMaster] getName]]} {
+            if {[clock_source [[$cell findITerm CLK] getNet]] eq $port_net} {
+              dict incr gates [$cell getName]
+            }
+            break
+          }
+          set clock_net [[$cell findITerm A] getNet]
+        }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $name]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set best ""
+  set best_count 0
+  dict for {gate count} $gates {
+    if {$count > $best_count} {
+      set best $gate
+      set best_count $count
+    }
+  }
+  return $best
+}
+
+set reach 30000
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach {iterm net_name} $macro_clocks {
   set net [$block findNet $net_name]
   set bterms [$net getBTerms]
@@ -116,26 +308,63 @@ foreach {iterm net_name} $macro_clocks {
     error "cts: SRAM clock net $net_name is not a port net"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e12
   set best ""
-  set best_distance 1e12
+  set best_arrival 1e12
   foreach leaf [leaf_nets $net] {
     foreach driver [$leaf getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set arrival [clock_arrival [db_pin $driver]]
+      if {$distance < $nearest_distance} {
+        set nearest $driver
+        set nearest_distance $distance
+      }
+      if {$distance <= $reach && $arrival ne "" && $arrival < $best_arrival} {
+        set best $driver
+        set best_arrival $arrival
+        set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
+    set best $nearest
+    set best_distance $nearest_distance
+  }
+  if {$best eq ""} {
     error "cts: no register leaf found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  set leaf_buffer [$best getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set gate_name [input_gate [$iterm getInst] $net_name]
+  if {$gate_name ne ""} {
+    set leaf_buffer [$block findInst $gate_name]
+    set parent [[$leaf_buffer findITerm CLK] getNet]
+    lassign [$leaf_buffer getLocation] x y
+    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMax] + 600}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - 600 - [$sram_buffer getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] from the input of [$leaf_buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+global_connect
 
 # Give the spine double spacing at the default width
 # The wire from each clock port to its root buffer runs from the spine edge
