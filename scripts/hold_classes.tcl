@@ -103,6 +103,34 @@ proc net_driver {net} {
   return [list none deep]
 }
 
+# Find the clock branch of a register: its clock gate, or the port
+proc clock_branch {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return [$inst getName]
+  }
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Class each hold buffer by its driver and the pins its chain reaches
 # An SRAM pin anywhere beyond the buffer makes it an SRAM input, a port at
 # either end a port path, and a chain that reaches only SI pins a scan hop.
@@ -117,6 +145,7 @@ foreach class $classes {
 }
 set total 0
 set cells 0
+set crossing 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
     continue
@@ -150,6 +179,13 @@ foreach inst [$block getInsts] {
     set class functional
   }
   dict incr counts $class
+  if {$class eq "scan_hop" && $driver_kind eq "cell"} {
+    set launch [$block findInst [file dirname $driver_name]]
+    set capture [$block findInst [file dirname [lindex $sinks 0 1]]]
+    if {$launch ne "NULL" && $capture ne "NULL" && [clock_branch $launch] ne [clock_branch $capture]} {
+      incr crossing
+    }
+  }
   foreach sink $sinks {
     set name [lindex $sink 1]
     dict set endpoints $class $name 1
@@ -172,5 +208,6 @@ foreach class $classes {
   puts [format "Hold class %-10s %6d buffers, %6d endpoints; %s" $class [dict get $counts $class] \
     [dict size [dict get $endpoints $class]] [join $leading ", "]]
 }
+puts [format "Scan hop buffers on hops between two clock branches: %d of %d" $crossing [dict get $counts scan_hop]]
 puts [format "PASS hold classes of %s: scan hop %d, SRAM input %d, port %d, functional %d, total %d" $odb \
   [dict get $counts scan_hop] [dict get $counts sram_input] [dict get $counts port] [dict get $counts functional] $total]
