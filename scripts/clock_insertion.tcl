@@ -8,20 +8,25 @@ set ::env(FLAT_CLOCKS) propagated
 puts "Clock insertion: core_clk at $::env(CORNER)"
 source scripts/flat_load.tcl
 
-# Sort the core clock pins of the registers into flops and SRAMs
-set flops {}
-set macro_pins {}
+# Collect the clock pins that the skew and insertion cover
+# They are the clock pins of every core_clk flop and SRAM of the cluster.
+# Clock gates are not registers and stay out.
+set sinks {}
+set sram_count 0
 foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match fake* $ref]} {
-    lappend macro_pins $pin
-  } else {
-    lappend flops $pin
+    incr sram_count
   }
+  lappend sinks $pin
 }
-puts "Registers on core_clk: [llength $flops] flops, [llength $macro_pins] SRAM clock pins"
-if {[llength $flops] == 0} {
+puts "Registers on core_clk: [expr {[llength $sinks] - $sram_count}] flops, $sram_count SRAM clock pins"
+if {[llength $sinks] == $sram_count} {
   puts "FAIL no flop on core_clk"
+  exit 1
+}
+if {$sram_count == 0} {
+  puts "FAIL no SRAM clock pin on core_clk"
   exit 1
 }
 
@@ -36,43 +41,42 @@ proc level_of {name} {
 }
 set arrivals [dict create]
 set unclocked 0
-foreach pin $flops {
+foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     incr unclocked
     continue
   }
-  dict lappend arrivals [level_of [get_full_name $pin]] $arrival
+  set kind [expr {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flop"}]
+  dict lappend arrivals [level_of [get_full_name $pin]] [list $kind $arrival [get_full_name $pin]]
 }
 if {$unclocked} {
-  puts "FAIL $unclocked flops without a core_clk arrival"
+  puts "FAIL $unclocked register clock pins without a core_clk arrival"
   exit 1
 }
 
 # Report each level, then the cluster
 set failed 0
 set all {}
-puts [format "%-14s %7s %9s %9s %9s" level flops "min ps" "max ps" "skew ps"]
+set named {}
+puts [format "%-14s %7s %6s %9s %9s %9s %9s" level flops SRAMs "min ps" "max ps" "skew ps" "SRAM max"]
 foreach level [lsort -dictionary [dict keys $arrivals]] {
-  set values [lsort -real [dict get $arrivals $level]]
+  set entries [dict get $arrivals $level]
+  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set srams [lsort -real [lmap entry [lsearch -all -inline -index 0 $entries sram] {lindex $entry 1}]]
   set all [concat $all $values]
-  puts [format "%-14s %7d %9.1f %9.1f %9.1f" $level [llength $values] [lindex $values 0] [lindex $values end] \
-    [expr {[lindex $values end] - [lindex $values 0]}]]
+  lappend named {*}$entries
+  puts [format "%-14s %7d %6d %9.1f %9.1f %9.1f %9s" $level [expr {[llength $values] - [llength $srams]}] [llength $srams] \
+    [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
+    [expr {[llength $srams] ? [format %.1f [lindex $srams end]] : "-"}]]
 }
 set all [lsort -real $all]
 set insertion [lindex $all end]
 set skew [expr {$insertion - [lindex $all 0]}]
+set named [lsort -real -index 1 $named]
+puts [format "Earliest %s at %.1f ps, latest %s at %.1f ps" [lindex $named 0 2] [lindex $named 0 1] \
+  [lindex $named end 2] [lindex $named end 1]]
 puts [format "FIGURE %s clock_insertion_ps %.1f clock_skew_ps %.1f" $corner $insertion $skew]
-
-# Report the SRAM clock pins, which the limits leave out
-set sram_arrivals {}
-foreach pin $macro_pins {
-  lappend sram_arrivals [get_property $pin arrival_max_rise]
-}
-if {[llength $sram_arrivals]} {
-  set sram_arrivals [lsort -real $sram_arrivals]
-  puts [format "SRAM clock pins: %d from %.1f to %.1f ps" [llength $sram_arrivals] [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]
-}
 
 # Report the arrival at each partition clock pin
 # The hierarchical pin has no timing point of its own, so the first cells

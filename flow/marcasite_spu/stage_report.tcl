@@ -38,9 +38,10 @@ switch $::env(PARASITICS) {
 }
 
 # Measure the clock arrival at the partition pins and the spine's registers
-# Arrivals are the latest rising edge at the pin, from the clock port. The
-# partitions' registers are estimated from each pin's arrival and the
-# insertion range of the partition's view. In shift, test_mode holds the
+# Arrivals are the latest rising edge at the pin, from the clock port, as
+# the cluster's skew and insertion are defined. The partitions' registers and
+# SRAM clock pins are estimated from each pin's arrival and the insertion
+# range of the partition's view, scaled to a late arrival. In shift, test_mode holds the
 # clock gates' SE at 1, OpenSTA then passes no edge through them, and the
 # gated registers are counted apart as untimed.
 proc arrivals {pins} {
@@ -90,9 +91,11 @@ foreach clock {core_clk ring_clk} {
     $prefix $clock [llength $values] $low $high [expr {$high - $low}] $untimed]
 
   lassign [partition_insertion $partition_views/spu_partition_$corner.lib $clock] early late
+  set early [expr {$early * $partition_late_derate}]
+  set late [expr {$late * $partition_late_derate}]
   set cluster_low [expr {min($low, $pin_low + $early)}]
   set cluster_high [expr {max($high, $pin_high + $late)}]
-  puts [format "%s: %s cluster insertion %.1f to %.1f ps, skew %.1f ps (partition view %.1f to %.1f ps)" \
+  puts [format "%s: %s cluster insertion %.1f to %.1f ps, skew %.1f ps (partition view %.1f to %.1f ps late)" \
     $prefix $clock $cluster_low $cluster_high [expr {$cluster_high - $cluster_low}] $early $late]
 }
 report_clock_skew -setup -digits 1
