@@ -341,7 +341,8 @@ set chains {}
 dict for {name point} $points {
   dict set chains $name {}
 }
-for {set round 1} {$round <= 12} {incr round} {
+set rounds 20
+for {set round 1} {$round <= $rounds} {incr round} {
   set added 0
   set removed 0
   set delays {}
@@ -380,6 +381,9 @@ for {set round 1} {$round <= 12} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+if {$round > $rounds} {
+  puts "Warning: the pads still changed in round $rounds"
 }
 
 # Trim each padded point by the threshold flavour of its first pad
