@@ -1,0 +1,128 @@
+Top run 09: hold at its cause
+=============================
+
+The first full pass spent 7,228 hold buffers in the top (top-08) and still
+missed hold by 15.3 ps at FF and 2.5 ps at TT on extraction, on 407 scan
+hops into the host receive buffer such as:
+
+.. code-block:: text
+
+   u_stop_east_inner/u_ingress_slice/out_data[18] -> u_host_rx/head_data[461]   -15.3 ps (FF)
+
+The launching flop hangs on one clock gate's branch and the capturing flop
+on another's. The stitcher cut the flops into vertical strips by x, so
+most hops joined two branches (7,589 of 10,570 on run 09's netlist), and
+the spine's branches were padded to one target by their mean arrival in
+20 ps steps, which left their registers spread over 54 ps at the clock
+stage (517.1 to 571.5 ps at SS) and 77 ps on extraction. Such a hop sees
+the skew between two branches. Hold repair put a buffer on most of them,
+with its 10 ps margin, and extraction moved some branches further apart
+than the margin.
+
+Fix
+---
+
+The causes were fixed before any buffer was spent:
+
+- The chains follow the clock tree (``top-09-scan-chains``): each branch
+  is walked whole, so 36 of the 10,569 ``core_clk`` hops join two branches.
+- Each spine branch is padded on the middle of its registers' arrival
+  range rather than the mean, with the pad delay measured in the round
+  before, until no pad changes, and then trimmed by the threshold flavour of
+  its first pad (``top-09-clock-tree``). The branches' middles then lie
+  within 7 ps of the target.
+
+Hold repair at the clock stage is unchanged (both corners, 10 ps margin).
+It no longer needs 30% of the instances, and that allowance is gone.
+
+Buffers by class
+----------------
+
+All three runs used the same netlist, partition views and placement flow
+(run 09's, on 4 threads), so only the chains and the padding differ. The
+classes come from the project's hold class script
+(``scripts/hold_classes.tcl``) on each ``7_cts.odb``: a buffer whose chain reaches an SRAM pin is an SRAM
+input, one with a port at either end a port path, one that reaches only SI
+pins a scan hop, and any other a functional path. The top has no SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - strips, mean padding
+     - branches, mean padding
+     - branches, middle padding
+   * - scan hop
+     - 6,647
+     - 208
+     - 206
+   * - SRAM input
+     - 0
+     - 0
+     - 0
+   * - port
+     - 8
+     - 7
+     - 7
+   * - functional
+     - 180
+     - 486
+     - 96
+   * - total
+     - 6,835
+     - 701
+     - 309
+   * - endpoints repaired
+     - 6,359
+     - 988
+     - 398
+   * - hold WNS before repair (both corners)
+     - -56.1 ps
+     - -77.9 ps
+     - -49.0 ps
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 398 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 309 hold buffers.
+
+The middle run shows why the padding had to change with the chains. With
+the chains on their branches few scan hops needed a buffer, but the mean
+padding, stopped after six rounds, left the branches' means from 7 ps early
+to 35 ps late against the target of 545.6 ps (``u_host_rx`` entries 0 to 2
+at 539 ps, the west ingress slice of ``u_stop_west_outer`` at 580 ps), and
+the functional transfers between them took 486 buffers. The remaining scan hop buffers sit mostly in
+``u_host_rx`` (106), whose 522-flop branches run about 190 um along the
+spine, on hops between leaves of one branch.
+
+Global route
+------------
+
+On the global route of the last run, hold was timed again on global-route
+parasitics at SS, TT and FF, with no repair. Every violating endpoint is a
+host receive port:
+
+.. code-block:: text
+
+   func  FF  port  349 endpoints, worst -11.7 ps  host_rx_data[504] -> u_host_rx/port_data[504]
+   shift FF  port  386 endpoints, worst -17.7 ps  host_rx_data[504] -> u_host_rx/port_data[504]
+   func  TT  port  103 endpoints, worst  -5.2 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   shift TT  port  314 endpoints, worst -11.4 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   shift SS  port  255 endpoints, worst -11.1 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   func  SS  none
+
+No scan hop or functional path misses at any of the three corners, where
+top-08's sign-off found 407 scan hops at FF and 3 at TT. The host link nets
+are held out of the global route and carry no wire on these parasitics, as
+in top-07 and top-08, so these port figures are not meaningful until the
+layout is extracted.
+
+Not run
+-------
+
+The top was not routed in detail, extracted or signed off, so the TT and
+FF figures of sign-off were not measured again. The flow's stages repair and
+report SS and FF only, and TT was timed here by a separate session on the
+global route. The port class
+on extracted parasitics, and the ECO's repair on the routed top, are left to
+the routed run.
