@@ -219,3 +219,27 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      - see the record
+   * - top-09
+     - clock tree with the old chains and padding on the same netlist and views, for comparison
+     - -14.1
+     - -63.8
+     - +22.7 (SS)
+     -
+     -
+     - 6,762
+   * - top-09
+     - clock tree with chains by clock branch and the spine padded on its range's middle (estimated partition views)
+     - -1.2
+     - -1.2
+     - +7.8 (FF), +30.2 (SS)
+     -
+     -
+     - 6,289
+   * - top-09
+     - global route, no repair
+     - +1.8
+     - 0.0
+     - -11.7 (FF), -17.7 (FF, shift), host receive ports without their wires
+     - 0
+     -
+     - 6,289
