@@ -130,4 +130,8 @@ Not run
 
 ``make scan-shift`` and the top's constraint check (``make top-check``)
 wait for the bench and constraint changes above. Until the constraints
-have bit 56, its pins are unconstrained in this run's timing.
+have bit 56, its pins are unconstrained in the flow's repair. Timed at the
+clock stage with a copy of the constraints that gives bit 56 the other
+``core_clk`` test pins' budget, at SS in func, ``scan_in[56]`` has 132.9 ps
+of setup slack and ``scan_out[56]`` 8.5 ps, the chain's last flop lying at
+the spine's east end, and both have over 180 ps of hold slack.
