@@ -157,7 +157,9 @@ the baseline partition's tree, 29.9 ps over its 260 ps.
 The trunk was tried without the tap buffers at the partition pins: the
 legs then drove the pins directly and reached them 46 ps later at SS
 (346.0 to 355.5 ps), with a 284 ps slew at the pin on the estimate, so the
-taps stay.
+taps stay. Three trunk stages of 157 um instead of four of 118 um brought
+the pins 2.5 ps earlier (297.3 to 301.1 ps), too little to change the
+trunk's design.
 
 Flat check
 ----------
