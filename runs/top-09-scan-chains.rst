@@ -66,6 +66,18 @@ sets.
 
 The wire figures are the Manhattan lengths of every hop on run 09's
 placement, for the old order worked out on the same flop positions. The
+global route shows the same saving. With the old stitcher and clock stage
+on the same netlist and views, the top routed 720,400 um at 15.22% of the
+resources (M6 24.24%, M2 19.08%) after four extra iterations. Run 09
+routed 654,560 um at 13.80% (M6 18.46%, M2 16.03%) after one, both without
+overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             1019826        188272           18.46%             0 /  0 /  0
+   Total          7311520       1009317           13.80%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 654560 um The
 hold buffer counts are those of ``top-09-hold``. ``scripts/check_floorplan.tcl``
 on run 09's ``5_global_place.odb`` passes every chain (each from its
 ``scan_in`` to its ``scan_out``, at most 1,500 flops, on one clock,
