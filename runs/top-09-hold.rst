@@ -25,12 +25,20 @@ Fix
 The causes were fixed before any buffer was spent:
 
 - The chains follow the clock tree (``top-09-scan-chains``): each branch
-  is walked whole, so 36 of the 10,569 ``core_clk`` hops join two branches.
+  is walked whole, so 36 of the 10,569 ``core_clk`` hops join two branches
+  at stitching (37 counted on the clock stage's placement, where an
+  ungated flop's column follows its legalized position).
 - Each spine branch is padded on the middle of its registers' arrival
   range rather than the mean, with the pad delay measured in the round
   before, until no pad changes, and then trimmed by the threshold flavour of
   its first pad (``top-09-clock-tree``). The branches' middles then lie
   within 7 ps of the target.
+
+At FF on the clock stage's estimate, the hops that join two branches see
+the capturing clock arrive from 9.3 ps before to 8.0 ps after the launching
+clock (12.4 ps before to 8.8 ps after at SS), and 3 of the 37 missed hold
+before repair, by up to 6.7 ps. With the old chains and padding on the
+same netlist, 7,587 such hops saw from 24.9 ps before to 24.6 ps after.
 
 Hold repair at the clock stage is unchanged (both corners, 10 ps margin).
 It no longer needs 30% of the instances, and that allowance is gone.
