@@ -101,7 +101,9 @@ to 35 ps late against the target of 545.6 ps (``u_host_rx`` entries 0 to 2
 at 539 ps, the west ingress slice of ``u_stop_west_outer`` at 580 ps), and
 the functional transfers between them took 486 buffers. The remaining scan hop buffers sit mostly in
 ``u_host_rx`` (106), whose 522-flop branches run about 190 um along the
-spine, on hops between leaves of one branch.
+spine, on hops between leaves of one branch. They are the margin's: of the
+10,671 scan inputs timed at FF before repair, 11 missed hold and 192 had
+less than the 10 ps margin.
 
 Global route
 ------------
