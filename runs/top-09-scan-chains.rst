@@ -77,12 +77,14 @@ overflow:
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    M6             1019826        188272           18.46%             0 /  0 /  0
    Total          7311520       1009317           13.80%             0 /  0 /  0
-   [INFO GRT-0018] Total wirelength: 654560 um The
-hold buffer counts are those of ``top-09-hold``. ``scripts/check_floorplan.tcl``
-on run 09's ``5_global_place.odb`` passes every chain (each from its
-``scan_in`` to its ``scan_out``, at most 1,500 flops, on one clock,
-shifting true) and finds every flop but the synchronizer first stages on a
-chain.
+   [INFO GRT-0018] Total wirelength: 654560 um
+
+The hold buffer counts are those of ``top-09-hold``.
+``scripts/check_floorplan.tcl`` on run 09's ``5_global_place.odb`` passes
+every chain (each from its ``scan_in`` to its ``scan_out``, at most 1,500
+flops, on one clock, shifting true) and finds every flop but the
+synchronizer first stages on a chain. ``make top-check-fault`` still fails
+on its flipped partition and misplaced pin.
 
 Matching changes
 ----------------
