@@ -127,12 +127,19 @@ are held out of the global route and carry no wire on these parasitics, as
 in top-07 and top-08, so these port figures are not meaningful until the
 layout is extracted.
 
+Open
+----
+
+The scan hop buffers left are set by the margin on hops between leaves of
+one branch. Ordering each branch's flops by their clock leaf after the tree
+is built would make those hops rarer. That needs a second stitch at the
+clock stage and was not tried.
+
 Not run
 -------
 
 The top was not routed in detail, extracted or signed off, so the TT and
 FF figures of sign-off were not measured again. The flow's stages repair and
 report SS and FF only, and TT was timed here by a separate session on the
-global route. The port class
-on extracted parasitics, and the ECO's repair on the routed top, are left to
-the routed run.
+global route. The port class on extracted parasitics, and the ECO's repair
+on the routed top, are left to the routed run.
