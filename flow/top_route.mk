@@ -1,11 +1,12 @@
 # Cluster clock trunk, routing and finish
 
-.PHONY: top-cts top-grt top-route top-upper-grid top-finish
-.PHONY: top-cts-report top-grt-report top-final-report top-route-images
+.PHONY: top-cts top-grt top-route top-eco top-upper-grid top-finish
+.PHONY: top-cts-report top-grt-report top-eco-report top-final-report top-route-images
 
 top-cts: $(T)/7_cts.odb
 top-grt: $(T)/8_global_route.odb
 top-route: $(T)/9_detail_route.odb
+top-eco: $(T)/9_eco.odb
 top-finish: $(T)/10_final.gds
 
 TOP_STAGE_ENV = BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 PARTITION_VIEWS=$(P)
@@ -21,16 +22,27 @@ $(T)/8_global_route.odb: $(T)/7_cts.odb flow/$(TOP)/global_route.tcl
 $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/9_detail_route.log flow/common/detail_route.tcl
 
+# Timing ECO on the routed top, ahead of fill
+# Slew, setup and the hold left after the clock stage are repaired on the
+# extracted parasitics of the routed database, which come from a session of
+# their own, and the changed nets are routed again in the repair's session.
+# The scan controls stay free as in the clock stage, so that the shift paths
+# get their hold repair. The result is extracted again for top-eco-report.
+$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETUP) $(TOP_VIEWS)
+	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
+
 # Upper grid of a routed top
 # M8 and M9 carry power only, so a top routed before its upper straps
-# changed takes the new ones on its routed database, and the finish then
+# changed takes the new ones on its repaired database, and the finish then
 # reads that database (TOP_ROUTED=9_upper_grid).
-TOP_ROUTED ?= 9_detail_route
+TOP_ROUTED ?= 9_eco
 
 top-upper-grid: $(T)/9_upper_grid.odb
 
-$(T)/9_upper_grid.odb: $(T)/9_detail_route.odb flow/$(TOP)/upper_grid.tcl flow/$(TOP)/upper_straps.tcl
-	BUILD_DIR=$(T) STAGE_IN=9_detail_route STAGE_OUT=9_upper_grid $(OPENROAD) -log $(T)/9_upper_grid.log flow/$(TOP)/upper_grid.tcl
+$(T)/9_upper_grid.odb: $(T)/9_eco.odb flow/$(TOP)/upper_grid.tcl flow/$(TOP)/upper_straps.tcl
+	BUILD_DIR=$(T) STAGE_IN=9_eco STAGE_OUT=9_upper_grid $(OPENROAD) -log $(T)/9_upper_grid.log flow/$(TOP)/upper_grid.tcl
 
 $(T)/10_final.gds: $(T)/$(TOP_ROUTED).odb flow/common/finish.tcl $(P)/10_final.gds
 	$(TOP_STAGE_ENV) ROUTED_STAGE=$(TOP_ROUTED) $(OPENROAD) -log $(T)/10_final.log flow/common/finish.tcl
@@ -59,6 +71,9 @@ top-cts-report: $(T)/7_cts.odb flow/$(TOP)/stage_report.tcl
 
 top-grt-report: $(T)/8_global_route.odb flow/$(TOP)/stage_report.tcl
 	$(call top_stage_report,8_global_route,global_route)
+
+top-eco-report: $(T)/9_eco.odb flow/$(TOP)/stage_report.tcl
+	$(call top_stage_report,9_eco,extracted)
 
 top-final-report: $(T)/10_final.gds flow/$(TOP)/stage_report.tcl
 	$(call top_stage_report,10_final,extracted)

@@ -3,7 +3,14 @@
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
 read_db $build/9_detail_route.odb
-source flow/common/corners.tcl
+
+# Read the level's own library views where it has them
+# The top's corner file adds the partition's timing view of each corner.
+if {[file exists flow/$design/corners.tcl]} {
+  source flow/$design/corners.tcl
+} else {
+  source flow/common/corners.tcl
+}
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
