@@ -13,6 +13,9 @@ import openroad
 SUPPLY = 0.63
 SCALE = 1.25
 LIMIT_PCT = float(os.environ.get("DROP_LIMIT_PCT", "3.0"))
+# A rise of the virus power that the bench has not measured yet, applied to
+# the partition's power and to its own drop alike
+RISE = float(os.environ.get("VIRUS_POWER_RISE", "1.0"))
 RAILS = ("VDD", "VSS")
 
 out = os.environ["DROP_OUT"]
@@ -87,6 +90,13 @@ for rail in RAILS:
     print(f"Partition {rail}: worst own drop {own[rail][:, 2].max():.3f}% over {len(own[rail])} points from {source}", flush=True)
 power_mw, source = partition_power_mw()
 print(f"Partition power {power_mw:.2f} mW from {source}", flush=True)
+if RISE != 1.0:
+    for rail in RAILS:
+        own[rail][:, 2] *= RISE
+    power_mw *= RISE
+    print(f"Virus power raised by {RISE:.2f} times: partition {power_mw:.2f} mW, worst own drop "
+          f"{own['VDD'][:, 2].max():.3f}% VDD, {own['VSS'][:, 2].max():.3f}% VSS", flush=True)
+    estimates.append(f"virus power {RISE:.2f} times the measured figure, own drop scaled alike")
 if source == "PARTITION_POWER_MW":
     estimates.append(f"partition power of {power_mw:.2f} mW as given")
 if not partition_ir:

@@ -121,13 +121,15 @@ proc place_group {names edge layers start end} {
 
 # Spread a host link group over the M7 tracks clear of the M7 straps
 # A host link net has only M7 over the partition, so a pin under one of the
-# grid's straps (pdn.tcl: 0.544 um wide, one every 5.4 um from 0.6 um) has
-# no way out. Tracks within 0.4 um of a strap's centre line stay free.
-proc place_host_group {names start end} {
+# grid's straps (pdn.tcl: 0.544 um wide, one every 2.7 um from 1.554 um, and
+# a pair over the partition's centre line from 0.36 um west of it to 0.288 um
+# east) has no way out. Tracks within 0.4 um of a strap's centre line, or
+# 0.2 um of the pair, stay free.
+proc place_host_group {names start end centre} {
   set tracks {}
   for {set along [expr {[snap [expr {$start - 0.016}] 0.064] + 0.016}]} {$along <= $end} {set along [expr {$along + 0.064}]} {
-    set phase [expr {fmod($along - 0.6, 5.4)}]
-    if {min($phase, 5.4 - $phase) > 0.4} {
+    set phase [expr {fmod($along - 1.554 + 2.7, 2.7)}]
+    if {min($phase, 2.7 - $phase) > 0.4 && ($along < $centre - 0.56 || $along > $centre + 0.488)} {
       lappend tracks $along
     }
   }
@@ -147,8 +149,8 @@ proc place_host_group {names start end} {
 # Host links on M7 over the two middle south partitions
 set rx_x [expr {$strip + $pitch}]
 set tx_x [expr {$strip + 2 * $pitch}]
-place_host_group [port_names {host_rx_valid[*] host_rx_last[*] host_rx_tag[*] host_rx_credit host_rx_link_up host_rx_data[*]}] [expr {$rx_x + 1.0}] [expr {$rx_x + $partition_width - 1.0}]
-place_host_group [port_names {host_tx_valid[*] host_tx_last[*] host_tx_tag[*] host_tx_count[*] host_tx_credit host_tx_link_up host_tx_data[*]}] [expr {$tx_x + 1.0}] [expr {$tx_x + $partition_width - 1.0}]
+place_host_group [port_names {host_rx_valid[*] host_rx_last[*] host_rx_tag[*] host_rx_credit host_rx_link_up host_rx_data[*]}] [expr {$rx_x + 1.0}] [expr {$rx_x + $partition_width - 1.0}] [expr {$rx_x + $partition_width / 2}]
+place_host_group [port_names {host_tx_valid[*] host_tx_last[*] host_tx_tag[*] host_tx_count[*] host_tx_credit host_tx_link_up host_tx_data[*]}] [expr {$tx_x + 1.0}] [expr {$tx_x + $partition_width - 1.0}] [expr {$tx_x + $partition_width / 2}]
 
 # Clocks at the southwest corner, resets, ring and test up the west edge
 place_group [port_names {core_clk ring_clk}] south M5 4.0 8.0
