@@ -52,6 +52,7 @@
   "bench": {
     "top": "marcasite_spu_tb",
     "files": [
+      "tb/spu_port_checker.sv",
       "tb/spu_model.sv",
       "tb/marcasite_spu_tb.sv"
     ],

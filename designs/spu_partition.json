@@ -52,6 +52,7 @@
       "rtl/spu_host_tx.sv",
       "rtl/spu_ring_master.sv",
       "rtl/marcasite_spu.sv",
+      "tb/spu_port_checker.sv",
       "tb/spu_model.sv",
       "tb/marcasite_spu_tb.sv"
     ],

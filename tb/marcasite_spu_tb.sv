@@ -80,6 +80,8 @@ module marcasite_spu_tb;
   );
 
   // Run state
+  string run_name;
+  string run_tests[$];
   string test_name;
   int unsigned seed;
   int unsigned error_count = 0;
@@ -95,7 +97,7 @@ module marcasite_spu_tb;
     error_count++;
     $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
     if (error_count >= 12) begin
-      $display("BENCH FAIL %0d errors in +test=%s, stopped", error_count, test_name);
+      $display("BENCH FAIL %0d errors in +test=%s, stopped", error_count, run_name);
       $finish;
     end
   endfunction
@@ -133,7 +135,7 @@ module marcasite_spu_tb;
   initial begin
     #1;
     #(watchdog_us * 1000.0);
-    fatal($sformatf("watchdog: +test=%s still running after %0.1f us", test_name, watchdog_us));
+    fatal($sformatf("watchdog: +test=%s still running after %0.1f us", run_name, watchdog_us));
   end
 
   // ---------------------------------------------------------------------------
@@ -994,6 +996,16 @@ module marcasite_spu_tb;
     end
     if (host_rx_link_up === 1'b1 && rx_credits != 8)
       report_error($sformatf("host holds %0d receive credits when idle, expected all 8 returned", rx_credits));
+
+    // The port checker must have watched every partition
+    if (spu_port_record::seen !== 8'hFF)
+      report_error($sformatf("port checker bound to partitions %b only, expected all eight", spu_port_record::seen));
+    if (spu_port_record::violations > 0)
+      report_error($sformatf("%0d port rule violations at the partitions", spu_port_record::violations));
+    for (int p = 0; p < 8; p++)
+      phase($sformatf("partition %0d ports: %0d ingress beats in %0d batches, %0d egress beats in %0d results",
+                      p, spu_port_record::in_beats[p], spu_port_record::in_batches[p],
+                      spu_port_record::out_beats[p], spu_port_record::out_results[p]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2707,17 +2719,50 @@ module marcasite_spu_tb;
   // ---------------------------------------------------------------------------
   // Main
 
+  // Split a comma-separated list of tests
+  function automatic void split_tests(input string list);
+    int unsigned from;
+    from = 0;
+    for (int unsigned i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          run_tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic real test_watchdog_us(input string name);
+    case (name)
+      "workload": return 60.0;
+      "virus": return 90.0;
+      default: return 80.0;
+    endcase
+  endfunction
+
+  // Put the host agents back to their defaults before each test
+  function automatic void prepare_test(input string name);
+    tx_grant = !(name == "bist" || name == "back_to_back" || name == "oversize");
+    tx_grant_percent = 100;
+    tx_credit_cap = 32;
+    tx_grant_budget = -1;
+    rx_enable = 1;
+    rx_mix_sides = 0;
+    rx_pair_same = 0;
+    rx_gap_percent = 0;
+    ring_ready_percent = 100;
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    split_tests(run_name);
+    test_name = run_tests.size() > 0 ? run_tests[0] : run_name;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    case (test_name)
-      "workload": watchdog_us = 60.0;
-      "virus": watchdog_us = 90.0;
-      default: watchdog_us = 80.0;
-    endcase
+    watchdog_us = 0.0;
+    foreach (run_tests[t])
+      watchdog_us += test_watchdog_us(run_tests[t]);
     foreach (model[p]) begin
       model[p] = new(8);
       kernels_done[p] = 0;
@@ -2727,23 +2772,33 @@ module marcasite_spu_tb;
       rx_sent_to[p] = 0;
       tx_received_from[p] = 0;
     end
-    if (test_name == "bist" || test_name == "back_to_back" || test_name == "oversize")
-      tx_grant = 0;
-    $display("[0.0 ns] %s: seed %0d, core clock %0.3f ns, ring clock %0.1f ns", test_name, seed, core_period, ring_period);
+    prepare_test(test_name);
+    $display("[0.0 ns] %s: seed %0d, core clock %0.3f ns, ring clock %0.1f ns", run_name, seed, core_period, ring_period);
     start_up();
     phase($sformatf("LANES %0d", lanes));
     check_ids();
-    selected_test = -1;
-    foreach (test_names[i])
-      if (test_names[i] == test_name)
-        selected_test = i;
-    if (selected_test < 0)
-      fatal($sformatf("unknown +test=%s", test_name));
-    wait (test_finished);
+
+    // Run each test of the list in turn
+    foreach (run_tests[t]) begin
+      test_name = run_tests[t];
+      selected_test = -1;
+      foreach (test_names[i])
+        if (test_names[i] == test_name)
+          selected_test = i;
+      if (selected_test < 0)
+        fatal($sformatf("unknown test %s in +test=%s", test_name, run_name));
+      if (t > 0)
+        prepare_test(test_name);
+      phase("started");
+      test_finished = 0;
+      wait (test_finished);
+      selected_test = -1;
+      phase("finished");
+    end
     final_checks();
     phase($sformatf("%0d ring accesses, %0d receive halves, %0d transmit halves", ring_accesses, rx_halves, tx_halves));
     if (error_count > 0)
-      $display("BENCH FAIL %0d errors in +test=%s", error_count, test_name);
+      $display("BENCH FAIL %0d errors in +test=%s", error_count, run_name);
     else
       $display("BENCH PASS");
     $finish;
