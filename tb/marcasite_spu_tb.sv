@@ -590,6 +590,9 @@ module marcasite_spu_tb;
   bit tx_grant = 1;
   int unsigned tx_grant_percent = 100;
   int unsigned tx_credit_cap = 32;
+  bit tx_bursts = 0;
+  bit tx_burst_on = 0;
+  int unsigned tx_burst_left = 0;
   int tx_grant_budget = -1;
   longint unsigned tx_halves = 0;
   longint unsigned tx_full_beats = 0;
@@ -668,9 +671,18 @@ module marcasite_spu_tb;
       end
     end
 
+    // Alternate short bursts of grants with long holds
+    if (tx_bursts) begin
+      if (tx_burst_left == 0) begin
+        tx_burst_on = !tx_burst_on;
+        tx_burst_left = tx_burst_on ? $urandom_range(6, 30) : $urandom_range(120, 320);
+      end
+      tx_burst_left--;
+    end
+
     // Grant transmit credits, counted as the cluster counts them
     host_tx_credit = 0;
-    if (up && tx_grant && tx_grant_budget != 0 && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
+    if (up && tx_grant && (!tx_bursts || tx_burst_on) && tx_grant_budget != 0 && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
       host_tx_credit = 1;
       if (tx_credits < 255)
         tx_credits++;
@@ -2637,10 +2649,89 @@ module marcasite_spu_tb;
     phase("three results received from every partition");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // backpressure: transmit credits held in mid-result, ingress held behind owned rows
+
+  task automatic test_backpressure();
+    attribute_t attrs[$];
+    spu_batch batch[8][2];
+    spu_kernel_result result[8][2];
+    bit [31:0] cycles;
+    longint unsigned in_before[8];
+    longint unsigned out_before[8];
+    longint unsigned beats_expected[8];
+    longint unsigned halves_before[8];
+    int unsigned start[8];
+
+    phase("programming every partition with a filtering projection, two batches each to the same rows");
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_desc(p, 0, make_desc(0, 128, 4));
+      write_desc(p, 8, make_desc(128, 128, 4));
+      write_const(p, 0, 32'hFFFF_FFFF - 32'h0800_0000 * p);
+      write_const(p, 1, 32'hFFFF_FFFF);
+      write_uop(p, 0, make_uop(1, 1, 1, 1, 0, p % 4, 8, p % 4, FOP_BELOW, 0, 3 - p % 4, 1, 0, 8'h0F >> (p % 3)));
+      write_ingress(p, 0);
+      release_lock(p);
+      in_before[p] = spu_port_record::in_beats[p];
+      out_before[p] = spu_port_record::out_beats[p];
+      halves_before[p] = rx_sent_to[p];
+      start[p] = kernels_done[p];
+      beats_expected[p] = 0;
+    end
+
+    // Short bursts of credit, long holds, and at most four credits held by the cluster
+    phase("transmit credits in bursts of 6 to 30 cycles between holds of 120 to 320 cycles");
+    tx_credit_cap = 4;
+    tx_bursts = 1;
+    for (int p = 0; p < 8; p++) begin
+      arm_kernel(p, 0);
+      for (int i = 0; i < 2; i++) begin
+        random_batch(attrs, 128, 4);
+        batch[p][i] = send_batch(p, attrs);
+      end
+      result[p][0] = predict_kernel(p, 0, batch[p][0]);
+      beats_expected[p] += expected_egress[p].size();
+    end
+
+    // The second kernel starts while the first result is still held back
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, start[p] + 1);
+      check_kernel(p, result[p][0], 0, GROUPS_USED, cycles);
+      arm_kernel(p, 0);
+      beats_expected[p] -= expected_egress[p].size();
+      result[p][1] = predict_kernel(p, 0, batch[p][1]);
+      beats_expected[p] += expected_egress[p].size();
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, start[p] + 2);
+      wait_egress(p, 40000);
+      check_kernel(p, result[p][1], 0, GROUPS_USED, cycles);
+    end
+    tx_bursts = 0;
+    wait_cycles(20);
+
+    // Every beat crossed each partition port once
+    for (int p = 0; p < 8; p++) begin
+      if (spu_port_record::in_beats[p] - in_before[p] != rx_sent_to[p] - halves_before[p])
+        report_error($sformatf("partition %0d took %0d ingress beats, the host sent %0d halves", p,
+                               spu_port_record::in_beats[p] - in_before[p], rx_sent_to[p] - halves_before[p]));
+      if (spu_port_record::out_beats[p] - out_before[p] != beats_expected[p])
+        report_error($sformatf("partition %0d sent %0d egress beats, expected %0d", p,
+                               spu_port_record::out_beats[p] - out_before[p], beats_expected[p]));
+      if (spu_port_record::out_ready_low_longest[p] < 100)
+        report_error($sformatf("partition %0d: out_ready low for at most %0d cycles in mid-result, expected a hold of 100 or more",
+                               p, spu_port_record::out_ready_low_longest[p]));
+      phase($sformatf("partition %0d: %0d egress beats, out_ready low %0d cycles in mid-result, longest %0d; in_ready low in mid-batch for up to %0d cycles",
+                      p, spu_port_record::out_beats[p] - out_before[p], spu_port_record::out_ready_low_cycles[p],
+                      spu_port_record::out_ready_low_longest[p], spu_port_record::in_ready_low_longest[p]));
+    end
+  endtask
+
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[12] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
-                            "alternate"};
+  string test_names[13] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
+                            "alternate", "backpressure"};
   bit test_finished = 0;
 
   initial begin
@@ -2715,6 +2806,12 @@ module marcasite_spu_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (selected_test == 12);
+    test_backpressure();
+    test_finished = 1;
+  end
+
 
   // ---------------------------------------------------------------------------
   // Main
@@ -2744,6 +2841,7 @@ module marcasite_spu_tb;
     tx_grant = !(name == "bist" || name == "back_to_back" || name == "oversize");
     tx_grant_percent = 100;
     tx_credit_cap = 32;
+    tx_bursts = 0;
     tx_grant_budget = -1;
     rx_enable = 1;
     rx_mix_sides = 0;
