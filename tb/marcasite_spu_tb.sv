@@ -202,6 +202,13 @@ module marcasite_spu_tb;
     previous_tx_up = host_tx_link_up;
   end
 
+  // Each spine stop gives a slot to one source at most, so the two partitions of a stop are never permitted together
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 4; p++)
+      if (spu_port_record::out_ready_now[p] && spu_port_record::out_ready_now[p + 4])
+        report_error($sformatf("out_ready high at partitions %0d and %0d of one spine stop in the same cycle", p, p + 4));
+  end
+
   // ---------------------------------------------------------------------------
   // Register ring agent
 
@@ -770,12 +777,27 @@ module marcasite_spu_tb;
   endtask
 
   task automatic write_ingress(input int partition, input int index);
-    reg_write(partition, REG_INGRESS, index);
-    model[partition].ingress_select = index;
+    reg_write(partition, REG_INGRESS, make_ingress(index));
+    model[partition].write_ingress(make_ingress(index));
+  endtask
+
+  // Batches alternate between D0 and D1, starting with D0
+  task automatic write_ingress_pair(input int partition, input int first, input int second);
+    reg_write(partition, REG_INGRESS, make_ingress(first, second, 1));
+    model[partition].write_ingress(make_ingress(first, second, 1));
   endtask
 
   task automatic arm_kernel(input int partition, input int start);
     reg_write(partition, REG_KERNEL, start);
+  endtask
+
+  // A standing kernel of further_runs + 1 runs
+  task automatic arm_runs(input int partition, input int start, input int further_runs);
+    reg_write(partition, REG_KERNEL, make_kernel(start, further_runs));
+  endtask
+
+  task automatic cancel_kernel(input int partition);
+    reg_write(partition, REG_KERNEL, make_kernel(0, 0, 1));
   endtask
 
   task automatic wait_kernels(input int partition, input int unsigned count, input int unsigned timeout_ring_cycles = 20000);
@@ -843,10 +865,11 @@ module marcasite_spu_tb;
   endfunction
 
   // Predict a kernel and queue its egress beats
-  function automatic spu_kernel_result predict_kernel(input int partition, input int start, input spu_batch batch);
+  function automatic spu_kernel_result predict_kernel(input int partition, input int start, input spu_batch batch,
+                                                      input bit first_run = 1);
     spu_kernel_result result;
     egress_beat_t beats[$];
-    result = model[partition].run_kernel(start, batch);
+    result = model[partition].run_kernel(start, batch, first_run);
     result.egress_beats(beats);
     foreach (beats[i])
       expected_egress[partition].push_back(beats[i]);
@@ -1202,7 +1225,7 @@ module marcasite_spu_tb;
     for (int p = 0; p < 8; p++) begin
       virus_egress_before[p][0] = 0;
       for (int k = 0; k < VIRUS_KERNELS; k++) begin
-        model[p].ingress_select = k % 2;
+        model[p].write_ingress(make_ingress(k % 2));
         virus_batch[p][k] = stage_batch(p, attrs, virus_halves[p][k]);
         virus_result[p][k] = predict_kernel(p, 16 * (k % 2), virus_batch[p][k]);
         for (int i = 1; i < virus_result[p][k].passes(); i++)
@@ -2728,10 +2751,357 @@ module marcasite_spu_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // standing: one KERNEL write for several runs
+
+  task automatic expect_kernel(input int partition, input int unsigned runs_to_come, input int unsigned finished, input string what);
+    reg_expect(partition, REG_KERNEL, {runs_to_come[15:0], finished[15:0]}, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic test_standing();
+    attribute_t attrs[$];
+    spu_batch batch[5];
+    spu_kernel_result result[5];
+    bit [31:0] cycles;
+    int partition = 2;
+    int unsigned done;
+    int unsigned tuples[5] = '{128, 96, 128, 96, 128};
+
+    phase("programming partition 2: a whole-row aggregate pass and a projecting pass, batches alternating between rows 0 and 64");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 128, 4));
+    write_desc(partition, 1, make_desc(64, 96, 4));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_const(partition, 0, 32'h9000_0000);
+    write_const(partition, 1, 32'h00FF_FFFF);
+    write_const(partition, 2, 32'h0000_0011);
+    write_uop(partition, 30, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 2, 1, 2, 8'h00));
+    write_uop(partition, 31, make_uop(1, 1, 1, 1, 0, 2, 8, 1, FOP_BELOW, 0, 3, 1, 0, 8'b0000_1101));
+    write_ingress_pair(partition, 0, 1);
+    release_lock(partition);
+    done = kernels_done[partition];
+
+    phase("four runs armed by one KERNEL write");
+    arm_runs(partition, 30, 3);
+    expect_kernel(partition, 3, done, "KERNEL after arming four runs");
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h19, "STATUS armed without a batch");
+
+    // Runs 0 and 1 one batch at a time, each checked before the next batch is sent
+    for (int run = 0; run < 2; run++) begin
+      random_batch(attrs, tuples[run], 4);
+      batch[run] = send_batch(partition, attrs);
+      result[run] = predict_kernel(partition, 30, batch[run], run == 0);
+      wait_kernels(partition, done + run + 1);
+      wait_egress(partition);
+      check_kernel(partition, result[run], 1, GROUPS_ALL, cycles);
+      expect_kernel(partition, 2 - run, done + run + 1, $sformatf("KERNEL after run %0d", run));
+      reg_expect(partition, REG_STATUS, 32'h1, 32'h19, $sformatf("STATUS armed again after run %0d", run));
+      reg_expect(partition, REG_INGRESS, {4'd0, tuples[run][11:0], 16'h0110}, 32'h0FFF_01FF,
+                 $sformatf("INGRESS tuples of batch %0d through D%0d", run, run % 2));
+    end
+
+    phase("runs 2 and 3 on two batches sent back to back");
+    for (int run = 2; run < 4; run++) begin
+      random_batch(attrs, tuples[run], 4);
+      batch[run] = send_batch(partition, attrs);
+      result[run] = predict_kernel(partition, 30, batch[run], 0);
+    end
+    wait_kernels(partition, done + 4);
+    wait_egress(partition);
+    check_kernel(partition, result[3], 1, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 4, "KERNEL after the last run");
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after the last run");
+    take_lock(partition);
+    release_lock(partition);
+
+    phase("a batch after the last run is held until a new kernel, whose first run clears the groups");
+    random_batch(attrs, tuples[4], 4);
+    batch[4] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    expect_kernel(partition, 0, done + 4, "KERNEL with a batch held after the last run");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel");
+    arm_kernel(partition, 30);
+    result[4] = predict_kernel(partition, 30, batch[4], 1);
+    wait_kernels(partition, done + 5);
+    wait_egress(partition);
+    check_kernel(partition, result[4], 1, GROUPS_ALL, cycles);
+
+    // A refused micro-op ends the run and the kernel with it
+    partition = 7;
+    phase("partition 7: a refused micro-op in run 1 of 4 stops the standing kernel");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 64, 4));
+    write_desc(partition, 1, make_desc(64, 64, 2));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'h6000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 3, 8, 3, FOP_BELOW, 0, 1, 1, 0, 8'b0000_0111));
+    write_ingress_pair(partition, 0, 1);
+    release_lock(partition);
+    done = kernels_done[partition];
+    arm_runs(partition, 0, 3);
+    for (int run = 0; run < 3; run++) begin
+      random_batch(attrs, 64, run == 1 ? 2 : 4);
+      batch[run] = send_batch(partition, attrs);
+    end
+    result[0] = predict_kernel(partition, 0, batch[0], 1);
+    result[1] = predict_kernel(partition, 0, batch[1], 0);
+    if (!result[1].kernel_error)
+      report_error("model: expected run 1 over two-attribute tuples to be refused");
+    wait_kernels(partition, done + 2);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    check_kernel(partition, result[1], 0, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 2, "KERNEL after a refused run");
+    reg_expect(partition, REG_STATUS, 32'h88, 32'h89, "STATUS kernel_error, idle, third batch held");
+    clear_flags(partition);
+    arm_kernel(partition, 0);
+    result[2] = predict_kernel(partition, 0, batch[2], 1);
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result[2], 1, GROUPS_ALL, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cancel: KERNEL cancel without a kernel, while armed, with the lock held, while running
+
+  task automatic test_cancel();
+    attribute_t attrs[$];
+    spu_batch batch[3];
+    spu_kernel_result result[3];
+    bit [31:0] cycles;
+    int partition = 3;
+    int unsigned done;
+
+    phase("programming partition 3: a twelve-pass kernel at micro-op 40 and a one-pass kernel at 52");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 256, 4));
+    write_desc(partition, 1, make_desc(64, 256, 4));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'h8000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    for (int i = 0; i < 12; i++)
+      write_uop(partition, 40 + i, make_uop(i == 11, i == 11, i == 11, 1, 0, i % 4, 8, i % 4, FOP_BELOW, 0, (i + 1) % 4, 1, 0,
+                                            i == 11 ? 8'h0F : 8'h00));
+    write_uop(partition, 52, make_uop(1, 1, 1, 1, 1, 3, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h03));
+    write_ingress_pair(partition, 0, 1);
+    release_lock(partition);
+    done = kernels_done[partition];
+
+    phase("cancel without a kernel does nothing");
+    cancel_kernel(partition);
+    expect_kernel(partition, 0, done, "KERNEL after a cancel without a kernel");
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after a cancel without a kernel");
+
+    phase("cancel of a kernel armed without a batch drops it at once");
+    arm_runs(partition, 52, 2);
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h19, "STATUS armed");
+    cancel_kernel(partition);
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS after cancelling an armed kernel");
+    reg_expect(partition, REG_KERNEL, done, 32'hFFFF, "KERNEL finished count after cancelling an armed kernel");
+    take_lock(partition);
+    release_lock(partition);
+    random_batch(attrs, 256, 4);
+    batch[0] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    reg_expect(partition, REG_KERNEL, done, 32'hFFFF, "KERNEL finished count with a batch held after the cancel");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel after the cancel");
+
+    phase("cancel with the lock held is taken");
+    take_lock(partition);
+    cancel_kernel(partition);
+    reg_write_refused(partition, REG_KERNEL, make_kernel(52), "lock held");
+    release_lock(partition);
+
+    phase("cancel during run 0 of five ends the kernel after that run");
+    arm_runs(partition, 40, 4);
+    result[0] = predict_kernel(partition, 40, batch[0], 1);
+    random_batch(attrs, 256, 4);
+    batch[1] = send_batch(partition, attrs);
+    wait_cycles(100);
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h1, "STATUS running before the cancel");
+    cancel_kernel(partition);
+    reg_expect(partition, REG_KERNEL, done, 32'hFFFF, "KERNEL finished count while the cancelled run goes on");
+    wait_kernels(partition, done + 1);
+    wait_egress(partition);
+    check_kernel(partition, result[0], 1, GROUPS_ALL, cycles);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    reg_expect(partition, REG_KERNEL, done + 1, 32'hFFFF, "KERNEL finished count after a cancel during a run");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS idle, next batch held after a cancel during a run");
+
+    // The other bits of a cancel are ignored, so it arms nothing
+    phase("cancel between runs of a standing kernel, with the other KERNEL bits set");
+    arm_runs(partition, 52, 3);
+    result[1] = predict_kernel(partition, 52, batch[1], 1);
+    wait_kernels(partition, done + 2);
+    wait_egress(partition);
+    reg_write(partition, REG_KERNEL, make_kernel(52, 9, 1) | 32'h7F00_00C0);
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS after a cancel between runs");
+    check_kernel(partition, result[1], 1, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_KERNEL, done + 2, 32'hFFFF, "KERNEL finished count after a cancel between runs");
+
+    phase("a kernel armed after the cancels runs as usual");
+    arm_kernel(partition, 52);
+    random_batch(attrs, 256, 4);
+    batch[2] = send_batch(partition, attrs);
+    result[2] = predict_kernel(partition, 52, batch[2], 1);
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result[2], 1, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 3, "KERNEL after the last kernel");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // zero_fields: the new KERNEL and INGRESS fields at 0
+
+  task automatic write_ingress_word(input int partition, input bit [31:0] word);
+    reg_write(partition, REG_INGRESS, word);
+    model[partition].write_ingress(word);
+  endtask
+
+  task automatic test_zero_fields();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 1;
+    int unsigned done;
+
+    phase("programming partition 1");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 64, 4));
+    write_desc(partition, 1, make_desc(64, 32, 2));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'hA000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_BELOW, 0, 1, 1, 0, 8'h0F));
+    release_lock(partition);
+    done = kernels_done[partition];
+
+    phase("INGRESS fields read back");
+    write_ingress_word(partition, make_ingress(5, 9, 1));
+    reg_expect(partition, REG_INGRESS, 32'h195, 32'h1FF, "INGRESS with every field set");
+    write_ingress_word(partition, make_ingress(0, 1, 0));
+    reg_expect(partition, REG_INGRESS, 32'h010, 32'h1FF, "INGRESS with D1 set and the alternate bit clear");
+
+    phase("without the alternate bit every batch uses D0, and a KERNEL write with R = 0 runs once");
+    for (int i = 0; i < 2; i++) begin
+      arm_kernel(partition, 0);
+      expect_kernel(partition, 0, done + i, "KERNEL armed with R = 0");
+      random_batch(attrs, 64, 4);
+      batch = send_batch(partition, attrs);
+      if (batch.descriptor != 0)
+        report_error("model: a batch without the alternate bit took D1");
+      result = predict_kernel(partition, 0, batch);
+      wait_kernels(partition, done + i + 1);
+      wait_egress(partition);
+      check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+      reg_expect(partition, REG_INGRESS, {4'd0, 12'd64, 16'h0010}, 32'h0FFF_01FF, "INGRESS tuples through D0");
+      expect_kernel(partition, 0, done + i + 1, "KERNEL after its one run");
+      reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after one run");
+    end
+
+    phase("a batch after a one-run kernel is held, and KERNEL bits 30:24 and 7:6 are ignored");
+    random_batch(attrs, 64, 4);
+    batch = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    expect_kernel(partition, 0, done + 2, "KERNEL with a batch held after a one-run kernel");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel");
+    reg_write(partition, REG_KERNEL, make_kernel(0) | 32'h7F00_00C0);
+    result = predict_kernel(partition, 0, batch);
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 3, "KERNEL after a write with ignored bits set");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pairs: batches alternating between two ingress descriptors
+
+  task automatic test_pairs();
+    attribute_t attrs[$];
+    spu_batch batch[6];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 6;
+    int unsigned done;
+    longint unsigned sent_before;
+
+    phase("programming partition 6: D0 at row 0 with 100 four-attribute tuples, D1 at row 64 with 120 of three");
+    take_lock(partition);
+    write_desc(partition, 2, make_desc(0, 100, 4));
+    write_desc(partition, 3, make_desc(64, 120, 3));
+    write_desc(partition, 9, make_desc(128, 400, 4));
+    write_const(partition, 0, 32'h3000_0000);
+    write_const(partition, 1, 32'h0FFF_FFFF);
+    write_uop(partition, 24, make_uop(1, 1, 1, 1, 0, 0, 9, 0, FOP_AT_OR_ABOVE, 0, 1, 1, 0, 8'h07));
+    write_ingress_pair(partition, 2, 3);
+    release_lock(partition);
+    reg_expect(partition, REG_INGRESS, 32'h132, 32'h1FF, "INGRESS with the pair and the alternate bit");
+    done = kernels_done[partition];
+
+    phase("six batches back to back through a standing kernel of six runs");
+    arm_runs(partition, 24, 5);
+    for (int i = 0; i < 6; i++) begin
+      random_batch(attrs, i % 2 ? 120 : 100, i % 2 ? 3 : 4);
+      batch[i] = send_batch(partition, attrs);
+      if (batch[i].descriptor != (i % 2 ? 3 : 2))
+        report_error($sformatf("model: batch %0d took descriptor %0d", i, batch[i].descriptor));
+      result = predict_kernel(partition, 24, batch[i], i == 0);
+    end
+    wait_kernels(partition, done + 6);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd120, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the sixth batch, through D1");
+
+    phase("a batch dropped through D1 counts in the order");
+    write_ingress_pair(partition, 2, 15);
+    arm_runs(partition, 24, 1);
+    random_batch(attrs, 100, 4);
+    batch[0] = send_batch(partition, attrs);
+    random_batch(attrs, 16, 4);
+    batch[1] = send_batch(partition, attrs);
+    random_batch(attrs, 100, 4);
+    batch[2] = send_batch(partition, attrs);
+    if (!batch[1].dropped || batch[2].descriptor != 2)
+      report_error("model: expected the second batch dropped and the third through D0");
+    void'(predict_kernel(partition, 24, batch[0], 1));
+    result = predict_kernel(partition, 24, batch[2], 0);
+    wait_kernels(partition, done + 8);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    clear_flags(partition);
+
+    // Write INGRESS only once the batch's first beat is on its way, since a batch takes the descriptor of its first beat
+    phase("an INGRESS write after a batch's first beat makes the next batch start again at D0");
+    arm_runs(partition, 24, 1);
+    write_ingress_pair(partition, 2, 3);
+    random_batch(attrs, 100, 4);
+    sent_before = rx_sent_to[partition];
+    batch[0] = send_batch(partition, attrs);
+    while (rx_sent_to[partition] == sent_before)
+      @(negedge core_clk);
+    write_ingress_pair(partition, 2, 3);
+    random_batch(attrs, 100, 4);
+    batch[1] = send_batch(partition, attrs);
+    if (batch[1].descriptor != 2)
+      report_error("model: the batch after an INGRESS write did not take D0");
+    void'(predict_kernel(partition, 24, batch[0], 1));
+    result = predict_kernel(partition, 24, batch[1], 0);
+    wait_kernels(partition, done + 10);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd100, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the batch through D0 again");
+  endtask
+
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[13] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
-                            "alternate", "backpressure"};
+  string test_names[17] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
+                            "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs"};
   bit test_finished = 0;
 
   initial begin
@@ -2809,6 +3179,30 @@ module marcasite_spu_tb;
   initial begin
     wait (selected_test == 12);
     test_backpressure();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 13);
+    test_standing();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 14);
+    test_cancel();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 15);
+    test_zero_fields();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 16);
+    test_pairs();
     test_finished = 1;
   end
 

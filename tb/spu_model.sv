@@ -131,6 +131,26 @@ package spu_model;
     return uop;
   endfunction
 
+  // KERNEL write: first micro-op, further runs, cancel
+  function automatic bit [31:0] make_kernel(int unsigned start, int unsigned further_runs = 0, bit cancel = 0);
+    bit [31:0] word;
+    word = '0;
+    word[5:0] = start[5:0];
+    word[23:8] = further_runs[15:0];
+    word[31] = cancel;
+    return word;
+  endfunction
+
+  // INGRESS write: descriptors D0 and D1, alternate bit
+  function automatic bit [31:0] make_ingress(int unsigned first, int unsigned second = 0, bit alternate = 0);
+    bit [31:0] word;
+    word = '0;
+    word[3:0] = first[3:0];
+    word[7:4] = second[3:0];
+    word[8] = alternate;
+    return word;
+  endfunction
+
   function automatic bit filter_keeps(int unsigned fop, attribute_t value, attribute_t constant);
     case (fop)
       FOP_ALL: return 1;
@@ -150,6 +170,7 @@ package spu_model;
 
   // Ingress outcome of one batch
   class spu_batch;
+    int unsigned descriptor;
     int unsigned beats;
     int unsigned width;
     int unsigned tuples;
@@ -246,7 +267,11 @@ package spu_model;
     bit [31:0] desc[16];
     attribute_t constant[8];
     bit [63:0] uop[64];
-    int unsigned ingress_select;
+    int unsigned ingress_first;
+    int unsigned ingress_second;
+    bit ingress_alternate;
+    bit ingress_next_second;
+    bit [63:0] group_sum[4];
 
     function new(int unsigned lanes_value = 8);
       lanes = lanes_value;
@@ -261,7 +286,28 @@ package spu_model;
         desc[i] = '0;
       foreach (constant[i])
         constant[i] = '0;
-      ingress_select = 0;
+      write_ingress(0);
+    endfunction
+
+    // INGRESS write; the next batch takes D0
+    function void write_ingress(bit [31:0] word);
+      ingress_first = word[3:0];
+      ingress_second = word[7:4];
+      ingress_alternate = word[8];
+      ingress_next_second = 0;
+    endfunction
+
+    function bit [31:0] ingress_readback();
+      return make_ingress(ingress_first, ingress_second, ingress_alternate);
+    endfunction
+
+    // Descriptor of the next batch, which every batch advances, a dropped one included
+    function int unsigned take_ingress_descriptor();
+      int unsigned index;
+      index = ingress_alternate && ingress_next_second ? ingress_second : ingress_first;
+      if (ingress_alternate)
+        ingress_next_second = !ingress_next_second;
+      return index;
     endfunction
 
     // Striping of one batch through the ingress descriptor
@@ -273,7 +319,8 @@ package spu_model;
       int unsigned needed;
       int unsigned by_beats;
       batch = new();
-      selected = desc[ingress_select];
+      batch.descriptor = take_ingress_descriptor();
+      selected = desc[batch.descriptor];
       tuples = desc_tuples(selected);
       width = desc_width(selected);
       batch.beats = beats;
@@ -320,8 +367,8 @@ package spu_model;
       return used * 16 / width <= lanes;
     endfunction
 
-    // Kernel run over a held batch
-    function spu_kernel_result run_kernel(int unsigned start, spu_batch batch);
+    // Kernel run over a held batch; only the first run of a KERNEL write clears the group sums
+    function spu_kernel_result run_kernel(int unsigned start, spu_batch batch, bit first_run = 1);
       spu_kernel_result result;
       int unsigned address;
       int unsigned width;
@@ -339,8 +386,11 @@ package spu_model;
       tuples = batch.tuples;
       result.tuples = tuples;
       result.width = width;
+      if (first_run)
+        foreach (group_sum[g])
+          group_sum[g] = '0;
       foreach (result.group[g])
-        result.group[g] = '0;
+        result.group[g] = group_sum[g];
       address = start % 64;
       for (int step = 0; step < 64; step++) begin
         op = uop[address];
@@ -399,6 +449,8 @@ package spu_model;
           break;
         address = (address + 1) % 64;
       end
+      foreach (group_sum[g])
+        group_sum[g] = result.group[g];
       return result;
     endfunction
   endclass

@@ -9,6 +9,8 @@ package spu_port_record;
   longint unsigned in_ready_low_longest[8];
   longint unsigned out_ready_low_longest[8];
   longint unsigned out_ready_low_cycles[8];
+  logic [7:0] out_ready_now;
+  longint unsigned permitted_idle[8];
   int unsigned violations;
   bit [7:0] seen;
 endpackage
@@ -38,11 +40,11 @@ module spu_port_checker (
   logic         last_in_ready = 0;
   logic [255:0] last_in_data;
   logic         last_in_last;
-  logic         last_out_valid = 0;
-  logic         last_out_ready = 0;
-  logic [255:0] last_out_data;
-  logic [3:0]   last_out_count;
-  logic         last_out_last;
+
+  // Egress permissions of the last two cycles
+  logic ready_one_back = 0;
+  logic ready_two_back = 0;
+  bit request_open = 0;
 
   // Stall runs inside a batch or a result
   bit batch_open = 0;
@@ -83,6 +85,7 @@ module spu_port_checker (
       result_open = 0;
       in_ready_low_run = 0;
       out_ready_low_run = 0;
+      request_open = 0;
     end
 
     if (active) begin
@@ -98,24 +101,31 @@ module spu_port_checker (
         else if (in_data !== last_in_data || in_last !== last_in_last)
           violation("ingress beat changed before it moved");
       end
-      if (last_out_valid === 1'b1 && last_out_ready !== 1'b1) begin
+
+      // A beat moves in a cycle permitted two cycles ahead, and a request must meet the next permission with a beat
+      out_moves = 0;
+      if (ready_two_back === 1'b1) begin
+        if (request_open && out_valid !== 1'b1)
+          violation("out_valid low in the first permitted cycle after a request");
+        request_open = 0;
+        out_moves = out_valid === 1'b1;
         if (out_valid !== 1'b1)
-          violation("out_valid fell before its beat moved");
-        else if (out_data !== last_out_data || out_count !== last_out_count || out_last !== last_out_last)
-          violation("egress beat changed before it moved");
-      end
+          spu_port_record::permitted_idle[id]++;
+      end else if (out_valid === 1'b1)
+        request_open = 1;
 
       // Check the egress beat's count and padding
-      if (out_valid === 1'b1) begin
+      if (out_moves) begin
         if (out_count > 8)
           violation($sformatf("out_count %0d", out_count));
         else if (out_count < 8 && (out_data >> (32 * out_count)) != 256'd0)
           violation($sformatf("out_data not zero above out_count %0d", out_count));
+        if (out_last !== 1'b1 && out_count != 8)
+          violation($sformatf("out_count %0d on a beat that is not the last", out_count));
       end
 
       // Count beats and stall runs
       in_moves = in_valid === 1'b1 && in_ready === 1'b1;
-      out_moves = out_valid === 1'b1 && out_ready === 1'b1;
       if (batch_open && in_ready !== 1'b1) begin
         in_ready_low_run++;
         if (in_ready_low_run > spu_port_record::in_ready_low_longest[id])
@@ -147,11 +157,9 @@ module spu_port_checker (
     last_in_ready = in_ready;
     last_in_data = in_data;
     last_in_last = in_last;
-    last_out_valid = active ? out_valid : 1'b0;
-    last_out_ready = out_ready;
-    last_out_data = out_data;
-    last_out_count = out_count;
-    last_out_last = out_last;
+    ready_two_back = active ? ready_one_back : 1'b0;
+    ready_one_back = active ? out_ready : 1'b0;
+    spu_port_record::out_ready_now[id] = active && out_ready === 1'b1;
   end
 
 endmodule
