@@ -64,16 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
+      "+test=stream8",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",
-      "+test=cycles",
-      "+test=back_to_back",
-      "+test=widths",
-      "+test=two_sided",
-      "+test=lock",
-      "+test=oversize",
-      "+test=alternate"
+      "+test=cycles,widths",
+      "+test=back_to_back,standing",
+      "+test=two_sided,backpressure",
+      "+test=lock,cancel",
+      "+test=oversize,zero_fields",
+      "+test=alternate,pairs"
     ]
   },
   "spec": "doc/specification.rst",

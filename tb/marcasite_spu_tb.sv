@@ -237,6 +237,7 @@ module marcasite_spu_tb;
   bit ring_wait_first_ready = 0;
   logic previous_ring_ready = 0;
   int unsigned ring_accesses = 0;
+  real ring_access_times[$];
 
   always @(negedge ring_clk) begin
     bit ready;
@@ -308,6 +309,7 @@ module marcasite_spu_tb;
       if (ready && ring_rst_n) begin
         ring_presented = 1;
         ring_outstanding = 1;
+        ring_access_times.push_back($realtime);
         ring_slot.accept_cycle = ring_cycle + 1;
         ring_wait_cycles = 0;
       end
@@ -470,6 +472,7 @@ module marcasite_spu_tb;
   longint unsigned rx_last_cycle = 0;
   longint unsigned rx_sent_to[8];
   real rx_half_times[$];
+  real rx_full_times[$];
   real rx_batch_end_times[8][$];
   longint unsigned rx_first_credit_cycle = 0;
   longint unsigned rx_first_beat_cycle = 0;
@@ -564,6 +567,8 @@ module marcasite_spu_tb;
           host_rx_data[256 * h + 32 * w +: 32] = $urandom;
       end
     end
+    if (chosen[0] >= 0 && chosen[1] >= 0)
+      rx_full_times.push_back($realtime);
     if (chosen[0] >= 0 || chosen[1] >= 0) begin
       rx_credits--;
       rx_beats++;
@@ -611,6 +616,7 @@ module marcasite_spu_tb;
   logic tx_up_before = 0;
   longint unsigned tx_beats = 0;
   real tx_half_times[$];
+  real tx_full_times[$];
   real tx_partition_times[8][$];
 
   always @(negedge core_clk) begin
@@ -638,8 +644,10 @@ module marcasite_spu_tb;
       else
         tx_credits--;
       tx_beats++;
-      if (host_tx_valid === 2'b11)
+      if (host_tx_valid === 2'b11) begin
         tx_full_beats++;
+        tx_full_times.push_back($realtime);
+      end
       if (tx_first_cycle == 0)
         tx_first_cycle = core_cycle;
       tx_last_cycle = core_cycle;
@@ -823,12 +831,6 @@ module marcasite_spu_tb;
     attrs.delete();
     for (int unsigned k = 0; k < tuples * width; k++)
       attrs.push_back(value_range == 0 ? $urandom : $urandom_range(value_range - 1));
-  endfunction
-
-  function automatic void alternating_batch(ref attribute_t attrs[$], input int unsigned tuples, input int unsigned width);
-    attrs.delete();
-    for (int unsigned k = 0; k < tuples * width; k++)
-      attrs.push_back(((k + k / 16) % 2) ? 32'hAAAA_AAAA : 32'h5555_5555);
   endfunction
 
   // Build the halves of a batch and predict what the partition holds
@@ -1128,79 +1130,37 @@ module marcasite_spu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // virus: every bank and both links busy in every partition
+  // virus: the requirements' peak load on every partition
 
-  localparam int VIRUS_KERNELS = 6;
-  localparam int VIRUS_WHOLE_ROW_PASSES = 12;
+  localparam int VIRUS_RUNS = 8;
+  localparam real VIRUS_LINK_PCT = 85.0;
+  localparam real VIRUS_DUTY_PCT = 50.0;
 
-  half_beat_t virus_halves[8][VIRUS_KERNELS][$];
-  spu_batch virus_batch[8][VIRUS_KERNELS];
-  spu_kernel_result virus_result[8][VIRUS_KERNELS];
-  int unsigned virus_egress_before[8][VIRUS_KERNELS + 1];
-  real virus_arm_time[8][VIRUS_KERNELS];
-  real virus_end_time[8][VIRUS_KERNELS];
-  int unsigned virus_running = 0;
+  spu_kernel_result virus_result[8][VIRUS_RUNS];
+  int unsigned virus_egress_before[8][VIRUS_RUNS + 1];
 
-  // Two kernels, at micro-ops 0 and 16, each projecting into its own output descriptor
+  // Batches alternate between rows 0 and 64, and one KERNEL write covers every run
   task automatic program_virus(input int partition);
-    int unsigned base;
     take_lock(partition);
     write_desc(partition, 0, make_desc(0, 256, 4));
     write_desc(partition, 1, make_desc(64, 256, 4));
     write_desc(partition, 8, make_desc(128, 256, 4));
-    write_desc(partition, 9, make_desc(192, 256, 4));
-    write_const(partition, 0, 32'h6000_0000);
     write_const(partition, 1, 32'hFFFF_FFFF);
-    for (int index = 0; index < 2; index++) begin
-      base = 16 * index;
-      write_uop(partition, base, make_uop(0, 0, 1, 1, 0, 0, 8 + index, 0, FOP_ALL, 0, 0, 1, 7, 8'h0F));
-      for (int i = 1; i <= VIRUS_WHOLE_ROW_PASSES; i++) begin
-        int unsigned filter_attr;
-        filter_attr = whole_row_attrs(4) >= 2 ? i % 2 : 2 + (i / 2) % 2;
-        write_uop(partition, base + i, make_uop(i == VIRUS_WHOLE_ROW_PASSES, i == VIRUS_WHOLE_ROW_PASSES, 0, 1, 0, i % 4, 0,
-                                                filter_attr, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
-      end
-    end
-    write_ingress(partition, 0);
+    write_uop(partition, 0, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 1, 1, 0, 8'h00));
+    write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 0, 1, 0, 8'h0F));
+    write_ingress_pair(partition, 0, 1);
     release_lock(partition);
+    arm_runs(partition, 0, VIRUS_RUNS - 1);
   endtask
 
-  task automatic release_virus_batch(input int partition, input int kernel);
-    foreach (virus_halves[partition][kernel][i])
-      rx_queue[partition].push_back(virus_halves[partition][kernel][i]);
-  endtask
-
-  // Batch k + 2 goes to the rows of batch k once kernel k has ended, with INGRESS written without the lock
-  task automatic drive_virus(input int partition);
-    int unsigned halves_per_batch;
-    halves_per_batch = virus_halves[partition][0].size();
-    virus_arm_time[partition][0] = $realtime;
-    arm_kernel(partition, 0);
-    release_virus_batch(partition, 0);
-    while (rx_sent_to[partition] < 32)
-      @(negedge core_clk);
-    write_ingress(partition, 1);
-    release_virus_batch(partition, 1);
-    for (int k = 0; k < VIRUS_KERNELS; k++) begin
-      while (tx_received_from[partition] <= virus_egress_before[partition][k])
-        @(negedge core_clk);
-      virus_end_time[partition][k] = tx_partition_times[partition][virus_egress_before[partition][k]];
-      if (k + 1 < VIRUS_KERNELS) begin
-        virus_arm_time[partition][k + 1] = $realtime;
-        arm_kernel(partition, 16 * ((k + 1) % 2));
-      end
-      if (k + 2 < VIRUS_KERNELS) begin
-        while (rx_sent_to[partition] < (k + 1) * halves_per_batch + 32)
-          @(negedge core_clk);
-        write_ingress(partition, k % 2);
-        release_virus_batch(partition, k + 2);
-      end
-    end
-    virus_running--;
-  endtask
+  // Time of the first egress beat of a run at the host, which follows the run's end
+  function automatic real virus_run_end(input int partition, input int run);
+    return tx_partition_times[partition][virus_egress_before[partition][run]];
+  endfunction
 
   task automatic test_virus();
     attribute_t attrs[$];
+    spu_batch batch;
     bit [31:0] cycles;
     real window_from;
     real window_to;
@@ -1211,34 +1171,30 @@ module marcasite_spu_tb;
     real window_cycles;
     longint unsigned rx_in_window;
     longint unsigned tx_in_window;
+    longint unsigned rx_full_in_window;
+    longint unsigned tx_full_in_window;
+    int unsigned ring_in_window;
     real rx_rate;
     real tx_rate;
     real duty;
+    string ends;
 
-    phase($sformatf("programming eight partitions: one projecting pass and %0d whole-row aggregate passes, two programs",
-                    VIRUS_WHOLE_ROW_PASSES));
+    phase($sformatf("programming eight partitions: a whole-row aggregate pass and a projecting pass, %0d runs armed",
+                    VIRUS_RUNS));
     for (int p = 0; p < 8; p++)
       program_virus(p);
 
-    // Predict every kernel of every partition in order
-    alternating_batch(attrs, 256, 4);
-    for (int p = 0; p < 8; p++) begin
-      virus_egress_before[p][0] = 0;
-      for (int k = 0; k < VIRUS_KERNELS; k++) begin
-        model[p].write_ingress(make_ingress(k % 2));
-        virus_batch[p][k] = stage_batch(p, attrs, virus_halves[p][k]);
-        virus_result[p][k] = predict_kernel(p, 16 * (k % 2), virus_batch[p][k]);
-        for (int i = 1; i < virus_result[p][k].passes(); i++)
-          if (!virus_result[p][k].whole_row[i])
-            fatal($sformatf("model: virus pass %0d does not read whole rows at %0d lanes", i, lanes));
-        virus_egress_before[p][k + 1] = virus_egress_before[p][k] + ceil_div(virus_result[p][k].attrs_written(), 8);
-      end
-    end
+    // Every attribute of an even beat is 0xAAAA_AAAA and of an odd beat 0x5555_5555
+    attrs.delete();
+    for (int unsigned k = 0; k < 256 * 4; k++)
+      attrs.push_back((k / 8) % 2 ? 32'h5555_5555 : 32'hAAAA_AAAA);
 
-    phase($sformatf("streaming %0d alternating-bit batches to every partition, batches alternating between rows 0 and 64",
-                    VIRUS_KERNELS));
+    phase($sformatf("streaming %0d alternating-bit batches to every partition back to back", VIRUS_RUNS));
     rx_half_times.delete();
+    rx_full_times.delete();
     tx_half_times.delete();
+    tx_full_times.delete();
+    ring_access_times.delete();
     foreach (rx_batch_end_times[p])
       rx_batch_end_times[p].delete();
     foreach (tx_partition_times[p]) begin
@@ -1247,70 +1203,229 @@ module marcasite_spu_tb;
       rx_sent_to[p] = 0;
     end
     tx_credit_cap = 64;
-    virus_running = 8;
     for (int p = 0; p < 8; p++) begin
-      automatic int partition = p;
-      fork
-        drive_virus(partition);
-      join_none
+      virus_egress_before[p][0] = 0;
+      for (int run = 0; run < VIRUS_RUNS; run++) begin
+        batch = send_batch(p, attrs);
+        virus_result[p][run] = predict_kernel(p, 0, batch, run == 0);
+        if (!virus_result[p][run].whole_row[0])
+          fatal($sformatf("model: the virus aggregate pass does not read whole rows at %0d lanes", lanes));
+        virus_egress_before[p][run + 1] = virus_egress_before[p][run] + ceil_div(virus_result[p][run].attrs_written(), 8);
+      end
     end
-    while (virus_running > 0)
-      @(negedge core_clk);
+    for (int p = 0; p < 8; p++)
+      wait_egress(p, 40000);
     for (int p = 0; p < 8; p++) begin
-      string ends;
       ends = "";
-      for (int k = 0; k < VIRUS_KERNELS; k++)
-        ends = {ends, $sformatf(" %0.0f", virus_end_time[p][k])};
-      phase($sformatf("partition %0d kernels ended at%s ns", p, ends));
+      for (int run = 0; run < VIRUS_RUNS; run++)
+        ends = {ends, $sformatf(" %0.0f", virus_run_end(p, run))};
+      phase($sformatf("partition %0d results left at%s ns", p, ends));
+      ends = "";
+      for (int run = 0; run < VIRUS_RUNS; run++)
+        ends = {ends, $sformatf(" %0.0f", rx_batch_end_times[p][run])};
+      phase($sformatf("partition %0d batches ended at%s ns", p, ends));
     end
 
-    // Window in which every partition has left its first kernel and not reached its last batch
+    // Window from the end of every partition's second run to the first end of a run three before the last, while the
+    // last batches still arrive
     window_from = 0.0;
     window_to = 1.0e12;
     for (int p = 0; p < 8; p++) begin
-      start = virus_arm_time[p][1] > rx_batch_end_times[p][1] ? virus_arm_time[p][1] : rx_batch_end_times[p][1];
-      if (start > window_from)
-        window_from = start;
-      if (virus_end_time[p][VIRUS_KERNELS - 3] < window_to)
-        window_to = virus_end_time[p][VIRUS_KERNELS - 3];
+      if (virus_run_end(p, 1) > window_from)
+        window_from = virus_run_end(p, 1);
+      if (virus_run_end(p, VIRUS_RUNS - 3) < window_to)
+        window_to = virus_run_end(p, VIRUS_RUNS - 3);
     end
-    if (window_to <= window_from + 200.0 * core_period)
-      report_error($sformatf("no steady window: %0.1f to %0.1f ns", window_from, window_to));
+    if (window_to <= window_from + 500.0 * core_period)
+      fatal($sformatf("no steady window: %0.1f to %0.1f ns", window_from, window_to));
     window_cycles = (window_to - window_from) / core_period;
 
-    // Bank accesses: four for each half on either link, and kernel reads and write-back spread over each kernel
+    // Count link halves, two-half beats and ring accesses in the window
     rx_in_window = 0;
     tx_in_window = 0;
+    rx_full_in_window = 0;
+    tx_full_in_window = 0;
+    ring_in_window = 0;
     foreach (rx_half_times[i])
       if (rx_half_times[i] >= window_from && rx_half_times[i] < window_to)
         rx_in_window++;
     foreach (tx_half_times[i])
       if (tx_half_times[i] >= window_from && tx_half_times[i] < window_to)
         tx_in_window++;
+    foreach (rx_full_times[i])
+      if (rx_full_times[i] >= window_from && rx_full_times[i] < window_to)
+        rx_full_in_window++;
+    foreach (tx_full_times[i])
+      if (tx_full_times[i] >= window_from && tx_full_times[i] < window_to)
+        tx_full_in_window++;
+    foreach (ring_access_times[i])
+      if (ring_access_times[i] >= window_from && ring_access_times[i] < window_to)
+        ring_in_window++;
+
+    // Kernel accesses of each run, spread over the run from its batch and the previous run to its first result beat
     kernel_accesses = 0.0;
     for (int p = 0; p < 8; p++)
-      for (int k = 0; k < VIRUS_KERNELS; k++) begin
-        start = virus_arm_time[p][k] > rx_batch_end_times[p][k] ? virus_arm_time[p][k] : rx_batch_end_times[p][k];
-        finish = virus_end_time[p][k];
+      for (int run = 0; run < VIRUS_RUNS; run++) begin
+        start = rx_batch_end_times[p][run];
+        if (run > 0 && virus_run_end(p, run - 1) > start)
+          start = virus_run_end(p, run - 1);
+        finish = virus_run_end(p, run);
         overlap = (finish < window_to ? finish : window_to) - (start > window_from ? start : window_from);
         if (overlap > 0.0 && finish > start)
-          kernel_accesses += (virus_result[p][k].bank_reads() + ceil_div(virus_result[p][k].attrs_written(), 2)) * overlap / (finish - start);
+          kernel_accesses += (virus_result[p][run].bank_reads() + ceil_div(virus_result[p][run].attrs_written(), 2)) * overlap / (finish - start);
       end
-    rx_rate = 100.0 * rx_in_window / (2.0 * window_cycles);
-    tx_rate = 100.0 * tx_in_window / (2.0 * window_cycles);
+
+    // An ingress or egress half moves four words of one bank row half
+    rx_rate = 100.0 * rx_full_in_window / window_cycles;
+    tx_rate = 100.0 * tx_full_in_window / window_cycles;
     duty = 100.0 * (kernel_accesses + 4.0 * (rx_in_window + tx_in_window)) / (64.0 * window_cycles);
-    $display("virus window %0.1f to %0.1f ns (%0d cycles): receive link %0.1f%%, transmit link %0.1f%%, bank access duty %0.1f%%",
+    $display("virus window %0.1f to %0.1f ns (%0d cycles): two-half beats on %0.1f%% of cycles received and %0.1f%% sent, bank access duty %0.1f%%",
              window_from, window_to, longint'(window_cycles), rx_rate, tx_rate, duty);
     $display("virus bank accesses in the window: %0d kernel reads and writes, %0d ingress writes, %0d egress reads, of %0d bank-cycles",
              longint'(kernel_accesses), 4 * rx_in_window, 4 * tx_in_window, longint'(64.0 * window_cycles));
     $display("FIGURE virus_from_ns %0d", longint'(window_from));
     $display("FIGURE virus_to_ns %0d", longint'(window_to));
+    $display("FIGURE virus_rx_link_pct %0.1f", rx_rate);
+    $display("FIGURE virus_tx_link_pct %0.1f", tx_rate);
+    $display("FIGURE virus_bank_duty_pct %0.1f", duty);
+    if (rx_rate < VIRUS_LINK_PCT)
+      report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the receive link, expected at least %0.0f%%",
+                             rx_rate, VIRUS_LINK_PCT));
+    if (tx_rate < VIRUS_LINK_PCT)
+      report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the transmit link, expected at least %0.0f%%",
+                             tx_rate, VIRUS_LINK_PCT));
+    if (duty < VIRUS_DUTY_PCT)
+      report_error($sformatf("virus: bank access duty %0.1f%%, expected at least %0.0f%%", duty, VIRUS_DUTY_PCT));
+    if (ring_in_window > 0)
+      report_error($sformatf("virus: %0d ring accesses in the window, expected none", ring_in_window));
 
-    // Registers of the last kernels
+    // Registers after the last run: the group sums cover every run
     for (int p = 0; p < 8; p++) begin
-      wait_kernels(p, VIRUS_KERNELS);
-      check_kernel(p, virus_result[p][VIRUS_KERNELS - 1], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+      wait_kernels(p, VIRUS_RUNS);
+      check_kernel(p, virus_result[p][VIRUS_RUNS - 1], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stream8: batches back to back to all eight partitions, then all eight results at once
+
+  localparam int STREAM_RUNS = 4;
+  localparam real STREAM_LINK_PCT = 95.0;
+
+  // Share of each partition in its side's transmit halves while all four send
+  function automatic void check_shares(input real from_time, input real to_time);
+    longint unsigned count[8];
+    longint unsigned side_total[2];
+    real share;
+    side_total = '{0, 0};
+    for (int p = 0; p < 8; p++) begin
+      count[p] = 0;
+      foreach (tx_partition_times[p][i])
+        if (tx_partition_times[p][i] >= from_time && tx_partition_times[p][i] < to_time)
+          count[p]++;
+      side_total[side_of(p)] += count[p];
+    end
+    for (int p = 0; p < 8; p++) begin
+      share = side_total[side_of(p)] == 0 ? 0.0 : 100.0 * count[p] / side_total[side_of(p)];
+      if (share < 20.0 || share > 30.0)
+        report_error($sformatf("partition %0d sent %0.1f%% of its side's beats while all four sent, expected a quarter", p, share));
+      else
+        phase($sformatf("partition %0d sent %0.1f%% of its side's beats while all four sent", p, share));
+    end
+  endfunction
+
+  task automatic test_stream8();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result[8];
+    bit [31:0] cycles;
+    longint unsigned full_beats;
+    real first_time;
+    real last_time;
+    real all_sending_until;
+    real rx_rate;
+    real tx_rate;
+    real window_cycles;
+
+    phase($sformatf("programming eight partitions: a standing whole-row aggregate kernel of %0d runs, batches alternating between rows 0 and 64",
+                    STREAM_RUNS));
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_desc(p, 0, make_desc(0, 256, 4));
+      write_desc(p, 1, make_desc(64, 256, 4));
+      write_desc(p, 8, make_desc(128, 256, 4));
+      write_const(p, 1, 32'hFFFF_FFFF);
+      write_uop(p, 0, make_uop(1, 1, 0, 1, 0, p % 4, 0, 0, FOP_ALL, 0, p % 4, 1, 0, 8'h00));
+      write_uop(p, 1, make_uop(1, 1, 1, 1, 1, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+      write_ingress_pair(p, 0, 1);
+      release_lock(p);
+      arm_runs(p, 0, STREAM_RUNS - 1);
+    end
+
+    // Receive: every batch queued at once, the halves of each beat to one west and one east partition in turn
+    phase($sformatf("streaming %0d batches of 128 beats to every partition", STREAM_RUNS));
+    rx_half_times.delete();
+    ring_access_times.delete();
+    for (int p = 0; p < 8; p++)
+      for (int run = 0; run < STREAM_RUNS; run++) begin
+        random_batch(attrs, 256, 4);
+        batch = send_batch(p, attrs);
+        result[p] = predict_kernel(p, 0, batch, run == 0);
+      end
+    for (int p = 0; p < 8; p++)
+      wait_rx_sent(p);
+    first_time = rx_half_times[0];
+    last_time = rx_half_times[rx_half_times.size() - 1];
+    window_cycles = (last_time - first_time) / core_period + 1.0;
+    rx_rate = 100.0 * rx_half_times.size() / (2.0 * window_cycles);
+    phase($sformatf("receive link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle, %0d ring accesses meanwhile",
+                    rx_half_times.size(), longint'(window_cycles), rx_rate, ring_access_times.size()));
+    $display("FIGURE stream8_rx_link_pct %0.1f", rx_rate);
+    if (rx_rate < STREAM_LINK_PCT)
+      report_error($sformatf("stream8: receive link at %0.1f%% of 512 bits a cycle, expected at least %0.0f%%",
+                             rx_rate, STREAM_LINK_PCT));
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + STREAM_RUNS);
+      check_kernel(p, result[p], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+    end
+
+    // Transmit: eight projected results held back by withheld credits, then released together
+    phase("eight keep-all results of 128 beats held for egress, then sent together");
+    tx_grant = 0;
+    for (int p = 0; p < 8; p++) begin
+      arm_kernel(p, 1);
+      random_batch(attrs, 256, 4);
+      batch = send_batch(p, attrs);
+      result[p] = predict_kernel(p, 1, batch);
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + 1);
+      tx_partition_times[p].delete();
+    end
+    tx_half_times.delete();
+    tx_credit_cap = 64;
+    tx_grant = 1;
+    for (int p = 0; p < 8; p++)
+      wait_egress(p);
+    first_time = tx_half_times[0];
+    last_time = tx_half_times[tx_half_times.size() - 1];
+    window_cycles = (last_time - first_time) / core_period + 1.0;
+    tx_rate = 100.0 * tx_half_times.size() / (2.0 * window_cycles);
+    phase($sformatf("transmit link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle",
+                    tx_half_times.size(), longint'(window_cycles), tx_rate));
+    $display("FIGURE stream8_tx_link_pct %0.1f", tx_rate);
+    if (tx_rate < STREAM_LINK_PCT)
+      report_error($sformatf("stream8: transmit link at %0.1f%% of 512 bits a cycle, expected at least %0.0f%%",
+                             tx_rate, STREAM_LINK_PCT));
+
+    // The first partition to finish ends the time in which all four of its side asked
+    all_sending_until = last_time;
+    for (int p = 0; p < 8; p++)
+      if (tx_partition_times[p][tx_partition_times[p].size() - 1] < all_sending_until)
+        all_sending_until = tx_partition_times[p][tx_partition_times[p].size() - 1];
+    check_shares(first_time, all_sending_until);
+    for (int p = 0; p < 8; p++)
+      check_kernel(p, result[p], 1, GROUPS_NONE, cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1352,8 +1467,9 @@ module marcasite_spu_tb;
     write_desc(0, 1, make_desc(0, 64, 4));
     write_ingress(0, 1);
     release_lock(0);
-    arm_kernel(0, 0);
+    arm_runs(0, 0, 5);
     arm_kernel(2, 0);
+    write_ingress_pair(2, 0, 1);
     uop_before[0] = model[0].uop[0];
     uop_before[1] = model[2].uop[0];
 
@@ -1416,8 +1532,8 @@ module marcasite_spu_tb;
       report_error("first ring access after the core reset lost");
     else if (error)
       phase("first ring access after the core reset answered with an error (partition still in reset at its stop)");
-    else if (data[15:0] != 0)
-      report_error($sformatf("KERNEL count %0d after core reset, expected 0", data[15:0]));
+    else if (data != 0)
+      report_error($sformatf("KERNEL %h after core reset, expected no finished runs and none to come", data));
     else
       phase("first ring access after the core reset served");
 
@@ -1441,7 +1557,7 @@ module marcasite_spu_tb;
     reg_expect(0, REG_DESC, 0, 32'hFFFF_FFFF, "DESC0 after core reset");
     reg_expect(0, REG_CONST, 0, 32'hFFFF_FFFF, "CONST0 after core reset");
     reg_expect(0, REG_LOCK, 0, 32'h1, "LOCK after core reset");
-    reg_expect(2, REG_INGRESS, 0, 32'hF, "INGRESS after core reset");
+    reg_expect(2, REG_INGRESS, 0, 32'h1FF, "INGRESS pair and alternate bit after core reset");
     reg_expect(7, REG_STATUS, 32'h20, 32'hF9, "STATUS of the first-cycle batch through a descriptor with A = 0, dropped and not held");
     reg_expect(7, REG_INGRESS, 0, 32'h0FFF_0000, "INGRESS tuples of the first-cycle batch with reset descriptors");
     take_lock(0);
@@ -1516,7 +1632,7 @@ module marcasite_spu_tb;
     phase("programming partitions 1 and 6, lock held on partition 4");
     for (int i = 0; i < 2; i++) begin
       program_workload_kernel(traffic[i], 32'h7000_0000);
-      arm_kernel(traffic[i], 0);
+      arm_runs(traffic[i], 0, 1);
     end
     take_lock(4);
     write_desc(4, 5, make_desc(16, 100, 3));
@@ -1529,8 +1645,10 @@ module marcasite_spu_tb;
         random_batch(attrs, 512, 4);
         batch[i][round] = send_batch(traffic[i], attrs);
       end
-    for (int i = 0; i < 2; i++)
-      result[i][0] = predict_kernel(traffic[i], 0, batch[i][0]);
+    for (int i = 0; i < 2; i++) begin
+      result[i][0] = predict_kernel(traffic[i], 0, batch[i][0], 1);
+      result[i][1] = predict_kernel(traffic[i], 0, batch[i][1], 0);
+    end
 
     // Reset during a read that crosses into a partition
     phase("ring reset during a read of partition 0");
@@ -1596,14 +1714,9 @@ module marcasite_spu_tb;
     reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h3, 32'h7, "CLUSTER_STATUS after ring resets");
     release_lock(4);
 
-    phase("checking the kernels that ran through the ring resets");
+    // The second run follows the first without a ring access, so only the last run's registers are read
+    phase("checking the two-run kernels that ran through the ring resets");
     tx_grant_percent = 100;
-    for (int i = 0; i < 2; i++) begin
-      wait_kernels(traffic[i], 1);
-      check_kernel(traffic[i], result[i][0], 0, GROUPS_USED, cycles);
-      arm_kernel(traffic[i], 0);
-      result[i][1] = predict_kernel(traffic[i], 0, batch[i][1]);
-    end
     for (int i = 0; i < 2; i++) begin
       wait_kernels(traffic[i], 2);
       wait_egress(traffic[i]);
@@ -3100,8 +3213,8 @@ module marcasite_spu_tb;
 
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[17] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
-                            "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs"};
+  string test_names[18] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
+                            "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8"};
   bit test_finished = 0;
 
   initial begin
@@ -3203,6 +3316,12 @@ module marcasite_spu_tb;
   initial begin
     wait (selected_test == 16);
     test_pairs();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 17);
+    test_stream8();
     test_finished = 1;
   end
 
