@@ -473,6 +473,9 @@ module marcasite_spu_tb;
   longint unsigned rx_sent_to[8];
   real rx_half_times[$];
   real rx_full_times[$];
+  real rx_side_times[2][$];
+  bit rx_side_toggled[2][$];
+  bit [255:0] rx_side_previous[2];
   real rx_batch_end_times[8][$];
   longint unsigned rx_first_credit_cycle = 0;
   longint unsigned rx_first_beat_cycle = 0;
@@ -557,6 +560,9 @@ module marcasite_spu_tb;
         rx_halves++;
         rx_sent_to[chosen[h]]++;
         rx_half_times.push_back($realtime);
+        rx_side_times[h].push_back($realtime);
+        rx_side_toggled[h].push_back(half.data === ~rx_side_previous[h]);
+        rx_side_previous[h] = half.data;
         if (half.last)
           rx_batch_end_times[chosen[h]].push_back($realtime);
       end else begin
@@ -617,6 +623,9 @@ module marcasite_spu_tb;
   longint unsigned tx_beats = 0;
   real tx_half_times[$];
   real tx_full_times[$];
+  real tx_side_times[2][$];
+  bit tx_side_toggled[2][$];
+  bit [255:0] tx_side_previous[2];
   real tx_partition_times[8][$];
 
   always @(negedge core_clk) begin
@@ -661,6 +670,9 @@ module marcasite_spu_tb;
         got.last = host_tx_last[h];
         got.count = host_tx_count[4 * h +: 4];
         got.data = host_tx_data[256 * h +: 256];
+        tx_side_times[h].push_back($realtime);
+        tx_side_toggled[h].push_back(got.data === ~tx_side_previous[h]);
+        tx_side_previous[h] = got.data;
         tx_received_from[partition]++;
         if (side_of(partition) != h)
           report_error($sformatf("half %0d of a transmit beat carries partition %0d from the %s side", h, partition,
@@ -799,9 +811,9 @@ module marcasite_spu_tb;
     reg_write(partition, REG_KERNEL, start);
   endtask
 
-  // A standing kernel of further_runs + 1 runs
-  task automatic arm_runs(input int partition, input int start, input int further_runs);
-    reg_write(partition, REG_KERNEL, make_kernel(start, further_runs));
+  // A standing kernel of further_runs + 1 runs, whose windowed passes may give way to ingress and egress
+  task automatic arm_runs(input int partition, input int start, input int further_runs, input bit share = 0);
+    reg_write(partition, REG_KERNEL, make_kernel(start, further_runs, 0, share));
   endtask
 
   task automatic cancel_kernel(input int partition);
@@ -1133,8 +1145,9 @@ module marcasite_spu_tb;
   // virus: the requirements' peak load on every partition
 
   localparam int VIRUS_RUNS = 8;
-  localparam real VIRUS_LINK_PCT = 85.0;
-  localparam real VIRUS_DUTY_PCT = 50.0;
+  localparam real VIRUS_LINK_PCT = 90.0;
+  localparam real VIRUS_DUTY_PCT = 55.0;
+  localparam real VIRUS_TOGGLE_PCT = 75.0;
 
   spu_kernel_result virus_result[8][VIRUS_RUNS];
   int unsigned virus_egress_before[8][VIRUS_RUNS + 1];
@@ -1146,12 +1159,34 @@ module marcasite_spu_tb;
     write_desc(partition, 1, make_desc(64, 256, 4));
     write_desc(partition, 8, make_desc(128, 256, 4));
     write_const(partition, 1, 32'hFFFF_FFFF);
-    write_uop(partition, 0, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 1, 1, 0, 8'h00));
-    write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 0, 1, 0, 8'h0F));
+    write_const(partition, 2, 32'h5555_5555);
+    write_uop(partition, 0, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 1, 1, 2, 8'h00));
+    write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 0, 1, 2, 8'h0F));
     write_ingress_pair(partition, 0, 1);
     release_lock(partition);
-    arm_runs(partition, 0, VIRUS_RUNS - 1);
+    arm_runs(partition, 0, VIRUS_RUNS - 1, 1);
   endtask
+
+  // Place of a partition on its side's buses
+  function automatic int unsigned bus_place(input int partition);
+    int unsigned place[8] = '{0, 1, 1, 0, 2, 3, 3, 2};
+    return place[partition];
+  endfunction
+
+  // Share of a link half's beats in the window whose every data bit changed from the beat before
+  function automatic real toggle_pct(input real times[$], input bit toggled[$], input real from_time, input real to_time);
+    longint unsigned beats;
+    longint unsigned changed;
+    beats = 0;
+    changed = 0;
+    foreach (times[i])
+      if (times[i] >= from_time && times[i] < to_time) begin
+        beats++;
+        if (toggled[i])
+          changed++;
+      end
+    return beats == 0 ? 0.0 : 100.0 * changed / beats;
+  endfunction
 
   // Time of the first egress beat of a run at the host, which follows the run's end
   function automatic real virus_run_end(input int partition, input int run);
@@ -1177,17 +1212,16 @@ module marcasite_spu_tb;
     real rx_rate;
     real tx_rate;
     real duty;
+    real toggles[4];
+    bit [31:0] low;
+    bit [31:0] high;
     string ends;
 
-    phase($sformatf("programming eight partitions: a whole-row aggregate pass and a projecting pass, %0d runs armed",
+    phase($sformatf("programming eight partitions: a whole-row aggregate pass and a projecting pass, %0d runs armed with the share bit",
                     VIRUS_RUNS));
     for (int p = 0; p < 8; p++)
       program_virus(p);
 
-    // Every attribute of an even beat is 0xAAAA_AAAA and of an odd beat 0x5555_5555
-    attrs.delete();
-    for (int unsigned k = 0; k < 256 * 4; k++)
-      attrs.push_back((k / 8) % 2 ? 32'h5555_5555 : 32'hAAAA_AAAA);
 
     phase($sformatf("streaming %0d alternating-bit batches to every partition back to back", VIRUS_RUNS));
     rx_half_times.delete();
@@ -1195,6 +1229,12 @@ module marcasite_spu_tb;
     tx_half_times.delete();
     tx_full_times.delete();
     ring_access_times.delete();
+    foreach (rx_side_times[h]) begin
+      rx_side_times[h].delete();
+      rx_side_toggled[h].delete();
+      tx_side_times[h].delete();
+      tx_side_toggled[h].delete();
+    end
     foreach (rx_batch_end_times[p])
       rx_batch_end_times[p].delete();
     foreach (tx_partition_times[p]) begin
@@ -1203,13 +1243,19 @@ module marcasite_spu_tb;
       rx_sent_to[p] = 0;
     end
     tx_credit_cap = 64;
+    // Every attribute of beat b is 0xAAAA_AAAA when b / 2 plus the partition's place on its bus is even
     for (int p = 0; p < 8; p++) begin
+      attrs.delete();
+      for (int unsigned k = 0; k < 256 * 4; k++)
+        attrs.push_back((k / 16 + bus_place(p)) % 2 ? 32'h5555_5555 : 32'hAAAA_AAAA);
       virus_egress_before[p][0] = 0;
       for (int run = 0; run < VIRUS_RUNS; run++) begin
         batch = send_batch(p, attrs);
         virus_result[p][run] = predict_kernel(p, 0, batch, run == 0);
         if (!virus_result[p][run].whole_row[0])
           fatal($sformatf("model: the virus aggregate pass does not read whole rows at %0d lanes", lanes));
+        if (virus_result[p][run].group[0] <= (run == 0 ? 64'd0 : virus_result[p][run - 1].group[0]))
+          fatal($sformatf("model: GROUP0 of partition %0d does not grow in run %0d", p, run));
         virus_egress_before[p][run + 1] = virus_egress_before[p][run] + ceil_div(virus_result[p][run].attrs_written(), 8);
       end
     end
@@ -1288,6 +1334,16 @@ module marcasite_spu_tb;
     $display("FIGURE virus_rx_link_pct %0.1f", rx_rate);
     $display("FIGURE virus_tx_link_pct %0.1f", tx_rate);
     $display("FIGURE virus_bank_duty_pct %0.1f", duty);
+    for (int h = 0; h < 2; h++) begin
+      toggles[h] = toggle_pct(rx_side_times[h], rx_side_toggled[h], window_from, window_to);
+      toggles[2 + h] = toggle_pct(tx_side_times[h], tx_side_toggled[h], window_from, window_to);
+    end
+    $display("virus beats whose every data bit changed: receive halves %0.1f%% and %0.1f%%, transmit halves %0.1f%% and %0.1f%%",
+             toggles[0], toggles[1], toggles[2], toggles[3]);
+    foreach (toggles[i])
+      if (toggles[i] < VIRUS_TOGGLE_PCT)
+        report_error($sformatf("virus: %0.1f%% of the beats on %s half %0d change every data bit, expected at least %0.0f%%",
+                               toggles[i], i < 2 ? "receive" : "transmit", i % 2, VIRUS_TOGGLE_PCT));
     if (rx_rate < VIRUS_LINK_PCT)
       report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the receive link, expected at least %0.0f%%",
                              rx_rate, VIRUS_LINK_PCT));
@@ -1299,10 +1355,17 @@ module marcasite_spu_tb;
     if (ring_in_window > 0)
       report_error($sformatf("virus: %0d ring accesses in the window, expected none", ring_in_window));
 
-    // Registers after the last run: the group sums cover every run
+    // Registers after the last run: GROUP0 holds the sum over every run, which grows with each
     for (int p = 0; p < 8; p++) begin
       wait_kernels(p, VIRUS_RUNS);
       check_kernel(p, virus_result[p][VIRUS_RUNS - 1], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+      if (p != 0 && p != 7) begin
+        reg_read(p, REG_GROUP, low);
+        reg_read(p, REG_GROUP + 1, high);
+        if ({high, low} !== virus_result[p][VIRUS_RUNS - 1].group[0])
+          report_error($sformatf("partition %0d GROUP0 is %h after %0d runs, expected %h", p, {high, low}, VIRUS_RUNS,
+                                 virus_result[p][VIRUS_RUNS - 1].group[0]));
+      end
     end
   endtask
 
@@ -1509,6 +1572,10 @@ module marcasite_spu_tb;
     while (ring_mutex)
       @(negedge ring_clk);
     phase($sformatf("background ring accesses: %0d answered, %0d with an error", background_answers, background_errors));
+    if (spu_port_record::offered_in_reset == 0)
+      report_error("no partition was offered an ingress beat in its first reset cycle");
+    else
+      phase($sformatf("%0d partitions offered an ingress beat in their first reset cycle, none taken", spu_port_record::offered_in_reset));
     reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h4, 32'h7, "CLUSTER_STATUS during core reset");
     reg_read_refused(3, REG_ID, "core reset asserted");
     reg_write_refused(3, REG_LOCK, 1, "core reset asserted");
@@ -2005,6 +2072,8 @@ module marcasite_spu_tb;
     int partition = 4;
     int unsigned held;
     int unsigned sent_before;
+    int unsigned done;
+    int unsigned first_kept;
     real gap;
 
     phase("programming partition 4 with a two-pass kernel at micro-ops 63 and 0");
@@ -2090,6 +2159,38 @@ module marcasite_spu_tb;
       report_error($sformatf("result written beside a held one left %0.1f cycles after it, expected within %0d", gap, FILL_LIMIT));
     else
       phase($sformatf("result written beside a held one left %0.1f cycles after it", gap));
+
+    // A later projecting run ends only once egress has sent the earlier result, so RESULT holds while that result waits
+    phase("standing kernel whose runs keep 1,024, 16 and 128 attributes, transmit credits withheld");
+    take_lock(partition);
+    write_desc(partition, 3, make_desc(0, 256, 4));
+    write_desc(partition, 4, make_desc(64, 256, 4));
+    write_desc(partition, 13, make_desc(128, 256, 4));
+    write_const(partition, 6, 32'h0000_1000);
+    write_uop(partition, 50, make_uop(1, 1, 1, 0, 0, 0, 13, 0, FOP_BELOW, 6, 0, 0, 0, 8'h0F));
+    write_ingress_pair(partition, 3, 4);
+    release_lock(partition);
+    tx_grant = 0;
+    done = kernels_done[partition];
+    arm_runs(partition, 50, 2);
+    for (int run = 0; run < 3; run++) begin
+      random_batch(attrs, 256, 4);
+      for (int t = 0; t < 256; t++)
+        attrs[4 * t] = (run == 0 || (run == 1 && t % 64 == 9) || (run == 2 && t % 7 == 3 && t < 225)) ? t : 32'h8000_0000 + t;
+      batch[0] = send_batch(partition, attrs);
+      result[run % 2] = predict_kernel(partition, 50, batch[0], run == 0);
+      phase($sformatf("run %0d keeps %0d attributes", run, result[run % 2].attrs_written()));
+      if (run == 0)
+        first_kept = result[0].kept_reported();
+    end
+    wait_kernels(partition, done + 1);
+    wait_cycles(600);
+    reg_expect(partition, REG_KERNEL, done + 1, 32'hFFFF, "KERNEL finished count while result 0 waits for egress");
+    reg_expect(partition, REG_RESULT, {first_kept[15:0], 16'd1024}, 32'hFFFF_FFFF, "RESULT of run 0 while its result waits");
+    tx_grant = 1;
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result[0], 0, GROUPS_NONE, cycles);
   endtask
 
   // Run a kernel whose result stays held while transmit credits are withheld
@@ -2783,6 +2884,74 @@ module marcasite_spu_tb;
       wait_egress(p);
     end
     phase("three results received from every partition");
+
+    // Group sums over two runs with known values
+    phase("partition 5: a standing kernel of two runs whose batches sum to 10 and 5");
+    take_lock(partition);
+    write_desc(partition, 5, make_desc(0, 10, 1));
+    write_desc(partition, 6, make_desc(64, 5, 1));
+    write_desc(partition, 7, make_desc(0, 64, 4));
+    write_desc(partition, 10, make_desc(64, 64, 4));
+    write_const(partition, 3, 32'h0000_0000);
+    write_uop(partition, 60, make_uop(1, 1, 0, 1, 0, 2, 0, 0, FOP_ALL, 0, 0, 1, 3, 8'h00));
+    write_uop(partition, 61, make_uop(1, 1, 1, 0, 0, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+    write_ingress_pair(partition, 5, 6);
+    release_lock(partition);
+    start = kernels_done[partition];
+    arm_runs(partition, 60, 1);
+    attrs = '{10{32'd1}};
+    result = predict_kernel(partition, 60, send_batch(partition, attrs), 1);
+    wait_kernels(partition, start + 1);
+    reg_expect(partition, REG_GROUP + 4, 10, 32'hFFFF_FFFF, "GROUP2 after a run that sums 10");
+    attrs = '{5{32'd1}};
+    result = predict_kernel(partition, 60, send_batch(partition, attrs), 0);
+    wait_kernels(partition, start + 2);
+    reg_expect(partition, REG_GROUP + 4, 15, 32'hFFFF_FFFF, "GROUP2 after runs that sum 10 and 5");
+    reg_expect(partition, REG_GROUP + 5, 0, 32'hFFFF_FFFF, "GROUP2 high word after runs that sum 10 and 5");
+    if (result.group[2] != 15)
+      report_error($sformatf("model: GROUP2 %0d after runs that sum 10 and 5", result.group[2]));
+
+    // A third batch waits until the run on the held batch ends, whatever INGRESS names
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned port_beats;
+      phase(round == 0 ? "third batch through D0 at the waiting batch's rows, the alternate bit clear"
+                       : "third batch after an INGRESS write between batches, back at D0 over the held batch's rows");
+      start = kernels_done[partition];
+      if (round == 0)
+        write_ingress(partition, 7);
+      else
+        write_ingress_pair(partition, 7, 10);
+      random_batch(attrs, 64, 4);
+      batch[0] = send_batch(partition, attrs);
+      wait_rx_sent(partition);
+      wait_cycles(40);
+      if (round == 0)
+        write_ingress(partition, 10);
+      random_batch(attrs, 64, 4);
+      sent_before = rx_sent_to[partition];
+      batch[1] = send_batch(partition, attrs);
+      while (rx_sent_to[partition] == sent_before)
+        @(negedge core_clk);
+      if (round == 1)
+        write_ingress_pair(partition, 7, 10);
+      wait_rx_sent(partition);
+      wait_cycles(40);
+      port_beats = spu_port_record::in_beats[partition];
+      random_batch(attrs, 64, 4);
+      batch[2] = send_batch(partition, attrs);
+      wait_cycles(400);
+      if (spu_port_record::in_beats[partition] != port_beats)
+        report_error($sformatf("partition 5 took %0d beats of a third batch while a held and a waiting batch were present",
+                               spu_port_record::in_beats[partition] - port_beats));
+      else
+        phase("no beat of the third batch taken while a held and a waiting batch were present");
+      arm_runs(partition, 61, 2);
+      for (int i = 0; i < 3; i++)
+        result = predict_kernel(partition, 61, batch[i], i == 0);
+      wait_kernels(partition, start + 3);
+      wait_egress(partition);
+      check_kernel(partition, result, 0, GROUPS_NONE, cycles);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2921,7 +3090,7 @@ module marcasite_spu_tb;
     end
     wait_kernels(partition, done + 4);
     wait_egress(partition);
-    check_kernel(partition, result[3], 1, GROUPS_ALL, cycles);
+    check_kernel(partition, result[3], 0, GROUPS_ALL, cycles);
     expect_kernel(partition, 0, done + 4, "KERNEL after the last run");
     reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after the last run");
     take_lock(partition);
@@ -3117,14 +3286,14 @@ module marcasite_spu_tb;
       reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after one run");
     end
 
-    phase("a batch after a one-run kernel is held, and KERNEL bits 30:24 and 7:6 are ignored");
+    phase("a batch after a one-run kernel is held, and KERNEL bits 29:24 and 7:6 are ignored");
     random_batch(attrs, 64, 4);
     batch = send_batch(partition, attrs);
     wait_rx_sent(partition);
     wait_cycles(300);
     expect_kernel(partition, 0, done + 2, "KERNEL with a batch held after a one-run kernel");
     reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel");
-    reg_write(partition, REG_KERNEL, make_kernel(0) | 32'h7F00_00C0);
+    reg_write(partition, REG_KERNEL, make_kernel(0) | 32'h3F00_00C0);
     result = predict_kernel(partition, 0, batch);
     wait_kernels(partition, done + 3);
     wait_egress(partition);
@@ -3157,8 +3326,8 @@ module marcasite_spu_tb;
     reg_expect(partition, REG_INGRESS, 32'h132, 32'h1FF, "INGRESS with the pair and the alternate bit");
     done = kernels_done[partition];
 
-    phase("six batches back to back through a standing kernel of six runs");
-    arm_runs(partition, 24, 5);
+    phase("six batches back to back through a standing kernel of six runs armed with the share bit");
+    arm_runs(partition, 24, 5, 1);
     for (int i = 0; i < 6; i++) begin
       random_batch(attrs, i % 2 ? 120 : 100, i % 2 ? 3 : 4);
       batch[i] = send_batch(partition, attrs);
@@ -3207,7 +3376,7 @@ module marcasite_spu_tb;
     result = predict_kernel(partition, 24, batch[1], 0);
     wait_kernels(partition, done + 10);
     wait_egress(partition);
-    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
     reg_expect(partition, REG_INGRESS, {4'd0, 12'd100, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the batch through D0 again");
   endtask
 

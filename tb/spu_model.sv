@@ -131,12 +131,13 @@ package spu_model;
     return uop;
   endfunction
 
-  // KERNEL write: first micro-op, further runs, cancel
-  function automatic bit [31:0] make_kernel(int unsigned start, int unsigned further_runs = 0, bit cancel = 0);
+  // KERNEL write: first micro-op, further runs, share, cancel
+  function automatic bit [31:0] make_kernel(int unsigned start, int unsigned further_runs = 0, bit cancel = 0, bit share = 0);
     bit [31:0] word;
     word = '0;
     word[5:0] = start[5:0];
     word[23:8] = further_runs[15:0];
+    word[30] = share;
     word[31] = cancel;
     return word;
   endfunction

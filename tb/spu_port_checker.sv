@@ -12,6 +12,7 @@ package spu_port_record;
   logic [7:0] out_ready_now;
   longint unsigned permitted_idle[8];
   int unsigned violations;
+  int unsigned offered_in_reset;
   bit [7:0] seen;
 endpackage
 
@@ -75,7 +76,9 @@ module spu_port_checker (
     end
     active = in_reset_seen && core_rst_n === 1'b1 && run_cycles > 1;
 
-    // Nothing moves behind a reset; the partition sees it through two flip-flops
+    // Nothing moves behind a reset, from the first cycle in which the logic is in reset, three edges after the fall
+    if (reset_cycles == 4 && in_valid === 1'b1)
+      spu_port_record::offered_in_reset++;
     if (reset_cycles > 3) begin
       if (in_ready !== 1'b0)
         violation("in_ready not low during the core reset");
