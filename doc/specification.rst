@@ -36,9 +36,9 @@ Data flow
      - function
    * - ingress buffer and striping
      - ``spu_stripe``
-     - takes 256-bit ingress beats, writes each as four words into one
-       half-row of banks, stops at the descriptor's length and drains to
-       ``in_last``
+     - registers the ingress port, takes 256-bit ingress beats, writes
+       each as four words into one half-row of banks, stops at the
+       descriptor's length and drains to ``in_last``
    * - stream memory
      - ``spu_bank`` (8)
      - wrapper of ``fakeram_256x64``, rows 0 to 127 input area and 128 to
@@ -54,7 +54,7 @@ Data flow
      - ``spu_compact``, ``spu_egress``
      - pack the projected attributes of kept tuples into output words,
        stage them until their bank is free, read results out as 256-bit
-       beats
+       beats into the registered egress port
    * - kernel sequencer
      - ``spu_sequencer``
      - micro-op fetch, sixteen descriptors, eight constants, bank
@@ -69,8 +69,8 @@ Data flow
        ``core_clk``
    * - ring stop
      - ``spu_ring_stop``
-     - ``ring_clk`` stop on the cluster ring, request and acknowledge
-       crossing into ``core_clk``
+     - ``ring_clk`` stop on the cluster ring with registered ring ports,
+       request and acknowledge crossing into ``core_clk``
    * - synchronizer, clock gate
      - ``spu_sync``, ``spu_clock_gate``
      - two-flop synchronizer, wrapper of the kit's integrated clock gate
@@ -159,10 +159,12 @@ A tuple of A attributes starts at a multiple of A, so it begins at most
 reads for every A up to 8 and ``LANES`` from 6 to 8. The assembly stage
 therefore holds one read's lane results one read longer.
 
-Kernel reads have the first claim on a bank, except in a whole-row pass,
-where a waiting ingress write or egress read goes first. Output words wait in the
-compaction stage for a cycle in which their bank is not read; at eight
-lanes in the rotating window that is the next cycle. The sequencer stops
+Kernel reads have the first claim on a bank, except when an ingress write
+or egress read is waiting: a whole-row pass then skips its read, and a
+windowed pass of a kernel armed to share the banks reads only every other
+cycle (see Power virus). Output words
+wait in the compaction stage for a cycle in which their bank is not read;
+at eight lanes in the rotating window that is the next cycle. The sequencer stops
 issuing reads when the compaction stage could not take the words of the
 next read. Ingress writes and egress reads take the slots left.
 
@@ -207,6 +209,93 @@ A micro-op RAM write is approved by the core through the same crossing
 the micro-op RAM cross the other way, one write at a time, through a
 second four-phase pair.
 
+Registered boundary
+~~~~~~~~~~~~~~~~~~~
+
+Every input of the partition reaches a flip-flop before any logic, and
+every output is driven from a flip-flop, so no timing path crosses the
+partition's edge and the spine in one cycle. The exceptions are the static
+``partition_id``, the raw resets, which go straight into the partition's
+own synchronizers, and the test controls. ``test_mode`` reaches the test
+enable of every clock gate and ``scan_en`` the scan enable of every scan
+flip-flop through buffers only, and ``scan_in[j]`` feeds the scan input of
+the first flip-flop of chain j. All three are constant in each mode. The
+interface document lists the first or last register of every port.
+
+The first register of a port costs a cycle, so each handshake is built
+around it:
+
+- Ingress stays a plain valid/ready port. ``in_ready`` comes from a
+  register that promises room for a beat in the same cycle. The port
+  registers take every beat, and one skid entry behind them holds a beat
+  that the striping unit cannot take at once. The ready rule (interface
+  document, Partition ports) gives full rate with that single entry.
+- Egress uses a permission that leads the beat by two cycles. The spine
+  stop raises ``out_ready`` in cycle t, the partition registers it, loads
+  its output register in t + 1 and shows the beat in t + 2, and the stop
+  takes every beat that arrives in a permitted cycle. ``out_ready`` now
+  reaches only one flip-flop, and the egress read issue starts from that
+  flip-flop instead of from the spine stop's grant.
+- The ring ports pass through one ``ring_clk`` register on the way in,
+  and the ring stop drives them from registers on the way out.
+
+The first registers of ``in_valid``, ``in_last``, ``in_data``,
+``out_ready`` and the ring inputs carry no reset, because the kit's
+flip-flops reset through a gate in front of D. Whether their content
+counts is decided behind them, by registers that do reset: a beat counts
+only where ``in_ready`` was high, a permission loads only a beat that is
+held, and a ring flit is taken only by a stop out of reset.
+
+The partition's core logic takes its reset one cycle after the output of
+its reset synchronizer, through a third flip-flop. ``in_ready`` and
+``out_valid`` look at the synchronizer's output directly, so both are low
+from the first cycle in which the logic is in reset and rise only after it
+has left it. The ring stop sees the core reset from the same synchronizer
+output.
+
+The added latency is one core cycle on ingress (two when a beat waits in
+the skid entry), two core cycles on egress, where the first beat of a
+result now moves three cycles after ``out_valid`` first rises and the
+following beats stream at one a cycle, and one ring cycle a stop on the
+ring, eight ring cycles (32 ns) on every access.
+All three lie outside the kernel pipeline, so the six-cycle bound from
+read edge to write edge and the ``CYCLES`` and ``batch_cycles`` figures,
+which count from the first micro-op issue to the last write-back, are
+unchanged.
+
+The partition's egress keeps its two queue entries as the skid of that
+port. A half-row read lands two cycles after it issues, and a read issues
+only while the queue and the reads in flight hold at most one beat beyond
+the one that the current permission takes. With a permission in every
+cycle, one read issues a cycle, and when the permissions stop, the two
+reads in flight land in the two entries.
+
+Batch set-up
+~~~~~~~~~~~~
+
+A ring access to a partition register takes about 26 ring cycles
+(104 ns), and the ring serves one access at a time. With one ``INGRESS``
+and one ``KERNEL`` write for every batch, eight partitions would need 16
+accesses, about 1.7 us, for every round of eight 128-beat batches, which
+the links carry in 512 cycles (0.48 us), so the ring would hold the links
+below 30%. Batch set-up is therefore queued ahead of the batches:
+
+- A ``KERNEL`` write carries a run count R, and the kernel runs on R + 1
+  consecutive batches without another write.
+- An ``INGRESS`` write carries two descriptors and an alternate bit, so
+  that batches fall alternately into two areas of the input rows.
+
+One ``INGRESS`` write and one ``KERNEL`` write then serve a whole stream of
+batches, and the ring carries no access while it runs. The lanes' group
+registers are cleared at the first run only, so a standing aggregate
+kernel sums over all its batches. Each run's reduction writes every
+``GROUP`` register afresh as the sum of the lanes' registers, so
+``GROUP0`` to ``GROUP3`` give the sum over every run so far. ``RESULT`` and ``CYCLES`` are written for each run,
+the finished count rises by one a run, and the output of every projecting
+run passes to egress under the usual ownership rules. The register fields
+are given in the interface document. With every new field at 0 a kernel
+and a batch behave as before.
+
 Top
 ---
 
@@ -226,8 +315,9 @@ Top
        its tag, a two-entry queue for each side
    * - spine stops
      - ``spu_spine_stop`` (4)
-     - one register slice for each facing pair of partitions on its
-       side's ingress bus and egress bus
+     - for each facing pair of partitions, a register slice on its side's
+       ingress bus and a four-entry queue on its egress bus, whose slots
+       it grants to the partitions and the upstream stop
    * - result collector
      - ``spu_collector``
      - fills half 0 from the west egress bus and half 1 from the east
@@ -243,8 +333,41 @@ east. The stop next to the centre serves partitions 1 and 5 (west) or 2
 and 6 (east), and the outer stop 0 and 4 or 3 and 7. An ingress bus
 passes through its inner stop to its outer stop. The egress bus runs the
 other way, from the outer stop through the inner one to the collector.
-Each stop's slices are skid buffers with registered ready, so no
-combinational path crosses the spine.
+The ingress slice of each stop is a skid buffer with registered ready, so
+no combinational path crosses the spine.
+
+Egress slots
+~~~~~~~~~~~~
+
+Each spine stop owns the slots of its egress queue. Every cycle it gives
+the slot two cycles ahead to at most one of its three sources, the
+upstream stop and its two partitions, and raises that partition's
+``out_ready``, or for the upstream stop its ready two cycles later. A
+source asks for slots with its valid: a partition raises ``out_valid``
+while it holds a beat already read from its banks, and the upstream queue
+while it is not empty. A partition that sends the last beat of a result in
+its slot does not ask in that cycle. A beat that arrives in an owned slot
+is always taken, so a slot is given only while the queue has room for it
+and for every slot already given:
+
+q + g1 + g2 + 1 must not exceed 4, where q is the queue's occupancy after
+this cycle and g1 and g2 count the slots given one and two cycles earlier,
+whose beats have not yet arrived. The queue holds
+four beats. In full flow one beat sits in the queue's head while two more
+are on their way, so four entries keep one slot a cycle, and three would
+halve the rate. The stop keeps a pointer to one of four positions, which
+stand for the upstream stop (0), the south partition (1), the upstream
+stop (2) and the north partition (3). It grants the slot to the source of
+the first asking position after the pointer, and sets the pointer to that
+position. At the inner stop the upstream bus, which carries two
+partitions, then gets half the slots, and each of the four partitions of a
+side a quarter when all ask. When an inner partition stops asking, the
+other three get a third each, and when an outer one stops, the other outer
+partition gets half and the inner ones a quarter each. A granted source that has no beat when its slot
+comes leaves it empty. This happens in the three slots granted while the
+last beat of a result is on its way, and in two more at the inner stop for
+a result of an outer partition. The inner stop's queue feeds the collector
+with a plain valid/ready handshake.
 
 Clocks, resets and modes
 ------------------------
@@ -386,18 +509,157 @@ across the channels, so six strips 43 um wide carry about 2.2 W/mm2 from
 the macros alone, and because M8 and M9 can be widened freely where M5
 and M6 inside the partition are shared with the crossbar.
 
-The virus power comes from the testbench run ``+test=virus``, with 2.0 mW
-added for each bank and 0.5 mW for each micro-op RAM. In that run every
-partition runs kernels of one projecting pass followed by whole-row
-aggregate passes on alternating-bit data. Input batches alternate between
-two descriptors of the input area and results stream out, so both host
-links stream while ingress writes, egress reads and whole-row kernel reads
-fill every bank slot. Both figures are
-estimates, since the macros carry no power data. The partition layout
+The virus power comes from the testbench run ``+test=virus`` (see Power
+virus below), with 2.0 mW added for each bank and 0.5 mW for each micro-op
+RAM. Both figures are estimates, since the macros carry no power data.
+The partition layout
 serves eight positions against the bump array (the 124.848 um partition pitch
 is not a multiple of the 50 um bump period), so the drop is reported for
 each instance: the top's worst drop over that instance's pins plus the
 partition's own drop, scaled by 1.25, against 3%.
+
+Power virus
+-----------
+
+The requirements' peak load has all eight partitions running aggregate
+kernels on alternating-bit data, every bank read in every cycle and both
+host links streaming. At six lanes these cannot all hold at once. The
+testbench run ``+test=virus`` builds the nearest load that the design
+reaches, and the power for the drop analysis is taken from its whole
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - setting in every partition
+   * - input descriptors
+     - D0 base row 0 and D1 base row 64, each 256 tuples of 4
+       attributes (64 rows, 128 beats); ``INGRESS`` names both with the
+       alternate bit set
+   * - output descriptor
+     - base row 128, 256 tuples of 4 attributes
+   * - constants
+     - ``CONST1`` = 0xFFFF_FFFF (the mask), ``CONST2`` = 0x5555_5555
+       (the addend)
+   * - data
+     - every attribute of beat b of a batch is 0xAAAA_AAAA when
+       floor(b / 2) + i is even and 0x5555_5555 otherwise, where i is the
+       partition's place on its bus (0 for partitions 0 and 3, 1 for 1
+       and 2, 2 for 4 and 7, 3 for 5 and 6)
+   * - standing kernel
+     - one ``KERNEL`` write with the share bit set and R one less than
+       the batches sent; micro-op
+       0 a whole-row aggregate pass (keep all, ``AGG`` on attribute 1 into
+       group 1, ``MCONST`` 1, ``ACONST`` 2), micro-op 1 a projecting pass
+       (keep all, ``PMASK`` 0xF, ``AGG`` on attribute 0 into group 0,
+       ``MCONST`` 1, ``ACONST`` 2) with ``RELEASE`` and ``END``
+   * - host traffic
+     - batches sent back to back to all eight partitions, the two halves
+       of each host beat to one west and one east partition in turn
+
+With this pattern a bank holds opposite values in consecutive rows, so
+every whole-row read changes every bank output, crossbar output and lane
+operand, and the buses change between beats of different partitions. The
+accumulated value is the attribute plus 0x5555_5555, so the adders and
+group registers switch on every read.
+
+Bank sharing
+~~~~~~~~~~~~
+
+A whole-row read takes all eight banks. An ingress write or an egress read
+takes the four banks of one half-row. In the keep-all projecting pass at
+six lanes, each cycle reads three banks and writes the three output words
+of an earlier read, and the two banks left free are neighbours, never a
+whole half-row. A waiting ingress write or egress read therefore goes first
+in a whole-row pass, which skips its read in that cycle. A kernel armed
+with the share bit of ``KERNEL`` also reads only every other cycle in a
+windowed pass while one waits. The gaps reach the write-back six cycles
+later, and from then on every other cycle leaves only the words staged
+from the cycle before, which touch at most two neighbouring banks, so that
+one half-row is free for ingress or egress. The share bit is clear by
+default, because it stretches a windowed pass that meets ingress or
+egress, which ``CYCLES`` and the batch-cycle figure would then count.
+
+Per 128-beat batch a partition needs these bank accesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - access
+     - count
+     - bank-cycles
+   * - ingress writes of one batch
+     - 128
+     - 512
+   * - egress reads of one result
+     - 128
+     - 512
+   * - reads of one whole-row pass
+     - 64
+     - 512
+   * - reads of the projecting pass
+     - 171
+     - 513
+   * - output words written
+     - 512
+     - 512
+
+The links carry one batch of every partition in 512 cycles, which is
+4,096 bank-cycles. Filling them needs four whole-row passes besides the
+fixed 2,049 accesses, and the cycles do not allow it: the four passes take
+256 cycles of all eight banks, the projecting pass 171 cycles in which two
+banks cannot be used, and the 256 half-row accesses at least 128 cycles
+even when every ingress write meets an egress read in the other half,
+which is 555 cycles. The reduction (24 cycles) adds to that. No
+construction within these rules reaches a full bank duty with both links
+streaming, so the virus keeps both links streaming and reads as much as
+that allows.
+
+One run then takes, cycle by cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - step
+     - cycles
+     - note
+   * - start (arm, fetch, first issue)
+     - 5
+     -
+   * - whole-row pass
+     - 64 + 32
+     - about a quarter of the 256 half-row accesses fall in it, each
+       costing one read cycle
+   * - projecting pass
+     - up to 342
+     - every other cycle while a half-row access waits, which is nearly
+       always
+   * - drain, reduction, finish
+     - 32
+     - the reduction reads four groups of six lanes
+   * - run
+     - about 475
+     - within the 512 cycles of one batch on the links
+
+The kernel keeps pace with the links, so the partitions, not the ring,
+carry the period, and both links stream. A second whole-row pass would add
+about 96 cycles and make the run about 571 cycles, which holds both links
+near 512 / 571 = 90%. With one pass, 2,561 bank accesses fall in a period
+of about 512 to 540 cycles, a bank access duty of about 60%.
+
+The losses from full rate are slots that a spine stop grants to a
+partition that has just run dry (at most three at the end of each result,
+and two more at the inner stop for a result of an outer partition) and
+partitions that drift out of step. The testbench asserts over the virus
+window that at least 90% of the cycles carry two halves on each link, that
+the bank access duty is at least 55%, that the data bits of each link half
+change between consecutive beats in at least 75% of the beats, and that
+``GROUP0`` is not zero and grows with every run. The ring carries no
+access in the window.
 
 Clock tree
 ----------
