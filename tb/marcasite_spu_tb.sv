@@ -202,6 +202,14 @@ module marcasite_spu_tb;
     previous_tx_up = host_tx_link_up;
   end
 
+  // The port checker is bound only in the port-check build (tb/spu_port_bind.sv), since the bench alone must not reach
+  // inside the cluster; +port_check makes its absence an error
+  bit port_check_required = 0;
+
+  function automatic bit port_checked();
+    return spu_port_record::seen != 8'h00;
+  endfunction
+
   // Each spine stop gives a slot to one source at most, so the two partitions of a stop are never permitted together
   always @(negedge core_clk) begin
     for (int p = 0; p < 4; p++)
@@ -627,6 +635,7 @@ module marcasite_spu_tb;
   bit tx_side_toggled[2][$];
   bit [255:0] tx_side_previous[2];
   real tx_partition_times[8][$];
+  bit tx_partition_last[8][$];
 
   always @(negedge core_clk) begin
     bit up;
@@ -667,6 +676,7 @@ module marcasite_spu_tb;
         partition = host_tx_tag[3 * h +: 3];
         tx_half_times.push_back($realtime);
         tx_partition_times[partition].push_back($realtime);
+        tx_partition_last[partition].push_back(host_tx_last[h]);
         got.last = host_tx_last[h];
         got.count = host_tx_count[4 * h +: 4];
         got.data = host_tx_data[256 * h +: 256];
@@ -1046,7 +1056,14 @@ module marcasite_spu_tb;
     if (host_rx_link_up === 1'b1 && rx_credits != 8)
       report_error($sformatf("host holds %0d receive credits when idle, expected all 8 returned", rx_credits));
 
-    // The port checker must have watched every partition
+    // The port checker, where bound, must have watched every partition
+    if (!port_checked()) begin
+      if (port_check_required)
+        report_error("+port_check given, but no port checker is bound to the partitions");
+      else
+        phase("partition port rules not checked in this build");
+      return;
+    end
     if (spu_port_record::seen !== 8'hFF)
       report_error($sformatf("port checker bound to partitions %b only, expected all eight", spu_port_record::seen));
     if (spu_port_record::violations > 0)
@@ -1239,6 +1256,7 @@ module marcasite_spu_tb;
       rx_batch_end_times[p].delete();
     foreach (tx_partition_times[p]) begin
       tx_partition_times[p].delete();
+      tx_partition_last[p].delete();
       tx_received_from[p] = 0;
       rx_sent_to[p] = 0;
     end
@@ -1464,6 +1482,7 @@ module marcasite_spu_tb;
     for (int p = 0; p < 8; p++) begin
       wait_kernels(p, kernels_done[p] + 1);
       tx_partition_times[p].delete();
+      tx_partition_last[p].delete();
     end
     tx_half_times.delete();
     tx_credit_cap = 64;
@@ -1572,10 +1591,13 @@ module marcasite_spu_tb;
     while (ring_mutex)
       @(negedge ring_clk);
     phase($sformatf("background ring accesses: %0d answered, %0d with an error", background_answers, background_errors));
-    if (spu_port_record::offered_in_reset == 0)
-      report_error("no partition was offered an ingress beat in its first reset cycle");
-    else
-      phase($sformatf("%0d partitions offered an ingress beat in their first reset cycle, none taken", spu_port_record::offered_in_reset));
+    if (port_checked()) begin
+      if (spu_port_record::offered_in_reset == 0)
+        report_error("no partition was offered an ingress beat in its first reset cycle");
+      else
+        phase($sformatf("%0d partitions offered an ingress beat in their first reset cycle, none taken",
+                        spu_port_record::offered_in_reset));
+    end
     reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h4, 32'h7, "CLUSTER_STATUS during core reset");
     reg_read_refused(3, REG_ID, "core reset asserted");
     reg_write_refused(3, REG_LOCK, 1, "core reset asserted");
@@ -2940,10 +2962,10 @@ module marcasite_spu_tb;
       random_batch(attrs, 64, 4);
       batch[2] = send_batch(partition, attrs);
       wait_cycles(400);
-      if (spu_port_record::in_beats[partition] != port_beats)
+      if (port_checked() && spu_port_record::in_beats[partition] != port_beats)
         report_error($sformatf("partition 5 took %0d beats of a third batch while a held and a waiting batch were present",
                                spu_port_record::in_beats[partition] - port_beats));
-      else
+      else if (port_checked())
         phase("no beat of the third batch taken while a held and a waiting batch were present");
       arm_runs(partition, 61, 2);
       for (int i = 0; i < 3; i++)
@@ -2966,6 +2988,7 @@ module marcasite_spu_tb;
     longint unsigned out_before[8];
     longint unsigned beats_expected[8];
     longint unsigned halves_before[8];
+    int unsigned tx_before[8];
     int unsigned start[8];
 
     phase("programming every partition with a filtering projection, two batches each to the same rows");
@@ -2978,6 +3001,7 @@ module marcasite_spu_tb;
       write_uop(p, 0, make_uop(1, 1, 1, 1, 0, p % 4, 8, p % 4, FOP_BELOW, 0, 3 - p % 4, 1, 0, 8'h0F >> (p % 3)));
       write_ingress(p, 0);
       release_lock(p);
+      tx_before[p] = tx_partition_times[p].size();
       in_before[p] = spu_port_record::in_beats[p];
       out_before[p] = spu_port_record::out_beats[p];
       halves_before[p] = rx_sent_to[p];
@@ -3016,8 +3040,25 @@ module marcasite_spu_tb;
     tx_bursts = 0;
     wait_cycles(20);
 
+    // Hold in mid-result at the host: the longest gap between two beats of one result
+    for (int p = 0; p < 8; p++) begin
+      real longest;
+      longest = 0.0;
+      for (int i = tx_before[p] + 1; i < tx_partition_times[p].size(); i++)
+        if (!tx_partition_last[p][i - 1] && tx_partition_times[p][i] - tx_partition_times[p][i - 1] > longest)
+          longest = tx_partition_times[p][i] - tx_partition_times[p][i - 1];
+      if (longest / core_period < 100.0)
+        report_error($sformatf("partition %0d: longest hold in mid-result %0.0f cycles at the host, expected 100 or more",
+                               p, longest / core_period));
+      else
+        phase($sformatf("partition %0d: %0d result beats, longest hold in mid-result %0.0f cycles at the host",
+                        p, tx_partition_times[p].size() - tx_before[p], longest / core_period));
+    end
+
     // Every beat crossed each partition port once
     for (int p = 0; p < 8; p++) begin
+      if (!port_checked())
+        break;
       if (spu_port_record::in_beats[p] - in_before[p] != rx_sent_to[p] - halves_before[p])
         report_error($sformatf("partition %0d took %0d ingress beats, the host sent %0d halves", p,
                                spu_port_record::in_beats[p] - in_before[p], rx_sent_to[p] - halves_before[p]));
@@ -3539,6 +3580,7 @@ module marcasite_spu_tb;
     test_name = run_tests.size() > 0 ? run_tests[0] : run_name;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    port_check_required = $test$plusargs("port_check");
     void'($urandom(seed));
     watchdog_us = 0.0;
     foreach (run_tests[t])
