@@ -80,6 +80,8 @@ module marcasite_spu_tb;
   );
 
   // Run state
+  string run_name;
+  string run_tests[$];
   string test_name;
   int unsigned seed;
   int unsigned error_count = 0;
@@ -95,7 +97,7 @@ module marcasite_spu_tb;
     error_count++;
     $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
     if (error_count >= 12) begin
-      $display("BENCH FAIL %0d errors in +test=%s, stopped", error_count, test_name);
+      $display("BENCH FAIL %0d errors in +test=%s, stopped", error_count, run_name);
       $finish;
     end
   endfunction
@@ -133,7 +135,7 @@ module marcasite_spu_tb;
   initial begin
     #1;
     #(watchdog_us * 1000.0);
-    fatal($sformatf("watchdog: +test=%s still running after %0.1f us", test_name, watchdog_us));
+    fatal($sformatf("watchdog: +test=%s still running after %0.1f us", run_name, watchdog_us));
   end
 
   // ---------------------------------------------------------------------------
@@ -200,6 +202,21 @@ module marcasite_spu_tb;
     previous_tx_up = host_tx_link_up;
   end
 
+  // The port checker is bound only in the port-check build (tb/spu_port_bind.sv), since the bench alone must not reach
+  // inside the cluster; +port_check makes its absence an error
+  bit port_check_required = 0;
+
+  function automatic bit port_checked();
+    return spu_port_record::seen != 8'h00;
+  endfunction
+
+  // Each spine stop gives a slot to one source at most, so the two partitions of a stop are never permitted together
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 4; p++)
+      if (spu_port_record::out_ready_now[p] && spu_port_record::out_ready_now[p + 4])
+        report_error($sformatf("out_ready high at partitions %0d and %0d of one spine stop in the same cycle", p, p + 4));
+  end
+
   // ---------------------------------------------------------------------------
   // Register ring agent
 
@@ -228,6 +245,7 @@ module marcasite_spu_tb;
   bit ring_wait_first_ready = 0;
   logic previous_ring_ready = 0;
   int unsigned ring_accesses = 0;
+  real ring_access_times[$];
 
   always @(negedge ring_clk) begin
     bit ready;
@@ -299,6 +317,7 @@ module marcasite_spu_tb;
       if (ready && ring_rst_n) begin
         ring_presented = 1;
         ring_outstanding = 1;
+        ring_access_times.push_back($realtime);
         ring_slot.accept_cycle = ring_cycle + 1;
         ring_wait_cycles = 0;
       end
@@ -461,6 +480,10 @@ module marcasite_spu_tb;
   longint unsigned rx_last_cycle = 0;
   longint unsigned rx_sent_to[8];
   real rx_half_times[$];
+  real rx_full_times[$];
+  real rx_side_times[2][$];
+  bit rx_side_toggled[2][$];
+  bit [255:0] rx_side_previous[2];
   real rx_batch_end_times[8][$];
   longint unsigned rx_first_credit_cycle = 0;
   longint unsigned rx_first_beat_cycle = 0;
@@ -545,6 +568,9 @@ module marcasite_spu_tb;
         rx_halves++;
         rx_sent_to[chosen[h]]++;
         rx_half_times.push_back($realtime);
+        rx_side_times[h].push_back($realtime);
+        rx_side_toggled[h].push_back(half.data === ~rx_side_previous[h]);
+        rx_side_previous[h] = half.data;
         if (half.last)
           rx_batch_end_times[chosen[h]].push_back($realtime);
       end else begin
@@ -555,6 +581,8 @@ module marcasite_spu_tb;
           host_rx_data[256 * h + 32 * w +: 32] = $urandom;
       end
     end
+    if (chosen[0] >= 0 && chosen[1] >= 0)
+      rx_full_times.push_back($realtime);
     if (chosen[0] >= 0 || chosen[1] >= 0) begin
       rx_credits--;
       rx_beats++;
@@ -588,6 +616,9 @@ module marcasite_spu_tb;
   bit tx_grant = 1;
   int unsigned tx_grant_percent = 100;
   int unsigned tx_credit_cap = 32;
+  bit tx_bursts = 0;
+  bit tx_burst_on = 0;
+  int unsigned tx_burst_left = 0;
   int tx_grant_budget = -1;
   longint unsigned tx_halves = 0;
   longint unsigned tx_full_beats = 0;
@@ -599,7 +630,12 @@ module marcasite_spu_tb;
   logic tx_up_before = 0;
   longint unsigned tx_beats = 0;
   real tx_half_times[$];
+  real tx_full_times[$];
+  real tx_side_times[2][$];
+  bit tx_side_toggled[2][$];
+  bit [255:0] tx_side_previous[2];
   real tx_partition_times[8][$];
+  bit tx_partition_last[8][$];
 
   always @(negedge core_clk) begin
     bit up;
@@ -626,8 +662,10 @@ module marcasite_spu_tb;
       else
         tx_credits--;
       tx_beats++;
-      if (host_tx_valid === 2'b11)
+      if (host_tx_valid === 2'b11) begin
         tx_full_beats++;
+        tx_full_times.push_back($realtime);
+      end
       if (tx_first_cycle == 0)
         tx_first_cycle = core_cycle;
       tx_last_cycle = core_cycle;
@@ -638,9 +676,13 @@ module marcasite_spu_tb;
         partition = host_tx_tag[3 * h +: 3];
         tx_half_times.push_back($realtime);
         tx_partition_times[partition].push_back($realtime);
+        tx_partition_last[partition].push_back(host_tx_last[h]);
         got.last = host_tx_last[h];
         got.count = host_tx_count[4 * h +: 4];
         got.data = host_tx_data[256 * h +: 256];
+        tx_side_times[h].push_back($realtime);
+        tx_side_toggled[h].push_back(got.data === ~tx_side_previous[h]);
+        tx_side_previous[h] = got.data;
         tx_received_from[partition]++;
         if (side_of(partition) != h)
           report_error($sformatf("half %0d of a transmit beat carries partition %0d from the %s side", h, partition,
@@ -666,9 +708,18 @@ module marcasite_spu_tb;
       end
     end
 
+    // Alternate short bursts of grants with long holds
+    if (tx_bursts) begin
+      if (tx_burst_left == 0) begin
+        tx_burst_on = !tx_burst_on;
+        tx_burst_left = tx_burst_on ? $urandom_range(6, 30) : $urandom_range(120, 320);
+      end
+      tx_burst_left--;
+    end
+
     // Grant transmit credits, counted as the cluster counts them
     host_tx_credit = 0;
-    if (up && tx_grant && tx_grant_budget != 0 && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
+    if (up && tx_grant && (!tx_bursts || tx_burst_on) && tx_grant_budget != 0 && tx_credits < tx_credit_cap && $urandom_range(99) < tx_grant_percent) begin
       host_tx_credit = 1;
       if (tx_credits < 255)
         tx_credits++;
@@ -756,12 +807,27 @@ module marcasite_spu_tb;
   endtask
 
   task automatic write_ingress(input int partition, input int index);
-    reg_write(partition, REG_INGRESS, index);
-    model[partition].ingress_select = index;
+    reg_write(partition, REG_INGRESS, make_ingress(index));
+    model[partition].write_ingress(make_ingress(index));
+  endtask
+
+  // Batches alternate between D0 and D1, starting with D0
+  task automatic write_ingress_pair(input int partition, input int first, input int second);
+    reg_write(partition, REG_INGRESS, make_ingress(first, second, 1));
+    model[partition].write_ingress(make_ingress(first, second, 1));
   endtask
 
   task automatic arm_kernel(input int partition, input int start);
     reg_write(partition, REG_KERNEL, start);
+  endtask
+
+  // A standing kernel of further_runs + 1 runs, whose windowed passes may give way to ingress and egress
+  task automatic arm_runs(input int partition, input int start, input int further_runs, input bit share = 0);
+    reg_write(partition, REG_KERNEL, make_kernel(start, further_runs, 0, share));
+  endtask
+
+  task automatic cancel_kernel(input int partition);
+    reg_write(partition, REG_KERNEL, make_kernel(0, 0, 1));
   endtask
 
   task automatic wait_kernels(input int partition, input int unsigned count, input int unsigned timeout_ring_cycles = 20000);
@@ -787,12 +853,6 @@ module marcasite_spu_tb;
     attrs.delete();
     for (int unsigned k = 0; k < tuples * width; k++)
       attrs.push_back(value_range == 0 ? $urandom : $urandom_range(value_range - 1));
-  endfunction
-
-  function automatic void alternating_batch(ref attribute_t attrs[$], input int unsigned tuples, input int unsigned width);
-    attrs.delete();
-    for (int unsigned k = 0; k < tuples * width; k++)
-      attrs.push_back(((k + k / 16) % 2) ? 32'hAAAA_AAAA : 32'h5555_5555);
   endfunction
 
   // Build the halves of a batch and predict what the partition holds
@@ -829,10 +889,11 @@ module marcasite_spu_tb;
   endfunction
 
   // Predict a kernel and queue its egress beats
-  function automatic spu_kernel_result predict_kernel(input int partition, input int start, input spu_batch batch);
+  function automatic spu_kernel_result predict_kernel(input int partition, input int start, input spu_batch batch,
+                                                      input bit first_run = 1);
     spu_kernel_result result;
     egress_beat_t beats[$];
-    result = model[partition].run_kernel(start, batch);
+    result = model[partition].run_kernel(start, batch, first_run);
     result.egress_beats(beats);
     foreach (beats[i])
       expected_egress[partition].push_back(beats[i]);
@@ -994,6 +1055,23 @@ module marcasite_spu_tb;
     end
     if (host_rx_link_up === 1'b1 && rx_credits != 8)
       report_error($sformatf("host holds %0d receive credits when idle, expected all 8 returned", rx_credits));
+
+    // The port checker, where bound, must have watched every partition
+    if (!port_checked()) begin
+      if (port_check_required)
+        report_error("+port_check given, but no port checker is bound to the partitions");
+      else
+        phase("partition port rules not checked in this build");
+      return;
+    end
+    if (spu_port_record::seen !== 8'hFF)
+      report_error($sformatf("port checker bound to partitions %b only, expected all eight", spu_port_record::seen));
+    if (spu_port_record::violations > 0)
+      report_error($sformatf("%0d port rule violations at the partitions", spu_port_record::violations));
+    for (int p = 0; p < 8; p++)
+      phase($sformatf("partition %0d ports: %0d ingress beats in %0d batches, %0d egress beats in %0d results",
+                      p, spu_port_record::in_beats[p], spu_port_record::in_batches[p],
+                      spu_port_record::out_beats[p], spu_port_record::out_results[p]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1081,79 +1159,60 @@ module marcasite_spu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // virus: every bank and both links busy in every partition
+  // virus: the requirements' peak load on every partition
 
-  localparam int VIRUS_KERNELS = 6;
-  localparam int VIRUS_WHOLE_ROW_PASSES = 12;
+  localparam int VIRUS_RUNS = 8;
+  localparam real VIRUS_LINK_PCT = 90.0;
+  localparam real VIRUS_DUTY_PCT = 55.0;
+  localparam real VIRUS_TOGGLE_PCT = 75.0;
 
-  half_beat_t virus_halves[8][VIRUS_KERNELS][$];
-  spu_batch virus_batch[8][VIRUS_KERNELS];
-  spu_kernel_result virus_result[8][VIRUS_KERNELS];
-  int unsigned virus_egress_before[8][VIRUS_KERNELS + 1];
-  real virus_arm_time[8][VIRUS_KERNELS];
-  real virus_end_time[8][VIRUS_KERNELS];
-  int unsigned virus_running = 0;
+  spu_kernel_result virus_result[8][VIRUS_RUNS];
+  int unsigned virus_egress_before[8][VIRUS_RUNS + 1];
 
-  // Two kernels, at micro-ops 0 and 16, each projecting into its own output descriptor
+  // Batches alternate between rows 0 and 64, and one KERNEL write covers every run
   task automatic program_virus(input int partition);
-    int unsigned base;
     take_lock(partition);
     write_desc(partition, 0, make_desc(0, 256, 4));
     write_desc(partition, 1, make_desc(64, 256, 4));
     write_desc(partition, 8, make_desc(128, 256, 4));
-    write_desc(partition, 9, make_desc(192, 256, 4));
-    write_const(partition, 0, 32'h6000_0000);
     write_const(partition, 1, 32'hFFFF_FFFF);
-    for (int index = 0; index < 2; index++) begin
-      base = 16 * index;
-      write_uop(partition, base, make_uop(0, 0, 1, 1, 0, 0, 8 + index, 0, FOP_ALL, 0, 0, 1, 7, 8'h0F));
-      for (int i = 1; i <= VIRUS_WHOLE_ROW_PASSES; i++) begin
-        int unsigned filter_attr;
-        filter_attr = whole_row_attrs(4) >= 2 ? i % 2 : 2 + (i / 2) % 2;
-        write_uop(partition, base + i, make_uop(i == VIRUS_WHOLE_ROW_PASSES, i == VIRUS_WHOLE_ROW_PASSES, 0, 1, 0, i % 4, 0,
-                                                filter_attr, FOP_BELOW, 0, 2 + (i / 2) % 2, 1, 7, 8'h00));
-      end
-    end
-    write_ingress(partition, 0);
+    write_const(partition, 2, 32'h5555_5555);
+    write_uop(partition, 0, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 1, 1, 2, 8'h00));
+    write_uop(partition, 1, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_ALL, 0, 0, 1, 2, 8'h0F));
+    write_ingress_pair(partition, 0, 1);
     release_lock(partition);
+    arm_runs(partition, 0, VIRUS_RUNS - 1, 1);
   endtask
 
-  task automatic release_virus_batch(input int partition, input int kernel);
-    foreach (virus_halves[partition][kernel][i])
-      rx_queue[partition].push_back(virus_halves[partition][kernel][i]);
-  endtask
+  // Place of a partition on its side's buses
+  function automatic int unsigned bus_place(input int partition);
+    int unsigned place[8] = '{0, 1, 1, 0, 2, 3, 3, 2};
+    return place[partition];
+  endfunction
 
-  // Batch k + 2 goes to the rows of batch k once kernel k has ended, with INGRESS written without the lock
-  task automatic drive_virus(input int partition);
-    int unsigned halves_per_batch;
-    halves_per_batch = virus_halves[partition][0].size();
-    virus_arm_time[partition][0] = $realtime;
-    arm_kernel(partition, 0);
-    release_virus_batch(partition, 0);
-    while (rx_sent_to[partition] < 32)
-      @(negedge core_clk);
-    write_ingress(partition, 1);
-    release_virus_batch(partition, 1);
-    for (int k = 0; k < VIRUS_KERNELS; k++) begin
-      while (tx_received_from[partition] <= virus_egress_before[partition][k])
-        @(negedge core_clk);
-      virus_end_time[partition][k] = tx_partition_times[partition][virus_egress_before[partition][k]];
-      if (k + 1 < VIRUS_KERNELS) begin
-        virus_arm_time[partition][k + 1] = $realtime;
-        arm_kernel(partition, 16 * ((k + 1) % 2));
+  // Share of a link half's beats in the window whose every data bit changed from the beat before
+  function automatic real toggle_pct(input real times[$], input bit toggled[$], input real from_time, input real to_time);
+    longint unsigned beats;
+    longint unsigned changed;
+    beats = 0;
+    changed = 0;
+    foreach (times[i])
+      if (times[i] >= from_time && times[i] < to_time) begin
+        beats++;
+        if (toggled[i])
+          changed++;
       end
-      if (k + 2 < VIRUS_KERNELS) begin
-        while (rx_sent_to[partition] < (k + 1) * halves_per_batch + 32)
-          @(negedge core_clk);
-        write_ingress(partition, k % 2);
-        release_virus_batch(partition, k + 2);
-      end
-    end
-    virus_running--;
-  endtask
+    return beats == 0 ? 0.0 : 100.0 * changed / beats;
+  endfunction
+
+  // Time of the first egress beat of a run at the host, which follows the run's end
+  function automatic real virus_run_end(input int partition, input int run);
+    return tx_partition_times[partition][virus_egress_before[partition][run]];
+  endfunction
 
   task automatic test_virus();
     attribute_t attrs[$];
+    spu_batch batch;
     bit [31:0] cycles;
     real window_from;
     real window_to;
@@ -1164,106 +1223,291 @@ module marcasite_spu_tb;
     real window_cycles;
     longint unsigned rx_in_window;
     longint unsigned tx_in_window;
+    longint unsigned rx_full_in_window;
+    longint unsigned tx_full_in_window;
+    int unsigned ring_in_window;
     real rx_rate;
     real tx_rate;
     real duty;
+    real toggles[4];
+    bit [31:0] low;
+    bit [31:0] high;
+    string ends;
 
-    phase($sformatf("programming eight partitions: one projecting pass and %0d whole-row aggregate passes, two programs",
-                    VIRUS_WHOLE_ROW_PASSES));
+    phase($sformatf("programming eight partitions: a whole-row aggregate pass and a projecting pass, %0d runs armed with the share bit",
+                    VIRUS_RUNS));
     for (int p = 0; p < 8; p++)
       program_virus(p);
 
-    // Predict every kernel of every partition in order
-    alternating_batch(attrs, 256, 4);
-    for (int p = 0; p < 8; p++) begin
-      virus_egress_before[p][0] = 0;
-      for (int k = 0; k < VIRUS_KERNELS; k++) begin
-        model[p].ingress_select = k % 2;
-        virus_batch[p][k] = stage_batch(p, attrs, virus_halves[p][k]);
-        virus_result[p][k] = predict_kernel(p, 16 * (k % 2), virus_batch[p][k]);
-        for (int i = 1; i < virus_result[p][k].passes(); i++)
-          if (!virus_result[p][k].whole_row[i])
-            fatal($sformatf("model: virus pass %0d does not read whole rows at %0d lanes", i, lanes));
-        virus_egress_before[p][k + 1] = virus_egress_before[p][k] + ceil_div(virus_result[p][k].attrs_written(), 8);
-      end
-    end
 
-    phase($sformatf("streaming %0d alternating-bit batches to every partition, batches alternating between rows 0 and 64",
-                    VIRUS_KERNELS));
+    phase($sformatf("streaming %0d alternating-bit batches to every partition back to back", VIRUS_RUNS));
     rx_half_times.delete();
+    rx_full_times.delete();
     tx_half_times.delete();
+    tx_full_times.delete();
+    ring_access_times.delete();
+    foreach (rx_side_times[h]) begin
+      rx_side_times[h].delete();
+      rx_side_toggled[h].delete();
+      tx_side_times[h].delete();
+      tx_side_toggled[h].delete();
+    end
     foreach (rx_batch_end_times[p])
       rx_batch_end_times[p].delete();
     foreach (tx_partition_times[p]) begin
       tx_partition_times[p].delete();
+      tx_partition_last[p].delete();
       tx_received_from[p] = 0;
       rx_sent_to[p] = 0;
     end
     tx_credit_cap = 64;
-    virus_running = 8;
+    // Every attribute of beat b is 0xAAAA_AAAA when b / 2 plus the partition's place on its bus is even
     for (int p = 0; p < 8; p++) begin
-      automatic int partition = p;
-      fork
-        drive_virus(partition);
-      join_none
+      attrs.delete();
+      for (int unsigned k = 0; k < 256 * 4; k++)
+        attrs.push_back((k / 16 + bus_place(p)) % 2 ? 32'h5555_5555 : 32'hAAAA_AAAA);
+      virus_egress_before[p][0] = 0;
+      for (int run = 0; run < VIRUS_RUNS; run++) begin
+        batch = send_batch(p, attrs);
+        virus_result[p][run] = predict_kernel(p, 0, batch, run == 0);
+        if (!virus_result[p][run].whole_row[0])
+          fatal($sformatf("model: the virus aggregate pass does not read whole rows at %0d lanes", lanes));
+        if (virus_result[p][run].group[0] <= (run == 0 ? 64'd0 : virus_result[p][run - 1].group[0]))
+          fatal($sformatf("model: GROUP0 of partition %0d does not grow in run %0d", p, run));
+        virus_egress_before[p][run + 1] = virus_egress_before[p][run] + ceil_div(virus_result[p][run].attrs_written(), 8);
+      end
     end
-    while (virus_running > 0)
-      @(negedge core_clk);
+    for (int p = 0; p < 8; p++)
+      wait_egress(p, 40000);
     for (int p = 0; p < 8; p++) begin
-      string ends;
       ends = "";
-      for (int k = 0; k < VIRUS_KERNELS; k++)
-        ends = {ends, $sformatf(" %0.0f", virus_end_time[p][k])};
-      phase($sformatf("partition %0d kernels ended at%s ns", p, ends));
+      for (int run = 0; run < VIRUS_RUNS; run++)
+        ends = {ends, $sformatf(" %0.0f", virus_run_end(p, run))};
+      phase($sformatf("partition %0d results left at%s ns", p, ends));
+      ends = "";
+      for (int run = 0; run < VIRUS_RUNS; run++)
+        ends = {ends, $sformatf(" %0.0f", rx_batch_end_times[p][run])};
+      phase($sformatf("partition %0d batches ended at%s ns", p, ends));
     end
 
-    // Window in which every partition has left its first kernel and not reached its last batch
+    // Window from the end of every partition's second run to the first end of a run three before the last, while the
+    // last batches still arrive
     window_from = 0.0;
     window_to = 1.0e12;
     for (int p = 0; p < 8; p++) begin
-      start = virus_arm_time[p][1] > rx_batch_end_times[p][1] ? virus_arm_time[p][1] : rx_batch_end_times[p][1];
-      if (start > window_from)
-        window_from = start;
-      if (virus_end_time[p][VIRUS_KERNELS - 3] < window_to)
-        window_to = virus_end_time[p][VIRUS_KERNELS - 3];
+      if (virus_run_end(p, 1) > window_from)
+        window_from = virus_run_end(p, 1);
+      if (virus_run_end(p, VIRUS_RUNS - 3) < window_to)
+        window_to = virus_run_end(p, VIRUS_RUNS - 3);
     end
-    if (window_to <= window_from + 200.0 * core_period)
-      report_error($sformatf("no steady window: %0.1f to %0.1f ns", window_from, window_to));
+    if (window_to <= window_from + 500.0 * core_period)
+      fatal($sformatf("no steady window: %0.1f to %0.1f ns", window_from, window_to));
     window_cycles = (window_to - window_from) / core_period;
 
-    // Bank accesses: four for each half on either link, and kernel reads and write-back spread over each kernel
+    // Count link halves, two-half beats and ring accesses in the window
     rx_in_window = 0;
     tx_in_window = 0;
+    rx_full_in_window = 0;
+    tx_full_in_window = 0;
+    ring_in_window = 0;
     foreach (rx_half_times[i])
       if (rx_half_times[i] >= window_from && rx_half_times[i] < window_to)
         rx_in_window++;
     foreach (tx_half_times[i])
       if (tx_half_times[i] >= window_from && tx_half_times[i] < window_to)
         tx_in_window++;
+    foreach (rx_full_times[i])
+      if (rx_full_times[i] >= window_from && rx_full_times[i] < window_to)
+        rx_full_in_window++;
+    foreach (tx_full_times[i])
+      if (tx_full_times[i] >= window_from && tx_full_times[i] < window_to)
+        tx_full_in_window++;
+    foreach (ring_access_times[i])
+      if (ring_access_times[i] >= window_from && ring_access_times[i] < window_to)
+        ring_in_window++;
+
+    // Kernel accesses of each run, spread over the run from its batch and the previous run to its first result beat
     kernel_accesses = 0.0;
     for (int p = 0; p < 8; p++)
-      for (int k = 0; k < VIRUS_KERNELS; k++) begin
-        start = virus_arm_time[p][k] > rx_batch_end_times[p][k] ? virus_arm_time[p][k] : rx_batch_end_times[p][k];
-        finish = virus_end_time[p][k];
+      for (int run = 0; run < VIRUS_RUNS; run++) begin
+        start = rx_batch_end_times[p][run];
+        if (run > 0 && virus_run_end(p, run - 1) > start)
+          start = virus_run_end(p, run - 1);
+        finish = virus_run_end(p, run);
         overlap = (finish < window_to ? finish : window_to) - (start > window_from ? start : window_from);
         if (overlap > 0.0 && finish > start)
-          kernel_accesses += (virus_result[p][k].bank_reads() + ceil_div(virus_result[p][k].attrs_written(), 2)) * overlap / (finish - start);
+          kernel_accesses += (virus_result[p][run].bank_reads() + ceil_div(virus_result[p][run].attrs_written(), 2)) * overlap / (finish - start);
       end
-    rx_rate = 100.0 * rx_in_window / (2.0 * window_cycles);
-    tx_rate = 100.0 * tx_in_window / (2.0 * window_cycles);
+
+    // An ingress or egress half moves four words of one bank row half
+    rx_rate = 100.0 * rx_full_in_window / window_cycles;
+    tx_rate = 100.0 * tx_full_in_window / window_cycles;
     duty = 100.0 * (kernel_accesses + 4.0 * (rx_in_window + tx_in_window)) / (64.0 * window_cycles);
-    $display("virus window %0.1f to %0.1f ns (%0d cycles): receive link %0.1f%%, transmit link %0.1f%%, bank access duty %0.1f%%",
+    $display("virus window %0.1f to %0.1f ns (%0d cycles): two-half beats on %0.1f%% of cycles received and %0.1f%% sent, bank access duty %0.1f%%",
              window_from, window_to, longint'(window_cycles), rx_rate, tx_rate, duty);
     $display("virus bank accesses in the window: %0d kernel reads and writes, %0d ingress writes, %0d egress reads, of %0d bank-cycles",
              longint'(kernel_accesses), 4 * rx_in_window, 4 * tx_in_window, longint'(64.0 * window_cycles));
     $display("FIGURE virus_from_ns %0d", longint'(window_from));
     $display("FIGURE virus_to_ns %0d", longint'(window_to));
-
-    // Registers of the last kernels
-    for (int p = 0; p < 8; p++) begin
-      wait_kernels(p, VIRUS_KERNELS);
-      check_kernel(p, virus_result[p][VIRUS_KERNELS - 1], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+    $display("FIGURE virus_rx_link_pct %0.1f", rx_rate);
+    $display("FIGURE virus_tx_link_pct %0.1f", tx_rate);
+    $display("FIGURE virus_bank_duty_pct %0.1f", duty);
+    for (int h = 0; h < 2; h++) begin
+      toggles[h] = toggle_pct(rx_side_times[h], rx_side_toggled[h], window_from, window_to);
+      toggles[2 + h] = toggle_pct(tx_side_times[h], tx_side_toggled[h], window_from, window_to);
     end
+    $display("virus beats whose every data bit changed: receive halves %0.1f%% and %0.1f%%, transmit halves %0.1f%% and %0.1f%%",
+             toggles[0], toggles[1], toggles[2], toggles[3]);
+    foreach (toggles[i])
+      if (toggles[i] < VIRUS_TOGGLE_PCT)
+        report_error($sformatf("virus: %0.1f%% of the beats on %s half %0d change every data bit, expected at least %0.0f%%",
+                               toggles[i], i < 2 ? "receive" : "transmit", i % 2, VIRUS_TOGGLE_PCT));
+    if (rx_rate < VIRUS_LINK_PCT)
+      report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the receive link, expected at least %0.0f%%",
+                             rx_rate, VIRUS_LINK_PCT));
+    if (tx_rate < VIRUS_LINK_PCT)
+      report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the transmit link, expected at least %0.0f%%",
+                             tx_rate, VIRUS_LINK_PCT));
+    if (duty < VIRUS_DUTY_PCT)
+      report_error($sformatf("virus: bank access duty %0.1f%%, expected at least %0.0f%%", duty, VIRUS_DUTY_PCT));
+    if (ring_in_window > 0)
+      report_error($sformatf("virus: %0d ring accesses in the window, expected none", ring_in_window));
+
+    // Registers after the last run: GROUP0 holds the sum over every run, which grows with each
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, VIRUS_RUNS);
+      check_kernel(p, virus_result[p][VIRUS_RUNS - 1], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+      if (p != 0 && p != 7) begin
+        reg_read(p, REG_GROUP, low);
+        reg_read(p, REG_GROUP + 1, high);
+        if ({high, low} !== virus_result[p][VIRUS_RUNS - 1].group[0])
+          report_error($sformatf("partition %0d GROUP0 is %h after %0d runs, expected %h", p, {high, low}, VIRUS_RUNS,
+                                 virus_result[p][VIRUS_RUNS - 1].group[0]));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stream8: batches back to back to all eight partitions, then all eight results at once
+
+  localparam int STREAM_RUNS = 4;
+  localparam real STREAM_LINK_PCT = 95.0;
+
+  // Share of each partition in its side's transmit halves while all four send
+  function automatic void check_shares(input real from_time, input real to_time);
+    longint unsigned count[8];
+    longint unsigned side_total[2];
+    real share;
+    side_total = '{0, 0};
+    for (int p = 0; p < 8; p++) begin
+      count[p] = 0;
+      foreach (tx_partition_times[p][i])
+        if (tx_partition_times[p][i] >= from_time && tx_partition_times[p][i] < to_time)
+          count[p]++;
+      side_total[side_of(p)] += count[p];
+    end
+    for (int p = 0; p < 8; p++) begin
+      share = side_total[side_of(p)] == 0 ? 0.0 : 100.0 * count[p] / side_total[side_of(p)];
+      if (share < 20.0 || share > 30.0)
+        report_error($sformatf("partition %0d sent %0.1f%% of its side's beats while all four sent, expected a quarter", p, share));
+      else
+        phase($sformatf("partition %0d sent %0.1f%% of its side's beats while all four sent", p, share));
+    end
+  endfunction
+
+  task automatic test_stream8();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result[8];
+    bit [31:0] cycles;
+    longint unsigned full_beats;
+    real first_time;
+    real last_time;
+    real all_sending_until;
+    real rx_rate;
+    real tx_rate;
+    real window_cycles;
+
+    phase($sformatf("programming eight partitions: a standing whole-row aggregate kernel of %0d runs, batches alternating between rows 0 and 64",
+                    STREAM_RUNS));
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_desc(p, 0, make_desc(0, 256, 4));
+      write_desc(p, 1, make_desc(64, 256, 4));
+      write_desc(p, 8, make_desc(128, 256, 4));
+      write_const(p, 1, 32'hFFFF_FFFF);
+      write_uop(p, 0, make_uop(1, 1, 0, 1, 0, p % 4, 0, 0, FOP_ALL, 0, p % 4, 1, 0, 8'h00));
+      write_uop(p, 1, make_uop(1, 1, 1, 1, 1, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+      write_ingress_pair(p, 0, 1);
+      release_lock(p);
+      arm_runs(p, 0, STREAM_RUNS - 1);
+    end
+
+    // Receive: every batch queued at once, the halves of each beat to one west and one east partition in turn
+    phase($sformatf("streaming %0d batches of 128 beats to every partition", STREAM_RUNS));
+    rx_half_times.delete();
+    ring_access_times.delete();
+    for (int p = 0; p < 8; p++)
+      for (int run = 0; run < STREAM_RUNS; run++) begin
+        random_batch(attrs, 256, 4);
+        batch = send_batch(p, attrs);
+        result[p] = predict_kernel(p, 0, batch, run == 0);
+      end
+    for (int p = 0; p < 8; p++)
+      wait_rx_sent(p);
+    first_time = rx_half_times[0];
+    last_time = rx_half_times[rx_half_times.size() - 1];
+    window_cycles = (last_time - first_time) / core_period + 1.0;
+    rx_rate = 100.0 * rx_half_times.size() / (2.0 * window_cycles);
+    phase($sformatf("receive link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle, %0d ring accesses meanwhile",
+                    rx_half_times.size(), longint'(window_cycles), rx_rate, ring_access_times.size()));
+    $display("FIGURE stream8_rx_link_pct %0.1f", rx_rate);
+    if (rx_rate < STREAM_LINK_PCT)
+      report_error($sformatf("stream8: receive link at %0.1f%% of 512 bits a cycle, expected at least %0.0f%%",
+                             rx_rate, STREAM_LINK_PCT));
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + STREAM_RUNS);
+      check_kernel(p, result[p], 0, p == 0 || p == 7 ? GROUPS_ALL : GROUPS_NONE, cycles);
+    end
+
+    // Transmit: eight projected results held back by withheld credits, then released together
+    phase("eight keep-all results of 128 beats held for egress, then sent together");
+    tx_grant = 0;
+    for (int p = 0; p < 8; p++) begin
+      arm_kernel(p, 1);
+      random_batch(attrs, 256, 4);
+      batch = send_batch(p, attrs);
+      result[p] = predict_kernel(p, 1, batch);
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, kernels_done[p] + 1);
+      tx_partition_times[p].delete();
+      tx_partition_last[p].delete();
+    end
+    tx_half_times.delete();
+    tx_credit_cap = 64;
+    tx_grant = 1;
+    for (int p = 0; p < 8; p++)
+      wait_egress(p);
+    first_time = tx_half_times[0];
+    last_time = tx_half_times[tx_half_times.size() - 1];
+    window_cycles = (last_time - first_time) / core_period + 1.0;
+    tx_rate = 100.0 * tx_half_times.size() / (2.0 * window_cycles);
+    phase($sformatf("transmit link: %0d halves in %0d cycles, %0.1f%% of 512 bits a cycle",
+                    tx_half_times.size(), longint'(window_cycles), tx_rate));
+    $display("FIGURE stream8_tx_link_pct %0.1f", tx_rate);
+    if (tx_rate < STREAM_LINK_PCT)
+      report_error($sformatf("stream8: transmit link at %0.1f%% of 512 bits a cycle, expected at least %0.0f%%",
+                             tx_rate, STREAM_LINK_PCT));
+
+    // The first partition to finish ends the time in which all four of its side asked
+    all_sending_until = last_time;
+    for (int p = 0; p < 8; p++)
+      if (tx_partition_times[p][tx_partition_times[p].size() - 1] < all_sending_until)
+        all_sending_until = tx_partition_times[p][tx_partition_times[p].size() - 1];
+    check_shares(first_time, all_sending_until);
+    for (int p = 0; p < 8; p++)
+      check_kernel(p, result[p], 1, GROUPS_NONE, cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1305,8 +1549,9 @@ module marcasite_spu_tb;
     write_desc(0, 1, make_desc(0, 64, 4));
     write_ingress(0, 1);
     release_lock(0);
-    arm_kernel(0, 0);
+    arm_runs(0, 0, 5);
     arm_kernel(2, 0);
+    write_ingress_pair(2, 0, 1);
     uop_before[0] = model[0].uop[0];
     uop_before[1] = model[2].uop[0];
 
@@ -1346,6 +1591,13 @@ module marcasite_spu_tb;
     while (ring_mutex)
       @(negedge ring_clk);
     phase($sformatf("background ring accesses: %0d answered, %0d with an error", background_answers, background_errors));
+    if (port_checked()) begin
+      if (spu_port_record::offered_in_reset == 0)
+        report_error("no partition was offered an ingress beat in its first reset cycle");
+      else
+        phase($sformatf("%0d partitions offered an ingress beat in their first reset cycle, none taken",
+                        spu_port_record::offered_in_reset));
+    end
     reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h4, 32'h7, "CLUSTER_STATUS during core reset");
     reg_read_refused(3, REG_ID, "core reset asserted");
     reg_write_refused(3, REG_LOCK, 1, "core reset asserted");
@@ -1369,8 +1621,8 @@ module marcasite_spu_tb;
       report_error("first ring access after the core reset lost");
     else if (error)
       phase("first ring access after the core reset answered with an error (partition still in reset at its stop)");
-    else if (data[15:0] != 0)
-      report_error($sformatf("KERNEL count %0d after core reset, expected 0", data[15:0]));
+    else if (data != 0)
+      report_error($sformatf("KERNEL %h after core reset, expected no finished runs and none to come", data));
     else
       phase("first ring access after the core reset served");
 
@@ -1394,7 +1646,7 @@ module marcasite_spu_tb;
     reg_expect(0, REG_DESC, 0, 32'hFFFF_FFFF, "DESC0 after core reset");
     reg_expect(0, REG_CONST, 0, 32'hFFFF_FFFF, "CONST0 after core reset");
     reg_expect(0, REG_LOCK, 0, 32'h1, "LOCK after core reset");
-    reg_expect(2, REG_INGRESS, 0, 32'hF, "INGRESS after core reset");
+    reg_expect(2, REG_INGRESS, 0, 32'h1FF, "INGRESS pair and alternate bit after core reset");
     reg_expect(7, REG_STATUS, 32'h20, 32'hF9, "STATUS of the first-cycle batch through a descriptor with A = 0, dropped and not held");
     reg_expect(7, REG_INGRESS, 0, 32'h0FFF_0000, "INGRESS tuples of the first-cycle batch with reset descriptors");
     take_lock(0);
@@ -1469,7 +1721,7 @@ module marcasite_spu_tb;
     phase("programming partitions 1 and 6, lock held on partition 4");
     for (int i = 0; i < 2; i++) begin
       program_workload_kernel(traffic[i], 32'h7000_0000);
-      arm_kernel(traffic[i], 0);
+      arm_runs(traffic[i], 0, 1);
     end
     take_lock(4);
     write_desc(4, 5, make_desc(16, 100, 3));
@@ -1482,8 +1734,10 @@ module marcasite_spu_tb;
         random_batch(attrs, 512, 4);
         batch[i][round] = send_batch(traffic[i], attrs);
       end
-    for (int i = 0; i < 2; i++)
-      result[i][0] = predict_kernel(traffic[i], 0, batch[i][0]);
+    for (int i = 0; i < 2; i++) begin
+      result[i][0] = predict_kernel(traffic[i], 0, batch[i][0], 1);
+      result[i][1] = predict_kernel(traffic[i], 0, batch[i][1], 0);
+    end
 
     // Reset during a read that crosses into a partition
     phase("ring reset during a read of partition 0");
@@ -1549,14 +1803,9 @@ module marcasite_spu_tb;
     reg_expect(TARGET_CLUSTER, REG_CLUSTER_STATUS, 32'h3, 32'h7, "CLUSTER_STATUS after ring resets");
     release_lock(4);
 
-    phase("checking the kernels that ran through the ring resets");
+    // The second run follows the first without a ring access, so only the last run's registers are read
+    phase("checking the two-run kernels that ran through the ring resets");
     tx_grant_percent = 100;
-    for (int i = 0; i < 2; i++) begin
-      wait_kernels(traffic[i], 1);
-      check_kernel(traffic[i], result[i][0], 0, GROUPS_USED, cycles);
-      arm_kernel(traffic[i], 0);
-      result[i][1] = predict_kernel(traffic[i], 0, batch[i][1]);
-    end
     for (int i = 0; i < 2; i++) begin
       wait_kernels(traffic[i], 2);
       wait_egress(traffic[i]);
@@ -1845,6 +2094,8 @@ module marcasite_spu_tb;
     int partition = 4;
     int unsigned held;
     int unsigned sent_before;
+    int unsigned done;
+    int unsigned first_kept;
     real gap;
 
     phase("programming partition 4 with a two-pass kernel at micro-ops 63 and 0");
@@ -1930,6 +2181,38 @@ module marcasite_spu_tb;
       report_error($sformatf("result written beside a held one left %0.1f cycles after it, expected within %0d", gap, FILL_LIMIT));
     else
       phase($sformatf("result written beside a held one left %0.1f cycles after it", gap));
+
+    // A later projecting run ends only once egress has sent the earlier result, so RESULT holds while that result waits
+    phase("standing kernel whose runs keep 1,024, 16 and 128 attributes, transmit credits withheld");
+    take_lock(partition);
+    write_desc(partition, 3, make_desc(0, 256, 4));
+    write_desc(partition, 4, make_desc(64, 256, 4));
+    write_desc(partition, 13, make_desc(128, 256, 4));
+    write_const(partition, 6, 32'h0000_1000);
+    write_uop(partition, 50, make_uop(1, 1, 1, 0, 0, 0, 13, 0, FOP_BELOW, 6, 0, 0, 0, 8'h0F));
+    write_ingress_pair(partition, 3, 4);
+    release_lock(partition);
+    tx_grant = 0;
+    done = kernels_done[partition];
+    arm_runs(partition, 50, 2);
+    for (int run = 0; run < 3; run++) begin
+      random_batch(attrs, 256, 4);
+      for (int t = 0; t < 256; t++)
+        attrs[4 * t] = (run == 0 || (run == 1 && t % 64 == 9) || (run == 2 && t % 7 == 3 && t < 225)) ? t : 32'h8000_0000 + t;
+      batch[0] = send_batch(partition, attrs);
+      result[run % 2] = predict_kernel(partition, 50, batch[0], run == 0);
+      phase($sformatf("run %0d keeps %0d attributes", run, result[run % 2].attrs_written()));
+      if (run == 0)
+        first_kept = result[0].kept_reported();
+    end
+    wait_kernels(partition, done + 1);
+    wait_cycles(600);
+    reg_expect(partition, REG_KERNEL, done + 1, 32'hFFFF, "KERNEL finished count while result 0 waits for egress");
+    reg_expect(partition, REG_RESULT, {first_kept[15:0], 16'd1024}, 32'hFFFF_FFFF, "RESULT of run 0 while its result waits");
+    tx_grant = 1;
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result[0], 0, GROUPS_NONE, cycles);
   endtask
 
   // Run a kernel whose result stays held while transmit credits are withheld
@@ -2623,12 +2906,525 @@ module marcasite_spu_tb;
       wait_egress(p);
     end
     phase("three results received from every partition");
+
+    // Group sums over two runs with known values
+    phase("partition 5: a standing kernel of two runs whose batches sum to 10 and 5");
+    take_lock(partition);
+    write_desc(partition, 5, make_desc(0, 10, 1));
+    write_desc(partition, 6, make_desc(64, 5, 1));
+    write_desc(partition, 7, make_desc(0, 64, 4));
+    write_desc(partition, 10, make_desc(64, 64, 4));
+    write_const(partition, 3, 32'h0000_0000);
+    write_uop(partition, 60, make_uop(1, 1, 0, 1, 0, 2, 0, 0, FOP_ALL, 0, 0, 1, 3, 8'h00));
+    write_uop(partition, 61, make_uop(1, 1, 1, 0, 0, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
+    write_ingress_pair(partition, 5, 6);
+    release_lock(partition);
+    start = kernels_done[partition];
+    arm_runs(partition, 60, 1);
+    attrs = '{10{32'd1}};
+    result = predict_kernel(partition, 60, send_batch(partition, attrs), 1);
+    wait_kernels(partition, start + 1);
+    reg_expect(partition, REG_GROUP + 4, 10, 32'hFFFF_FFFF, "GROUP2 after a run that sums 10");
+    attrs = '{5{32'd1}};
+    result = predict_kernel(partition, 60, send_batch(partition, attrs), 0);
+    wait_kernels(partition, start + 2);
+    reg_expect(partition, REG_GROUP + 4, 15, 32'hFFFF_FFFF, "GROUP2 after runs that sum 10 and 5");
+    reg_expect(partition, REG_GROUP + 5, 0, 32'hFFFF_FFFF, "GROUP2 high word after runs that sum 10 and 5");
+    if (result.group[2] != 15)
+      report_error($sformatf("model: GROUP2 %0d after runs that sum 10 and 5", result.group[2]));
+
+    // A third batch waits until the run on the held batch ends, whatever INGRESS names
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned port_beats;
+      phase(round == 0 ? "third batch through D0 at the waiting batch's rows, the alternate bit clear"
+                       : "third batch after an INGRESS write between batches, back at D0 over the held batch's rows");
+      start = kernels_done[partition];
+      if (round == 0)
+        write_ingress(partition, 7);
+      else
+        write_ingress_pair(partition, 7, 10);
+      random_batch(attrs, 64, 4);
+      batch[0] = send_batch(partition, attrs);
+      wait_rx_sent(partition);
+      wait_cycles(40);
+      if (round == 0)
+        write_ingress(partition, 10);
+      random_batch(attrs, 64, 4);
+      sent_before = rx_sent_to[partition];
+      batch[1] = send_batch(partition, attrs);
+      while (rx_sent_to[partition] == sent_before)
+        @(negedge core_clk);
+      if (round == 1)
+        write_ingress_pair(partition, 7, 10);
+      wait_rx_sent(partition);
+      wait_cycles(40);
+      port_beats = spu_port_record::in_beats[partition];
+      random_batch(attrs, 64, 4);
+      batch[2] = send_batch(partition, attrs);
+      wait_cycles(400);
+      if (port_checked() && spu_port_record::in_beats[partition] != port_beats)
+        report_error($sformatf("partition 5 took %0d beats of a third batch while a held and a waiting batch were present",
+                               spu_port_record::in_beats[partition] - port_beats));
+      else if (port_checked())
+        phase("no beat of the third batch taken while a held and a waiting batch were present");
+      arm_runs(partition, 61, 2);
+      for (int i = 0; i < 3; i++)
+        result = predict_kernel(partition, 61, batch[i], i == 0);
+      wait_kernels(partition, start + 3);
+      wait_egress(partition);
+      check_kernel(partition, result, 0, GROUPS_NONE, cycles);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure: transmit credits held in mid-result, ingress held behind owned rows
+
+  task automatic test_backpressure();
+    attribute_t attrs[$];
+    spu_batch batch[8][2];
+    spu_kernel_result result[8][2];
+    bit [31:0] cycles;
+    longint unsigned in_before[8];
+    longint unsigned out_before[8];
+    longint unsigned beats_expected[8];
+    longint unsigned halves_before[8];
+    int unsigned tx_before[8];
+    int unsigned start[8];
+
+    phase("programming every partition with a filtering projection, two batches each to the same rows");
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      write_desc(p, 0, make_desc(0, 128, 4));
+      write_desc(p, 8, make_desc(128, 128, 4));
+      write_const(p, 0, 32'hFFFF_FFFF - 32'h0800_0000 * p);
+      write_const(p, 1, 32'hFFFF_FFFF);
+      write_uop(p, 0, make_uop(1, 1, 1, 1, 0, p % 4, 8, p % 4, FOP_BELOW, 0, 3 - p % 4, 1, 0, 8'h0F >> (p % 3)));
+      write_ingress(p, 0);
+      release_lock(p);
+      tx_before[p] = tx_partition_times[p].size();
+      in_before[p] = spu_port_record::in_beats[p];
+      out_before[p] = spu_port_record::out_beats[p];
+      halves_before[p] = rx_sent_to[p];
+      start[p] = kernels_done[p];
+      beats_expected[p] = 0;
+    end
+
+    // Short bursts of credit, long holds, and at most four credits held by the cluster
+    phase("transmit credits in bursts of 6 to 30 cycles between holds of 120 to 320 cycles");
+    tx_credit_cap = 4;
+    tx_bursts = 1;
+    for (int p = 0; p < 8; p++) begin
+      arm_kernel(p, 0);
+      for (int i = 0; i < 2; i++) begin
+        random_batch(attrs, 128, 4);
+        batch[p][i] = send_batch(p, attrs);
+      end
+      result[p][0] = predict_kernel(p, 0, batch[p][0]);
+      beats_expected[p] += expected_egress[p].size();
+    end
+
+    // The second kernel starts while the first result is still held back
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, start[p] + 1);
+      check_kernel(p, result[p][0], 0, GROUPS_USED, cycles);
+      arm_kernel(p, 0);
+      beats_expected[p] -= expected_egress[p].size();
+      result[p][1] = predict_kernel(p, 0, batch[p][1]);
+      beats_expected[p] += expected_egress[p].size();
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_kernels(p, start[p] + 2);
+      wait_egress(p, 40000);
+      check_kernel(p, result[p][1], 0, GROUPS_USED, cycles);
+    end
+    tx_bursts = 0;
+    wait_cycles(20);
+
+    // Hold in mid-result at the host: the longest gap between two beats of one result
+    for (int p = 0; p < 8; p++) begin
+      real longest;
+      longest = 0.0;
+      for (int i = tx_before[p] + 1; i < tx_partition_times[p].size(); i++)
+        if (!tx_partition_last[p][i - 1] && tx_partition_times[p][i] - tx_partition_times[p][i - 1] > longest)
+          longest = tx_partition_times[p][i] - tx_partition_times[p][i - 1];
+      if (longest / core_period < 100.0)
+        report_error($sformatf("partition %0d: longest hold in mid-result %0.0f cycles at the host, expected 100 or more",
+                               p, longest / core_period));
+      else
+        phase($sformatf("partition %0d: %0d result beats, longest hold in mid-result %0.0f cycles at the host",
+                        p, tx_partition_times[p].size() - tx_before[p], longest / core_period));
+    end
+
+    // Every beat crossed each partition port once
+    for (int p = 0; p < 8; p++) begin
+      if (!port_checked())
+        break;
+      if (spu_port_record::in_beats[p] - in_before[p] != rx_sent_to[p] - halves_before[p])
+        report_error($sformatf("partition %0d took %0d ingress beats, the host sent %0d halves", p,
+                               spu_port_record::in_beats[p] - in_before[p], rx_sent_to[p] - halves_before[p]));
+      if (spu_port_record::out_beats[p] - out_before[p] != beats_expected[p])
+        report_error($sformatf("partition %0d sent %0d egress beats, expected %0d", p,
+                               spu_port_record::out_beats[p] - out_before[p], beats_expected[p]));
+      if (spu_port_record::out_ready_low_longest[p] < 100)
+        report_error($sformatf("partition %0d: out_ready low for at most %0d cycles in mid-result, expected a hold of 100 or more",
+                               p, spu_port_record::out_ready_low_longest[p]));
+      phase($sformatf("partition %0d: %0d egress beats, out_ready low %0d cycles in mid-result, longest %0d; in_ready low in mid-batch for up to %0d cycles",
+                      p, spu_port_record::out_beats[p] - out_before[p], spu_port_record::out_ready_low_cycles[p],
+                      spu_port_record::out_ready_low_longest[p], spu_port_record::in_ready_low_longest[p]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // standing: one KERNEL write for several runs
+
+  task automatic expect_kernel(input int partition, input int unsigned runs_to_come, input int unsigned finished, input string what);
+    reg_expect(partition, REG_KERNEL, {runs_to_come[15:0], finished[15:0]}, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic test_standing();
+    attribute_t attrs[$];
+    spu_batch batch[5];
+    spu_kernel_result result[5];
+    bit [31:0] cycles;
+    int partition = 2;
+    int unsigned done;
+    int unsigned tuples[5] = '{128, 96, 128, 96, 128};
+
+    phase("programming partition 2: a whole-row aggregate pass and a projecting pass, batches alternating between rows 0 and 64");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 128, 4));
+    write_desc(partition, 1, make_desc(64, 96, 4));
+    write_desc(partition, 8, make_desc(128, 512, 4));
+    write_const(partition, 0, 32'h9000_0000);
+    write_const(partition, 1, 32'h00FF_FFFF);
+    write_const(partition, 2, 32'h0000_0011);
+    write_uop(partition, 30, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 2, 1, 2, 8'h00));
+    write_uop(partition, 31, make_uop(1, 1, 1, 1, 0, 2, 8, 1, FOP_BELOW, 0, 3, 1, 0, 8'b0000_1101));
+    write_ingress_pair(partition, 0, 1);
+    release_lock(partition);
+    done = kernels_done[partition];
+
+    phase("four runs armed by one KERNEL write");
+    arm_runs(partition, 30, 3);
+    expect_kernel(partition, 3, done, "KERNEL after arming four runs");
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h19, "STATUS armed without a batch");
+
+    // Runs 0 and 1 one batch at a time, each checked before the next batch is sent
+    for (int run = 0; run < 2; run++) begin
+      random_batch(attrs, tuples[run], 4);
+      batch[run] = send_batch(partition, attrs);
+      result[run] = predict_kernel(partition, 30, batch[run], run == 0);
+      wait_kernels(partition, done + run + 1);
+      wait_egress(partition);
+      check_kernel(partition, result[run], 1, GROUPS_ALL, cycles);
+      expect_kernel(partition, 2 - run, done + run + 1, $sformatf("KERNEL after run %0d", run));
+      reg_expect(partition, REG_STATUS, 32'h1, 32'h19, $sformatf("STATUS armed again after run %0d", run));
+      reg_expect(partition, REG_INGRESS, {4'd0, tuples[run][11:0], 16'h0110}, 32'h0FFF_01FF,
+                 $sformatf("INGRESS tuples of batch %0d through D%0d", run, run % 2));
+    end
+
+    phase("runs 2 and 3 on two batches sent back to back");
+    for (int run = 2; run < 4; run++) begin
+      random_batch(attrs, tuples[run], 4);
+      batch[run] = send_batch(partition, attrs);
+      result[run] = predict_kernel(partition, 30, batch[run], 0);
+    end
+    wait_kernels(partition, done + 4);
+    wait_egress(partition);
+    check_kernel(partition, result[3], 0, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 4, "KERNEL after the last run");
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after the last run");
+    take_lock(partition);
+    release_lock(partition);
+
+    phase("a batch after the last run is held until a new kernel, whose first run clears the groups");
+    random_batch(attrs, tuples[4], 4);
+    batch[4] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    expect_kernel(partition, 0, done + 4, "KERNEL with a batch held after the last run");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel");
+    arm_kernel(partition, 30);
+    result[4] = predict_kernel(partition, 30, batch[4], 1);
+    wait_kernels(partition, done + 5);
+    wait_egress(partition);
+    check_kernel(partition, result[4], 1, GROUPS_ALL, cycles);
+
+    // A refused micro-op ends the run and the kernel with it
+    partition = 7;
+    phase("partition 7: a refused micro-op in run 1 of 4 stops the standing kernel");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 64, 4));
+    write_desc(partition, 1, make_desc(64, 64, 2));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'h6000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 3, 8, 3, FOP_BELOW, 0, 1, 1, 0, 8'b0000_0111));
+    write_ingress_pair(partition, 0, 1);
+    release_lock(partition);
+    done = kernels_done[partition];
+    arm_runs(partition, 0, 3);
+    for (int run = 0; run < 3; run++) begin
+      random_batch(attrs, 64, run == 1 ? 2 : 4);
+      batch[run] = send_batch(partition, attrs);
+    end
+    result[0] = predict_kernel(partition, 0, batch[0], 1);
+    result[1] = predict_kernel(partition, 0, batch[1], 0);
+    if (!result[1].kernel_error)
+      report_error("model: expected run 1 over two-attribute tuples to be refused");
+    wait_kernels(partition, done + 2);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    check_kernel(partition, result[1], 0, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 2, "KERNEL after a refused run");
+    reg_expect(partition, REG_STATUS, 32'h88, 32'h89, "STATUS kernel_error, idle, third batch held");
+    clear_flags(partition);
+    arm_kernel(partition, 0);
+    result[2] = predict_kernel(partition, 0, batch[2], 1);
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result[2], 1, GROUPS_ALL, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cancel: KERNEL cancel without a kernel, while armed, with the lock held, while running
+
+  task automatic test_cancel();
+    attribute_t attrs[$];
+    spu_batch batch[3];
+    spu_kernel_result result[3];
+    bit [31:0] cycles;
+    int partition = 3;
+    int unsigned done;
+
+    phase("programming partition 3: a twelve-pass kernel at micro-op 40 and a one-pass kernel at 52");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 256, 4));
+    write_desc(partition, 1, make_desc(64, 256, 4));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'h8000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    for (int i = 0; i < 12; i++)
+      write_uop(partition, 40 + i, make_uop(i == 11, i == 11, i == 11, 1, 0, i % 4, 8, i % 4, FOP_BELOW, 0, (i + 1) % 4, 1, 0,
+                                            i == 11 ? 8'h0F : 8'h00));
+    write_uop(partition, 52, make_uop(1, 1, 1, 1, 1, 3, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h03));
+    write_ingress_pair(partition, 0, 1);
+    release_lock(partition);
+    done = kernels_done[partition];
+
+    phase("cancel without a kernel does nothing");
+    cancel_kernel(partition);
+    expect_kernel(partition, 0, done, "KERNEL after a cancel without a kernel");
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after a cancel without a kernel");
+
+    phase("cancel of a kernel armed without a batch drops it at once");
+    arm_runs(partition, 52, 2);
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h19, "STATUS armed");
+    cancel_kernel(partition);
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS after cancelling an armed kernel");
+    reg_expect(partition, REG_KERNEL, done, 32'hFFFF, "KERNEL finished count after cancelling an armed kernel");
+    take_lock(partition);
+    release_lock(partition);
+    random_batch(attrs, 256, 4);
+    batch[0] = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    reg_expect(partition, REG_KERNEL, done, 32'hFFFF, "KERNEL finished count with a batch held after the cancel");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel after the cancel");
+
+    phase("cancel with the lock held is taken");
+    take_lock(partition);
+    cancel_kernel(partition);
+    reg_write_refused(partition, REG_KERNEL, make_kernel(52), "lock held");
+    release_lock(partition);
+
+    phase("cancel during run 0 of five ends the kernel after that run");
+    arm_runs(partition, 40, 4);
+    result[0] = predict_kernel(partition, 40, batch[0], 1);
+    random_batch(attrs, 256, 4);
+    batch[1] = send_batch(partition, attrs);
+    wait_cycles(100);
+    reg_expect(partition, REG_STATUS, 32'h1, 32'h1, "STATUS running before the cancel");
+    cancel_kernel(partition);
+    reg_expect(partition, REG_KERNEL, done, 32'hFFFF, "KERNEL finished count while the cancelled run goes on");
+    wait_kernels(partition, done + 1);
+    wait_egress(partition);
+    check_kernel(partition, result[0], 1, GROUPS_ALL, cycles);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    reg_expect(partition, REG_KERNEL, done + 1, 32'hFFFF, "KERNEL finished count after a cancel during a run");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS idle, next batch held after a cancel during a run");
+
+    // The other bits of a cancel are ignored, so it arms nothing
+    phase("cancel between runs of a standing kernel, with the other KERNEL bits set");
+    arm_runs(partition, 52, 3);
+    result[1] = predict_kernel(partition, 52, batch[1], 1);
+    wait_kernels(partition, done + 2);
+    wait_egress(partition);
+    reg_write(partition, REG_KERNEL, make_kernel(52, 9, 1) | 32'h7F00_00C0);
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS after a cancel between runs");
+    check_kernel(partition, result[1], 1, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_KERNEL, done + 2, 32'hFFFF, "KERNEL finished count after a cancel between runs");
+
+    phase("a kernel armed after the cancels runs as usual");
+    arm_kernel(partition, 52);
+    random_batch(attrs, 256, 4);
+    batch[2] = send_batch(partition, attrs);
+    result[2] = predict_kernel(partition, 52, batch[2], 1);
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result[2], 1, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 3, "KERNEL after the last kernel");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // zero_fields: the new KERNEL and INGRESS fields at 0
+
+  task automatic write_ingress_word(input int partition, input bit [31:0] word);
+    reg_write(partition, REG_INGRESS, word);
+    model[partition].write_ingress(word);
+  endtask
+
+  task automatic test_zero_fields();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 1;
+    int unsigned done;
+
+    phase("programming partition 1");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 64, 4));
+    write_desc(partition, 1, make_desc(64, 32, 2));
+    write_desc(partition, 8, make_desc(128, 256, 4));
+    write_const(partition, 0, 32'hA000_0000);
+    write_const(partition, 1, 32'hFFFF_FFFF);
+    write_uop(partition, 0, make_uop(1, 1, 1, 1, 0, 0, 8, 0, FOP_BELOW, 0, 1, 1, 0, 8'h0F));
+    release_lock(partition);
+    done = kernels_done[partition];
+
+    phase("INGRESS fields read back");
+    write_ingress_word(partition, make_ingress(5, 9, 1));
+    reg_expect(partition, REG_INGRESS, 32'h195, 32'h1FF, "INGRESS with every field set");
+    write_ingress_word(partition, make_ingress(0, 1, 0));
+    reg_expect(partition, REG_INGRESS, 32'h010, 32'h1FF, "INGRESS with D1 set and the alternate bit clear");
+
+    phase("without the alternate bit every batch uses D0, and a KERNEL write with R = 0 runs once");
+    for (int i = 0; i < 2; i++) begin
+      arm_kernel(partition, 0);
+      expect_kernel(partition, 0, done + i, "KERNEL armed with R = 0");
+      random_batch(attrs, 64, 4);
+      batch = send_batch(partition, attrs);
+      if (batch.descriptor != 0)
+        report_error("model: a batch without the alternate bit took D1");
+      result = predict_kernel(partition, 0, batch);
+      wait_kernels(partition, done + i + 1);
+      wait_egress(partition);
+      check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+      reg_expect(partition, REG_INGRESS, {4'd0, 12'd64, 16'h0010}, 32'h0FFF_01FF, "INGRESS tuples through D0");
+      expect_kernel(partition, 0, done + i + 1, "KERNEL after its one run");
+      reg_expect(partition, REG_STATUS, 32'h0, 32'h19, "STATUS idle after one run");
+    end
+
+    phase("a batch after a one-run kernel is held, and KERNEL bits 29:24 and 7:6 are ignored");
+    random_batch(attrs, 64, 4);
+    batch = send_batch(partition, attrs);
+    wait_rx_sent(partition);
+    wait_cycles(300);
+    expect_kernel(partition, 0, done + 2, "KERNEL with a batch held after a one-run kernel");
+    reg_expect(partition, REG_STATUS, 32'h8, 32'h19, "STATUS batch held, no kernel");
+    reg_write(partition, REG_KERNEL, make_kernel(0) | 32'h3F00_00C0);
+    result = predict_kernel(partition, 0, batch);
+    wait_kernels(partition, done + 3);
+    wait_egress(partition);
+    check_kernel(partition, result, 1, GROUPS_ALL, cycles);
+    expect_kernel(partition, 0, done + 3, "KERNEL after a write with ignored bits set");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pairs: batches alternating between two ingress descriptors
+
+  task automatic test_pairs();
+    attribute_t attrs[$];
+    spu_batch batch[6];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 6;
+    int unsigned done;
+    longint unsigned sent_before;
+
+    phase("programming partition 6: D0 at row 0 with 100 four-attribute tuples, D1 at row 64 with 120 of three");
+    take_lock(partition);
+    write_desc(partition, 2, make_desc(0, 100, 4));
+    write_desc(partition, 3, make_desc(64, 120, 3));
+    write_desc(partition, 9, make_desc(128, 400, 4));
+    write_const(partition, 0, 32'h3000_0000);
+    write_const(partition, 1, 32'h0FFF_FFFF);
+    write_uop(partition, 24, make_uop(1, 1, 1, 1, 0, 0, 9, 0, FOP_AT_OR_ABOVE, 0, 1, 1, 0, 8'h07));
+    write_ingress_pair(partition, 2, 3);
+    release_lock(partition);
+    reg_expect(partition, REG_INGRESS, 32'h132, 32'h1FF, "INGRESS with the pair and the alternate bit");
+    done = kernels_done[partition];
+
+    phase("six batches back to back through a standing kernel of six runs armed with the share bit");
+    arm_runs(partition, 24, 5, 1);
+    for (int i = 0; i < 6; i++) begin
+      random_batch(attrs, i % 2 ? 120 : 100, i % 2 ? 3 : 4);
+      batch[i] = send_batch(partition, attrs);
+      if (batch[i].descriptor != (i % 2 ? 3 : 2))
+        report_error($sformatf("model: batch %0d took descriptor %0d", i, batch[i].descriptor));
+      result = predict_kernel(partition, 24, batch[i], i == 0);
+    end
+    wait_kernels(partition, done + 6);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd120, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the sixth batch, through D1");
+
+    phase("a batch dropped through D1 counts in the order");
+    write_ingress_pair(partition, 2, 15);
+    arm_runs(partition, 24, 1);
+    random_batch(attrs, 100, 4);
+    batch[0] = send_batch(partition, attrs);
+    random_batch(attrs, 16, 4);
+    batch[1] = send_batch(partition, attrs);
+    random_batch(attrs, 100, 4);
+    batch[2] = send_batch(partition, attrs);
+    if (!batch[1].dropped || batch[2].descriptor != 2)
+      report_error("model: expected the second batch dropped and the third through D0");
+    void'(predict_kernel(partition, 24, batch[0], 1));
+    result = predict_kernel(partition, 24, batch[2], 0);
+    wait_kernels(partition, done + 8);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    clear_flags(partition);
+
+    // Write INGRESS only once the batch's first beat is on its way, since a batch takes the descriptor of its first beat
+    phase("an INGRESS write after a batch's first beat makes the next batch start again at D0");
+    arm_runs(partition, 24, 1);
+    write_ingress_pair(partition, 2, 3);
+    random_batch(attrs, 100, 4);
+    sent_before = rx_sent_to[partition];
+    batch[0] = send_batch(partition, attrs);
+    while (rx_sent_to[partition] == sent_before)
+      @(negedge core_clk);
+    write_ingress_pair(partition, 2, 3);
+    random_batch(attrs, 100, 4);
+    batch[1] = send_batch(partition, attrs);
+    if (batch[1].descriptor != 2)
+      report_error("model: the batch after an INGRESS write did not take D0");
+    void'(predict_kernel(partition, 24, batch[0], 1));
+    result = predict_kernel(partition, 24, batch[1], 0);
+    wait_kernels(partition, done + 10);
+    wait_egress(partition);
+    check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+    reg_expect(partition, REG_INGRESS, {4'd0, 12'd100, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the batch through D0 again");
   endtask
 
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[12] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
-                            "alternate"};
+  string test_names[18] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
+                            "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8"};
   bit test_finished = 0;
 
   initial begin
@@ -2703,21 +3499,92 @@ module marcasite_spu_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (selected_test == 12);
+    test_backpressure();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 13);
+    test_standing();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 14);
+    test_cancel();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 15);
+    test_zero_fields();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 16);
+    test_pairs();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 17);
+    test_stream8();
+    test_finished = 1;
+  end
+
 
   // ---------------------------------------------------------------------------
   // Main
 
+  // Split a comma-separated list of tests
+  function automatic void split_tests(input string list);
+    int unsigned from;
+    from = 0;
+    for (int unsigned i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          run_tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic real test_watchdog_us(input string name);
+    case (name)
+      "workload": return 60.0;
+      "virus": return 90.0;
+      default: return 80.0;
+    endcase
+  endfunction
+
+  // Put the host agents back to their defaults before each test
+  function automatic void prepare_test(input string name);
+    tx_grant = !(name == "bist" || name == "back_to_back" || name == "oversize");
+    tx_grant_percent = 100;
+    tx_credit_cap = 32;
+    tx_bursts = 0;
+    tx_grant_budget = -1;
+    rx_enable = 1;
+    rx_mix_sides = 0;
+    rx_pair_same = 0;
+    rx_gap_percent = 0;
+    ring_ready_percent = 100;
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    split_tests(run_name);
+    test_name = run_tests.size() > 0 ? run_tests[0] : run_name;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    port_check_required = $test$plusargs("port_check");
     void'($urandom(seed));
-    case (test_name)
-      "workload": watchdog_us = 60.0;
-      "virus": watchdog_us = 90.0;
-      default: watchdog_us = 80.0;
-    endcase
+    watchdog_us = 0.0;
+    foreach (run_tests[t])
+      watchdog_us += test_watchdog_us(run_tests[t]);
     foreach (model[p]) begin
       model[p] = new(8);
       kernels_done[p] = 0;
@@ -2727,23 +3594,33 @@ module marcasite_spu_tb;
       rx_sent_to[p] = 0;
       tx_received_from[p] = 0;
     end
-    if (test_name == "bist" || test_name == "back_to_back" || test_name == "oversize")
-      tx_grant = 0;
-    $display("[0.0 ns] %s: seed %0d, core clock %0.3f ns, ring clock %0.1f ns", test_name, seed, core_period, ring_period);
+    prepare_test(test_name);
+    $display("[0.0 ns] %s: seed %0d, core clock %0.3f ns, ring clock %0.1f ns", run_name, seed, core_period, ring_period);
     start_up();
     phase($sformatf("LANES %0d", lanes));
     check_ids();
-    selected_test = -1;
-    foreach (test_names[i])
-      if (test_names[i] == test_name)
-        selected_test = i;
-    if (selected_test < 0)
-      fatal($sformatf("unknown +test=%s", test_name));
-    wait (test_finished);
+
+    // Run each test of the list in turn
+    foreach (run_tests[t]) begin
+      test_name = run_tests[t];
+      selected_test = -1;
+      foreach (test_names[i])
+        if (test_names[i] == test_name)
+          selected_test = i;
+      if (selected_test < 0)
+        fatal($sformatf("unknown test %s in +test=%s", test_name, run_name));
+      if (t > 0)
+        prepare_test(test_name);
+      phase("started");
+      test_finished = 0;
+      wait (test_finished);
+      selected_test = -1;
+      phase("finished");
+    end
     final_checks();
     phase($sformatf("%0d ring accesses, %0d receive halves, %0d transmit halves", ring_accesses, rx_halves, tx_halves));
     if (error_count > 0)
-      $display("BENCH FAIL %0d errors in +test=%s", error_count, test_name);
+      $display("BENCH FAIL %0d errors in +test=%s", error_count, run_name);
     else
       $display("BENCH PASS");
     $finish;
