@@ -436,6 +436,9 @@ dict for {name point} $points {
     $name [llength $members] $low $high [expr {($low + $high) / 2.0}] [dict get $targets $clock] [llength [dict get $chains $name]]]
 }
 
+# Order the scan chains by clock leaf
+source flow/common/scan_reorder.tcl
+
 # Report the tree
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1
