@@ -28,6 +28,8 @@ The causes were fixed before any buffer was spent:
   is walked whole, so 36 of the 10,569 ``core_clk`` hops join two branches
   at stitching (37 counted on the clock stage's placement, where an
   ungated flop's column follows its legalized position).
+- Once the tree is built, each chain's stretch on one branch is ordered
+  by clock leaf, so that hops between two leaves become rarer.
 - Each spine branch is padded on the middle of its registers' arrival
   range rather than the mean, with the pad delay measured in the round
   before, until no pad changes, and then trimmed by the threshold flavour of
@@ -35,9 +37,9 @@ The causes were fixed before any buffer was spent:
   within 7 ps of the target.
 
 At FF on the clock stage's estimate, the hops that join two branches see
-the capturing clock arrive from 9.3 ps before to 8.0 ps after the launching
-clock (12.4 ps before to 8.8 ps after at SS), and 3 of the 37 missed hold
-before repair, by up to 6.7 ps. With the old chains and padding on the
+the capturing clock arrive from 6.4 ps before to 4.3 ps after the launching
+clock (12.2 ps before to 8.8 ps after at SS), and 9 of the 37 missed hold
+before repair, by up to 8.2 ps. With the old chains and padding on the
 same netlist, 7,587 such hops saw from 24.9 ps before to 24.6 ps after.
 
 Hold repair at the clock stage is unchanged (both corners, 10 ps margin).
@@ -46,7 +48,7 @@ It no longer needs 30% of the instances, and that allowance is gone.
 Buffers by class
 ----------------
 
-All three runs used the same netlist, partition views and placement flow
+All four runs used the same netlist, partition views and placement flow
 (run 09's, on 4 threads), so only the chains and the padding differ. The
 classes come from the project's hold class script
 (``scripts/hold_classes.tcl``) on each ``7_cts.odb``: a buffer whose chain reaches an SRAM pin is an SRAM
@@ -60,11 +62,14 @@ pins a scan hop, and any other a functional path. The top has no SRAM.
      - strips, mean padding
      - branches, mean padding
      - branches, middle padding
+     - and order by leaf
    * - scan hop
      - 6,647
      - 208
      - 206
+     - 82
    * - SRAM input
+     - 0
      - 0
      - 0
      - 0
@@ -72,38 +77,45 @@ pins a scan hop, and any other a functional path. The top has no SRAM.
      - 8
      - 7
      - 7
+     - 7
    * - functional
      - 180
      - 486
      - 96
+     - 95
    * - total
      - 6,835
      - 701
      - 309
+     - 184
    * - endpoints repaired
      - 6,359
      - 988
      - 398
+     - 267
    * - hold WNS before repair (both corners)
      - -56.1 ps
      - -77.9 ps
      - -49.0 ps
+     - -49.0 ps
 
 .. code-block:: text
 
-   [INFO RSZ-0046] Found 398 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 309 hold buffers.
+   [INFO RSZ-0046] Found 267 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 184 hold buffers.
 
 The middle run shows why the padding had to change with the chains. With
 the chains on their branches few scan hops needed a buffer, but the mean
 padding, stopped after six rounds, left the branches' means from 7 ps early
 to 35 ps late against the target of 545.6 ps (``u_host_rx`` entries 0 to 2
 at 539 ps, the west ingress slice of ``u_stop_west_outer`` at 580 ps), and
-the functional transfers between them took 486 buffers. The remaining scan hop buffers sit mostly in
-``u_host_rx`` (106), whose 522-flop branches run about 190 um along the
-spine, on hops between leaves of one branch. They are the margin's: of the
-10,671 scan inputs timed at FF before repair, 11 missed hold and 192 had
-less than the 10 ps margin.
+the functional transfers between them took 486 buffers. The scan hop buffers of the third run sat mostly in ``u_host_rx`` (106),
+whose 522-flop branches run about 190 um along the spine, on hops between
+leaves of one branch. They were the margin's: of the 10,671 scan inputs
+timed at FF before repair, 11 missed hold and 192 had less than the 10 ps
+margin. The last run orders each chain by clock leaf at the clock stage
+(``top-09-scan-chains``), which leaves 13 scan inputs below 0 ps and 66
+within the margin, and 82 scan hop buffers, 40 of them in ``u_host_rx``.
 
 Global route
 ------------
@@ -114,11 +126,11 @@ host receive port:
 
 .. code-block:: text
 
-   func  FF  port  349 endpoints, worst -11.7 ps  host_rx_data[504] -> u_host_rx/port_data[504]
-   shift FF  port  386 endpoints, worst -17.7 ps  host_rx_data[504] -> u_host_rx/port_data[504]
-   func  TT  port  103 endpoints, worst  -5.2 ps  host_rx_data[427] -> u_host_rx/port_data[427]
-   shift TT  port  314 endpoints, worst -11.4 ps  host_rx_data[427] -> u_host_rx/port_data[427]
-   shift SS  port  255 endpoints, worst -11.1 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   func  FF  port  356 endpoints, worst -11.4 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   shift FF  port  387 endpoints, worst -17.5 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   func  TT  port  107 endpoints, worst  -5.4 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   shift TT  port  312 endpoints, worst -11.4 ps  host_rx_data[427] -> u_host_rx/port_data[427]
+   shift SS  port  256 endpoints, worst -11.3 ps  host_rx_data[427] -> u_host_rx/port_data[427]
    func  SS  none
 
 No scan hop or functional path misses at any of the three corners, where
@@ -126,14 +138,6 @@ top-08's sign-off found 407 scan hops at FF and 3 at TT. The host link nets
 are held out of the global route and carry no wire on these parasitics, as
 in top-07 and top-08, so these port figures are not meaningful until the
 layout is extracted.
-
-Open
-----
-
-The scan hop buffers left are set by the margin on hops between leaves of
-one branch. Ordering each branch's flops by their clock leaf after the tree
-is built would make those hops rarer. That needs a second stitch at the
-clock stage and was not tried.
 
 Not run
 -------

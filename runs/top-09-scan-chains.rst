@@ -62,22 +62,23 @@ sets.
      - 41,149 um
    * - hold buffers on scan hops after the clock stage
      - 6,647
-     - 206
+     - 206, and 82 with the order by leaf below
 
 The wire figures are the Manhattan lengths of every hop on run 09's
 placement, for the old order worked out on the same flop positions. The
 global route shows the same saving. With the old stitcher and clock stage
 on the same netlist and views, the top routed 720,400 um at 15.22% of the
 resources (M6 24.24%, M2 19.08%) after four extra iterations. Run 09
-routed 654,560 um at 13.80% (M6 18.46%, M2 16.03%) after one, both without
-overflow:
+routed 654,560 um at 13.80% (M6 18.46%, M2 16.03%) after one, and with the
+order by leaf below 654,947 um at 13.82% (M6 18.63%, M2 15.93%), all
+without overflow:
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   M6             1019826        188272           18.46%             0 /  0 /  0
-   Total          7311520       1009317           13.80%             0 /  0 /  0
-   [INFO GRT-0018] Total wirelength: 654560 um
+   M6             1019826        189986           18.63%             0 /  0 /  0
+   Total          7311478       1010394           13.82%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 654947 um
 
 The hold buffer counts are those of ``top-09-hold``.
 ``scripts/check_floorplan.tcl`` on run 09's ``5_global_place.odb`` passes
@@ -85,6 +86,30 @@ every chain (each from its ``scan_in`` to its ``scan_out``, at most 1,500
 flops, on one clock, shifting true) and finds every flop but the
 synchronizer first stages on a chain. ``make top-check-fault`` still fails
 on its flipped partition and misplaced pin.
+
+Order by leaf
+-------------
+
+A walk in lanes passes from one clock leaf to the next many times inside a
+branch, and such a hop sees the skew between two leaves. Once the spine's
+trees are built, the clock stage now orders each chain again
+(``flow/common/scan_reorder.tcl``). Each stretch of a chain on one branch
+takes its leaves nearest first from the last flop placed, and each leaf's
+flops nearest first. A chain keeps its flops, its input net and its last
+flop, and the stage writes the chain listing again:
+
+.. code-block:: text
+
+   Scan reorder: chain 0, 1322 flops, 157 hops between clock leaves against 482
+   Scan reorder: chain 56, 1323 flops, 143 hops between clock leaves against 505
+   Scan reorder: chain 7, 95 flops, 7 hops between clock leaves against 22
+
+Over the eight ``core_clk`` chains the hops between leaves fall from 4,538
+to 1,249, the scan wire from 41,149 to 40,642 um, and the scan hop hold
+buffers from 206 to 82 (``top-09-hold``). The floorplan check passes on the
+clock stage's database with the rewritten listing. The clock stage's rule in
+``flow/top_route.mk`` does not list the new script among its inputs yet, so
+a change to that script alone does not rebuild the stage.
 
 Matching changes
 ----------------
