@@ -228,18 +228,18 @@ decided something has its own record beside this file.
      -
      - 6,762
    * - top-09
-     - clock tree with chains by clock branch and the spine padded on its range's middle (estimated partition views)
-     - -1.2
-     - -1.2
-     - +7.8 (FF), +30.2 (SS)
+     - clock tree with chains by clock branch and leaf and the spine padded on its range's middle (estimated partition views)
+     - -1.4
+     - -1.4
+     - +9.0 (FF), +30.0 (SS)
      -
      -
-     - 6,289
+     - 6,283
    * - top-09
      - global route, no repair
-     - +1.8
-     - 0.0
-     - -11.7 (FF), -17.7 (FF, shift), host receive ports without their wires
+     - -1.2
+     - -1.2
+     - -11.4 (FF), -17.5 (FF, shift), host receive ports without their wires
      - 0
      -
-     - 6,289
+     - 6,283

@@ -87,11 +87,11 @@ RVT). At SS, on the clock stage's placement parasitics:
    * - spine register arrival
      - 517.1 to 571.5 ps
      - 521.5 to 566.8 ps
-     - 528.6 to 558.9 ps
+     - 528.9 to 558.9 ps
    * - spread of the spine's registers
      - 54.4 ps
      - 45.3 ps
-     - 30.3 ps
+     - 30.0 ps
    * - partition pins
      - 296.9 to 299.5 ps
      - 298.2 to 301.3 ps
@@ -103,14 +103,14 @@ RVT). At SS, on the clock stage's placement parasitics:
    * - func setup WNS
      - -22.0 ps
      - -14.1 ps
-     - -1.2 ps
+     - -1.4 ps
 
 The middle column is the old stitcher and ``cts.tcl`` run on run 09's
 netlist, views and placement flow, reported by the new stage report. Top-08 used other
 views, and its cluster figure followed the old definition. The cluster
 figure is the same in both of run 09's columns because the partition's
 window sets both its ends. On the global route the spine's registers
-spread over 37.9 ps (381.8 to 419.7 ps). The trunk's wires carry no
+spread over 38.7 ps (380.6 to 419.3 ps). The trunk's wires carry no
 parasitics there, since their guides are written by hand, so the partition
 pins read 135 ps and the cluster figure of that stage is not meaningful, as
 in top-08.
@@ -143,7 +143,7 @@ as defined above:
      - 289.9 ps (baseline partition)
    * - spine registers
      - inside the partition window
-     - 528.6 to 558.9 ps, inside 496.2 to 591.2 ps
+     - 528.9 to 558.9 ps, inside 496.2 to 591.2 ps
    * - margin
      - 35 ps, of which at least 15 ps on the extracted layout
      - 3.8 ps
@@ -187,17 +187,17 @@ route database, every partition copy linked:
    * - SS
      - 587.3
      - 89.5
-     - 528.6 to 558.9
+     - 528.9 to 558.9
      - 86.0 to 86.1 wide
    * - TT
      - 480.8
      - 73.2
-     -
+     - 422.1 to 449.9
      -
    * - FF
      - 423.7
      - 64.7
-     -
+     - 364.1 to 391.4
      -
 
 The check passes at every corner, but 7.7 ps short of the 15 ps margin at
