@@ -106,10 +106,10 @@ RVT). At SS, on the clock stage's placement parasitics:
      - -1.4 ps
 
 The middle column is the old stitcher and ``cts.tcl`` run on run 09's
-netlist, views and placement flow, reported by the new stage report. Top-08 used other
-views, and its cluster figure followed the old definition. The cluster
-figure is the same in both of run 09's columns because the partition's
-window sets both its ends. On the global route the spine's registers
+netlist, views and placement flow, reported by the new stage report.
+Top-08 used other views, and its cluster figure followed the old
+definition. The cluster figure is the same in both of run 09's columns
+because the partition's window sets both its ends. On the global route the spine's registers
 spread over 38.7 ps (380.6 to 419.3 ps). The trunk's wires carry no
 parasitics there, since their guides are written by hand, so the partition
 pins read 135 ps and the cluster figure of that stage is not meaningful, as
