@@ -145,8 +145,9 @@ the other bits.
 Scan shift
 ----------
 
-The gate-level shift ran on the netlists of run 09's global route and of
-the baseline partition's global route, through a copy of the cluster scan
+The gate-level shift ran on the netlists of run 09's global route, before
+and after the order by leaf below, and of the baseline partition's global
+route, through a copy of the cluster scan
 bench widened to 57 bits as in the table above (the copy stays out of the
 repository until the bench takes the change). Every chain shifts through
 its listed length:
