@@ -1148,7 +1148,10 @@ module spu_sequencer #(
     end
   end
 
-  // Release the rows a releasing pass has read
+  // Release the rows a releasing pass has read. A standing kernel goes from
+  // its finish straight back to armed, so the count is cleared there too.
+  // The waiting batch becomes the held batch at that point, and a stale count
+  // would hand its rows to the batch behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released_rows <= '0;
@@ -1160,7 +1163,7 @@ module spu_sequencer #(
       end else begin
         released_rows <= 8'((first_word + {9'd0, words_now}) >> 3);
       end
-    end else if (kernel_state == KERNEL_IDLE) begin
+    end else if (kernel_state == KERNEL_IDLE || kernel_state == KERNEL_ARMED) begin
       released_rows <= '0;
     end
   end
