@@ -563,9 +563,40 @@ window.
 
 With this pattern a bank holds opposite values in consecutive rows, so
 every whole-row read changes every bank output, crossbar output and lane
-operand, and the buses change between beats of different partitions. The
-accumulated value is the attribute plus 0x5555_5555, so the adders and
-group registers switch on every read.
+operand. The accumulated value is the attribute plus 0x5555_5555, so the
+adders and group registers switch on every read.
+
+Link data
+~~~~~~~~~
+
+On the receive link the testbench sends the four partitions of a side in
+turn, in the order of their places on the bus (0, 1, 2, 3 on the west
+side and 1, 0, 3, 2 on the east), all at the same beat b of their
+batches. Within such a round the places alternate in parity, so each beat
+changes every data bit. From the last beat of one round to the first of
+the next, floor(b / 2) stays the same when b is even, and the data change
+again, but it rises by one when b is odd, and they do not. Seven of every
+eight beats on each receive half therefore change every data bit.
+
+On the transmit link the order of the beats is set by the spine stops,
+not by the data. A stop grants a slot only to a source that holds a beat,
+and a partition's result starts when its run ends, so two partitions that
+follow each other on a half are at unrelated beats of their results. A
+beat of another partition then changes every data bit in half of the
+cases and none in the other half. The next beat of the same partition
+changes them after an odd beat only, which is again half of the cases.
+About half of the beats on each transmit half therefore change every data
+bit and the rest change none, which is the activity of random data.
+
+No data pattern does better while the banks alternate from row to row.
+Since a beat on a transmit half can be followed by any beat of any
+partition on that side, every beat would change every bit only if each
+partition sent one value throughout its result. The output of the
+keep-all projecting pass is a copy of its batch, so each bank would then
+hold that value in every row, and whole-row reads would leave the banks,
+the crossbar and the lanes static. The virus keeps the row alternation,
+since the banks and the lanes draw far more current than the link
+registers.
 
 Bank sharing
 ~~~~~~~~~~~~
@@ -658,8 +689,10 @@ partition that has just run dry (at most three at the end of each result,
 and two more at the inner stop for a result of an outer partition) and
 partitions that drift out of step. The testbench asserts over the virus
 window that at least 90% of the cycles carry two halves on each link, that
-the bank access duty is at least 55%, that the data bits of each link half
-change between consecutive beats in at least 75% of the beats, and that
+the bank access duty is at least 55%, that every data bit of a receive
+half changes between consecutive beats in at least 75% of the beats and of
+a transmit half in at least 40% (the expected half, less a margin for the
+runs of beats of one result in a window of about 2,000 beats), and that
 ``GROUP0`` is not zero and grows with every run. The ring carries no
 access in the window.
 
