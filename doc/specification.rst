@@ -572,8 +572,8 @@ Link data
 On the receive link the testbench sends the four partitions of a side in
 turn, in the order of their places on the bus (0, 1, 2, 3 on the west
 side and 1, 0, 3, 2 on the east), all at the same beat b of their
-batches. Within such a round the places alternate in parity, so each beat
-changes every data bit. From the last beat of one round to the first of
+batches. Within such a round the places alternate in parity, so every
+beat after the first changes every data bit. From the last beat of one round to the first of
 the next, floor(b / 2) stays the same when b is even, and the data change
 again, but it rises by one when b is odd, and they do not. Seven of every
 eight beats on each receive half therefore change every data bit.
@@ -586,7 +586,11 @@ beat of another partition then changes every data bit in half of the
 cases and none in the other half. The next beat of the same partition
 changes them after an odd beat only, which is again half of the cases.
 About half of the beats on each transmit half therefore change every data
-bit and the rest change none, which is the activity of random data.
+bit and the rest change none, which is the activity of random data. The
+virus window holds about 2,000 beats on each half, so the share spreads by
+a few points from run to run, more than for independent beats because a
+partition often sends two beats in a row. The testbench asserts 40%, ten
+points below the expected half.
 
 No data pattern does better while the banks alternate from row to row.
 Since a beat on a transmit half can be followed by any beat of any
@@ -595,8 +599,8 @@ partition sent one value throughout its result. The output of the
 keep-all projecting pass is a copy of its batch, so each bank would then
 hold that value in every row, and whole-row reads would leave the banks,
 the crossbar and the lanes static. The virus keeps the row alternation,
-since the banks and the lanes draw far more current than the link
-registers.
+which the banks, the crossbar and the lanes need, and accepts the activity
+of random data on the transmit link.
 
 Bank sharing
 ~~~~~~~~~~~~
@@ -691,10 +695,8 @@ partitions that drift out of step. The testbench asserts over the virus
 window that at least 90% of the cycles carry two halves on each link, that
 the bank access duty is at least 55%, that every data bit of a receive
 half changes between consecutive beats in at least 75% of the beats and of
-a transmit half in at least 40% (the expected half, less a margin for the
-runs of beats of one result in a window of about 2,000 beats), and that
-``GROUP0`` is not zero and grows with every run. The ring carries no
-access in the window.
+a transmit half in at least 40%, and that ``GROUP0`` is not zero and grows
+with every run. The ring carries no access in the window.
 
 Clock tree
 ----------
