@@ -1433,7 +1433,7 @@ module marcasite_spu_tb;
     for (int p = 0; p < 8; p++) begin
       take_lock(p);
       write_desc(p, 0, make_desc(0, 256, 4));
-      write_desc(p, 1, make_desc(64, 256, 4));
+      write_desc(p, 1, make_desc(64, 240, 4));
       write_desc(p, 8, make_desc(128, 256, 4));
       write_const(p, 1, 32'hFFFF_FFFF);
       write_uop(p, 0, make_uop(1, 1, 0, 1, 0, p % 4, 0, 0, FOP_ALL, 0, p % 4, 1, 0, 8'h00));
@@ -1444,12 +1444,12 @@ module marcasite_spu_tb;
     end
 
     // Receive: every batch queued at once, the halves of each beat to one west and one east partition in turn
-    phase($sformatf("streaming %0d batches of 128 beats to every partition", STREAM_RUNS));
+    phase($sformatf("streaming %0d batches of 128 and 120 beats in turn to every partition", STREAM_RUNS));
     rx_half_times.delete();
     ring_access_times.delete();
     for (int p = 0; p < 8; p++)
       for (int run = 0; run < STREAM_RUNS; run++) begin
-        random_batch(attrs, 256, 4);
+        random_batch(attrs, run % 2 ? 240 : 256, 4);
         batch = send_batch(p, attrs);
         result[p] = predict_kernel(p, 0, batch, run == 0);
       end
@@ -2991,14 +2991,15 @@ module marcasite_spu_tb;
     int unsigned tx_before[8];
     int unsigned start[8];
 
+    // Odd partitions take three-attribute tuples
     phase("programming every partition with a filtering projection, two batches each to the same rows");
     for (int p = 0; p < 8; p++) begin
       take_lock(p);
-      write_desc(p, 0, make_desc(0, 128, 4));
+      write_desc(p, 0, make_desc(0, 128, 4 - p % 2));
       write_desc(p, 8, make_desc(128, 128, 4));
       write_const(p, 0, 32'hFFFF_FFFF - 32'h0800_0000 * p);
       write_const(p, 1, 32'hFFFF_FFFF);
-      write_uop(p, 0, make_uop(1, 1, 1, 1, 0, p % 4, 8, p % 4, FOP_BELOW, 0, 3 - p % 4, 1, 0, 8'h0F >> (p % 3)));
+      write_uop(p, 0, make_uop(1, 1, 1, 1, 0, p % 4, 8, p % 3, FOP_BELOW, 0, 2 - p % 3, 1, 0, 8'h0F >> (p % 3)));
       write_ingress(p, 0);
       release_lock(p);
       tx_before[p] = tx_partition_times[p].size();
@@ -3016,7 +3017,7 @@ module marcasite_spu_tb;
     for (int p = 0; p < 8; p++) begin
       arm_kernel(p, 0);
       for (int i = 0; i < 2; i++) begin
-        random_batch(attrs, 128, 4);
+        random_batch(attrs, 128, 4 - p % 2);
         batch[p][i] = send_batch(p, attrs);
       end
       result[p][0] = predict_kernel(p, 0, batch[p][0]);
@@ -3089,17 +3090,18 @@ module marcasite_spu_tb;
     int partition = 2;
     int unsigned done;
     int unsigned tuples[5] = '{128, 96, 128, 96, 128};
+    int unsigned widths[5] = '{4, 3, 4, 3, 4};
 
-    phase("programming partition 2: a whole-row aggregate pass and a projecting pass, batches alternating between rows 0 and 64");
+    phase("programming partition 2: an aggregate pass and a projecting pass, batches alternating between rows 0 and 64");
     take_lock(partition);
     write_desc(partition, 0, make_desc(0, 128, 4));
-    write_desc(partition, 1, make_desc(64, 96, 4));
+    write_desc(partition, 1, make_desc(64, 96, 3));
     write_desc(partition, 8, make_desc(128, 512, 4));
     write_const(partition, 0, 32'h9000_0000);
     write_const(partition, 1, 32'h00FF_FFFF);
     write_const(partition, 2, 32'h0000_0011);
     write_uop(partition, 30, make_uop(0, 0, 0, 1, 0, 1, 0, 0, FOP_ALL, 0, 2, 1, 2, 8'h00));
-    write_uop(partition, 31, make_uop(1, 1, 1, 1, 0, 2, 8, 1, FOP_BELOW, 0, 3, 1, 0, 8'b0000_1101));
+    write_uop(partition, 31, make_uop(1, 1, 1, 1, 0, 2, 8, 1, FOP_BELOW, 0, 2, 1, 0, 8'b0000_1101));
     write_ingress_pair(partition, 0, 1);
     release_lock(partition);
     done = kernels_done[partition];
@@ -3111,7 +3113,7 @@ module marcasite_spu_tb;
 
     // Runs 0 and 1 one batch at a time, each checked before the next batch is sent
     for (int run = 0; run < 2; run++) begin
-      random_batch(attrs, tuples[run], 4);
+      random_batch(attrs, tuples[run], widths[run]);
       batch[run] = send_batch(partition, attrs);
       result[run] = predict_kernel(partition, 30, batch[run], run == 0);
       wait_kernels(partition, done + run + 1);
@@ -3125,7 +3127,7 @@ module marcasite_spu_tb;
 
     phase("runs 2 and 3 on two batches sent back to back");
     for (int run = 2; run < 4; run++) begin
-      random_batch(attrs, tuples[run], 4);
+      random_batch(attrs, tuples[run], widths[run]);
       batch[run] = send_batch(partition, attrs);
       result[run] = predict_kernel(partition, 30, batch[run], 0);
     end
@@ -3138,7 +3140,7 @@ module marcasite_spu_tb;
     release_lock(partition);
 
     phase("a batch after the last run is held until a new kernel, whose first run clears the groups");
-    random_batch(attrs, tuples[4], 4);
+    random_batch(attrs, tuples[4], widths[4]);
     batch[4] = send_batch(partition, attrs);
     wait_rx_sent(partition);
     wait_cycles(300);
