@@ -1433,10 +1433,10 @@ module marcasite_spu_tb;
     for (int p = 0; p < 8; p++) begin
       take_lock(p);
       write_desc(p, 0, make_desc(0, 256, 4));
-      write_desc(p, 1, make_desc(64, 240, 4));
+      write_desc(p, 1, make_desc(64, 512, 2));
       write_desc(p, 8, make_desc(128, 256, 4));
       write_const(p, 1, 32'hFFFF_FFFF);
-      write_uop(p, 0, make_uop(1, 1, 0, 1, 0, p % 4, 0, 0, FOP_ALL, 0, p % 4, 1, 0, 8'h00));
+      write_uop(p, 0, make_uop(1, 1, 0, 1, 0, p % 4, 0, 0, FOP_ALL, 0, p % 2, 1, 0, 8'h00));
       write_uop(p, 1, make_uop(1, 1, 1, 1, 1, 0, 8, 0, FOP_ALL, 0, 0, 0, 0, 8'h0F));
       write_ingress_pair(p, 0, 1);
       release_lock(p);
@@ -1444,12 +1444,14 @@ module marcasite_spu_tb;
     end
 
     // Receive: every batch queued at once, the halves of each beat to one west and one east partition in turn
-    phase($sformatf("streaming %0d batches of 128 and 120 beats in turn to every partition", STREAM_RUNS));
+    // D1 reads the same 128 beats as 512 two-attribute tuples, so a partition that does not alternate keeps other counts
+    phase($sformatf("streaming %0d batches of 128 beats to every partition, through four- and two-attribute descriptors in turn",
+                    STREAM_RUNS));
     rx_half_times.delete();
     ring_access_times.delete();
     for (int p = 0; p < 8; p++)
       for (int run = 0; run < STREAM_RUNS; run++) begin
-        random_batch(attrs, run % 2 ? 240 : 256, 4);
+        random_batch(attrs, 256, 4);
         batch = send_batch(p, attrs);
         result[p] = predict_kernel(p, 0, batch, run == 0);
       end
