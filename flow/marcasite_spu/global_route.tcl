@@ -96,22 +96,6 @@ set start [clock milliseconds]
 global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 puts "Global route: routed in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
 
-# Put the trunk's guides back
-foreach net $trunk_nets {
-  $net clearSpecial
-  $net clearGuides
-}
-set trunk_text {}
-foreach net $trunk_nets {
-  lappend trunk_text "[$net getName]\n(\n"
-  foreach entry [lsearch -all -inline -index 0 -exact $trunk_guides $net] {
-    lassign $entry net layer x0 y0 x1 y1
-    guide $net $layer $x0 $y0 $x1 $y1
-    lappend trunk_text "$x0 $y0 $x1 $y1 $layer\n"
-  }
-  lappend trunk_text ")\n"
-}
-
 # Count the overflow markers
 proc overflow_markers {file} {
   if {![file exists $file]} {
@@ -129,6 +113,56 @@ proc overflow_markers {file} {
 set overflow [overflow_markers $congestion]
 puts "Global route: $overflow overflow markers"
 
+# Count the pins over their slew limit at the loaded corners
+proc slew_violations {file} {
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Buffer the long spine nets on global-route parasitics
+# The clock stage repairs on placement parasitics, and the routed top then
+# read 624 pins over the 320 ps slew limit at SS (top-08), up to 1.36 times
+# the global route's estimate. The repair keeps a 30% slew margin and splits
+# wires at 150 um, the resizer's own optimum for its buffers: at 100 um it
+# added four repeaters to the 500 um scan output nets of the far partitions.
+# Timing repair is left to the ECO on the routed database: the host link and
+# trunk nets have no global route here, so the partition pins read 165 ps
+# early and hold at the receive registers up to 37 ps worse (top-07).
+if {$overflow == 0 && ![info exists ::env(SKIP_GRT_REPAIR)]} {
+  estimate_parasitics -global_routing
+  puts "Global route: [slew_violations $build/8_global_route_slew_before.rpt] pins over their slew limit before repair"
+  set start [clock milliseconds]
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 150
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  puts "Global route: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+  set overflow [overflow_markers $congestion]
+  puts "Global route: $overflow overflow markers after repair"
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  puts "Global route: [slew_violations $build/8_global_route_slew.rpt] pins over their slew limit after repair"
+}
+
+# Put the trunk's guides back
+foreach net $trunk_nets {
+  $net clearSpecial
+  $net clearGuides
+}
+set trunk_text {}
+foreach net $trunk_nets {
+  lappend trunk_text "[$net getName]\n(\n"
+  foreach entry [lsearch -all -inline -index 0 -exact $trunk_guides $net] {
+    lassign $entry net layer x0 y0 x1 y1
+    guide $net $layer $x0 $y0 $x1 $y1
+    lappend trunk_text "$x0 $y0 $x1 $y1 $layer\n"
+  }
+  lappend trunk_text ")\n"
+}
+
 # Report the layers of the clock trunk
 foreach net [$block getNets] {
   if {[regexp {^(core|ring)_clk_(trunk|arm|branch|tap)_} [$net getName]]} {
@@ -139,12 +173,6 @@ foreach net [$block getNets] {
     puts "Global route: [$net getName] on [lsort [dict keys $layers]]"
   }
 }
-
-# Leave repair to the clock stage
-# The host link nets have no global route, so the estimate counts no wire on
-# them. Hold repair then read -36.9 ps at the receive registers behind the
-# host ports and had placed no buffer after ten minutes, so the clock
-# stage's repair on placement parasitics stands, and extraction judges it.
 
 # Write the host link guides
 # Each net runs up M7 in the pin's column from the south edge to the port
