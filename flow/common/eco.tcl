@@ -68,8 +68,15 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Split long wires where the level asks for it
+# The partition splits wires at 100 um by default. The top passes 0: at its
+# global route, splitting at 100 or 150 um cost its 500 um scan output nets
+# 44 to 47 ps of setup, and extracted slews need no allowance for long wires.
+set wire_length [expr {[info exists ::env(ECO_MAX_WIRE_LENGTH)] ? $::env(ECO_MAX_WIRE_LENGTH) : 100}]
+set wire_args [expr {$wire_length > 0 ? [list -max_wire_length $wire_length] : {}}]
+
 set start [clock milliseconds]
-repair_design -slew_margin 10 -max_wire_length 100
+repair_design -slew_margin 10 {*}$wire_args
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 puts "ECO: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"

@@ -122,21 +122,22 @@ proc slew_violations {file} {
   return $count
 }
 
-# Buffer the long spine nets on global-route parasitics
+# Repair slew on global-route parasitics
 # The clock stage repairs on placement parasitics, and the routed top then
-# read 624 pins over the 320 ps slew limit at SS (top-08), up to 1.36 times
-# the global route's estimate. The repair keeps a 30% slew margin and splits
-# wires at 150 um, the resizer's own optimum for its buffers: at 100 um it
-# added four repeaters to the 500 um scan output nets of the far partitions.
-# Timing repair is left to the ECO on the routed database: the host link and
-# trunk nets have no global route here, so the partition pins read 165 ps
-# early and hold at the receive registers up to 37 ps worse (top-07).
+# read 624 pins over the 320 ps slew limit at SS (top-08), the worst on the
+# spine stops' gates, which this estimate reads about a quarter lower. The repair
+# keeps a 30% slew margin and leaves long wires whole: split at 100 or
+# 150 um, the 500 um scan output nets of the far partitions lost 44 to 47 ps
+# of setup to the new repeaters. Timing repair is left to the ECO on the
+# routed database: the host link and trunk nets have no global route here,
+# so the partition pins read 165 ps early and hold at the receive registers
+# up to 37 ps worse (top-07).
 if {$overflow == 0 && ![info exists ::env(SKIP_GRT_REPAIR)]} {
   estimate_parasitics -global_routing
   puts "Global route: [slew_violations $build/8_global_route_slew_before.rpt] pins over their slew limit before repair"
   set start [clock milliseconds]
   global_route -start_incremental
-  repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 150
+  repair_design -slew_margin 30 -cap_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
   puts "Global route: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
