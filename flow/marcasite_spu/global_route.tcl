@@ -125,10 +125,10 @@ proc slew_violations {file} {
 # Repair slew on global-route parasitics
 # The clock stage repairs on placement parasitics, and the routed top then
 # read 624 pins over the 320 ps slew limit at SS (top-08), the worst on the
-# spine stops' gates, which this estimate reads about a quarter lower. The repair
-# keeps a 30% slew margin and leaves long wires whole: split at 100 or
-# 150 um, the 500 um scan output nets of the far partitions lost 44 to 47 ps
-# of setup to the new repeaters. Timing repair is left to the ECO on the
+# spine stops' gates, which this estimate reads about a quarter lower. The
+# repair keeps a 30% slew margin and leaves long wires whole: split at 100
+# or 150 um, the 500 um scan output nets of the far partitions lost 44 to
+# 47 ps of setup to the new repeaters. Timing repair is left to the ECO on the
 # routed database: the host link and trunk nets have no global route here,
 # so the partition pins read 165 ps early and hold at the receive registers
 # up to 37 ps worse (top-07).
