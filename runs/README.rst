@@ -219,3 +219,11 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      - see the record
+   * - top-09 (grid and slew)
+     - global route on the current RTL with the 5.4 um M7 straps and the slew repair, trunk and host link wires left out of the estimate
+     - -52.5
+     - -139.1
+     - -18.7 (FF), -9.3 (SS, shift)
+     - 0
+     -
+     -
