@@ -35,7 +35,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offs
 set centres {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "spu_partition"} {
-    set box [$inst getBBox]
+    set box [[$inst findITerm VDD] getBBox]
     lappend centres [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   }
 }
