@@ -56,8 +56,8 @@ Fix
   clock pins (2.14 to 3.67 um into the period) stay between the two rails.
 - A power and ground pair of 0.288 um straps on each partition column's
   centre line, power 0.216 um west of it and ground 0.144 um east, between
-  the partition's two clock pins. The column centres are found from the
-  placed partitions.
+  the partition's two clock pins. Each column's centre is taken from the
+  middle of the placed partitions' supply pins.
 - V6 arrays at 77 nm in both directions, the deck's 45 nm spacing between
   cuts (``add_pdn_connect -cut_pitch {0.077 0.077}``), which gives 28 cuts
   where a 0.544 um strap crosses a pin. The first pass had 8 at
@@ -145,6 +145,10 @@ run's placed top), 11.5% fewer, and 787,192 after the 5% adjustment. At
 global route (``make top-grt``) the 20 trunk, arm and leg nets routed alone
 on M6 and M7 as before (M7 demand 2,660). The main route ended without overflow in 0.6 minutes. The
 host link nets keep their own guides, each on the free track of its pin.
+
+``instance_drop.py`` takes the rise as ``VIRUS_POWER_RISE``, applied to the
+partition's power and own drop alike. ``make instance-drop-fault`` still
+fails on its partition drop ten times over (7.06%, 16 of 16 rails).
 
 What was not run
 ----------------
