@@ -9,7 +9,10 @@ the routed top.
 
 This run took the top of ``top-09-grid`` (the current RTL's netlist, the new
 grid, the clock tree stage of ``flow/marcasite_spu/cts.tcl`` with 7,177 hold
-buffers) through the global route on 4 threads:
+buffers) through the global route on 4 threads. The clock stage refuses the
+placed partition's views, which carry no tree, so its timing views were
+written in a session outside the flow from the main run's partition global
+route with propagated clocks (``core_clk`` 188.6 to 276.1 ps at SS):
 
 .. code-block:: text
 
