@@ -18,19 +18,26 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Add an M5 pair in each macro's pin-side halo
+# Add an M5 pair in the pin-side halo of each bank column
 # The SRAM input registers and the SRAM clock buffers stand in these halos,
 # on rail stubs that the regular straps feed from one side only, 2 um away,
 # where the estimate read up to 0.42% at 1.25 times the first pass's power.
 # The pair stands 0.7 um from the macro edge, clear of the M4 pin escapes.
+# A pair runs the full height of the core, so only macros against the core's
+# side edges get one. Beside the micro-op RAM it cut through the crossbar's
+# M5 tracks and lengthened a 53 um net in the centre column by half.
 set block [ord::get_db_block]
-set core_lx [expr {[[$block getCoreArea] xMin] / 1000.0}]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / 1000.0}]
 set halo_offsets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  if {[$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
+    continue
+  }
   set pin_x 0.0
   set pins 0
   foreach iterm [$inst getITerms] {
