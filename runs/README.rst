@@ -219,3 +219,35 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      - see the record
+   * - partition-14
+     - clock tree with the SRAM input registers in the halos and the trimmed tree, repair at SS and FF
+     - -2.6
+     - -4.6
+     - +6.9 (FF), +22.1 (SS)
+     -
+     -
+     - 6,948
+   * - partition-14
+     - clock tree on a scratch copy of the stitcher that keeps each clock branch together (not committed)
+     - +0.9 (repair session)
+     - 0.0
+     - +8.8 (repair session)
+     -
+     -
+     - 6,748
+   * - partition-14
+     - global route with the first grid, a halo pair beside the micro-op RAM
+     - -20.0
+     - -390.7
+     - +6.3 (FF), +24.5 (SS)
+     - 0
+     -
+     - 7,157
+   * - partition-14
+     - global route and repair at SS and FF, bank halo pairs only
+     - -0.3
+     - -0.3
+     - +4.5 (FF), +26.7 (SS)
+     - 0
+     -
+     - 7,157
