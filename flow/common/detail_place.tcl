@@ -46,6 +46,8 @@ if {[info exists ::env(REMOVE_SYNTH_BUFFERS)]} {
 # from their bank. Each register whose output reaches one SRAM input alone,
 # through at most two inverters or buffers, is moved with those cells onto
 # the pin-side halo at the pin's height, and legalization then spreads them.
+# Only the SRAMs (MACRO_NAMES) count, since the top's partitions are blocks
+# too and their pins need no such registers beside them.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -68,7 +70,7 @@ set halo_offset 600
 set moved 0
 set moved_registers [dict create]
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
+  if {[[$macro getMaster] getName] ni $::env(MACRO_NAMES)} {
     continue
   }
   set box [$macro getBBox]
