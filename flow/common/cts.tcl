@@ -172,7 +172,13 @@ while {[llength $candidates]} {
   set delay [expr {[clock_arrival $output] - [clock_arrival $input]}]
   set clock [get_property [lindex [get_property $input clocks] 0] name]
   if {[lindex $latest_range 0] - $delay >= [dict get $floors $clock]} {
-    remove_buffers [sta::find_instance $latest]
+    # Check the instance first, since remove_buffers with no instance
+    # removes every buffer of the design, the clock tree included.
+    set sta_inst [sta::find_instance $latest]
+    if {$sta_inst eq "" || $sta_inst eq "NULL"} {
+      error "cts: balancing buffer $latest not found in the timer"
+    }
+    remove_buffers $sta_inst
     estimate_parasitics -placement
     incr removed
     puts [format "Clock tree: removed %s (%.1f ps) ahead of registers at %.1f to %.1f ps" $latest $delay {*}$latest_range]
