@@ -12,6 +12,13 @@ sign-off missed setup at SS by 11.7 ps on the write data of bank 4::
 The path runs through the placement repair's fanout buffers, and its
 capture clock arrives 31 ps before its launch clock.
 
+Figures marked partition-13 flow come from a build of the same netlist with
+the flow as it stood before this run (commit 981493b), which reproduces
+partition-13's figures at placement and at the clock stage (44,872 placed
+cells, 6,989 hold buffers). Run 14 was built from the power
+grid to the global route with ``make partition-grt`` on 3 threads, and
+judged with ``make partition-cts-report`` and ``make partition-grt-report``.
+
 Cause
 -----
 

@@ -6,6 +6,13 @@ its clock pin at SS, with at most 50 ps of skew, so that the 300 ps trunk
 leaves the top at least 15 ps. Partition-13 reached its registers at 237.9
 to 309.7 ps at global route, and its sign-off read 72.2 ps of skew.
 
+Figures marked partition-13 flow come from a build of the same netlist with
+the flow as it stood before this run (commit 981493b), which reproduces
+partition-13's figures at placement and at the clock stage (44,872 placed
+cells, 6,989 hold buffers). Run 14 was built from the power
+grid to the global route with ``make partition-grt`` on 3 threads, and
+judged with ``make partition-cts-report`` and ``make partition-grt-report``.
+
 Cause
 -----
 

@@ -16,6 +16,13 @@ The estimate solves at 0.63 V. Sign-off solves at its power corner (0.7 V),
 where the same current reads 0.81 times the percentage. All figures rest on
 the estimated macro power.
 
+Figures marked partition-13 flow come from a build of the same netlist with
+the flow as it stood before this run (commit 981493b), which reproduces
+partition-13's figures at placement and at the clock stage (44,872 placed
+cells, 6,989 hold buffers). Run 14 was built from the power
+grid to the global route with ``make partition-grt`` on 3 threads, and
+judged with ``make partition-cts-report`` and ``make partition-grt-report``.
+
 Cause
 -----
 

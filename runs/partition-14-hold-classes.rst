@@ -31,6 +31,13 @@ ungated tree). It fails on a database it cannot read, which
     hold-classes-fault: FAIL cannot read build/scripts_b/fault/hold_cut.odb: ORD-0054
     hold-classes-fault: the bad input was caught
 
+Figures marked partition-13 flow come from a build of the same netlist with
+the flow as it stood before this run (commit 981493b), which reproduces
+partition-13's figures at placement and at the clock stage (44,872 placed
+cells, 6,989 hold buffers). Run 14 was built from the power
+grid to the global route with ``make partition-grt`` on 3 threads, and
+judged with ``make partition-cts-report`` and ``make partition-grt-report``.
+
 Causes
 ------
 
