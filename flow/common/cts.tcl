@@ -186,6 +186,62 @@ while {[llength $candidates]} {
 }
 puts "Clock tree: $removed balancing buffers removed"
 
+# Delay the gated branches that arrive early
+# A branch whose every register arrives more than 10 ps before the clock's
+# median gets one buffer between its gate and its tree. The write data
+# registers of the banks sat at the early end, 50 ps ahead of the
+# compaction registers that launch into them.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set padded 0
+foreach clock [all_clocks] {
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    continue
+  }
+  set median [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gate_clocks [get_property [db_pin [$gate findITerm CLK]] clocks]
+    if {[llength $gate_clocks] == 0 || [get_property [lindex $gate_clocks 0] name] ne [get_property $clock name]} {
+      continue
+    }
+    set range [arrival_range [clock_cone $gate]]
+    if {[llength $range] == 0 || [lindex $range 1] >= $median - 10.0} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set buffer [odb::dbInst_create $block $pad_master "clkbuf_pad_[llength [$block getInsts]]"]
+    set net [odb::dbNet_create $block "clknet_pad_[llength [$block getNets]]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr padded
+    puts [format "Clock tree: delayed %s, registers at %.1f to %.1f ps against a median of %.1f ps" [$gate getName] {*}$range $median]
+  }
+}
+global_connect
+estimate_parasitics -placement
+puts "Clock tree: $padded gated branches delayed"
+
 # Collect the register leaf nets of each clock
 # A leaf net is one that the builder drives and that reaches register clock
 # pins without a clock gate between it and the port.
