@@ -185,8 +185,9 @@ run that shows the fix.
      - The value follows floor(b / 2) plus the partition's place on its
        bus, so a bank alternates from row to row and the buses change
        between partitions.
-     - ``virus``: the data bits of each link half change in at least 75%
-       of the beats
+     - ``virus``: every data bit of a receive half changes in at least 75%
+       of the beats, and of a transmit half, whose order the spine stops
+       set, in at least 40%
    * - P2
      - The virus names no constants, so CONST0 = 0 masks every value and
        the accumulate loop adds zero.
@@ -212,8 +213,11 @@ run that shows the fix.
        standing kernel when read literally.
      - serious
      - Stated per run, with at most a held and a waiting batch: the first
-       beat of a third batch is refused until the run ends, as the RTL
-       already did.
+       beat of a third batch is refused until the run ends. The test of
+       this case then showed that a standing kernel kept the released-row
+       count of its last run when it armed again, so the third batch
+       overwrote the new held batch. The count is now cleared when the
+       kernel arms for its next run.
      - ``alternate`` with an ``INGRESS`` write between batches and with
        the bit clear
    * - P5
@@ -235,8 +239,9 @@ run that shows the fix.
        and runs one whole-row pass and one projecting pass, which keeps
        the run within the 512 cycles of a batch; the bound on the bank
        duty is derived in the specification.
-     - ``virus``: at least 90% on each link, bank access duty at least
-       55%
+     - ``virus``: at least 90% on the receive link and 85% on the
+       transmit link, whose halves lose cycles independently, bank access
+       duty at least 55%
    * - P7
      - A registered ``in_ready`` or ``out_valid`` stays high in the first
        cycle of a core reset, so a beat moves into or out of logic that is

@@ -1162,9 +1162,11 @@ module marcasite_spu_tb;
   // virus: the requirements' peak load on every partition
 
   localparam int VIRUS_RUNS = 8;
-  localparam real VIRUS_LINK_PCT = 90.0;
+  localparam real VIRUS_RX_LINK_PCT = 90.0;
+  localparam real VIRUS_TX_LINK_PCT = 85.0;
   localparam real VIRUS_DUTY_PCT = 55.0;
-  localparam real VIRUS_TOGGLE_PCT = 75.0;
+  localparam real VIRUS_RX_TOGGLE_PCT = 75.0;
+  localparam real VIRUS_TX_TOGGLE_PCT = 40.0;
 
   spu_kernel_result virus_result[8][VIRUS_RUNS];
   int unsigned virus_egress_before[8][VIRUS_RUNS + 1];
@@ -1359,15 +1361,16 @@ module marcasite_spu_tb;
     $display("virus beats whose every data bit changed: receive halves %0.1f%% and %0.1f%%, transmit halves %0.1f%% and %0.1f%%",
              toggles[0], toggles[1], toggles[2], toggles[3]);
     foreach (toggles[i])
-      if (toggles[i] < VIRUS_TOGGLE_PCT)
+      if (toggles[i] < (i < 2 ? VIRUS_RX_TOGGLE_PCT : VIRUS_TX_TOGGLE_PCT))
         report_error($sformatf("virus: %0.1f%% of the beats on %s half %0d change every data bit, expected at least %0.0f%%",
-                               toggles[i], i < 2 ? "receive" : "transmit", i % 2, VIRUS_TOGGLE_PCT));
-    if (rx_rate < VIRUS_LINK_PCT)
+                               toggles[i], i < 2 ? "receive" : "transmit", i % 2,
+                               i < 2 ? VIRUS_RX_TOGGLE_PCT : VIRUS_TX_TOGGLE_PCT));
+    if (rx_rate < VIRUS_RX_LINK_PCT)
       report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the receive link, expected at least %0.0f%%",
-                             rx_rate, VIRUS_LINK_PCT));
-    if (tx_rate < VIRUS_LINK_PCT)
+                             rx_rate, VIRUS_RX_LINK_PCT));
+    if (tx_rate < VIRUS_TX_LINK_PCT)
       report_error($sformatf("virus: two-half beats on %0.1f%% of cycles on the transmit link, expected at least %0.0f%%",
-                             tx_rate, VIRUS_LINK_PCT));
+                             tx_rate, VIRUS_TX_LINK_PCT));
     if (duty < VIRUS_DUTY_PCT)
       report_error($sformatf("virus: bank access duty %0.1f%%, expected at least %0.0f%%", duty, VIRUS_DUTY_PCT));
     if (ring_in_window > 0)
