@@ -47,8 +47,28 @@ CI_T := $(BUILD)/ci/$(TOP)
 .PHONY: ci-flow
 
 ci:
-	$(MAKE) -j 3 function-$(PARTITION) function-$(TOP) ci-flow
+	$(MAKE) -j 4 function-$(PARTITION) function-$(TOP) ci-flow port-check
 	@echo "ci: every check passed"
+
+# The cluster bench with the partition port checker bound, which the
+# sign-off bench leaves out since it refuses a bench that reaches inside
+# the design; port-check-fault shows it failing on a partition that drops a
+# request
+.PHONY: port-check port-check-fault
+
+port-check:
+	CI_THREADS=2 PORT_CHECK_DIR=build/port_check tb/port_check.sh
+
+PORT_FAULT := build/port_check_fault
+
+port-check-fault:
+	rm -rf $(PORT_FAULT)
+	mkdir -p $(PORT_FAULT)
+	cp -r rtl tb models designs $(PORT_FAULT)/
+	patch -s -d $(PORT_FAULT) -p1 < tests/cases/egress_drop_request.patch
+	if CI_THREADS=2 $(PORT_FAULT)/tb/port_check.sh > $(PORT_FAULT)/run.log 2>&1; then \
+	  echo "port-check-fault: the check passed a partition that drops a request"; exit 1; fi
+	grep -rh "port rule" $(PORT_FAULT)/build/port_check/*.log | head -1
 
 ci-flow:
 	$(MAKE) ci-partition THREADS=$(CI_FLOW_THREADS)

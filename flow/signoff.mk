@@ -29,7 +29,7 @@ SIGNOFF_GROUPS  := partition-finish partition-views partition-signoff+top-finish
 SIGNOFF_GATE := GATE_PARTITION_NETLIST=$(P)/10_final.v GATE_TOP_NETLIST=$(T)/10_final.v \
                 GATE_PARTITION_CHAINS=$(P)/scan_chains.txt GATE_TOP_CHAINS=$(T)/scan_chains.txt \
                 BIST_NETLIST=$(P)/10_final.v \
-                ABSTRACT_STAGE=10_final ROUTED=9_eco THREADS=$(SIGNOFF_THREADS)
+                ABSTRACT_STAGE=10_final ROUTED=9_eco TOP_ROUTED=9_eco THREADS=$(SIGNOFF_THREADS)
 
 signoff:
 	MAKE_ARGS="$(SIGNOFF_GATE) SIGNOFF_JOBS=$(SIGNOFF_JOBS)" flow/signoff_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_GROUPS)

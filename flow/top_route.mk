@@ -13,7 +13,7 @@ TOP_STAGE_ENV = BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 PARTITION_VIEWS=$(P)
 TOP_VIEWS = $(P)/spu_partition_SS.lib $(P)/spu_partition_FF.lib
 TOP_SETUP = flow/$(TOP)/corners.tcl flow/common/corners.tcl flow/$(TOP)/partition_insertion.tcl constraints/$(TOP).sdc
 
-$(T)/7_cts.odb: $(T)/6_place.odb flow/$(TOP)/cts.tcl $(TOP_SETUP) $(TOP_VIEWS)
+$(T)/7_cts.odb: $(T)/6_place.odb flow/$(TOP)/cts.tcl flow/common/scan_reorder.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(T)/7_cts.log flow/$(TOP)/cts.tcl
 
 $(T)/8_global_route.odb: $(T)/7_cts.odb flow/$(TOP)/global_route.tcl

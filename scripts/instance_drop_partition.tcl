@@ -8,6 +8,12 @@ if {![file readable $partition_odb]} {
   exit 1
 }
 read_db $partition_odb
+
+# Connect the supplies of cells added after the grid
+# Clock and repair buffers carry no supply connection until the finish, and
+# without one their current drops out of the analysis (22 of 86 mW at the
+# clock stage).
+global_connect
 source flow/common/libraries.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
