@@ -213,7 +213,8 @@ run that shows the fix.
        standing kernel when read literally.
      - serious
      - Stated per run, with at most a held and a waiting batch: the first
-       beat of a third batch is refused until the run ends. The test of
+       beat of a third batch waits in the port registers, and no later
+       beat moves, until the run ends. The test of
        this case then showed that a standing kernel kept the released-row
        count of its last run when it armed again, so the third batch
        overwrote the new held batch. The count is now cleared when the

@@ -397,8 +397,12 @@ min(N, floor(8 x beats / A)) tuples, which ``INGRESS`` reports.
 
 ``in_ready`` is low while the core reset is asserted, while BIST runs,
 while the next row to be written still belongs to a run (see Ownership),
-and for the first beat of a batch while a held batch and a waiting batch
-are both present.
+and while a held batch, a whole waiting batch and the first beat of a
+third batch are all present. ``in_ready`` comes from a register, so it
+cannot fall before the beat that follows a batch's last beat. That first
+beat of a third batch is therefore taken into the port registers and held
+there, unwritten, until the run ends, and no further beat moves until
+then.
 
 Partition egress
 ----------------
@@ -717,9 +721,10 @@ Ownership and order where requests meet
        of the held batch (base row to base + ceil(N x A / 16) - 1), or once
        the run has released it. A pass with ``RELEASE`` releases each row
        once it has read all of it. When the run ends, the waiting batch
-       becomes the held batch. The first beat of a third batch is refused
-       until then, so the rows of a waiting batch are never written by
-       another batch, whatever ``INGRESS`` names. Two batches can
+       becomes the held batch. The first beat of a third batch waits in the
+       port registers until then, and no later beat moves, so the rows of
+       a waiting batch are never written by another batch, whatever
+       ``INGRESS`` names. Two batches can
        therefore alternate between two descriptors while runs go on.
    * - output area rows
      - Egress sends one result at a time and latches its base and count C
