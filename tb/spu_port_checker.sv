@@ -2,18 +2,19 @@
 
 // Counts of every partition's ports, read by the cluster testbench
 package spu_port_record;
-  longint unsigned in_beats[8];
-  longint unsigned in_batches[8];
-  longint unsigned out_beats[8];
-  longint unsigned out_results[8];
-  longint unsigned in_ready_low_longest[8];
-  longint unsigned out_ready_low_longest[8];
-  longint unsigned out_ready_low_cycles[8];
-  logic [7:0] out_ready_now;
-  longint unsigned permitted_idle[8];
-  int unsigned violations;
-  int unsigned offered_in_reset;
-  bit [7:0] seen;
+  // Start every count at zero, also when a gate-level run randomizes its initial state
+  longint unsigned in_beats[8] = '{default: 0};
+  longint unsigned in_batches[8] = '{default: 0};
+  longint unsigned out_beats[8] = '{default: 0};
+  longint unsigned out_results[8] = '{default: 0};
+  longint unsigned in_ready_low_longest[8] = '{default: 0};
+  longint unsigned out_ready_low_longest[8] = '{default: 0};
+  longint unsigned out_ready_low_cycles[8] = '{default: 0};
+  logic [7:0] out_ready_now = '0;
+  longint unsigned permitted_idle[8] = '{default: 0};
+  int unsigned violations = 0;
+  int unsigned offered_in_reset = 0;
+  bit [7:0] seen = '0;
 endpackage
 
 module spu_port_checker (
