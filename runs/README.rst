@@ -283,3 +283,27 @@ decided something has its own record beside this file.
      - 0
      -
      - 7,157
+   * - partition-15
+     - clean-checkout ``make signoff`` at 4dedac4, routed, ECO and sign-off (extracted)
+     - +3.0
+     - 0.0
+     - +5.0 (FF), +25.4 (SS)
+     - 0
+     - 0
+     - 7,388
+   * - top-10
+     - the same ``make signoff``, top routed on partition-15's views, before its ECO (extracted)
+     - -135.8
+     - -574.4
+     - -32.3
+     - 0
+     - 0 (router)
+     -
+   * - partition-16
+     - partition of 92613f4 routed with its ECO and signed off (extracted)
+     - +1.4
+     - 0.0
+     - +2.7 (FF), +17.5 (SS)
+     - 0
+     - 0
+     - 7,388
