@@ -134,3 +134,71 @@ registers of ``u_partition_4`` (-65.0 ps), and the same hold misses show at
 FF. In shift mode the flat run leaves the registers behind the clock gates
 untimed, since OpenSTA passes no edge through a gate whose SE is held at 1,
 so the top's sign-off figures for shift are the ones to hold against.
+
+Against the latest runs
+-----------------------
+
+Each later run is held against this baseline. Only the partition has been
+signed off since. Its figures come from the sign-off run of partition-16
+(extracted, 5% OCV), against partition-12 above. The top and the flat
+figures have no later sign-off run (the top of ``runs/signoff-01`` was
+routed but its ECO did not finish), so they cannot yet be compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - setup WNS, baseline
+     - setup WNS, now
+     - hold WNS, baseline
+     - hold WNS, now
+   * - partition
+     - func
+     - SS
+     - -22.2
+     - +1.4
+     - +28.1
+     - +17.5
+   * - partition
+     - func
+     - TT
+     - +248.0
+     - +217.2
+     - +13.3
+     - +10.0
+   * - partition
+     - func
+     - FF
+     - +359.7
+     - +339.0
+     - +1.8
+     - +2.7
+   * - partition
+     - shift
+     - SS
+     - +5,265.3
+     - +5,678.3
+     - +28.1
+     - +17.5
+   * - partition
+     - shift
+     - TT
+     - +5,461.9
+     - +5,749.9
+     - +13.3
+     - +10.0
+   * - partition
+     - shift
+     - FF
+     - +5,566.7
+     - +5,792.3
+     - +1.8
+     - +2.7
+
+Setup TNS is 0.0 at every corner now. Setup at TT and FF and hold at SS
+and TT are lower than in the baseline, though met: the registered boundary
+added the port registers and skid entries, and the bank write registers
+now sit in the SRAMs' halos. The top and flat rows stay open until a top
+is signed off on partition-16's views.
