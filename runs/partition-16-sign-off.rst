@@ -56,8 +56,11 @@ every random start, equivalence, crossings, DRC with no marker, LVS,
 routing, electrical, clocks and the die-area goal. It failed on two items:
 the slack check, whose pending rows for setup and hold now covered
 nothing, and the record check, whose recorded figures were partition-12's.
-Both rows are dropped, and a ``--record`` run on this database writes the
-figures to ``runs/signoff.csv``.
+Both rows were dropped, and a second sign-off run on the same database,
+``signoff run signoff/spu_partition.toml -D partition_build=... --record``
+at commit 1387de7, wrote the figures to ``runs/signoff.csv`` and read
+SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and
+record not applicable). The partition is signed off on this database.
 
 .. list-table::
    :header-rows: 1

@@ -19,18 +19,23 @@ marcasite_spu,timed_endpoints,49096
 marcasite_spu,wire_length_um,860790
 spu_partition,bench_batch_cycles,348
 spu_partition,bench_lanes,6
-spu_partition,bench_virus_from_ns,37684
-spu_partition,bench_virus_to_ns,40555
-spu_partition,cell_area_um2,7486.73
+spu_partition,bench_stream8_rx_link_pct,99.9
+spu_partition,bench_stream8_tx_link_pct,96.8
+spu_partition,bench_virus_bank_duty_pct,58.1
+spu_partition,bench_virus_from_ns,13308
+spu_partition,bench_virus_rx_link_pct,92.8
+spu_partition,bench_virus_to_ns,15304
+spu_partition,bench_virus_tx_link_pct,86.4
+spu_partition,cell_area_um2,7387.93
 spu_partition,core_area_um2,21919
 spu_partition,die_area_um2,22921.2
-spu_partition,excepted_endpoints,1312
+spu_partition,excepted_endpoints,1316
 spu_partition,exceptions,12
-spu_partition,hold_slack_ns,0.001821
+spu_partition,hold_slack_ns,0.002742
 spu_partition,max_delays_ns,10.943
 spu_partition,period_ns,0.943
-spu_partition,power_mw,66.8816
-spu_partition,setup_slack_ns,-0.022161
-spu_partition,synth_cells,46775
-spu_partition,timed_endpoints,32066
-spu_partition,wire_length_um,471646
+spu_partition,power_mw,62.4558
+spu_partition,setup_slack_ns,0.001413
+spu_partition,synth_cells,48940
+spu_partition,timed_endpoints,34588
+spu_partition,wire_length_um,456177
