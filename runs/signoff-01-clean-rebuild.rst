@@ -31,8 +31,8 @@ Steps
      - SIGNOFF FAIL, 22 checks passed
      - 16.1 min
    * - top-finish
-     - not finished: the ECO's hold repair was still running after
-       35 minutes when the session ended
+     - not finished: the ECO's hold repair was still in its first pass
+       after 65 minutes on one thread when the run was stopped
      -
 
 The top reached the routed database in 47 minutes from synthesis: its
@@ -58,8 +58,11 @@ Top (top-10)
 Extracted after the detailed route, before the ECO, the top read setup
 -135.8 ps at SS (TNS -574.4 ps, 4 endpoints), hold -32.3 ps with 1,435
 endpoints under repair, and 545 slew violations. The ECO stage
-(``make top-eco``) ran its hold repair on one thread and had not finished
-35 minutes later. The top was not finished or signed off in this run, so
+(``make top-eco``) repaired slew and setup first and then ran
+``repair_timing -hold`` on the 1,435 endpoints, which had not left its
+first pass 65 minutes later on one thread (``EST-0027``: the new nets of
+the repair are timed on wire load models, since the session holds only
+the extracted parasitics). The top was not finished or signed off in this run, so
 flat timing, clock insertion, the instance drop and the gate-level checks
 did not run on it.
 
