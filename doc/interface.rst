@@ -271,9 +271,9 @@ Egress uses a permission two cycles ahead of the beat:
 - Each cycle with ``out_ready`` high permits one beat. A permission that
   finds no beat is lost and is not carried over.
 - In a cycle that is not permitted, ``out_valid`` high is a request: the
-  partition holds at least one beat, already read from its banks, that it
-  has not sent.
-  ``out_data``, ``out_count`` and ``out_last`` carry nothing then.
+  partition holds at least one beat, already read from its banks (or the
+  single beat of an empty result), that it has not sent. ``out_data``,
+  ``out_count`` and ``out_last`` carry nothing then.
 - In a permitted cycle the partition sends its next beat if it has one,
   and ``out_valid`` low means that it had none.
 - ``out_valid`` is low in every cycle in which the partition's core logic
@@ -336,23 +336,28 @@ Link-up
 ~~~~~~~
 
 ``host_rx_link_up`` and ``host_tx_link_up`` are low while the core reset
-is asserted and rise together 16 core cycles after the cluster's own
-synchronized reset is released, by which time every partition is out of
-reset. They fall within four core cycles of ``core_rst_n`` falling.
+is asserted. Counting the first ``core_clk`` edge that samples
+``core_rst_n`` high as edge 1, both rise together at edge 19 (one edge
+later when the reset synchronizer resolves late), by which time every
+partition is out of reset. Both fall at the fourth ``core_clk`` edge
+after ``core_rst_n`` falls.
 
 While ``host_rx_link_up`` is low the cluster ignores ``host_rx_valid``, and
 the host must clear its credit count and drop any partly sent batch. While
-``host_tx_link_up`` is low the host must clear the credits it has granted,
-and the cluster sends nothing.
+``host_tx_link_up`` is low the host must clear the credits it has granted
+and keep ``host_tx_credit`` low, and the cluster sends nothing.
 
 Receive link
 ~~~~~~~~~~~~
 
-The receive buffer holds 8 host beats. After link-up rises,
-``host_rx_credit`` is high for 8 cycles, one credit each. Afterwards it is
-high for one cycle each time a buffer entry is freed. The host may start a
+The receive buffer holds 8 host beats. In the 8 cycles that follow the
+first cycle of link-up, ``host_rx_credit`` is high, one credit each.
+Afterwards it is high for one cycle each time a buffer entry is freed. The
+host may use a credit in the cycle in which it arrives. It may start a
 beat (``host_rx_valid`` not zero) only while it holds a credit, and each
-beat costs one credit, whatever its halves carry.
+beat costs one credit, whatever its halves carry. A beat sent without a
+credit is stored if an entry happens to be free and dropped otherwise,
+which leaves the stored beats intact.
 
 Each half is routed by its tag: partitions 0, 1, 4 and 5 lie on the west
 side of the spine, 2, 3, 6 and 7 on the east. Halves for different sides
@@ -366,8 +371,10 @@ Transmit link
 ~~~~~~~~~~~~~
 
 The cluster holds a transmit credit count, 0 after link-up rises, one more
-for each cycle with ``host_tx_credit`` high (at most 255), and one less for
-each beat it sends. It sends a beat only while the count is above zero.
+for each cycle with ``host_tx_credit`` high while link-up is high, and one
+less for each beat it sends. A credit and a beat in the same cycle leave
+the count unchanged, and a credit that arrives while the count is 255 is
+lost. The cluster sends a beat only while the count is above zero.
 Half 0 of a beat comes from the west egress bus and half 1 from the east;
 a beat may carry one half only. Each half carries its source partition in
 its tag, the number of valid attributes in ``host_tx_count`` and the end of
@@ -385,24 +392,29 @@ The batch is written into the input area through the ingress descriptor,
 which the partition latches when it takes the first beat of each batch.
 ``INGRESS`` names two descriptors, D0 and D1, and an alternate bit. With
 the bit clear every batch uses D0. With it set, the batches whose first
-beats are taken after the write use D0, D1, D0 and so on, starting with
-D0. Every batch counts in this order, a dropped one included. Attribute k goes to word k / 2 (half k mod 2), and word w to
-bank w mod 8 at row base + w / 8. The batch takes ceil(N x A / 8) beats for
-the descriptor's N tuples of A attributes. Beats beyond that, up to and
-including ``in_last``, are taken and dropped, and the sticky flag
-``in_overflow`` is set. A batch whose descriptor lies in the output area, or
-has A = 0 (as every descriptor has after reset), is dropped whole, sets
-``in_overflow`` and does not become the held batch. The batch holds
-min(N, floor(8 x beats / A)) tuples, which ``INGRESS`` reports.
+beats are taken after the write use D0, D1, D0 and so on, starting with D0.
+Every batch counts in this order, a dropped one included. Attribute k goes
+to word k / 2 (half k mod 2), and word w to bank w mod 8 at row
+base + w / 8. The batch takes ceil(N x A / 8) beats for the descriptor's
+N tuples of A attributes. Beats beyond that, up to and including ``in_last``, are taken
+and dropped, and the sticky flag ``in_overflow`` is set. A batch whose
+descriptor lies in the output area, or has A = 0 (as every descriptor has
+after reset), is dropped whole, sets ``in_overflow`` and does not become
+the held batch. A descriptor with N = 0 drops every beat and sets
+``in_overflow``, and its batch is held with no tuples. The batch holds
+min(N, floor(8 x beats / A)) tuples, which ``INGRESS`` reports once its
+last beat is written.
 
-``in_ready`` is low while the core reset is asserted, while BIST runs,
-while the next row to be written still belongs to a run (see Ownership),
-and while a held batch, a whole waiting batch and the first beat of a
-third batch are all present. ``in_ready`` comes from a register, so it
-cannot fall before the beat that follows a batch's last beat. That first
-beat of a third batch is therefore taken into the port registers and held
-there, unwritten, until the run ends, and no further beat moves until
-then.
+The striping unit takes no beat while BIST runs, while the next row to be
+written still belongs to a run (see Ownership), and while a held batch and
+a whole waiting batch are present and the next beat starts a third batch.
+It also pauses for a few cycles while its two-entry write buffer waits for
+bank slots, and before the first beat of each batch until every beat of the
+batch before it has left that buffer. ``in_ready`` follows it by the rule
+under Ingress handshake, so it can fall only after one more beat has been
+taken. The first beat of a third batch therefore waits, unwritten, in the
+skid entry behind the port registers until the run ends, and no further
+beat moves until then.
 
 Partition egress
 ----------------
@@ -427,27 +439,30 @@ while a request is outstanding, while the ring reset is asserted and for
 four ring cycles after the master's synchronized reset is released, so
 that every ring stop is out of reset before the first flit. A
 request to target 9 to 15, or to an address that the target does not
-decode, gets an error response. Each request gets exactly one response.
+decode, gets an error response. Each request gets exactly one response,
+except one that is in flight when the ring reset is asserted.
 
 Cluster ring
 ~~~~~~~~~~~~
 
 The master and the eight ring stops form one ring on ``ring_clk``, each
-stop two register stages (its input and output registers), in the order master, partitions 0, 1, 2, 3, 7,
-6, 5, 4, master. The master sends a request flit (``response`` = 0) with
-the target and address. The stop whose ``partition_id`` equals the target
-takes the flit off the ring, carries out the access and later puts a
-response flit (``response`` = 1, same target and address, ``data`` the read
-data, ``error`` set on refusal) into the next empty slot. Every other flit
-passes unchanged. A request that comes back to the master unanswered gets
-an error response.
+stop two register stages (its input and output registers), in the order
+master, partitions 0, 1, 2, 3, 7, 6, 5, 4, master. The master sends a
+request flit (``response`` = 0) with the target and address. The stop
+whose ``partition_id`` equals the target takes the flit off the ring,
+carries out the access and later puts a response flit (``response`` = 1,
+same target and address, ``data`` the read data, ``error`` set on refusal)
+into the next empty slot. Every other flit passes unchanged. A request
+that comes back to the master unanswered gets an error response.
 
-A partition's core registers are reached through a request and acknowledge
-crossing into ``core_clk``, so an access takes some tens of ring cycles.
-Each access therefore spends 16 ring cycles passing the eight stops.
-While the partition's core reset is asserted its stop answers every access
-at once with an error. The stop sees the reset through a two-flop
-synchronizer, so an access that reaches it within three ring cycles after
+Every access spends 16 ring cycles passing the eight stops. A
+partition's core registers are reached through a request and acknowledge
+crossing into ``core_clk``, which adds some ring cycles more. While the
+partition's core reset is asserted its stop answers every access at once
+with an error, and an access that it is serving when the reset is
+asserted also gets an error. The stop sees the reset through the
+partition's core reset synchronizer and then a two-flop synchronizer on
+``ring_clk``, so an access that reaches it within three ring cycles after
 ``core_rst_n`` rises may still be refused. Later accesses are served.
 
 Cluster registers (target 8)
@@ -470,6 +485,8 @@ Cluster registers (target 8)
      - read
      - bit 0 ``host_rx_link_up``, bit 1 ``host_tx_link_up``, bit 2 core
        reset asserted, each synchronized into ``ring_clk``
+
+A write to a cluster register is refused with an error.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -501,8 +518,8 @@ error. Reads never change state.
    * - 0x002
      - ``LOCK``
      - read, write
-     - write 1 to take the program lock, 0 to release it; bit 0 reads the
-       lock
+     - write 1 to take the program lock, 0 to release it (never
+       refused); bit 0 reads the lock
    * - 0x003
      - ``KERNEL``
      - read, write
@@ -515,11 +532,12 @@ error. Reads never change state.
      - read, write
      - bits 3:0 descriptor D0, bits 7:4 descriptor D1, bit 8 alternate
        (all reset 0); reads these bits and, in bits 27:16, the tuples
-       held by the last batch
+       held by the last batch that was not dropped
    * - 0x005
      - ``CLEAR``
-     - write
-     - bit 0 clears ``in_overflow``, ``out_overflow`` and ``kernel_error``
+     - read, write
+     - write bit 0 = 1 to clear ``in_overflow``, ``out_overflow`` and
+       ``kernel_error``, reads 0
    * - 0x006
      - ``RESULT``
      - read
@@ -529,8 +547,8 @@ error. Reads never change state.
    * - 0x007
      - ``CYCLES``
      - read
-     - core cycles of the last run, from its first micro-op issue to
-       its last write-back (saturates at 0xFFFF_FFFF)
+     - core cycles of the current or last run, from its first micro-op
+       issue to its last write-back (saturates at 0xFFFF_FFFF)
    * - 0x008
      - ``BIST``
      - read, write
@@ -556,12 +574,14 @@ error. Reads never change state.
 
 A write of a micro-op's low word is held in the ring stop, and the write of
 its high word writes the whole 64-bit entry, so the low word must be
-written first. Reads of ``UOP`` are refused without the lock, since the
-sequencer owns the read port while a kernel runs.
+written first. The held low word is the last one written to any entry, and
+a ring reset clears it to 0. Reads of ``UOP`` are refused without the lock,
+since the sequencer owns the read port while a kernel runs. Every ``UOP``
+access is refused while BIST runs, with or without the lock.
 
 The lock is granted only while no kernel is armed or running and BIST is
 idle, and refused with an error otherwise. While the lock is held a
-``KERNEL`` write is refused.
+``KERNEL`` write that arms a kernel is refused.
 
 Stream descriptor
 ~~~~~~~~~~~~~~~~~
@@ -660,36 +680,49 @@ in bits 5:0 for R + 1 runs, where R is bits 23:8, and is refused while a
 kernel is armed or running, while BIST runs or while the lock is held.
 With bit 30 (share) set, the kernel's windowed passes give way to waiting
 ingress writes and egress reads (see Ownership). Bits 29:24 and 7:6 are
-ignored. A run starts when the input area holds a whole batch. It runs the micro-ops in address order, wrapping from 63 to
-0, up to the first one with ``END``. Each micro-op is one pass over every
-tuple of the held batch. When the last pass has drained, the group results,
-``RESULT`` and ``CYCLES`` are updated, the finished count rises by one, the
-input area is released, and the output (if any) passes to egress. If runs
-remain, the kernel is armed again at the same micro-op for the next batch,
-and the count of runs to come falls by one. The kernel stays busy (armed or
-running) until its last run has ended, so the lock, BIST and another
-``KERNEL`` write are refused until then.
+ignored. With R = 0 the kernel runs once.
 
-The first run clears the lanes' group registers. Later runs keep them.
-Each run's reduction clears ``GROUP0`` to ``GROUP3`` and adds the lanes'
-registers of each group into them, so after run i they hold the sums over
-runs 0 to i (after runs that sum 10 and 5, ``GROUP`` reads 15). Every
-run clears its own result count and cycle count, so ``RESULT`` and
-``CYCLES`` describe the latest run. With R = 0 a kernel behaves exactly as
-a single kernel did before runs were added.
+A run starts when the input area holds a whole batch, and ``GROUP0`` to
+``GROUP3`` and ``CYCLES`` are cleared then. The run steps through the
+micro-ops in address order, wrapping from 63 to 0, up to the first one
+with ``END``. Each micro-op is one pass over every tuple of the held batch.
+A kernel without an ``END`` micro-op repeats its micro-ops until one of
+them is refused (see below) or the core is reset. When the last pass has
+drained, the lanes' group registers are added into ``GROUP0`` to
+``GROUP3``. The run then ends: ``RESULT`` is written, the finished count
+rises by one, the input area is released, and the output (if any) passes
+to egress. A run that projects ends only after egress has sent any
+earlier result. If runs remain, the kernel is armed again at the same
+micro-op for the next batch, and the count of runs to come falls by one.
+The kernel stays busy (armed or running) until its last run has ended, so
+the lock, BIST and another arming ``KERNEL`` write are refused until then.
+
+The first run clears the lanes' group registers, and later runs keep
+them. Because ``GROUP0`` to ``GROUP3`` are cleared at every run's start and
+its reduction adds the lanes' registers of each group into them, after
+run i they hold the sums over runs 0 to i (after runs that sum 10 and 5,
+``GROUP`` reads 15). ``CYCLES`` counts from the run's first read and stops
+at its last write-back, before the reduction. Every run counts its kept
+tuples and written attributes from zero, so ``RESULT`` describes the
+latest run that has ended. A ring read during a run can see ``GROUP`` at
+0 or partly summed and ``CYCLES`` still counting. The two words of a group
+are read by two accesses, so they belong together only when no reduction
+falls between them, which is certain while no kernel is busy.
 
 A ``KERNEL`` write with bit 31 set is a cancel. It is never refused and
 ignores the other bits. A kernel that is armed and holds no batch yet is
-dropped at once: it becomes idle without a run, and the counts stay as
-they were. A kernel that is running, or armed with a held batch, ends after
-its current run. A cancel without a kernel does nothing.
+dropped at once: it becomes idle without a run, and the finished count
+stays as it was. A kernel that is running, or armed with a held batch,
+ends after its current run. Either way the count of runs to come reads 0
+from the cancel on. A cancel without a kernel does nothing.
 
 A micro-op is refused, the run stops there and ``kernel_error`` is set,
 when ``FATTR`` is not below A while ``FOP`` is 1 to 6, when ``AATTR`` is
 not below A while ``AGG`` is set, when ``PROJECT`` names an
 output descriptor that lies in the input area, or when a second micro-op
 of the kernel projects. A stopped run ends as above, with what the
-earlier micro-ops produced, and no further run follows.
+earlier micro-ops produced, and no further run follows (the count of runs
+to come reads 0).
 
 Output words are written in order from the output descriptor's base row.
 The output holds at most N x A attributes of that descriptor; further ones
@@ -718,33 +751,52 @@ Ownership and order where requests meet
        current or next run reads, and one waiting batch behind it. From
        the first beat of the held batch until its run ends, ingress may
        write a row of the waiting batch when the row lies outside the rows
-       of the held batch (base row to base + ceil(N x A / 16) - 1), or once
-       the run has released it. A pass with ``RELEASE`` releases each row
-       once it has read all of it. When the run ends, the waiting batch
-       becomes the held batch. The first beat of a third batch waits in the
-       port registers until then, and no later beat moves, so the rows of
-       a waiting batch are never written by another batch, whatever
-       ``INGRESS`` names. Two batches can
-       therefore alternate between two descriptors while runs go on.
+       that the held batch wrote (base row to base + ceil(W / 2) - 1 for
+       W written beats, which is ceil(N x A / 16) rows for a full batch),
+       or once the run has released it. A pass with ``RELEASE`` releases
+       each row once it has read all of it, and the count of released rows
+       starts again from zero at every run. ``RELEASE`` belongs on the last
+       pass that reads the batch, since a later pass can read rows that
+       the waiting batch has already written. When the run ends, the
+       waiting batch becomes the held batch. The first beat of a third
+       batch waits in the skid entry behind the port registers until then,
+       and no later beat moves, so the rows of a waiting batch are never
+       written by another batch, whatever ``INGRESS`` names. Two batches
+       can therefore alternate between two descriptors while runs go on.
    * - output area rows
      - Egress sends one result at a time and latches its base and count C
        when it starts. From the end of a run that projects until egress has
        sent that result, the write-back of any later run may write a row
        only after egress has read all of it, and a later run that projects
        ends only after egress has sent the earlier result. At most one
-       result therefore waits for egress, and ``RESULT`` changes only after
-       it has been sent.
+       result therefore waits for egress. A later run that does not
+       project ends without waiting and rewrites ``RESULT`` (bits 15:0
+       then read 0), which leaves the result on egress unchanged.
    * - micro-op RAM
-     - Written by the ring only under the lock, and only by BIST
-       otherwise. Read by the sequencer while a kernel runs, by the ring
-       under the lock.
+     - Written by the ring only under the lock and while BIST is idle, and
+       by BIST while it runs. Read by the sequencer while a kernel runs, by
+       BIST while it runs, and by the ring under the lock while BIST is
+       idle. The lock and BIST rules keep these apart, so no two of them
+       meet.
    * - descriptors and constants
      - Written only under the lock, so never while a kernel is armed or
-       running. A kernel uses the values present at its start.
+       running. A kernel uses the values present at its start. Ingress
+       latches its descriptor when it takes the first beat of a batch, and
+       a batch whose first beat is taken in the cycle in which a ``DESC``
+       write is carried out, or in the cycle after, uses the old value.
    * - ingress descriptor
      - Written at any time, without the lock. Latched when the first beat
        of each batch is taken, so a later ``INGRESS`` write takes effect at
-       the next batch, which then uses D0.
+       the next batch. The write takes effect over three core cycles. A
+       batch whose first beat is taken in them can still use a descriptor
+       named before the write, and the new order starts at D0 with the
+       first batch whose first beat is taken in the last of them or later.
+       The write's response comes much later, so the first batch sent
+       after it uses the new D0.
+   * - sticky flags and ``CLEAR``
+     - An ``in_overflow``, ``out_overflow`` or ``kernel_error`` event in
+       the cycle in which a ``CLEAR`` write is carried out is cleared with
+       the flags.
    * - ``KERNEL`` cancel and a run's end
      - A cancel in the cycle in which a run ends, or in which an armed
        kernel takes its batch, lets that run finish and stops the kernel
@@ -758,14 +810,19 @@ Ownership and order where requests meet
        slot of its egress queue to one asking source. It keeps a pointer to
        one of the positions upstream (0), south partition (1), upstream
        (2) and north partition (3), grants the first asking position after
-       the pointer and moves the pointer there. When all four partitions
-       of a side ask, each gets a quarter of the side's slots.
+       the pointer and moves the pointer there. The pointer is at 3 after
+       reset, so position 0 is checked first. The inner stops serve
+       partitions 1 and 5 (west) and 2 and 6 (east), with the outer stop
+       upstream. The outer stops serve 0 and 4 (west) and 3 and 7 (east),
+       and nothing asks at their upstream positions. When all four
+       partitions of a side ask, each gets a quarter of the side's slots.
    * - collector
      - Half 0 of each sent beat takes the oldest west beat and half 1 the
        oldest east beat, in the same cycle.
    * - ring accesses
-     - One at a time in the cluster. An access meets a kernel only through
-       the lock rules above.
+     - One at a time in the cluster. An access meets a kernel or BIST only
+       through the lock and BIST rules above, and meets a run's results as
+       described under Kernels.
 
 Resets
 ------
@@ -785,15 +842,21 @@ must last at least eight cycles of its own clock with that clock running.
        areas, link-up, credits and the buses. Data registers keep their
        values: bank contents, staged and queued data words, and the lanes'
        group registers, which a kernel start clears. Beats in flight are
-       lost. Ring accesses to a partition get an
-       error while its core reset is asserted. The host sees link-up fall
-       and restarts from the link-up handshake. The micro-op RAM keeps its
-       contents.
+       lost. Ring accesses to a partition get an error while its core
+       reset is asserted, and an access that the partition is serving
+       gets one too. The cluster registers still answer, with
+       ``CLUSTER_STATUS`` bit 2 set. BIST stops and its flags read 0. The
+       host sees link-up fall and restarts from the link-up handshake. The
+       micro-op RAM and the micro-op low word held in the ring stop keep
+       their contents.
    * - ``ring_rst_n`` alone
-     - Clears the ring master and the ring stops. An access in flight is
-       lost without a response. The core side finishes or drops the
-       crossing cleanly, so the first access after the reset is served
-       normally. Kernels, links, the lock and the core registers are
+     - Clears the ring master and the ring stops, including the held
+       micro-op low word. An access in flight is lost without a response,
+       and a write in flight may or may not have been carried out. The
+       core side finishes or drops the crossing cleanly, so the first
+       access after the reset is served normally. A running BIST waits
+       for the reset to end before its next micro-op RAM write and then
+       completes. Kernels, links, the lock and the core registers are
        untouched.
    * - both
      - Everything above.
@@ -802,7 +865,8 @@ No port takes a transfer while the logic behind it is in reset:
 ``in_ready``, ``host_rx_link_up`` and ``ring_in_ready`` stay low, and
 ``out_valid``, ``host_tx_valid`` and ``ring_out_valid`` stay low. A
 partition's ``in_ready`` and ``out_valid`` are low from the first cycle in
-which its core logic is in reset, since the logic takes the synchronized
+which its core logic is in reset, which follows the third ``core_clk``
+edge after ``core_rst_n`` falls, because the logic takes the synchronized
 reset one cycle after the port handshake registers see it. A beat taken in
 the cycle before is lost with the others in flight.
 
@@ -811,7 +875,9 @@ BIST
 
 A ``BIST`` write with bit 0 set is refused unless the ring holds the lock
 and the partition is quiet: no batch arriving or held, no result held for
-egress, and no kernel. While BIST runs ``in_ready`` stays low. It runs March
+egress, no kernel and no BIST already running. While BIST runs
+``in_ready`` stays low and every ``UOP`` access is refused. Releasing the
+lock does not stop it. It runs March
 C- on the eight banks together (all-zero and all-one data) and MATS+ on the
 micro-op RAM, whose writes cross to ``ring_clk`` one at a time. It sets a
 bit of the fail mask for each macro that read a wrong value, and the done

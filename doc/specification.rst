@@ -17,9 +17,9 @@ registers is given in the interface document, "Marcasite-SPU interface".
 This document gives the architecture, the timing and physical plan, and
 the budgets derived from them.
 
-The RTL is frozen at commit 6546056, whose ``rtl/`` tree every later run
-builds. A change to the RTL after it names, in its commit message, the
-report, review finding or failing test that calls for it.
+The RTL was frozen at commit 6546056. Every later change to the RTL
+names, in its commit message, the report, review finding or failing test
+that calls for it, and this document follows the RTL with those changes.
 
 Partition
 ---------
@@ -36,9 +36,10 @@ Data flow
      - function
    * - ingress buffer and striping
      - ``spu_stripe``
-     - registers the ingress port, takes 256-bit ingress beats, writes
-       each as four words into one half-row of banks, stops at the
-       descriptor's length and drains to ``in_last``
+     - registers the ingress port with one skid entry, takes 256-bit
+       ingress beats into a two-entry write buffer, writes each as four
+       words into one half-row of banks, stops at the descriptor's length,
+       drains to ``in_last`` and flags the overflow
    * - stream memory
      - ``spu_bank`` (8)
      - wrapper of ``fakeram_256x64``, rows 0 to 127 input area and 128 to
@@ -57,9 +58,13 @@ Data flow
        beats into the registered egress port
    * - kernel sequencer
      - ``spu_sequencer``
-     - micro-op fetch, sixteen descriptors, eight constants, bank
-       schedule, area ownership, program lock, core registers, group
-       reduction
+     - micro-op fetch, sixteen descriptors, eight constants, read issue,
+       area ownership, program lock, core registers, group reduction
+   * - bank schedule
+     - ``spu_bank_schedule``
+     - grants each bank in each cycle to the kernel read, the output
+       write-back, an ingress write or an egress read, in that order, or
+       to BIST alone
    * - BIST
      - ``spu_bist``
      - March C- on the banks and MATS+ on the micro-op RAM
@@ -91,11 +96,12 @@ Lane count
 set to 6, the value whose expected placed cell count lies nearest the
 planned 26,000. At eight lanes the partition synthesized to about 53,000
 cells and at six to about 44,600 (45,900 once its control paths were
-registered for timing), against 21,000 planned, so even six lanes lie far
-above the plan; the flip-flops alone, each mapped to a flip-flop and
-an inverter in this kit, account for about 15,000 cells. The synthesis
-records in ``runs/`` give the counts. A 512-tuple, four-attribute batch then
-takes 2048 / 6 = 342 reads.
+registered for timing, and 48,940 with the registered boundary), against
+21,000 planned, so even six lanes lie far above the plan. The 8,107
+flip-flops alone, each mapped to a flip-flop and an inverter in this kit,
+account for about 16,000 cells. The synthesis records in ``runs/`` give
+the counts. A 512-tuple, four-attribute batch then takes 2048 / 6 = 342
+reads.
 
 Read schedule
 ~~~~~~~~~~~~~
@@ -160,13 +166,15 @@ reads for every A up to 8 and ``LANES`` from 6 to 8. The assembly stage
 therefore holds one read's lane results one read longer.
 
 Kernel reads have the first claim on a bank, except when an ingress write
-or egress read is waiting: a whole-row pass then skips its read, and a
-windowed pass of a kernel armed to share the banks reads only every other
-cycle (see Power virus). Output words
-wait in the compaction stage for a cycle in which their bank is not read;
-at eight lanes in the rotating window that is the next cycle. The sequencer stops
-issuing reads when the compaction stage could not take the words of the
-next read. Ingress writes and egress reads take the slots left.
+or egress read is waiting. A whole-row pass then skips its read, and a
+windowed pass of a kernel armed to share the banks reads only in cycles
+after one in which it did not read (see Bank sharing). Output words wait
+in the compaction stage for a cycle in which their bank is not read, which
+at eight lanes in the rotating window is the next cycle. The sequencer
+stops issuing reads when the compaction stage could not take the words of
+the next read. Ingress writes and egress reads take the slots left, in
+that order, and an ingress write and an egress read on different
+half-rows go in the same cycle.
 
 A pass reads only the input area and writes only the output area, and a
 kernel has at most one projecting pass, so no pass reads what another
@@ -176,18 +184,20 @@ than about five reads can leave a gap of a few cycles before the next one,
 since the fetch takes that long.
 
 A 512-tuple, four-attribute batch passes a project-and-aggregate kernel at
-eight lanes in 256 reads plus about eight cycles of fill, which ``CYCLES``
-reports. With nothing overlapping, one batch takes about 256 cycles of
-ingress at the link's share, 256 plus fill of kernel, and 256 of egress;
-the sustained rate is set by the host links.
+six lanes in 342 reads plus about six cycles of fill, which ``CYCLES``
+reports (348 cycles in the testbench run ``+test=workload``). With nothing
+overlapping, one batch takes about 256 cycles of ingress at the link's
+share, 342 plus fill of kernel, and 256 of egress. The sustained rate is
+therefore set by the host links, which serve eight partitions.
 
 Group results
 ~~~~~~~~~~~~~
 
 Each lane accumulates into its own four 64-bit group registers, so the
-accumulate loop is one lane's 64-bit add. When the last pass has drained,
-the sequencer adds the lanes' registers of each group into ``GROUP0`` to
-``GROUP3``, one lane a cycle.
+accumulate loop is one lane's 64-bit add. The first run of a kernel clears
+them. ``GROUP0`` to ``GROUP3`` are cleared when each run starts, and when
+its last pass has drained the sequencer adds the lanes' registers of each
+group into them, one lane a cycle (4 x ``LANES`` cycles).
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -229,13 +239,17 @@ around it:
   register that promises room for a beat in the same cycle. The port
   registers take every beat, and one skid entry behind them holds a beat
   that the striping unit cannot take at once. The ready rule (interface
-  document, Partition ports) gives full rate with that single entry.
+  document, Ingress handshake) gives full rate with that single entry.
+  Because ``in_ready`` cannot fall before the beat after a batch's last
+  beat, the first beat of a third batch can arrive while two batches are
+  present. It then waits in the skid entry until the held batch's run
+  ends.
 - Egress uses a permission that leads the beat by two cycles. The spine
   stop raises ``out_ready`` in cycle t, the partition registers it, loads
   its output register in t + 1 and shows the beat in t + 2, and the stop
-  takes every beat that arrives in a permitted cycle. ``out_ready`` now
+  takes every beat that arrives in a permitted cycle. ``out_ready``
   reaches only one flip-flop, and the egress read issue starts from that
-  flip-flop instead of from the spine stop's grant.
+  flip-flop rather than from the spine stop's grant.
 - The ring ports pass through one ``ring_clk`` register on the way in,
   and the ring stop drives them from registers on the way out.
 
@@ -253,15 +267,14 @@ from the first cycle in which the logic is in reset and rise only after it
 has left it. The ring stop sees the core reset from the same synchronizer
 output.
 
-The added latency is one core cycle on ingress (two when a beat waits in
-the skid entry), two core cycles on egress, where the first beat of a
-result now moves three cycles after ``out_valid`` first rises and the
+The boundary registers add one core cycle on ingress (two when a beat
+waits in the skid entry), two core cycles on egress, where the first beat
+of a result moves three cycles after ``out_valid`` first rises and the
 following beats stream at one a cycle, and one ring cycle a stop on the
-ring, eight ring cycles (32 ns) on every access.
-All three lie outside the kernel pipeline, so the six-cycle bound from
-read edge to write edge and the ``CYCLES`` and ``batch_cycles`` figures,
-which count from the first micro-op issue to the last write-back, are
-unchanged.
+ring, eight ring cycles (32 ns) on every access. All three lie outside the
+kernel pipeline, so they leave the six-cycle bound from read edge to write
+edge and the ``CYCLES`` and ``batch_cycles`` figures, which count from the
+first micro-op issue to the last write-back, as they are.
 
 The partition's egress keeps its two queue entries as the skid of that
 port. A half-row read lands two cycles after it issues, and a read issues
@@ -286,15 +299,24 @@ below 30%. Batch set-up is therefore queued ahead of the batches:
   that batches fall alternately into two areas of the input rows.
 
 One ``INGRESS`` write and one ``KERNEL`` write then serve a whole stream of
-batches, and the ring carries no access while it runs. The lanes' group
-registers are cleared at the first run only, so a standing aggregate
-kernel sums over all its batches. Each run's reduction writes every
-``GROUP`` register afresh as the sum of the lanes' registers, so
-``GROUP0`` to ``GROUP3`` give the sum over every run so far. ``RESULT`` and ``CYCLES`` are written for each run,
-the finished count rises by one a run, and the output of every projecting
-run passes to egress under the usual ownership rules. The register fields
-are given in the interface document. With every new field at 0 a kernel
-and a batch behave as before.
+batches, and the ring carries no access while it runs. A cancel bit in
+``KERNEL`` ends such a standing kernel after its current run, and a share
+bit lets its windowed passes give way to ingress and egress (see Bank
+sharing). The lanes' group registers are cleared at the first run only,
+so a standing aggregate kernel sums over all its batches. ``GROUP0`` to
+``GROUP3`` are cleared at each run's start and its reduction adds the
+lanes' registers into them, so they give the sum over every run so far.
+``RESULT`` and ``CYCLES`` are written for each run, the finished count
+rises by one a run, and the output of every projecting run passes to
+egress under the usual ownership rules.
+
+A standing kernel goes from the end of one run straight back to armed,
+and the waiting batch becomes the held batch in that cycle. The sequencer
+clears its count of released rows when the kernel is armed, as it does
+when the kernel is idle, so a batch behind the new held batch waits for
+the next run's releasing pass. The register fields are given in the
+interface document. With R = 0 and the alternate bit clear, a kernel runs
+once and every batch uses D0.
 
 Top
 ---
@@ -308,25 +330,29 @@ Top
      - function
    * - host receive link
      - ``spu_host_rx``
-     - eight-entry receive buffer, credit return, link-up
+     - registered port, eight-beat receive buffer (seven entries and a
+       head register), credit return, link-up
    * - batch distributor
      - ``spu_distributor``
      - sends each half of a host beat to the west or east ingress bus by
-       its tag, a two-entry queue for each side
+       its tag, a two-entry queue (``spu_skid_buffer``) for each side
    * - spine stops
      - ``spu_spine_stop`` (4)
-     - for each facing pair of partitions, a register slice on its side's
-       ingress bus and a four-entry queue on its egress bus, whose slots
-       it grants to the partitions and the upstream stop
+     - for each facing pair of partitions, a register slice
+       (``spu_skid_buffer``) on its side's ingress bus and a four-entry
+       queue on its egress bus, whose slots it grants to the partitions
+       and the upstream stop
    * - result collector
      - ``spu_collector``
      - fills half 0 from the west egress bus and half 1 from the east
    * - host transmit link
      - ``spu_host_tx``
-     - transmit credits, link-up, output register
+     - registered credit input, transmit credits, link-up, output
+       register
    * - ring master
      - ``spu_ring_master``
-     - takes chip ring requests, runs the cluster ring, cluster registers
+     - takes chip ring requests one at a time, runs the cluster ring,
+       answers the cluster registers
 
 Partitions 0, 1, 4 and 5 hang on the west buses and 2, 3, 6 and 7 on the
 east. The stop next to the centre serves partitions 1 and 5 (west) or 2
@@ -340,33 +366,35 @@ Egress slots
 ~~~~~~~~~~~~
 
 Each spine stop owns the slots of its egress queue. Every cycle it gives
-the slot two cycles ahead to at most one of its three sources, the
-upstream stop and its two partitions, and raises that partition's
-``out_ready``, or for the upstream stop its ready two cycles later. A
-source asks for slots with its valid: a partition raises ``out_valid``
-while it holds a beat already read from its banks, and the upstream queue
-while it is not empty. A partition that sends the last beat of a result in
-its slot does not ask in that cycle. A beat that arrives in an owned slot
-is always taken, so a slot is given only while the queue has room for it
-and for every slot already given:
+the slot two cycles ahead to at most one of its three sources, the upstream
+stop and its two partitions, and raises that partition's ``out_ready``, or
+for the upstream stop its ready two cycles later. A source asks for slots
+with its valid: a partition raises ``out_valid`` while it holds a beat
+already read from its banks, and the upstream queue while it is not empty.
+A partition that sends the last beat of a result in its slot does not ask
+in that cycle. A beat that arrives in an owned slot is always taken, so a
+slot is given only while the queue has room for it and for every slot
+already given:
 
 q + g1 + g2 + 1 must not exceed 4, where q is the queue's occupancy after
 this cycle and g1 and g2 count the slots given one and two cycles earlier,
-whose beats have not yet arrived. The queue holds
-four beats. In full flow one beat sits in the queue's head while two more
-are on their way, so four entries keep one slot a cycle, and three would
-halve the rate. The stop keeps a pointer to one of four positions, which
-stand for the upstream stop (0), the south partition (1), the upstream
-stop (2) and the north partition (3). It grants the slot to the source of
-the first asking position after the pointer, and sets the pointer to that
-position. At the inner stop the upstream bus, which carries two
-partitions, then gets half the slots, and each of the four partitions of a
-side a quarter when all ask. When an inner partition stops asking, the
-other three get a third each, and when an outer one stops, the other outer
-partition gets half and the inner ones a quarter each. A granted source that has no beat when its slot
-comes leaves it empty. This happens in the three slots granted while the
-last beat of a result is on its way, and in two more at the inner stop for
-a result of an outer partition. The inner stop's queue feeds the collector
+whose beats have not yet arrived. The queue holds four beats. In full flow
+one beat sits in the queue's head while two more are on their way, so four
+entries keep one slot a cycle, and three would halve the rate. The stop
+keeps a pointer to one of four positions, which stand for the upstream stop
+(0), the south partition (1), the upstream stop (2) and the north partition
+(3). It grants the slot to the source of the first asking position after
+the pointer, and sets the pointer to that position. The pointer starts at
+3, so the upstream stop is checked first after reset. The outer stops have
+no upstream stop, so their two partitions share the slots. At the inner
+stop the upstream bus, which carries two partitions, then gets half the
+slots, and each of the four partitions of a side a quarter when all ask.
+When an inner partition stops asking, the other three get a third each, and
+when an outer one stops, the other outer partition gets half and the inner
+ones a quarter each. A granted source that has no beat when its slot comes
+leaves it empty. This happens in the three slots granted while the last
+beat of a result is on its way, and in two more at the inner stop for a
+result of an outer partition. The inner stop's queue feeds the collector
 with a plain valid/ready handshake.
 
 Clocks, resets and modes
@@ -403,6 +431,16 @@ kit's scan flip-flops have no asynchronous reset. Every clock gate is open
 while its domain's synchronized reset is asserted or ``test_mode`` is high,
 so gated registers see the reset.
 
+The synchronized core reset is registered once more before it reaches the
+logic. In the partition a third flip-flop feeds the core logic (see
+Registered boundary). In the top each core unit (receive link,
+distributor, each spine stop, transmit link) takes its own registered copy,
+so the reset does not cross the spine in one cycle. Link-up rises 16
+cycles after these copies are released, well after every partition has
+left its reset. The ring master holds ``ring_in_ready`` low for four ring
+cycles after its reset ends, because each ring stop synchronizes the ring
+reset on its own and can leave it a cycle later.
+
 Test
 ----
 
@@ -412,9 +450,10 @@ long. The partition has seven chains (0 to 5 on ``core_clk``, 6 on
 ``ring_clk``) and the top ten of its own (0 to 8 on ``core_clk``, 9 on
 ``ring_clk``). Each partition chain has its own pin pair at the cluster,
 where chain j of ``u_partition_p`` takes bit 10 + 7p + j of ``scan_in`` and
-``scan_out``. Scan is inserted after synthesis by an odb script, which
-swaps flip-flops to ``SDFHx*`` cells and stitches them by location. The RTL
-declares ``scan_in`` and ``scan_out`` and ties the outputs low. Clock gates
+``scan_out``, which are 66 bits wide. Scan is inserted after synthesis by
+an odb script, which swaps flip-flops to ``SDFHx*`` cells and stitches
+them by clock branch and location. The RTL declares ``scan_in`` and
+``scan_out`` and ties the outputs low. Clock gates
 are ``ICGx*`` cells behind ``spu_clock_gate`` with the test enable on
 ``test_mode``.
 
