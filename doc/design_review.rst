@@ -264,6 +264,7 @@ run that shows the fix.
      - With the lanes keeping their registers across runs, accumulating
        into ``GROUP`` again would count run 0 twice (10 + 15 = 25).
      - minor
-     - Each reduction clears ``GROUP`` and adds the lanes' registers, so
-       after runs that sum 10 and 5 it reads 15.
+     - ``GROUP`` is cleared when each run starts, and the run's reduction
+       adds the lanes' registers, so after runs that sum 10 and 5 it reads
+       15.
      - ``alternate``: two runs with known sums
