@@ -392,11 +392,12 @@ utilization:
 # Drop of each partition instance at 1.25 times the virus power, with a map
 # of each instance and rail. The partition's own drop comes from its
 # sign-off run's ir check once that exists, else from an OpenROAD run on
-# the placed partition at an estimated activity. PARTITION_POWER_MW sets the
-# power that each instance draws at the top, which otherwise comes from the
-# same source.
+# the placed partition at an estimated activity. The top's drop is solved
+# on the finished top once it exists, else on the placed top.
+# PARTITION_POWER_MW sets the power that each instance draws at the top,
+# which otherwise comes from the same source.
 DROP              := $(CHECKS)/drop
-DROP_TOP_ODB      ?= $(T)/6_place.odb
+DROP_TOP_ODB      ?= $(if $(wildcard $(T)/10_final.odb),$(T)/10_final.odb,$(T)/6_place.odb)
 DROP_PARTITION_ODB ?= $(if $(PARTITION_IR),$(PARTITION_IR)/layout/final.odb,$(P)/6_place.odb)
 DROP_IMAGES       ?= $(DROP)/images
 PARTITION_IR      ?= $(if $(wildcard $(PARTITION_SIGNOFF)/ir/VDD.voltage.csv),$(PARTITION_SIGNOFF))

@@ -23,15 +23,16 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 	$(TOP_STAGE_ENV) $(OPENROAD) -log $(T)/9_detail_route.log flow/common/detail_route.tcl
 
 # Timing ECO on the routed top, ahead of fill
-# Slew, setup and the hold left after the clock stage are repaired on the
-# extracted parasitics of the routed database, which come from a session of
-# their own, and the changed nets are routed again in the repair's session.
-# The scan controls stay free as in the clock stage, so that the shift paths
-# get their hold repair, and long wires are left whole (eco.tcl). The result
-# is extracted again for top-eco-report.
+# Setup, by sizing alone, and the hold left after the clock stage are
+# repaired on the extracted parasitics of the routed database, which come
+# from a session of their own, and the changed nets are routed again in the
+# repair's session. Slew is left to the global route's repair (ECO_SIZING in
+# eco.tcl). The scan controls stay free as in the clock stage, so that the
+# shift paths get their hold repair. The result is extracted again for
+# top-eco-report.
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
 
 # Upper grid of a routed top

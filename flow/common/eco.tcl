@@ -75,10 +75,25 @@ global_route -start_incremental
 set wire_length [expr {[info exists ::env(ECO_MAX_WIRE_LENGTH)] ? $::env(ECO_MAX_WIRE_LENGTH) : 100}]
 set wire_args [expr {$wire_length > 0 ? [list -max_wire_length $wire_length] : {}}]
 
+# Repair by sizing alone where the level asks for it
+# The session times the new nets of a repair without wires, since it holds
+# only the extracted parasitics. On the top, slew repair put a BUFx3 at one
+# end of a new 124 um net (561 ps once routed and extracted), and the
+# receive buffer's read path lost 108 ps of setup (top-11). With ECO_SIZING
+# set, slew is left to the global route's repair, setup is repaired by
+# sizing and pin swaps alone, and the hold buffers keep 20 ps of setup.
+# Buffer removal is skipped too, since the incremental global route then
+# lost a merged net (GRT-0013).
+set sizing [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
 set start [clock milliseconds]
-repair_design -slew_margin 10 {*}$wire_args
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+if {$sizing} {
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5
+} else {
+  repair_design -slew_margin 10 {*}$wire_args
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+}
 puts "ECO: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
 
 # Legalize the new and resized cells
