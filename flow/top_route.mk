@@ -28,11 +28,15 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # from a session of their own, and the changed nets are routed again in the
 # repair's session. Slew is left to the global route's repair (ECO_SIZING in
 # eco.tcl). The scan controls stay free as in the clock stage, so that the
-# shift paths get their hold repair. The result is extracted again for
+# shift paths get their hold repair. Every net is then routed again from
+# its guides (ECO_REROUTE=all): routing only the 1,050 changed nets stopped
+# on a pin of an untouched net that a new cell had left without an access
+# point (DRT-1231, runs/signoff-02), and on top-11 it took 34.9 minutes,
+# about as long as the whole route. The result is extracted again for
 # top-eco-report.
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
 
 # Upper grid of a routed top
