@@ -307,3 +307,27 @@ decided something has its own record beside this file.
      - 0
      - 0
      - 7,388
+   * - top-11
+     - top of e817204 on partition-16's views, global route with critical nets on upper layers, ECO with slew repair, finished and signed off without the lock (extracted)
+     - -108.3
+     - -12,229.2
+     - -3.1 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - partition-17
+     - clean-checkout ``make signoff`` at e817204 (signoff-02), routed, ECO and sign-off, the same as partition-16 (extracted)
+     - +1.4
+     - 0.0
+     - +2.7 (FF), +17.5 (SS)
+     - 0
+     - 0
+     - 7,388
+   * - top-12
+     - the same ``make signoff``, top routed on partition-17's views, stopped in its ECO on DRT-1231 (extracted before the ECO)
+     - -56.6
+     - -108.2
+     - -14.1
+     - 0
+     - 0 (router)
+     -
