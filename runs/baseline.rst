@@ -138,11 +138,14 @@ so the top's sign-off figures for shift are the ones to hold against.
 Against the latest runs
 -----------------------
 
-Each later run is held against this baseline. Only the partition has been
-signed off since. Its figures come from the sign-off run of partition-16
-(extracted, 5% OCV), against partition-12 above. The top and the flat
-figures have no later sign-off run (the top of ``runs/signoff-01`` was
-routed but its ECO did not finish), so they cannot yet be compared.
+Each later run is held against this baseline. The partition's figures come
+from the sign-off run of partition-16 (extracted, 5% OCV), which
+partition-17 repeated, against partition-12 above. The top's come from the
+sign-off run of top-13 on partition-16's views, read from its timing
+reports at every corner, and the flat figures from ``make flat-timing`` on
+both sign-off runs' netlists and parasitics, against top-08 and the flat
+baseline above. Top-13's sign-off run stopped before its DRC and mutant
+checks, but its timing checks had ended.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +199,89 @@ routed but its ECO did not finish), so they cannot yet be compared.
      - +5,792.3
      - +1.8
      - +2.7
+   * - top
+     - func
+     - SS
+     - -13.5
+     - -97.1
+     - +7.7
+     - +9.7
+   * - top
+     - func
+     - TT
+     - +108.7
+     - +3.1
+     - -2.5
+     - +2.8
+   * - top
+     - func
+     - FF
+     - +152.6
+     - +64.4
+     - -15.3
+     - -5.7
+   * - top
+     - shift
+     - SS
+     - +5,417.7
+     - +5,337.1
+     - +7.7
+     - +9.7
+   * - top
+     - shift
+     - TT
+     - +5,535.8
+     - +5,437.3
+     - -2.5
+     - +2.8
+   * - top
+     - shift
+     - FF
+     - +5,586.8
+     - +5,498.6
+     - -15.3
+     - -5.7
+   * - flat
+     - func
+     - SS
+     - -65.0
+     - -103.7
+     - -2.6
+     - +5.6
+   * - flat
+     - func
+     - FF
+     - +155.1
+     - +71.3
+     - -15.3
+     - -2.5
+   * - flat
+     - shift
+     - SS
+     - +5,410.7
+     - +5,362.0
+     - +2.9
+     - +12.8
+   * - flat
+     - shift
+     - FF
+     - +5,600.7
+     - +5,552.0
+     - -0.4
+     - +5.3
 
-Setup TNS is 0.0 at every corner now. Setup at TT and FF and hold at SS
-and TT are lower than in the baseline, though met: the registered boundary
-added the port registers and skid entries, and the bank write registers
-now sit in the SRAMs' halos. The top and flat rows stay open until a top
-is signed off on partition-16's views.
+Setup TNS is 0.0 at every corner of the partition. At the top it is
+-178.7 ps at SS in func (baseline -31.6 ps), and flat -581.4 ps (baseline
+-2,382.7 ps). Hold is better than the baseline at every top and flat row.
+
+These are misses against the baseline, listed in ``signoff/pending``:
+
+- The partition's setup at TT and FF and its hold at SS and TT are lower,
+  though met. The registered boundary added the port registers and skid
+  entries, and the bank write registers now sit in the SRAMs' halos.
+- The top's and the flat setup at SS is worse, on the far partitions' scan
+  outputs and scan inputs, which run up to 450 um along the spine under
+  the 40% budget that func mode gives the test ports.
+- Setup at TT and FF and in shift is lower at the top and flat. The
+  cluster's clock insertion also grew, from 594.9 to 622.0 ps at SS. The
+  cause of the lower setup at TT and FF was not traced.
