@@ -44,7 +44,7 @@ while its domain's reset is asserted.
 
 The core clock insertion that the cluster presents was measured flat over
 every flop of the cluster (``make clock-insertion``, on the sign-off
-netlists and extracted parasitics of partition-12 and top-08):
+netlists and extracted parasitics of partition-16 and top-13):
 
 .. list-table::
    :header-rows: 1
@@ -53,19 +53,20 @@ netlists and extracted parasitics of partition-12 and top-08):
      - latest flop (ps)
      - skew (ps)
    * - SS
-     - 594.9
-     - 87.1
+     - 622.0
+     - 115.0
    * - TT
-     - 479.1
-     - 63.0
+     - 512.0
+     - 92.6
    * - FF
-     - 419.4
-     - 58.6
+     - 455.8
+     - 83.3
 
 The cap of 595 ps is what lets you balance the four clusters, so your
 tree must bring each cluster's tap to the same time and add these figures
-on top. In top-08 the ring clock reached the registers in 385.8
-to 416.8 ps at SS and 284.8 to 312.3 ps at FF.
+on top. At SS the cluster is over the cap and over its skew limit, an open
+item of this release. In top-13 the ring clock reached the top's registers
+in 389.6 to 396.2 ps at SS and 290.0 to 295.6 ps at FF.
 
 Power
 -----
@@ -80,18 +81,20 @@ array or pad differs, the drop figures below no longer hold.
 
 At the virus load (all eight partitions running aggregate kernels on
 alternating-bit data with every bank read and both host links streaming)
-the cluster draws 555.1 mW, each partition counted at the 66.9 mW of its
-own sign-off run (top-08 and partition-12). This figure is an estimate,
+the cluster draws 546 mW, each partition counted at the 62.46 mW of its
+own sign-off run (top-13 and partition-16). This figure is an estimate,
 because the SRAMs carry no power data, and 2.0 mW for each bank and
-0.5 mW for each micro-op RAM are added in their place. The virus run also streams the host
-links at about 40% of their rate, so the figure understates the peak.
+0.5 mW for each micro-op RAM are added in their place. The virus run
+streams the receive link in 92.8% and the transmit link in 86.4% of its
+cycles and accesses each bank in 58.1% of them, so the figure still
+understates the peak.
 
 The cluster holds the static drop from the bumps to every cell within 3%
 per rail at 1.25 times the virus power, shared as 2.0% to the top and 0.4%
 to each partition at the virus power itself. Your package and bump drop
-comes on top of that. In top-08 the top's own drop read 2.20% (VDD) and
-2.35% (VSS), and the eight instances 3.03 to 4.06% at 1.25 times the power
-(``make instance-drop``), so the target is not met yet.
+comes on top of that. In top-13 the top's own drop read 1.17% (VDD) and
+1.55% (VSS), and the eight instances at most 1.935% at 1.25 times the
+power (``make instance-drop``).
 
 Pins
 ----
@@ -123,11 +126,11 @@ script places it.
      - west
      - M4 and M6, alternating
      - 12.0 to 194.7
-   * - ``test_mode``, ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]``
-     - 114
+   * - ``test_mode``, ``scan_en``, ``scan_in[65:0]``, ``scan_out[65:0]``
+     - 134
      - west
      - M4 and M6, alternating
-     - 199.7 to 238.8
+     - 199.8 to 238.6
    * - ``host_rx_*``
      - 524
      - south
@@ -171,7 +174,7 @@ every output, and a 320 ps slew limit.
      - ``core_clk``
      - 377.2 ps (40%)
      - 4 ns
-   * - ring chains (``scan_in[7]`` and ``scan_in[13 + 6p]``, with their
+   * - ring chains (``scan_in[9]`` and ``scan_in[16 + 7p]``, with their
        ``scan_out``)
      - ``ring_clk``
      - 1.6 ns (40%)
@@ -210,20 +213,20 @@ chain holds one clock:
      - chain
      - clock
      - length (flops)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - top chains 0 to 6
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - top chains 0 to 8
      - ``core_clk``
-     - 1,511 at most (top-08)
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - top chain 7
+     - 1,415 at most (top-13)
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - top chain 9
      - ``ring_clk``
      - in the chain list
-   * - ``scan_in[8 + 6p + j]``, ``scan_out[8 + 6p + j]``, j from 0 to 4
+   * - ``scan_in[10 + 7p + j]``, ``scan_out[10 + 7p + j]``, j from 0 to 5
      - chain j of ``u_partition_p``
      - ``core_clk``
-     - 1,447 at most (partition-12)
-   * - ``scan_in[13 + 6p]``, ``scan_out[13 + 6p]``
-     - chain 5 of ``u_partition_p``
+     - 1,302 at most (partition-16)
+   * - ``scan_in[16 + 7p]``, ``scan_out[16 + 7p]``
+     - chain 6 of ``u_partition_p``
      - ``ring_clk``
      - in the chain list
 
@@ -328,6 +331,10 @@ the top's parasitics and the partition's with ``read_spef -path
 u_partition_N`` for each of the eight copies. ``make handoff`` times the
 top on the partition's Liberty view against such a flat run, setup at SS
 and hold at FF in ``func``, and prints the difference as ``FIGURE`` lines.
+On top-13 and partition-16 the Liberty view read setup at SS 6.6 ps better
+than flat timing (-97.1 against -103.7 ps) and hold at FF 3.5 ps worse
+(-6.0 against -2.5 ps), so leave at least 7 ps of setup margin when you
+time the cluster on its views alone.
 Note that ``write_timing_model`` counts a driving cell on the clock pin
 into every arc, which is why the Liberty views are written without driving
 cells, and that a view written with several corners loaded would carry the
@@ -347,5 +354,6 @@ These figures are estimates:
   Liberty arcs that pass through them, rests on the SRAMs' typical-only
   view, timed with a 10% derate at every corner.
 - The virus power and every drop figure rest on the estimated SRAM power
-  and on a virus run that streams the host links at about 40%.
+  and on a virus run that streams the host links in about 90% of its
+  cycles and accesses each bank in 58% of them.
 - The drop figures also rest on the assumed 16 um pad.

@@ -308,7 +308,7 @@ decided something has its own record beside this file.
      - 0
      - 7,388
    * - top-11
-     - top of e817204 on partition-16's views, global route with critical nets on upper layers, ECO with slew repair, finished and signed off without the lock (extracted)
+     - top of e817204 on partition-16's views, global route with critical nets on upper layers, ECO with slew repair, finished and signed off apart from DRC and mutants (extracted)
      - -108.3
      - -12,229.2
      - -3.1 (FF)
@@ -328,6 +328,14 @@ decided something has its own record beside this file.
      - -56.6
      - -108.2
      - -14.1
+     - 0
+     - 0 (router)
+     -
+   * - top-13
+     - top-11's routed top through the sizing ECO of e2162bb with every net routed again, finished and signed off apart from DRC and mutants (extracted)
+     - -97.1
+     - -178.7
+     - -5.7 (FF), +9.7 (SS)
      - 0
      - 0 (router)
      -

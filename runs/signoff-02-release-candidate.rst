@@ -75,4 +75,6 @@ What follows
 The top was not finished, so its sign-off, flat timing, clock insertion,
 instance drop, the gate-level scan and reset checks and the hand-off views
 did not run on it. The ECO fix and the one in ``runs/top-11-eco-repair``
-are in the next ``make signoff`` (signoff-03).
+are in commit e2162bb, whose clean-checkout ``make signoff`` (signoff-03)
+was started after this run. Its partition signed off again, and its top
+was still in the flow when this record was written.

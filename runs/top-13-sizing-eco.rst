@@ -34,12 +34,71 @@ The ECO
    ECO: 0 violations
 
 The route of every net from its guides ended with no violation after
-about 50 minutes on 8 threads beside other runs.
+52.4 minutes on 8 threads beside other runs, against 34.9 minutes for the
+changed nets alone on top-11.
 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The sign-off command ran on the finished top with ``-j 6`` beside other
+runs. It passed size, structure, design, placement, crossings, grid,
+macros, bench, equivalence, coverage, RTL, parasitics, corners, power, LVS,
+gate-level simulation (24 of 24), exceptions, clocks, constraints, SDC and
+routing. Its own drop reads 1.17% on VDD and 1.55% on VSS at 546 mW for the
+cluster, within the top's 2.0% share, so the IR check failed only on the
+pending row that had nothing left under it, as the hold row at TT did.
+It failed slack and electrical:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.097063 ns, u_partition_3/scan_out[5] to scan_out[36]; 3 of 634 endpoints miss
+   fail setup/func/SS: -0.000429 ns, scan_in[63] to u_partition_7/scan_in[4]; 1 of 28238 endpoints miss
+   fail hold/func/FF: -0.005664 ns, host_rx_data[429] to u_host_rx/port_data[429]$_DFF_P_/D; 20 of 28220 endpoints miss
+   fail slew/func/SS: 145 pins over; worst u_distributor/u_east_queue/_1832_/A2 0.4902 ns (at most 0.32)
+
+The run then stopped before its DRC and mutant checks, when the script
+that had started it was stopped, and wrote no report. The DRC was started
+again on its own (``--only drc``) and had not finished when this record
+was written. Read from the timing reports of every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - -97.1
+     - -178.7
+     - +9.7
+   * - func
+     - TT
+     - +3.1
+     - 0.0
+     - +2.8
+   * - func
+     - FF
+     - +64.4
+     - 0.0
+     - -5.7
+   * - shift
+     - SS
+     - +5,337.1
+     - 0.0
+     - +9.7
+   * - shift
+     - TT
+     - +5,437.3
+     - 0.0
+     - +2.8
+   * - shift
+     - FF
+     - +5,498.6
+     - 0.0
+     - -5.7
 
 Against top-11 on the same routed database:
 
@@ -88,4 +147,45 @@ first full pass. The M8 and M9 grid is the same as top-11's, so the
 figures repeat. The macro power is an estimate. The maps are in
 ``doc/images/ir_final/``.
 
-CHECKS_RESULT
+Cluster checks and views
+------------------------
+
+The checks of the project ran on this top, with partition-16's finished
+database and sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-shift``
+     - PASS, every chain of both finished netlists
+   * - ``reset-xcheck``, ``bist-gate``
+     - PASS
+   * - ``flat-timing``
+     - FAIL: setup -103.7 ps at SS in func (TNS -581.4 ps, the far
+       partitions' scan outputs and scan inputs), hold -2.5 ps at FF on one
+       scan hop between spine stops; shift met
+   * - ``clock-insertion``
+     - FAIL at SS: 622.0 ps and 115.0 ps of skew against 595 and 100 ps;
+       TT 512.0 and 92.6 ps, FF 455.8 and 83.3 ps
+   * - ``slvt-share``
+     - PASS, 22.63% of all cells (placed levels)
+   * - ``utilization``
+     - FAIL: 55.43% at the start against 53.8 +- 1.0%; channels 9.072 um
+   * - ``instance-drop``
+     - PASS, 1.935% at most at 1.25 times the virus power
+   * - ``handoff``
+     - PASS: every view of both levels written and read back
+
+``make handoff`` timed the top on the partition's Liberty against flat
+timing of both netlists, in func:
+
+.. code-block:: text
+
+   FIGURE func SS setup_wns_ps -97.1 setup_tns_ps -178.7 hold_wns_ps 9.7 hold_tns_ps 0.0
+   FIGURE func FF setup_wns_ps 64.2 setup_tns_ps 0.0 hold_wns_ps -6.0 hold_tns_ps -45.8
+   FIGURE handoff_hold_func_FF hierarchical_ps -6.0 flat_ps -2.5 difference_ps -3.5
+
+The flat run read setup -103.7 ps at SS and +71.3 ps at FF, and hold
++5.6 ps at SS and -2.5 ps at FF.
