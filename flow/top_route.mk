@@ -33,10 +33,12 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # on a pin of an untouched net that a new cell had left without an access
 # point (DRT-1231, runs/signoff-02), and on top-11 it took 34.9 minutes,
 # about as long as the whole route. The result is extracted again for
-# top-eco-report.
+# top-eco-report. The ECO reads the parasitics ahead of the constraints
+# (ECO_PARASITICS_FIRST), so that the port budgets count from the register
+# that sign-off chooses (runs/eco-port-reference).
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
 
 # Upper grid of a routed top

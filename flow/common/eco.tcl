@@ -13,6 +13,22 @@ if {[file exists flow/$design/corners.tcl]} {
 }
 source $platform/setRC.tcl
 set ::clock_tree_built 1
+
+# Read the routed parasitics ahead of the constraints where the level asks
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read. Without parasitics, the
+# top's choice fell on a register whose clock came 8.1 ps later at FF than
+# that of the register chosen on the extracted parasitics, so this session
+# read +5.1 ps of hold on a receive link input that sign-off's way of reading
+# gave -2.9 ps on the same database (runs/eco-port-reference). The top reads
+# them first (ECO_PARASITICS_FIRST); the partition, signed off with the
+# constraints read first, keeps that order until its next rebuild.
+set parasitics_first [expr {[info exists ::env(ECO_PARASITICS_FIRST)] && $::env(ECO_PARASITICS_FIRST)}]
+if {$parasitics_first} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/9_detail_route.spef
+  }
+}
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
