@@ -26,8 +26,7 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # Setup, by sizing alone, and the hold left after the clock stage are
 # repaired on the extracted parasitics of the routed database, which come
 # from a session of their own, and the changed nets are routed again in the
-# repair's session. Slew is left to the global route's repair (ECO_SIZING in
-# eco.tcl). The scan controls stay free as in the clock stage, so that the
+# repair's session. The scan controls stay free as in the clock stage, so that the
 # shift paths get their hold repair. Every net is then routed again from
 # its guides (ECO_REROUTE=all): routing only the 1,050 changed nets stopped
 # on a pin of an untouched net that a new cell had left without an access
@@ -35,10 +34,15 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # about as long as the whole route. The result is extracted again for
 # top-eco-report. The ECO reads the parasitics ahead of the constraints
 # (ECO_PARASITICS_FIRST), so that the port budgets count from the register
-# that sign-off chooses (runs/eco-port-reference).
+# that sign-off chooses (runs/eco-port-reference). It repairs slew on
+# global-route parasitics with a 40% margin, since the global route's
+# repair reads long wires at about half their extracted resistance
+# (ECO_SLEW_MARGIN), and it keeps the wires of the clock trunk, whose arms
+# came 30 ps later when routed again (ECO_KEEP_NETS, runs/top-14-eco-slew,
+# runs/top-15-trunk-sites).
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
 
 # Upper grid of a routed top

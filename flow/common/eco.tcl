@@ -66,6 +66,54 @@ proc net_signatures {block} {
 }
 set before [net_signatures $block]
 
+# Record each net's pins alone
+proc net_pins {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Copy a SPEF without the nets named (backslashes left out of the names)
+# Returns the count of nets left out.
+proc spef_without {in out names} {
+  set source [open $in]
+  set target [open $out w]
+  set ids [dict create]
+  set in_map 0
+  set skip 0
+  set dropped 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^\*([0-9]+) (\S+)} $line -> id name]} {
+      if {[dict exists $names [string map {\\ ""} $name]]} {
+        dict set ids "*$id" 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> token]} {
+      set in_map 0
+      set skip [expr {[dict exists $ids $token] || [dict exists $names [string map {\\ ""} $token]]}]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $target $line
+    } elseif {[string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $source
+  close $target
+  return $dropped
+}
+
 # Hold the placed cells in place
 # Only the cells that the repair adds or resizes may move in legalization.
 set masters {}
@@ -96,13 +144,47 @@ set wire_args [expr {$wire_length > 0 ? [list -max_wire_length $wire_length] : {
 # only the extracted parasitics. On the top, slew repair put a BUFx3 at one
 # end of a new 124 um net (561 ps once routed and extracted), and the
 # receive buffer's read path lost 108 ps of setup (top-11). With ECO_SIZING
-# set, slew is left to the global route's repair, setup is repaired by
+# set, slew is repaired on global-route parasitics where ECO_SLEW_MARGIN is
+# given and else left to the global route's repair, setup is repaired by
 # sizing and pin swaps alone, and the hold buffers keep 20 ps of setup.
 # Buffer removal is skipped too, since the incremental global route then
 # lost a merged net (GRT-0013).
 set sizing [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
 set start [clock milliseconds]
 if {$sizing} {
+  # Repair slew on global-route parasitics where the level asks for it
+  # The new nets then carry their estimated wires, not none. On top-13's
+  # routed database this left 24 pins over the limit at SS against 145, the
+  # rest on the host link's M7 nets, which have no global route (top-14). The extracted parasitics
+  # are read again for every net whose pins the repair left alone: read for
+  # the nets it split too, they gave each the whole old wire, and the hold
+  # repair then left 80 endpoints that missed by up to 9.7 ps once routed
+  # (top-14).
+  if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -violators > $build/9_eco_slew_before.rpt
+    set pins_before [net_pins $block]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length 5000
+    set pins_after [net_pins $block]
+    set split [dict create]
+    dict for {name pins} $pins_after {
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set split [string map {\\ ""} $name] 1
+      }
+    }
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -violators > $build/9_eco_slew_grt.rpt
+    set dropped [spef_without $build/9_detail_route.spef $build/9_eco_kept.spef $split]
+    puts "ECO: [dict size $split] nets changed by the slew repair keep their estimated wires ($dropped dropped from the extracted parasitics)"
+    foreach corner $corners {
+      read_spef -corner $corner $build/9_eco_kept.spef
+    }
+    report_check_types -max_slew -violators > $build/9_eco_slew_after.rpt
+    puts "ECO: after slew repair"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+  }
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5
 } else {
@@ -136,11 +218,22 @@ check_placement -verbose
 set after [net_signatures $block]
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set changed 0
+
+# Keep the wires of the nets that the level names, where they are unchanged
+# Routed again from their guides, the clock trunk's nets took 12 to 27 um
+# of M2 and M3 at the port of an arm, which came 30 ps later at SS and FF,
+# and the receive link inputs missed hold by 6.7 ps (top-14).
+set keep [expr {[info exists ::env(ECO_KEEP_NETS)] ? $::env(ECO_KEEP_NETS) : {^$}}]
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
+  if {$reroute && [regexp $keep $name] && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    incr kept
+    continue
+  }
   if {$reroute || ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -148,7 +241,7 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "ECO: $changed nets to route again"
+puts "ECO: $changed nets to route again, $kept kept"
 set congestion $build/9_eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

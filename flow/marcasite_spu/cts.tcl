@@ -186,9 +186,87 @@ proc build_trunk {clock trunk_cell tap_cell segment} {
   return $roots
 }
 
+# Fix the trunk's cells on free sites of their own
+# Left to legalization, the cells that the trunks put on one spot were
+# parted by the placer, which moved core_clk_gated_1 90 um east of its
+# column through the dense spine. The leg to that column then ran 148 um on
+# M6 against 66 um to column 0, and its partition pins came 30 ps after the
+# others at SS (top-13: 344 against 312 to 318 ps, and 622 ps of insertion).
+# Each cell now takes the nearest site of the nearest rows that no fixed
+# cell and no other trunk cell holds, and stays FIRM, so that legalization
+# moves the logic around it instead.
+proc fix_trunk_cells {} {
+  upvar #0 block block dbu dbu
+  set rows [$block getRows]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set cells 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(core|ring)_clk_(trunk|arm|branch|tap|free|gated)_} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set ranked {}
+    foreach row $rows {
+      set box [$row getBBox]
+      lappend ranked [list [expr {abs([$box yMin] - $y)}] $row]
+    }
+    set found 0
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 5] {
+      set row [lindex $entry 1]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set row_y [$box yMin]
+      set base [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      set intervals [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+      for {set step 0} {$step < 400 && !$found} {incr step} {
+        set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+        set left [expr {$base + $offset}]
+        set right [expr {$left + $width}]
+        if {$left < [$box xMin] || $right > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach interval $intervals {
+          if {$left < [lindex $interval 1] && $right > [lindex $interval 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $left $row_y
+          $inst setPlacementStatus FIRM
+          dict lappend taken $row_y [list $left $right]
+          set farthest [expr {max($farthest, abs($left - $x) + abs($row_y - $y))}]
+          set found 1
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {!$found} {
+      error "cts: no free site near [$inst getName]"
+    }
+    incr cells
+  }
+  puts [format "Clock trunk: %d trunk cells fixed on free sites, at most %.2f um from their spots" \
+    $cells [expr {double($farthest) / $dbu}]]
+}
+
 # Build both trunks
 set roots [build_trunk core_clk BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 140]
 lappend roots {*}[build_trunk ring_clk BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 140]
+fix_trunk_cells
 global_connect
 detailed_placement
 
