@@ -372,6 +372,48 @@ dict for {clock chains} $chain_plan {
     puts "Scan stitch: chain [lindex $chains $index] takes [lindex $entry 0] from chain [lindex $chains $donor]"
   }
 
+  # End each chain on the flop that reset sets nearest its scan_out pin
+  # Ended where the walk ended, a partition chain's last flop stood up to
+  # 84 um from the partition's pins, its scan_out arc took 553 ps of the
+  # 943 ps period from the clock pin, and the far partitions' scan outputs
+  # missed the 40% budget at the top by 97.1 ps (runs/top-13-sizing-eco).
+  # Each chain now takes that flop from whichever part of its clock holds
+  # it. The hop into it is a scan path alone. The top's chains keep the end
+  # of their walk: their scan outputs meet the budget, and on the top's
+  # global placement the nearest flops to its pins stand 41 to 49 um from
+  # them in the west strip, up to 450 um from the far end of a walk.
+  set ends {}
+  set end_near_pin [dict get {spu_partition 1 marcasite_spu 0} $::env(DESIGN)]
+  for {set index 0} {$end_near_pin && $index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [$box xCenter]
+    set pin_y [$box yCenter]
+    set best_distance -1
+    for {set part_index 0} {$part_index < $chain_count} {incr part_index} {
+      foreach entry [lindex $parts $part_index] {
+        if {![dict exists $reset_set [lindex $entry 0]] || [dict exists $ends [lindex $entry 0]]} {
+          continue
+        }
+        set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set best_entry $entry
+          set best_part $part_index
+        }
+      }
+    }
+    if {$best_distance < 0} {
+      continue
+    }
+    set part [lindex $parts $best_part]
+    set position [lsearch -exact -index 0 $part [lindex $best_entry 0]]
+    lset parts $best_part [lreplace $part $position $position]
+    lset parts $index [concat [lindex $parts $index] [list $best_entry]]
+    dict set ends [lindex $best_entry 0] $chain
+    puts "Scan stitch: chain $chain ends on [lindex $best_entry 0], [format %.1f [expr {$best_distance / 1000.0}]] um from its scan_out pin"
+  }
+
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
     set order [lindex $parts $index]
