@@ -339,3 +339,43 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - top-14
+     - top-13's routed top through a trial ECO: parasitics ahead of the constraints, slew repair on global-route parasitics (extracted, timing group of the sign-off command)
+     - -143.7
+     - -235.8
+     - -9.7 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - partition-19
+     - clean-checkout ``make signoff`` at 602813c (signoff-04, release 1.0), routed, ECO and sign-off, SIGNOFF PASS (extracted)
+     - +4.2
+     - 0.0
+     - +5.0 (FF), +26.5 (SS)
+     - 0
+     - 0
+     - 7,388
+   * - top-16
+     - the same ``make signoff`` (release 1.0), top on partition-19's views, ECO with the parasitics first, finished and signed off, SIGNOFF FAIL on the scan outputs, slew and stale pending rows (extracted)
+     - -94.8
+     - -183.0
+     - +2.6 (FF), +23.8 (SS)
+     - 0
+     - 0
+     -
+   * - top-15
+     - top-13's placement with the trunk cells on free sites, stock global route, ECO keeping the trunk's wires and repairing slew, finished (extracted, timing group of the sign-off command)
+     - -67.6
+     -
+     - +0.5 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - partition-18
+     - partition of 6334d63's flow: chains that end at their scan_out pins, routed with its ECO, views and sign-off, SIGNOFF PASS (extracted)
+     - +1.7
+     - 0.0
+     - +5.0 (FF), +21.2 (SS)
+     - 0
+     - 0
+     - 7,373

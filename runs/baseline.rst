@@ -138,14 +138,13 @@ so the top's sign-off figures for shift are the ones to hold against.
 Against the latest runs
 -----------------------
 
-Each later run is held against this baseline. The partition's figures come
-from the sign-off run of partition-16 (extracted, 5% OCV), which
-partition-17 repeated, against partition-12 above. The top's come from the
-sign-off run of top-13 on partition-16's views, read from its timing
-reports at every corner, and the flat figures from ``make flat-timing`` on
-both sign-off runs' netlists and parasitics, against top-08 and the flat
-baseline above. Top-13's sign-off run stopped before its DRC and mutant
-checks, but its timing checks had ended.
+Each later run is held against this baseline. The figures now are release
+1.0's (``make signoff`` of commit 602813c, signoff-04): the partition's
+from the sign-off run of partition-19, the top's from the sign-off run of
+top-16 on partition-19's views, at every corner, and the flat figures from
+``make flat-timing`` on both sign-off runs' netlists and parasitics, all
+extracted with 5% OCV, against partition-12, top-08 and the flat baseline
+above. A top's setup figure is its worst endpoint, output ports included.
 
 .. list-table::
    :header-rows: 1
@@ -161,127 +160,129 @@ checks, but its timing checks had ended.
      - func
      - SS
      - -22.2
-     - +1.4
+     - +4.2
      - +28.1
-     - +17.5
+     - +26.5
    * - partition
      - func
      - TT
      - +248.0
-     - +217.2
+     - +233.6
      - +13.3
-     - +10.0
+     - +13.0
    * - partition
      - func
      - FF
      - +359.7
-     - +339.0
+     - +354.8
      - +1.8
-     - +2.7
+     - +5.0
    * - partition
      - shift
      - SS
      - +5,265.3
-     - +5,678.3
+     - +5,677.3
      - +28.1
-     - +17.5
+     - +26.5
    * - partition
      - shift
      - TT
      - +5,461.9
-     - +5,749.9
+     - +5,749.0
      - +13.3
-     - +10.0
+     - +13.0
    * - partition
      - shift
      - FF
      - +5,566.7
-     - +5,792.3
+     - +5,792.5
      - +1.8
-     - +2.7
+     - +5.0
    * - top
      - func
      - SS
      - -13.5
-     - -97.1
+     - -94.8
      - +7.7
-     - +9.7
+     - +23.8
    * - top
      - func
      - TT
      - +108.7
-     - +3.1
+     - -2.1
      - -2.5
-     - +2.8
+     - +13.7
    * - top
      - func
      - FF
      - +152.6
-     - +64.4
+     - +54.6
      - -15.3
-     - -5.7
+     - +2.6
    * - top
      - shift
      - SS
      - +5,417.7
-     - +5,337.1
+     - +5,339.4
      - +7.7
-     - +9.7
+     - +23.8
    * - top
      - shift
      - TT
      - +5,535.8
-     - +5,437.3
+     - +5,432.1
      - -2.5
-     - +2.8
+     - +13.7
    * - top
      - shift
      - FF
      - +5,586.8
-     - +5,498.6
+     - +5,488.8
      - -15.3
-     - -5.7
+     - +2.6
    * - flat
      - func
      - SS
      - -65.0
-     - -103.7
+     - -103.6
      - -2.6
-     - +5.6
+     - +17.3
    * - flat
      - func
      - FF
      - +155.1
-     - +71.3
+     - +59.2
      - -15.3
-     - -2.5
+     - +2.6
    * - flat
      - shift
      - SS
      - +5,410.7
-     - +5,362.0
+     - +5,394.3
      - +2.9
-     - +12.8
+     - +17.2
    * - flat
      - shift
      - FF
      - +5,600.7
-     - +5,552.0
+     - +5,565.4
      - -0.4
-     - +5.3
+     - +5.5
 
 Setup TNS is 0.0 at every corner of the partition. At the top it is
--178.7 ps at SS in func (baseline -31.6 ps), and flat -581.4 ps (baseline
--2,382.7 ps). Hold is better than the baseline at every top and flat row.
+-183.0 ps at SS in func, all of it on five scan outputs (baseline
+-31.6 ps), and flat -398.0 ps (baseline -2,382.7 ps). Hold is better than
+the baseline at every top and flat row.
 
 These are misses against the baseline, listed in ``signoff/pending``:
 
 - The partition's setup at TT and FF and its hold at SS and TT are lower,
   though met. The registered boundary added the port registers and skid
   entries, and the bank write registers now sit in the SRAMs' halos.
-- The top's and the flat setup at SS is worse, on the far partitions' scan
-  outputs and scan inputs, which run up to 450 um along the spine under
-  the 40% budget that func mode gives the test ports.
-- Setup at TT and FF and in shift is lower at the top and flat. The
-  cluster's clock insertion also grew, from 594.9 to 622.0 ps at SS. The
-  cause of the lower setup at TT and FF was not traced.
+- The top's and the flat setup at SS and the top's at TT are worse, on the
+  far partitions' scan outputs, which run up to 450 um along the spine
+  under the 40% budget that func mode gives the test ports, and whose
+  partition chains ended up to 84 um from the partition's pins
+  (``runs/partition-18-scan-ends``).
+- Setup at FF and in shift is lower at the top and flat, though met. The
+  cause of the lower setup at FF was not traced.

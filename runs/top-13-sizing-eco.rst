@@ -144,8 +144,9 @@ Drop
 drop (0.254% VDD, 0.246% VSS) and 62.46 mW in every instance, read at
 most 1.935% at 1.25 times the virus power, against 3.03 to 4.06% on the
 first full pass. The M8 and M9 grid is the same as top-11's, so the
-figures repeat. The macro power is an estimate. The maps are in
-``doc/images/ir_final/``.
+figures repeat. The macro power is an estimate. Its maps were in
+``doc/images/ir_final/`` until release 1.0's replaced them
+(``runs/signoff-04-release``).
 
 Cluster checks and views
 ------------------------
