@@ -44,7 +44,8 @@ while its domain's reset is asserted.
 
 The core clock insertion that the cluster presents was measured flat over
 every flop of the cluster (``make clock-insertion``, on the sign-off
-netlists and extracted parasitics of partition-16 and top-13):
+netlists and extracted parasitics of release 1.0, partition-19 and
+top-16):
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +54,23 @@ netlists and extracted parasitics of partition-16 and top-13):
      - latest flop (ps)
      - skew (ps)
    * - SS
-     - 622.0
-     - 115.0
+     - 602.3
+     - 110.5
    * - TT
-     - 512.0
-     - 92.6
+     - 491.1
+     - 87.2
    * - FF
-     - 455.8
-     - 83.3
+     - 431.6
+     - 75.0
 
 The cap of 595 ps is what lets you balance the four clusters, so your
 tree must bring each cluster's tap to the same time and add these figures
 on top. At SS the cluster is over the cap and over its skew limit, an open
-item of this release. In top-13 the ring clock reached the top's registers
-in 389.6 to 396.2 ps at SS and 290.0 to 295.6 ps at FF.
+item of this release. The flow after the release fixes the trunk's cells
+on free sites, and a top built with it (top-15) read 588.8 ps and
+100.6 ps at SS. On top-13 the ring clock reached the top's registers in
+389.6 to 396.2 ps at SS and 290.0 to 295.6 ps at FF; this was not
+measured on the release.
 
 Power
 -----
@@ -81,10 +85,10 @@ array or pad differs, the drop figures below no longer hold.
 
 At the virus load (all eight partitions running aggregate kernels on
 alternating-bit data with every bank read and both host links streaming)
-the cluster draws 546 mW, each partition counted at the 62.46 mW of its
-own sign-off run (top-13 and partition-16). This figure is an estimate,
-because the SRAMs carry no power data, and 2.0 mW for each bank and
-0.5 mW for each micro-op RAM are added in their place. The virus run
+the cluster draws 546.1 mW, each partition counted at the 62.50 mW of its
+own sign-off run (top-16 and partition-19, release 1.0). This figure is
+an estimate, because the SRAMs carry no power data, and 2.0 mW for each
+bank and 0.5 mW for each micro-op RAM are added in their place. The virus run
 streams the receive link in 92.8% and the transmit link in 86.4% of its
 cycles and accesses each bank in 58.1% of them, so the figure still
 understates the peak.
@@ -92,8 +96,8 @@ understates the peak.
 The cluster holds the static drop from the bumps to every cell within 3%
 per rail at 1.25 times the virus power, shared as 2.0% to the top and 0.4%
 to each partition at the virus power itself. Your package and bump drop
-comes on top of that. In top-13 the top's own drop read 1.17% (VDD) and
-1.55% (VSS), and the eight instances at most 1.935% at 1.25 times the
+comes on top of that. In release 1.0 the top's own drop read 1.20% (VDD)
+and 1.53% (VSS), and the eight instances at most 1.939% at 1.25 times the
 power (``make instance-drop``).
 
 Pins
@@ -216,7 +220,7 @@ chain holds one clock:
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - top chains 0 to 8
      - ``core_clk``
-     - 1,415 at most (top-13)
+     - 1,415 at most (top-16, release 1.0)
    * - ``scan_in[9]``, ``scan_out[9]``
      - top chain 9
      - ``ring_clk``
@@ -224,7 +228,7 @@ chain holds one clock:
    * - ``scan_in[10 + 7p + j]``, ``scan_out[10 + 7p + j]``, j from 0 to 5
      - chain j of ``u_partition_p``
      - ``core_clk``
-     - 1,302 at most (partition-16)
+     - 1,302 at most (partition-19, release 1.0)
    * - ``scan_in[16 + 7p]``, ``scan_out[16 + 7p]``
      - chain 6 of ``u_partition_p``
      - ``ring_clk``
@@ -331,10 +335,11 @@ the top's parasitics and the partition's with ``read_spef -path
 u_partition_N`` for each of the eight copies. ``make handoff`` times the
 top on the partition's Liberty view against such a flat run, setup at SS
 and hold at FF in ``func``, and prints the difference as ``FIGURE`` lines.
-On top-13 and partition-16 the Liberty view read setup at SS 6.6 ps better
-than flat timing (-97.1 against -103.7 ps) and hold at FF 3.5 ps worse
-(-6.0 against -2.5 ps), so leave at least 7 ps of setup margin when you
-time the cluster on its views alone.
+On release 1.0 (top-16 and partition-19) the Liberty view read setup at
+SS 8.8 ps better than flat timing (-94.8 against -103.6 ps) and hold at FF
+the same (+2.6 ps in both); on top-13 and partition-16 it had read setup
+6.6 ps better and hold 3.5 ps worse. Leave at least 9 ps of setup margin
+when you time the cluster on its views alone.
 Note that ``write_timing_model`` counts a driving cell on the clock pin
 into every arc, which is why the Liberty views are written without driving
 cells, and that a view written with several corners loaded would carry the

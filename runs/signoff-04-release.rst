@@ -35,9 +35,15 @@ Steps
    * - scan-shift, reset-xcheck, bist-gate
      - PASS
      - 10.3, 2.6 and 1.5 min
-   * - cluster-checks, handoff
-     - see below
-     -
+   * - cluster-checks
+     - FAIL on the listed items: flat setup at SS, clock insertion and skew at SS, start utilization
+     - 21.6 min
+   * - handoff
+     - PASS
+     - 25.9 min
+   * - total
+     - FAIL
+     - 287.2 min
 
 The partition
 -------------
@@ -96,6 +102,15 @@ displaced.
 
 ``make slvt-share``: 22.63%. ``make utilization``: 55.43% at the start,
 60.77% routed, channels 9.072 um.
+
+``make handoff`` wrote and read back the views of both levels (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode,
+manifest). Timed on the partition's Liberty view, the top read setup
+-94.8 ps at SS and hold +2.6 ps at FF in func, against -103.6 ps and
++2.6 ps flat: the view is 8.8 ps optimistic at SS and equal at FF.
+
+The whole run took 287.2 minutes, within the five hours asked for, while
+the machine also ran top-14, top-15 and partition-18.
 
 What changed since
 ------------------
