@@ -48,8 +48,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Record each net's pins and the cells on them
-proc net_signatures {block} {
+# Record each net's pins and the cells on them, or its pins alone
+proc net_signatures {block {pins_only 0}} {
   set signatures {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -58,29 +58,14 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend pins [expr {$pins_only ? $pin : "$pin [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"}]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
 set before [net_signatures $block]
-
-# Record each net's pins alone
-proc net_pins {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
 
 # Copy a SPEF without the nets named (backslashes left out of the names)
 # Returns the count of nets left out.
@@ -163,9 +148,9 @@ if {$sizing} {
   if {[info exists ::env(ECO_SLEW_MARGIN)]} {
     estimate_parasitics -global_routing
     report_check_types -max_slew -violators > $build/9_eco_slew_before.rpt
-    set pins_before [net_pins $block]
+    set pins_before [net_signatures $block 1]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length 5000
-    set pins_after [net_pins $block]
+    set pins_after [net_signatures $block 1]
     set split [dict create]
     dict for {name pins} $pins_after {
       if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
