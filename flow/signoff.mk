@@ -9,11 +9,16 @@ SIGNOFF_LOG := $(SIGNOFF_OUT)/steps
 partition-views: $(P)/10_final.gds
 	$(MAKE) --no-print-directory partition-abstract ABSTRACT_STAGE=10_final
 
+# SIGNOFF_RECORD=--record writes each level's main figures into
+# runs/signoff.csv, for the release run, whose file is then committed; the
+# record check is then not compared in that run.
+SIGNOFF_RECORD ?=
+
 partition-signoff: $(P)/10_final.gds
-	$(SIGNOFF) run signoff/$(PARTITION).toml -D partition_build=$(P) --out $(SIGNOFF_OUT)/$(PARTITION) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(PARTITION).toml -D partition_build=$(P) --out $(SIGNOFF_OUT)/$(PARTITION) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 top-signoff: $(T)/10_final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(P) -D top_build=$(T) --out $(SIGNOFF_OUT)/$(TOP) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(P) -D top_build=$(T) --out $(SIGNOFF_OUT)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Steps in order, each with its own log and wall time
 # The partition's sign-off runs beside the top's flow, and the top's beside
@@ -32,4 +37,4 @@ SIGNOFF_GATE := GATE_PARTITION_NETLIST=$(P)/10_final.v GATE_TOP_NETLIST=$(T)/10_
                 ABSTRACT_STAGE=10_final ROUTED=9_eco TOP_ROUTED=9_eco THREADS=$(SIGNOFF_THREADS)
 
 signoff:
-	MAKE_ARGS="$(SIGNOFF_GATE) SIGNOFF_JOBS=$(SIGNOFF_JOBS)" flow/signoff_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_GROUPS)
+	MAKE_ARGS="$(SIGNOFF_GATE) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD)" flow/signoff_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_GROUPS)
