@@ -379,3 +379,27 @@ decided something has its own record beside this file.
      - 0
      - 0
      - 7,373
+   * - partition-20
+     - clean-checkout ``make signoff`` at 0c56b5e (signoff-05), routed, ECO and sign-off, SIGNOFF PASS, figures recorded (extracted)
+     - +1.7
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 7,373
+   * - top-17
+     - the same ``make signoff``, top on partition-20's views with the host link nets at double spacing on M7; global route, then stopped in the detailed route's third iteration (global-route parasitics)
+     - -10.0
+     - -10.0
+     - -31.5 (before the ECO)
+     - 0
+     -
+     -
+   * - partition-21
+     - partition-20's placement with the SRAM clocks padded to the earliest register, routed with its ECO, timing and clocks groups of the sign-off command (extracted)
+     - +8.5
+     - 0.0
+     - +1.1 (FF), +20.7 (SS)
+     - 0
+     - 0 (router)
+     -

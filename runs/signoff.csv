@@ -26,16 +26,16 @@ spu_partition,bench_virus_from_ns,13308
 spu_partition,bench_virus_rx_link_pct,92.8
 spu_partition,bench_virus_to_ns,15304
 spu_partition,bench_virus_tx_link_pct,86.4
-spu_partition,cell_area_um2,7387.93
+spu_partition,cell_area_um2,7372.58
 spu_partition,core_area_um2,21919
 spu_partition,die_area_um2,22921.2
 spu_partition,excepted_endpoints,1316
 spu_partition,exceptions,12
-spu_partition,hold_slack_ns,0.002742
+spu_partition,hold_slack_ns,0.005034
 spu_partition,max_delays_ns,10.943
 spu_partition,period_ns,0.943
-spu_partition,power_mw,62.4558
-spu_partition,setup_slack_ns,0.001413
+spu_partition,power_mw,62.4566
+spu_partition,setup_slack_ns,0.001652
 spu_partition,synth_cells,48940
 spu_partition,timed_endpoints,34588
-spu_partition,wire_length_um,456177
+spu_partition,wire_length_um,455203

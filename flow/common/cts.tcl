@@ -449,6 +449,94 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1
 
+# Hold each SRAM clock no earlier than the clock's earliest register
+# Driven from its input registers' gate, a bank's SRAM led the partition's
+# earliest register by up to 27 ps at SS (222.4 against 249.3 ps on the
+# release partition), and the cluster's clock skew, which counts every SRAM
+# clock pin, read 100.6 ps against 100 ps (top-15). Pads go in ahead of the
+# SRAM's own buffer until its pin comes at or after the earliest register of
+# its clock; the read paths had 143 ps or more at SS, and hold repair
+# below takes what the SRAM inputs lose (partition-21: 10 pads, 2,457 hold
+# buffers at this stage against 1,735, and an SS spread of 54.6 ps against
+# 82.1 ps over the registers and SRAM clock pins).
+set sram_pad_cell BUFx2_ASAP7_75t_SL
+set sram_pad_serial 0
+proc sram_pin_arrival {buffer registers} {
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set pin [db_pin $iterm]
+    if {[$iterm isInputSignal] && [dict exists $registers [get_full_name $pin]]} {
+      lappend loads [clock_arrival $pin]
+    }
+  }
+  return [expr {[llength $loads] ? [tcl::mathfunc::min {*}$loads] : ""}]
+}
+proc earliest_register {clock} {
+  set earliest 1e12
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival ne "" && $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+# Only the SRAM clock pins that time as register clocks count, as in the
+# cluster's skew figure: the micro-op RAM's write clock is not one (it read
+# 145 ps ahead here, and took ten pads when it was counted).
+set sram_registers [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  dict set sram_registers [get_full_name $pin] 1
+}
+set sram_buffers [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clkbuf_sram_*]
+set sram_pad_delay 15.0
+for {set round 1} {$round <= 6} {incr round} {
+  set floor [earliest_register core_clk]
+  set added 0
+  set leads {}
+  foreach name $sram_buffers {
+    set buffer [$block findInst $name]
+    set arrival [sram_pin_arrival $buffer $sram_registers]
+    if {$arrival eq ""} {
+      continue
+    }
+    set lead [expr {$floor - $arrival}]
+    puts [format "Clock tree: %s leads the earliest register by %.1f ps" $name $lead]
+    lappend leads $lead
+    if {$lead <= 0.0} {
+      continue
+    }
+    set count [expr {int(ceil($lead / $sram_pad_delay))}]
+    for {} {$count > 0} {incr count -1} {
+      set iterm [$buffer findITerm A]
+      set parent [$iterm getNet]
+      set pad_name clock_sram_pad_$sram_pad_serial
+      incr sram_pad_serial
+      set pad_net [odb::dbNet_create $block $pad_name]
+      $pad_net setSigType CLOCK
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $sram_pad_cell] ${pad_name}_buffer]
+      [$pad findITerm A] connect $parent
+      [$pad findITerm Y] connect $pad_net
+      $iterm disconnect
+      $iterm connect $pad_net
+      $pad setLocation {*}[$buffer getLocation]
+      $pad setPlacementStatus PLACED
+      set buffer $pad
+      incr added
+    }
+  }
+  puts [format "Clock tree: SRAM round %d, earliest register %.1f ps, SRAM leads %.1f to %.1f ps, %d pads added" \
+    $round $floor [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $added]
+  if {$added == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement

@@ -184,19 +184,9 @@ set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-# Each host link net keeps a free M7 track on either side
-# Within its guide the router let neighbours jog onto the adjacent tracks for
-# the whole 199 um run, and the seven nets with a neighbour on both sides
-# read 54 fF against 24 to 28 fF with none and 41 fF with one. With 2.6 kOhm
-# of M7 wire, those seven reached 426 ps of slew at SS against the 320 ps
-# limit (top-15). Double spacing on M7 alone leaves the buffers' rows to the
-# stock rules; the pins stand at least two tracks apart, so that each net
-# still fits in its pin's track.
-create_ndr -name host_link -spacing {M7 *2}
 set host_guides {}
 foreach net $host_nets {
   $net clearSpecial
-  assign_ndr -ndr host_link -net [$net getName]
   $net clearGuides
   set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
