@@ -403,3 +403,11 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - top-18
+     - top on partition-21's views, the top flow of 0c56b5e, to global route (global-route parasitics)
+     - -22.2
+     - -23.3
+     - -33.9 (before the ECO)
+     - 0
+     -
+     -

@@ -75,6 +75,14 @@ for partition-20 they equal those on the sign-off command's parasitics.
 The SRAM timing views are typical only, so the SRAM figures are
 estimates.
 
+A top on partition-21's views (top-18, the top flow of 0c56b5e) ran to
+global route. Its clock stage read the partition's insertion from the
+views as 216.2 to 277.6 ps, against 194.0 to 281.1 ps on partition-20's
+(top-17), and set the spine target at 546.6 ps against 537.3 ps. At global
+route, before the ECO, it read setup -22.2 ps (TNS -23.3 ps) and hold
+-33.9 ps, against -10.0 ps and -31.5 ps on top-17. It was not routed, so
+no cluster insertion or skew was measured on it.
+
 With about 12 ps between the partitions' clock pins at SS, a cluster
 spread of about 70 ps would follow if the top's registers stay within the
 partitions' range; that has not been run. Hold at FF fell to +1.1 ps on a
