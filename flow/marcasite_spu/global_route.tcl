@@ -43,8 +43,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "Global route: [llength $host_nets] host link nets held for M7"
 
-# Write one guide of a net
+# Leave each host link net only its pin's own M7 track over the partition
 set tech [[ord::get_db] getTech]
+source flow/marcasite_spu/host_tracks.tcl
+host_track_obstructions
+
+# Write one guide of a net
 proc guide {net layer x0 y0 x1 y1} {
   upvar #0 tech tech
   set rect [odb::Rect]
