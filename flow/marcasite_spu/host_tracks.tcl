@@ -9,8 +9,11 @@
 # stronger port buffer doesn't help: on top-15's extracted wires the net read
 # 372 ps with BUFx8 and 346 ps with BUFx16f, since the 2.5 kOhm wire sets it.
 #
-# Every M7 track over a host link group that the router could use and that no
-# pin stands on gets a minimum-width obstruction, from 1.5 um inside the
+# Every M7 track over a partition under a host link group that the router
+# could use and that no pin stands on gets a minimum-width obstruction, over
+# the partition's full width, since beyond the group's last pin the
+# neighbours still jogged beside it (host_tx_data[509] beside [511], 319 ps
+# at SS, with the group's span alone obstructed), from 1.5 um inside the
 # partition's south edge to 1.5 um inside its north edge, so that the only
 # free tracks there are the pins' own, and those stand at least two tracks
 # apart (floorplan.tcl). At the ends the nets keep the freedom to reach their
@@ -82,12 +85,13 @@ proc host_track_obstructions {} {
       }
     }
     if {[llength $group] == 0} continue
-    set group [lsort -integer $group]
-    set x0 [lindex $group 0]
-    set x1 [lindex $group end]
-    if {($x0 - $grid_offset) % $pitch != 0} {
-      error "host_tracks: host pin at [expr {$x0 / 1000.0}] um is off the M7 track grid"
+    foreach x $group {
+      if {($x - $grid_offset) % $pitch != 0} {
+        error "host_tracks: host pin at [expr {double($x) / $dbu}] um is off the M7 track grid"
+      }
     }
+    set x0 [expr {(($px0 - $grid_offset + $pitch - 1) / $pitch) * $pitch + $grid_offset}]
+    set x1 [expr {$px1 - $half}]
     set y0 [expr {$py0 + $margin}]
     set y1 [expr {$py1 - $margin}]
     for {set x $x0} {$x <= $x1} {incr x $pitch} {
