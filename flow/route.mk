@@ -24,9 +24,17 @@ $(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
 # The routed database is extracted in a session of its own, the repair and
 # its detailed route run in the next, and the result is extracted again for
 # partition-eco-report. ROUTED=9_eco makes the finish take it.
+# Where the ECO's detailed route stops on a pin left without an access point,
+# the stage lists that pin's cell and is run again, up to three times in all
+# (flow/common/eco.tcl); each earlier run's log is kept.
 $(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl
 	$(STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(P)/9_detail_route_extract.log flow/common/extract.tcl
-	$(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl
+	rm -f $(P)/9_eco_free_cells.txt $(P)/9_eco_run*.log
+	for run in 1 2 3; do \
+	  $(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl && break; \
+	  grep -q "^ECO: .* for the next run" $(P)/9_eco.log && [ $$run -lt 3 ] || exit 1; \
+	  mv $(P)/9_eco.log $(P)/9_eco_run$$run.log; \
+	done
 	$(STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(P)/9_eco_extract.log flow/common/extract.tcl
 
 ROUTED ?= 9_detail_route

@@ -227,6 +227,30 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $changed nets to route again, $kept kept"
+
+# Take the wires off every net on the cells that an earlier run of this
+# stage found with a pin without an access point (see the detailed route)
+set free_file $build/9_eco_free_cells.txt
+if {[file exists $free_file]} {
+  set handle [open $free_file]
+  set names [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+  set freed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $free_file names $name, which is no cell of the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  puts "ECO: [llength $names] cells from $free_file, $freed more nets to route again"
+}
 set congestion $build/9_eco_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
@@ -235,9 +259,33 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 # Here the router keeps the wires of the other nets and cleans up in one or
 # two passes (95 markers after the first on the partition). A fresh session
 # routed the whole block again.
+#
+# A moved or new cell can leave a pin of an untouched net without an access
+# point, and the router then stops (DRT-1231; signoff-06's partition, on the
+# scan enable of a lane register). The stage then adds that pin's cell to
+# 9_eco_free_cells.txt and stops, and the make recipe runs it again, which
+# repeats the same repair and also takes off the wires of every net on the
+# listed cells. A second route in the same session kept the first one's
+# unfinished wires: 307 markers, shorts among them, that no iteration fixed.
 set drc_report $build/9_eco_drc.rpt
 set start [clock milliseconds]
-detailed_route -output_drc $drc_report -verbose 1
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {[string match *DRT-1231* $message] && [llength $pins] > 0} {
+    set handle [open $free_file a]
+    foreach {match pin} $pins {
+      puts $handle [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    close $handle
+    set text "the detailed route stopped on [expr {[llength $pins] / 2}] pins without an access point; their cells are listed in $free_file for the next run"
+    puts "ECO: $text"
+    error "eco: $text"
+  }
+  error "eco: detailed route failed: $message"
+}
 puts "ECO: routed in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
 set handle [open $drc_report]
 set text [read $handle]
