@@ -502,7 +502,12 @@ M4 and M6 tracks of a 40 um spine.
 
 The host link pins sit on the south edge on M7 over the two middle south
 partitions, and run straight north on M7 across them to the link registers
-in the spine. Partitions route on M1 to M6 and leave M7 free for these
+in the spine. Each wire keeps its pin's own track, and the pins stand at
+least two tracks apart, so that no two host wires run side by side: the
+top obstructs every other free M7 track over those two partitions. A
+host wire between two neighbours carries about twice the capacitance of
+one with none, and over its 2.5 kOhm of wire that breaks the 320 ps slew
+limit at SS. Partitions route on M1 to M6 and leave M7 free for these
 wires and the grid. The top routes on M1 to M7. M8 and M9 carry power
 only. The clocks, the ring, the resets and the test pins enter at the
 southwest corner and along the west edge.

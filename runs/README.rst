@@ -411,3 +411,35 @@ decided something has its own record beside this file.
      - 0
      -
      -
+   * - top-19a
+     - top-15's global route with the host link tracks obstructed over each group's span, detailed route only (extracted by an own session)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - partition-22
+     - clean-checkout ``make signoff`` at 63b2904 (signoff-06), whose ECO stopped on DRT-1231 and was resumed in the same build at b4cb2f5; routed, ECO and sign-off, SIGNOFF PASS, figures recorded (extracted)
+     - +1.2
+     - 0.0
+     - +3.2 (FF), +22.3 (SS)
+     - 0
+     - 0
+     - 7,443
+   * - top-19
+     - top flow of 2c401aa (host link tracks obstructed over the partitions' full width) from top-18's clock tree database on partition-21's views, routed with its ECO and finished; sign-off run stopped in its DRC group (extracted)
+     - -7.8
+     - -7.8
+     - met
+     - 0
+     - 0 (router)
+     -
+   * - top-20
+     - the top of signoff-06 (resumed at b4cb2f5) on partition-22's views, routed with its ECO, finished and signed off; misses only the far scan outputs' budget at SS (extracted)
+     - -23.6
+     - -51.4
+     - +2.1 (FF)
+     - 0
+     - 0 (router)
+     -
