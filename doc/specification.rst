@@ -512,6 +512,13 @@ wires and the grid. The top routes on M1 to M7. M8 and M9 carry power
 only. The clocks, the ring, the resets and the test pins enter at the
 southwest corner and along the west edge.
 
+Each partition chain has its own scan pin pair on the west edge, so the
+far partitions' scan wires cross about 450 um of the spine. Their nets, from
+each partition scan pin through its repeaters to the port, are routed on M6
+and M7 with the clock trunk, before the other nets. On M2, which has about
+four times M6's resistance, a repeater stage of 85 um took 80 to 89 ps at SS
+and the far scan outputs missed the test ports' budget of 40% of the period.
+
 Partition
 ~~~~~~~~~
 

@@ -62,22 +62,101 @@ set congestion $build/8_global_route_congestion.rpt
 file delete -force $congestion
 pin_access
 
-# Route the clock trunk alone on M6 and M7
+# Find the nets between the test ports and the partitions' scan pins
+# Each partition chain has its own pin pair at the west edge, so the far
+# partitions' scan nets cross the die in the spine. Among the other nets the
+# router put them on M2 (46 ohm/um against M6's 11.9): on top-20 the 450 um
+# from u_partition_7/scan_out[5] to scan_out[64] ran 80 to 89 ps a repeater,
+# 470 ps in all, and the port missed its budget at SS by 23.6 ps (flat
+# timing: -38.6 ps, and -22.9 ps on scan_in into u_partition_7). A path
+# runs through cells of one input and one output (repeaters, inverters and
+# hold buffers) from the partition pin to the port.
+proc single_stage {inst} {
+  set ins {}
+  set outs {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT { lappend ins $mterm }
+      OUTPUT { lappend outs $mterm }
+      default { return 0 }
+    }
+  }
+  return [expr {[llength $ins] == 1 && [llength $outs] == 1}]
+}
+proc stage_iterm {inst io} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getIoType] eq $io} {
+      return $iterm
+    }
+  }
+  error "global_route: [$inst getName] has no $io pin"
+}
+proc test_port_nets {block} {
+  set nets [dict create]
+  set paths 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spu_partition"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^scan_(in|out)\[} $pin -> direction]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set start "[$inst getName]/$pin"
+      while 1 {
+        if {$net eq "NULL"} {
+          error "global_route: the path from $start ends on an unconnected pin"
+        }
+        dict set nets [$net getName] $net
+        if {[llength [$net getBTerms]] > 0} {
+          incr paths
+          break
+        }
+        set next {}
+        foreach other [$net getITerms] {
+          if {$direction eq "in" && [$other getIoType] eq "OUTPUT"} {
+            lappend next [$other getInst]
+          } elseif {$direction eq "out" && [$other getIoType] eq "INPUT"} {
+            lappend next [$other getInst]
+          }
+        }
+        if {[llength $next] != 1 || ![single_stage [lindex $next 0]]} {
+          error "global_route: the path from $start reaches no port through repeaters, at [$net getName]"
+        }
+        set net [[stage_iterm [lindex $next 0] [expr {$direction eq "in" ? "INPUT" : "OUTPUT"}]] getNet]
+      }
+    }
+  }
+  return [list $paths $nets]
+}
+lassign [test_port_nets $block] test_paths test_nets
+if {$test_paths == 0} {
+  error "global_route: no path between a test port and a partition scan pin"
+}
+puts "Global route: $test_paths test port paths to the partitions over [dict size $test_nets] nets, held for M6 and M7"
+
+# Route the clock trunk and the test port paths alone on M6 and M7
 # Among the other nets the router put the trunk on M1 to M5, where the
 # partition pins came 80 ps later at SS than on M6 and M7 (top-08). The trunk
-# nets are routed first with a clock range of M6 and M7 and every other net
-# held special, and their guides are put back after the main route.
+# nets and the test port paths are routed first with both ranges on M6 and
+# M7 and every other net held special, and their guides are put back after
+# the main route.
 set trunk_nets {}
 set held_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(core|ring)_clk_(trunk|arm|branch)_} [$net getName]]} {
+  if {[regexp {^(core|ring)_clk_(trunk|arm|branch)_} [$net getName]] || [dict exists $test_nets [$net getName]]} {
     lappend trunk_nets $net
   } elseif {![$net isSpecial]} {
     $net setSpecial
     lappend held_nets $net
   }
 }
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M6-M7 -clock M6-M7
 global_route -verbose
 set trunk_guides {}
 foreach net $trunk_nets {
@@ -93,7 +172,7 @@ foreach net $trunk_nets {
   $net setSpecial
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
-puts "Global route: [llength $trunk_nets] trunk nets routed on M6 and M7, [llength $trunk_guides] guides"
+puts "Global route: [llength $trunk_nets] trunk and test port nets routed on M6 and M7, [llength $trunk_guides] guides"
 
 # Route the rest
 set start [clock milliseconds]
