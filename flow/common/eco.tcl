@@ -135,6 +135,14 @@ set wire_args [expr {$wire_length > 0 ? [list -max_wire_length $wire_length] : {
 # Buffer removal is skipped too, since the incremental global route then
 # lost a merged net (GRT-0013).
 set sizing [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
+
+# Repair setup to a margin where the level asks for it
+# Sign-off's extraction read the top's far scan output 3.0 ps worse than
+# the flow's (top-20: -23.6 against -20.6 ps), and a repair to zero leaves
+# paths at a few ps of slack untouched: the test port paths on M6 and M7
+# read +2.4 ps before the repair (top-21), where sizing and threshold swaps
+# of their repeaters can still gain.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set start [clock milliseconds]
 if {$sizing} {
   # Repair slew on global-route parasitics where the level asks for it
@@ -170,7 +178,7 @@ if {$sizing} {
     report_tns -digits 1
     report_worst_slack -min -digits 1
   }
-  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5
 } else {
   repair_design -slew_margin 10 {*}$wire_args
