@@ -142,7 +142,16 @@ set sizing [expr {[info exists ::env(ECO_SIZING)] && $::env(ECO_SIZING)}]
 # paths at a few ps of slack untouched: the test port paths on M6 and M7
 # read +2.4 ps before the repair (top-21), where sizing and threshold swaps
 # of their repeaters can still gain.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# The level's margin stands in flow/LEVEL/eco_settings.tcl, and
+# ECO_SETUP_MARGIN overrides it.
+set setup_margin 0
+if {[file exists flow/$design/eco_settings.tcl]} {
+  source flow/$design/eco_settings.tcl
+}
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+puts "ECO: setup repaired to a margin of $setup_margin ps"
 set start [clock milliseconds]
 if {$sizing} {
   # Repair slew on global-route parasitics where the level asks for it
