@@ -443,3 +443,11 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - top-21
+     - top-20's clock tree database with the test port paths on M6 and M7 (6a3031a's global route), routed and taken through the ECO at zero margin; not finished or signed off (extracted before the ECO)
+     - +2.4
+     - 0.0
+     - -12.4 (before the ECO)
+     - 0
+     - 0 (router)
+     -
