@@ -100,9 +100,13 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
 
 # A stream bank cell stuck at one, which BIST must find on the netlist
+# The sign-off copies the project for the fault without built files over
+# 1 MB once the project is over 3 GB, as it is with the top built beside
+# the partition, so the gate-level netlist that make bist-gate reads is
+# named here (signoff-07).
 [[fault]]
 name = "bank_stuck_bit"
 patch = "tests/cases/bank_stuck_bit.patch"
 command = "make bist-gate"
 says = "BIST failing macros 000100000"
-needs = ["build/flow/spu_partition/6_place.odb"]
+needs = ["build/flow/spu_partition/6_place.odb", "build/flow/spu_partition/10_final.v"]
