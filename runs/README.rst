@@ -451,3 +451,19 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - partition-23
+     - ``make signoff`` of signoff-07 (a clean clone of aef64fc brought forward to afc4012); routed, ECO and sign-off, SIGNOFF PASS, the same figures and files as partition-22 (extracted)
+     - +1.2
+     - 0.0
+     - +3.2 (FF), +22.3 (SS)
+     - 0
+     - 0
+     - 7,443
+   * - top-22
+     - the top of signoff-07 on partition-23's views, test port paths on M6 and M7 and the ECO's 20 ps margin; routed, ECO, finished and signed off; fails on slew (3 pins, worst 333.1 ps) and on levels, which a partition finish run again after its sign-off caused (extracted)
+     - +20.4
+     - 0.0
+     - +2.1 (FF)
+     - 0
+     - 0 (router)
+     -
