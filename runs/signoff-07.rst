@@ -173,3 +173,10 @@ On top-22 and partition-23 (``make cluster-checks``):
   power of partition-23's first sign-off run (62.59 mW) and reports a
   total power of 0.528 W.
 
+
+Picture
+-------
+
+``doc/images/marcasite_spu_10_final.png`` shows top-22's finished layout,
+drawn by ``make top-route-images`` from its ``10_final.odb``: the eight
+partitions in two rows, the spine between them and the west strip.
