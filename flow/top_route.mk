@@ -39,13 +39,17 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # repair reads long wires at about half their extracted resistance
 # (ECO_SLEW_MARGIN), and it keeps the wires of the clock trunk, whose arms
 # came 30 ps later when routed again (ECO_KEEP_NETS, runs/top-14-eco-slew,
-# runs/top-15-trunk-sites). Setup is repaired to a margin of 20 ps, which
+# runs/top-15-trunk-sites). It then repairs slew once more with a 10%
+# margin, on the extracted parasitics of every net that the first repair
+# left alone (ECO_EXTRACTED_SLEW_MARGIN): the first left a 157.8 um M6 net
+# as it was, and routed again it read 333.1 ps against 320 ps, 22 ps more
+# than on top-20's route of the same wire (signoff-07). Setup is repaired to a margin of 20 ps, which
 # flow/marcasite_spu/eco_settings.tcl sets: on top-21's routed database the
 # far scan outputs read +2.4 ps before the repair, and a repair to 20 ps
 # swapped six repeaters to SLVT and left +23.8 ps (runs/top-21-scan-wires).
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
 
 # Upper grid of a routed top

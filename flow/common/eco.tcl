@@ -182,6 +182,27 @@ if {$sizing} {
       read_spef -corner $corner $build/9_eco_kept.spef
     }
     report_check_types -max_slew -violators > $build/9_eco_slew_after.rpt
+
+    # Repair slew again on the extracted parasitics where the level asks
+    # The repair above finds pins on the global route's estimate, which left
+    # top-22's u_distributor/east_beat[58], 157.8 um of M6 from an AO21x2,
+    # as it was; routed again from its guides, the net read 333.1 ps against
+    # 320 ps (signoff-07), and 311.1 ps on top-20. The nets that the first
+    # repair left alone now hold their extracted parasitics, and those that
+    # this one changes are estimated again from the global route.
+    if {[info exists ::env(ECO_EXTRACTED_SLEW_MARGIN)]} {
+      set pins_before [net_signatures $block 1]
+      repair_design -slew_margin $::env(ECO_EXTRACTED_SLEW_MARGIN) -max_wire_length 5000
+      set pins_after [net_signatures $block 1]
+      set second 0
+      dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+          incr second
+        }
+      }
+      puts "ECO: $second nets changed by the slew repair on extracted parasitics"
+      report_check_types -max_slew -violators > $build/9_eco_slew_extracted.rpt
+    }
     puts "ECO: after slew repair"
     report_worst_slack -max -digits 1
     report_tns -digits 1
