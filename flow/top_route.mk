@@ -13,7 +13,7 @@ TOP_STAGE_ENV = BUILD_DIR=$(T) DESIGN=$(TOP) TOP_LAYER=M7 PARTITION_VIEWS=$(P)
 TOP_VIEWS = $(P)/spu_partition_SS.lib $(P)/spu_partition_FF.lib
 TOP_SETUP = flow/$(TOP)/corners.tcl flow/common/corners.tcl flow/$(TOP)/partition_insertion.tcl constraints/$(TOP).sdc
 
-$(T)/7_cts.odb: $(T)/6_place.odb flow/$(TOP)/cts.tcl flow/common/scan_reorder.tcl $(TOP_SETUP) $(TOP_VIEWS)
+$(T)/7_cts.odb: $(T)/6_place.odb flow/$(TOP)/cts.tcl flow/$(TOP)/clock_points.tcl flow/common/scan_reorder.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 $(OPENROAD) -log $(T)/7_cts.log flow/$(TOP)/cts.tcl
 
 $(T)/8_global_route.odb: $(T)/7_cts.odb flow/$(TOP)/global_route.tcl
@@ -43,7 +43,13 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # margin, on the extracted parasitics of every net that the first repair
 # left alone (ECO_EXTRACTED_SLEW_MARGIN): the first left a 157.8 um M6 net
 # as it was, and routed again it read 333.1 ps against 320 ps, 22 ps more
-# than on top-20's route of the same wire (signoff-07). Setup is repaired to a margin of 20 ps, which
+# than on top-20's route of the same wire (signoff-07). The ECO can balance
+# the spine's clock pads again on the extracted parasitics before its
+# repairs (ECO_BALANCE_PADS=1, flow/$(TOP)/pad_balance.tcl), but the recipe
+# leaves that off: on top-24 it brought the spine's latest register from
+# 595.2 to 581.8 ps at SS, and the hold repair, which then saw the changed
+# clock nets on global-route estimates, left hold at FF at -12.0 ps once
+# routed (runs/top-24-pad-balance). Setup is repaired to a margin of 20 ps, which
 # flow/marcasite_spu/eco_settings.tcl sets: on top-21's routed database the
 # far scan outputs read +2.4 ps before the repair, and a repair to 20 ps
 # swapped six repeaters to SLVT and left +23.8 ps (runs/top-21-scan-wires).

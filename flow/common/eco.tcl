@@ -117,6 +117,19 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Balance the spine's clock pads on the extracted parasitics where the
+# level asks for it (flow/LEVEL/pad_balance.tcl)
+# The nets whose pins this changes keep their global-route estimate below.
+set balanced {}
+if {[info exists ::env(ECO_BALANCE_PADS)] && $::env(ECO_BALANCE_PADS)} {
+  source flow/$design/partition_insertion.tcl
+  source flow/$design/pad_balance.tcl
+  set balanced [balance_pads $block $partition_views $partition_late_derate]
+  puts "ECO: after the pad balance"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Split long wires where the level asks for it
 # The partition splits wires at 100 um by default. The top passes 0: at its
 # global route, splitting at 100 or 150 um cost its 500 um scan output nets
@@ -169,6 +182,9 @@ if {$sizing} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length 5000
     set pins_after [net_signatures $block 1]
     set split [dict create]
+    foreach name $balanced {
+      dict set split [string map {\\ ""} $name] 1
+    }
     dict for {name pins} $pins_after {
       if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
         dict set split [string map {\\ ""} $name] 1

@@ -307,42 +307,8 @@ read_sdc constraints/marcasite_spu.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Collect the register clock pins below a net
-proc registers_below {root} {
-  set pins {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|ICG)} $name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} $name]} {
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  return $pins
-}
-
-proc arrival_range {pins} {
-  set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-  return [list [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-proc middle_arrival {pins} {
-  lassign [arrival_range $pins] low high
-  return [expr {($low + $high) / 2.0}]
-}
+# Collect the register clock pins below a net, and their arrivals
+source flow/marcasite_spu/clock_points.tcl
 
 # Set the spine's target from the partition pins and the partition's insertion
 # The spine's registers exchange data with the partitions' port registers,
@@ -385,22 +351,6 @@ proc add_pad {iterm} {
   $iterm disconnect
   $iterm connect $pad_net
   return [clock_buffer $name $pad_cell $x $y $net $pad_net]
-}
-
-proc remove_pad {pad} {
-  set input [[$pad findITerm A] getNet]
-  set output [[$pad findITerm Y] getNet]
-  set loads [lsearch -all -inline -not [$output getITerms] [$pad findITerm Y]]
-  odb::dbInst_destroy $pad
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
 set points {}
