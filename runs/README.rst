@@ -467,3 +467,35 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - partition-24
+     - ``make signoff`` of signoff-08 (a clean clone of aa3edd2, one make session); routed, ECO and sign-off, SIGNOFF PASS (extracted)
+     - +2.2
+     - 0.0
+     - +3.0 (FF), +21.1 (SS)
+     - 0
+     - 0
+     - 7,442
+   * - partition-25
+     - partition-24's placement with a 50 ps minimum delay on the test inputs, to global route; set aside, since the specification's port limits allow 0 (global-route parasitics)
+     - +16.0
+     - 0.0
+     - +7.5
+     - 0
+     -
+     -
+   * - top-23
+     - the top of signoff-08 on partition-24's views, with the ECO's second slew repair on extracted parasitics; routed, ECO, finished and signed off, SIGNOFF PASS (extracted)
+     - +19.4
+     - 0.0
+     - +1.3 (FF)
+     - 0
+     - 0 (router)
+     - 7,994
+   * - top-24
+     - top-23's routed database through the ECO with the spine's pads balanced again (ECO_BALANCE_PADS=1); routed and extracted by the flow, not finished or signed off; hold at FF -12.0 ps (flow extraction)
+     - +10.6
+     - 0.0
+     - -12.0 (FF)
+     - 0
+     - 0 (router)
+     -
