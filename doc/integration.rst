@@ -345,6 +345,15 @@ into every arc, which is why the Liberty views are written without driving
 cells, and that a view written with several corners loaded would carry the
 slow corner's clock-to-output.
 
+The hand-off views take every arc at an ideal input edge. Their setup arcs
+are therefore optimistic at a slow edge: at the 107 ps edge that the top
+brought to a far partition's scan input, the partition's path from that
+pin took 31.5 ps longer than its ideal-edge arc said (``runs/top-25-view-slew``).
+Drive the cluster's inputs with sharp edges or leave that margin. The
+partition's own view, which the top's flow and sign-off read, takes its
+setup arcs at the slowest edge each pin allows and carries that edge as the
+pin's ``max_transition`` (40 ps at the scan inputs, 320 ps elsewhere).
+
 The kit has one set of extraction rules, so the three parasitics files of
 a level carry the same wire values. On a stage before the finish the views
 are written from that stage's database, with placement-estimated
