@@ -43,19 +43,22 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # margin, on the extracted parasitics of every net that the first repair
 # left alone (ECO_EXTRACTED_SLEW_MARGIN): the first left a 157.8 um M6 net
 # as it was, and routed again it read 333.1 ps against 320 ps, 22 ps more
-# than on top-20's route of the same wire (signoff-07). The ECO can balance
+# than on top-20's route of the same wire (signoff-07). The ECO balances
 # the spine's clock pads again on the extracted parasitics before its
-# repairs (ECO_BALANCE_PADS=1, flow/$(TOP)/pad_balance.tcl), but the recipe
-# leaves that off: on top-24 it brought the spine's latest register from
-# 595.2 to 581.8 ps at SS, and the hold repair, which then saw the changed
-# clock nets on global-route estimates, left hold at FF at -12.0 ps once
-# routed (runs/top-24-pad-balance). Setup is repaired to a margin of 20 ps, which
+# repairs (ECO_BALANCE_PADS=1, flow/$(TOP)/pad_balance.tcl), taking pads out
+# from each chain's point end and keeping its head. Top-24 took heads out,
+# and a head on a trunk branch puts the branch among the nets routed again
+# (55 ps later at two partition clock pins, runs/top-25-view-slew); hold at
+# FF fell to -12.0 ps there (runs/top-24-pad-balance). On top-26, keeping the
+# heads, the spine's latest register came to 581.6 ps at SS against 596.7
+# on the same routed top without the balance, with hold at FF +0.8 ps
+# (runs/top-26-pad-balance). Setup is repaired to a margin of 20 ps, which
 # flow/marcasite_spu/eco_settings.tcl sets: on top-21's routed database the
 # far scan outputs read +2.4 ps before the repair, and a repair to 20 ps
 # swapped six repeaters to SLVT and left +23.8 ps (runs/top-21-scan-wires).
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_BALANCE_PADS=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
 
 # Upper grid of a routed top

@@ -11,11 +11,17 @@
 # range nearest the target, which is measured as the clock stage measures
 # it: the mean arrival at the partitions' clock pins plus the middle of the
 # partition view's insertion. Pads are only taken out, since the early
-# points lie within a pad's delay of the target.
+# points lie within a pad's delay of the target. They are taken out from the
+# point's end of the chain, and the chain's head stays, so that the net that
+# drives the head keeps its pins: a head on a trunk branch, taken out, put
+# the branch's net among the changed nets, and routed again, the branch came
+# 55 ps later at two partition clock pins (u_partition_1 and u_partition_5,
+# runs/top-25-view-slew).
 #
-# The top's ECO recipe leaves this off (flow/top_route.mk): on top-24 the
-# ECO's hold repair, which timed the changed clock nets on global-route
-# estimates, left hold at FF at -12.0 ps once routed.
+# The top's ECO recipe runs this ahead of its repairs (flow/top_route.mk).
+# On top-24, which took the chains' heads out, hold at FF fell to -12.0 ps
+# once routed; on top-26, which keeps them, the spine's latest register read
+# 581.6 ps at SS and hold at FF +0.8 ps (runs/top-26-pad-balance).
 
 source flow/marcasite_spu/clock_points.tcl
 
@@ -79,11 +85,11 @@ proc balance_pads {block partition_views partition_late_derate} {
     set clock [get_name [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clocks]]
     set offset [expr {[middle_arrival $members] - [dict get $targets $clock]}]
     set pad_delay [expr {([pin_arrival $iterm] - [pin_arrival [[lindex $chain end] findITerm A]]) / [llength $chain]}]
-    set count [expr {min([llength $chain], max(0, int(round($offset / $pad_delay))))}]
+    set count [expr {min([llength $chain] - 1, max(0, int(round($offset / $pad_delay))))}]
     puts [format "Pad balance: %s, %d registers, middle %+.1f ps from the target, %d pads of %.1f ps, %d taken out" \
       [$inst getName] [llength $members] $offset [llength $chain] $pad_delay $count]
     for {set i 1} {$i <= $count} {incr i} {
-      lappend changed [remove_pad [lindex $chain end-[expr {$i - 1}]]]
+      lappend changed [remove_pad [lindex $chain [expr {$i - 1}]]]
       incr removed
     }
   }
