@@ -499,3 +499,59 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - partition-26a
+     - synthesis and floorplan with ABC_AREA = 1; start utilization 58.73%, set aside (runs/partition-26-synthesis-area)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partition-26b
+     - synthesis and floorplan with the platform's adder map; start utilization 56.60%, set aside (runs/partition-26-synthesis-area)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partition-26c
+     - flat synthesis (SYNTH_HIERARCHICAL = 0) through the finish on 6 threads; start utilization 54.13%, latest register 13.7 ps later than partition-24's, set aside (flow extraction, runs/partition-26-synthesis-area)
+     - +1.1
+     - 0.0
+     - +2.2 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - top-25
+     - the top from synthesis on partition-24's views written with the input slew of each pin (runs/top-25-view-slew), to detailed route on 8 threads; the clock pad balance in a round of its own after it stopped twice on DRT-1231 and moved a trunk branch by 55 ps, and was dropped (flow extraction, before the ECO)
+     - -14.8
+     - -35.4
+     - +6.1
+     - 0
+     - 0 (router)
+     -
+   * - top-25-eco
+     - top-25's routed database through the released ECO recipe and the finish on 6 threads; flat timing at SS +2.2 ps with partition-24's netlist (flow extraction, not signed off)
+     - -1.1
+     - -1.1
+     - -0.8 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - top-27
+     - the top from synthesis on partition-26c's views, to detailed route on 6 threads; latest partition register about 590.1 ps and spine up to 607.1 ps at SS, stopped (flow extraction)
+     - -36.0
+     - -165.7
+     - +12.2
+     - 0
+     - 0 (router)
+     -
+   * - top-26
+     - top-25's routed database through the ECO with the spine's pads balanced and each chain's head kept (ECO_BALANCE_PADS=1), and the finish, on 8 threads; flat timing passes at SS and FF in func and the cluster's insertion reads 583.6 ps (flow extraction, not signed off, runs/top-26-pad-balance)
+     - +1.5
+     - 0.0
+     - +0.8 (FF)
+     - 0
+     - 0 (router)
+     -
