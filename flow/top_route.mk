@@ -56,10 +56,16 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # flow/marcasite_spu/eco_settings.tcl sets: on top-21's routed database the
 # far scan outputs read +2.4 ps before the repair, and a repair to 20 ps
 # swapped six repeaters to SLVT and left +23.8 ps (runs/top-21-scan-wires).
-$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
+# The routed result is then trimmed to the same margin by threshold swaps
+# on its own extraction (flow/common/vt_trim.tcl): the ECO's repair reads
+# its changed nets on estimated wires, and on top-26 it read +22.2 ps
+# where the routed result's extraction read +11.8 ps; four swaps took that
+# to +22.0 ps with hold unchanged (runs/top-29-vt-trim).
+$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/vt_trim.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
 	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_BALANCE_PADS=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_PARASITICS_FIRST=1 STAGE_IN=9_eco VT_TRIM_MARGIN=20 $(OPENROAD) -log $(T)/9_eco_vt_trim.log flow/common/vt_trim.tcl
 
 # Upper grid of a routed top
 # M8 and M9 carry power only, so a top routed before its upper straps
