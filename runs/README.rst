@@ -555,3 +555,27 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - partition-27
+     - ``make signoff`` of signoff-09 (a clean clone of 4c14636, one make session); routed, ECO and sign-off, SIGNOFF PASS with partition-24's figures (extracted)
+     - +2.2
+     - 0.0
+     - +3.0 (FF), +21.1 (SS)
+     - 0
+     - 0
+     - 7,442
+   * - top-28
+     - the top of signoff-09 on partition-27's views, with the ECO's clock pad balance; routed, ECO, finished and signed off, SIGNOFF FAIL on one clock pin's slew at TT (63.4 ps against 60 ps); flat timing and clock insertion pass (extracted)
+     - +11.9
+     - 0.0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 7,974
+   * - top-29
+     - top-26's ECO result through the threshold trim (``flow/common/vt_trim.tcl``, 20 ps margin) on 4 threads, in a copy of its own; four swaps, hold unchanged (flow extraction, not signed off, runs/top-29-vt-trim)
+     - +22.0
+     - 0.0
+     - +0.8 (FF)
+     - 0
+     - 0 (router)
+     -

@@ -9,19 +9,19 @@ marcasite_spu,bench_virus_from_ns,13308
 marcasite_spu,bench_virus_rx_link_pct,92.8
 marcasite_spu,bench_virus_to_ns,15304
 marcasite_spu,bench_virus_tx_link_pct,86.4
-marcasite_spu,cell_area_um2,7994.17
+marcasite_spu,cell_area_um2,7973.89
 marcasite_spu,core_area_um2,220868
 marcasite_spu,die_area_um2,220868
 marcasite_spu,excepted_endpoints,84
 marcasite_spu,exceptions,8
-marcasite_spu,hold_slack_ns,0.001332
+marcasite_spu,hold_slack_ns,0.000816
 marcasite_spu,max_delays_ns,10.943
 marcasite_spu,period_ns,0.943
-marcasite_spu,power_mw,547.048
-marcasite_spu,setup_slack_ns,0.019376
+marcasite_spu,power_mw,546.877
+marcasite_spu,setup_slack_ns,0.01192
 marcasite_spu,synth_cells,34050
 marcasite_spu,timed_endpoints,57744
-marcasite_spu,wire_length_um,849197
+marcasite_spu,wire_length_um,848698
 spu_partition,bench_batch_cycles,348
 spu_partition,bench_lanes,6
 spu_partition,bench_stream8_rx_link_pct,99.9
