@@ -18,8 +18,8 @@ HANDOFF_STA      := sta -threads 1 -no_init -exit
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
-# make signoff writes the views after both sign-off runs
-SIGNOFF_GROUPS += handoff
+# make signoff writes the views after both sign-off runs, beside the
+# cluster checks (flow/signoff.mk)
 
 handoff_build = $(if $(filter $(PARTITION),$(1)),$(P),$(T))
 handoff_stage = $(if $(filter $(PARTITION),$(1)),$(HANDOFF_PARTITION_STAGE),$(HANDOFF_TOP_STAGE))

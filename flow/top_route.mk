@@ -61,11 +61,24 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # its changed nets on estimated wires, and on top-26 it read +22.2 ps
 # where the routed result's extraction read +11.8 ps; four swaps took that
 # to +22.0 ps with hold unchanged (runs/top-29-vt-trim).
-$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/vt_trim.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
+$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/vt_trim.tcl flow/common/clock_slew.tcl flow/common/clock_slew_check.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_BALANCE_PADS=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
-	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl
-	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_PARASITICS_FIRST=1 STAGE_IN=9_eco VT_TRIM_MARGIN=20 $(OPENROAD) -log $(T)/9_eco_vt_trim.log flow/common/vt_trim.tcl
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_BALANCE_PADS=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_REPAIR) ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
+	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl || { rm -f $@; exit 1; }
+	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_PARASITICS_FIRST=1 STAGE_IN=9_eco VT_TRIM_MARGIN=20 $(OPENROAD) -log $(T)/9_eco_vt_trim.log flow/common/vt_trim.tcl || { rm -f $@; exit 1; }
+	$(TOP_STAGE_ENV) STAGE_IN=9_eco CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_CHECK) $(OPENROAD) -log $(T)/9_eco_clock_slew.log flow/common/clock_slew_check.tcl || { rm -f $@; exit 1; }
+
+# Clock pin slew of the routed top, at SS on the flow's extraction
+# The ECO repairs every clock pin over TOP_CLOCK_SLEW_REPAIR before its
+# route (flow/common/clock_slew.tcl), and the stage fails, taking its
+# database away, if one is over TOP_CLOCK_SLEW_CHECK once routed and
+# extracted again. The specification's limit is 60 ps at TT in sign-off; on
+# top-28 the flow's extraction read the worst pin 4.4 ps higher at SS than
+# sign-off did at TT (67.8 against 63.4 ps, signoff-09), so 60 ps here
+# stays under the limit there, and the repair aims 10 ps lower for the
+# change that the route again brings.
+TOP_CLOCK_SLEW_REPAIR ?= 50
+TOP_CLOCK_SLEW_CHECK  ?= 60
 
 # Upper grid of a routed top
 # M8 and M9 carry power only, so a top routed before its upper straps

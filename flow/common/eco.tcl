@@ -130,6 +130,18 @@ if {[info exists ::env(ECO_BALANCE_PADS)] && $::env(ECO_BALANCE_PADS)} {
   report_worst_slack -min -digits 1
 }
 
+# Repair clock pin slew on the extracted parasitics where the level asks
+# for it (flow/common/clock_slew.tcl): registers on a branch net move to the
+# nearest leaf, and leaf drivers are sized up. The nets whose pins this
+# changes keep their global-route estimate below, as the balanced ones do.
+if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)]} {
+  source flow/common/clock_slew.tcl
+  set balanced [concat $balanced [repair_clock_pin_slew $block $::env(ECO_CLOCK_SLEW_LIMIT)]]
+  puts "ECO: after the clock pin slew repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Split long wires where the level asks for it
 # The partition splits wires at 100 um by default. The top passes 0: at its
 # global route, splitting at 100 or 150 um cost its 500 um scan output nets
