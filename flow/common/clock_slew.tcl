@@ -103,7 +103,8 @@ proc repair_clock_pin_slew {block limit} {
       if {$larger eq ""} {
         break
       }
-      replace_cell [get_cells [$buffer getName]] [get_lib_cells */$larger]
+      # Each corner's library holds the cell: any of them names the master
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$larger] 0]
       incr resized
       puts [format "Clock slew: %s %.1f ps on leaf net %s, driver %s from %s to %s, now %.1f ps" \
               [get_full_name $pin] $slew [$net getName] [$buffer getName] $master $larger [get_property $pin slew_max]]
