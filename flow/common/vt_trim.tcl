@@ -71,7 +71,28 @@ foreach inst [$block getInsts] {
 # route. The wires stay as they are, so that route is never ended.
 puts "VT trim: global routes [grt::have_routes], detailed routes [grt::have_detailed_routes]"
 global_route -start_incremental
-repair_timing -setup -setup_margin $margin -sequence vt_swap -repair_tns 100 -max_passes 10
+
+# Read the extracted parasitics again after swaps
+# A swap lets the repair estimate the cell's nets again, so that its own
+# reading can be optimistic: on top-30 the session read +25.3 ps at SS
+# after four swaps, and a fresh session on the written database +17.1 ps.
+# The wires stay as they are, so the extraction still holds for every net.
+proc reread_parasitics {corners spef} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Repair setup by swaps, reading the extraction again after each round
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -setup_margin $margin -sequence vt_swap -repair_tns 100 -max_passes 10
+  reread_parasitics $corners $build/$stage.spef
+  set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] max] * 1e12}]
+  puts [format "VT trim: setup round %d, worst slack %.1f ps at %s on the extraction" $round $setup_worst [lindex $corners 0]]
+  if {$setup_worst >= $margin} {
+    break
+  }
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -94,6 +115,74 @@ if {[dict size $masters] != [llength [$block getInsts]]} {
 puts "VT trim: $swapped cells swapped to a faster threshold, setup margin $margin ps"
 set after [corner_slacks $corners]
 print_slacks after $after
+
+# Hold trim: a slower threshold at the register that launches a hold miss
+# The ECO repairs hold with buffers to a margin on estimated wires, and the
+# routed result can read under it: on top-30, u_host_rx/port_data[460] to
+# g_entry[6].stored[460] read -0.3 ps at FF once routed, between registers
+# whose clocks arrive 74 ps apart. Where VT_TRIM_HOLD_MARGIN (ps) is given,
+# each launching flop of an endpoint under that margin at any corner goes
+# to the regular threshold, which slows its clock to output; a swap that
+# would take worst setup at any corner below both the setup margin and its
+# value before the swap is undone.
+proc hold_trim {block corners hold_margin setup_margin spef} {
+  set swaps 0
+  set undone 0
+  set tried {}
+  for {set round 0} {$round < 5} {incr round} {
+    set starts {}
+    foreach corner $corners {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path_end startpoint]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $tried [$inst getName]] < 0} {
+          lappend starts $inst
+          lappend tried [$inst getName]
+        }
+      }
+    }
+    if {[llength $starts] == 0} {
+      break
+    }
+    foreach inst $starts {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(SDF|DFF)\w*_ASAP7_75t_(L|SL)$} $master]} {
+        continue
+      }
+      set slower [regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_R}]
+      set setup_before {}
+      foreach corner $corners {
+        dict set setup_before $corner [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$slower] 0]
+      set worse 0
+      foreach corner $corners {
+        set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+        if {$slack < $setup_margin && $slack < [dict get $setup_before $corner] - 0.05} {
+          set worse 1
+        }
+      }
+      if {$worse} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        incr undone
+      } else {
+        incr swaps
+        puts "VT trim: [$inst getName] from $master to $slower for hold"
+      }
+    }
+    reread_parasitics $corners $spef
+  }
+  puts "VT trim: $swaps launching flops to the regular threshold for hold, $undone undone for setup, hold margin $hold_margin ps"
+}
+if {[info exists ::env(VT_TRIM_HOLD_MARGIN)]} {
+  hold_trim $block $corners $::env(VT_TRIM_HOLD_MARGIN) $margin $build/$stage.spef
+  set after [corner_slacks $corners]
+  print_slacks "after the hold trim" $after
+}
 
 # Stop where a swap costs hold a miss it didn't have
 foreach corner $corners {
