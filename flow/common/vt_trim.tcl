@@ -120,11 +120,11 @@ print_slacks after $after
 # The ECO repairs hold with buffers to a margin on estimated wires, and the
 # routed result can read under it: on top-30, u_host_rx/port_data[460] to
 # g_entry[6].stored[460] read -0.3 ps at FF once routed, between registers
-# whose clocks arrive 74 ps apart. Where VT_TRIM_HOLD_MARGIN (ps) is given,
-# each launching flop of an endpoint under that margin at any corner goes
-# to the regular threshold, which slows its clock to output; a swap that
-# would take worst setup at any corner below both the setup margin and its
-# value before the swap is undone.
+# whose clocks arrive 74 ps apart. Each flop that launches a path under
+# VT_TRIM_HOLD_MARGIN (3 ps unless given) at any corner goes to the regular
+# threshold, which slows its clock to output; a swap that would take worst
+# setup at any corner below both the setup margin and its value before the
+# swap is undone.
 proc hold_trim {block corners hold_margin setup_margin spef} {
   set swaps 0
   set undone 0
@@ -178,8 +178,9 @@ proc hold_trim {block corners hold_margin setup_margin spef} {
   }
   puts "VT trim: $swaps launching flops to the regular threshold for hold, $undone undone for setup, hold margin $hold_margin ps"
 }
-if {[info exists ::env(VT_TRIM_HOLD_MARGIN)]} {
-  hold_trim $block $corners $::env(VT_TRIM_HOLD_MARGIN) $margin $build/$stage.spef
+set hold_margin [expr {[info exists ::env(VT_TRIM_HOLD_MARGIN)] ? $::env(VT_TRIM_HOLD_MARGIN) : 3}]
+if {$hold_margin > 0} {
+  hold_trim $block $corners $hold_margin $margin $build/$stage.spef
   set after [corner_slacks $corners]
   print_slacks "after the hold trim" $after
 }
