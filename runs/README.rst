@@ -579,3 +579,11 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - top-30
+     - top-28's routed database (signoff-09) through the ECO with the clock pin slew repair (50 ps at SS), the threshold trim with its hold step and the clock slew check, on 8 threads, in a copy of its own; worst clock pin 51.4 ps at SS against 67.8 (flow extraction, not signed off, runs/top-30-clock-slew)
+     - +22.3
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0 (router)
+     -
