@@ -587,3 +587,19 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - partition-28
+     - ``make signoff`` of signoff-10 (a clean clone of f81036a, brought to 188baa5 before any stage read the changed files); routed, ECO and sign-off, SIGNOFF PASS; differs from partition-27 from its clock tree stage on (extracted)
+     - +1.2
+     - 0.0
+     - +3.2 (FF), +22.3 (SS)
+     - 0
+     - 0
+     - 7,443
+   * - top-31
+     - the top of signoff-10 on partition-28's views, with the ECO's clock pin slew repair and the threshold trim with its hold step; routed, ECO, finished and signed off, SIGNOFF FAIL on 8 open nets of scan port repeaters (routing, lvs, parasitics) and 3 data pins at up to 329.6 ps against 320 ps; clock slew 45.9 ps at TT (extracted)
+     - +21.1
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 7,971

@@ -138,13 +138,15 @@ so the top's sign-off figures for shift are the ones to hold against.
 Against the latest runs
 -----------------------
 
-Each later run is held against this baseline. The figures now are release
-1.0's (``make signoff`` of commit 602813c, signoff-04): the partition's
-from the sign-off run of partition-19, the top's from the sign-off run of
-top-16 on partition-19's views, at every corner, and the flat figures from
-``make flat-timing`` on both sign-off runs' netlists and parasitics, all
-extracted with 5% OCV, against partition-12, top-08 and the flat baseline
-above. A top's setup figure is its worst endpoint, output ports included.
+Each later run is held against this baseline. The partition and top rows
+are now signoff-10's (``make signoff`` of commit 188baa5, runs/signoff-10):
+the partition's from the sign-off run of partition-28, the top's from the
+sign-off run of top-31 on partition-28's views, at every corner. The flat
+rows are signoff-09's (commit 4c14636, ``make flat-timing`` on partition-27
+and top-28), since signoff-10's flat timing stopped on an open net of the
+top (``scan_in[55]``) and gave no figure. All are extracted with 5% OCV,
+against partition-12, top-08 and the flat baseline above. A top's setup
+figure is its worst endpoint, output ports included.
 
 .. list-table::
    :header-rows: 1
@@ -160,129 +162,128 @@ above. A top's setup figure is its worst endpoint, output ports included.
      - func
      - SS
      - -22.2
-     - +4.2
+     - +1.2
      - +28.1
-     - +26.5
+     - +22.3
    * - partition
      - func
      - TT
      - +248.0
-     - +233.6
+     - +238.8
      - +13.3
-     - +13.0
+     - +11.3
    * - partition
      - func
      - FF
      - +359.7
-     - +354.8
+     - +360.6
      - +1.8
-     - +5.0
+     - +3.2
    * - partition
      - shift
      - SS
      - +5,265.3
-     - +5,677.3
+     - +5,697.6
      - +28.1
-     - +26.5
+     - +22.3
    * - partition
      - shift
      - TT
      - +5,461.9
-     - +5,749.0
+     - +5,770.7
      - +13.3
-     - +13.0
+     - +11.3
    * - partition
      - shift
      - FF
      - +5,566.7
-     - +5,792.5
+     - +5,813.1
      - +1.8
-     - +5.0
+     - +3.2
    * - top
      - func
      - SS
      - -13.5
-     - -94.8
+     - +21.1
      - +7.7
-     - +23.8
+     - +26.9
    * - top
      - func
      - TT
      - +108.7
-     - -2.1
+     - +126.7
      - -2.5
-     - +13.7
+     - +14.2
    * - top
      - func
      - FF
      - +152.6
-     - +54.6
+     - +191.0
      - -15.3
-     - +2.6
+     - +3.0
    * - top
      - shift
      - SS
      - +5,417.7
-     - +5,339.4
+     - +5,416.4
      - +7.7
-     - +23.8
+     - +26.9
    * - top
      - shift
      - TT
      - +5,535.8
-     - +5,432.1
+     - +5,532.6
      - -2.5
-     - +13.7
+     - +14.2
    * - top
      - shift
      - FF
      - +5,586.8
-     - +5,488.8
+     - +5,607.0
      - -15.3
-     - +2.6
+     - +3.0
    * - flat
      - func
      - SS
      - -65.0
-     - -103.6
+     - +2.2
      - -2.6
-     - +17.3
+     - +22.1
    * - flat
      - func
      - FF
      - +155.1
-     - +59.2
+     - +179.5
      - -15.3
-     - +2.6
+     - +0.8
    * - flat
      - shift
      - SS
      - +5,410.7
-     - +5,394.3
+     - +5,421.7
      - +2.9
-     - +17.2
+     - +24.7
    * - flat
      - shift
      - FF
      - +5,600.7
-     - +5,565.4
+     - +5,615.7
      - -0.4
-     - +5.5
+     - +3.9
 
-Setup TNS is 0.0 at every corner of the partition. At the top it is
--183.0 ps at SS in func, all of it on five scan outputs (baseline
--31.6 ps), and flat -398.0 ps (baseline -2,382.7 ps). Hold is better than
-the baseline at every top and flat row.
+Setup TNS is 0.0 at every corner of every row. Against the baseline:
 
-These are misses against the baseline, listed in ``signoff/pending``:
-
-- The partition's setup at TT and FF and its hold at SS and TT are lower,
-  though met. The registered boundary added the port registers and skid
+- The partition is better at setup at SS (+1.2 against -22.2 ps) and FF
+  (+360.6 against +359.7 ps), at hold at FF (+3.2 against +1.8 ps) and in
+  shift, and lower, though met, at setup at TT (+238.8 against +248.0 ps)
+  and at hold at SS (+22.3 against +28.1 ps) and TT (+11.3 against
+  +13.3 ps). The registered boundary added the port registers and skid
   entries, and the bank write registers now sit in the SRAMs' halos.
-- The top's and the flat setup at SS and the top's at TT are worse, on the
-  far partitions' scan outputs, which run up to 450 um along the spine
-  under the 40% budget that func mode gives the test ports, and whose
-  partition chains ended up to 84 um from the partition's pins
-  (``runs/partition-18-scan-ends``).
-- Setup at FF and in shift is lower at the top and flat, though met. The
-  cause of the lower setup at FF was not traced.
+- The top is better in func at every corner, at setup (+21.1, +126.7 and
+  +191.0 ps against -13.5, +108.7 and +152.6 ps) and at hold (+26.9,
+  +14.2 and +3.0 ps against +7.7, -2.5 and -15.3 ps), and at setup in
+  shift at FF; it is lower, though met, at setup in shift at SS
+  (+5,416.4 against +5,417.7 ps) and TT (+5,532.6 against +5,535.8 ps).
+- Every flat row of signoff-09 is better than the baseline.
+
+These misses are listed in ``signoff/pending`` (timing_against_baseline).
