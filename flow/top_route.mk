@@ -67,7 +67,9 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # under 3 ps (VT_TRIM_HOLD_MARGIN's default) to the regular threshold: on
 # top-30 the routed ECO result read -0.3 ps at FF into the receive buffer's
 # entries, and 28 such swaps took it to +3.0 ps with setup unchanged
-# (runs/top-30-clock-slew).
+# (runs/top-30-clock-slew). Its swaps are its own (replace_cell): the
+# resizer's took the wires off every net of the cells it swapped, and
+# signoff-10's top failed on those 8 nets as open (runs/top-32-trim-wires).
 $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/vt_trim.tcl flow/common/clock_slew.tcl flow/common/clock_slew_check.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
 	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_BALANCE_PADS=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_REPAIR) ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl

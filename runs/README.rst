@@ -603,3 +603,11 @@ decided something has its own record beside this file.
      - 0
      - 0
      - 7,971
+   * - top-32
+     - signoff-09's untrimmed ECO result (top-28) through the threshold trim with its own swaps by replace_cell and a check of every net's wire, on 4 threads, in a copy of its own; 4 setup and 16 hold swaps, every wire kept, where the trim of 188baa5 lost 8 nets' wires on the same input (flow extraction, fresh reading, not signed off, runs/top-32-trim-wires)
+     - +22.0
+     - 0.0
+     - +3.1 (FF)
+     - 0
+     - 0 (router)
+     -

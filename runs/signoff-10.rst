@@ -119,15 +119,12 @@ Its sign-off reads SIGNOFF FAIL:
   (``wire2995/Y`` does not reach ``output1845/A``), ``net3370``
   (``wire3371/Y`` does not reach ``wire3370/A``) and three more. The
   ECO's route reported 0 markers, and the flow's own extraction of the
-  ECO result joins each of these nets' pins in one network, so the flow
-  saw nothing. Each of these nets touches a cell that the ECO or the trim
-  took to SLVT; the two thresholds' LEF views differ only in their
-  implant layers, and the trim kept every wire in a trial check on top-30's result (not
-  committed).
-  The ECO's log warns of a missing global route to ``wire3274/A`` and
-  ``wire2995/Y`` (EST-0026), on nets that it routes again from their
-  guides (``ECO_REROUTE=all``); signoff-09's ECO had the same warnings and
-  no open net. The cause was not found in this session.
+  ECO result joins each of these nets' pins in one network. After the
+  run the cause was read (``runs/top-32-trim-wires``): the 8 nets have no
+  wire at all in ``9_eco.odb`` after the threshold trim and in
+  ``10_final``; the trim's 4 setup swaps by the resizer had taken the
+  wires off their cells' nets. The trim now swaps by ``replace_cell`` and
+  stops if any net's wire changed; no ``make signoff`` has run with it.
 - electrical: 3 pins over the 320 ps slew limit at every corner, the
   worst ``u_distributor/u_west_queue/_1459_/A`` at 329.6 ps at SS and
   ``_1437_/A`` at 329.2 ps; whether an open net drives them was not read.
@@ -181,6 +178,8 @@ What stays open
 The clock slew that failed signoff-09 is fixed at its cause, and the
 flow now checks it. The top fails on eight open nets and three slew pins,
 new in this run; the start utilization fails as before. The open nets
-need a check in the flow after the ECO's route that traces each net's
-wires to its pins, and the cause found. ``make signoff`` took 260.1
+came from the threshold trim, which took the wires off the nets of the
+cells it swapped; that is fixed and checked in the trim
+(``runs/top-32-trim-wires``) but not yet signed off. Whether an open net
+drives the three slew pins was not read. ``make signoff`` took 260.1
 minutes.

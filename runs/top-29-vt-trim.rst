@@ -53,3 +53,8 @@ copy of its own, on 4 threads, with partition-24's views. Not signed off.
 
 Four cells went to a faster threshold. No ``make signoff`` has run with
 the stage.
+
+Correction: the swaps did not keep every wire. The resizer's swaps took
+the wires off the nets of the cells they swapped, which this run did not
+read; signoff-10's top failed on 8 such open nets. The trim now swaps by
+``replace_cell`` and checks every wire (``runs/top-32-trim-wires``).

@@ -7,8 +7,9 @@
 # +11.8 ps, on u_partition_6/scan_in[0] and the far scan outputs. This stage
 # reads the routed result's own extraction and repairs setup to a margin by
 # threshold swaps alone. A swap keeps the cell's footprint and pins, so
-# placement, wires and extraction stay as they are, and no route follows.
-# A swap speeds a path up, so the stage stops if hold then misses at any
+# placement, wires and extraction stay as they are, and no route follows;
+# the stage stops if any net's wire changed (runs/top-32-trim-wires). A
+# swap speeds a path up, so the stage stops if hold then misses at any
 # corner by more than it did before.
 
 set build $::env(BUILD_DIR)
@@ -83,16 +84,101 @@ proc reread_parasitics {corners spef} {
   }
 }
 
-# Repair setup by swaps, reading the extraction again after each round
-for {set round 0} {$round < 3} {incr round} {
-  repair_timing -setup -setup_margin $margin -sequence vt_swap -repair_tns 100 -max_passes 10
-  reread_parasitics $corners $build/$stage.spef
-  set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] max] * 1e12}]
-  puts [format "VT trim: setup round %d, worst slack %.1f ps at %s on the extraction" $round $setup_worst [lindex $corners 0]]
-  if {$setup_worst >= $margin} {
-    break
+# Record each routed net's wire, to see at the end that no swap took it
+# The resizer's own threshold swaps (repair_timing -sequence vt_swap) took
+# the wires off every net of each cell they swapped, since the swap marks
+# those nets for the incremental global route: signoff-10's top lost the
+# wires of 8 nets at its 4 swapped scan port repeaters, and failed on them
+# as open (routing, lvs and parasitics). Swaps are therefore made here by
+# replace_cell, which keeps the wires, as the hold step's 30 swaps on that
+# run did.
+proc wire_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    dict set signatures [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
   }
+  return $signatures
 }
+set wires_before [wire_signatures $block]
+
+# The worst slack of a corner and kind, in ps
+proc corner_slack {corner kind} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $kind] * 1e12}]
+}
+
+# Repair setup by threshold swaps, reading the extraction again each round
+# Each round takes, on every path under the margin at the first corner,
+# the cell nearest the path's start whose threshold can go faster (regular
+# to low, low to super-low). A swap that would take hold at a corner below
+# both zero and its value before the swap is undone.
+proc setup_trim {corners margin spef} {
+  set corner [lindex $corners 0]
+  set swaps 0
+  set undone 0
+  for {set round 0} {$round < 10} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -corner $corner -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      break
+    }
+    # Read every path's cells before any swap: a swap updates the timing
+    # and frees the paths found (signal 11 on the next path otherwise)
+    set paths {}
+    foreach path_end $path_ends {
+      set names {}
+      foreach pin [lreverse [[$path_end path] pins]] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $inst ne ""} {
+          lappend names [$inst getName]
+        }
+      }
+      lappend paths $names
+    }
+    set changed 0
+    set block [ord::get_db_block]
+    foreach names $paths {
+      foreach name $names {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> stem flavor]} {
+          continue
+        }
+        set faster "${stem}_ASAP7_75t_[expr {$flavor eq "R" ? "L" : "SL"}]"
+        set hold_before {}
+        foreach other $corners {
+          dict set hold_before $other [corner_slack $other min]
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+        set worse 0
+        foreach other $corners {
+          set slack [corner_slack $other min]
+          if {$slack < 0 && $slack < [dict get $hold_before $other] - 0.05} {
+            set worse 1
+          }
+        }
+        if {$worse} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+          incr undone
+          continue
+        }
+        puts "VT trim: $name from $master to $faster for setup"
+        incr swaps
+        incr changed
+        break
+      }
+    }
+    reread_parasitics $corners $spef
+    puts [format "VT trim: setup round %d, worst slack %.1f ps at %s on the extraction" $round [corner_slack $corner max] $corner]
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "VT trim: $swaps cells to a faster threshold for setup, $undone undone for hold"
+}
+setup_trim $corners $margin $build/$stage.spef
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -193,4 +279,16 @@ foreach corner $corners {
     error [format "vt_trim: hold at %s fell from %.1f to %.1f ps" $corner $old $new]
   }
 }
+# Stop where a net lost or changed its wire
+set wires_after [wire_signatures $block]
+set lost {}
+dict for {name signature} $wires_before {
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $signature} {
+    lappend lost $name
+  }
+}
+if {[llength $lost] > 0} {
+  error "vt_trim: [llength $lost] nets lost or changed their wires: [lrange $lost 0 9]"
+}
+puts "VT trim: every routed net keeps its wire ([dict size $wires_before] nets)"
 write_db $build/$stage.odb
