@@ -70,12 +70,15 @@ $(T)/9_detail_route.odb: $(T)/8_global_route.odb flow/common/detail_route.tcl
 # (runs/top-30-clock-slew). Its swaps are its own (replace_cell): the
 # resizer's took the wires off every net of the cells it swapped, and
 # signoff-10's top failed on those 8 nets as open (runs/top-32-trim-wires).
-$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/vt_trim.tcl flow/common/clock_slew.tcl flow/common/clock_slew_check.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
+$(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/vt_trim.tcl flow/common/clock_slew.tcl flow/common/clock_slew_check.tcl flow/common/data_slew.tcl flow/common/data_slew_eco.tcl flow/common/data_slew_check.tcl flow/$(TOP)/eco_settings.tcl $(TOP_SETUP) $(TOP_VIEWS)
 	$(TOP_STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(T)/9_detail_route_extract.log flow/common/extract.tcl
 	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_MAX_WIRE_LENGTH=0 ECO_SIZING=1 ECO_BALANCE_PADS=1 ECO_REROUTE=all ECO_PARASITICS_FIRST=1 ECO_SLEW_MARGIN=40 ECO_EXTRACTED_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_REPAIR) ECO_KEEP_NETS='^(core|ring)_clk_(trunk|arm|branch)_' $(OPENROAD) -log $(T)/9_eco.log flow/common/eco.tcl
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract.log flow/common/extract.tcl || { rm -f $@; exit 1; }
+	$(TOP_STAGE_ENV) STAGE_IN=9_eco DATA_SLEW_REPAIR=$(TOP_DATA_SLEW_REPAIR) $(OPENROAD) -log $(T)/9_eco_data_slew.log flow/common/data_slew_eco.tcl || { rm -f $@; exit 1; }
+	$(TOP_STAGE_ENV) STAGE_IN=9_eco $(OPENROAD) -log $(T)/9_eco_extract_slew.log flow/common/extract.tcl || { rm -f $@; exit 1; }
 	$(TOP_STAGE_ENV) SPU_SCAN_FREE=1 ECO_PARASITICS_FIRST=1 STAGE_IN=9_eco VT_TRIM_MARGIN=20 $(OPENROAD) -log $(T)/9_eco_vt_trim.log flow/common/vt_trim.tcl || { rm -f $@; exit 1; }
 	$(TOP_STAGE_ENV) STAGE_IN=9_eco CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_CHECK) $(OPENROAD) -log $(T)/9_eco_clock_slew.log flow/common/clock_slew_check.tcl || { rm -f $@; exit 1; }
+	$(TOP_STAGE_ENV) STAGE_IN=9_eco DATA_SLEW_LIMIT=$(TOP_DATA_SLEW_CHECK) $(OPENROAD) -log $(T)/9_eco_data_slew_check.log flow/common/data_slew_check.tcl || { rm -f $@; exit 1; }
 
 # Clock pin slew of the routed top, at SS on the flow's extraction
 # The ECO repairs every clock pin over TOP_CLOCK_SLEW_REPAIR before its
@@ -88,6 +91,21 @@ $(T)/9_eco.odb: $(T)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.
 # change that the route again brings.
 TOP_CLOCK_SLEW_REPAIR ?= 50
 TOP_CLOCK_SLEW_CHECK  ?= 60
+
+# Data pin slew of the routed top, at SS on the flow's extraction
+# After the ECO's route and extraction, each net with an input pin over
+# TOP_DATA_SLEW_REPAIR gets a repeater halfway to its far loads, and the
+# changed nets are routed again in that session
+# (flow/common/data_slew_eco.tcl). After the threshold trim, the stage
+# fails, taking its database away, if any pin is over TOP_DATA_SLEW_CHECK.
+# The ECO's repairs before the route read new nets on estimates: on
+# signoff-10's top, a net that its second repair made, 160 um from a
+# BUFx16f to four far loads, was routed on M2 and M3 and read 329.6 ps at
+# SS both here and in sign-off, against the specification's 320 ps. The
+# flow's extraction and sign-off's read those pins equal at SS, so the
+# check stands at the limit, and the repair aims 20 ps lower for the route.
+TOP_DATA_SLEW_REPAIR ?= 300
+TOP_DATA_SLEW_CHECK  ?= 320
 
 # Upper grid of a routed top
 # M8 and M9 carry power only, so a top routed before its upper straps
