@@ -611,3 +611,11 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - top-33
+     - signoff-10's routed top (top-31's 9_eco) through the data slew repair at 300 ps and the check at 320 ps, in a copy of its own; one net given a repeater, routed in the session in 31.8 min on 4 threads with 0 violations; its far pins 329.6 to 154.6 ps; the check failed before the repair and passed after (flow extraction, not signed off, runs/top-33-data-slew)
+     - +21.0
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0 (router)
+     -
