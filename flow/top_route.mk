@@ -103,8 +103,12 @@ TOP_CLOCK_SLEW_CHECK  ?= 60
 # BUFx16f to four far loads, was routed on M2 and M3 and read 329.6 ps at
 # SS both here and in sign-off, against the specification's 320 ps. The
 # flow's extraction and sign-off's read those pins equal at SS, so the
-# check stands at the limit, and the repair aims 20 ps lower for the route.
-TOP_DATA_SLEW_REPAIR ?= 300
+# check stands at the limit. The repair takes the nets over the limit too:
+# the nets it leaves keep their wires, while each net it repairs has its
+# wire halved. With 300 ps it took two nets at 306.1 and 305.2 ps on
+# signoff-11's first ECO result, and their route stopped on a pin that a
+# new buffer had left without an access point (DRT-1231).
+TOP_DATA_SLEW_REPAIR ?= 320
 TOP_DATA_SLEW_CHECK  ?= 320
 
 # Upper grid of a routed top
