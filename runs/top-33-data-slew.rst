@@ -53,8 +53,9 @@ Change
   writes ``9_eco.odb`` again.
 - ``flow/common/data_slew_check.tcl``: fails if any data input pin, or any
   pin, is over the limit on the stage's own extraction.
-- ``flow/top_route.mk``: after the ECO's extraction, the repair at 300 ps
-  (``TOP_DATA_SLEW_REPAIR``), extraction again, the threshold trim, the
+- ``flow/top_route.mk``: after the ECO's extraction, the repair
+  (``TOP_DATA_SLEW_REPAIR``, first 300 ps, now 320 ps: see below),
+  extraction again, the threshold trim, the
   clock pin slew check, and the data slew check at 320 ps
   (``TOP_DATA_SLEW_CHECK``, the specification's limit, since the flow's
   extraction reads these pins as sign-off does at SS). Each fails the
@@ -85,3 +86,18 @@ Not signed off.
 The threshold trim did not run after the repair in this trial.
 The route's time adds about half an hour to the top's ECO stage at
 4 threads.
+
+The repair's threshold
+----------------------
+
+At 300 ps, the repair took two nets under the limit on signoff-11's first
+ECO result (``west_outer_egress_data[80]`` at 306.1 ps and
+``flit_data[82]`` at 305.2 ps, one load each, 124 um away). Their route in
+the session stopped with ``[ERROR DRT-1231] Pin
+u_stop_west_inner/g_queue\[1\].stored\[206\]$_DFF_P_/SE does not have
+access point``, a flop beside one of the new buffers, and the stage
+failed. The threshold is now the limit itself (commit 5d16d84): the nets
+that the repair leaves keep their wires, and only the nets it halves are
+routed again, so the margin served only those. The stage has no second
+attempt for a pin without an access point, as the partition's ECO recipe
+has (``flow/route.mk``); a repair that meets one fails the top's stage.
