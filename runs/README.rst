@@ -619,3 +619,19 @@ decided something has its own record beside this file.
      - 0
      - 0 (router)
      -
+   * - partition-29
+     - ``make signoff`` of signoff-11 (a clean clone of 1a08fa6; partition-finish and its views in the first invocation, its sign-off in the second, at ebefa0d; every file it read equal to 5d16d84's); routed, ECO and sign-off, SIGNOFF PASS; differs from partition-28, built from the same sources (extracted)
+     - +2.2
+     - 0.0
+     - +3.0 (FF), +21.1 (SS)
+     - 0
+     - 0
+     - 7,442
+   * - top-34
+     - the top of signoff-11 on partition-29's views, from its third invocation at 5d16d84 (stages to the detailed route from the second, at ebefa0d, unchanged since); the ECO's data slew repair found no pin over 320 ps, the trim kept every wire; routed, ECO, finished and signed off, SIGNOFF PASS; clock slew 45.6 ps at TT (extracted)
+     - +21.2
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 7,974

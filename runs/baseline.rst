@@ -138,15 +138,13 @@ so the top's sign-off figures for shift are the ones to hold against.
 Against the latest runs
 -----------------------
 
-Each later run is held against this baseline. The partition and top rows
-are now signoff-10's (``make signoff`` of commit 188baa5, runs/signoff-10):
-the partition's from the sign-off run of partition-28, the top's from the
-sign-off run of top-31 on partition-28's views, at every corner. The flat
-rows are signoff-09's (commit 4c14636, ``make flat-timing`` on partition-27
-and top-28), since signoff-10's flat timing stopped on an open net of the
-top (``scan_in[55]``) and gave no figure. All are extracted with 5% OCV,
-against partition-12, top-08 and the flat baseline above. A top's setup
-figure is its worst endpoint, output ports included.
+Each later run is held against this baseline. The rows are now
+signoff-11's (``runs/signoff-11``, every file read equal to commit
+5d16d84's): the partition's from the sign-off run of partition-29, the
+top's from the sign-off run of top-34 on partition-29's views, at every
+corner, and the flat rows from its ``make flat-timing`` on both. All are
+extracted with 5% OCV, against partition-12, top-08 and the flat baseline
+above. A top's setup figure is its worst endpoint, output ports included.
 
 .. list-table::
    :header-rows: 1
@@ -162,84 +160,84 @@ figure is its worst endpoint, output ports included.
      - func
      - SS
      - -22.2
-     - +1.2
+     - +2.2
      - +28.1
-     - +22.3
+     - +21.1
    * - partition
      - func
      - TT
      - +248.0
-     - +238.8
+     - +234.6
      - +13.3
-     - +11.3
+     - +10.6
    * - partition
      - func
      - FF
      - +359.7
-     - +360.6
+     - +354.0
      - +1.8
-     - +3.2
+     - +3.0
    * - partition
      - shift
      - SS
      - +5,265.3
-     - +5,697.6
+     - +5,694.7
      - +28.1
-     - +22.3
+     - +21.1
    * - partition
      - shift
      - TT
      - +5,461.9
-     - +5,770.7
+     - +5,767.9
      - +13.3
-     - +11.3
+     - +10.6
    * - partition
      - shift
      - FF
      - +5,566.7
-     - +5,813.1
+     - +5,811.0
      - +1.8
-     - +3.2
+     - +3.0
    * - top
      - func
      - SS
      - -13.5
-     - +21.1
+     - +21.2
      - +7.7
-     - +26.9
+     - +25.3
    * - top
      - func
      - TT
      - +108.7
-     - +126.7
+     - +129.9
      - -2.5
-     - +14.2
+     - +13.5
    * - top
      - func
      - FF
      - +152.6
-     - +191.0
+     - +189.7
      - -15.3
      - +3.0
    * - top
      - shift
      - SS
      - +5,417.7
-     - +5,416.4
+     - +5,415.8
      - +7.7
-     - +26.9
+     - +25.3
    * - top
      - shift
      - TT
      - +5,535.8
-     - +5,532.6
+     - +5,534.9
      - -2.5
-     - +14.2
+     - +13.5
    * - top
      - shift
      - FF
      - +5,586.8
-     - +5,607.0
+     - +5,610.0
      - -15.3
      - +3.0
    * - flat
@@ -248,42 +246,44 @@ figure is its worst endpoint, output ports included.
      - -65.0
      - +2.2
      - -2.6
-     - +22.1
+     - +22.3
    * - flat
      - func
      - FF
      - +155.1
-     - +179.5
+     - +182.8
      - -15.3
-     - +0.8
+     - +3.0
    * - flat
      - shift
      - SS
      - +5,410.7
-     - +5,421.7
+     - +5,421.5
      - +2.9
-     - +24.7
+     - +25.7
    * - flat
      - shift
      - FF
      - +5,600.7
-     - +5,615.7
+     - +5,615.8
      - -0.4
-     - +3.9
+     - +4.7
 
 Setup TNS is 0.0 at every corner of every row. Against the baseline:
 
-- The partition is better at setup at SS (+1.2 against -22.2 ps) and FF
-  (+360.6 against +359.7 ps), at hold at FF (+3.2 against +1.8 ps) and in
-  shift, and lower, though met, at setup at TT (+238.8 against +248.0 ps)
-  and at hold at SS (+22.3 against +28.1 ps) and TT (+11.3 against
-  +13.3 ps). The registered boundary added the port registers and skid
-  entries, and the bank write registers now sit in the SRAMs' halos.
-- The top is better in func at every corner, at setup (+21.1, +126.7 and
-  +191.0 ps against -13.5, +108.7 and +152.6 ps) and at hold (+26.9,
-  +14.2 and +3.0 ps against +7.7, -2.5 and -15.3 ps), and at setup in
+- The partition is better at setup at SS (+2.2 against -22.2 ps), at hold
+  at FF (+3.0 against +1.8 ps) and at setup in shift, and lower, though
+  met, at setup at TT (+234.6 against +248.0 ps) and FF (+354.0 against
+  +359.7 ps) and at hold at SS (+21.1 against +28.1 ps) and TT (+10.6
+  against +13.3 ps). The registered boundary added the port registers and
+  skid entries, and the bank write registers now sit in the SRAMs' halos.
+- The top is better in func at every corner, at setup (+21.2, +129.9 and
+  +189.7 ps against -13.5, +108.7 and +152.6 ps) and at hold (+25.3,
+  +13.5 and +3.0 ps against +7.7, -2.5 and -15.3 ps), and at setup in
   shift at FF; it is lower, though met, at setup in shift at SS
-  (+5,416.4 against +5,417.7 ps) and TT (+5,532.6 against +5,535.8 ps).
-- Every flat row of signoff-09 is better than the baseline.
+  (+5,415.8 against +5,417.7 ps) and TT (+5,534.9 against +5,535.8 ps).
+- Every flat row is better than the baseline: func at SS +2.2 against
+  -65.0 ps of setup and +22.3 against -2.6 ps of hold, at FF +182.8
+  against +155.1 and +3.0 against -15.3 ps.
 
 These misses are listed in ``signoff/pending`` (timing_against_baseline).
