@@ -207,12 +207,22 @@ raises a request line, which reaches ``core_clk`` through ``spu_sync``. The
 core carries out the access, holds the read data and error stable and
 raises an acknowledge line, which reaches ``ring_clk`` through
 ``spu_sync``. The stop then takes the result and drops its request, and the
-core drops its acknowledge (four-phase). The core serves a request only
-after it has seen the line low since its own reset ended, and the stop
-comes out of its reset waiting for the acknowledge to be low. The core
-reset also crosses into the stop through ``spu_sync``; while it is
-asserted the stop answers at once with an error and abandons a pending
-request.
+core drops its acknowledge (four-phase). The core side of the crossing is
+cleared only by the ring reset, which reaches ``core_clk`` through a
+second ``spu_sync``. It serves a request only after it has seen the line
+low since that reset, and the stop comes out of its reset waiting for the
+acknowledge to be low.
+
+The core reset decides, on the core side, whether an access is carried
+out. While the core logic is in reset the crossing answers every request
+with an error and carries nothing out, and an access still in progress
+when the reset arrives is answered with an error in the same cycle. An
+answer already given is held until the request falls. The core reset
+also reaches the stop through ``spu_sync``, so that the stop answers an
+access that arrives during the reset at once, without raising its
+request. A request already raised always waits for the core's answer, so
+the stop and the core agree on every access whatever the length and phase
+of the reset.
 
 A micro-op RAM write is approved by the core through the same crossing
 (lock held), and then written by the stop on ``ring_clk``. BIST writes to

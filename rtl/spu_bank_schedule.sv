@@ -11,6 +11,8 @@ module spu_bank_schedule (
   input  logic [63:0]  read_row,
   input  logic [7:0]   staged_valid,
   input  logic [63:0]  staged_row,
+  input  logic [7:0]   late_valid,
+  input  logic [63:0]  late_data,
   input  logic [7:0]   new_valid,
   input  logic [63:0]  new_row,
   input  logic [511:0] new_data,
@@ -54,14 +56,17 @@ module spu_bank_schedule (
                        & ~(read_issue & ((read_banks & egress_banks) != 8'd0))
                        & ~(ingress_grant & (ingress_half == egress_half));
 
-  // A staged word waits in its bank's data register, loaded when the word arrived
+  // A staged word waits in its bank's data register, loaded when the word
+  // arrived, until the macro takes it an edge after the staged write. A word
+  // that arrives for the bank in the staged write's cycle is staged in turn
+  // and loaded a cycle late.
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_access[bank]        = 1'b0;
       bank_write[bank]         = 1'b0;
       bank_row[8*bank +: 8]    = read_row[8*bank +: 8];
-      bank_data_load[bank]     = new_valid[bank];
-      bank_data[64*bank +: 64] = new_data[64*bank +: 64];
+      bank_data_load[bank]     = (new_valid[bank] & ~staged_valid[bank]) | late_valid[bank];
+      bank_data[64*bank +: 64] = late_valid[bank] ? late_data : new_data[64*bank +: 64];
       if (bist_active) begin
         bank_access[bank]        = bist_access;
         bank_write[bank]         = bist_write;

@@ -20,6 +20,8 @@ module spu_compact #(
   input  logic [7:0]           new_accept,
   output logic [7:0]           staged_valid,
   output logic [63:0]          staged_row,
+  output logic [7:0]           late_valid,
+  output logic [63:0]          late_data,
   output logic                 busy,
   output logic [15:0]          written,
   output logic                 overflow
@@ -254,6 +256,19 @@ module spu_compact #(
 
     assign staged_row[8*bank +: 8] = stored_row;
   end
+
+  // Load a word that met its bank's staged write a cycle late. Only the
+  // pass's last partial word can, at eight lanes, and pending still holds
+  // its half, since a kernel has one projecting pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= '0;
+    end else begin
+      late_valid <= new_valid & staged_valid;
+    end
+  end
+
+  assign late_data = {32'd0, pending};
 
   assign busy = compacted_valid | (|staged_valid);
 

@@ -20,8 +20,8 @@ module spu_egress (
   input  logic         out_ready,
   output logic         active,
   output logic         waiting,
-  output logic [7:0]   free_row,
-  output logic [7:0]   end_row
+  output logic [8:0]   free_row,
+  output logic [8:0]   end_row
 );
 
   logic [7:0]   base;
@@ -53,7 +53,7 @@ module spu_egress (
   logic [255:0] next_data;
   logic         next_last;
   logic [3:0]   next_count;
-  logic [7:0]   owned_end;
+  logic [8:0]   owned_end;
   logic         permitted;
   logic         have_beat;
   logic         empty_beat;
@@ -229,7 +229,7 @@ module spu_egress (
 
   // Report the rows that egress still owns a cycle late, which only holds
   // the kernel longer, and a read that lost its slot
-  assign owned_end = base + beats[8:1] + {7'd0, beats[0]};
+  assign owned_end = {1'b0, base} + {1'b0, beats[8:1]} + {8'd0, beats[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,7 +237,7 @@ module spu_egress (
       end_row  <= '0;
       waiting  <= 1'b0;
     end else begin
-      free_row <= (read_beat >= beats) ? owned_end : base + read_beat[8:1];
+      free_row <= (read_beat >= beats) ? owned_end : {1'b0, base} + {1'b0, read_beat[8:1]};
       end_row  <= owned_end;
       waiting  <= read_request & ~read_grant;
     end

@@ -39,6 +39,7 @@ module spu_partition #(
 
   logic                 core_reset_early_n;
   logic                 core_reset_n;
+  logic                 cross_reset_n;
   logic                 ring_reset_n;
 
   logic                 request;
@@ -138,6 +139,8 @@ module spu_partition #(
   logic [7:0]           new_accept;
   logic [7:0]           staged_valid;
   logic [63:0]          staged_row;
+  logic [7:0]           late_valid;
+  logic [63:0]          late_data;
   logic                 compact_busy;
   logic [15:0]          compact_written;
   logic                 compact_overflow;
@@ -151,8 +154,8 @@ module spu_partition #(
   logic                 egress_grant;
   logic                 egress_active;
   logic                 egress_waiting;
-  logic [7:0]           egress_free_row;
-  logic [7:0]           egress_end_row;
+  logic [8:0]           egress_free_row;
+  logic [8:0]           egress_end_row;
 
   logic [7:0]           bank_access;
   logic [7:0]           bank_write;
@@ -181,6 +184,14 @@ module spu_partition #(
     .rst_n    (1'b1),
     .data_in  (ring_rst_n),
     .data_out (ring_reset_n)
+  );
+
+  // Bring the ring reset to the core side of the register crossing
+  spu_sync u_cross_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (ring_reset_n),
+    .data_out (cross_reset_n)
   );
 
   // Scan chains are stitched after synthesis
@@ -240,6 +251,7 @@ module spu_partition #(
   ) u_sequencer (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .cross_rst_n           (cross_reset_n),
     .test_mode             (test_mode),
     .partition_id          (partition_id),
     .request               (request),
@@ -386,6 +398,8 @@ module spu_partition #(
     .read_row        (read_row),
     .staged_valid    (staged_valid),
     .staged_row      (staged_row),
+    .late_valid      (late_valid),
+    .late_data       (late_data),
     .new_valid       (new_valid),
     .new_row         (new_row),
     .new_data        (new_data),
@@ -489,6 +503,8 @@ module spu_partition #(
     .new_accept    (new_accept),
     .staged_valid  (staged_valid),
     .staged_row    (staged_row),
+    .late_valid    (late_valid),
+    .late_data     (late_data),
     .busy          (compact_busy),
     .written       (compact_written),
     .overflow      (compact_overflow)

@@ -99,7 +99,7 @@ module spu_ring_stop (
   assign take = arriving_valid & ~arriving_response & (arriving_target == {1'b0, partition_id})
               & ~busy & ~response_valid;
 
-  assign finish     = busy & request & acknowledge_seen & core_up;
+  assign finish     = busy & request & acknowledge_seen;
   assign uop_access = request_address[11:7] == 5'b00010;
   assign approved   = finish & ~acknowledge_error & request_write & uop_access;
 
@@ -123,19 +123,15 @@ module spu_ring_stop (
         request_data    <= arriving_data;
       end
 
-      // Answer at once while the core is in reset
+      // Answer at once while the core is in reset. A request already raised
+      // waits for the core's answer, which is an error if the reset reached
+      // the core before the access was carried out.
       if (take && !core_up) begin
         response_valid <= 1'b1;
         response_error <= 1'b1;
         response_data  <= '0;
       end else if (take) begin
         busy <= 1'b1;
-      end else if (busy && !core_up) begin
-        busy           <= 1'b0;
-        request        <= 1'b0;
-        response_valid <= 1'b1;
-        response_error <= 1'b1;
-        response_data  <= '0;
       end else if (busy && !request && !acknowledge_seen) begin
         request <= 1'b1;
       end else if (finish) begin

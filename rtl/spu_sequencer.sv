@@ -5,6 +5,7 @@ module spu_sequencer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 cross_rst_n,
   input  logic                 test_mode,
   input  logic [2:0]           partition_id,
   input  logic                 request,
@@ -81,8 +82,8 @@ module spu_sequencer #(
   output logic [7:0]           egress_base,
   output logic [15:0]          egress_attributes,
   input  logic                 egress_active,
-  input  logic [7:0]           egress_free_row,
-  input  logic [7:0]           egress_end_row
+  input  logic [8:0]           egress_free_row,
+  input  logic [8:0]           egress_end_row
 );
 
   typedef enum logic [1:0] {
@@ -268,7 +269,7 @@ module spu_sequencer #(
   // Synchronize the ring request
   spu_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (cross_rst_n),
     .data_in  (request),
     .data_out (request_seen)
   );
@@ -331,8 +332,10 @@ module spu_sequencer #(
         access_error = access_write;
       end
       12'h001: begin
+        // Count the kernel busy in its done cycle, since the batch is
+        // released and egress starts an edge after the kernel goes idle
         access_read  = {22'd0, bist_done, |bist_fail, kernel_error, out_overflow, in_overflow,
-                        egress_active, batch_held, bist_running, lock, kernel_busy};
+                        egress_active, batch_held, bist_running, lock, kernel_busy | kernel_done};
         access_error = access_write;
       end
       12'h002: begin
@@ -385,9 +388,12 @@ module spu_sequencer #(
     endcase
   end
 
-  // Serve one request at a time, after the line was seen low
+  // Serve one request at a time, after the line was seen low. Only the ring
+  // reset clears the crossing. While the core is in reset it answers with an
+  // error and carries nothing out, and it holds each answer until the
+  // request falls, so the ring stop and the core agree on every access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cross_rst_n) begin
       cross_state       <= CROSS_IDLE;
       request_was_low   <= 1'b0;
       execute_step      <= '0;
@@ -403,7 +409,12 @@ module spu_sequencer #(
       end
       case (cross_state)
         CROSS_IDLE: begin
-          if (request_seen && request_was_low) begin
+          if (request_seen && request_was_low && !rst_n) begin
+            acknowledge       <= 1'b1;
+            acknowledge_error <= 1'b1;
+            acknowledge_data  <= '0;
+            cross_state       <= CROSS_ACKNOWLEDGE;
+          end else if (request_seen && request_was_low) begin
             access_write   <= request_write;
             access_address <= request_address;
             access_data    <= request_data;
@@ -413,7 +424,12 @@ module spu_sequencer #(
         end
         CROSS_EXECUTE: begin
           execute_step <= execute_step + 2'd1;
-          if (execute_step == 2'd3) begin
+          if (!rst_n) begin
+            acknowledge       <= 1'b1;
+            acknowledge_error <= 1'b1;
+            acknowledge_data  <= '0;
+            cross_state       <= CROSS_ACKNOWLEDGE;
+          end else if (execute_step == 2'd3) begin
             acknowledge       <= 1'b1;
             acknowledge_error <= access_error;
             acknowledge_data  <= access_write ? 32'd0 : access_read;
@@ -433,7 +449,7 @@ module spu_sequencer #(
   // Carry out a register write
   logic write_now;
 
-  assign write_now = cross_state == CROSS_EXECUTE && execute_step == 2'd3 && access_write && !access_error;
+  assign write_now = cross_state == CROSS_EXECUTE && execute_step == 2'd3 && access_write && !access_error && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1016,7 +1032,7 @@ module spu_sequencer #(
   function automatic logic owned(input logic project, input logic [7:0] row_base, input logic [10:0] high_row);
     logic [10:0] row;
     row   = {3'd0, row_base} + high_row;
-    owned = project & egress_active & (row >= {3'd0, egress_free_row}) & (row < {3'd0, egress_end_row});
+    owned = project & egress_active & (row >= {2'd0, egress_free_row}) & (row < {2'd0, egress_end_row});
   endfunction
 
   read_shape_t loaded_shape;

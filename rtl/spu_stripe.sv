@@ -40,9 +40,17 @@ module spu_stripe (
   logic         port_offered;
   logic         port_clk;
   logic         port_beat;
+  logic         port_open;
+  logic         port_first;
+  logic [7:0]   port_descriptor_base;
+  logic [11:0]  port_descriptor_tuples;
+  logic [3:0]   port_descriptor_attributes;
   logic         skid_valid;
   logic         skid_last;
   logic [255:0] skid_data;
+  logic [7:0]   skid_descriptor_base;
+  logic [11:0]  skid_descriptor_tuples;
+  logic [3:0]   skid_descriptor_attributes;
   logic         skid_clk;
   logic         skid_load;
   logic         skid_next;
@@ -145,10 +153,40 @@ module spu_stripe (
 
   assign port_beat = port_valid & port_offered;
 
+  // Frame the batches as the port takes them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else if (port_beat) begin
+      port_open <= ~port_last;
+    end
+  end
+
+  assign port_first = port_beat & ~port_open;
+
+  // Choose the descriptor of a batch when the port takes its first beat
+  assign use_second                 = alternate & parity & ~descriptor_written;
+  assign port_descriptor_base       = use_second ? second_descriptor_base : first_descriptor_base;
+  assign port_descriptor_tuples     = use_second ? second_descriptor_tuples : first_descriptor_tuples;
+  assign port_descriptor_attributes = use_second ? second_descriptor_attributes : first_descriptor_attributes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity <= 1'b0;
+    end else if (descriptor_written) begin
+      parity <= port_first;
+    end else if (port_first) begin
+      parity <= ~parity;
+    end
+  end
+
   // Offer the skid entry first, then the port register
-  assign beat_valid = skid_valid | port_beat;
-  assign beat_last  = skid_valid ? skid_last : port_last;
-  assign beat_data  = skid_valid ? skid_data : port_data;
+  assign beat_valid            = skid_valid | port_beat;
+  assign beat_last             = skid_valid ? skid_last : port_last;
+  assign beat_data             = skid_valid ? skid_data : port_data;
+  assign descriptor_base       = skid_valid ? skid_descriptor_base : port_descriptor_base;
+  assign descriptor_tuples     = skid_valid ? skid_descriptor_tuples : port_descriptor_tuples;
+  assign descriptor_attributes = skid_valid ? skid_descriptor_attributes : port_descriptor_attributes;
 
   // Park the port's beat when the striping unit does not take it
   assign skid_load = port_beat & (skid_valid | ~take_ready);
@@ -175,7 +213,10 @@ module spu_stripe (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= port_data;
+    skid_data                  <= port_data;
+    skid_descriptor_base       <= port_descriptor_base;
+    skid_descriptor_tuples     <= port_descriptor_tuples;
+    skid_descriptor_attributes <= port_descriptor_attributes;
   end
 
   // Promise room for a beat in the next cycle. The beat offered now may
@@ -188,22 +229,6 @@ module spu_stripe (
                 & ~bist_running
                 & ~(skid_next & in_ready)
                 & ~((skid_next | in_ready) & ~take_ready_next);
-    end
-  end
-
-  // Choose the descriptor of the next batch
-  assign use_second            = alternate & parity & ~descriptor_written;
-  assign descriptor_base       = use_second ? second_descriptor_base : first_descriptor_base;
-  assign descriptor_tuples     = use_second ? second_descriptor_tuples : first_descriptor_tuples;
-  assign descriptor_attributes = use_second ? second_descriptor_attributes : first_descriptor_attributes;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity <= 1'b0;
-    end else if (descriptor_written) begin
-      parity <= first_beat;
-    end else if (first_beat) begin
-      parity <= ~parity;
     end
   end
 

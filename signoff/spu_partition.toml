@@ -75,8 +75,8 @@ reason = "tied at the top to the partition's number"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_stop.request", "u_sequencer.acknowledge", "u_bist.uop_write_request", "u_ring_stop.bist_acknowledge", "u_core_reset_sync.data_out"]
-reason = "one-bit request and acknowledge levels of the four-phase ring and BIST handshakes, and the core domain's synchronized reset state, each into an spu_sync"
+from = ["u_ring_stop.request", "u_sequencer.acknowledge", "u_bist.uop_write_request", "u_ring_stop.bist_acknowledge", "u_core_reset_sync.data_out", "u_ring_reset_sync.data_out"]
+reason = "one-bit request and acknowledge levels of the four-phase ring and BIST handshakes, and each domain's synchronized reset state into the other, each into an spu_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,7 +86,7 @@ reason = "ring access fields, held from before request rises until the acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.acknowledge_data", "u_sequencer.acknowledge_error"]
-reason = "response word and error, held from before acknowledge rises until the request falls; the ring stop loads them, and writes the micro-op RAM, on the synchronized acknowledge"
+reason = "response word and error, held from before acknowledge rises until the request falls, which only the ring reset cuts short (the crossing is cleared by it alone); the ring stop loads them, and writes the micro-op RAM, on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
