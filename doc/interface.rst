@@ -408,6 +408,8 @@ last beat is written.
 The striping unit takes no beat while BIST runs, while the next row to be
 written still belongs to a run (see Ownership), and while a held batch and
 a whole waiting batch are present and the next beat starts a third batch.
+A waiting batch then stops with at most two beats taken after the one for
+that row.
 It also pauses for a few cycles while its two-entry write buffer waits for
 bank slots, and before the first beat of each batch until every beat of the
 batch before it has left that buffer. ``in_ready`` follows it by the rule
@@ -424,8 +426,8 @@ on egress: the ``RESULT`` attribute count C from the output descriptor's
 base row, eight attributes a beat in host order, in max(1, ceil(C / 8))
 beats. ``out_count`` is 8 on every beat but the last, which carries
 C - 8 x (beats - 1), and 0 when the result is empty. ``out_last`` marks the
-last beat. Attributes above ``out_count`` are zero. A run without a
-projecting micro-op sends nothing.
+last beat. Attributes above ``out_count`` are zero. A run in which no
+projecting micro-op ran, a refused one included, sends nothing.
 
 Register ring
 -------------
@@ -451,19 +453,24 @@ master, partitions 0, 1, 2, 3, 7, 6, 5, 4, master. The master sends a
 request flit (``response`` = 0) with the target and address. The stop
 whose ``partition_id`` equals the target takes the flit off the ring,
 carries out the access and later puts a response flit (``response`` = 1,
-same target and address, ``data`` the read data, ``error`` set on refusal)
-into the next empty slot. Every other flit passes unchanged. A request
+the request's target, address and write bit, ``data`` the read data or 0
+for a write or an error, ``error`` set on refusal) into the next empty
+slot. Every other flit passes unchanged. A request
 that comes back to the master unanswered gets an error response.
 
-Every access spends 16 ring cycles passing the eight stops. A
+Every access to a partition spends 16 ring cycles passing the eight stops,
+and the master answers targets 8 to 15 itself. A
 partition's core registers are reached through a request and acknowledge
 crossing into ``core_clk``, which adds some ring cycles more. While the
-partition's core reset is asserted its stop answers every access at once
-with an error, and an access that it is serving when the reset is
-asserted also gets an error. The stop sees the reset through the
+partition's core reset is asserted every access to it is answered with an
+error and has no effect. An access that the core has not answered when
+its reset arrives also gets an error and has no effect, and one that it
+answered before keeps that answer. The stop sees the reset through the
 partition's core reset synchronizer and then a two-flop synchronizer on
 ``ring_clk``, so an access that reaches it within three ring cycles after
 ``core_rst_n`` rises may still be refused. Later accesses are served.
+The ring reset also clears the core side of the crossing, so the crossing
+needs it at power-up.
 
 Cluster registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,8 +519,8 @@ error. Reads never change state.
      - ``STATUS``
      - read
      - bit 0 kernel busy (armed or running), bit 1 lock held, bit 2 BIST
-       running, bit 3 input batch held, bit 4 result held for egress,
-       bit 5 ``in_overflow``, bit 6 ``out_overflow``, bit 7
+       running, bit 3 input batch held, bit 4 result held for egress
+       (from the run's end until its last beat is sent), bit 5 ``in_overflow``, bit 6 ``out_overflow``, bit 7
        ``kernel_error``, bit 8 BIST failed, bit 9 BIST done
    * - 0x002
      - ``LOCK``
@@ -525,8 +532,8 @@ error. Reads never change state.
      - read, write
      - write: bits 5:0 first micro-op, bits 23:8 further runs R, bit 30
        share, bit 31 cancel (see Kernels); read: bits 15:0 the count of
-       finished runs, bits 31:16 the runs still to come after the current
-       one
+       runs finished since the core reset (wraps at 65,536), bits 31:16
+       the runs still to come after the current one
    * - 0x004
      - ``INGRESS``
      - read, write
@@ -710,8 +717,8 @@ are read by two accesses, so they belong together only when no reduction
 falls between them, which is certain while no kernel is busy.
 
 A ``KERNEL`` write with bit 31 set is a cancel. It is never refused and
-ignores the other bits. A kernel that is armed and holds no batch yet is
-dropped at once: it becomes idle without a run, and the finished count
+ignores the other bits. A kernel that is armed and holds no whole batch
+yet (a batch is whole once its last beat is written) is dropped at once: it becomes idle without a run, and the finished count
 stays as it was. A kernel that is running, or armed with a held batch,
 ends after its current run. Either way the count of runs to come reads 0
 from the cancel on. A cancel without a kernel does nothing.
@@ -780,29 +787,34 @@ Ownership and order where requests meet
        meet.
    * - descriptors and constants
      - Written only under the lock, so never while a kernel is armed or
-       running. A kernel uses the values present at its start. Ingress
-       latches its descriptor when it takes the first beat of a batch, and
+       running. A kernel uses the values present at its start. A run
+       takes A and N of its batch from the descriptor latched for that
+       batch. Ingress latches its descriptor when it takes the first beat
+       of a batch, and
        a batch whose first beat is taken in the cycle in which a ``DESC``
        write is carried out, or in the cycle after, uses the old value.
    * - ingress descriptor
      - Written at any time, without the lock. Latched when the first beat
        of each batch is taken, so a later ``INGRESS`` write takes effect at
        the next batch. The write takes effect over three core cycles. A
-       batch whose first beat is taken in them can still use a descriptor
-       named before the write, and the new order starts at D0 with the
+       batch whose first beat is taken in them uses the old D0, the old D1
+       or the new D0, and the new order starts at D0 with the
        first batch whose first beat is taken in the last of them or later.
        The write's response comes much later, so the first batch sent
        after it uses the new D0.
    * - sticky flags and ``CLEAR``
      - An ``in_overflow``, ``out_overflow`` or ``kernel_error`` event in
        the cycle in which a ``CLEAR`` write is carried out is cleared with
-       the flags.
+       the flags. A beat that the striping unit drops after a ``CLEAR``
+       sets ``in_overflow`` again, even if the port took it before the
+       ``CLEAR``.
    * - ``KERNEL`` cancel and a run's end
      - A cancel in the cycle in which a run ends, or in which an armed
        kernel takes its batch, lets that run finish and stops the kernel
        after it. The finished count is the same whichever comes first.
    * - west and east ingress buses
-     - Independent. On one bus, beats for different partitions keep the
+     - Independent while the receive buffer has room. Once its oldest
+       entry waits for a stopped bus, the other bus waits too. On one bus, beats for different partitions keep the
        order in which the distributor took them, and a partition that is
        not ready stops the bus behind it.
    * - west and east egress buses
@@ -841,20 +853,23 @@ must last at least eight cycles of its own clock with that clock running.
        kernels, descriptors, constants, the lock, the ingress and output
        areas, link-up, credits and the buses. Data registers keep their
        values: bank contents, staged and queued data words, and the lanes'
-       group registers, which a kernel start clears. Beats in flight are
-       lost. Ring accesses to a partition get an error while its core
-       reset is asserted, and an access that the partition is serving
-       gets one too. The cluster registers still answer, with
+       group registers, which a kernel start clears. ``RESULT``,
+       ``CYCLES``, ``GROUP0`` to ``GROUP3``, the finished count, the tuple
+       count in ``INGRESS`` and the sticky flags read 0. Beats in flight
+       are lost. Ring accesses to a partition get an error, and have no
+       effect, while its core reset is asserted, and so does an access
+       that the core had not answered when the reset arrived. The cluster
+       registers still answer, with
        ``CLUSTER_STATUS`` bit 2 set. BIST stops and its flags read 0. The
        host sees link-up fall and restarts from the link-up handshake. The
        micro-op RAM and the micro-op low word held in the ring stop keep
        their contents.
    * - ``ring_rst_n`` alone
      - Clears the ring master and the ring stops, including the held
-       micro-op low word. An access in flight is lost without a response,
-       and a write in flight may or may not have been carried out. The
-       core side finishes or drops the crossing cleanly, so the first
-       access after the reset is served normally. A running BIST waits
+       micro-op low word, and the core side of each register crossing. An
+       access in flight is lost without a response, and a write in flight
+       may or may not have been carried out. The first access after the
+       reset is served normally. A running BIST waits
        for the reset to end before its next micro-op RAM write and then
        completes. Kernels, links, the lock and the core registers are
        untouched.

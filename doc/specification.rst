@@ -179,9 +179,13 @@ half-rows go in the same cycle.
 A pass reads only the input area and writes only the output area, and a
 kernel has at most one projecting pass, so no pass reads what another
 writes. Passes therefore issue back to back: the sequencer fetches and
-checks the next micro-op while the current pass reads. A pass of fewer
-than about five reads can leave a gap of a few cycles before the next one,
-since the fetch takes that long.
+checks the next micro-op while the current pass reads, which takes six
+cycles from the start of the pass. A later pass issues its first read at
+most max(1, 7 - r) cycles after the last read of a pass of r reads. The
+pass after the projecting pass can start up to two cycles later still,
+while the projecting pass's last words wait for banks that it reads.
+Waits for ingress writes, egress reads and output rows that egress still
+owns come on top.
 
 A 512-tuple, four-attribute batch passes a project-and-aggregate kernel at
 six lanes in 342 reads plus about six cycles of fill, which ``CYCLES``
@@ -588,8 +592,9 @@ The requirements' peak load has all eight partitions running aggregate
 kernels on alternating-bit data, every bank read in every cycle and both
 host links streaming. At six lanes these cannot all hold at once. The
 testbench run ``+test=virus`` builds the nearest load that the design
-reaches, and the power for the drop analysis is taken from its whole
-window.
+reaches. Its figures, and the power for the drop analysis, are taken
+over the virus window, from the end of every partition's second run to
+the earliest end of a sixth run, two before the last of eight.
 
 .. list-table::
    :header-rows: 1
