@@ -196,7 +196,9 @@ Resets and test
 
 The two resets are asynchronous, active low, and independent, so you can
 assert and release them in either order. Each must last at least eight
-cycles of its own clock with that clock running. After ``core_rst_n`` is
+cycles of its own clock with that clock running. Assert both at power-up,
+since the ring reset also clears the core side of each partition's
+register crossing. After ``core_rst_n`` is
 released, ``host_rx_link_up`` and ``host_tx_link_up`` rise together 16 core
 cycles after the cluster's synchronized reset. Until then the cluster
 ignores host beats, and the host must hold both credit counts at zero. After ``ring_rst_n`` is released,
