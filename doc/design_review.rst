@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone before design work.
 Concrete cases were worked through it for three classes of failure
 (ordinary operation, limits and mode changes, budgets), and only faults
 shown by a failing case were kept. A second review of the plan, made by
-reading alone, added the cases S1 to S5. A review of the registered
+reading alone, added the cases S1 to S6. A review of the registered
 partition boundary and the queued batch set-up, worked through the
 requirements and the specification, added the cases P1 to P9. Every fault below changed the plan,
 and the last column names the testbench run (``+test=NAME``) or the flow
@@ -90,10 +90,11 @@ run that shows the fix.
        registers, and after a short ring reset a stale acknowledge
        returns old data.
      - serious
-     - The core reset crosses into the ring stop, which answers with an
-       error while it is asserted. The stop resets into waiting for the
-       acknowledge to be low, and the core serves a request only after
-       seeing it low since its own reset.
+     - The core side of the crossing answers with an error, and carries
+       nothing out, while the core is in reset. The stop resets into
+       waiting for the acknowledge to be low, and the core serves a
+       request only after seeing it low since the ring reset, which alone
+       clears the crossing.
      - ``core_reset`` and ``ring_reset``, each with an access in the
        first cycle after the reset
    * - L5
@@ -176,6 +177,15 @@ run that shows the fix.
      - BIST is refused unless the partition is quiet, and ``in_ready``
        stays low while it runs.
      - ``bist``
+   * - S6
+     - After a short core reset, a ring write answered with an error can
+       still execute: the stop sees the reset two ring flops late, after
+       the core has left its reset and served the request.
+     - serious
+     - The core decides. Its side of the crossing, cleared only by the
+       ring reset, answers with an error while the core is in reset, and
+       the stop waits for that answer once it has raised its request.
+     - TESTNAME
    * - P1
      - The virus sets every attribute of beat b by the parity of b alone,
        so each bank holds one value in every row, whole-row reads leave the

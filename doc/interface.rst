@@ -462,10 +462,11 @@ Every access to a partition spends 16 ring cycles passing the eight stops,
 and the master answers targets 8 to 15 itself. A
 partition's core registers are reached through a request and acknowledge
 crossing into ``core_clk``, which adds some ring cycles more. While the
-partition's core reset is asserted every access to it is answered with an
-error and has no effect. An access that the core has not answered when
-its reset arrives also gets an error and has no effect, and one that it
-answered before keeps that answer. The stop sees the reset through the
+partition's core logic is in reset (see Resets) every access to it is
+answered with an error and has no effect, and so is an access still in
+progress when the logic enters reset. An access carried out before then
+keeps its answer, and the reset clears what it wrote. The stop sees the
+reset through the
 partition's core reset synchronizer and then a two-flop synchronizer on
 ``ring_clk``, so an access that reaches it within three ring cycles after
 ``core_rst_n`` rises may still be refused. Later accesses are served.
@@ -857,8 +858,8 @@ must last at least eight cycles of its own clock with that clock running.
        ``CYCLES``, ``GROUP0`` to ``GROUP3``, the finished count, the tuple
        count in ``INGRESS`` and the sticky flags read 0. Beats in flight
        are lost. Ring accesses to a partition get an error, and have no
-       effect, while its core reset is asserted, and so does an access
-       that the core had not answered when the reset arrived. The cluster
+       effect, while its core logic is in reset, and so does an access
+       still in progress when the logic enters reset. The cluster
        registers still answer, with
        ``CLUSTER_STATUS`` bit 2 set. BIST stops and its flags read 0. The
        host sees link-up fall and restarts from the link-up handshake. The
