@@ -185,7 +185,10 @@ run that shows the fix.
      - The core decides. Its side of the crossing, cleared only by the
        ring reset, answers with an error while the core is in reset, and
        the stop waits for that answer once it has raised its request.
-     - TESTNAME
+     - ``reset_write``: ``INGRESS``, ``LOCK`` and arming ``KERNEL``
+       writes with an eight-cycle core reset falling at 41 points around
+       the request, and ``reset_crossing`` for reads and refused micro-op
+       writes
    * - P1
      - The virus sets every attribute of beat b by the parity of b alone,
        so each bank holds one value in every row, whole-row reads leave the
