@@ -690,19 +690,19 @@ module marcasite_spu_tb;
         if (got.count > 8)
           report_error($sformatf("host_tx_count of half %0d is %0d", h, got.count));
         if (expected_egress[partition].size() == 0) begin
-          report_error($sformatf("unexpected egress beat from partition %0d on half %0d (count %0d, last %b)",
-                                 partition, h, got.count, got.last));
+          egress_error(partition, $sformatf("unexpected egress beat from partition %0d on half %0d (count %0d, last %b)",
+                                            partition, h, got.count, got.last));
           continue;
         end
         want = expected_egress[partition].pop_front();
         if (got.count !== want.count || got.last !== want.last)
-          report_error($sformatf("partition %0d egress beat %0d on half %0d: count %0d last %b, expected count %0d last %b",
-                                 partition, tx_received_from[partition] - 1, h, got.count, got.last, want.count, want.last));
+          egress_error(partition, $sformatf("partition %0d egress beat %0d on half %0d: count %0d last %b, expected count %0d last %b",
+                                            partition, tx_received_from[partition] - 1, h, got.count, got.last, want.count, want.last));
         for (int j = 0; j < 8; j++)
           if (got.data[32 * j +: 32] !== want.data[32 * j +: 32]) begin
-            report_error($sformatf("partition %0d egress beat %0d on half %0d: attribute %0d is %h, expected %h",
-                                   partition, tx_received_from[partition] - 1, h, j,
-                                   got.data[32 * j +: 32], want.data[32 * j +: 32]));
+            egress_error(partition, $sformatf("partition %0d egress beat %0d on half %0d: attribute %0d is %h, expected %h",
+                                              partition, tx_received_from[partition] - 1, h, j,
+                                              got.data[32 * j +: 32], want.data[32 * j +: 32]));
             break;
           end
       end
@@ -731,6 +731,36 @@ module marcasite_spu_tb;
       end
     end
   end
+
+  // Tally the wrong egress beats of one partition instead of reporting each, for tests in which one fault spoils a
+  // whole run of beats and the rest of the test must still run
+  int tally_partition = -1;
+  int unsigned tally_count = 0;
+  string tally_first = "";
+
+  function automatic void egress_error(input int partition, input string message);
+    if (partition != tally_partition) begin
+      report_error(message);
+      return;
+    end
+    if (tally_count == 0)
+      tally_first = message;
+    tally_count++;
+  endfunction
+
+  function automatic void tally_start(input int partition);
+    tally_partition = partition;
+    tally_count = 0;
+    tally_first = "";
+  endfunction
+
+  // Report the tallied beats as one error
+  function automatic void tally_report(input string what);
+    if (tally_count > 0)
+      report_error($sformatf("%s: %0d wrong egress beats, the first: %s", what, tally_count, tally_first));
+    tally_partition = -1;
+    tally_count = 0;
+  endfunction
 
   function automatic void tx_measure_start();
     tx_halves = 0;
@@ -3430,10 +3460,131 @@ module marcasite_spu_tb;
     reg_expect(partition, REG_INGRESS, {4'd0, 12'd100, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the batch through D0 again");
   endtask
 
+  // Wait for a partition's expected egress beats, and report those that never come without ending the run
+  task automatic wait_egress_or_report(input int partition, input int unsigned timeout_cycles);
+    longint unsigned start;
+    start = core_cycle;
+    while (expected_egress[partition].size() > 0 && core_cycle - start < timeout_cycles)
+      @(negedge core_clk);
+    if (expected_egress[partition].size() > 0) begin
+      report_error($sformatf("partition %0d: %0d egress beats still missing after %0d cycles", partition,
+                             expected_egress[partition].size(), timeout_cycles));
+      expected_egress[partition].delete();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ingress_latch: a third batch keeps the descriptor it met when its first beat was taken
+
+  task automatic test_ingress_latch();
+    attribute_t attrs[$];
+    spu_batch batch[3];
+    spu_kernel_result result;
+    int partition = 1;
+    int unsigned done;
+    longint unsigned port_beats;
+
+    for (int round = 0; round < 2; round++) begin
+      phase(round == 0 ? "partition 1: INGRESS rewritten while the first beat of a third batch waits"
+                       : "partition 1: DESC0 rewritten under the lock while the first beat of a third batch waits");
+      reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the batches");
+      clear_flags(partition);
+      take_lock(partition);
+      write_desc(partition, 0, make_desc(0, 40, 2));
+      write_desc(partition, 1, make_desc(64, 30, 2));
+      write_desc(partition, 2, make_desc(20, 9, 2));
+      write_desc(partition, 9, make_desc(128, 2048, 1));
+      write_uop(partition, 0, make_uop(1, 0, 1, 1, 1, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'h01));
+      release_lock(partition);
+      write_ingress_pair(partition, 0, 1);
+      done = kernels_done[partition];
+
+      // Queue all three batches at once, so that the third follows the second without a gap and its first beat is
+      // taken in the cycle after the second batch's last beat
+      port_beats = spu_port_record::in_beats[partition];
+      for (int i = 0; i < 3; i++) begin
+        random_batch(attrs, i == 1 ? 30 : 40, 2);
+        batch[i] = send_batch(partition, attrs);
+      end
+      if (batch[2].descriptor != 0 || batch[2].tuples != 40)
+        report_error("model: expected the third batch through D0 with 40 tuples");
+      wait_cycles(300);
+      if (port_checked() && spu_port_record::in_beats[partition] != port_beats + 19)
+        report_error($sformatf("partition 1 took %0d beats of three batches of 10, 8 and 10 beats, expected 19 with the third batch's first",
+                               spu_port_record::in_beats[partition] - port_beats));
+      else if (port_checked())
+        phase("19 beats taken at the port, the third batch's first among them");
+      reg_expect(partition, REG_STATUS, 32'h8, 32'h1F, "STATUS two batches held, no kernel");
+
+      // Change what D0 names or holds only now, after the third batch's first beat was taken
+      if (round == 0) begin
+        write_ingress(partition, 2);
+      end else begin
+        take_lock(partition);
+        write_desc(partition, 0, make_desc(20, 9, 2));
+        release_lock(partition);
+      end
+
+      phase("three runs armed by one KERNEL write, the third result must hold 40 attributes of the old D0");
+      tally_start(partition);
+      for (int i = 0; i < 3; i++)
+        result = predict_kernel(partition, 0, batch[i], i == 0);
+      arm_runs(partition, 0, 2);
+      wait_kernels(partition, done + 3);
+      wait_egress_or_report(partition, 2000);
+      tally_report(round == 0 ? "results after an INGRESS write behind a waiting first beat"
+                              : "results after a DESC0 write behind a waiting first beat");
+      reg_expect(partition, REG_RESULT, {16'd40, 16'd40}, 32'hFFFF_FFFF, "RESULT of the third run");
+      reg_expect(partition, REG_STATUS, 32'h0, 32'hFF, "STATUS idle and without flags after three batches that fit their descriptors");
+      reg_expect(partition, REG_INGRESS, {4'd0, 12'd40, 16'd0}, 32'h0FFF_0000, "INGRESS tuples of the third batch");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // last_row: results that end at row 255 stay intact until egress has sent them
+
+  task automatic test_last_row();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 2;
+    int unsigned done;
+    int unsigned first_rows[2] = '{224, 240};
+
+    // Four 64-tuple batches of eight attributes fill rows 224 to 255, and 32-tuple ones rows 240 to 255
+    foreach (first_rows[round]) begin
+      int unsigned tuples;
+      tuples = 2 * (256 - first_rows[round]);
+      phase($sformatf("partition 2: four results of %0d attributes at rows %0d to 255, back to back through one KERNEL write",
+                      8 * tuples, first_rows[round]));
+      reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the batches");
+      take_lock(partition);
+      write_desc(partition, 0, make_desc(0, tuples, 8));
+      write_desc(partition, 9, make_desc(first_rows[round], 16 * (256 - first_rows[round]), 1));
+      write_uop(partition, 0, make_uop(1, 1, 1, 0, 0, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'hFF));
+      release_lock(partition);
+      write_ingress(partition, 0);
+      done = kernels_done[partition];
+      tally_start(partition);
+      arm_runs(partition, 0, 3);
+      for (int run = 0; run < 4; run++) begin
+        random_batch(attrs, tuples, 8);
+        batch = send_batch(partition, attrs);
+        result = predict_kernel(partition, 0, batch, run == 0);
+      end
+      wait_kernels(partition, done + 4);
+      wait_egress(partition);
+      tally_report($sformatf("four results at rows %0d to 255", first_rows[round]));
+      check_kernel(partition, result, 0, GROUPS_NONE, cycles);
+    end
+  endtask
+
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[18] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
-                            "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8"};
+  string test_names[20] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
+                            "oversize", "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8", "ingress_latch",
+                            "last_row"};
   bit test_finished = 0;
 
   initial begin
@@ -3541,6 +3692,18 @@ module marcasite_spu_tb;
   initial begin
     wait (selected_test == 17);
     test_stream8();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 18);
+    test_ingress_latch();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 19);
+    test_last_row();
     test_finished = 1;
   end
 
