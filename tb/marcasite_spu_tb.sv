@@ -3580,11 +3580,204 @@ module marcasite_spu_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // reset_crossing: core resets that cut a read and a refused write in the register crossing
+
+  localparam int CROSSING_POINTS = 26;
+  localparam real CROSSING_FIRST_NS = 16.0;
+  localparam real CROSSING_STEP_NS = 0.56;
+
+  // Drop what the bench expects of every partition, since the core reset clears their state
+  function automatic void forget_core_state();
+    rx_flush();
+    foreach (expected_egress[p]) begin
+      expected_egress[p].delete();
+      model[p].clear_core();
+      kernels_done[p] = 0;
+      sticky_in_overflow[p] = 0;
+      sticky_out_overflow[p] = 0;
+      sticky_kernel_error[p] = 0;
+    end
+  endfunction
+
+  // One ring access with core_rst_n pulled low a set time after the bench presents the request, for a number of
+  // core_clk rising edges
+  task automatic access_cut_by_reset(input bit write, input int partition, input bit [11:0] address, input bit [31:0] data,
+                                     input real fall_ns, input int unsigned low_cycles, output bit [31:0] read_data,
+                                     output bit error, output bit reset_first);
+    bit lost;
+    bit answered;
+    real fall_time;
+    real answer_time;
+    answered = 0;
+    fork
+      begin
+        ring_access(write, partition, address, data, read_data, error, lost);
+        answer_time = $realtime;
+        answered = 1;
+      end
+    join_none
+    wait (ring_outstanding);
+    #(fall_ns);
+    fall_time = $realtime;
+    core_rst_n = 0;
+    forget_core_state();
+    repeat (low_cycles) @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1;
+    wait (answered);
+    // The answer crosses every stop on its way back, so a reset that falls more than 16 ring cycles and the core
+    // synchronizer's delay before it reaches the bench fell before the partition answered
+    reset_first = fall_time + 16 * ring_period + 4 * core_period < answer_time;
+    if (lost)
+      report_error($sformatf("ring access to %h of partition %0d lost at a core reset", address, partition));
+
+    // Let the ring stop see the partition out of reset before the next access
+    repeat (6) @(negedge ring_clk);
+  endtask
+
+  // Report the first failure of a sweep as an error and list the others, so that a wide failing window does not end
+  // the run before the rest of the test
+  function automatic void sweep_failure(input int unsigned count, input string message);
+    if (count == 1)
+      report_error(message);
+    else
+      phase(message);
+  endfunction
+
+  task automatic test_reset_crossing();
+    bit [31:0] data;
+    bit error;
+    bit reset_first;
+    bit [31:0] id_value;
+    bit [63:0] entry_value;
+    int partition = 0;
+    int entry = 37;
+    int unsigned refused;
+    int unsigned wrong;
+
+    id_value = {16'h5350, 4'(lanes), 9'd0, 3'(partition)};
+    phase($sformatf("partition 0: reads of ID cut by a core reset of 12 cycles falling %0.2f to %0.2f ns after the request",
+                    CROSSING_FIRST_NS, CROSSING_FIRST_NS + (CROSSING_POINTS - 1) * CROSSING_STEP_NS));
+    refused = 0;
+    wrong = 0;
+    for (int point = 0; point < CROSSING_POINTS; point++) begin
+      real fall_ns;
+      fall_ns = CROSSING_FIRST_NS + point * CROSSING_STEP_NS;
+      access_cut_by_reset(0, partition, REG_ID, 0, fall_ns, 12, data, error, reset_first);
+      if (error) begin
+        refused++;
+      end else if (data !== id_value) begin
+        wrong++;
+        sweep_failure(wrong, $sformatf("read of ID with the core reset falling %0.2f ns after the request answered %h without an error, expected an error or %h",
+                                       fall_ns, data, id_value));
+      end
+    end
+    phase($sformatf("%0d reads refused, %0d served, %0d of them wrong", refused, CROSSING_POINTS - refused, wrong));
+    if (wrong > 1)
+      report_error($sformatf("%0d of %0d reads of ID cut by a core reset answered a wrong value without an error", wrong, CROSSING_POINTS));
+
+    // A known entry first, since a refused high-word write must leave the whole entry as it was
+    entry_value = 64'h1357_9BDF_2468_ACE0;
+    take_lock(partition);
+    write_uop(partition, entry, entry_value);
+    release_lock(partition);
+    phase($sformatf("partition 0: writes of 0xDEADBEEF to UOP%0d's high word without the lock, cut by the same resets", entry));
+    wrong = 0;
+    for (int point = 0; point < CROSSING_POINTS; point++) begin
+      real fall_ns;
+      fall_ns = CROSSING_FIRST_NS + point * CROSSING_STEP_NS;
+      access_cut_by_reset(1, partition, REG_UOP + 2 * entry + 1, 32'hDEAD_BEEF, fall_ns, 12, data, error, reset_first);
+      if (!error) begin
+        wrong++;
+        sweep_failure(wrong, $sformatf("write of UOP%0d's high word without the lock, core reset falling %0.2f ns after the request, answered without an error",
+                                       entry, fall_ns));
+      end
+    end
+    phase($sformatf("%0d of %0d writes without the lock answered without an error", wrong, CROSSING_POINTS));
+    if (wrong > 1)
+      report_error($sformatf("%0d of %0d writes to UOP%0d without the lock answered without an error", wrong, CROSSING_POINTS, entry));
+    take_lock(partition);
+    reg_expect(partition, REG_UOP + 2 * entry, entry_value[31:0], 32'hFFFF_FFFF, "UOP low word after refused writes across core resets");
+    reg_expect(partition, REG_UOP + 2 * entry + 1, entry_value[63:32], 32'hFFFF_FFFF, "UOP high word after refused writes across core resets");
+    release_lock(partition);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_write: writes cut by the shortest core reset
+
+  localparam int CUT_WRITE_POINTS = 41;
+  localparam real CUT_WRITE_FIRST_NS = 4.0;
+  localparam real CUT_WRITE_STEP_NS = 0.4;
+
+  task automatic test_reset_write();
+    bit [31:0] data;
+    bit [31:0] shown;
+    bit error;
+    bit reset_first;
+    bit effect;
+    bit at_reset;
+    int partition = 0;
+    int unsigned refused;
+    int unsigned wrong;
+    bit [11:0] address[3] = '{REG_INGRESS, REG_LOCK, REG_KERNEL};
+    bit [31:0] value[3] = '{32'h18F, 32'h1, 32'h0};
+    string names[3] = '{"INGRESS = 0x18F", "LOCK = 1", "KERNEL arming micro-op 0"};
+    string shown_names[3] = '{"INGRESS", "STATUS", "STATUS"};
+
+    phase($sformatf("partition 0: writes cut by a core reset of eight cycles falling %0.2f to %0.2f ns after the request",
+                    CUT_WRITE_FIRST_NS, CUT_WRITE_FIRST_NS + (CUT_WRITE_POINTS - 1) * CUT_WRITE_STEP_NS));
+    refused = 0;
+    wrong = 0;
+    for (int point = 0; point < CUT_WRITE_POINTS; point++) begin
+      real fall_ns;
+      int kind;
+      fall_ns = CUT_WRITE_FIRST_NS + point * CUT_WRITE_STEP_NS;
+      kind = point % 3;
+      access_cut_by_reset(1, partition, address[kind], value[kind], fall_ns, 8, data, error, reset_first);
+      repeat (8) @(negedge ring_clk);
+      wait_cycles(40);
+
+      // Read the register that shows the write, STATUS for the lock and the kernel
+      reg_read(partition, kind == 0 ? REG_INGRESS : REG_STATUS, shown);
+      case (kind)
+        0: effect = (shown & 32'h1FF) === 32'h18F;
+        1: effect = shown[STATUS_LOCK] === 1'b1;
+        default: effect = shown[STATUS_BUSY] === 1'b1;
+      endcase
+      at_reset = (shown & (kind == 0 ? 32'h0FFF_01FF : 32'h3FF)) === 32'h0;
+
+      // A refused write leaves the register at its reset value, and one that was answered takes effect unless the
+      // reset came after the answer
+      if (error) begin
+        refused++;
+        if (!at_reset) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered with an error, yet %s reads %h after the reset",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end
+      end else if (reset_first && !effect) begin
+        wrong++;
+        sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered without an error, yet %s reads %h after the reset",
+                                       names[kind], fall_ns, shown_names[kind], shown));
+      end
+    end
+    phase($sformatf("%0d writes refused, %0d answered without an error, %0d with registers that break the answer",
+                    refused, CUT_WRITE_POINTS - refused, wrong));
+    if (wrong > 1)
+      report_error($sformatf("%0d of %0d writes cut by a core reset left registers that break their answer", wrong, CUT_WRITE_POINTS));
+
+    // Leave partition 0 idle, unlocked and with INGRESS at D0
+    cancel_kernel(partition);
+    release_lock(partition);
+    write_ingress(partition, 0);
+  endtask
+
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[20] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
+  string test_names[22] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
                             "oversize", "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8", "ingress_latch",
-                            "last_row"};
+                            "reset_crossing", "reset_write", "last_row"};
   bit test_finished = 0;
 
   initial begin
@@ -3703,6 +3896,18 @@ module marcasite_spu_tb;
 
   initial begin
     wait (selected_test == 19);
+    test_reset_crossing();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 20);
+    test_reset_write();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 21);
     test_last_row();
     test_finished = 1;
   end
