@@ -131,6 +131,12 @@ module marcasite_spu_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  // Time of the latest core_clk rising edge, for tests that place events against the core clock
+  real core_rise_time = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
   // Watchdog
   initial begin
     #1;
@@ -3581,6 +3587,138 @@ module marcasite_spu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // status_edge: STATUS read at every core cycle around the end of a run
+
+  // The run over 128 five-attribute tuples ends 214 core cycles after its batch's first beat leaves the host at six
+  // lanes. The sweep starts 15 cycles earlier and moves with the run's reads and its reduction of four groups a lane.
+  localparam int STATUS_SWEEP_READS = 30;
+  localparam int STATUS_FIRST_OFFSET = 199;
+
+  // Aim each read 0.28 of a core cycle after a whole cycle from the batch, which puts partition 0's sample of the
+  // request in the middle of a core cycle and keeps each step one cycle long
+  localparam real STATUS_AIM_PHASE = 0.28;
+
+  // Core clock period as the bench applies it, rounded to the time precision
+  real core_step_ns = 0.0;
+
+  task automatic measure_core_step();
+    real first;
+    @(posedge core_clk);
+    first = $realtime;
+    @(posedge core_clk);
+    core_step_ns = $realtime - first;
+  endtask
+
+  // Send a batch and read STATUS so that the read samples the core a set number of core cycles after the batch's first
+  // beat. The read is presented on a ring edge whose phase against the core clock lies within an eighth of a cycle of
+  // the aim, so that each step of the offset moves the sample by exactly one core cycle.
+  task automatic status_at_offset(input int partition, input int start, input attribute_t attrs[$], input int offset,
+                                  output spu_kernel_result result, output bit [31:0] status);
+    spu_batch batch;
+    real ring_fall;
+    real present;
+    real send;
+    real next_fall;
+    real error_cycles;
+    bit error;
+    bit lost;
+
+    @(negedge ring_clk);
+    ring_fall = $realtime;
+    next_fall = core_rise_time + core_step_ns / 2.0;
+    present = 0.0;
+    send = 0.0;
+    for (int lead = 0; lead < 8; lead++) begin
+      real ideal;
+      present = ring_fall + ring_period * (ring_lead_cycles(offset) + lead);
+      ideal = present + ring_period / 2.0 - (offset + STATUS_AIM_PHASE) * core_step_ns;
+      error_cycles = (ideal - next_fall) / core_step_ns;
+      error_cycles = error_cycles - $floor(error_cycles + 0.5);
+      send = ideal - error_cycles * core_step_ns;
+      if (error_cycles < 0.125 && error_cycles > -0.125)
+        break;
+    end
+
+    // Queue the batch a quarter cycle before the core falling edge on which the host sends its first beat
+    #(send - core_step_ns / 4.0 - $realtime);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, start, batch);
+
+    // Queue the read a nanosecond before the ring falling edge on which the bench presents it
+    #(present - 1.0 - $realtime);
+    ring_access(0, partition, REG_STATUS, 0, status, error, lost);
+    if (error || lost)
+      report_error($sformatf("read of STATUS at offset %0d refused (error %b, lost %b)", offset, error, lost));
+  endtask
+
+  function automatic int ring_lead_cycles(input int offset);
+    return int'($ceil((offset + 4) * core_step_ns / ring_period)) + 1;
+  endfunction
+
+  task automatic test_status_edge();
+    attribute_t attrs[$];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] status;
+    int partition = 0;
+    int unsigned done;
+    int unsigned before_count;
+    int unsigned after_count;
+    int first_offset;
+    bit [31:0] after_status;
+    string what;
+
+    phase("partition 0: a projecting micro-op at 21 and a filter and aggregate micro-op at 22 over 128 five-attribute tuples");
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the runs");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 128, 5));
+    write_desc(partition, 9, make_desc(128, 128, 5));
+    write_const(partition, 1, 32'h8000_0000);
+    write_uop(partition, 21, make_uop(1, 0, 1, 0, 0, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'h1F));
+    write_uop(partition, 22, make_uop(1, 0, 0, 1, 0, 0, 0, 1, FOP_BELOW, 1, 2, 1, 0, 8'h00));
+    release_lock(partition);
+    write_ingress(partition, 0);
+    measure_core_step();
+
+    first_offset = STATUS_FIRST_OFFSET - ceil_div(128 * 5, 6) - 4 * 6 + ceil_div(128 * 5, lanes) + 4 * lanes;
+    for (int variant = 0; variant < 2; variant++) begin
+      int start;
+      start = variant == 0 ? 21 : 22;
+      after_status = variant == 0 ? 32'h010 : 32'h000;
+      what = variant == 0 ? "projecting run, transmit credits withheld" : "run without projection";
+      phase($sformatf("%s: %0d runs, STATUS read %0d to %0d core cycles after the batch's first beat", what, STATUS_SWEEP_READS,
+                      first_offset, first_offset + STATUS_SWEEP_READS - 1));
+      done = kernels_done[partition];
+      before_count = 0;
+      after_count = 0;
+      arm_kernel(partition, start);
+      for (int read = 0; read < STATUS_SWEEP_READS; read++) begin
+        tx_grant = 0;
+        random_batch(attrs, 128, 5);
+        status_at_offset(partition, start, attrs, first_offset + read, result, status);
+        if ((status & 32'h1FF) === 32'h009)
+          before_count++;
+        else if ((status & 32'h1FF) === after_status)
+          after_count++;
+        else
+          report_error($sformatf("%s: STATUS %h at %0d core cycles after the batch's first beat, expected %h before the run's end or %h after it",
+                                 what, status, first_offset + read, 32'h009, after_status));
+
+        // Arm the next run while the result leaves, since a kernel may be armed while egress sends
+        tx_grant = 1;
+        if (read + 1 < STATUS_SWEEP_READS)
+          arm_kernel(partition, start);
+        wait_egress(partition);
+      end
+      wait_kernels(partition, done + STATUS_SWEEP_READS);
+      check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+      phase($sformatf("%s: %0d reads before the run's end, %0d after it", what, before_count, after_count));
+      if (before_count == 0 || after_count == 0)
+        report_error($sformatf("%s: the STATUS reads did not reach both sides of the run's end", what));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // reset_crossing: core resets that cut a read and a refused write in the register crossing
 
   localparam int CROSSING_POINTS = 26;
@@ -3775,9 +3913,9 @@ module marcasite_spu_tb;
 
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[22] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
+  string test_names[23] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
                             "oversize", "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8", "ingress_latch",
-                            "reset_crossing", "reset_write", "last_row"};
+                            "reset_crossing", "reset_write", "last_row", "status_edge"};
   bit test_finished = 0;
 
   initial begin
@@ -3909,6 +4047,12 @@ module marcasite_spu_tb;
   initial begin
     wait (selected_test == 21);
     test_last_row();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 22);
+    test_status_edge();
     test_finished = 1;
   end
 
