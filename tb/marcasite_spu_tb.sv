@@ -3587,6 +3587,58 @@ module marcasite_spu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // partial_word: the last partial word of a projecting pass that another pass follows
+
+  // Values 0 to 7 with a few larger ones, from a fixed sequence so that every build and start sees the same batches
+  function automatic void small_values(ref attribute_t attrs[$], input int unsigned count, ref bit [31:0] state);
+    attrs.delete();
+    for (int unsigned k = 0; k < count; k++) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      attrs.push_back(state[31:28] == 4'hF ? {16'd0, state[23:8]} : {29'd0, state[27:25]});
+    end
+  endfunction
+
+  localparam int PARTIAL_WORD_BATCHES = 4;
+  localparam bit [31:0] PARTIAL_WORD_START = 32'd4;
+
+  task automatic test_partial_word();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] state;
+    int partition = 7;
+    int unsigned done;
+
+    phase($sformatf("partition 7: %0d batches of 384 small values, a projecting pass with a filter on attribute 0 != 2, then a filter pass",
+                    PARTIAL_WORD_BATCHES));
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the batches");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(13, 384, 1));
+    write_desc(partition, 9, make_desc(132, 384, 1));
+    write_const(partition, 1, 2);
+    write_uop(partition, 24, make_uop(0, 0, 1, 0, 0, 0, 9, 0, FOP_NOT_EQUAL, 1, 0, 0, 0, 8'h01));
+    write_uop(partition, 25, make_uop(1, 0, 0, 0, 0, 0, 0, 0, FOP_BELOW, 1, 0, 0, 0, 8'h00));
+    release_lock(partition);
+    write_ingress(partition, 0);
+    done = kernels_done[partition];
+
+    // One standing kernel takes the batches in turn, and each result is checked word by word on egress
+    tally_start(partition);
+    arm_runs(partition, 24, PARTIAL_WORD_BATCHES - 1);
+    state = PARTIAL_WORD_START;
+    for (int run = 0; run < PARTIAL_WORD_BATCHES; run++) begin
+      small_values(attrs, 384, state);
+      batch = send_batch(partition, attrs);
+      result = predict_kernel(partition, 24, batch, run == 0);
+    end
+    wait_kernels(partition, done + PARTIAL_WORD_BATCHES);
+    wait_egress(partition);
+    tally_report($sformatf("%0d results of a projecting pass followed by a filter pass", PARTIAL_WORD_BATCHES));
+    check_kernel(partition, result, 0, GROUPS_NONE, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // status_edge: STATUS read at every core cycle around the end of a run
 
   // The run over 128 five-attribute tuples ends 214 core cycles after its batch's first beat leaves the host at six
@@ -3913,9 +3965,9 @@ module marcasite_spu_tb;
 
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[23] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
+  string test_names[24] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
                             "oversize", "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8", "ingress_latch",
-                            "reset_crossing", "reset_write", "last_row", "status_edge"};
+                            "reset_crossing", "reset_write", "last_row", "partial_word", "status_edge"};
   bit test_finished = 0;
 
   initial begin
@@ -4052,6 +4104,12 @@ module marcasite_spu_tb;
 
   initial begin
     wait (selected_test == 22);
+    test_partial_word();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 23);
     test_status_edge();
     test_finished = 1;
   end
