@@ -66,13 +66,13 @@
       "+test=virus",
       "+test=stream8",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,reset_crossing,reset_write",
       "+test=bist",
-      "+test=cycles,widths",
+      "+test=cycles,widths,ingress_latch",
       "+test=back_to_back,standing",
-      "+test=two_sided,backpressure",
-      "+test=lock,cancel",
-      "+test=oversize,zero_fields",
+      "+test=two_sided,backpressure,partial_word",
+      "+test=lock,cancel,status_edge",
+      "+test=oversize,zero_fields,last_row",
       "+test=alternate,pairs"
     ]
   },
