@@ -179,9 +179,13 @@ half-rows go in the same cycle.
 A pass reads only the input area and writes only the output area, and a
 kernel has at most one projecting pass, so no pass reads what another
 writes. Passes therefore issue back to back: the sequencer fetches and
-checks the next micro-op while the current pass reads. A pass of fewer
-than about five reads can leave a gap of a few cycles before the next one,
-since the fetch takes that long.
+checks the next micro-op while the current pass reads, which takes six
+cycles from the start of the pass. A later pass issues its first read at
+most max(1, 7 - r) cycles after the last read of a pass of r reads. The
+pass after the projecting pass can start up to two cycles later still,
+while the projecting pass's last words wait for banks that it reads.
+Waits for ingress writes, egress reads and output rows that egress still
+owns come on top.
 
 A 512-tuple, four-attribute batch passes a project-and-aggregate kernel at
 six lanes in 342 reads plus about six cycles of fill, which ``CYCLES``
@@ -207,12 +211,22 @@ raises a request line, which reaches ``core_clk`` through ``spu_sync``. The
 core carries out the access, holds the read data and error stable and
 raises an acknowledge line, which reaches ``ring_clk`` through
 ``spu_sync``. The stop then takes the result and drops its request, and the
-core drops its acknowledge (four-phase). The core serves a request only
-after it has seen the line low since its own reset ended, and the stop
-comes out of its reset waiting for the acknowledge to be low. The core
-reset also crosses into the stop through ``spu_sync``; while it is
-asserted the stop answers at once with an error and abandons a pending
-request.
+core drops its acknowledge (four-phase). The core side of the crossing is
+cleared only by the ring reset, which reaches ``core_clk`` through a
+second ``spu_sync``. It serves a request only after it has seen the line
+low since that reset, and the stop comes out of its reset waiting for the
+acknowledge to be low.
+
+The core reset decides, on the core side, whether an access is carried
+out. While the core logic is in reset the crossing answers every request
+with an error and carries nothing out, and an access still in progress
+when the reset arrives is answered with an error in the same cycle. An
+answer already given is held until the request falls. The core reset
+also reaches the stop through ``spu_sync``, so that the stop answers an
+access that arrives during the reset at once, without raising its
+request. A request already raised always waits for the core's answer, so
+the stop and the core agree on every access whatever the length and phase
+of the reset.
 
 A micro-op RAM write is approved by the core through the same crossing
 (lock held), and then written by the stop on ``ring_clk``. BIST writes to
@@ -578,8 +592,9 @@ The requirements' peak load has all eight partitions running aggregate
 kernels on alternating-bit data, every bank read in every cycle and both
 host links streaming. At six lanes these cannot all hold at once. The
 testbench run ``+test=virus`` builds the nearest load that the design
-reaches, and the power for the drop analysis is taken from its whole
-window.
+reaches. Its figures, and the power for the drop analysis, are taken
+over the virus window, from the end of every partition's second run to
+the earliest end of a sixth run, two before the last of eight.
 
 .. list-table::
    :header-rows: 1
