@@ -252,6 +252,7 @@ module marcasite_spu_tb;
   logic previous_ring_ready = 0;
   int unsigned ring_accesses = 0;
   real ring_access_times[$];
+  real ring_answer_time = 0.0;
 
   always @(negedge ring_clk) begin
     bit ready;
@@ -308,6 +309,7 @@ module marcasite_spu_tb;
       ring_slot.done = 1;
       ring_slot_full = 0;
       ring_outstanding = 0;
+      ring_answer_time = $realtime;
     end
 
     // Present the request and hold it until taken
@@ -3790,35 +3792,48 @@ module marcasite_spu_tb;
     end
   endfunction
 
+  // Moments of one ring access cut by a core reset, as seen at the cluster ports. The core logic is still in reset
+  // on the third core_clk edge after core_rst_n rises, which is held as last_reset_edge.
+  typedef struct {
+    real taken;
+    real rise;
+    real last_reset_edge;
+    real answer;
+  } cut_timing_t;
+
+  cut_timing_t cut_timing;
+
   // One ring access with core_rst_n pulled low a set time after the bench presents the request, for a number of
-  // core_clk rising edges
+  // core_clk rising edges, with its moments left in cut_timing
   task automatic access_cut_by_reset(input bit write, input int partition, input bit [11:0] address, input bit [31:0] data,
                                      input real fall_ns, input int unsigned low_cycles, output bit [31:0] read_data,
-                                     output bit error, output bit reset_first);
+                                     output bit error);
     bit lost;
     bit answered;
-    real fall_time;
-    real answer_time;
     answered = 0;
     fork
       begin
         ring_access(write, partition, address, data, read_data, error, lost);
-        answer_time = $realtime;
         answered = 1;
       end
     join_none
+
+    // Note the ring edge on which the master takes the request
     wait (ring_outstanding);
+    cut_timing.taken = $realtime + ring_period / 2.0;
+
+    // Pull the reset, then note its release and the last core edge that the logic spends in reset
     #(fall_ns);
-    fall_time = $realtime;
     core_rst_n = 0;
     forget_core_state();
     repeat (low_cycles) @(posedge core_clk);
     #0.2;
+    cut_timing.rise = $realtime;
     core_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    cut_timing.last_reset_edge = $realtime;
     wait (answered);
-    // The answer crosses every stop on its way back, so a reset that falls more than 16 ring cycles and the core
-    // synchronizer's delay before it reaches the bench fell before the partition answered
-    reset_first = fall_time + 16 * ring_period + 4 * core_period < answer_time;
+    cut_timing.answer = ring_answer_time;
     if (lost)
       report_error($sformatf("ring access to %h of partition %0d lost at a core reset", address, partition));
 
@@ -3838,7 +3853,6 @@ module marcasite_spu_tb;
   task automatic test_reset_crossing();
     bit [31:0] data;
     bit error;
-    bit reset_first;
     bit [31:0] id_value;
     bit [63:0] entry_value;
     int partition = 0;
@@ -3854,7 +3868,7 @@ module marcasite_spu_tb;
     for (int point = 0; point < CROSSING_POINTS; point++) begin
       real fall_ns;
       fall_ns = CROSSING_FIRST_NS + point * CROSSING_STEP_NS;
-      access_cut_by_reset(0, partition, REG_ID, 0, fall_ns, 12, data, error, reset_first);
+      access_cut_by_reset(0, partition, REG_ID, 0, fall_ns, 12, data, error);
       if (error) begin
         refused++;
       end else if (data !== id_value) begin
@@ -3877,7 +3891,7 @@ module marcasite_spu_tb;
     for (int point = 0; point < CROSSING_POINTS; point++) begin
       real fall_ns;
       fall_ns = CROSSING_FIRST_NS + point * CROSSING_STEP_NS;
-      access_cut_by_reset(1, partition, REG_UOP + 2 * entry + 1, 32'hDEAD_BEEF, fall_ns, 12, data, error, reset_first);
+      access_cut_by_reset(1, partition, REG_UOP + 2 * entry + 1, 32'hDEAD_BEEF, fall_ns, 12, data, error);
       if (!error) begin
         wrong++;
         sweep_failure(wrong, $sformatf("write of UOP%0d's high word without the lock, core reset falling %0.2f ns after the request, answered without an error",
@@ -3904,41 +3918,63 @@ module marcasite_spu_tb;
     bit [31:0] data;
     bit [31:0] shown;
     bit error;
-    bit reset_first;
-    bit effect;
+    cut_timing_t timing;
+    bit written;
     bit at_reset;
+    bit done_before;
+    bit done_after;
+    real latest_carry;
+    real earliest_carry;
     int partition = 0;
     int unsigned refused;
+    int unsigned before_count;
+    int unsigned after_count;
     int unsigned wrong;
     bit [11:0] address[3] = '{REG_INGRESS, REG_LOCK, REG_KERNEL};
     bit [31:0] value[3] = '{32'h18F, 32'h1, 32'h0};
+    bit [31:0] shown_mask[3] = '{32'h0FFF_01FF, 32'h3FF, 32'h3FF};
+    bit [31:0] shown_written[3] = '{32'h18F, 32'h002, 32'h001};
     string names[3] = '{"INGRESS = 0x18F", "LOCK = 1", "KERNEL arming micro-op 0"};
     string shown_names[3] = '{"INGRESS", "STATUS", "STATUS"};
 
     phase($sformatf("partition 0: writes cut by a core reset of eight cycles falling %0.2f to %0.2f ns after the request",
                     CUT_WRITE_FIRST_NS, CUT_WRITE_FIRST_NS + (CUT_WRITE_POINTS - 1) * CUT_WRITE_STEP_NS));
     refused = 0;
+    before_count = 0;
+    after_count = 0;
     wrong = 0;
     for (int point = 0; point < CUT_WRITE_POINTS; point++) begin
       real fall_ns;
       int kind;
       fall_ns = CUT_WRITE_FIRST_NS + point * CUT_WRITE_STEP_NS;
       kind = point % 3;
-      access_cut_by_reset(1, partition, address[kind], value[kind], fall_ns, 8, data, error, reset_first);
+      access_cut_by_reset(1, partition, address[kind], value[kind], fall_ns, 8, data, error);
+      timing = cut_timing;
       repeat (8) @(negedge ring_clk);
       wait_cycles(40);
 
       // Read the register that shows the write, STATUS for the lock and the kernel
       reg_read(partition, kind == 0 ? REG_INGRESS : REG_STATUS, shown);
-      case (kind)
-        0: effect = (shown & 32'h1FF) === 32'h18F;
-        1: effect = shown[STATUS_LOCK] === 1'b1;
-        default: effect = shown[STATUS_BUSY] === 1'b1;
-      endcase
-      at_reset = (shown & (kind == 0 ? 32'h0FFF_01FF : 32'h3FF)) === 32'h0;
+      written = (shown & shown_mask[kind]) === shown_written[kind];
+      at_reset = (shown & shown_mask[kind]) === 32'h0;
 
-      // A refused write leaves the register at its reset value, and one that was answered takes effect unless the
-      // reset came after the answer
+      // Bound the moment the core carried the write out. Its acknowledge passes the two-flop synchronizer into
+      // ring_clk, the stop's output register, the seven later stops of two registers each and the master's output
+      // register, so the response leaves at least 17 ring cycles later. The request passes the stop's input register
+      // before it crosses into core_clk.
+      latest_carry = timing.answer - ring_period / 2.0 - 17 * ring_period;
+      earliest_carry = timing.taken + ring_period;
+
+      // Decide the write's moment against the reset where the bounds allow. No access is carried out while the logic
+      // is in reset, so one carried out by the last edge it spends in reset was carried out before the reset took it.
+      // The logic runs again from the fourth core edge after the rise, or the fifth when the synchronizer resolves
+      // late.
+      done_before = latest_carry < timing.last_reset_edge;
+      done_after = timing.rise + 5 * core_period < earliest_carry;
+
+      // A refused write leaves its register at the reset value. One answered without an error reads the written
+      // value or the reset value, the reset value when it was carried out before the reset and the written value
+      // when the reset ended before the request could reach the core.
       if (error) begin
         refused++;
         if (!at_reset) begin
@@ -3946,14 +3982,26 @@ module marcasite_spu_tb;
           sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered with an error, yet %s reads %h after the reset",
                                          names[kind], fall_ns, shown_names[kind], shown));
         end
-      end else if (reset_first && !effect) begin
-        wrong++;
-        sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered without an error, yet %s reads %h after the reset",
-                                       names[kind], fall_ns, shown_names[kind], shown));
+      end else begin
+        before_count += done_before;
+        after_count += done_after;
+        if (!written && !at_reset) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered without an error, yet %s reads %h, neither its written nor its reset value",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end else if (done_before && !at_reset) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: carried out before the reset and answered without an error, yet %s reads %h after it",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end else if (done_after && !written) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: the reset ended before the request reached the core, yet %s reads %h",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end
       end
     end
-    phase($sformatf("%0d writes refused, %0d answered without an error, %0d with registers that break the answer",
-                    refused, CUT_WRITE_POINTS - refused, wrong));
+    phase($sformatf("%0d writes refused, %0d answered without an error (%0d known carried out before the reset, %0d after it), %0d with registers that break the answer",
+                    refused, CUT_WRITE_POINTS - refused, before_count, after_count, wrong));
     if (wrong > 1)
       report_error($sformatf("%0d of %0d writes cut by a core reset left registers that break their answer", wrong, CUT_WRITE_POINTS));
 
