@@ -70,6 +70,59 @@ port-check-fault:
 	  echo "port-check-fault: the check passed a partition that drops a request"; exit 1; fi
 	grep -rh "port rule" $(PORT_FAULT)/build/port_check/*.log | head -1
 
+# The cluster bench at eight lanes, on a copy of the RTL with the
+# partition's LANES set to 8 at build time. The sign-off bench builds the
+# cluster at six lanes, and the hazard of the last partial word of a
+# projecting pass that partial_word covers arises only at eight. The lock
+# and cancel tests stop on a CYCLES bound at eight lanes, so only the tests
+# below run here. bench-lanes8-fault shows the check failing on a copy that
+# loads a bank's data register while a staged word still waits in it.
+.PHONY: bench-lanes8 bench-lanes8-fault
+
+LANES8_DIR     ?= build/bench_lanes8
+LANES8_TESTS   ?= partial_word last_row status_edge
+LANES8_THREADS ?= 2
+LANES8_PATCH   ?=
+LANES8_FAULT   := build/bench_lanes8_fault
+
+bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGNS)/$(PARTITION).json)
+
+bench-lanes8:
+	@echo "bench-lanes8: copying the RTL to $(LANES8_DIR) at eight lanes"
+	@rm -rf $(LANES8_DIR)
+	@mkdir -p $(LANES8_DIR)
+	@cp -r rtl $(LANES8_DIR)/rtl
+	@sed -i 's/^\(  parameter int LANES = \)6$$/\18/' $(LANES8_DIR)/rtl/spu_partition.sv
+	@grep -q '^  parameter int LANES = 8$$' $(LANES8_DIR)/rtl/spu_partition.sv \
+	  || { echo "bench-lanes8: no LANES parameter of 6 in rtl/spu_partition.sv"; exit 1; }
+	@$(if $(LANES8_PATCH),patch -s -d $(LANES8_DIR) -p1 < $(LANES8_PATCH))
+	@printf '%s\n' 'module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);' \
+	  '  logic enabled;' '  always_latch' '    if (!CLK)' '      enabled = ENA | SE;' '  assign GCLK = CLK & enabled;' \
+	  'endmodule' > $(LANES8_DIR)/cells.sv
+	@echo "bench-lanes8: building the cluster bench on $(LANES8_THREADS) threads"
+	@verilator --binary --timing --timescale 1ns/1ps -j $(LANES8_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
+	  --Mdir $(LANES8_DIR)/obj --top-module marcasite_spu_tb -o bench -I$(LANES8_DIR)/rtl -Itb \
+	  $(LANES8_DIR)/cells.sv models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	  $(patsubst rtl/%,$(LANES8_DIR)/rtl/%,$(bench_files)) > $(LANES8_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LANES8_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for test in $(LANES8_TESTS); do \
+	  start=$$(date +%s%N); \
+	  $(LANES8_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.943 > $(LANES8_DIR)/$$test.log 2>&1; \
+	  last=$$(grep -v '^- ' $(LANES8_DIR)/$$test.log | tail -1); \
+	  tenths=$$((($$(date +%s%N) - start) / 100000000)); \
+	  echo "bench-lanes8: $$test: $$last ($$((tenths / 10)).$$((tenths % 10)) s)"; \
+	  if [ "$$last" != "BENCH PASS" ]; then grep -m 1 '^ERROR' $(LANES8_DIR)/$$test.log; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "bench-lanes8: FAIL ($$failed runs)"; exit 1; fi
+	@echo "bench-lanes8: PASS"
+
+bench-lanes8-fault:
+	@if $(MAKE) --no-print-directory bench-lanes8 LANES8_DIR=$(LANES8_FAULT) LANES8_PATCH=tests/cases/late_word_load.patch; then \
+	  echo "bench-lanes8-fault: the check passed a partition that overwrites a staged word"; exit 1; fi
+	grep -m 1 '^ERROR' $(LANES8_FAULT)/partial_word.log
+
 ci-flow:
 	$(MAKE) ci-partition THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) early-partition EARLY_ODB=$(CI_P)/5_global_place.odb THREADS=$(CI_FLOW_THREADS)
