@@ -38,7 +38,8 @@ function-%:
 # Continuous integration: the function checks of both levels beside the
 # flow, which takes the partition through global placement with its checks
 # and then runs the early sign-off of each level on what it placed or
-# synthesized. The three run side by side on 5, 5 and 4 threads.
+# synthesized. The three run side by side on 5, 5 and 4 threads, with the
+# port check and the eight-lane bench on 2 threads each.
 CI_THREADS      ?= 5
 CI_FLOW_THREADS ?= 4
 CI_P := $(BUILD)/ci/$(PARTITION)
@@ -47,7 +48,7 @@ CI_T := $(BUILD)/ci/$(TOP)
 .PHONY: ci-flow
 
 ci:
-	$(MAKE) -j 4 function-$(PARTITION) function-$(TOP) ci-flow port-check
+	$(MAKE) -j 5 function-$(PARTITION) function-$(TOP) ci-flow port-check bench-lanes8
 	@echo "ci: every check passed"
 
 # The cluster bench with the partition port checker bound, which the
