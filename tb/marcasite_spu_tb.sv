@@ -131,6 +131,12 @@ module marcasite_spu_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  // Time of the latest core_clk rising edge, for tests that place events against the core clock
+  real core_rise_time = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
   // Watchdog
   initial begin
     #1;
@@ -246,6 +252,7 @@ module marcasite_spu_tb;
   logic previous_ring_ready = 0;
   int unsigned ring_accesses = 0;
   real ring_access_times[$];
+  real ring_answer_time = 0.0;
 
   always @(negedge ring_clk) begin
     bit ready;
@@ -302,6 +309,7 @@ module marcasite_spu_tb;
       ring_slot.done = 1;
       ring_slot_full = 0;
       ring_outstanding = 0;
+      ring_answer_time = $realtime;
     end
 
     // Present the request and hold it until taken
@@ -690,19 +698,19 @@ module marcasite_spu_tb;
         if (got.count > 8)
           report_error($sformatf("host_tx_count of half %0d is %0d", h, got.count));
         if (expected_egress[partition].size() == 0) begin
-          report_error($sformatf("unexpected egress beat from partition %0d on half %0d (count %0d, last %b)",
-                                 partition, h, got.count, got.last));
+          egress_error(partition, $sformatf("unexpected egress beat from partition %0d on half %0d (count %0d, last %b)",
+                                            partition, h, got.count, got.last));
           continue;
         end
         want = expected_egress[partition].pop_front();
         if (got.count !== want.count || got.last !== want.last)
-          report_error($sformatf("partition %0d egress beat %0d on half %0d: count %0d last %b, expected count %0d last %b",
-                                 partition, tx_received_from[partition] - 1, h, got.count, got.last, want.count, want.last));
+          egress_error(partition, $sformatf("partition %0d egress beat %0d on half %0d: count %0d last %b, expected count %0d last %b",
+                                            partition, tx_received_from[partition] - 1, h, got.count, got.last, want.count, want.last));
         for (int j = 0; j < 8; j++)
           if (got.data[32 * j +: 32] !== want.data[32 * j +: 32]) begin
-            report_error($sformatf("partition %0d egress beat %0d on half %0d: attribute %0d is %h, expected %h",
-                                   partition, tx_received_from[partition] - 1, h, j,
-                                   got.data[32 * j +: 32], want.data[32 * j +: 32]));
+            egress_error(partition, $sformatf("partition %0d egress beat %0d on half %0d: attribute %0d is %h, expected %h",
+                                              partition, tx_received_from[partition] - 1, h, j,
+                                              got.data[32 * j +: 32], want.data[32 * j +: 32]));
             break;
           end
       end
@@ -731,6 +739,36 @@ module marcasite_spu_tb;
       end
     end
   end
+
+  // Tally the wrong egress beats of one partition instead of reporting each, for tests in which one fault spoils a
+  // whole run of beats and the rest of the test must still run
+  int tally_partition = -1;
+  int unsigned tally_count = 0;
+  string tally_first = "";
+
+  function automatic void egress_error(input int partition, input string message);
+    if (partition != tally_partition) begin
+      report_error(message);
+      return;
+    end
+    if (tally_count == 0)
+      tally_first = message;
+    tally_count++;
+  endfunction
+
+  function automatic void tally_start(input int partition);
+    tally_partition = partition;
+    tally_count = 0;
+    tally_first = "";
+  endfunction
+
+  // Report the tallied beats as one error
+  function automatic void tally_report(input string what);
+    if (tally_count > 0)
+      report_error($sformatf("%s: %0d wrong egress beats, the first: %s", what, tally_count, tally_first));
+    tally_partition = -1;
+    tally_count = 0;
+  endfunction
 
   function automatic void tx_measure_start();
     tx_halves = 0;
@@ -3430,10 +3468,554 @@ module marcasite_spu_tb;
     reg_expect(partition, REG_INGRESS, {4'd0, 12'd100, 16'h0132}, 32'h0FFF_01FF, "INGRESS tuples of the batch through D0 again");
   endtask
 
+  // Wait for a partition's expected egress beats, and report those that never come without ending the run
+  task automatic wait_egress_or_report(input int partition, input int unsigned timeout_cycles);
+    longint unsigned start;
+    start = core_cycle;
+    while (expected_egress[partition].size() > 0 && core_cycle - start < timeout_cycles)
+      @(negedge core_clk);
+    if (expected_egress[partition].size() > 0) begin
+      report_error($sformatf("partition %0d: %0d egress beats still missing after %0d cycles", partition,
+                             expected_egress[partition].size(), timeout_cycles));
+      expected_egress[partition].delete();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ingress_latch: a third batch keeps the descriptor it met when its first beat was taken
+
+  task automatic test_ingress_latch();
+    attribute_t attrs[$];
+    spu_batch batch[3];
+    spu_kernel_result result;
+    int partition = 1;
+    int unsigned done;
+    longint unsigned port_beats;
+
+    for (int round = 0; round < 2; round++) begin
+      phase(round == 0 ? "partition 1: INGRESS rewritten while the first beat of a third batch waits"
+                       : "partition 1: DESC0 rewritten under the lock while the first beat of a third batch waits");
+      reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the batches");
+      clear_flags(partition);
+      take_lock(partition);
+      write_desc(partition, 0, make_desc(0, 40, 2));
+      write_desc(partition, 1, make_desc(64, 30, 2));
+      write_desc(partition, 2, make_desc(20, 9, 2));
+      write_desc(partition, 9, make_desc(128, 2048, 1));
+      write_uop(partition, 0, make_uop(1, 0, 1, 1, 1, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'h01));
+      release_lock(partition);
+      write_ingress_pair(partition, 0, 1);
+      done = kernels_done[partition];
+
+      // Queue all three batches at once, so that the third follows the second without a gap and its first beat is
+      // taken in the cycle after the second batch's last beat
+      port_beats = spu_port_record::in_beats[partition];
+      for (int i = 0; i < 3; i++) begin
+        random_batch(attrs, i == 1 ? 30 : 40, 2);
+        batch[i] = send_batch(partition, attrs);
+      end
+      if (batch[2].descriptor != 0 || batch[2].tuples != 40)
+        report_error("model: expected the third batch through D0 with 40 tuples");
+      wait_cycles(300);
+      if (port_checked() && spu_port_record::in_beats[partition] != port_beats + 19)
+        report_error($sformatf("partition 1 took %0d beats of three batches of 10, 8 and 10 beats, expected 19 with the third batch's first",
+                               spu_port_record::in_beats[partition] - port_beats));
+      else if (port_checked())
+        phase("19 beats taken at the port, the third batch's first among them");
+      reg_expect(partition, REG_STATUS, 32'h8, 32'h1F, "STATUS two batches held, no kernel");
+
+      // Change what D0 names or holds only now, after the third batch's first beat was taken
+      if (round == 0) begin
+        write_ingress(partition, 2);
+      end else begin
+        take_lock(partition);
+        write_desc(partition, 0, make_desc(20, 9, 2));
+        release_lock(partition);
+      end
+
+      phase("three runs armed by one KERNEL write, the third result must hold 40 attributes of the old D0");
+      tally_start(partition);
+      for (int i = 0; i < 3; i++)
+        result = predict_kernel(partition, 0, batch[i], i == 0);
+      arm_runs(partition, 0, 2);
+      wait_kernels(partition, done + 3);
+      wait_egress_or_report(partition, 2000);
+      tally_report(round == 0 ? "results after an INGRESS write behind a waiting first beat"
+                              : "results after a DESC0 write behind a waiting first beat");
+      reg_expect(partition, REG_RESULT, {16'd40, 16'd40}, 32'hFFFF_FFFF, "RESULT of the third run");
+      reg_expect(partition, REG_STATUS, 32'h0, 32'hFF, "STATUS idle and without flags after three batches that fit their descriptors");
+      reg_expect(partition, REG_INGRESS, {4'd0, 12'd40, 16'd0}, 32'h0FFF_0000, "INGRESS tuples of the third batch");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // last_row: results that end at row 255 stay intact until egress has sent them
+
+  task automatic test_last_row();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    int partition = 2;
+    int unsigned done;
+    int unsigned first_rows[2] = '{224, 240};
+
+    // Four 64-tuple batches of eight attributes fill rows 224 to 255, and 32-tuple ones rows 240 to 255
+    foreach (first_rows[round]) begin
+      int unsigned tuples;
+      tuples = 2 * (256 - first_rows[round]);
+      phase($sformatf("partition 2: four results of %0d attributes at rows %0d to 255, back to back through one KERNEL write",
+                      8 * tuples, first_rows[round]));
+      reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the batches");
+      take_lock(partition);
+      write_desc(partition, 0, make_desc(0, tuples, 8));
+      write_desc(partition, 9, make_desc(first_rows[round], 16 * (256 - first_rows[round]), 1));
+      write_uop(partition, 0, make_uop(1, 1, 1, 0, 0, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'hFF));
+      release_lock(partition);
+      write_ingress(partition, 0);
+      done = kernels_done[partition];
+      tally_start(partition);
+      arm_runs(partition, 0, 3);
+      for (int run = 0; run < 4; run++) begin
+        random_batch(attrs, tuples, 8);
+        batch = send_batch(partition, attrs);
+        result = predict_kernel(partition, 0, batch, run == 0);
+      end
+      wait_kernels(partition, done + 4);
+      wait_egress(partition);
+      tally_report($sformatf("four results at rows %0d to 255", first_rows[round]));
+      check_kernel(partition, result, 0, GROUPS_NONE, cycles);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // partial_word: the last partial word of a projecting pass that another pass follows
+
+  // Values 0 to 7 with a few larger ones, from a fixed sequence so that every build and start sees the same batches
+  function automatic void small_values(ref attribute_t attrs[$], input int unsigned count, ref bit [31:0] state);
+    attrs.delete();
+    for (int unsigned k = 0; k < count; k++) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      attrs.push_back(state[31:28] == 4'hF ? {16'd0, state[23:8]} : {29'd0, state[27:25]});
+    end
+  endfunction
+
+  localparam int PARTIAL_WORD_BATCHES = 4;
+  localparam bit [31:0] PARTIAL_WORD_START = 32'd4;
+
+  task automatic test_partial_word();
+    attribute_t attrs[$];
+    spu_batch batch;
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] state;
+    int partition = 7;
+    int unsigned done;
+
+    phase($sformatf("partition 7: %0d batches of 384 small values, a projecting pass with a filter on attribute 0 != 2, then a filter pass",
+                    PARTIAL_WORD_BATCHES));
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the batches");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(13, 384, 1));
+    write_desc(partition, 9, make_desc(132, 384, 1));
+    write_const(partition, 1, 2);
+    write_uop(partition, 24, make_uop(0, 0, 1, 0, 0, 0, 9, 0, FOP_NOT_EQUAL, 1, 0, 0, 0, 8'h01));
+    write_uop(partition, 25, make_uop(1, 0, 0, 0, 0, 0, 0, 0, FOP_BELOW, 1, 0, 0, 0, 8'h00));
+    release_lock(partition);
+    write_ingress(partition, 0);
+    done = kernels_done[partition];
+
+    // One standing kernel takes the batches in turn, and each result is checked word by word on egress
+    tally_start(partition);
+    arm_runs(partition, 24, PARTIAL_WORD_BATCHES - 1);
+    state = PARTIAL_WORD_START;
+    for (int run = 0; run < PARTIAL_WORD_BATCHES; run++) begin
+      small_values(attrs, 384, state);
+      batch = send_batch(partition, attrs);
+      result = predict_kernel(partition, 24, batch, run == 0);
+    end
+    wait_kernels(partition, done + PARTIAL_WORD_BATCHES);
+    wait_egress(partition);
+    tally_report($sformatf("%0d results of a projecting pass followed by a filter pass", PARTIAL_WORD_BATCHES));
+    check_kernel(partition, result, 0, GROUPS_NONE, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // status_edge: STATUS read at every core cycle around the end of a run
+
+  // The run over 128 five-attribute tuples ends 214 core cycles after its batch's first beat leaves the host at six
+  // lanes. The sweep starts 15 cycles earlier and moves with the run's reads and its reduction of four groups a lane.
+  localparam int STATUS_SWEEP_READS = 30;
+  localparam int STATUS_FIRST_OFFSET = 199;
+
+  // Aim each read 0.28 of a core cycle after a whole cycle from the batch, which puts partition 0's sample of the
+  // request in the middle of a core cycle and keeps each step one cycle long
+  localparam real STATUS_AIM_PHASE = 0.28;
+
+  // Core clock period as the bench applies it, rounded to the time precision
+  real core_step_ns = 0.0;
+
+  task automatic measure_core_step();
+    real first;
+    @(posedge core_clk);
+    first = $realtime;
+    @(posedge core_clk);
+    core_step_ns = $realtime - first;
+  endtask
+
+  // Send a batch and read STATUS so that the read samples the core a set number of core cycles after the batch's first
+  // beat. The read is presented on a ring edge whose phase against the core clock lies within an eighth of a cycle of
+  // the aim, so that each step of the offset moves the sample by exactly one core cycle.
+  task automatic status_at_offset(input int partition, input int start, input attribute_t attrs[$], input int offset,
+                                  output spu_kernel_result result, output bit [31:0] status);
+    spu_batch batch;
+    real ring_fall;
+    real present;
+    real send;
+    real next_fall;
+    real error_cycles;
+    bit error;
+    bit lost;
+
+    @(negedge ring_clk);
+    ring_fall = $realtime;
+    next_fall = core_rise_time + core_step_ns / 2.0;
+    present = 0.0;
+    send = 0.0;
+    for (int lead = 0; lead < 8; lead++) begin
+      real ideal;
+      present = ring_fall + ring_period * (ring_lead_cycles(offset) + lead);
+      ideal = present + ring_period / 2.0 - (offset + STATUS_AIM_PHASE) * core_step_ns;
+      error_cycles = (ideal - next_fall) / core_step_ns;
+      error_cycles = error_cycles - $floor(error_cycles + 0.5);
+      send = ideal - error_cycles * core_step_ns;
+      if (error_cycles < 0.125 && error_cycles > -0.125)
+        break;
+    end
+
+    // Queue the batch a quarter cycle before the core falling edge on which the host sends its first beat
+    #(send - core_step_ns / 4.0 - $realtime);
+    batch = send_batch(partition, attrs);
+    result = predict_kernel(partition, start, batch);
+
+    // Queue the read a nanosecond before the ring falling edge on which the bench presents it
+    #(present - 1.0 - $realtime);
+    ring_access(0, partition, REG_STATUS, 0, status, error, lost);
+    if (error || lost)
+      report_error($sformatf("read of STATUS at offset %0d refused (error %b, lost %b)", offset, error, lost));
+  endtask
+
+  function automatic int ring_lead_cycles(input int offset);
+    return int'($ceil((offset + 4) * core_step_ns / ring_period)) + 1;
+  endfunction
+
+  task automatic test_status_edge();
+    attribute_t attrs[$];
+    spu_kernel_result result;
+    bit [31:0] cycles;
+    bit [31:0] status;
+    int partition = 0;
+    int unsigned done;
+    int unsigned before_count;
+    int unsigned after_count;
+    int first_offset;
+    bit [31:0] after_status;
+    string what;
+
+    phase("partition 0: a projecting micro-op at 21 and a filter and aggregate micro-op at 22 over 128 five-attribute tuples");
+    reg_expect(partition, REG_STATUS, 32'h0, 32'h1F, "STATUS idle before the runs");
+    take_lock(partition);
+    write_desc(partition, 0, make_desc(0, 128, 5));
+    write_desc(partition, 9, make_desc(128, 128, 5));
+    write_const(partition, 1, 32'h8000_0000);
+    write_uop(partition, 21, make_uop(1, 0, 1, 0, 0, 0, 9, 0, FOP_ALL, 0, 0, 0, 0, 8'h1F));
+    write_uop(partition, 22, make_uop(1, 0, 0, 1, 0, 0, 0, 1, FOP_BELOW, 1, 2, 1, 0, 8'h00));
+    release_lock(partition);
+    write_ingress(partition, 0);
+    measure_core_step();
+
+    first_offset = STATUS_FIRST_OFFSET - ceil_div(128 * 5, 6) - 4 * 6 + ceil_div(128 * 5, lanes) + 4 * lanes;
+    for (int variant = 0; variant < 2; variant++) begin
+      int start;
+      start = variant == 0 ? 21 : 22;
+      after_status = variant == 0 ? 32'h010 : 32'h000;
+      what = variant == 0 ? "projecting run, transmit credits withheld" : "run without projection";
+      phase($sformatf("%s: %0d runs, STATUS read %0d to %0d core cycles after the batch's first beat", what, STATUS_SWEEP_READS,
+                      first_offset, first_offset + STATUS_SWEEP_READS - 1));
+      done = kernels_done[partition];
+      before_count = 0;
+      after_count = 0;
+      arm_kernel(partition, start);
+      for (int read = 0; read < STATUS_SWEEP_READS; read++) begin
+        tx_grant = 0;
+        random_batch(attrs, 128, 5);
+        status_at_offset(partition, start, attrs, first_offset + read, result, status);
+        if ((status & 32'h1FF) === 32'h009)
+          before_count++;
+        else if ((status & 32'h1FF) === after_status)
+          after_count++;
+        else
+          report_error($sformatf("%s: STATUS %h at %0d core cycles after the batch's first beat, expected %h before the run's end or %h after it",
+                                 what, status, first_offset + read, 32'h009, after_status));
+
+        // Arm the next run while the result leaves, since a kernel may be armed while egress sends
+        tx_grant = 1;
+        if (read + 1 < STATUS_SWEEP_READS)
+          arm_kernel(partition, start);
+        wait_egress(partition);
+      end
+      wait_kernels(partition, done + STATUS_SWEEP_READS);
+      check_kernel(partition, result, 0, GROUPS_ALL, cycles);
+      phase($sformatf("%s: %0d reads before the run's end, %0d after it", what, before_count, after_count));
+      if (before_count == 0 || after_count == 0)
+        report_error($sformatf("%s: the STATUS reads did not reach both sides of the run's end", what));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_crossing: core resets that cut a read and a refused write in the register crossing
+
+  localparam int CROSSING_POINTS = 26;
+  localparam real CROSSING_FIRST_NS = 16.0;
+  localparam real CROSSING_STEP_NS = 0.56;
+
+  // Drop what the bench expects of every partition, since the core reset clears their state
+  function automatic void forget_core_state();
+    rx_flush();
+    foreach (expected_egress[p]) begin
+      expected_egress[p].delete();
+      model[p].clear_core();
+      kernels_done[p] = 0;
+      sticky_in_overflow[p] = 0;
+      sticky_out_overflow[p] = 0;
+      sticky_kernel_error[p] = 0;
+    end
+  endfunction
+
+  // Moments of one ring access cut by a core reset, as seen at the cluster ports. The core logic is still in reset
+  // on the third core_clk edge after core_rst_n rises, which is held as last_reset_edge.
+  typedef struct {
+    real taken;
+    real rise;
+    real last_reset_edge;
+    real answer;
+  } cut_timing_t;
+
+  cut_timing_t cut_timing;
+
+  // One ring access with core_rst_n pulled low a set time after the bench presents the request, for a number of
+  // core_clk rising edges, with its moments left in cut_timing
+  task automatic access_cut_by_reset(input bit write, input int partition, input bit [11:0] address, input bit [31:0] data,
+                                     input real fall_ns, input int unsigned low_cycles, output bit [31:0] read_data,
+                                     output bit error);
+    bit lost;
+    bit answered;
+    answered = 0;
+    fork
+      begin
+        ring_access(write, partition, address, data, read_data, error, lost);
+        answered = 1;
+      end
+    join_none
+
+    // Note the ring edge on which the master takes the request
+    wait (ring_outstanding);
+    cut_timing.taken = $realtime + ring_period / 2.0;
+
+    // Pull the reset, then note its release and the last core edge that the logic spends in reset
+    #(fall_ns);
+    core_rst_n = 0;
+    forget_core_state();
+    repeat (low_cycles) @(posedge core_clk);
+    #0.2;
+    cut_timing.rise = $realtime;
+    core_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    cut_timing.last_reset_edge = $realtime;
+    wait (answered);
+    cut_timing.answer = ring_answer_time;
+    if (lost)
+      report_error($sformatf("ring access to %h of partition %0d lost at a core reset", address, partition));
+
+    // Let the ring stop see the partition out of reset before the next access
+    repeat (6) @(negedge ring_clk);
+  endtask
+
+  // Report the first failure of a sweep as an error and list the others, so that a wide failing window does not end
+  // the run before the rest of the test
+  function automatic void sweep_failure(input int unsigned count, input string message);
+    if (count == 1)
+      report_error(message);
+    else
+      phase(message);
+  endfunction
+
+  task automatic test_reset_crossing();
+    bit [31:0] data;
+    bit error;
+    bit [31:0] id_value;
+    bit [63:0] entry_value;
+    int partition = 0;
+    int entry = 37;
+    int unsigned refused;
+    int unsigned wrong;
+
+    id_value = {16'h5350, 4'(lanes), 9'd0, 3'(partition)};
+    phase($sformatf("partition 0: reads of ID cut by a core reset of 12 cycles falling %0.2f to %0.2f ns after the request",
+                    CROSSING_FIRST_NS, CROSSING_FIRST_NS + (CROSSING_POINTS - 1) * CROSSING_STEP_NS));
+    refused = 0;
+    wrong = 0;
+    for (int point = 0; point < CROSSING_POINTS; point++) begin
+      real fall_ns;
+      fall_ns = CROSSING_FIRST_NS + point * CROSSING_STEP_NS;
+      access_cut_by_reset(0, partition, REG_ID, 0, fall_ns, 12, data, error);
+      if (error) begin
+        refused++;
+      end else if (data !== id_value) begin
+        wrong++;
+        sweep_failure(wrong, $sformatf("read of ID with the core reset falling %0.2f ns after the request answered %h without an error, expected an error or %h",
+                                       fall_ns, data, id_value));
+      end
+    end
+    phase($sformatf("%0d reads refused, %0d served, %0d of them wrong", refused, CROSSING_POINTS - refused, wrong));
+    if (wrong > 1)
+      report_error($sformatf("%0d of %0d reads of ID cut by a core reset answered a wrong value without an error", wrong, CROSSING_POINTS));
+
+    // A known entry first, since a refused high-word write must leave the whole entry as it was
+    entry_value = 64'h1357_9BDF_2468_ACE0;
+    take_lock(partition);
+    write_uop(partition, entry, entry_value);
+    release_lock(partition);
+    phase($sformatf("partition 0: writes of 0xDEADBEEF to UOP%0d's high word without the lock, cut by the same resets", entry));
+    wrong = 0;
+    for (int point = 0; point < CROSSING_POINTS; point++) begin
+      real fall_ns;
+      fall_ns = CROSSING_FIRST_NS + point * CROSSING_STEP_NS;
+      access_cut_by_reset(1, partition, REG_UOP + 2 * entry + 1, 32'hDEAD_BEEF, fall_ns, 12, data, error);
+      if (!error) begin
+        wrong++;
+        sweep_failure(wrong, $sformatf("write of UOP%0d's high word without the lock, core reset falling %0.2f ns after the request, answered without an error",
+                                       entry, fall_ns));
+      end
+    end
+    phase($sformatf("%0d of %0d writes without the lock answered without an error", wrong, CROSSING_POINTS));
+    if (wrong > 1)
+      report_error($sformatf("%0d of %0d writes to UOP%0d without the lock answered without an error", wrong, CROSSING_POINTS, entry));
+    take_lock(partition);
+    reg_expect(partition, REG_UOP + 2 * entry, entry_value[31:0], 32'hFFFF_FFFF, "UOP low word after refused writes across core resets");
+    reg_expect(partition, REG_UOP + 2 * entry + 1, entry_value[63:32], 32'hFFFF_FFFF, "UOP high word after refused writes across core resets");
+    release_lock(partition);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_write: writes cut by the shortest core reset
+
+  localparam int CUT_WRITE_POINTS = 41;
+  localparam real CUT_WRITE_FIRST_NS = 4.0;
+  localparam real CUT_WRITE_STEP_NS = 0.4;
+
+  task automatic test_reset_write();
+    bit [31:0] data;
+    bit [31:0] shown;
+    bit error;
+    cut_timing_t timing;
+    bit written;
+    bit at_reset;
+    bit done_before;
+    bit done_after;
+    real latest_carry;
+    real earliest_carry;
+    int partition = 0;
+    int unsigned refused;
+    int unsigned before_count;
+    int unsigned after_count;
+    int unsigned wrong;
+    bit [11:0] address[3] = '{REG_INGRESS, REG_LOCK, REG_KERNEL};
+    bit [31:0] value[3] = '{32'h18F, 32'h1, 32'h0};
+    bit [31:0] shown_mask[3] = '{32'h0FFF_01FF, 32'h3FF, 32'h3FF};
+    bit [31:0] shown_written[3] = '{32'h18F, 32'h002, 32'h001};
+    string names[3] = '{"INGRESS = 0x18F", "LOCK = 1", "KERNEL arming micro-op 0"};
+    string shown_names[3] = '{"INGRESS", "STATUS", "STATUS"};
+
+    phase($sformatf("partition 0: writes cut by a core reset of eight cycles falling %0.2f to %0.2f ns after the request",
+                    CUT_WRITE_FIRST_NS, CUT_WRITE_FIRST_NS + (CUT_WRITE_POINTS - 1) * CUT_WRITE_STEP_NS));
+    refused = 0;
+    before_count = 0;
+    after_count = 0;
+    wrong = 0;
+    for (int point = 0; point < CUT_WRITE_POINTS; point++) begin
+      real fall_ns;
+      int kind;
+      fall_ns = CUT_WRITE_FIRST_NS + point * CUT_WRITE_STEP_NS;
+      kind = point % 3;
+      access_cut_by_reset(1, partition, address[kind], value[kind], fall_ns, 8, data, error);
+      timing = cut_timing;
+      repeat (8) @(negedge ring_clk);
+      wait_cycles(40);
+
+      // Read the register that shows the write, STATUS for the lock and the kernel
+      reg_read(partition, kind == 0 ? REG_INGRESS : REG_STATUS, shown);
+      written = (shown & shown_mask[kind]) === shown_written[kind];
+      at_reset = (shown & shown_mask[kind]) === 32'h0;
+
+      // Bound the moment the core carried the write out. Its acknowledge passes the two-flop synchronizer into
+      // ring_clk, the stop's output register, the seven later stops of two registers each and the master's output
+      // register, so the response leaves at least 17 ring cycles later. The request passes the stop's input register
+      // before it crosses into core_clk.
+      latest_carry = timing.answer - ring_period / 2.0 - 17 * ring_period;
+      earliest_carry = timing.taken + ring_period;
+
+      // Decide the write's moment against the reset where the bounds allow. No access is carried out while the logic
+      // is in reset, so one carried out by the last edge it spends in reset was carried out before the reset took it.
+      // The logic runs again from the fourth core edge after the rise, or the fifth when the synchronizer resolves
+      // late.
+      done_before = latest_carry < timing.last_reset_edge;
+      done_after = timing.rise + 5 * core_period < earliest_carry;
+
+      // A refused write leaves its register at the reset value. One answered without an error reads the written
+      // value or the reset value, the reset value when it was carried out before the reset and the written value
+      // when the reset ended before the request could reach the core.
+      if (error) begin
+        refused++;
+        if (!at_reset) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered with an error, yet %s reads %h after the reset",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end
+      end else begin
+        before_count += done_before;
+        after_count += done_after;
+        if (!written && !at_reset) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: answered without an error, yet %s reads %h, neither its written nor its reset value",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end else if (done_before && !at_reset) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: carried out before the reset and answered without an error, yet %s reads %h after it",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end else if (done_after && !written) begin
+          wrong++;
+          sweep_failure(wrong, $sformatf("write of %s, core reset falling %0.2f ns after the request: the reset ended before the request reached the core, yet %s reads %h",
+                                         names[kind], fall_ns, shown_names[kind], shown));
+        end
+      end
+    end
+    phase($sformatf("%0d writes refused, %0d answered without an error (%0d known carried out before the reset, %0d after it), %0d with registers that break the answer",
+                    refused, CUT_WRITE_POINTS - refused, before_count, after_count, wrong));
+    if (wrong > 1)
+      report_error($sformatf("%0d of %0d writes cut by a core reset left registers that break their answer", wrong, CUT_WRITE_POINTS));
+
+    // Leave partition 0 idle, unlocked and with INGRESS at D0
+    cancel_kernel(partition);
+    release_lock(partition);
+    write_ingress(partition, 0);
+  endtask
+
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[18] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock", "oversize",
-                            "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8"};
+  string test_names[24] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
+                            "oversize", "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8", "ingress_latch",
+                            "reset_crossing", "reset_write", "last_row", "partial_word", "status_edge"};
   bit test_finished = 0;
 
   initial begin
@@ -3541,6 +4123,42 @@ module marcasite_spu_tb;
   initial begin
     wait (selected_test == 17);
     test_stream8();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 18);
+    test_ingress_latch();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 19);
+    test_reset_crossing();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 20);
+    test_reset_write();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 21);
+    test_last_row();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 22);
+    test_partial_word();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (selected_test == 23);
+    test_status_edge();
     test_finished = 1;
   end
 
