@@ -1330,7 +1330,7 @@ module marcasite_spu_tb;
       phase($sformatf("partition %0d batches ended at%s ns", p, ends));
     end
 
-    // Window from the end of every partition's second run to the first end of a run three before the last, while the
+    // Window from the end of every partition's second run to the first end of a sixth run, two before the last, while the
     // last batches still arrive
     window_from = 0.0;
     window_to = 1.0e12;
