@@ -1618,15 +1618,7 @@ module marcasite_spu_tb;
     phase("core reset asserted");
     #0.21;
     core_rst_n = 0;
-    rx_flush();
-    foreach (expected_egress[p]) begin
-      expected_egress[p].delete();
-      model[p].clear_core();
-      kernels_done[p] = 0;
-      sticky_in_overflow[p] = 0;
-      sticky_out_overflow[p] = 0;
-      sticky_kernel_error[p] = 0;
-    end
+    forget_core_state();
     wait_cycles(40);
     foreach (tx_received_from[p])
       tx_received_from[p] = 0;
