@@ -635,3 +635,27 @@ decided something has its own record beside this file.
      - 0
      - 0
      - 7,974
+   * - partition-30
+     - trial of the mended RTL (638c97e) with the earlier bench, ``make signoff SIGNOFF_GROUPS="partition-finish partition-signoff"`` in a clone of its own on 8 threads; routed, ECO and sign-off: every check passes but the record, which that run compared against signoff-11's figures; its ``10_final.v`` equals partition-31's (extracted)
+     - +8.2
+     - 0.0
+     - +5.3 (FF), +27.9 (SS)
+     - 0
+     - 0
+     - 7,634
+   * - partition-31
+     - ``make signoff`` of signoff-12 (a clean clone of 2e1ba9f, one invocation); routed, ECO and sign-off, SIGNOFF PASS (extracted)
+     - +8.2
+     - 0.0
+     - +5.3 (FF), +27.9 (SS)
+     - 0
+     - 0
+     - 7,634
+   * - top-35
+     - the top of signoff-12 on partition-31's views; the data slew repair found no pin over 320 ps, the trim kept every wire; routed, ECO, finished; sign-off FAIL on one setup path, -30.8 ps at SS from ``scan_in[63]`` into ``u_partition_7/scan_in[4]``, whose partition input carries five hold buffers; every other check passes; clock slew 46.7 ps at TT (extracted)
+     - -30.8
+     - -30.8
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 7,984

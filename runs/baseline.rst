@@ -139,9 +139,9 @@ Against the latest runs
 -----------------------
 
 Each later run is held against this baseline. The rows are now
-signoff-11's (``runs/signoff-11``, every file read equal to commit
-5d16d84's): the partition's from the sign-off run of partition-29, the
-top's from the sign-off run of top-34 on partition-29's views, at every
+signoff-12's (``runs/signoff-12``, every file read equal to commit
+2e1ba9f's): the partition's from the sign-off run of partition-31, the
+top's from the sign-off run of top-35 on partition-31's views, at every
 corner, and the flat rows from its ``make flat-timing`` on both. All are
 extracted with 5% OCV, against partition-12, top-08 and the flat baseline
 above. A top's setup figure is its worst endpoint, output ports included.
@@ -160,130 +160,135 @@ above. A top's setup figure is its worst endpoint, output ports included.
      - func
      - SS
      - -22.2
-     - +2.2
+     - +8.2
      - +28.1
-     - +21.1
+     - +27.9
    * - partition
      - func
      - TT
      - +248.0
-     - +234.6
+     - +234.9
      - +13.3
-     - +10.6
+     - +16.0
    * - partition
      - func
      - FF
      - +359.7
-     - +354.0
+     - +331.1
      - +1.8
-     - +3.0
+     - +5.3
    * - partition
      - shift
      - SS
      - +5,265.3
-     - +5,694.7
+     - +5,708.4
      - +28.1
-     - +21.1
+     - +27.9
    * - partition
      - shift
      - TT
      - +5,461.9
-     - +5,767.9
+     - +5,778.4
      - +13.3
-     - +10.6
+     - +16.0
    * - partition
      - shift
      - FF
      - +5,566.7
-     - +5,811.0
+     - +5,820.1
      - +1.8
-     - +3.0
+     - +5.3
    * - top
      - func
      - SS
      - -13.5
-     - +21.2
+     - -30.8
      - +7.7
-     - +25.3
+     - +22.8
    * - top
      - func
      - TT
      - +108.7
-     - +129.9
+     - +88.8
      - -2.5
      - +13.5
    * - top
      - func
      - FF
      - +152.6
-     - +189.7
+     - +156.3
      - -15.3
      - +3.0
    * - top
      - shift
      - SS
      - +5,417.7
-     - +5,415.8
+     - +5,403.4
      - +7.7
-     - +25.3
+     - +22.8
    * - top
      - shift
      - TT
      - +5,535.8
-     - +5,534.9
+     - +5,523.0
      - -2.5
      - +13.5
    * - top
      - shift
      - FF
      - +5,586.8
-     - +5,610.0
+     - +5,590.5
      - -15.3
      - +3.0
    * - flat
      - func
      - SS
      - -65.0
-     - +2.2
+     - -38.5
      - -2.6
-     - +22.3
+     - +14.0
    * - flat
      - func
      - FF
      - +155.1
-     - +182.8
+     - +146.2
      - -15.3
-     - +3.0
+     - +2.0
    * - flat
      - shift
      - SS
      - +5,410.7
-     - +5,421.5
+     - +5,430.8
      - +2.9
-     - +25.7
+     - +8.1
    * - flat
      - shift
      - FF
      - +5,600.7
-     - +5,615.8
+     - +5,622.4
      - -0.4
-     - +4.7
+     - +2.0
 
-Setup TNS is 0.0 at every corner of every row. Against the baseline:
+Setup TNS is 0.0 at every corner of every row but two: the top's func
+row at SS (-30.8 ps) and the flat func row at SS (-38.5 ps), each a
+single scan path into ``u_partition_7``'s chain 4. Against the baseline:
 
-- The partition is better at setup at SS (+2.2 against -22.2 ps), at hold
-  at FF (+3.0 against +1.8 ps) and at setup in shift, and lower, though
-  met, at setup at TT (+234.6 against +248.0 ps) and FF (+354.0 against
-  +359.7 ps) and at hold at SS (+21.1 against +28.1 ps) and TT (+10.6
-  against +13.3 ps). The registered boundary added the port registers and
+- The partition is better at setup at SS (+8.2 against -22.2 ps), at hold
+  at FF (+5.3 against +1.8 ps) and TT (+16.0 against +13.3 ps) and at
+  setup in shift, and lower, though met, at setup at TT (+234.9 against
+  +248.0 ps) and FF (+331.1 against +359.7 ps) and at hold at SS (+27.9
+  against +28.1 ps). The registered boundary added the port registers and
   skid entries, and the bank write registers now sit in the SRAMs' halos.
-- The top is better in func at every corner, at setup (+21.2, +129.9 and
-  +189.7 ps against -13.5, +108.7 and +152.6 ps) and at hold (+25.3,
-  +13.5 and +3.0 ps against +7.7, -2.5 and -15.3 ps), and at setup in
-  shift at FF; it is lower, though met, at setup in shift at SS
-  (+5,415.8 against +5,417.7 ps) and TT (+5,534.9 against +5,535.8 ps).
-- Every flat row is better than the baseline: func at SS +2.2 against
-  -65.0 ps of setup and +22.3 against -2.6 ps of hold, at FF +182.8
-  against +155.1 and +3.0 against -15.3 ps.
+- The top is better at hold at every corner (+22.8, +13.5 and +3.0 ps
+  against +7.7, -2.5 and -15.3 ps) and at setup at FF in both modes. It
+  is worse at setup at SS in func (-30.8 against -13.5 ps, on the scan
+  input of ``u_partition_7``'s chain 4), and lower, though met, at setup
+  at TT in func (+88.8 against +108.7 ps, the same path) and in shift at
+  SS (+5,403.4 against +5,417.7 ps) and TT (+5,523.0 against
+  +5,535.8 ps).
+- Flat timing is better at hold in every row and at setup in shift, and
+  at setup in func at SS (-38.5 against -65.0 ps) though that still
+  fails; it is lower at setup in func at FF (+146.2 against +155.1 ps).
 
-These misses are listed in ``signoff/pending`` (timing_against_baseline).
+These misses are listed in ``signoff/pending`` (timing_against_baseline,
+top_scan_input_setup).
