@@ -286,6 +286,48 @@ proc remove_tie {port_name} {
   }
 }
 
+# Find the flop nearest a port's pin among the parts of a clock
+# Only entries that the lambda accept takes count. Returns the entry and
+# its distance in database units, or nothing.
+proc nearest_entry {parts port_name accept} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set found {}
+  set best_distance -1
+  foreach part $parts {
+    foreach entry $part {
+      if {![apply $accept $entry]} {
+        continue
+      }
+      set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set found [list $entry $distance]
+      }
+    }
+  }
+  return $found
+}
+
+# Move an entry from whichever part holds it to the start or end of another
+proc move_entry {parts entry index place} {
+  for {set part_index 0} {$part_index < [llength $parts]} {incr part_index} {
+    set position [lsearch -exact -index 0 [lindex $parts $part_index] [lindex $entry 0]]
+    if {$position >= 0} {
+      lset parts $part_index [lreplace [lindex $parts $part_index] $position $position]
+      break
+    }
+  }
+  if {$place eq "start"} {
+    lset parts $index [concat [list $entry] [lindex $parts $index]]
+  } else {
+    lset parts $index [concat [lindex $parts $index] [list $entry]]
+  }
+  return $parts
+}
+
 set report [open $::env(BUILD_DIR)/scan_chains.txt w]
 
 dict for {clock chains} $chain_plan {
@@ -386,32 +428,44 @@ dict for {clock chains} $chain_plan {
   set end_near_pin [dict get {spu_partition 1 marcasite_spu 0} $::env(DESIGN)]
   for {set index 0} {$end_near_pin && $index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
-    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-    set pin_x [$box xCenter]
-    set pin_y [$box yCenter]
-    set best_distance -1
-    for {set part_index 0} {$part_index < $chain_count} {incr part_index} {
-      foreach entry [lindex $parts $part_index] {
-        if {![dict exists $reset_set [lindex $entry 0]] || [dict exists $ends [lindex $entry 0]]} {
-          continue
-        }
-        set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best_distance $distance
-          set best_entry $entry
-          set best_part $part_index
-        }
-      }
-    }
-    if {$best_distance < 0} {
+    set found [nearest_entry $parts "scan_out\[$chain\]" {{entry} {
+      set name [lindex $entry 0]
+      expr {[dict exists $::reset_set $name] && ![dict exists $::ends $name]}
+    }}]
+    if {[llength $found] == 0} {
       continue
     }
-    set part [lindex $parts $best_part]
-    set position [lsearch -exact -index 0 $part [lindex $best_entry 0]]
-    lset parts $best_part [lreplace $part $position $position]
-    lset parts $index [concat [lindex $parts $index] [list $best_entry]]
-    dict set ends [lindex $best_entry 0] $chain
-    puts "Scan stitch: chain $chain ends on [lindex $best_entry 0], [format %.1f [expr {$best_distance / 1000.0}]] um from its scan_out pin"
+    lassign $found entry distance
+    set parts [move_entry $parts $entry $index end]
+    dict set ends [lindex $entry 0] $chain
+    puts "Scan stitch: chain $chain ends on [lindex $entry 0], [format %.1f [expr {$distance / 1000.0}]] um from its scan_out pin"
+  }
+
+  # Begin each partition chain on the ungated flop nearest its scan_in pin
+  # Begun where its part of the walk began, partition-31's chain 4 started
+  # on a port register behind an entry clock gate, 48 um from its pin and
+  # clocked at 288.7 ps at SS against a median of 257.5 ps. The hold repairs
+  # then put five buffers on scan_in[4], its view asked for the input 44 to
+  # 56 ps earlier than for the other chains, and the top missed setup from
+  # the scan port by 30.8 ps (signoff-12). Each chain now begins on the
+  # flop nearest its scan_in pin that no clock gate drives, from whichever
+  # part of its clock holds it; on partition-31 those near the pins were
+  # clocked at 257 to 259 ps. The hop out of it is a scan path alone.
+  set starts {}
+  for {set index 0} {$end_near_pin && $index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set found [nearest_entry $parts "scan_in\[$chain\]" {{entry} {
+      set name [lindex $entry 0]
+      expr {![dict exists $::ends $name] && ![dict exists $::starts $name]
+        && [[ord::get_db_block] findInst [lindex $entry 3]] eq "NULL"}
+    }}]
+    if {[llength $found] == 0} {
+      error "scan_stitch: no ungated flop on $clock to begin chain $chain"
+    }
+    lassign $found entry distance
+    set parts [move_entry $parts $entry $index start]
+    dict set starts [lindex $entry 0] $chain
+    puts "Scan stitch: chain $chain begins on [lindex $entry 0], [format %.1f [expr {$distance / 1000.0}]] um from its scan_in pin"
   }
 
   for {set index 0} {$index < $chain_count} {incr index} {
