@@ -31,7 +31,7 @@ $(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.
 	$(STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(P)/9_detail_route_extract.log flow/common/extract.tcl
 	rm -f $(P)/9_eco_free_cells.txt $(P)/9_eco_run*.log
 	for run in 1 2 3; do \
-	  $(STAGE_ENV) $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl && break; \
+	  $(STAGE_ENV) ECO_SCAN_INPUT_HOLD_MARGIN=3 $(OPENROAD) -log $(P)/9_eco.log flow/common/eco.tcl && break; \
 	  grep -q "^ECO: .* for the next run" $(P)/9_eco.log && [ $$run -lt 3 ] || exit 1; \
 	  mv $(P)/9_eco.log $(P)/9_eco_run$$run.log; \
 	done

@@ -243,6 +243,88 @@ if {$sizing} {
   repair_timing -setup -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
+
+# Take surplus hold buffers off the scan inputs where the level asks
+# The three hold repairs of the partition flow each added buffers to the
+# scan inputs. Partition-32 ended with four hold buffers and the input
+# buffer on each core chain's input, 17.2 ps of hold slack at FF where one
+# buffer gives 11.3 ps, and 137 ps of delay at SS. The view then asked for
+# a falling scan input 62 to 64 ps ahead of the clock pin at SS, and read on
+# top-35's routing the top's far scan paths missed setup by up to 7.7 ps.
+# Walking from each scan_in port along its buffers, a hold buffer is taken
+# out while the worst hold slack from the port at any corner, less that
+# buffer's delay, stays at ECO_SCAN_INPUT_HOLD_MARGIN (ps) or more. This
+# session reads those slacks about 2.5 ps below sign-off, which reads the
+# parasitics before the constraints. On partition-32's routed database
+# (partition-33) one buffer came off each of chains 1 to 5 at a margin of
+# 3 ps: their hold at FF read as sign-off reads it is +5.5 to +6.5 ps, the
+# view asks for them 89 to 91 ps ahead at SS, and top-35's routing read
+# with that view has +9.3 ps of setup at worst, on chain 0's inputs.
+proc scan_input_buffers {port_name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+  set found {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $found
+}
+proc worst_hold_from {port_name} {
+  set worst ""
+  foreach path_end [find_timing_paths -from [get_ports $port_name] -path_delay min -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no hold path from $port_name"
+  }
+  return $worst
+}
+proc buffer_hold_delay {name} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set in [get_property [get_pins $name/A] arrival_min_$edge]
+    set out [get_property [get_pins $name/Y] arrival_min_$edge]
+    set delay [expr {max($delay, $out - $in)}]
+  }
+  return $delay
+}
+if {[info exists ::env(ECO_SCAN_INPUT_HOLD_MARGIN)]} {
+  set trim_margin $::env(ECO_SCAN_INPUT_HOLD_MARGIN)
+  set trimmed 0
+  foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[string match {scan_in\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}
+  }]] {
+    set slack [worst_hold_from $port]
+    set taken {}
+    foreach name [scan_input_buffers $port] {
+      set delay [buffer_hold_delay $name]
+      if {$slack - $delay < $trim_margin} {
+        continue
+      }
+      remove_buffers [list $name]
+      incr trimmed
+      lappend taken $name
+      set slack [worst_hold_from $port]
+    }
+    puts "ECO: $port hold [format %.1f $slack] ps, [llength $taken] hold buffers taken out ([join $taken { }])"
+  }
+  puts "ECO: $trimmed hold buffers taken off the scan inputs, hold margin $trim_margin ps"
+  report_worst_slack -min -digits 1
+}
 puts "ECO: repaired in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
 
 # Legalize the new and resized cells
