@@ -27,7 +27,7 @@ $(P)/9_detail_route.odb: $(P)/8_global_route.odb flow/common/detail_route.tcl
 # Where the ECO's detailed route stops on a pin left without an access point,
 # the stage lists that pin's cell and is run again, up to three times in all
 # (flow/common/eco.tcl); each earlier run's log is kept.
-$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl
+$(P)/9_eco.odb: $(P)/9_detail_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/$(PARTITION)/eco_settings.tcl
 	$(STAGE_ENV) STAGE_IN=9_detail_route $(OPENROAD) -log $(P)/9_detail_route_extract.log flow/common/extract.tcl
 	rm -f $(P)/9_eco_free_cells.txt $(P)/9_eco_run*.log
 	for run in 1 2 3; do \

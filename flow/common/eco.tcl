@@ -240,7 +240,7 @@ if {$sizing} {
   repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5
 } else {
   repair_design -slew_margin 10 {*}$wire_args
-  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
 
