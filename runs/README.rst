@@ -659,3 +659,59 @@ decided something has its own record beside this file.
      - 0
      - 0
      - 7,984
+   * - partition-32
+     - ``make signoff`` from a clean clone of da0b7e5 (each chain begins on the ungated flop nearest its ``scan_in`` pin), stopped after its views; routed, ECO and finish; every core chain's scan input has four hold buffers and its input buffer, and the SS view asks for a falling scan input 61.5 to 63.8 ps ahead of the clock pin; setup and hold read as sign-off reads them; area counted on the database, cells without taps and fill (extracted)
+     - -4.4
+     -
+     - +4.6 (FF), +27.1 (SS)
+     - 0
+     - 0
+     - 7,636
+   * - top-36
+     - the top of that run on partition-32's views, stopped in its global route
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partition-33
+     - ECO, finish and views of 0bb3e00 (surplus hold buffers taken off the scan inputs) on partition-32's routed database, in a folder of its own; one hold buffer came off each of chains 1 to 5; the SS view asks for them 88.8 to 90.8 ps ahead, and top-35's routing read with it has +9.3 ps of setup at worst; its ``10_final.v`` equals partition-34's; setup and hold read as sign-off reads them (extracted)
+     - -4.8
+     -
+     - +4.5 (FF), +27.1 (SS)
+     - 0
+     - 0
+     - 7,635
+   * - partition-34
+     - ``make signoff`` from a clean clone of 0bb3e00 with partition-32's stages to the detailed route copied in, stopped after the partition's views; ECO and finish; the ECO read +2.2 ps after its repair to zero; setup and hold read as sign-off reads them (extracted)
+     - -4.8
+     -
+     - +4.5 (FF), +27.1 (SS)
+     - 0
+     - 0
+     - 7,635
+   * - top-37
+     - the top of that run on partition-34's views, stopped in its clock tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partition-35
+     - ``make signoff`` of signoff-13 (a clean clone of 0f64561 with partition-32's stages to the detailed route copied in, one invocation); ECO repaired to 15 ps (+15.4 ps in the ECO), finish and sign-off, SIGNOFF PASS (extracted)
+     - +1.3
+     - 0.0
+     - +4.6 (FF), +27.1 (SS)
+     - 0
+     - 0
+     - 7,640
+   * - top-38
+     - the top of signoff-13 on partition-35's views; the data slew repair found no pin over 320 ps, the trim kept every wire; routed, ECO, finished and signed off, SIGNOFF PASS; clock slew 44.8 ps at TT (extracted)
+     - +16.1
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 8,023

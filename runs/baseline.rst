@@ -139,9 +139,9 @@ Against the latest runs
 -----------------------
 
 Each later run is held against this baseline. The rows are now
-signoff-12's (``runs/signoff-12``, every file read equal to commit
-2e1ba9f's): the partition's from the sign-off run of partition-31, the
-top's from the sign-off run of top-35 on partition-31's views, at every
+signoff-13's (``runs/signoff-13``, commit 0f64561): the partition's
+from the sign-off run of partition-35, the top's from the sign-off run of
+top-38 on partition-35's views, at every
 corner, and the flat rows from its ``make flat-timing`` on both. All are
 extracted with 5% OCV, against partition-12, top-08 and the flat baseline
 above. A top's setup figure is its worst endpoint, output ports included.
@@ -160,114 +160,114 @@ above. A top's setup figure is its worst endpoint, output ports included.
      - func
      - SS
      - -22.2
-     - +8.2
+     - +1.3
      - +28.1
-     - +27.9
+     - +27.1
    * - partition
      - func
      - TT
      - +248.0
-     - +234.9
+     - +239.0
      - +13.3
-     - +16.0
+     - +14.2
    * - partition
      - func
      - FF
      - +359.7
-     - +331.1
+     - +343.9
      - +1.8
-     - +5.3
+     - +4.6
    * - partition
      - shift
      - SS
      - +5,265.3
-     - +5,708.4
+     - +5,710.4
      - +28.1
-     - +27.9
+     - +27.1
    * - partition
      - shift
      - TT
      - +5,461.9
-     - +5,778.4
+     - +5,781.1
      - +13.3
-     - +16.0
+     - +14.2
    * - partition
      - shift
      - FF
      - +5,566.7
-     - +5,820.1
+     - +5,821.8
      - +1.8
-     - +5.3
+     - +4.6
    * - top
      - func
      - SS
      - -13.5
-     - -30.8
+     - +16.1
      - +7.7
-     - +22.8
+     - +27.7
    * - top
      - func
      - TT
      - +108.7
-     - +88.8
+     - +132.3
      - -2.5
-     - +13.5
+     - +13.2
    * - top
      - func
      - FF
      - +152.6
-     - +156.3
+     - +193.9
      - -15.3
      - +3.0
    * - top
      - shift
      - SS
      - +5,417.7
-     - +5,403.4
+     - +5,413.0
      - +7.7
-     - +22.8
+     - +27.7
    * - top
      - shift
      - TT
      - +5,535.8
-     - +5,523.0
+     - +5,534.5
      - -2.5
-     - +13.5
+     - +13.2
    * - top
      - shift
      - FF
      - +5,586.8
-     - +5,590.5
+     - +5,612.4
      - -15.3
      - +3.0
    * - flat
      - func
      - SS
      - -65.0
-     - -38.5
+     - +1.3
      - -2.6
-     - +14.0
+     - +24.0
    * - flat
      - func
      - FF
      - +155.1
-     - +146.2
+     - +190.0
      - -15.3
-     - +2.0
+     - +3.0
    * - flat
      - shift
      - SS
      - +5,410.7
-     - +5,430.8
+     - +5,409.8
      - +2.9
-     - +8.1
+     - +23.2
    * - flat
      - shift
      - FF
      - +5,600.7
-     - +5,622.4
+     - +5,614.6
      - -0.4
-     - +2.0
+     - +5.4
 
 Setup TNS is 0.0 at every corner of every row but two: the top's func
 row at SS (-30.8 ps) and the flat func row at SS (-38.5 ps), each a
