@@ -72,8 +72,9 @@ Changes
 
 The ECO reads the nets that its repairs change without wires until they
 are routed again, so its figure runs ahead of the routed one: 14.1 ps on
-partition-35's worst path, through a long-wire buffer on
-``u_bank_schedule``'s write data.
+partition-35's worst path, through a long-wire buffer
+(``u_bank_schedule/wire7808``) that the ECO itself inserted on the bank's
+write data, whose nets it read without wires.
 
 Attempts
 --------
