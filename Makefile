@@ -39,7 +39,8 @@ function-%:
 # flow, which takes the partition through global placement with its checks
 # and then runs the early sign-off of each level on what it placed or
 # synthesized. The three run side by side on 5, 5 and 4 threads, with the
-# port check and the eight-lane bench on 2 threads each.
+# port check, the eight-lane bench and the BIST fault bench on 2 threads
+# each.
 CI_THREADS      ?= 5
 CI_FLOW_THREADS ?= 4
 CI_P := $(BUILD)/ci/$(PARTITION)
@@ -48,81 +49,77 @@ CI_T := $(BUILD)/ci/$(TOP)
 .PHONY: ci-flow
 
 ci:
-	$(MAKE) -j 5 function-$(PARTITION) function-$(TOP) ci-flow port-check bench-lanes8
+	$(MAKE) -j 6 function-$(PARTITION) function-$(TOP) ci-flow port-check bench-lanes8 bist-stuck
 	@echo "ci: every check passed"
+
+# The cluster bench on copies of the RTL and SRAM models (tb/bench_copy.sh).
+# Each -fault target shows its check failing on a copy with a deliberate
+# bug from tests/cases.
+BENCH_COPY := tb/bench_copy.sh
 
 # The cluster bench with the partition port checker bound, which the
 # sign-off bench leaves out since it refuses a bench that reaches inside
-# the design; port-check-fault shows it failing on a partition that drops a
-# request
-.PHONY: port-check port-check-fault
+# the design. port-check-fault shows it failing on a partition that drops a
+# request, port-check-ring-fault on one that answers an access during the
+# core reset with nonzero data beside the error.
+.PHONY: port-check port-check-fault port-check-ring-fault
+
+PORT_CHECK := BENCH_BIND=1 BENCH_ARGS=+port_check $(BENCH_COPY)
 
 port-check:
-	CI_THREADS=2 PORT_CHECK_DIR=build/port_check tb/port_check.sh
-
-PORT_FAULT := build/port_check_fault
+	$(PORT_CHECK) port-check build/port_check
 
 port-check-fault:
-	rm -rf $(PORT_FAULT)
-	mkdir -p $(PORT_FAULT)
-	cp -r rtl tb models designs $(PORT_FAULT)/
-	patch -s -d $(PORT_FAULT) -p1 < tests/cases/egress_drop_request.patch
-	if CI_THREADS=2 $(PORT_FAULT)/tb/port_check.sh > $(PORT_FAULT)/run.log 2>&1; then \
+	if BENCH_PATCHES=tests/cases/egress_drop_request.patch $(PORT_CHECK) port-check-fault build/port_check_fault; then \
 	  echo "port-check-fault: the check passed a partition that drops a request"; exit 1; fi
-	grep -rh "port rule" $(PORT_FAULT)/build/port_check/*.log | head -1
+	grep -h "port rule" build/port_check_fault/*.log | head -1
 
-# The cluster bench at eight lanes, on a copy of the RTL with the
-# partition's LANES set to 8 at build time. The sign-off bench builds the
-# cluster at six lanes, and the hazard of the last partial word of a
-# projecting pass that partial_word covers arises only at eight. The lock
-# and cancel tests stop on a CYCLES bound at eight lanes, so only the tests
-# below run here. bench-lanes8-fault shows the check failing on a copy that
-# loads a bank's data register while a staged word still waits in it.
+port-check-ring-fault:
+	if BENCH_PATCHES=tests/cases/ring_refusal_data.patch BENCH_LANES=8 BENCH_RUNS=+test=core_reset \
+	  $(PORT_CHECK) port-check-ring-fault build/port_check_ring_fault; then \
+	  echo "port-check-ring-fault: the check passed a ring stop that answers an error with nonzero data"; exit 1; fi
+	grep -h "port rule" build/port_check_ring_fault/*.log | head -1
+
+# The cluster bench at eight lanes, with the port checker bound. The
+# sign-off bench builds the cluster at six lanes, and the hazard of the
+# last partial word of a projecting pass that partial_word covers arises
+# only at eight. The lock and cancel tests stop on a CYCLES bound at eight
+# lanes, so only the tests below run here. bench-lanes8-fault shows the
+# check failing on a copy that loads a bank's data register while a staged
+# word still waits in it.
 .PHONY: bench-lanes8 bench-lanes8-fault
 
-LANES8_DIR     ?= build/bench_lanes8
-LANES8_TESTS   ?= partial_word last_row status_edge
-LANES8_THREADS ?= 2
-LANES8_PATCH   ?=
-LANES8_FAULT   := build/bench_lanes8_fault
-
-bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGNS)/$(PARTITION).json)
+LANES8_TESTS := partial_word last_row status_edge core_reset
+LANES8       := BENCH_LANES=8 BENCH_RUNS="$(addprefix +test=,$(LANES8_TESTS))" $(PORT_CHECK)
 
 bench-lanes8:
-	@echo "bench-lanes8: copying the RTL to $(LANES8_DIR) at eight lanes"
-	@rm -rf $(LANES8_DIR)
-	@mkdir -p $(LANES8_DIR)
-	@cp -r rtl $(LANES8_DIR)/rtl
-	@sed -i 's/^\(  parameter int LANES = \)6$$/\18/' $(LANES8_DIR)/rtl/spu_partition.sv
-	@grep -q '^  parameter int LANES = 8$$' $(LANES8_DIR)/rtl/spu_partition.sv \
-	  || { echo "bench-lanes8: no LANES parameter of 6 in rtl/spu_partition.sv"; exit 1; }
-	@$(if $(LANES8_PATCH),patch -s -d $(LANES8_DIR) -p1 < $(LANES8_PATCH))
-	@printf '%s\n' 'module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);' \
-	  '  logic enabled;' '  always_latch' '    if (!CLK)' '      enabled = ENA | SE;' '  assign GCLK = CLK & enabled;' \
-	  'endmodule' > $(LANES8_DIR)/cells.sv
-	@echo "bench-lanes8: building the cluster bench on $(LANES8_THREADS) threads"
-	@verilator --binary --timing --timescale 1ns/1ps -j $(LANES8_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
-	  --Mdir $(LANES8_DIR)/obj --top-module marcasite_spu_tb -o bench -I$(LANES8_DIR)/rtl -Itb \
-	  $(LANES8_DIR)/cells.sv models/fakeram_256x64.v models/fakeregfile_64x64.v \
-	  $(patsubst rtl/%,$(LANES8_DIR)/rtl/%,$(bench_files)) > $(LANES8_DIR)/build.log 2>&1 \
-	  || { tail -20 $(LANES8_DIR)/build.log; exit 1; }
-	@failed=0; \
-	for test in $(LANES8_TESTS); do \
-	  start=$$(date +%s%N); \
-	  $(LANES8_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.943 > $(LANES8_DIR)/$$test.log 2>&1; \
-	  last=$$(grep -v '^- ' $(LANES8_DIR)/$$test.log | tail -1); \
-	  tenths=$$((($$(date +%s%N) - start) / 100000000)); \
-	  echo "bench-lanes8: $$test: $$last ($$((tenths / 10)).$$((tenths % 10)) s)"; \
-	  if [ "$$last" != "BENCH PASS" ]; then grep -m 1 '^ERROR' $(LANES8_DIR)/$$test.log; failed=$$((failed + 1)); fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "bench-lanes8: FAIL ($$failed runs)"; exit 1; fi
-	@echo "bench-lanes8: PASS"
+	$(LANES8) bench-lanes8 build/bench_lanes8
 
 bench-lanes8-fault:
-	@if $(MAKE) --no-print-directory bench-lanes8 LANES8_DIR=$(LANES8_FAULT) LANES8_PATCH=tests/cases/late_word_load.patch; then \
+	if BENCH_PATCHES=tests/cases/late_word_load.patch $(LANES8) bench-lanes8-fault build/bench_lanes8_fault; then \
 	  echo "bench-lanes8-fault: the check passed a partition that overwrites a staged word"; exit 1; fi
-	grep -m 1 '^ERROR' $(LANES8_FAULT)/partial_word.log
+	grep -m 1 '^ERROR' build/bench_lanes8_fault/test=partial_word.log
+
+# BIST on SRAM models with a planted fault: the cluster bench's bist_fault
+# test on a copy whose every bank 5 has the stuck cell of
+# tests/cases/bank_stuck_bit.patch must read macro 5, and it alone, as
+# failing on every partition, through the cluster's ring port. The
+# sign-off's fault group plants the same cell under the BIST test on the
+# partition netlist, which continuous integration does not build.
+# bist-stuck-fault shows the check failing on a BIST whose bank march never
+# runs.
+.PHONY: bist-stuck bist-stuck-fault
+
+BIST_STUCK := BENCH_RUNS=+test=bist_fault\#+bist_fail_mask=020 $(BENCH_COPY)
+
+bist-stuck:
+	BENCH_PATCHES=tests/cases/bank_stuck_bit.patch $(BIST_STUCK) bist-stuck build/bist_stuck
+
+bist-stuck-fault:
+	if BENCH_PATCHES="tests/cases/bank_stuck_bit.patch tests/cases/bist_skip_banks.patch" \
+	  $(BIST_STUCK) bist-stuck-fault build/bist_stuck_fault; then \
+	  echo "bist-stuck-fault: the check passed a BIST that never tests the banks"; exit 1; fi
+	grep -m 1 '^ERROR' build/bist_stuck_fault/*.log
 
 ci-flow:
 	$(MAKE) ci-partition THREADS=$(CI_FLOW_THREADS)

@@ -1107,9 +1107,10 @@ module marcasite_spu_tb;
     if (spu_port_record::violations > 0)
       report_error($sformatf("%0d port rule violations at the partitions", spu_port_record::violations));
     for (int p = 0; p < 8; p++)
-      phase($sformatf("partition %0d ports: %0d ingress beats in %0d batches, %0d egress beats in %0d results",
+      phase($sformatf("partition %0d ports: %0d ingress beats in %0d batches, %0d egress beats in %0d results, %0d ring responses out (%0d errors)",
                       p, spu_port_record::in_beats[p], spu_port_record::in_batches[p],
-                      spu_port_record::out_beats[p], spu_port_record::out_results[p]));
+                      spu_port_record::out_beats[p], spu_port_record::out_results[p],
+                      spu_port_record::ring_responses[p], spu_port_record::ring_refusals[p]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1854,6 +1855,31 @@ module marcasite_spu_tb;
   // South row first, outer stops before inner ones: a probe held at a spine stop would hide the partitions behind it
   int bist_order[8] = '{0, 3, 1, 2, 4, 7, 5, 6};
 
+  // Read the BIST register of each partition in the mask until none reads running, within 20000 ring cycles. The value
+  // read once a partition's BIST has ended goes to values, and the receive halves sent to it while BIST still ran to
+  // halves.
+  task automatic wait_bist(input bit [7:0] partitions, ref bit [31:0] values[8], ref longint unsigned halves[8]);
+    bit [7:0] busy;
+    bit [31:0] value;
+    longint unsigned start;
+    busy = partitions;
+    start = ring_cycle;
+    while (busy != 0) begin
+      for (int p = 0; p < 8; p++) begin
+        if (!busy[p])
+          continue;
+        reg_read(p, REG_BIST, value);
+        busy[p] = value[16];
+        if (busy[p])
+          halves[p] = rx_sent_to[p];
+        else
+          values[p] = value;
+      end
+      if (ring_cycle - start > 20000)
+        fatal($sformatf("BIST still running after 20000 ring cycles (partitions %b)", busy));
+    end
+  endtask
+
   // Offer a partition in BIST one beat through descriptor 15, whose A = 0 drops it. A beat taken during BIST would
   // set in_overflow at once, which STATUS shows beside the BIST running bit.
   task automatic probe_bist_ingress(input int partition);
@@ -1933,21 +1959,7 @@ module marcasite_spu_tb;
       end
     end
     start = ring_cycle;
-    busy = 8'hFF;
-    while (busy != 0) begin
-      for (int p = 0; p < 8; p++) begin
-        if (!busy[p])
-          continue;
-        reg_read(p, REG_BIST, value);
-        busy[p] = value[16];
-        if (busy[p])
-          halves_while_running[p] = rx_sent_to[p];
-        else
-          bist_value[p] = value;
-      end
-      if (ring_cycle - start > 20000)
-        fatal($sformatf("BIST still running after 20000 ring cycles (partitions %b)", busy));
-    end
+    wait_bist(8'hFF, bist_value, halves_while_running);
     phase($sformatf("BIST done on every partition after about %0d ring cycles", ring_cycle - start));
     for (int p = 0; p < 8; p++) begin
       if (bist_value[p][17] !== 1'b1 || bist_value[p][8:0] !== 9'd0)
@@ -2057,6 +2069,40 @@ module marcasite_spu_tb;
     wait_kernels(6, kernels_done[6] + 1);
     wait_egress(6);
     check_kernel(6, result, 1, GROUPS_ALL, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // bist_fault: BIST on every partition at once, whose fail mask must equal +bist_fail_mask (hex, default 0). The
+  // SRAM models carry no fault of their own: a run with a nonzero mask is built on models with a planted fault, such
+  // as the stuck bank cell of tests/cases/bank_stuck_bit.patch, which every partition's bank 5 then holds. The bench
+  // cannot plant a fault itself, since it does not reach inside the cluster.
+
+  task automatic test_bist_fault();
+    bit [8:0] expected;
+    bit [31:0] bist_value[8];
+    longint unsigned halves_while_running[8];
+    longint unsigned start;
+
+    if (!$value$plusargs("bist_fail_mask=%h", expected))
+      expected = '0;
+    phase($sformatf("BIST on every partition at once, failing macros %b expected", expected));
+    for (int p = 0; p < 8; p++) begin
+      take_lock(p);
+      reg_write(p, REG_BIST, 1);
+      model[p].uop = '{default: '0};
+    end
+    start = ring_cycle;
+    wait_bist(8'hFF, bist_value, halves_while_running);
+    phase($sformatf("BIST done on every partition after about %0d ring cycles", ring_cycle - start));
+    for (int p = 0; p < 8; p++) begin
+      if (bist_value[p][17] !== 1'b1 || bist_value[p][8:0] !== expected)
+        report_error($sformatf("partition %0d BIST register %h: done %b, failing macros %b, expected done and %b",
+                               p, bist_value[p], bist_value[p][17], bist_value[p][8:0], expected));
+      else
+        phase($sformatf("partition %0d BIST done, failing macros %b", p, bist_value[p][8:0]));
+      reg_expect(p, REG_STATUS, expected != 0 ? 32'h300 : 32'h200, 32'h304, "STATUS BIST done and failed bit after BIST");
+      release_lock(p);
+    end
   endtask
 
   // Last batch of a partition as the model holds it
@@ -4005,9 +4051,9 @@ module marcasite_spu_tb;
 
   // One process for each run keeps the generated code of each small
   int selected_test = -1;
-  string test_names[24] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
+  string test_names[25] = '{"workload", "virus", "core_reset", "ring_reset", "bist", "cycles", "back_to_back", "widths", "two_sided", "lock",
                             "oversize", "alternate", "backpressure", "standing", "cancel", "zero_fields", "pairs", "stream8", "ingress_latch",
-                            "reset_crossing", "reset_write", "last_row", "partial_word", "status_edge"};
+                            "reset_crossing", "reset_write", "last_row", "partial_word", "status_edge", "bist_fault"};
   bit test_finished = 0;
 
   initial begin
@@ -4154,6 +4200,12 @@ module marcasite_spu_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (selected_test == 24);
+    test_bist_fault();
+    test_finished = 1;
+  end
+
 
   // ---------------------------------------------------------------------------
   // Main
@@ -4180,7 +4232,7 @@ module marcasite_spu_tb;
 
   // Put the host agents back to their defaults before each test
   function automatic void prepare_test(input string name);
-    tx_grant = !(name == "bist" || name == "back_to_back" || name == "oversize");
+    tx_grant = !(name == "bist" || name == "bist_fault" || name == "back_to_back" || name == "oversize");
     tx_grant_percent = 100;
     tx_credit_cap = 32;
     tx_bursts = 0;

@@ -11,5 +11,14 @@ bind spu_partition spu_port_checker u_port_checker (
   .out_ready(out_ready),
   .out_data(out_data),
   .out_count(out_count),
-  .out_last(out_last)
+  .out_last(out_last),
+  .ring_clk(ring_clk),
+  .ring_rst_n(ring_rst_n),
+  .ring_out_valid(ring_out_valid),
+  .ring_out_response(ring_out_response),
+  .ring_out_write(ring_out_write),
+  .ring_out_error(ring_out_error),
+  .ring_out_target(ring_out_target),
+  .ring_out_addr(ring_out_addr),
+  .ring_out_data(ring_out_data)
 );

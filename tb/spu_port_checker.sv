@@ -12,6 +12,8 @@ package spu_port_record;
   longint unsigned out_ready_low_cycles[8] = '{default: 0};
   logic [7:0] out_ready_now = '0;
   longint unsigned permitted_idle[8] = '{default: 0};
+  longint unsigned ring_responses[8] = '{default: 0};
+  longint unsigned ring_refusals[8] = '{default: 0};
   int unsigned violations = 0;
   int unsigned offered_in_reset = 0;
   bit [7:0] seen = '0;
@@ -29,7 +31,16 @@ module spu_port_checker (
   input logic         out_ready,
   input logic [255:0] out_data,
   input logic [3:0]   out_count,
-  input logic         out_last
+  input logic         out_last,
+  input logic         ring_clk,
+  input logic         ring_rst_n,
+  input logic         ring_out_valid,
+  input logic         ring_out_response,
+  input logic         ring_out_write,
+  input logic         ring_out_error,
+  input logic [3:0]   ring_out_target,
+  input logic [11:0]  ring_out_addr,
+  input logic [31:0]  ring_out_data
 );
 
   int unsigned id;
@@ -164,6 +175,25 @@ module spu_port_checker (
     ready_two_back = active ? ready_one_back : 1'b0;
     ready_one_back = active ? out_ready : 1'b0;
     spu_port_record::out_ready_now[id] = active && out_ready === 1'b1;
+  end
+
+  // A response flit leaving the stop, its own or one passed on, carries the
+  // read data, or 0 for a write or an error (Interface, Cluster ring)
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b1) begin
+      if ($isunknown(ring_out_valid))
+        violation("ring_out_valid unknown out of the ring reset");
+      else if (ring_out_valid === 1'b1 && ring_out_response === 1'b1) begin
+        spu_port_record::ring_responses[partition_id]++;
+        if (ring_out_error === 1'b1)
+          spu_port_record::ring_refusals[partition_id]++;
+        if (ring_out_error !== 1'b0 || ring_out_write !== 1'b0) begin
+          if (ring_out_data !== 32'd0)
+            violation($sformatf("ring response data %h not 0 for a write or an error (write %b, error %b, target %0d, address %h)",
+                                ring_out_data, ring_out_write, ring_out_error, ring_out_target, ring_out_addr));
+        end
+      end
+    end
   end
 
 endmodule
